@@ -1,0 +1,414 @@
+Fermont-DFE specification
+=========================
+
+Fermont-DFE is the adaptive decision-feedback equalizer of a 16-channel DOCSIS
+upstream burst receiver. One instance serves all 16 ATDMA channels of
+5.12 Msym/s. It is a flat hard macro on IHP SG13G2, clocked at 115 MHz, with
+seven 512x64 single-port SRAMs. Its ports, word formats and registers are given
+in the interface document (Fermont-DFE interface); this document gives the
+processing behind them, its timing, and the implementation plan.
+
+The equalizer works on bursts. A descriptor announces a burst of one modem on
+one channel; the burst's samples arrive interleaved with those of the other
+channels and wait in a per-channel FIFO. The block processes a burst in chunks
+of at most 64 symbols, switching between channels at chunk boundaries. At each
+switch the live modem's taps and last decisions are written back to the
+coefficient SRAMs and the next modem's are loaded, so every modem keeps its own
+equalizer state across bursts.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Unit
+   * - sample x
+     - 10-bit two's complement, I and Q
+     - sample LSB
+   * - feed-forward tap w, feedback tap b
+     - 12-bit two's complement, I and Q, saturating
+     - 2^-10 (1.0 is 1024)
+   * - decision level
+     - (2c - 7) S for code c = 0 to 7
+     - grid step
+   * - decision value D
+     - 32 times the level
+     - sample LSB
+   * - filter sum s
+     - full width (27 bits), I and Q
+     - 2^-10 sample LSB
+   * - slicer input z, error e
+     - full width (17 and 18 bits)
+     - sample LSB
+
+The scale S is 4 for QPSK, 2 for 16-QAM and 1 for 64-QAM, so every
+constellation lies on one grid of 32 sample LSBs and its corner is at 224 LSBs
+(64-QAM), 192 (16-QAM) or 128 (QPSK). ``FFE_TAPS`` (N below) is a parameter
+from 4 to 8; the implemented value is given under Size.
+
+Equalizer
+---------
+
+For symbol k of a burst, with the cursor c (``CTRL.cursor``, at most N - 1),
+the filter sum is
+
+    s(k) = sum over i = 0..N-1 of w_i x(k + c - i)  -  sum over j = 1..4 of b_j D(k - j)
+
+with complex products computed exactly. The sample x(n) is 0 for n < 0 and for
+n at or beyond the burst length, and D(n) is 0 for n < 0. Tap i = c is the main
+tap; c samples after x(k) are look-ahead samples.
+
+The slicer input is z(k) = s(k) / 1024 rounded to the nearest integer, ties away
+from zero, for I and Q separately. This is the only rounding in the filter.
+
+The decision code of each component is
+
+- in a training symbol (k below the burst's preamble length P): the preamble's
+  code, 7 or 0 for 64-QAM, 5 or 2 for 16-QAM, 4 or 3 for QPSK, with bit
+  2k mod 32 (I) or 2k+1 mod 32 (Q) of ``PREAMBLE[k/16]`` choosing the negative
+  corner;
+- otherwise: clamp(floor(z / (64 S)), -4/S, 4/S - 1) + 4, so 64-QAM slices on
+  multiples of 64, 16-QAM on multiples of 128 and QPSK on the sign. A value
+  exactly on a boundary goes to the level above it.
+
+The decision value is D(k) = 32 (2c - 7) S, and the error is e(k) = z(k) - D(k).
+The decision word carries the codes and e saturated to -128 to 127 (e_sat). The
+burst's energy is the sum of e_sat,I^2 + e_sat,Q^2 over its decided symbols,
+saturating at 2^26 - 1.
+
+Adaptation
+----------
+
+The taps follow a sign-data LMS. With m = ``mu_train`` for a training symbol
+and ``mu_track`` otherwise, sgn(v) = +1 for v >= 0 and -1 below, and
+floor division for each component:
+
+- feed-forward tap i: g = e(k) conj(sgn(x(k + c - i))), w_i <- sat(w_i - floor(g / 2^m))
+- feedback tap j: g = e(k) conj(sgn(D(k - j))), b_j <- sat(b_j + floor(g / 2^m)),
+  skipped when D(k - j) is 0 (before the burst's start)
+
+where conj(sgn(v)) = sgn(Re v) - j sgn(Im v) and sat clamps to -2048 to 2047.
+The signs follow from z = r - b D: the feed-forward taps move against the error
+and the feedback taps with it, so both reduce e (design review DR-1). Each tap
+takes the updates of a burst's symbols one at a time in symbol order.
+
+Tap lag
+~~~~~~~
+
+The updates reach the filter after a fixed pipeline lag, and not at all within
+the chunk before it. For symbol k of a chunk that starts at symbol k0, the taps
+used hold the updates of every symbol before k0 and of the symbols of the same
+chunk up to
+
+- k - 5 for the feed-forward taps,
+- k - 4 for b2, b3 and b4,
+- k - 3 for b1.
+
+So the first five symbols of a chunk use feed-forward taps as loaded, and the
+lag does not depend on traffic, stalls or the channel order (DR-3). Every update
+of a chunk is in the coefficient word before its next chunk starts.
+
+Bursts, chunks and the coefficient word
+---------------------------------------
+
+Chunk q of a burst covers symbols 64q to 64q + 63, or to the end of the burst.
+Chunks never span two bursts. A chunk starts only when every sample it reads is
+in the FIFO: x(64q + c - N + 1) to x(64q + 63 + c), clipped to the burst.
+
+At the start of a chunk the modem's coefficient word is loaded. At a burst's
+first chunk the decision history is taken as zero, and if the descriptor's
+``default_taps`` bit is set the taps are replaced by the default: w_c = 1.0
+(0x400, I only) and every other tap 0 (DR-4). At the end of a chunk the taps and
+the last four decisions are written back to the modem's word; positions before
+the burst start are written as code 0.
+
+A descriptor whose modem is still live on another channel (in a burst that has
+not ended) is invalid, so two channels never share a word. A modem may follow
+itself on its own channel: its next burst starts from the taps that the last
+one wrote back.
+
+The word map is in the interface document. Feed-forward taps take the low bits
+(C0 to C2 for N = 6), and b1 with the decision history, which the decision loop
+needs first, lies in C4.
+
+Pipeline
+--------
+
+Each stage below is one clock cycle after the sample feeder. One advance enable
+moves every stage, the switch sequence and the coefficient SRAM operations; it
+is low only while the output register and its skid entry are both full, so a
+stall changes no result (DR-6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - F1
+     - the delay line shifts in x(k + c)
+   * - F2
+     - the N complex products w_i x are registered
+   * - F3
+     - the adder tree sums them and subtracts b2 D(k-2), b3 D(k-3) and b4 D(k-4), giving r(k)
+   * - L
+     - z(k) = r(k) - b1 D(k-1) is rounded and sliced, or replaced by the preamble symbol, and D(k) is registered
+   * - E
+     - e(k) is registered, with the signs that the updates need
+   * - U
+     - the taps are updated
+
+In L the products of b1 with 1, 3, 5 and 7 (already scaled by S and 32) are
+registers beside b1, so the loop holds a select with conditional negation, a
+carry-save row, one prefix adder, the slicer and the training multiplexer. A
+duplicate of the decision register feeds E and U, so their fan-out stays out of
+the loop. The loop closes in one cycle with no timing exception (DR-16).
+
+Before a chunk's first symbol, the delay line is filled with the N - 1 samples
+ahead of x(k0 + c); these are re-read from the FIFO during the switch.
+
+Channel switch
+~~~~~~~~~~~~~~
+
+The switch is counted in rising edges of ``clk`` with the advance enable high,
+from edge 0, which registers a chunk's last decision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0
+     - last decision D(k0 + L - 1) registered (L)
+   * - 1
+     - its error registered (E)
+   * - 2
+     - last tap update (U)
+   * - 3
+     - C0 to C4 write the live modem's word
+   * - 4
+     - C0 to C4 read the next modem's word
+   * - 5
+     - ``A_DOUT`` captured into the tap and decision registers
+   * - 6, 7, 8
+     - F2, F3 and L of the next chunk's first symbol
+
+The switch latency is 5 edges against the limit of 6. When no chunk is ready,
+edge 4 waits for one. The next chunk's first decision comes 8 cycles after the
+last one, so a full chunk takes 72 cycles and the block sustains
+64/72 x 115 MHz = 102.2 Msym/s when chunks are always ready. The 16 channels
+need 16 x 5.12 = 81.92 Msym/s. A burst's energy word goes out in the gap after
+its last decision.
+
+Sample FIFO
+-----------
+
+F0 holds channels 0 to 7 and F1 channels 8 to 15, 64 words a channel. A word
+holds three 20-bit samples (bits 20l to 20l + 19 for lane l, I in the lower
+ten), so a channel holds 192 samples. A sample is written with a bit mask into
+its lane. The sample feeder reads whole words for the chunk in progress and
+hands one sample a cycle to F1.
+
+Reads have priority on each SRAM. A write that meets a read waits in a
+four-entry queue, and ``smp_ready`` falls only when that queue is full or the
+core is in reset. A sample stays in the FIFO until the last chunk that reads it
+has read it; the N - 1 samples before the next chunk's start are kept for it.
+
+With descriptors in order of burst start, the descriptor at the head waits at
+most one round of chunks for a busy channel (16 x 72 = 1,152 cycles, 52 samples
+of each channel at 5.12 Msym/s), and a channel's FIFO peaks near 130 of its 192
+samples (DR-7). Only a stalled output can fill it. A sample for a full FIFO
+disables its channel, sets its sticky overflow bit and aborts its bursts with a
+flagged energy word, so a channel never loses its sample alignment silently
+(DR-5). Channels are enabled by software and all are disabled after ``rst_n``.
+
+Coefficient store
+-----------------
+
+C0 to C4 are read and written together as one 320-bit word, addressed by the
+modem index. After ``rst_n`` an initialisation sweep writes the default word
+(main tap 1.0 at the reset cursor) to all 512 modems in 512 cycles, while
+``dsc_ready`` is low. AXI4-Lite reaches one 32-bit half of one SRAM word by a
+masked access, granted only between switches; its read data is captured in the
+``clk`` domain.
+
+Every SRAM output goes straight into a register, with one buffer near the pin.
+``A_DOUT`` may drive at most 64 fF (about 340 um of wire); after its 6.5 ns
+clock-to-output at the slow corner about 1.4 ns remain for the wire, buffer, one
+multiplexer and setup (DR-17). The SRAM clock pins may be clocked early, never
+late.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` (8.695 ns) and ``aclk`` (17.39 ns) are separate ports with aligned
+rising edges, and are timed together as synchronous clocks; there is no
+asynchronous crossing. Only the AXI4-Lite interface runs on ``aclk``.
+Configuration, the preamble and the counters live in the core. A request from
+the AXI interface to the core is a level held with its address and data until
+the core answers with a level, and each side drops its level only after seeing
+the other's (a four-phase handshake), so every signal between the domains is
+held for at least two ``clk`` cycles.
+
+Both resets are synchronous and active low. Each is registered twice at its
+port and then drives a buffered tree.
+
+- ``rst_n`` alone clears the core and its configuration, disables every channel
+  and starts the initialisation sweep. AXI accesses wait unaccepted until the
+  sweep ends. The AXI interface is not reset.
+- ``aresetn`` alone returns the AXI interface to idle and drops the transaction
+  in progress; the core runs on, and its configuration is kept (DR-14).
+
+No port accepts a transfer while the logic behind it is in reset. The interface
+document gives the cycle at which each ready rises.
+
+Clock gating is used throughout, through the ``dfe_clock_gate`` wrapper of
+``sg13g2_slgcp_1`` with its test enable on ``scan_en``. Every gate enable
+includes the registered reset, so a gated register always sees the edges that
+reset it (DR-8).
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - ``scan_en``
+   * - ``func``
+     - ``clk`` 8.695 ns, ``aclk`` 17.39 ns
+     - 0
+   * - ``shift``
+     - both 40 ns (25 MHz), in phase
+     - 1
+
+Every register is a scan flop. Eight chains are stitched by location after the
+first global placement: chains 0 to 6 hold the ``clk`` registers and chain 7 the
+``aclk`` registers, so no chain crosses a clock domain. The SRAM enables are held
+off while ``scan_en`` is high.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Outside delay (each way)
+   * - samples ``smp_``
+     - clk
+     - 3.5 ns
+   * - descriptors ``dsc_``
+     - clk
+     - 4.3 ns
+   * - decisions ``dec_``
+     - clk
+     - 3.9 ns
+   * - AXI4-Lite ``s_axi_``
+     - aclk
+     - 8.7 ns
+   * - resets and other ports
+     - their clock
+     - 4.3 ns
+   * - every port in ``shift``
+     - its clock
+     - 10 ns
+
+Budgets count from the mean clock arrival at the registers, with 0.26 ns of
+setup and 50 ps of hold uncertainty, 5% derates on cells and nets, the slow
+corner (1.08 V, 125 C) for setup and both corners for hold. Inputs and outputs
+are registered at the boundary except ``dec_ready``, ``s_axi_bready`` and
+``s_axi_rready``, which drive the load enable of their output register through
+one gate level (DR-2), leaving 8.695 - 3.9 - 0.26 = 4.5 ns for ``dec_ready``.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Cells (plan)
+   * - ``dfe_sample_fifo``
+     - FIFO in F0 and F1, write queue, sample feeder
+     - 1,500
+   * - ``dfe_sequencer``
+     - descriptor intake and checks, 16 channel contexts, chunk scheduler, switch sequence, advance enable
+     - 4,000
+   * - ``dfe_coef_store``
+     - C0 to C4, word map, write-back and load, initialisation sweep, AXI access
+     - 1,200
+   * - ``dfe_ffe``
+     - delay line, N complex multipliers, adder tree, feedback partial sum
+     - 15,000
+   * - ``dfe_fbf_slicer``
+     - decision loop
+     - 2,000
+   * - ``dfe_lms``
+     - tap registers, error, sign-data updates, error energy
+     - 3,500
+   * - ``dfe_decision_out``
+     - output words, output register and skid entry
+     - 300
+   * - ``dfe_config``
+     - registers, channel enables, preamble, counters
+     - 1,500
+   * - ``dfe_axil_slave``
+     - AXI4-Lite slave on ``aclk``
+     - 300
+
+The flow adds a tie cell on the reset pin of every flop (each IHP flop has one),
+the scan flops, about two delay cells on each SRAM input for hold, and the clock
+tree. The planned total is about 32,000 placed cells; the count from synthesis,
+and the ``FFE_TAPS`` value chosen from it, are recorded in the run records.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.3 to 1, sized at the floorplan stage from
+the cell area after scan swap and ties, so that cells fill 54% of the area that
+the SRAMs, their halos and the keep-out leave free. A 300 x 300 um keep-out in the
+north-east corner is blocked for placement and for routing on every layer, from
+Metal1 to TopMetal2.
+
+Each SRAM is 784.48 x 191.34 um, with its signal pins on one long edge on
+Metal2 and its supply stripes upright on Metal4; all seven keep that
+orientation or its mirror about the x axis. Six of them form a west column of
+facing pairs, C0 over C1, C2 over C3 and F1 over F0. Each pair faces a channel
+that opens to the east and holds the registers that the pins serve: channel A
+the taps in C0 and C1, channel B those in C2 and C3, the FIFO channel the
+sample write queue and feeder. Backs of neighbouring pairs abut with 10 um
+halos. The column needs 6 x 191.34 + 3 x 65 + 2 x 10 = 1,363 um of core height
+with 65 um channels.
+
+C4 lies below the keep-out against the east edge, pins facing down to the
+decision loop, which sits under it. The FFE multipliers stand east of the
+channels that hold their taps, the sequencer and delay line east of the FIFO
+channel, the configuration and AXI slave along the south edge.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - west
+     - samples at the FIFO channel's mouth, descriptors just above
+   * - east, below the keep-out
+     - decisions, beside the decision loop
+   * - south
+     - AXI4-Lite, clocks, resets, scan
+
+Signals route on Metal1 to Metal5. The channels get soft placement blockages at
+their mouths, and the SRAMs halos of 10 um where no pins face.
+
+Power grid
+----------
+
+Metal1 rails, Metal5 stripes, TopMetal1 straps and TopMetal2 straps form the
+grid, and TopMetal2 carries the block's supply pins. Metal5 stripes cross the
+SRAMs' Metal4 supply stripes in a macro grid, and ``VDDARRAY!`` joins ``VDD``.
+Each channel gets its own TopMetal1 straps. The static drop is at most 3% on
+each rail at the typical corner, fed at the block's pins; at the chip level this
+block's share of the drop budget must be added to the chip grid's own.
