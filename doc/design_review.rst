@@ -1,0 +1,164 @@
+Fermont-DFE design review
+=========================
+
+The plan was reviewed before design work by readers who had only the
+statement of work and the plan, and who worked concrete cases through it. Each
+row gives the failing case they showed, its severity, the fix taken into the
+specification, and the bench run (``+test=NAME``) or layout run that covers
+it. The status column says whether that test or run has passed; see the run
+records for the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 14 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - Ideal QPSK channel, main tap 1 + delta: with w <- w + mu e sgn(x)* the
+       tap moves to 1 + delta (1 + 8 mu) and diverges, while a model written
+       from the same plan stays bit-exact.
+     - high
+     - Feed-forward taps w <- sat(w - mu e sgn(x)*), feedback taps
+       b <- sat(b + mu e sgn(d)*), since z = r - b d.
+     - ``converge``, judged on absolute error energy
+     - open
+   * - DR-2
+     - A registered ``dec_ready`` cannot tell at the end of a cycle whether the
+       offered word went, so it is repeated or lost; ``bready`` and ``rready``
+       duplicate responses the same way.
+     - high
+     - The three ready inputs drive their output register's load enable
+       through one gate level (4.5 ns on ``dec_ready``).
+     - ``backpressure``, stream checkers
+     - open
+   * - DR-3
+     - A 100-symbol burst cut at 64 sees lags 1 to 4 on symbols 64 to 67; cut
+       at 40 under other traffic, other symbols differ.
+     - high
+     - Chunks start at multiples of 64 from the burst start; the lag for each
+       position in a chunk is specified.
+     - ``independence``
+     - open
+   * - DR-4
+     - A modem's next burst starts with the last burst's decisions; one modem
+       on two channels loads the other channel's history.
+     - medium
+     - Zero history at a burst's first chunk; a modem live on another channel
+       makes the descriptor invalid.
+     - ``history``
+     - open
+   * - DR-5
+     - A 40 us output stall fills a FIFO; one dropped sample shifts every later
+       burst of the channel by one symbol.
+     - high
+     - Overflow disables the channel, aborts its bursts with a flagged energy
+       word and sets a sticky bit; channels start disabled.
+     - ``overflow``
+     - open
+   * - DR-6
+     - A stall inside a switch writes a modem without its last update, or
+       lets an AXI read replace ``A_DOUT`` before capture.
+     - high
+     - One advance enable freezes every stage, the switch and its SRAM
+       operations; AXI coefficient access only between switches.
+     - ``backpressure``
+     - open
+   * - DR-7
+     - A third descriptor for a busy channel holds ``dsc_ready`` low for
+       1.9 ms, and another channel's FIFO overflows behind it.
+     - medium
+     - Descriptors in order of burst start, each before its first sample; the
+       head waits at most one round of chunks.
+     - ``short_bursts``
+     - open
+   * - DR-8
+     - From an all-ones start with ``dec_ready`` low through reset, closed
+       clock gates never pass the edge that resets their registers.
+     - medium
+     - Every clock-gate enable includes the registered reset.
+     - ``core_reset``; gate simulation from all ones
+     - open
+   * - DR-9
+     - 50 um coefficient channels need 71% of their area for tap logic and
+       about 230 nets through a 208-track mouth.
+     - high
+     - Facing SRAM pairs with 65 um channels opening east; nets leave on
+       Metal3 in the channel and Metal5 over the SRAMs.
+     - first floorplan and global route, congestion map
+     - open
+   * - DR-10
+     - The FIFO pair under the coefficient column left a 93 um strip for the
+       FFE, 1.3 mm from its taps.
+     - high
+     - West column of both coefficient pairs and the FIFO pair, logic east of
+       it, C4 below the keep-out over the slicer.
+     - placed timing of tap-to-multiplier and update paths
+     - open
+   * - DR-11
+     - Sized without scan, tie and SRAM tie-off cells, the placed design
+       reads 61.7% instead of 54%.
+     - medium
+     - The outline is sized at the floorplan stage after scan swap and ties.
+     - floorplan target check, utilization
+     - open
+   * - DR-12
+     - The slow Liberty asks 1.05 ns hold on ``A_DIN`` and ``A_BM``, about
+       1,900 delay cells.
+     - medium
+     - Counted in the cell and area budgets; an early SRAM clock may replace
+       part of them.
+     - hold at both corners after the clock tree
+     - open
+   * - DR-13
+     - The gap less 3 gave 5 for a switch called 6, and a real-time workload
+       offers 81.92 Msym/s, below the 82 goal.
+     - low
+     - Switch latency counted in edges (5, limit 6); the workload offers at
+       least 88 Msym/s and reports the decision rate.
+     - ``workload``, its two figures
+     - open
+   * - DR-14
+     - With configuration on ``aclk``, ``aresetn`` mid-chunk clears the
+       preamble under the loop.
+     - medium
+     - Configuration, preamble and counters live in the core; only the AXI
+       interface is on ``aclk``.
+     - ``axi_reset``
+     - open
+   * - DR-15
+     - ``rst_n`` between the two beats of a descriptor shifts every later
+       pair.
+     - medium
+     - Bit 31 marks the first beat; a framing error resynchronises and is
+       counted.
+     - ``core_reset``
+     - open
+   * - DR-16
+     - A ripple adder and slicer reach 7.5 to 8 ns of the 8.0 ns left after
+       uncertainty and derate.
+     - medium
+     - Registered multiples of b1, one carry-save row, a prefix adder, the
+       slicer on its sum bits (about 6.6 ns).
+     - placed slow-corner timing of the loop
+     - open
+   * - DR-17
+     - ``A_DOUT`` drives 64 fF at most; an AXI read selecting among SRAMs
+       1 mm apart after 6.5 ns does not fit.
+     - low
+     - A buffer near each ``A_DOUT`` pin; AXI read data captured in the
+       ``clk`` domain on a timed path.
+     - placed timing of SRAM load and AXI read paths
+     - open
+   * - DR-18
+     - Length 0, an over-long preamble or modulation 3 had no outcome; length
+       0 could leave a context that never ends.
+     - low
+     - An invalid descriptor still claims its samples, which are dropped and
+       counted; length 0 claims none.
+     - ``invalid``
+     - open
