@@ -91,6 +91,9 @@ floor division for each component:
   skipped when D(k - j) is 0 (before the burst's start)
 
 where conj(sgn(v)) = sgn(Re v) - j sgn(Im v) and sat clamps to -2048 to 2047.
+A zero sample counts as positive, including the zeros outside the burst, so
+those taps are still updated. The update uses the full-width error, not the
+saturated copy in the decision word.
 The signs follow from z = r - b D: the feed-forward taps move against the error
 and the feedback taps with it, so both reduce e (design review DR-1). Each tap
 takes the updates of a burst's symbols one at a time in symbol order.
@@ -123,7 +126,9 @@ first chunk the decision history is taken as zero, and if the descriptor's
 ``default_taps`` bit is set the taps are replaced by the default: w_c = 1.0
 (0x400, I only) and every other tap 0 (DR-4). At the end of a chunk the taps and
 the last four decisions are written back to the modem's word; positions before
-the burst start are written as code 0.
+the burst start are written as code 0. Code 0 is also a real level, but no
+chunk reads those positions: a burst's later chunks start at symbol 64 or
+beyond, and its first chunk takes the history as zero.
 
 A descriptor whose modem is still live on another channel (in a burst that has
 not ended) is invalid, so two channels never share a word. A modem may follow
