@@ -76,8 +76,8 @@ The decision code of each component is
 
 The decision value is D(k) = 32 (2c - 7) S, and the error is e(k) = z(k) - D(k).
 The decision word carries the codes and e saturated to -128 to 127 (e_sat). The
-burst's energy is the sum of e_sat,I^2 + e_sat,Q^2 over its decided symbols,
-saturating at 2^26 - 1.
+burst's energy is the sum of e_sat,I^2 + e_sat,Q^2 over its decided symbols, training
+symbols included, saturating at 2^26 - 1.
 
 Adaptation
 ----------
