@@ -1,0 +1,52 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = fermont_dfe
+export DESIGN_NICKNAME = fermont_dfe
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+PDK_ROOT ?= /opt/pdk
+
+# NETLIST AND CONSTRAINTS
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/fermont_dfe.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+
+# SRAM VIEWS
+SRAM_MASTER = RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_MASTER).lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_MASTER).gds
+
+# CORNERS
+export CORNERS = slow fast
+
+# FLOORPLAN
+# floorplan.tcl replaces this first outline by one sized from the cell area
+# after the scan swap and the tie cells.
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.77
+export CORE_MARGIN = 10
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+# The halos are floorplan.tcl's own blockages; the macro step adds none.
+export MACRO_PLACE_HALO = 0 0
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FLOORPLAN_UTILIZATION = 0.54
+export FLOORPLAN_ASPECT_RATIO = 1.3
+export FLOORPLAN_CHANNEL = 65
+export FLOORPLAN_HALO = 10
+export FLOORPLAN_KEEPOUT = 300
+
+# POWER GRID
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = Metal3 Metal5
+export IO_PLACER_V = Metal2 Metal4
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

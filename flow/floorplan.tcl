@@ -1,0 +1,262 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/scan_swap.tcl
+source $flow_dir/macros.tcl
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+# TARGETS
+set utilization $::env(FLOORPLAN_UTILIZATION)
+set aspect_ratio $::env(FLOORPLAN_ASPECT_RATIO)
+set channel_target $::env(FLOORPLAN_CHANNEL)
+set halo $::env(FLOORPLAN_HALO)
+set keepout $::env(FLOORPLAN_KEEPOUT)
+
+# ROWS AND MARGINS
+# The core stands about 10 um inside the die, on whole sites and rows.
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr { double([$site getWidth]) / $dbu }]
+set row_height [expr { double([$site getHeight]) / $dbu }]
+set margin_x [expr { 21 * $site_width }]
+set margin_y [expr { 3 * $row_height }]
+
+set sram_master [[find_sram $decision_sram] getMaster]
+set sram_width [expr { double([$sram_master getWidth]) / $dbu }]
+set sram_height [expr { double([$sram_master getHeight]) / $dbu }]
+
+set geometry [dict create margin_x $margin_x margin_y $margin_y row_height $row_height \
+  site_width $site_width width $sram_width height $sram_height \
+  channel_target $channel_target halo $halo keepout $keepout]
+
+# CELL AREA
+# Measured after the scan swap and after the flow gave every tied pin its
+# own tie cell.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isBlock] } {
+    set cell_area [expr { $cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+  }
+}
+
+# MACRO ARRANGEMENT
+# Every pin edge lies on a row line, so each channel holds whole rows. The
+# column hangs from the top of the core with backs 10 um apart, and the rows
+# that the outline leaves under F0 join the south edge's logic.
+proc snap_down { value origin pitch } {
+  return [expr { $origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch }]
+}
+
+proc arrange_macros { geometry die_width die_height } {
+  dict with geometry {}
+
+  set x0 $margin_x
+  set y0 $margin_y
+  set x1 [expr { $die_width - $margin_x }]
+  set y1 [expr { $die_height - $margin_y }]
+  set channel [expr { round($channel_target / $row_height) * $row_height }]
+
+  set c0_y [snap_down [expr { $y1 - $height }] $y0 $row_height]
+  set c1_y [expr { $c0_y - $channel - $height }]
+  set c2_y [snap_down [expr { $c1_y - $halo - $height }] $y0 $row_height]
+  set c3_y [expr { $c2_y - $channel - $height }]
+  set f1_y [snap_down [expr { $c3_y - $halo - $height }] $y0 $row_height]
+  set f0_y [expr { $f1_y - $channel - $height }]
+
+  set c4_x [snap_down [expr { $x1 - $width }] $x0 $site_width]
+  set c4_y [snap_down [expr { $die_height - $keepout - $halo - $height }] $y0 $row_height]
+
+  return [dict create \
+    core [list $x0 $y0 $x1 $y1] \
+    bottom_space [expr { $f0_y - $y0 }] \
+    channels [list \
+      [list [expr { $c1_y + $height }] $c0_y] \
+      [list [expr { $c3_y + $height }] $c2_y] \
+      [list [expr { $f0_y + $height }] $f1_y]] \
+    placements [list \
+      u_equalizer/u_coef_store/u_c0 $x0 $c0_y R0 \
+      u_equalizer/u_coef_store/u_c1 $x0 $c1_y MX \
+      u_equalizer/u_coef_store/u_c2 $x0 $c2_y R0 \
+      u_equalizer/u_coef_store/u_c3 $x0 $c3_y MX \
+      u_sample_fifo/u_f1 $x0 $f1_y R0 \
+      u_sample_fifo/u_f0 $x0 $f0_y MX \
+      u_equalizer/u_coef_store/u_c4 $c4_x $c4_y R0] \
+    keepout [list [expr { $die_width - $keepout }] [expr { $die_height - $keepout }] \
+      $die_width $die_height]]
+}
+
+# HALOS
+# Each SRAM keeps a halo on the three sides where no pins face; halos end at
+# the core edge.
+proc halo_boxes { geometry arrangement } {
+  dict with geometry {}
+  lassign [dict get $arrangement core] x0 y0 x1 y1
+  set boxes {}
+  foreach {path x y orient} [dict get $arrangement placements] {
+    set left [expr { $x - $halo }]
+    set right [expr { $x + $width + $halo }]
+    if { $orient == "R0" } {
+      set back [list $left [expr { $y + $height }] $right [expr { $y + $height + $halo }]]
+    } else {
+      set back [list $left [expr { $y - $halo }] $right $y]
+    }
+    foreach box [list $back \
+      [list $left $y $x [expr { $y + $height }]] \
+      [list [expr { $x + $width }] $y $right [expr { $y + $height }]]] {
+      lassign $box bx0 by0 bx1 by1
+      set bx0 [expr { max($bx0, $x0) }]
+      set by0 [expr { max($by0, $y0) }]
+      set bx1 [expr { min($bx1, $x1) }]
+      set by1 [expr { min($by1, $y1) }]
+      if { $bx1 > $bx0 && $by1 > $by0 } {
+        lappend boxes [list $bx0 $by0 $bx1 $by1]
+      }
+    }
+  }
+  return $boxes
+}
+
+# BLOCKED AREA
+# Union of the SRAMs, their halos and the part of the keep-out inside the
+# core, counted on the grid of all box edges.
+proc blocked_area { geometry arrangement } {
+  dict with geometry {}
+  lassign [dict get $arrangement core] x0 y0 x1 y1
+  set boxes [halo_boxes $geometry $arrangement]
+  foreach {path x y orient} [dict get $arrangement placements] {
+    lappend boxes [list $x $y [expr { $x + $width }] [expr { $y + $height }]]
+  }
+  lassign [dict get $arrangement keepout] kx0 ky0 kx1 ky1
+  lappend boxes [list [expr { max($kx0, $x0) }] [expr { max($ky0, $y0) }] \
+    [expr { min($kx1, $x1) }] [expr { min($ky1, $y1) }]]
+
+  set xs {}
+  set ys {}
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    lappend xs $bx0 $bx1
+    lappend ys $by0 $by1
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  set area 0.0
+  for { set i 0 } { $i < [llength $xs] - 1 } { incr i } {
+    set cx [expr { ([lindex $xs $i] + [lindex $xs $i+1]) / 2 }]
+    for { set j 0 } { $j < [llength $ys] - 1 } { incr j } {
+      set cy [expr { ([lindex $ys $j] + [lindex $ys $j+1]) / 2 }]
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if { $cx > $bx0 && $cx < $bx1 && $cy > $by0 && $cy < $by1 } {
+          set area [expr { $area + ([lindex $xs $i+1] - [lindex $xs $i]) \
+            * ([lindex $ys $j+1] - [lindex $ys $j]) }]
+          break
+        }
+      }
+    }
+  }
+  return $area
+}
+
+# OUTLINE
+# The die is solved for the aspect ratio from the core area that the cells
+# need plus what is blocked, then snapped to whole rows and sites. The blocked
+# area depends a little on the back gaps, so the solution is repeated until
+# it no longer changes.
+set blocked [expr { 7 * $sram_width * $sram_height }]
+set rows 0
+set sites 0
+for { set pass 0 } { $pass < 5 } { incr pass } {
+  set core_area [expr { $cell_area / $utilization + $blocked }]
+  set a $aspect_ratio
+  set b [expr { 2 * $margin_x + 2 * $aspect_ratio * $margin_y }]
+  set c [expr { 4 * $margin_x * $margin_y - $core_area }]
+  set die_height [expr { ($b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a) }]
+  set new_rows [expr { round(($die_height - 2 * $margin_y) / $row_height) }]
+  set new_sites [expr { round(($aspect_ratio * $die_height - 2 * $margin_x) / $site_width) }]
+  set die_width [expr { 2 * $margin_x + $new_sites * $site_width }]
+  set die_height [expr { 2 * $margin_y + $new_rows * $row_height }]
+  set arrangement [arrange_macros $geometry $die_width $die_height]
+  set blocked [blocked_area $geometry $arrangement]
+  if { $new_rows == $rows && $new_sites == $sites } {
+    break
+  }
+  set rows $new_rows
+  set sites $new_sites
+}
+
+if { [dict get $arrangement bottom_space] < 0 } {
+  utl::error FLW 921 [format "The west column is %.2f um taller than the core of %.2f um." \
+    [expr { -[dict get $arrangement bottom_space] }] [expr { $rows * $row_height }]]
+}
+
+lassign [dict get $arrangement core] core_x0 core_y0 core_x1 core_y1
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site [$site getName]
+source $flow_dir/tracks.tcl
+
+set free_area [expr { ($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $blocked }]
+utl::info FLW 922 [format "Die %.2f x %.2f um, cells %.0f um2 in %.0f um2 of free area (%.2f%%)." \
+  $die_width $die_height $cell_area $free_area [expr { 100 * $cell_area / $free_area }]]
+
+# Ties placed for the first outline may now lie outside it; the placer
+# starts them afresh.
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    $inst setPlacementStatus UNPLACED
+  }
+}
+
+# MACRO PLACEMENT
+foreach {path x y orient} [dict get $arrangement placements] {
+  set inst [find_sram $path]
+  $inst setOrient $orient
+  $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+  $inst setPlacementStatus FIRM
+  utl::info FLW 923 [format "%s at %.2f %.2f %s" [$inst getName] $x $y $orient]
+}
+
+proc microns_to_dbu { box } {
+  upvar dbu dbu
+  return [lmap value $box { expr { round($value * $dbu) } }]
+}
+
+foreach box [halo_boxes $geometry $arrangement] {
+  odb::dbBlockage_create $block {*}[microns_to_dbu $box]
+}
+
+# KEEP-OUT
+set keepout_box [microns_to_dbu [dict get $arrangement keepout]]
+odb::dbBlockage_create $block {*}$keepout_box
+foreach layer [$tech getLayers] {
+  if { [$layer getType] == "ROUTING" } {
+    odb::dbObstruction_create $block $layer {*}$keepout_box
+  }
+}
+
+# Rows are cut back from the keep-out, so that no rail enters it.
+lassign $keepout_box keepout_x0 keepout_y0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMax] <= $keepout_y0 || [$box xMax] <= $keepout_x0 } {
+    continue
+  }
+  set row_site [$row getSite]
+  set kept_sites [expr { ($keepout_x0 - [$box xMin]) / [$row_site getWidth] }]
+  set row_name [$row getName]
+  set row_orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $row_name $row_site [$box xMin] [$box yMin] $row_orient HORIZONTAL \
+    $kept_sites [$row_site getWidth]
+}
+
+# CHANNEL MOUTHS
+# Soft blockages keep the first placement from filling the last 30 um of each
+# channel and the 30 um in front of it, where the channel's nets leave east.
+set mouth_x [expr { $core_x0 + $sram_width }]
+foreach channel [dict get $arrangement channels] {
+  lassign $channel bottom top
+  set mouth [odb::dbBlockage_create $block \
+    {*}[microns_to_dbu [list [expr { $mouth_x - 30 }] $bottom [expr { $mouth_x + 30 }] $top]]]
+  $mouth setSoft
+}

@@ -1,0 +1,485 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+SRAM_MASTER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+COLUMN = [
+    ("u_equalizer/u_coef_store/u_c0", "N"),
+    ("u_equalizer/u_coef_store/u_c1", "FS"),
+    ("u_equalizer/u_coef_store/u_c2", "N"),
+    ("u_equalizer/u_coef_store/u_c3", "FS"),
+    ("u_sample_fifo/u_f1", "N"),
+    ("u_sample_fifo/u_f0", "FS"),
+]
+DECISION_SRAM = "u_equalizer/u_coef_store/u_c4"
+SIGNAL_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
+ALL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+# TARGETS
+# The outline is sized for 54% at the floorplan, and snapping it to rows and
+# sites moves that by under 0.1 points. Placement then merges tie cells and
+# adds port buffers, the scan-enable tree and repair buffers. The band allows
+# half a point below and three above, beyond which the outline no longer
+# follows from the sizing rule.
+UTILIZATION = (53.5, 57.0)
+ASPECT_RATIO = (1.28, 1.32)
+KEEPOUT_UM = 300.0
+CHANNEL_UM = (60.0, 70.0)
+HALO_UM = 10.0
+ROW_UM = 3.78
+CHAINS = 8
+SETTINGS = {
+    "FLOORPLAN_UTILIZATION": "0.54",
+    "FLOORPLAN_ASPECT_RATIO": "1.3",
+    "FLOORPLAN_KEEPOUT": "300",
+    "FLOORPLAN_HALO": "10",
+    "MAX_ROUTING_LAYER": "Metal5",
+}
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+# READERS
+def read_settings(path):
+    settings = {}
+    with open(path) as config:
+        for line in config:
+            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lef(paths):
+    sizes = {}
+    outputs = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                    outputs[macro] = set()
+                elif words[0] == "SIZE" and macro:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro and pin and words[1] == "OUTPUT":
+                    outputs[macro].add(pin)
+    return sizes, outputs
+
+
+def def_statements(path, section):
+    """Yield the statements of one DEF section, each joined to one string."""
+    inside = False
+    statement = []
+    with open(path) as def_file:
+        for line in def_file:
+            stripped = line.strip()
+            if not inside:
+                if re.match(rf"{section}\s+\d+\s*;", stripped):
+                    inside = True
+                continue
+            if stripped.startswith(f"END {section}"):
+                return
+            statement.append(stripped)
+            if stripped.endswith(";"):
+                yield " ".join(statement)
+                statement = []
+    raise ValueError(f"section {section} not found or not closed")
+
+
+def read_def(path):
+    layout = {"rows": [], "components": {}, "pins": {}, "blockages": [], "nets": {}, "special": []}
+    with open(path) as def_file:
+        for line in def_file:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                layout["dbu"] = int(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [int(n) for n in re.findall(r"-?\d+", line)]
+                layout["die"] = (numbers[0], numbers[1], numbers[2], numbers[3])
+            elif line.startswith("ROW "):
+                words = line.split()
+                layout["rows"].append((int(words[3]), int(words[4]), int(words[7]), int(words[11])))
+            elif line.startswith("COMPONENTS"):
+                break
+    for statement in def_statements(path, "COMPONENTS"):
+        match = re.match(r"- (\S+) (\S+) .*\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        if not match:
+            raise ValueError(f"unplaced or unread component: {statement[:80]}")
+        name, master, x, y, orient = match.groups()
+        layout["components"][name] = (master, int(x), int(y), orient)
+    for statement in def_statements(path, "PINS"):
+        name = statement.split()[1]
+        net = re.search(r"\+ NET (\S+)", statement).group(1)
+        layers = re.findall(r"\+ LAYER (\S+)", statement)
+        placed = re.findall(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
+        special = "+ SPECIAL" in statement
+        layout["pins"][name] = (net, layers, [(int(x), int(y)) for x, y in placed], special)
+    for statement in def_statements(path, "BLOCKAGES"):
+        box = tuple(int(n) for n in re.findall(r"\( (-?\d+) (-?\d+) \)", statement)[0] +
+                    re.findall(r"\( (-?\d+) (-?\d+) \)", statement)[1])
+        layer = re.search(r"- LAYER (\S+)", statement)
+        kind = layer.group(1) if layer else ("SOFT" if "+ SOFT" in statement else "PLACEMENT")
+        layout["blockages"].append((kind, box))
+    for statement in def_statements(path, "NETS"):
+        name = statement.split()[1]
+        layout["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", statement)
+    for statement in def_statements(path, "SPECIALNETS"):
+        for layer, width, points in re.findall(
+                r"(?:ROUTED|NEW) (\S+) (\d+) \+ SHAPE \S+ ((?:\( \S+ \S+ \) ?){2})", statement):
+            coordinates = [int(n) for n in re.findall(r"-?\d+", points)]
+            half = int(width) // 2
+            layout["special"].append((layer, (min(coordinates[0], coordinates[2]) - half,
+                                              min(coordinates[1], coordinates[3]) - half,
+                                              max(coordinates[0], coordinates[2]) + half,
+                                              max(coordinates[1], coordinates[3]) + half)))
+    return layout
+
+
+# GEOMETRY
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def union_area(boxes):
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    ys = sorted({y for box in boxes for y in (box[1], box[3])})
+    area = 0
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
+            if any(b[0] < cx < b[2] and b[1] < cy < b[3] for b in boxes):
+                area += (x1 - x0) * (y1 - y0)
+    return area
+
+
+def component_box(layout, sizes, name):
+    master, x, y, orient = layout["components"][name]
+    width, height = sizes[master]
+    dbu = layout["dbu"]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + round(width * dbu), y + round(height * dbu))
+
+
+def find_sram(layout, path):
+    found = [name for name, (master, *_) in layout["components"].items()
+             if master == SRAM_MASTER and name.replace(".", "/").startswith(path + "/")]
+    if len(found) != 1:
+        raise ValueError(f"expected one SRAM under {path}, found {len(found)}")
+    return found[0]
+
+
+# CONNECTIVITY
+class Netlist:
+    def __init__(self, layout, outputs):
+        self.layout = layout
+        self.outputs = outputs
+        self.net_of = {}
+        for net, pins in layout["nets"].items():
+            for owner, pin in pins:
+                self.net_of[(owner, pin)] = net
+
+    def master(self, component):
+        return self.layout["components"][component][0]
+
+    def driver(self, net):
+        for owner, pin in self.layout["nets"].get(net, []):
+            if owner == "PIN":
+                if self.layout["pins"].get(pin, (None, [], [], False))[0] == net and \
+                        pin in self.input_ports():
+                    return ("PIN", pin)
+            elif pin in self.outputs.get(self.master(owner), ()):
+                return (owner, pin)
+        return None
+
+    def input_ports(self):
+        if not hasattr(self, "_inputs"):
+            self._inputs = set()
+            with open(self.layout["path"]) as def_file:
+                for line in def_file:
+                    match = re.match(r"\s*- (\S+) \+ NET \S+ .*\+ DIRECTION INPUT", line)
+                    if match:
+                        self._inputs.add(match.group(1))
+        return self._inputs
+
+    def trace(self, net, through_gates=False):
+        """Follow a net back through buffers, inverters (and clock gates) to a
+        port or a cell pin, and count the inversions on the way."""
+        inversions = 0
+        for _ in range(64):
+            driver = self.driver(net)
+            if driver is None or driver[0] == "PIN":
+                return driver, inversions
+            owner, pin = driver
+            master = self.master(owner)
+            if re.match(r"sg13g2_(buf|clkbuf)_", master):
+                net = self.net_of.get((owner, "A"))
+            elif re.match(r"sg13g2_inv_", master):
+                net = self.net_of.get((owner, "A"))
+                inversions += 1
+            elif through_gates and re.match(r"sg13g2_s?lgcp_", master):
+                net = self.net_of.get((owner, "CLK"))
+            else:
+                return driver, inversions
+            if net is None:
+                return None, inversions
+        return None, inversions
+
+
+# CHECKS
+def check_settings(report, settings):
+    for name, value in SETTINGS.items():
+        report.check(f"setting {name}", settings.get(name) == value,
+                     f"{settings.get(name)} (target {value})")
+    channel = float(settings.get("FLOORPLAN_CHANNEL", "nan"))
+    report.check("setting FLOORPLAN_CHANNEL", CHANNEL_UM[0] <= channel <= CHANNEL_UM[1],
+                 f"{channel} um (about 65)")
+    for name in ("IO_PLACER_H", "IO_PLACER_V"):
+        layers = settings.get(name, "").split()
+        report.check(f"setting {name}", bool(layers) and all(l in SIGNAL_LAYERS for l in layers),
+                     f"{' '.join(layers)} (pins on Metal2 to Metal5)")
+
+
+def check_outline(report, layout, sizes):
+    dbu = layout["dbu"]
+    x0, y0, x1, y1 = layout["die"]
+    width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
+    aspect = width / height
+    report.check("outline aspect ratio", ASPECT_RATIO[0] <= aspect <= ASPECT_RATIO[1],
+                 f"{width:.2f} x {height:.2f} um, {aspect:.3f} (about 1.3)")
+
+    rows = layout["rows"]
+    site_width = 0.48 * dbu
+    row_height = 3.78 * dbu
+    core = (min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[0] + r[2] * site_width for r in rows), max(r[1] + row_height for r in rows))
+    layout["core"] = core
+
+    blocked = [component_box(layout, sizes, name) for name, (master, *_) in layout["components"].items()
+               if master == SRAM_MASTER]
+    blocked += [box for kind, box in layout["blockages"] if kind == "PLACEMENT"]
+    blocked = [(max(b[0], core[0]), max(b[1], core[1]), min(b[2], core[2]), min(b[3], core[3]))
+               for b in blocked]
+    blocked = [b for b in blocked if b[0] < b[2] and b[1] < b[3]]
+    free = (core[2] - core[0]) * (core[3] - core[1]) - union_area(blocked)
+    cells = sum(sizes[master][0] * sizes[master][1] * dbu * dbu
+                for master, *_ in layout["components"].values()
+                if master != SRAM_MASTER and not re.match(r"sg13g2_(fill|decap)", master))
+    utilization = 100.0 * cells / free
+    report.check("utilization of the free area", UTILIZATION[0] <= utilization <= UTILIZATION[1],
+                 f"{utilization:.2f}% of {free / dbu / dbu:.0f} um2 "
+                 f"(target 54%, accepted {UTILIZATION[0]} to {UTILIZATION[1]})")
+
+
+def check_keepout(report, layout, sizes):
+    dbu = layout["dbu"]
+    x0, y0, x1, y1 = layout["die"]
+    size = round(KEEPOUT_UM * dbu)
+    keepout = (x1 - size, y1 - size, x1, y1)
+    placement = [box for kind, box in layout["blockages"] if kind == "PLACEMENT"]
+    report.check("keep-out placement blockage", keepout in placement,
+                 f"{KEEPOUT_UM:.0f} x {KEEPOUT_UM:.0f} um at the north-east corner")
+    for layer in ALL_LAYERS:
+        report.check(f"keep-out blocks {layer}", (layer, keepout) in layout["blockages"],
+                     "routing blockage over the keep-out")
+    intruders = [name for name in layout["components"] if overlap(component_box(layout, sizes, name), keepout)]
+    report.check("keep-out holds no cell", not intruders, f"{len(intruders)} cells inside, such as {intruders[:3]}")
+    rows = [r for r in layout["rows"] if overlap((r[0], r[1], r[0] + r[2] * 480, r[1] + 3780), keepout)]
+    report.check("keep-out holds no row", not rows, f"{len(rows)} rows reach into it")
+    wires = [(layer, box) for layer, box in layout["special"] if overlap(box, keepout)]
+    report.check("keep-out holds no supply wire", not wires, f"{len(wires)} shapes inside, such as {wires[:2]}")
+    layout["keepout"] = keepout
+
+
+def check_macros(report, layout, sizes):
+    dbu = layout["dbu"]
+    core = layout["core"]
+    boxes = {}
+    for path, orient in COLUMN + [(DECISION_SRAM, "N")]:
+        name = find_sram(layout, path)
+        actual = layout["components"][name][3]
+        report.check(f"orientation of {path}", actual == orient and actual in ("N", "FS"),
+                     f"{actual} (expected {orient}; only R0 or MX)")
+        boxes[path] = component_box(layout, sizes, name)
+
+    column = [boxes[path] for path, _ in COLUMN]
+    report.check("west column against the west core edge", all(box[0] == core[0] for box in column),
+                 f"x = {[box[0] / dbu for box in column]} um, core at {core[0] / dbu} um")
+    order = all(upper[1] > lower[3] for upper, lower in zip(column, column[1:]))
+    report.check("west column order C0 C1 C2 C3 F1 F0 from the top", order, "each SRAM above the next")
+    for index, (upper, lower) in enumerate(zip(column, column[1:])):
+        gap = (upper[1] - lower[3]) / dbu
+        if index % 2 == 0:
+            report.check(f"channel below {COLUMN[index][0]}", CHANNEL_UM[0] <= gap <= CHANNEL_UM[1],
+                         f"{gap:.2f} um (about 65)")
+        else:
+            report.check(f"back gap below {COLUMN[index][0]}", HALO_UM <= gap < HALO_UM + ROW_UM,
+                         f"{gap:.2f} um (backs abut with {HALO_UM:.0f} um halos, within a row)")
+
+    decision = boxes[DECISION_SRAM]
+    keepout = layout["keepout"]
+    site = round(0.48 * dbu)
+    report.check("C4 against the east core edge", core[2] - site < decision[2] <= core[2],
+                 f"right edge at {decision[2] / dbu:.2f} um, core at {core[2] / dbu:.2f} um")
+    report.check("C4 below the keep-out", decision[3] <= keepout[1] and decision[0] <= keepout[0],
+                 f"top at {decision[3] / dbu:.2f} um, keep-out from {keepout[1] / dbu:.2f} um")
+    layout["sram_boxes"] = boxes
+
+
+def pin_side(layout, point):
+    x0, y0, x1, y1 = layout["die"]
+    x, y = point
+    distances = {"west": x - x0, "east": x1 - x, "south": y - y0, "north": y1 - y}
+    return min(distances, key=distances.get)
+
+
+def check_pins(report, layout):
+    dbu = layout["dbu"]
+    expected = [(r"smp_", "west"), (r"dsc_", "west"), (r"dec_", "east"),
+                (r"(s_axi_|clk$|aclk$|rst_n$|aresetn$|scan_)", "south")]
+    signal = {name: pin for name, pin in layout["pins"].items() if not pin[3]}
+    for pattern, side in expected:
+        pins = {name: pin for name, pin in signal.items() if re.match(pattern, name)}
+        wrong = [name for name, pin in pins.items() if not pin[2] or pin_side(layout, pin[2][0]) != side]
+        report.check(f"pins {pattern.strip('()$')} on the {side} edge", pins and not wrong,
+                     f"{len(pins)} pins, {len(wrong)} elsewhere, such as {wrong[:3]}")
+    unplaced = [name for name, pin in signal.items() if not pin[2]]
+    report.check("every signal pin placed", not unplaced, f"{len(unplaced)} unplaced")
+    layers = {layer for pin in signal.values() for layer in pin[1]}
+    report.check("signal pins on Metal2 to Metal5", layers <= set(SIGNAL_LAYERS), f"layers {sorted(layers)}")
+    supply = {layer for pin in layout["pins"].values() if pin[3] for layer in pin[1]}
+    report.check("supply pins on TopMetal2", supply == {"TopMetal2"}, f"layers {sorted(supply)}")
+
+    boxes = layout["sram_boxes"]
+    mouth = (boxes["u_sample_fifo/u_f0"][3], boxes["u_sample_fifo/u_f1"][1])
+    samples = [pin[2][0][1] for name, pin in signal.items() if name.startswith("smp_")]
+    descriptors = [pin[2][0][1] for name, pin in signal.items() if name.startswith("dsc_")]
+    report.check("samples at the FIFO channel's mouth", mouth[0] <= min(samples) and max(samples) <= mouth[1],
+                 f"{min(samples) / dbu:.1f} to {max(samples) / dbu:.1f} um, mouth "
+                 f"{mouth[0] / dbu:.1f} to {mouth[1] / dbu:.1f} um")
+    report.check("descriptors just above the samples",
+                 min(descriptors) >= max(samples) and max(descriptors) <= mouth[1] + HALO_UM * dbu,
+                 f"{min(descriptors) / dbu:.1f} to {max(descriptors) / dbu:.1f} um")
+    decisions = [pin[2][0][1] for name, pin in signal.items() if name.startswith("dec_")]
+    report.check("decisions below C4", max(decisions) < boxes[DECISION_SRAM][1],
+                 f"up to {max(decisions) / dbu:.1f} um, C4 from {boxes[DECISION_SRAM][1] / dbu:.1f} um")
+
+
+def read_chains(path):
+    chains = []
+    with open(path) as record:
+        for line in record:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "chain":
+                chains.append({"index": int(words[1]), "clock": words[2], "length": int(words[3]), "flops": []})
+            elif chains:
+                chains[-1]["flops"].append(words[0])
+            else:
+                raise ValueError(f"flop before any chain: {line.strip()}")
+    return chains
+
+
+def check_chains(report, layout, netlist, chains):
+    flops = {name for name, (master, *_) in layout["components"].items() if master.startswith("sg13g2_sdf")}
+    plain = [name for name, (master, *_) in layout["components"].items() if re.match(r"sg13g2_df", master)]
+    report.check("every flop is a scan flop", not plain, f"{len(plain)} plain flops, such as {plain[:3]}")
+    report.check("eight chains", len(chains) == CHAINS and [c["index"] for c in chains] == list(range(CHAINS)),
+                 f"{len(chains)} chains in the record")
+    listed = [flop for chain in chains for flop in chain["flops"]]
+    report.check("every scan flop in one chain", sorted(listed) == sorted(flops),
+                 f"{len(listed)} listed, {len(flops)} scan flops, {len(listed) - len(set(listed))} repeated")
+
+    def clock_of(flop):
+        source, inversions = netlist.trace(netlist.net_of.get((flop, "CLK")), through_gates=True)
+        return source[1] if source and source[0] == "PIN" and inversions == 0 else None
+
+    def sources_to(flop, pin):
+        """The driver behind a pin, or None where an odd number of inverters stands between."""
+        source, inversions = netlist.trace(netlist.net_of.get((flop, pin)))
+        return source if inversions % 2 == 0 else None
+
+    for chain in chains:
+        index = chain["index"]
+        expected = "aclk" if index == CHAINS - 1 else "clk"
+        clocks = {clock_of(flop) for flop in chain["flops"]}
+        report.check(f"chain {index} within one clock", clocks == {expected} and chain["clock"] == expected,
+                     f"{len(chain['flops'])} flops on {sorted(str(c) for c in clocks)} (expected {expected})")
+        breaks = []
+        previous = ("PIN", f"scan_in[{index}]")
+        for flop in chain["flops"]:
+            if sources_to(flop, "SCD") != previous:
+                breaks.append(flop)
+            previous = (flop, "Q")
+        out_net = layout["pins"].get(f"scan_out[{index}]", (None,))[0]
+        source, inversions = netlist.trace(out_net)
+        if source != previous or inversions % 2:
+            breaks.append(f"scan_out[{index}]")
+        report.check(f"chain {index} stitched from scan_in to scan_out", not breaks,
+                     f"{len(breaks)} breaks, such as {breaks[:3]}")
+        last = chain["flops"][-1] if chain["flops"] else None
+        source = netlist.trace(netlist.net_of.get((last, "D")))[0] if last else None
+        samples = source is not None and (
+            (source[0] == "PIN" and source[1] not in ("clk", "aclk"))
+            or (source[0] in layout["components"] and source[0] in flops and clock_of(source[0]) != expected))
+        report.check(f"chain {index} ends on no synchronizer's first stage", last is not None and not samples,
+                     f"last flop {last} takes its data from {source}")
+        enables = [flop for flop in chain["flops"] if sources_to(flop, "SCE") != ("PIN", "scan_en")]
+        report.check(f"chain {index} enabled from scan_en through buffers and inverter pairs", not enables,
+                     f"{len(enables)} flops not, such as {enables[:3]}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check the placed layout against the floorplan and scan targets.")
+    parser.add_argument("--def", dest="def_path", default="build/flow/placed.def")
+    parser.add_argument("--chains", default="build/flow/scan_chains.txt")
+    parser.add_argument("--config", default="flow/config.mk")
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2/lef")
+    parser.add_argument("--lef", nargs="+", default=[os.path.join(platform, "sg13g2_stdcell.lef"),
+                                                     os.path.join(platform, SRAM_MASTER + ".lef")])
+    args = parser.parse_args()
+
+    report = Report()
+    try:
+        settings = read_settings(args.config)
+        sizes, outputs = read_lef(args.lef)
+        layout = read_def(args.def_path)
+        layout["path"] = args.def_path
+        chains = read_chains(args.chains)
+        netlist = Netlist(layout, outputs)
+
+        check_settings(report, settings)
+        check_outline(report, layout, sizes)
+        check_keepout(report, layout, sizes)
+        check_macros(report, layout, sizes)
+        check_pins(report, layout)
+        check_chains(report, layout, netlist, chains)
+    except (OSError, ValueError, KeyError, AttributeError, IndexError, ZeroDivisionError) as error:
+        report.check("check ran to the end", False, f"{type(error).__name__}: {error}")
+
+    print(f"{report.passed} passed, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
