@@ -1,0 +1,61 @@
+DESIGN := fermont_dfe
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+# KIT
+PDK_ROOT ?= /opt/pdk
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW_LIB := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+SIGNOFF_DIR ?= /opt/signoff
+
+# DESIGN FILES
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FUNC_SDC := constraints/func.sdc
+
+# STEPS
+# The includes hold the tools' own commands. tools/pnr.mk adds the layout
+# targets, the database for the early check and the inputs of sign-off.
+SYNTH_NETLIST := build/synth/$(DESIGN).v
+EARLY_INPUT := $(SYNTH_NETLIST)
+SIGNOFF_INPUTS := $(SYNTH_NETLIST)
+CLEAN_DIRS := build/synth build/eqcheck build/signoff
+
+include tools/synth.mk
+include tools/eqcheck.mk
+-include tools/pnr.mk
+
+.PHONY: all synth eqcheck test early signoff floorplan place layout-targets picture clean
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+all: synth
+
+ifeq ($(wildcard tools/pnr.mk),)
+floorplan place:
+	@echo "$@: tools/pnr.mk is missing, so the layout steps are not set up" >&2; exit 1
+endif
+
+# CHECKS
+# Until the bench has a simulator target of its own, test runs the bench
+# through the sign-off command.
+test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/test -j 8
+
+early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) -j 8
+
+signoff: $(SIGNOFF_INPUTS)
+	signoff run $(SIGNOFF_CONFIG) -j 8
+
+# LAYOUT CHECKS
+layout-targets: build/flow/placed.def
+	python3 scripts/check_layout_targets.py
+
+picture: doc/layout_placed.png
+
+doc/layout_placed.png: build/flow/placed.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=build/flow/placed.def PNG=$@ openroad -gui -exit scripts/layout_picture.tcl
+
+clean:
+	rm -rf $(CLEAN_DIRS)
