@@ -1,0 +1,568 @@
+// Per-channel sample FIFO in two SRAMs, with its write queues and the sample feeder.
+module dfe_sample_fifo (
+  input  logic        clk,
+  input  logic        core_reset,
+  input  logic        reset_stage,     // first reset register, one edge ahead of core_reset
+  input  logic        scan_en,
+
+  input  logic        smp_valid,
+  output logic        smp_ready,
+  input  logic [3:0]  smp_channel,
+  input  logic [9:0]  smp_i,
+  input  logic [9:0]  smp_q,
+
+  output logic        arrival_valid,
+  output logic [3:0]  arrival_channel,
+  input  logic        arrival_store,
+  output logic [15:0] channel_full,
+  output logic [15:0] write_pending,
+  input  logic        empty_request,
+  input  logic [3:0]  empty_channel,
+
+  output logic        feed_idle,
+  output logic        feed_ending,     // at most two items of the stream are left to issue
+  input  logic        feed_start,
+  input  logic [3:0]  feed_channel,
+  input  logic [2:0]  feed_back,       // stored samples re-read ahead of the chunk start
+  input  logic [2:0]  feed_lead,       // zeros ahead of the first stored sample
+  input  logic [6:0]  feed_stored,
+  input  logic [2:0]  feed_trail,      // zeros after the burst end
+  input  logic [6:0]  feed_advance,    // the channel's next chunk starts this many samples later
+  input  logic [6:0]  feed_release,    // samples freed once the chunk is read
+
+  output logic [3:0]  buffer_count,
+  output logic [19:0] buffer_sample,
+  input  logic        buffer_pop
+);
+
+  localparam int QUEUE_DEPTH = 4;
+  localparam int BUFFER_DEPTH = 12;
+  localparam logic [7:0] CHANNEL_SAMPLES = 8'd192;
+
+  // BOUNDARY REGISTER
+  logic        arrival_valid_q;
+  logic [3:0]  arrival_channel_q;
+  logic [19:0] arrival_sample_q;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      arrival_valid_q <= 1'b0;
+      arrival_channel_q <= 4'd0;
+      arrival_sample_q <= 20'd0;
+    end else begin
+      arrival_valid_q <= smp_valid & smp_ready;
+      if (smp_valid & smp_ready) begin
+        arrival_channel_q <= smp_channel;
+        arrival_sample_q <= {smp_q, smp_i};
+      end
+    end
+  end
+
+  assign arrival_valid = arrival_valid_q;
+  assign arrival_channel = arrival_channel_q;
+
+  // CHANNEL POINTERS
+  // Write position as word and lane, chunk start as a linear position 0 to 191.
+  logic [15:0][5:0] write_word;
+  logic [15:0][1:0] write_lane;
+  logic [15:0][7:0] chunk_base;
+  logic [15:0][7:0] fill;
+
+  logic       feed_active;
+  logic [3:0] stream_channel;
+  logic [6:0] stream_release;
+  logic       stream_done;
+
+  logic [15:0] store_hit;
+  logic [15:0] start_hit;
+  logic [15:0] done_hit;
+  logic [15:0] empty_hit;
+  logic [15:0] pointer_enable;
+  logic [15:0] pointer_clk;
+
+  for (genvar ch = 0; ch < 16; ch++) begin : g_pointers
+    assign store_hit[ch] = arrival_valid_q & arrival_store & (arrival_channel_q == 4'(ch));
+    assign start_hit[ch] = feed_start & feed_idle & (feed_channel == 4'(ch));
+    assign done_hit[ch] = stream_done & (stream_channel == 4'(ch));
+    assign empty_hit[ch] = empty_request & (empty_channel == 4'(ch));
+    assign pointer_enable[ch] = store_hit[ch] | start_hit[ch] | done_hit[ch] | empty_hit[ch] | core_reset;
+
+    dfe_clock_gate u_pointer_gate (
+      .clk         (clk),
+      .enable      (pointer_enable[ch]),
+      .test_enable (scan_en),
+      .gated_clk   (pointer_clk[ch])
+    );
+
+    logic [5:0] word_q;
+    logic [1:0] lane_q;
+    logic [7:0] base_q;
+    logic [7:0] fill_q;
+    logic [7:0] fill_added;
+    logic [7:0] base_moved;
+
+    assign fill_added = fill_q + {7'd0, store_hit[ch]};
+    assign base_moved = ({1'b0, base_q} + {2'd0, feed_advance} >= 9'd192)
+                      ? base_q + {1'b0, feed_advance} - CHANNEL_SAMPLES
+                      : base_q + {1'b0, feed_advance};
+
+    always_ff @(posedge pointer_clk[ch]) begin
+      if (core_reset) begin
+        word_q <= 6'd0;
+        lane_q <= 2'd0;
+        base_q <= 8'd0;
+        fill_q <= 8'd0;
+      end else if (empty_hit[ch]) begin
+        base_q <= {1'b0, word_q, 1'b0} + {2'd0, word_q} + {6'd0, lane_q};
+        fill_q <= 8'd0;
+      end else begin
+        if (store_hit[ch]) begin
+          if (lane_q == 2'd2) begin
+            lane_q <= 2'd0;
+            word_q <= word_q + 6'd1;
+          end else begin
+            lane_q <= lane_q + 2'd1;
+          end
+        end
+
+        if (start_hit[ch]) begin
+          base_q <= base_moved;
+        end
+
+        if (done_hit[ch]) begin
+          fill_q <= fill_added - {1'b0, stream_release};
+        end else begin
+          fill_q <= fill_added;
+        end
+      end
+    end
+
+    assign write_word[ch] = word_q;
+    assign write_lane[ch] = lane_q;
+    assign chunk_base[ch] = base_q;
+    assign fill[ch] = fill_q;
+    assign channel_full[ch] = (fill[ch] == CHANNEL_SAMPLES);
+  end
+
+  // WRITE QUEUES
+  // Each SRAM takes a read from the feeder ahead of any write; writes wait
+  // here in arrival order.
+  logic [1:0]       sram_read;
+  logic [8:0]       read_address;
+  logic [1:0]       sram_write;
+  logic [1:0][8:0]  sram_address;
+  logic [1:0][63:0] sram_write_data;
+  logic [1:0][63:0] sram_write_mask;
+  logic [1:0][63:0] sram_read_data;
+
+  logic [1:0][2:0]  queue_count;
+  logic [1:0][1:0]  queue_head;
+  logic [1:0][QUEUE_DEPTH-1:0][8:0]  queue_address;
+  logic [1:0][QUEUE_DEPTH-1:0][1:0]  queue_lane;
+  logic [1:0][QUEUE_DEPTH-1:0][19:0] queue_sample;
+  logic [1:0][QUEUE_DEPTH-1:0]       queue_valid;
+  logic [1:0][2:0]  queue_count_next;
+  logic [1:0]       queue_clk;
+
+  logic [8:0]  arrival_address;
+  logic [1:0]  arrival_lane;
+
+  assign arrival_address = {arrival_channel_q[2:0], write_word[arrival_channel_q]};
+  assign arrival_lane = write_lane[arrival_channel_q];
+
+  for (genvar f = 0; f < 2; f++) begin : g_queue
+    logic arrival_here;
+    logic bypass;
+    logic enqueue;
+    logic dequeue;
+    logic [8:0]  write_address;
+    logic [1:0]  write_lane_index;
+    logic [19:0] write_sample;
+
+    assign arrival_here = arrival_valid_q & arrival_store & (arrival_channel_q[3] == 1'(f));
+    assign bypass = arrival_here & (queue_count[f] == 3'd0) & ~sram_read[f];
+    assign enqueue = arrival_here & ~bypass;
+    assign dequeue = (queue_count[f] != 3'd0) & ~sram_read[f];
+
+    assign sram_write[f] = bypass | dequeue;
+    assign write_address = dequeue ? queue_address[f][queue_head[f]] : arrival_address;
+    assign write_lane_index = dequeue ? queue_lane[f][queue_head[f]] : arrival_lane;
+    assign write_sample = dequeue ? queue_sample[f][queue_head[f]] : arrival_sample_q;
+
+    assign sram_address[f] = sram_read[f] ? read_address : write_address;
+    assign sram_write_data[f] = {4'd0, write_sample, write_sample, write_sample};
+
+    always_comb begin
+      case (write_lane_index)
+        2'd0: sram_write_mask[f] = {44'd0, 20'hfffff};
+        2'd1: sram_write_mask[f] = {24'd0, 20'hfffff, 20'd0};
+        default: sram_write_mask[f] = {4'd0, 20'hfffff, 40'd0};
+      endcase
+    end
+
+    logic [2:0] count_q;
+    logic [1:0] head_q;
+    logic [1:0] tail_q;
+    logic [QUEUE_DEPTH-1:0] valid_q;
+    logic [QUEUE_DEPTH-1:0][8:0]  address_q;
+    logic [QUEUE_DEPTH-1:0][1:0]  lane_q;
+    logic [QUEUE_DEPTH-1:0][19:0] sample_q;
+
+    assign queue_count_next[f] = count_q + {2'd0, enqueue} - {2'd0, dequeue};
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        count_q <= 3'd0;
+        head_q <= 2'd0;
+        tail_q <= 2'd0;
+        valid_q <= '0;
+      end else begin
+        count_q <= queue_count_next[f];
+        if (dequeue) begin
+          head_q <= head_q + 2'd1;
+          valid_q[head_q] <= 1'b0;
+        end
+        if (enqueue) begin
+          tail_q <= tail_q + 2'd1;
+          valid_q[tail_q] <= 1'b1;
+        end
+      end
+    end
+
+    dfe_clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (enqueue | core_reset),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk[f])
+    );
+
+    always_ff @(posedge queue_clk[f]) begin
+      if (core_reset) begin
+        address_q <= '0;
+        lane_q <= '0;
+        sample_q <= '0;
+      end else begin
+        address_q[tail_q] <= arrival_address;
+        lane_q[tail_q] <= arrival_lane;
+        sample_q[tail_q] <= arrival_sample_q;
+      end
+    end
+
+    assign queue_count[f] = count_q;
+    assign queue_head[f] = head_q;
+    assign queue_valid[f] = valid_q;
+    assign queue_address[f] = address_q;
+    assign queue_lane[f] = lane_q;
+    assign queue_sample[f] = sample_q;
+  end
+
+  // Pending writes by channel, for the chunk readiness check
+  always_comb begin
+    write_pending = 16'd0;
+    for (int f = 0; f < 2; f++) begin
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        if (queue_valid[f][e]) begin
+          write_pending[{1'(f), queue_address[f][e][8:6]}] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // SAMPLE READY
+  // Ready is registered, so it counts a sample still in flight toward either
+  // queue and falls once three writes wait on one SRAM. It uses the first
+  // reset register to rise at the edge at which the core leaves reset.
+  logic smp_ready_q;
+  logic queue_room;
+
+  assign queue_room = (queue_count_next[0] + {2'd0, smp_ready_q} <= 3'd3)
+                    & (queue_count_next[1] + {2'd0, smp_ready_q} <= 3'd3);
+
+  always_ff @(posedge clk) begin
+    smp_ready_q <= ~(core_reset & reset_stage) & queue_room;
+  end
+
+  assign smp_ready = smp_ready_q;
+
+  // SRAMS
+  dfe_sram_512x64 u_f0 (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (sram_read[0] | sram_write[0]),
+    .write      (sram_write[0]),
+    .address    (sram_address[0]),
+    .write_data (sram_write_data[0]),
+    .write_mask (sram_write_mask[0]),
+    .read_data  (sram_read_data[0])
+  );
+
+  dfe_sram_512x64 u_f1 (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (sram_read[1] | sram_write[1]),
+    .write      (sram_write[1]),
+    .address    (sram_address[1]),
+    .write_data (sram_write_data[1]),
+    .write_mask (sram_write_mask[1]),
+    .read_data  (sram_read_data[1])
+  );
+
+  // FEEDER
+  // Items of up to three samples pass the issue register, the read register
+  // and the word register before they enter the prefetch buffer.
+  logic [2:0] lead_left;
+  logic [6:0] stored_left;
+  logic [2:0] trail_left;
+  logic [5:0] feed_word;
+  logic [1:0] feed_lane;
+
+  logic [7:0] start_position;
+  logic [7:0] start_word;
+  logic [1:0] start_lane;
+
+  logic       issue;
+  logic [1:0] issue_count;
+  logic [1:0] issue_first_lane;
+  logic       issue_zero;
+  logic [2:0] lane_room;
+
+  logic       item_valid;
+  logic       item_zero;
+  logic       item_sram;
+  logic [1:0] item_count;
+  logic [1:0] item_first_lane;
+
+  logic       read_valid;
+  logic       read_zero;
+  logic       read_sram;
+  logic [1:0] read_count;
+  logic [1:0] read_first_lane;
+
+  logic        word_valid;
+  logic        word_zero;
+  logic [1:0]  word_count;
+  logic [1:0]  word_first_lane;
+  logic [59:0] word_data;
+  logic        word_clk;
+
+  logic [3:0] in_flight;
+  logic [7:0] stream_left;
+  logic [3:0] buffer_count_q;
+
+  assign feed_idle = ~feed_active;
+
+  // Start position, back from the chunk base, as word and lane
+  always_comb begin
+    if (chunk_base[feed_channel] < {5'd0, feed_back}) begin
+      start_position = chunk_base[feed_channel] + CHANNEL_SAMPLES - {5'd0, feed_back};
+    end else begin
+      start_position = chunk_base[feed_channel] - {5'd0, feed_back};
+    end
+    start_word = 8'((16'(start_position) * 16'd171) >> 9);   // a third of the position, for 0 to 191
+    start_lane = 2'(start_position - {start_word[6:0], 1'b0} - start_word);
+  end
+
+  // Issue one item while the buffer has room for it
+  assign in_flight = {2'd0, item_valid ? item_count : 2'd0}
+                   + {2'd0, read_valid ? read_count : 2'd0}
+                   + {2'd0, word_valid ? word_count : 2'd0};
+  assign lane_room = 3'd3 - {1'b0, feed_lane};
+
+  always_comb begin
+    issue = 1'b0;
+    issue_zero = 1'b1;
+    issue_count = 2'd0;
+    issue_first_lane = 2'd0;
+    if (feed_active) begin
+      if (lead_left != 3'd0) begin
+        issue_count = (lead_left > 3'd3) ? 2'd3 : lead_left[1:0];
+      end else if (stored_left != 7'd0) begin
+        issue_zero = 1'b0;
+        issue_first_lane = feed_lane;
+        issue_count = ({4'd0, lane_room} > stored_left) ? stored_left[1:0] : lane_room[1:0];
+      end else if (trail_left != 3'd0) begin
+        issue_count = (trail_left > 3'd3) ? 2'd3 : trail_left[1:0];
+      end
+      issue = (issue_count != 2'd0)
+            & ({1'b0, buffer_count_q} + {1'b0, in_flight} + {3'd0, issue_count} <= 5'(BUFFER_DEPTH));
+    end
+  end
+
+  assign stream_left = {5'd0, lead_left} + {1'b0, stored_left} + {5'd0, trail_left};
+  assign stream_done = issue & (stream_left == {6'd0, issue_count});
+  assign feed_ending = feed_active & (stream_left <= 8'd6);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      feed_active <= 1'b0;
+      lead_left <= 3'd0;
+      stored_left <= 7'd0;
+      trail_left <= 3'd0;
+      feed_word <= 6'd0;
+      feed_lane <= 2'd0;
+      stream_channel <= 4'd0;
+      stream_release <= 7'd0;
+    end else if (feed_start & feed_idle) begin
+      feed_active <= 1'b1;
+      lead_left <= feed_lead;
+      stored_left <= feed_stored;
+      trail_left <= feed_trail;
+      feed_word <= start_word[5:0];
+      feed_lane <= start_lane;
+      stream_channel <= feed_channel;
+      stream_release <= feed_release;
+    end else if (issue) begin
+      if (stream_done) begin
+        feed_active <= 1'b0;
+      end
+      if (lead_left != 3'd0) begin
+        lead_left <= lead_left - {1'b0, issue_count};
+      end else if (stored_left != 7'd0) begin
+        stored_left <= stored_left - {5'd0, issue_count};
+        feed_word <= feed_word + 6'd1;
+        feed_lane <= 2'd0;
+      end else begin
+        trail_left <= trail_left - {1'b0, issue_count};
+      end
+    end
+  end
+
+  // Issue register drives the SRAM read at the next edge
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      item_valid <= 1'b0;
+      item_zero <= 1'b1;
+      item_sram <= 1'b0;
+      item_count <= 2'd0;
+      item_first_lane <= 2'd0;
+      read_address <= 9'd0;
+    end else begin
+      item_valid <= issue;
+      item_zero <= issue_zero;
+      item_sram <= stream_channel[3];
+      item_count <= issue_count;
+      item_first_lane <= issue_first_lane;
+      read_address <= {stream_channel[2:0], feed_word};
+    end
+  end
+
+  assign sram_read[0] = item_valid & ~item_zero & ~item_sram;
+  assign sram_read[1] = item_valid & ~item_zero & item_sram;
+
+  // Read register marks the cycle in which A_DOUT holds the word
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      read_valid <= 1'b0;
+      read_zero <= 1'b1;
+      read_sram <= 1'b0;
+      read_count <= 2'd0;
+      read_first_lane <= 2'd0;
+    end else begin
+      read_valid <= item_valid;
+      read_zero <= item_zero;
+      read_sram <= item_sram;
+      read_count <= item_count;
+      read_first_lane <= item_first_lane;
+    end
+  end
+
+  // Word register takes A_DOUT straight from the pins
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      word_valid <= 1'b0;
+      word_zero <= 1'b1;
+      word_count <= 2'd0;
+      word_first_lane <= 2'd0;
+    end else begin
+      word_valid <= read_valid;
+      word_zero <= read_zero;
+      word_count <= read_count;
+      word_first_lane <= read_first_lane;
+    end
+  end
+
+  dfe_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      ((read_valid & ~read_zero) | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (core_reset) begin
+      word_data <= 60'd0;
+    end else begin
+      word_data <= read_sram ? sram_read_data[1][59:0] : sram_read_data[0][59:0];
+    end
+  end
+
+  // PREFETCH BUFFER
+  logic [BUFFER_DEPTH-1:0][19:0] buffer_entry;
+  logic [2:0][19:0] push_sample;
+  logic [3:0] push_count;
+  logic [3:0] pop_count;
+  logic [3:0] fill_point;
+  logic       buffer_clk;
+
+  assign push_count = word_valid ? {2'd0, word_count} : 4'd0;
+  assign pop_count = {3'd0, buffer_pop};
+  assign fill_point = buffer_count_q - pop_count;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      case (2'(word_first_lane + 2'(k)))
+        2'd0: push_sample[k] = word_data[19:0];
+        2'd1: push_sample[k] = word_data[39:20];
+        default: push_sample[k] = word_data[59:40];
+      endcase
+      if (word_zero) begin
+        push_sample[k] = 20'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      buffer_count_q <= 4'd0;
+    end else begin
+      buffer_count_q <= fill_point + push_count;
+    end
+  end
+
+  dfe_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (buffer_pop | word_valid | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    if (core_reset) begin
+      buffer_entry <= '0;
+    end else begin
+      for (int e = 0; e < BUFFER_DEPTH; e++) begin
+        if ((4'(e) >= fill_point) & (4'(e) < fill_point + push_count)) begin
+          case (2'(4'(e) - fill_point))
+            2'd0: buffer_entry[e] <= push_sample[0];
+            2'd1: buffer_entry[e] <= push_sample[1];
+            default: buffer_entry[e] <= push_sample[2];
+          endcase
+        end else if (buffer_pop & (e < BUFFER_DEPTH - 1)) begin
+          buffer_entry[e] <= buffer_entry[(e + 1) % BUFFER_DEPTH];
+        end
+      end
+    end
+  end
+
+  assign buffer_count = buffer_count_q;
+  assign buffer_sample = buffer_entry[0];
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      assert (!(buffer_pop && buffer_count_q == 4'd0));
+      assert (queue_count[0] <= 3'(QUEUE_DEPTH) && queue_count[1] <= 3'(QUEUE_DEPTH));
+    end
+  end
+
+endmodule

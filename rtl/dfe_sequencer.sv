@@ -1,0 +1,969 @@
+// Descriptor intake, channel contexts, chunk scheduling and the channel switch sequence.
+module dfe_sequencer
+  import dfe_pkg::*;
+#(
+  parameter int FFE_TAPS = 6
+) (
+  input  logic         clk,
+  input  logic         core_reset,
+  input  logic         scan_en,
+
+  input  logic         dsc_valid,
+  output logic         dsc_ready,
+  input  logic [31:0]  dsc_data,
+
+  input  logic         arrival_valid,
+  input  logic [3:0]   arrival_channel,
+  output logic         arrival_store,
+  input  logic [15:0]  channel_full,
+  input  logic [15:0]  write_pending,
+  output logic         empty_request,
+  output logic [3:0]   empty_channel,
+
+  input  logic         feed_idle,
+  input  logic         feed_ending,
+  output logic         feed_start,
+  output logic [3:0]   feed_channel,
+  output logic [2:0]   feed_back,
+  output logic [2:0]   feed_lead,
+  output logic [6:0]   feed_stored,
+  output logic [2:0]   feed_trail,
+  output logic [6:0]   feed_advance,
+  output logic [6:0]   feed_release,
+  input  logic [3:0]   buffer_count,
+  output logic         buffer_pop,
+
+  input  logic [2:0]   ctrl_cursor,
+  input  logic [3:0]   mu_train,
+  input  logic [3:0]   mu_track,
+  input  logic [15:0]  chan_enable,
+  input  logic [255:0] preamble,
+  input  logic         init_busy,
+  output logic [15:0]  overflow_event,
+  output logic         invalid_event,
+  output logic         framing_event,
+  output logic         discard_event,
+
+  input  logic         advance,
+  output logic         f1_shift,
+  output logic         f1_main,
+  output symbol_tag_t  f1_tag,
+  output logic         sw_write_back,
+  output logic [8:0]   sw_write_modem,
+  output logic         sw_read,
+  output logic [8:0]   sw_read_modem,
+  output logic         sw_load,
+  output logic         sw_load_default,
+  output logic         sw_first_chunk,
+  output logic [2:0]   cursor,
+  output logic [1:0]   chunk_modulation,
+  output logic         coef_allow,
+
+  output logic         abort_request,
+  output logic [3:0]   abort_channel,
+  output logic         abort_started,
+  input  logic         abort_done
+);
+
+  localparam int PRIMING = FFE_TAPS - 1;
+  localparam logic [2:0] LAST_TAP = 3'(FFE_TAPS - 1);
+  localparam logic [2:0] START_GAP = 3'(7 - PRIMING);   // advancing edges after the last main shift before priming
+
+  // CURSOR
+  logic [2:0] cursor_clamped;
+
+  assign cursor_clamped = (ctrl_cursor > LAST_TAP) ? LAST_TAP : ctrl_cursor;
+
+  // CONTEXT STATE
+  // Each channel holds its current burst and one pending burst. A burst is
+  // good when its descriptor passed the checks; bad bursts only claim samples.
+  logic [15:0]        current_exists;
+  logic [15:0]        current_good;
+  logic [15:0][8:0]   current_modem;
+  logic [15:0][1:0]   current_modulation;
+  logic [15:0][7:0]   current_preamble;
+  logic [15:0]        current_default;
+  logic [15:0][15:0]  current_length;
+  logic [15:0][15:0]  current_claimed;
+  logic [15:0][10:0]  current_chunk_next;   // one more than the chunks already issued
+  logic [15:0]        pending_exists;
+  logic [15:0]        pending_good;
+  logic [15:0][8:0]   pending_modem;
+  logic [15:0][15:0]  pending_length;
+  logic [15:0][15:0]  pending_claimed;
+
+  logic [15:0] close_flag;    // the channel's bursts end once no chunk of it is in flight
+  logic [15:0] close_words;   // they end with aborted energy words
+  logic [15:0] enabled;
+
+  assign enabled = chan_enable & ~close_flag;
+
+  // DESCRIPTOR BOUNDARY
+  logic        beat_valid;
+  logic [31:0] beat_data;
+  logic        dsc_ready_q;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      beat_valid <= 1'b0;
+      beat_data <= 32'd0;
+    end else begin
+      beat_valid <= dsc_valid & dsc_ready_q;
+      if (dsc_valid & dsc_ready_q) begin
+        beat_data <= dsc_data;
+      end
+    end
+  end
+
+  // DESCRIPTOR FRAMING
+  logic        first_valid;
+  logic [23:0] first_data;    // bits 30:7 of the first beat
+  logic        beat_complete;
+  logic        form;
+
+  logic        head_valid;
+  logic        head_good;
+  logic [8:0]  head_modem;
+  logic [3:0]  head_channel;
+  logic [1:0]  head_modulation;
+  logic [7:0]  head_preamble;
+  logic        head_default;
+  logic [15:0] head_length;
+  logic [15:0] head_claimed;
+  logic        head_leaves;
+
+  assign beat_complete = beat_valid & ~beat_data[31] & first_valid;
+  assign form = beat_complete;
+  assign framing_event = beat_valid & (beat_data[31] ? first_valid : ~first_valid);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      first_valid <= 1'b0;
+      first_data <= 24'd0;
+    end else if (beat_valid) begin
+      first_valid <= beat_data[31];
+      if (beat_data[31]) begin
+        first_data <= beat_data[30:7];
+      end
+    end
+  end
+
+  // DESCRIPTOR CHECKS
+  logic [8:0]  new_modem;
+  logic [3:0]  new_channel;
+  logic [1:0]  new_modulation;
+  logic [7:0]  new_preamble;
+  logic        new_default;
+  logic [15:0] new_length;
+  logic        new_conflict;
+  logic        new_good;
+
+  logic        live_valid;
+  logic [3:0]  live_channel;
+  logic [8:0]  live_modem;
+  logic        next_valid;
+  logic [3:0]  next_channel;
+  logic [8:0]  next_modem;
+  logic        write_back_pending;
+  logic [3:0]  write_back_channel;
+  logic [8:0]  write_back_modem;
+
+  assign new_modem = first_data[23:15];
+  assign new_channel = first_data[14:11];
+  assign new_modulation = first_data[10:9];
+  assign new_preamble = first_data[8:1];
+  assign new_default = first_data[0];
+  assign new_length = beat_data[15:0];
+
+  // A modem is live while any burst of another channel that uses its word has
+  // not ended, including chunks already issued and a write-back still due.
+  always_comb begin
+    new_conflict = 1'b0;
+    for (int ch = 0; ch < 16; ch++) begin
+      if (4'(ch) != new_channel) begin
+        if (current_exists[ch] & current_good[ch] & (current_modem[ch] == new_modem)) begin
+          new_conflict = 1'b1;
+        end
+        if (pending_exists[ch] & pending_good[ch] & (pending_modem[ch] == new_modem)) begin
+          new_conflict = 1'b1;
+        end
+      end
+    end
+    if (head_valid & head_good & (head_channel != new_channel) & (head_modem == new_modem)) begin
+      new_conflict = 1'b1;
+    end
+    if (live_valid & (live_channel != new_channel) & (live_modem == new_modem)) begin
+      new_conflict = 1'b1;
+    end
+    if (next_valid & (next_channel != new_channel) & (next_modem == new_modem)) begin
+      new_conflict = 1'b1;
+    end
+    if (write_back_pending & (write_back_channel != new_channel) & (write_back_modem == new_modem)) begin
+      new_conflict = 1'b1;
+    end
+  end
+
+  assign new_good = (new_modulation != 2'd3)
+                  & (new_length != 16'd0)
+                  & (new_preamble <= 8'd128)
+                  & ({8'd0, new_preamble} <= new_length)
+                  & ~new_conflict;
+
+  assign invalid_event = form & enabled[new_channel] & ~new_good;
+
+  // INSTALL
+  // A descriptor goes straight into a free burst slot of its channel, or else
+  // waits in the head register. Once the bursts ahead of it have all of their
+  // samples, the head already claims its channel's samples.
+  logic        direct_install;
+  logic        head_load;
+  logic        head_install;
+  logic        head_clear;
+  logic        claim_head;
+  logic        overflow;
+  logic        head_clk;
+  logic        install_valid;
+  logic [3:0]  install_channel;
+  logic        install_good;
+  logic [8:0]  install_modem;
+  logic [1:0]  install_modulation;
+  logic [7:0]  install_preamble;
+  logic        install_default;
+  logic [15:0] install_length;
+  logic [15:0] install_claimed;
+
+  assign direct_install = form & enabled[new_channel]
+                        & (~current_exists[new_channel] | ~pending_exists[new_channel]);
+  assign head_load = form & enabled[new_channel] & ~direct_install;
+  assign head_install = head_valid & ~close_flag[head_channel]
+                      & (~current_exists[head_channel] | ~pending_exists[head_channel]);
+  assign head_leaves = head_install | head_clear;
+
+  assign install_valid = direct_install | head_install;
+  assign install_channel = direct_install ? new_channel : head_channel;
+  assign install_good = direct_install ? new_good : head_good;
+  assign install_modem = direct_install ? new_modem : head_modem;
+  assign install_modulation = direct_install ? new_modulation : head_modulation;
+  assign install_preamble = direct_install ? new_preamble : head_preamble;
+  assign install_default = direct_install ? new_default : head_default;
+  assign install_length = direct_install ? new_length : head_length;
+  assign install_claimed = direct_install ? 16'd0 : head_claimed + {15'd0, claim_head & ~overflow};
+
+  dfe_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load | claim_head | head_leaves | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (core_reset) begin
+      head_valid <= 1'b0;
+      head_good <= 1'b0;
+      head_modem <= 9'd0;
+      head_channel <= 4'd0;
+      head_modulation <= 2'd0;
+      head_preamble <= 8'd0;
+      head_default <= 1'b0;
+      head_length <= 16'd0;
+      head_claimed <= 16'd0;
+    end else if (head_load) begin
+      head_valid <= 1'b1;
+      head_good <= new_good;
+      head_modem <= new_modem;
+      head_channel <= new_channel;
+      head_modulation <= new_modulation;
+      head_preamble <= new_preamble;
+      head_default <= new_default;
+      head_length <= new_length;
+      head_claimed <= 16'd0;
+    end else if (head_leaves) begin
+      head_valid <= 1'b0;
+    end else if (claim_head) begin
+      head_claimed <= head_claimed + 16'd1;
+    end
+  end
+
+  // DESCRIPTOR READY
+  // Ready is registered and falls while a descriptor waits in the head. A
+  // descriptor is then never complete while the head is taken, so its burst
+  // claims every sample that arrives after its second beat.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      dsc_ready_q <= 1'b0;
+    end else begin
+      dsc_ready_q <= ~init_busy & ~head_load & ~(head_valid & ~head_leaves);
+    end
+  end
+
+  assign dsc_ready = dsc_ready_q;
+
+  // SAMPLE CLAIMS
+  // A sample goes to the oldest burst of its channel that is still owed samples.
+  logic       arrival_enabled;
+  logic       claim_current;
+  logic       claim_pending;
+  logic       claim_any;
+  logic       claim_good;
+  logic [15:0] current_owed;
+  logic [15:0] pending_owed;
+  logic        head_owed;
+
+  for (genvar ch = 0; ch < 16; ch++) begin : g_owed
+    assign current_owed[ch] = current_exists[ch] & (current_claimed[ch] != current_length[ch]);
+    assign pending_owed[ch] = pending_exists[ch] & (pending_claimed[ch] != pending_length[ch]);
+  end
+
+  assign head_owed = head_valid & (head_claimed != head_length);
+  assign arrival_enabled = arrival_valid & enabled[arrival_channel];
+  assign claim_current = arrival_enabled & current_owed[arrival_channel];
+  assign claim_pending = arrival_enabled & ~current_owed[arrival_channel] & pending_owed[arrival_channel];
+  assign claim_head = arrival_enabled & ~current_owed[arrival_channel] & ~pending_owed[arrival_channel]
+                    & head_owed & (head_channel == arrival_channel);
+  assign claim_any = claim_current | claim_pending | claim_head;
+
+  always_comb begin
+    if (claim_current) begin
+      claim_good = current_good[arrival_channel];
+    end else if (claim_pending) begin
+      claim_good = pending_good[arrival_channel];
+    end else begin
+      claim_good = head_good;
+    end
+  end
+
+  assign overflow = claim_any & claim_good & channel_full[arrival_channel];
+  assign arrival_store = claim_any & claim_good & ~channel_full[arrival_channel];
+  assign discard_event = arrival_enabled & ~(claim_any & claim_good);
+
+  always_comb begin
+    overflow_event = 16'd0;
+    overflow_event[arrival_channel] = overflow;
+  end
+
+  // CHUNK READINESS
+  // A chunk may start once every sample it reads is in the SRAM. Up to four
+  // claimed samples of a channel can still wait in the write queue, so a
+  // channel with queued writes needs eight samples of margin.
+  logic [15:0] chunk_ready;
+  logic [15:0] in_flight;
+
+  for (genvar ch = 0; ch < 16; ch++) begin : g_ready
+    logic [16:0] need;
+    logic [16:0] need_margin;
+    logic        enough;
+    logic        enough_margin;
+
+    assign need = {current_chunk_next[ch], 3'd0, cursor_clamped};
+    assign need_margin = {current_chunk_next[ch], 3'd1, cursor_clamped};
+    assign enough = ({1'b0, current_claimed[ch]} >= need);
+    assign enough_margin = ({1'b0, current_claimed[ch]} >= need_margin);
+
+    assign in_flight[ch] = (live_valid & (live_channel == 4'(ch)))
+                         | (next_valid & (next_channel == 4'(ch)))
+                         | (write_back_pending & (write_back_channel == 4'(ch)));
+
+    assign chunk_ready[ch] = current_exists[ch] & current_good[ch] & enabled[ch]
+                           & (enough_margin
+                              | (enough & ~write_pending[ch])
+                              | (~current_owed[ch] & ~write_pending[ch]));
+  end
+
+  // ROUND-ROBIN SELECTION
+  logic        select;
+  logic [3:0]  select_channel;
+  logic [3:0]  last_channel;
+  logic        next_fed;
+  logic        cleanup_active;
+  logic [3:0]  cleanup_channel;
+
+  always_comb begin
+    select_channel = last_channel;
+    select = 1'b0;
+    for (int step = 16; step >= 1; step--) begin
+      if (chunk_ready[4'(last_channel + 4'(step))]) begin
+        select_channel = 4'(last_channel + 4'(step));
+        select = 1'b1;
+      end
+    end
+    select = select & ~next_valid & (feed_idle | feed_ending) & ~init_busy;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      last_channel <= 4'd15;
+    end else if (select) begin
+      last_channel <= select_channel;
+    end
+  end
+
+  // CHUNK PARAMETERS
+  // Chunk q of L symbols shifts x(64q + c - N + 1) to x(64q + L - 1 + c).
+  // Positions before the burst become leading zeros, positions past its end
+  // trailing zeros, and the rest is read from the FIFO.
+  logic [9:0]  chunk_index;
+  logic [15:0] remaining;
+  logic        chunk_last;
+  logic [6:0]  chunk_length;
+  logic [2:0]  prime_back;
+  logic [2:0]  lead_zeros;
+  logic [2:0]  trail_zeros;
+  logic [6:0]  stored_samples;
+  logic [6:0]  release_samples;
+  logic [6:0]  train_count;
+  logic [7:0]  select_preamble;
+
+  assign chunk_index = 10'(current_chunk_next[select_channel] - 11'd1);
+  assign remaining = current_length[select_channel] - {chunk_index, 6'd0};
+  assign chunk_last = (remaining <= 16'd64);
+  assign chunk_length = chunk_last ? remaining[6:0] : 7'd64;
+  assign prime_back = 3'(PRIMING) - cursor_clamped;
+  assign lead_zeros = (chunk_index == 10'd0) ? prime_back : 3'd0;
+  assign select_preamble = current_preamble[select_channel];
+
+  always_comb begin
+    if (chunk_last) begin
+      trail_zeros = cursor_clamped;
+    end else if (remaining < 16'd64 + {13'd0, cursor_clamped}) begin
+      trail_zeros = 3'(16'd64 + {13'd0, cursor_clamped} - remaining);
+    end else begin
+      trail_zeros = 3'd0;
+    end
+
+    if (chunk_index == 10'd0) begin
+      train_count = (select_preamble > 8'd64) ? 7'd64 : select_preamble[6:0];
+    end else if ((chunk_index == 10'd1) & (select_preamble > 8'd64)) begin
+      train_count = 7'(select_preamble - 8'd64);
+    end else begin
+      train_count = 7'd0;
+    end
+  end
+
+  assign stored_samples = 7'(PRIMING) + chunk_length - {4'd0, lead_zeros} - {4'd0, trail_zeros};
+  assign release_samples = (chunk_last ? chunk_length : 7'(64 - PRIMING))
+                         + ((chunk_index == 10'd0) ? 7'd0 : 7'(PRIMING));
+
+  // NEXT CHUNK
+  logic        next_clk;
+  logic [1:0]  next_modulation;
+  logic        next_default;
+  logic        next_first;
+  logic        next_last;
+  logic [6:0]  next_length;
+  logic [6:0]  next_train;
+  logic        next_upper;       // the chunk lies in preamble symbols 64 to 127
+  logic [2:0]  next_cursor;
+  logic [3:0]  next_mu_train;
+  logic [3:0]  next_mu_track;
+  logic [2:0]  next_back;
+  logic [2:0]  next_lead;
+  logic [6:0]  next_stored;
+  logic [2:0]  next_trail;
+  logic [6:0]  next_advance;
+  logic [6:0]  next_release;
+  logic        start_now;
+
+  assign feed_start = next_valid & ~next_fed;
+  assign feed_channel = next_channel;
+  assign feed_back = next_back;
+  assign feed_lead = next_lead;
+  assign feed_stored = next_stored;
+  assign feed_trail = next_trail;
+  assign feed_advance = next_advance;
+  assign feed_release = next_release;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      next_valid <= 1'b0;
+      next_fed <= 1'b0;
+    end else if (select) begin
+      next_valid <= 1'b1;
+      next_fed <= 1'b0;
+    end else begin
+      if (feed_start & feed_idle) begin
+        next_fed <= 1'b1;
+      end
+      if (start_now & advance) begin
+        next_valid <= 1'b0;
+      end
+    end
+  end
+
+  dfe_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (select | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    if (core_reset) begin
+      next_channel <= 4'd0;
+      next_modem <= 9'd0;
+      next_modulation <= 2'd0;
+      next_default <= 1'b0;
+      next_first <= 1'b0;
+      next_last <= 1'b0;
+      next_length <= 7'd0;
+      next_train <= 7'd0;
+      next_upper <= 1'b0;
+      next_cursor <= 3'd0;
+      next_mu_train <= 4'd0;
+      next_mu_track <= 4'd0;
+      next_back <= 3'd0;
+      next_lead <= 3'd0;
+      next_stored <= 7'd0;
+      next_trail <= 3'd0;
+      next_advance <= 7'd0;
+      next_release <= 7'd0;
+    end else begin
+      next_channel <= select_channel;
+      next_modem <= current_modem[select_channel];
+      next_modulation <= current_modulation[select_channel];
+      next_default <= current_default[select_channel];
+      next_first <= (chunk_index == 10'd0);
+      next_last <= chunk_last;
+      next_length <= chunk_length;
+      next_train <= train_count;
+      next_upper <= (chunk_index == 10'd1);
+      next_cursor <= cursor_clamped;
+      next_mu_train <= mu_train;
+      next_mu_track <= mu_track;
+      next_back <= (chunk_index == 10'd0) ? 3'd0 : prime_back;
+      next_lead <= lead_zeros;
+      next_stored <= stored_samples;
+      next_trail <= trail_zeros;
+      next_advance <= chunk_length;
+      next_release <= release_samples;
+    end
+  end
+
+  // LIVE CHUNK
+  // The live chunk shifts its priming samples and then one main sample per
+  // symbol. Every step here moves only at an edge with advance high.
+  logic        live_main;         // 0 while priming
+  logic [2:0]  prime_left;
+  logic [5:0]  symbol;
+  logic [1:0]  live_modulation;
+  logic        live_default;
+  logic        live_first;
+  logic        live_last;
+  logic [6:0]  live_length;
+  logic [6:0]  live_train;
+  logic [2:0]  live_cursor;
+  logic [3:0]  live_mu_train;
+  logic [3:0]  live_mu_track;
+  logic [127:0] live_preamble;
+  logic        live_clk;
+  logic        preamble_clk;
+  logic [2:0]  gap;               // advancing edges since the last main shift, saturating
+  logic [2:0]  quiet;             // cycles with coef_allow low, saturating
+  logic        chunk_end;
+  logic        main_step;
+
+  assign start_now = ~live_valid & next_valid & next_fed & (gap >= START_GAP)
+                   & (buffer_count >= 4'd3) & (quiet >= 3'd4);
+  assign main_step = live_valid & live_main;
+  assign chunk_end = main_step & ({1'b0, symbol} == live_length - 7'd1);
+
+  assign f1_shift = start_now | live_valid;
+  assign f1_main = main_step;
+  assign buffer_pop = advance & f1_shift;
+
+  // The last priming shift carries the read and the first main shift the load.
+  // Priming starts 7 - N + 1 advancing edges after the last main shift at the
+  // earliest, so the write-back falls at +6, the read at +7 and the load at +8.
+  assign sw_read = live_valid & ~live_main & (prime_left == 3'd1);
+  assign sw_read_modem = live_modem;
+  assign sw_load = main_step & (symbol == 6'd0);
+  assign sw_load_default = live_default & live_first;
+  assign sw_first_chunk = live_first;
+  assign sw_write_back = write_back_pending & (gap == 3'd5);
+  assign sw_write_modem = write_back_modem;
+  assign cursor = live_valid ? live_cursor : cursor_clamped;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      live_valid <= 1'b0;
+      live_main <= 1'b0;
+      prime_left <= 3'd0;
+      symbol <= 6'd0;
+      gap <= 3'd7;
+      write_back_pending <= 1'b0;
+      write_back_channel <= 4'd0;
+      write_back_modem <= 9'd0;
+      chunk_modulation <= 2'd0;
+    end else if (advance) begin
+      if (start_now) begin
+        live_valid <= 1'b1;
+        live_main <= 1'b0;
+        prime_left <= 3'(PRIMING - 1);
+        symbol <= 6'd0;
+      end else if (live_valid & ~live_main) begin
+        prime_left <= prime_left - 3'd1;
+        if (prime_left == 3'd1) begin
+          live_main <= 1'b1;
+        end
+      end else if (main_step) begin
+        symbol <= symbol + 6'd1;
+        if (chunk_end) begin
+          live_valid <= 1'b0;
+        end
+      end
+
+      if (sw_load) begin
+        chunk_modulation <= live_modulation;
+      end
+
+      if (chunk_end) begin
+        gap <= 3'd0;
+        write_back_pending <= 1'b1;
+        write_back_channel <= live_channel;
+        write_back_modem <= live_modem;
+      end else begin
+        if (gap != 3'd7) begin
+          gap <= gap + 3'd1;
+        end
+        if (sw_write_back) begin
+          write_back_pending <= 1'b0;
+        end
+      end
+    end
+  end
+
+  dfe_clock_gate u_live_gate (
+    .clk         (clk),
+    .enable      ((start_now & advance) | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (live_clk)
+  );
+
+  always_ff @(posedge live_clk) begin
+    if (core_reset) begin
+      live_channel <= 4'd0;
+      live_modem <= 9'd0;
+      live_modulation <= 2'd0;
+      live_default <= 1'b0;
+      live_first <= 1'b0;
+      live_last <= 1'b0;
+      live_length <= 7'd0;
+      live_train <= 7'd0;
+      live_cursor <= 3'd0;
+      live_mu_train <= 4'd0;
+      live_mu_track <= 4'd0;
+    end else begin
+      live_channel <= next_channel;
+      live_modem <= next_modem;
+      live_modulation <= next_modulation;
+      live_default <= next_default;
+      live_first <= next_first;
+      live_last <= next_last;
+      live_length <= next_length;
+      live_train <= next_train;
+      live_cursor <= next_cursor;
+      live_mu_train <= next_mu_train;
+      live_mu_track <= next_mu_track;
+    end
+  end
+
+  // The preamble bits of the chunk's 64 symbols are taken when priming starts
+  // and shift out two a symbol.
+  dfe_clock_gate u_preamble_gate (
+    .clk         (clk),
+    .enable      ((advance & (start_now | main_step)) | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (preamble_clk)
+  );
+
+  always_ff @(posedge preamble_clk) begin
+    if (core_reset) begin
+      live_preamble <= 128'd0;
+    end else if (start_now) begin
+      live_preamble <= next_upper ? preamble[255:128] : preamble[127:0];
+    end else begin
+      live_preamble <= {2'd0, live_preamble[127:2]};
+    end
+  end
+
+  // SYMBOL TAG
+  logic training;
+
+  assign training = ({1'b0, symbol} < live_train);
+
+  always_comb begin
+    f1_tag.channel = live_channel;
+    f1_tag.modulation = live_modulation;
+    f1_tag.training = training;
+    f1_tag.preamble_negative_q = live_preamble[1];
+    f1_tag.preamble_negative_i = live_preamble[0];
+    f1_tag.first_of_burst = live_first & (symbol == 6'd0);
+    f1_tag.last_of_burst = live_last & chunk_end;
+    f1_tag.mu_shift = training ? live_mu_train : live_mu_track;
+  end
+
+  // COEFFICIENT ACCESS WINDOW
+  // The equalizer may start an AXI coefficient access while coef_allow is
+  // high and finish it within four cycles, so every switch operation follows
+  // at least four cycles with coef_allow low.
+  logic want_quiet;
+  logic coef_allow_q;
+
+  assign want_quiet = next_valid | write_back_pending
+                    | (live_valid & (~live_main | (symbol == 6'd0)
+                                     | (live_length - {1'b0, symbol} <= 7'd8)));
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      coef_allow_q <= 1'b0;
+      quiet <= 3'd0;
+    end else begin
+      coef_allow_q <= ~want_quiet;
+      if (coef_allow_q) begin
+        quiet <= 3'd0;
+      end else if (quiet != 3'd7) begin
+        quiet <= quiet + 3'd1;
+      end
+    end
+  end
+
+  assign coef_allow = coef_allow_q;
+
+  // CHANNEL CLOSING
+  // An overflow or a cleared enable closes the channel. Its chunk in flight
+  // completes, then its bursts end, with aborted energy words after an overflow.
+  logic [15:0] close_needed;
+  logic [15:0] cleanup_wanted;
+  logic [1:0]  cleanup_step;     // current, pending, head, clear
+  logic        cleanup_item;
+  logic        cleanup_clear;
+  logic [3:0]  cleanup_pick;
+
+  for (genvar ch = 0; ch < 16; ch++) begin : g_close
+    assign close_needed[ch] = ~chan_enable[ch]
+                            & (current_exists[ch] | (head_valid & (head_channel == 4'(ch))));
+    assign cleanup_wanted[ch] = close_flag[ch] & ~in_flight[ch];
+  end
+
+  always_comb begin
+    cleanup_pick = 4'd0;
+    for (int ch = 15; ch >= 0; ch--) begin
+      if (cleanup_wanted[ch]) begin
+        cleanup_pick = 4'(ch);
+      end
+    end
+  end
+
+  always_comb begin
+    case (cleanup_step)
+      2'd0: cleanup_item = current_exists[cleanup_channel] & current_good[cleanup_channel];
+      2'd1: cleanup_item = pending_exists[cleanup_channel] & pending_good[cleanup_channel];
+      2'd2: cleanup_item = head_valid & head_good & (head_channel == cleanup_channel);
+      default: cleanup_item = 1'b0;
+    endcase
+  end
+
+  assign abort_request = cleanup_active & close_words[cleanup_channel] & cleanup_item & (cleanup_step != 2'd3);
+  assign abort_channel = cleanup_channel;
+  assign abort_started = (cleanup_step == 2'd0) & (current_chunk_next[cleanup_channel] != 11'd1);
+  assign cleanup_clear = cleanup_active & (cleanup_step == 2'd3);
+  assign head_clear = cleanup_clear & head_valid & (head_channel == cleanup_channel);
+  assign empty_request = cleanup_clear;
+  assign empty_channel = cleanup_channel;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      cleanup_active <= 1'b0;
+      cleanup_channel <= 4'd0;
+      cleanup_step <= 2'd0;
+      close_flag <= 16'd0;
+      close_words <= 16'd0;
+    end else begin
+      for (int ch = 0; ch < 16; ch++) begin
+        if (overflow_event[ch]) begin
+          close_flag[ch] <= 1'b1;
+          close_words[ch] <= 1'b1;
+        end else if (close_needed[ch]) begin
+          close_flag[ch] <= 1'b1;
+        end
+      end
+
+      if (!cleanup_active) begin
+        if (cleanup_wanted != 16'd0) begin
+          cleanup_active <= 1'b1;
+          cleanup_channel <= cleanup_pick;
+          cleanup_step <= 2'd0;
+        end
+      end else if (cleanup_clear) begin
+        cleanup_active <= 1'b0;
+        close_flag[cleanup_channel] <= 1'b0;
+        close_words[cleanup_channel] <= 1'b0;
+      end else if (!abort_request | abort_done) begin
+        cleanup_step <= cleanup_step + 2'd1;
+      end
+    end
+  end
+
+  // CONTEXT UPDATE
+  logic [15:0] context_clk;
+
+  for (genvar ch = 0; ch < 16; ch++) begin : g_context
+    logic hit_current;
+    logic hit_pending;
+    logic picked;
+    logic install;
+    logic current_ends;
+    logic clear;
+    logic context_enable;
+    logic [15:0] current_claimed_new;
+    logic [15:0] pending_claimed_new;
+
+    logic        current_exists_q;
+    logic        current_good_q;
+    logic [8:0]  current_modem_q;
+    logic [1:0]  current_modulation_q;
+    logic [7:0]  current_preamble_q;
+    logic        current_default_q;
+    logic [15:0] current_length_q;
+    logic [15:0] current_claimed_q;
+    logic [10:0] current_chunk_next_q;
+    logic        pending_exists_q;
+    logic        pending_good_q;
+    logic [8:0]  pending_modem_q;
+    logic [1:0]  pending_modulation_q;
+    logic [7:0]  pending_preamble_q;
+    logic        pending_default_q;
+    logic [15:0] pending_length_q;
+    logic [15:0] pending_claimed_q;
+
+    assign hit_current = claim_current & (arrival_channel == 4'(ch)) & ~overflow;
+    assign hit_pending = claim_pending & (arrival_channel == 4'(ch)) & ~overflow;
+    assign picked = select & (select_channel == 4'(ch));
+    assign install = install_valid & (install_channel == 4'(ch));
+    assign clear = cleanup_clear & (cleanup_channel == 4'(ch));
+
+    assign current_claimed_new = current_claimed_q + {15'd0, hit_current};
+    assign pending_claimed_new = pending_claimed_q + {15'd0, hit_pending};
+
+    // A good burst leaves its slot when its last chunk is issued, a bad one
+    // when it has claimed all of its samples.
+    assign current_ends = current_exists_q
+                        & ((picked & chunk_last)
+                           | (~current_good_q & (current_claimed_new == current_length_q)));
+
+    assign context_enable = hit_current | hit_pending | picked | install | clear
+                          | (current_exists_q & ~current_good_q & ~current_owed[ch])
+                          | core_reset;
+
+    dfe_clock_gate u_context_gate (
+      .clk         (clk),
+      .enable      (context_enable),
+      .test_enable (scan_en),
+      .gated_clk   (context_clk[ch])
+    );
+
+    always_ff @(posedge context_clk[ch]) begin
+      if (core_reset | clear) begin
+        current_exists_q <= 1'b0;
+        current_good_q <= 1'b0;
+        current_modem_q <= 9'd0;
+        current_modulation_q <= 2'd0;
+        current_preamble_q <= 8'd0;
+        current_default_q <= 1'b0;
+        current_length_q <= 16'd0;
+        current_claimed_q <= 16'd0;
+        current_chunk_next_q <= 11'd1;
+        pending_exists_q <= 1'b0;
+        pending_good_q <= 1'b0;
+        pending_modem_q <= 9'd0;
+        pending_modulation_q <= 2'd0;
+        pending_preamble_q <= 8'd0;
+        pending_default_q <= 1'b0;
+        pending_length_q <= 16'd0;
+        pending_claimed_q <= 16'd0;
+      end else if (current_ends) begin
+        current_chunk_next_q <= 11'd1;
+        if (pending_exists_q) begin
+          current_exists_q <= 1'b1;
+          current_good_q <= pending_good_q;
+          current_modem_q <= pending_modem_q;
+          current_modulation_q <= pending_modulation_q;
+          current_preamble_q <= pending_preamble_q;
+          current_default_q <= pending_default_q;
+          current_length_q <= pending_length_q;
+          current_claimed_q <= pending_claimed_new;
+          pending_exists_q <= install;
+          pending_good_q <= install_good;
+          pending_modem_q <= install_modem;
+          pending_modulation_q <= install_modulation;
+          pending_preamble_q <= install_preamble;
+          pending_default_q <= install_default;
+          pending_length_q <= install_length;
+          pending_claimed_q <= install_claimed;
+        end else begin
+          current_exists_q <= install;
+          current_good_q <= install_good;
+          current_modem_q <= install_modem;
+          current_modulation_q <= install_modulation;
+          current_preamble_q <= install_preamble;
+          current_default_q <= install_default;
+          current_length_q <= install_length;
+          current_claimed_q <= install_claimed;
+        end
+      end else begin
+        if (picked) begin
+          current_chunk_next_q <= current_chunk_next_q + 11'd1;
+        end
+        if (install & ~current_exists_q) begin
+          current_exists_q <= 1'b1;
+          current_good_q <= install_good;
+          current_modem_q <= install_modem;
+          current_modulation_q <= install_modulation;
+          current_preamble_q <= install_preamble;
+          current_default_q <= install_default;
+          current_length_q <= install_length;
+          current_claimed_q <= install_claimed;
+          current_chunk_next_q <= 11'd1;
+        end else begin
+          current_claimed_q <= current_claimed_new;
+        end
+        if (install & current_exists_q) begin
+          pending_exists_q <= 1'b1;
+          pending_good_q <= install_good;
+          pending_modem_q <= install_modem;
+          pending_modulation_q <= install_modulation;
+          pending_preamble_q <= install_preamble;
+          pending_default_q <= install_default;
+          pending_length_q <= install_length;
+          pending_claimed_q <= install_claimed;
+        end else begin
+          pending_claimed_q <= pending_claimed_new;
+        end
+      end
+    end
+
+    assign current_exists[ch] = current_exists_q;
+    assign current_good[ch] = current_good_q;
+    assign current_modem[ch] = current_modem_q;
+    assign current_modulation[ch] = current_modulation_q;
+    assign current_preamble[ch] = current_preamble_q;
+    assign current_default[ch] = current_default_q;
+    assign current_length[ch] = current_length_q;
+    assign current_claimed[ch] = current_claimed_q;
+    assign current_chunk_next[ch] = current_chunk_next_q;
+    assign pending_exists[ch] = pending_exists_q;
+    assign pending_good[ch] = pending_good_q;
+    assign pending_modem[ch] = pending_modem_q;
+    assign pending_length[ch] = pending_length_q;
+    assign pending_claimed[ch] = pending_claimed_q;
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      assert (!(advance && f1_shift && buffer_count == 4'd0));
+      assert (!(pending_exists != 16'd0 && (pending_exists & ~current_exists) != 16'd0));
+      assert (!(form && head_valid && !head_leaves));
+    end
+  end
+
+endmodule
