@@ -201,9 +201,11 @@ from edge 0, which registers a chunk's last decision:
      - F2, F3 and L of the next chunk's first symbol
 
 The switch latency is 5 edges against the limit of 6. When no chunk is ready,
-edge 4 waits for one. The next chunk's first decision comes 8 cycles after the
-last one, so a full chunk takes 72 cycles and the block sustains
-64/72 x 115 MHz = 102.2 Msym/s when chunks are always ready. The 16 channels
+edge 4 waits for one. The next chunk's first decision comes 8 edges after the
+last one, leaving 7 cycles without a decision, so a full chunk takes 71 cycles
+and the block sustains 64/71 x 115 MHz = 103.7 Msym/s when chunks are always
+ready. The first main shift of the next chunk (F1) falls on edge 5, together
+with the load. The 16 channels
 need 16 x 5.12 = 81.92 Msym/s. A burst's energy word goes out in the gap after
 its last decision.
 
@@ -222,7 +224,7 @@ core is in reset. A sample stays in the FIFO until the last chunk that reads it
 has read it; the N - 1 samples before the next chunk's start are kept for it.
 
 With descriptors in order of burst start, the descriptor at the head waits at
-most one round of chunks for a busy channel (16 x 72 = 1,152 cycles, 52 samples
+most one round of chunks for a busy channel (16 x 71 = 1,136 cycles, 51 samples
 of each channel at 5.12 Msym/s), and a channel's FIFO peaks near 130 of its 192
 samples (DR-7). Only a stalled output can fill it. A sample for a full FIFO
 disables its channel, sets its sticky overflow bit and aborts its bursts with a
