@@ -84,11 +84,17 @@ Adaptation
 
 The taps follow a sign-data LMS. With m = ``mu_train`` for a training symbol
 and ``mu_track`` otherwise, sgn(v) = +1 for v >= 0 and -1 below, and
-floor division for each component:
+round(g / 2^m) rounding each component to the nearest integer with ties away
+from zero (g itself when m is 0):
 
-- feed-forward tap i: g = e(k) conj(sgn(x(k + c - i))), w_i <- sat(w_i - floor(g / 2^m))
-- feedback tap j: g = e(k) conj(sgn(D(k - j))), b_j <- sat(b_j + floor(g / 2^m)),
+- feed-forward tap i: g = e(k) conj(sgn(x(k + c - i))), w_i <- sat(w_i - round(g / 2^m))
+- feedback tap j: g = e(k) conj(sgn(D(k - j))), b_j <- sat(b_j + round(g / 2^m)),
   skipped when D(k - j) is 0 (before the burst's start)
+
+The step is rounded, not truncated: a floor division turns every small
+negative g into -1, so each tap would drift by about half an LSB a symbol
+whatever m is, and at the tracking step size that drift outweighs the
+gradient and the equalizer diverges.
 
 where conj(sgn(v)) = sgn(Re v) - j sgn(Im v) and sat clamps to -2048 to 2047.
 A zero sample counts as positive, including the zeros outside the burst, so
