@@ -279,9 +279,9 @@ descriptor was transferred.
 A descriptor is invalid if its modulation is 3, its length is 0, its
 preamble is longer than 128 symbols or longer than the burst, or its modem
 index belongs to a burst of another channel that has not ended. An invalid
-descriptor adds one to ``CNT_INVALID``. It still claims ``length`` samples of
-its channel, which are dropped and added to ``CNT_DISCARD``. It produces no
-output word.
+descriptor adds one to ``CNT_INVALID``. It takes one of its channel's two burst
+slots like a valid one, and still claims ``length`` samples of its channel,
+which are dropped and added to ``CNT_DISCARD``. It produces no output word.
 
 Samples and descriptors of a disabled channel are accepted and dropped
 without being counted. A sample of an enabled channel that no burst claims is
@@ -483,17 +483,19 @@ with their outcome.
      - The descriptor waits at the head of the stream with ``dsc_ready`` low
        until the channel's current burst ends. Descriptors behind it wait too.
    * - Sample for a full channel FIFO (192 samples)
-     - The sample is dropped, the channel's enable bit is cleared, its
+     - The sample is dropped without being counted, the channel's enable bit is cleared, its
        ``overflow`` bit is set, and each of its bursts ends with an energy
        word with ``aborted`` set. A chunk already started completes first.
        The channel's FIFO is emptied.
    * - AXI coefficient access during a channel switch
      - It waits until the switch has written and read the SRAMs, and is then
-       carried out. Its result is the SRAM contents at that time.
+       carried out. Its result is the SRAM contents at that time. While no
+       chunk is ready the SRAMs are idle and the access is served at once.
    * - AXI write to the word of a modem whose chunk is in progress
      - The write is carried out and later overwritten by that chunk's
-       write-back. A read returns the word as written back at the end of
-       the modem's previous chunk.
+       write-back. A read returns the SRAM contents, which is the word as
+       last written by AXI or by a write-back, not the registers of the chunk
+       in progress.
    * - AXI write to ``CHAN_EN`` clearing a channel with a burst in progress
      - The chunk in progress completes. The channel's bursts then end with
        no further words, its FIFO is emptied, and later samples and
@@ -508,14 +510,17 @@ with their outcome.
      - The core, its registers and counters return to their reset values,
        every channel is disabled and all bursts and queued samples are
        forgotten. ``smp_ready``, ``dsc_ready`` and ``dec_valid`` are low
-       from the second rising edge of ``clk`` after ``rst_n`` is seen low
-       until the reset ends. A descriptor cut between its beats is dropped
+       after the second rising edge of ``clk`` that sees ``rst_n`` low, and
+       stay low until the reset ends. A descriptor cut between its beats is dropped
        and its second beat counts as a framing error.
    * - End of ``rst_n``
      - The core leaves reset on the second edge at which ``rst_n`` is seen
        high. It then writes the default word to all 512 modems, taking 512
        cycles, and ``init_busy`` is set. ``smp_ready`` rises when the core
-       leaves reset; ``dsc_ready`` when the initialisation ends.
+       leaves reset, two or three edges after the first edge that sees ``rst_n``
+       high; ``dsc_ready`` when the initialisation ends, 512 to 520 cycles
+       after the core leaves reset. ``STATUS.init_busy`` can be read as 1 only
+       by an access accepted before the reset.
    * - AXI access while the core is in reset or initialising
      - It is not accepted (``awready``, ``wready`` and ``arready`` low) until
        the initialisation ends. An access accepted before ``rst_n`` was
@@ -523,12 +528,12 @@ with their outcome.
        effect before the reset (and be cleared by it), after it, or both;
        every register write is idempotent, so these are the only outcomes.
    * - ``aresetn`` asserted
-     - The AXI interface returns to idle, and every AXI output is low from
-       the second rising edge of ``aclk`` after ``aresetn`` is seen low until
-       the reset ends. A transaction in progress is dropped without a
+     - The AXI interface returns to idle, and every AXI output is low after
+       the second rising edge of ``aclk`` that sees ``aresetn`` low, and stays
+       low until the reset ends. A transaction in progress is dropped without a
        response. A write in progress may or may not take effect. The core
        and its streams carry on unchanged.
    * - End of ``aresetn``
-     - The interface accepts requests from the second edge at which
-       ``aresetn`` is seen high, once the core has finished any access that
-       was in progress.
+     - The interface accepts requests from the second or third ``aclk`` edge
+       after the first edge that sees ``aresetn`` high, once the core has
+       finished any access that was in progress.
