@@ -519,8 +519,8 @@ with their outcome.
        cycles, and ``init_busy`` is set. ``smp_ready`` rises when the core
        leaves reset, two or three edges after the first edge that sees ``rst_n``
        high; ``dsc_ready`` when the initialisation ends, 512 to 520 cycles
-       after the core leaves reset. ``STATUS.init_busy`` can be read as 1 only
-       by an access accepted before the reset.
+       after the core leaves reset. Because AXI accesses wait for the end
+       of the initialisation, ``STATUS.init_busy`` always reads 0.
    * - AXI access while the core is in reset or initialising
      - It is not accepted (``awready``, ``wready`` and ``arready`` low) until
        the initialisation ends. An access accepted before ``rst_n`` was
