@@ -52,7 +52,9 @@
       "tb/fermont_dfe_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=converge",
@@ -64,8 +66,10 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=invalid",
-      "+test=registers"
-    ]
+      "+test=registers",
+      "+test=random +seed=1"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/dfe_model.sv",

@@ -1,0 +1,948 @@
+// The runs of the top-level testbench, chosen by +test.
+package dfe_bench_tests_pkg;
+  import dfe_tb_pkg::*;
+  import dfe_model_pkg::*;
+  import dfe_bench_env_pkg::*;
+
+  class dfe_bench_tests extends dfe_bench_env;
+
+    function new(virtual dfe_tb_if bus);
+      super.new(bus);
+    endfunction
+
+    // COMMON SET-UP
+    task start_traffic(logic [15:0] channels, logic [31:0] ctrl);
+      write_ctrl(ctrl);
+      write_preamble(random_preamble());
+      write_chan_en(channels);
+    endtask
+
+    // Lengths of one channel's bursts adding up to its total.
+    function void split_lengths(int total, int count, int low, int high, output int lengths[$]);
+      int left;
+      lengths.delete();
+      left = total;
+      for (int n = 0; n < count - 1; n++) begin
+        lengths.push_back(random.range(low, high));
+        left -= lengths[n];
+      end
+      lengths.push_back(left);
+    endfunction
+
+    // TEST: WORKLOAD
+    task test_workload();
+      int          lengths[CHANNELS][$];
+      int          position[CHANNELS];
+      int          burst_index[CHANNELS];
+      int          modem;
+      int          ch;
+      int          best;
+      int          length;
+      int          preamble;
+      int          modulation;
+      real         window_us;
+      real         rate;
+      real         offered;
+
+      start_traffic(16'hFFFF, CTRL_RESET);
+      for (int c = 0; c < CHANNELS; c++) begin
+        split_lengths(704, 3, 150, 300, lengths[c]);
+        position[c] = 0;
+        burst_index[c] = 0;
+      end
+
+      // Bursts go out in the order in which their channels reach them.
+      for (int n = 0; n < 3 * CHANNELS; n++) begin
+        best = -1;
+        for (int c = 0; c < CHANNELS; c++)
+          if (burst_index[c] < 3 && (best < 0 || position[c] < position[best]))
+            best = c;
+        ch = best;
+        length = lengths[ch][burst_index[ch]];
+        preamble = random.range(8, 64);
+        modulation = random.below(3);
+        modem = 16 * ch + ((burst_index[ch] == 2) ? 1 : 0);
+        void'(plan_burst(ch, modem, modulation, length, preamble, burst_index[ch] == 0));
+        position[ch] += length;
+        burst_index[ch]++;
+      end
+
+      measure_window = 1'b1;
+      wait_idle(40000);
+      check_counters("after the workload");
+      check_register(ADDR_STATUS, 32'h0, "STATUS after the workload");
+
+      if (!window_closed)
+        window_end = cycle;
+      window_us = real'(window_end - window_start) * period_ns / 1000.0;
+      rate = (window_us > 0.0) ? real'(window_decisions) / window_us : 0.0;
+      offered = (window_us > 0.0) ? real'(window_samples) / window_us : 0.0;
+      $display("window %0d to %0d cycles: %0d decisions, %0d samples offered (%.2f Msym/s)",
+               window_start, window_end, window_decisions, window_samples, offered);
+      $display("%0d channel switches measured with the next chunk ready and dec_ready high", gaps_counted);
+      require(window_open && window_end - window_start > 5000, "a measured window of 5000 cycles");
+      require(gaps_counted > 50, "50 measured channel switches");
+      if (offered < 88.0)
+        fail($sformatf("workload offered %.2f Msym/s in the window, below 88", offered));
+      $display("FIGURE symbol_rate_msps %.2f", rate);
+      $display("FIGURE switch_cycles %0d", gap_max - 3);
+      $display("FIGURE window_start_ns %.1f", real'(window_start) * period_ns);
+      $display("FIGURE window_end_ns %.1f", real'(window_end) * period_ns);
+      require(words_checked > 10000, "10000 words");
+    endtask
+
+    // TEST: CONVERGE
+    // The error energy must fall by itself, whatever the model says.
+    task check_convergence(burst_record b, bit check_ratio);
+      longint first_energy;
+      longint last_energy;
+      int     symbol_errors;
+      int     last_start;
+      first_energy = 0;
+      last_energy = 0;
+      symbol_errors = 0;
+      last_start = b.length - CHUNK;
+      for (int k = 0; k < CHUNK; k++)
+        first_energy += word_energy(b.received[k]);
+      for (int k = last_start; k < b.length; k++) begin
+        last_energy += word_energy(b.received[k]);
+        if (int'(b.received[k][20:18]) != b.symbol_code_i[k] ||
+            int'(b.received[k][23:21]) != b.symbol_code_q[k])
+          symbol_errors++;
+      end
+      $display("burst %0d: error energy %0d in the first chunk, %0d in the last, %0d wrong decisions in the last",
+               b.id, first_energy, last_energy, symbol_errors);
+      independent_checks++;
+      if (symbol_errors > 0)
+        fail($sformatf("burst %0d: %0d wrong decisions in the last chunk", b.id, symbol_errors));
+      if (last_energy > 64 * CHUNK)
+        fail($sformatf("burst %0d: last chunk error energy %0d above %0d", b.id, last_energy, 64 * CHUNK));
+      if (check_ratio) begin
+        if (first_energy < 100 * CHUNK)
+          fail($sformatf("burst %0d: first chunk error energy %0d too small to judge convergence",
+                         b.id, first_energy));
+        if (last_energy * 8 >= first_energy)
+          fail($sformatf("burst %0d: last chunk error energy %0d not below 1/8 of the first (%0d)",
+                         b.id, last_energy, first_energy));
+      end
+    endtask
+
+    task test_converge();
+      burst_record first;
+      burst_record second;
+      start_traffic(16'h0008, CTRL_RESET);
+      first = plan_burst(3, 40, 0, 640, 128, 1'b1);
+      second = plan_burst(3, 40, 1, 384, 32, 1'b0);
+      wait_idle(6000);
+      if (!first.finished || !second.finished) begin
+        fail("converge bursts did not finish");
+        return;
+      end
+      check_convergence(first, 1'b1);
+      check_convergence(second, 1'b0);
+      check_coef_word(40, "after convergence");
+      require(words_checked == 1026, "1026 words");
+    endtask
+
+    // TEST: BACKPRESSURE
+    int  used_modems[$];
+    bit  axi_traffic_stop = 1'b0;
+
+    task coefficient_reader();
+      int          modem;
+      int          half;
+      logic [31:0] value;
+      bit [319:0]  word;
+      bit          checkable;
+      while (!axi_traffic_stop) begin
+        modem = used_modems[random.below(used_modems.size())];
+        half = random.below(10);
+        checkable = modem_live[modem] == 0 && modem_known[modem];
+        word = modem_word[modem];
+        coef_select(modem, half);
+        axi_read(ADDR_COEF_DATA, value);
+        if (checkable && modem_live[modem] == 0) begin
+          register_checks++;
+          if (value !== word[32 * half +: 32])
+            fail($sformatf("idle modem %0d half %0d reads %h, expected %h", modem, half, value,
+                           word[32 * half +: 32]));
+        end
+      end
+    endtask
+
+    task test_backpressure();
+      int channels[6] = '{0, 3, 6, 9, 12, 15};
+      int modem;
+      int length;
+      bit [319:0] word;
+
+      start_traffic(16'b1001_0010_0100_1001, CTRL_RESET);
+      used_modems.delete();
+      for (int round = 0; round < 2; round++)
+        foreach (channels[n]) begin
+          modem = 200 + 4 * n + round;
+          used_modems.push_back(modem);
+          length = random.range(230, 330);
+          void'(plan_random_burst(channels[n], modem, length, 0, 40, round == 0));
+        end
+      used_modems.push_back(199);
+
+      // ready dropped around every chunk end, then random ready on all three
+      dec_ready_mode = READY_SWEEP;
+      axi_ready_percent = 60;
+      axi_traffic_stop = 1'b0;
+      fork
+        begin
+          wait_decisions(decisions_total + 1000, 8000);
+          dec_ready_mode = READY_RANDOM;
+          dec_ready_percent = 55;
+          wait_idle(20000);
+          axi_traffic_stop = 1'b1;
+        end
+        coefficient_reader();
+      join
+      dec_ready_mode = READY_ALWAYS;
+
+      for (int round = 0; round < 2; round++)
+        foreach (channels[n]) begin
+          modem = 200 + 4 * n + round;
+          length = random.range(64, 140);
+          void'(plan_random_burst(channels[n], modem, length, 0, 40, 1'b0));
+        end
+      dec_ready_mode = READY_RANDOM;
+      dec_ready_percent = 30;
+      wait_idle(20000);
+      dec_ready_mode = READY_ALWAYS;
+      axi_ready_percent = 100;
+
+      foreach (used_modems[n])
+        check_coef_word(used_modems[n], "after backpressure");
+      check_counters("after backpressure");
+      $display("%0d ready drops placed around chunk ends", sweep_anchors);
+      require(sweep_anchors >= 32, "32 ready drops around chunk ends");
+      require(words_checked > 3000, "3000 words");
+    endtask
+
+    // TEST: INDEPENDENCE
+    function bit same_words(burst_record a, burst_record b);
+      if (a.received.size() != b.received.size())
+        return 1'b0;
+      foreach (a.received[n])
+        if (a.received[n] !== b.received[n])
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    task test_independence();
+      int          channels[4] = '{1, 6, 9, 14};
+      burst_record reference[$];
+      burst_record phase_bursts[3][$];
+      burst_record b;
+      int          compared;
+      int          modulation;
+
+      start_traffic(16'h4242, CTRL_RESET);
+
+      // the bursts under test, made once
+      foreach (channels[n]) begin
+        modulation = random.below(3);
+        b = new_burst(BURST_VALID, channels[n], 100 + n, modulation, 150 + 7 * n,
+                      random.range(10, 50), 1'b1);
+        make_symbols(b);
+        transmit(b);
+        reference.push_back(b);
+        modulation = random.below(3);
+        b = new_burst(BURST_VALID, channels[n], 100 + n, modulation, 97 + 11 * n,
+                      random.range(0, 30), 1'b0);
+        make_symbols(b);
+        transmit(b);
+        reference.push_back(b);
+      end
+
+      for (int phase = 0; phase < 3; phase++) begin
+        if (phase == 0) begin
+          write_chan_en(16'h4242);
+          foreach (channels[n])
+            channel_interval[channels[n]] = 9.0;
+        end else begin
+          write_chan_en(16'hFFFF);
+          foreach (channels[n])
+            channel_interval[channels[n]] = 0.0;
+          for (int ch = 0; ch < CHANNELS; ch++)
+            if (ch != 1 && ch != 6 && ch != 9 && ch != 14)
+              void'(plan_random_burst(ch, 300 + 16 * phase + ch, 192, 0, 40, 1'b1));
+        end
+        if (phase == 2) begin
+          dec_ready_mode = READY_RANDOM;
+          dec_ready_percent = 65;
+        end
+        foreach (channels[n])
+          channel_due[channels[n]] = real'(cycle);
+        foreach (reference[n]) begin
+          b = copy_burst(reference[n]);
+          expect_burst(b);
+          queue_burst(b);
+          phase_bursts[phase].push_back(b);
+        end
+        wait_idle(20000);
+        dec_ready_mode = READY_ALWAYS;
+      end
+
+      compared = 0;
+      for (int phase = 1; phase < 3; phase++)
+        foreach (reference[n]) begin
+          if (!same_words(phase_bursts[phase][n], phase_bursts[0][n]))
+            fail($sformatf("burst %0d gives other words in phase %0d than under light load",
+                           n, phase));
+          compared++;
+        end
+      independent_checks += compared;
+      check_counters("after independence");
+      require(compared == 16, "16 burst comparisons");
+      require(words_checked > 3000, "3000 words");
+    endtask
+
+    // TEST: HISTORY
+    task test_history();
+      burst_record first;
+      burst_record second;
+      burst_record third;
+      burst_record fourth;
+
+      start_traffic(16'h0220, CTRL_RESET);
+
+      // three bursts of modem 77 back to back, ending on the outer corner
+      first = plan_burst(5, 77, 2, 200, 32, 1'b1, 7);
+      second = plan_burst(5, 77, 0, 150, 40, 1'b0, 4);
+      // modem 77 named on channel 9 while it is live on channel 5
+      void'(plan_other(BURST_INVALID, 9, 77, 1, 100, 10));
+      third = plan_burst(5, 77, 1, 130, 20, 1'b0);
+      wait_idle(8000);
+      check_counters("after the shared modem");
+      check_coef_word(77, "after three bursts");
+
+      // modem 77 moves to channel 9 once its bursts have ended
+      fourth = plan_burst(9, 77, 2, 120, 16, 1'b0);
+      wait_idle(4000);
+      check_coef_word(77, "after the move to channel 9");
+      check_counters("at the end");
+      require(first.finished && second.finished && third.finished && fourth.finished,
+              "four bursts of modem 77");
+    endtask
+
+    // TEST: OVERFLOW
+    task test_overflow();
+      burst_record victim;
+      burst_record others[$];
+      logic [31:0] value;
+      longint      start;
+
+      start_traffic(16'h000F, CTRL_RESET);
+      victim = plan_burst(0, 10, 2, 700, 16, 1'b1);
+      for (int ch = 1; ch < 4; ch++)
+        others.push_back(plan_random_burst(ch, 10 + ch, 320, 0, 30, 1'b1));
+      wait_decisions(200, 4000);
+
+      // stall the output and load only channel 0
+      dec_ready_mode = READY_HOLD;
+      for (int ch = 1; ch < 4; ch++)
+        channel_hold[ch] = 1'b1;
+      sample_cap[0] = 100000;
+      overflow_allowed[0] = 1'b1;
+      start = cycle;
+      value = '0;
+      while (value[0] !== 1'b1) begin
+        axi_read(ADDR_STATUS, value);
+        if (cycle - start > 3000) begin
+          fail("STATUS.overflow of channel 0 not set after 3000 stalled cycles");
+          end_run();
+        end
+      end
+      $display("overflow after %0d samples of the victim burst", victim.samples_sent);
+      check_register(ADDR_STATUS, 32'h1, "STATUS after the overflow");
+      check_register(ADDR_CHAN_EN, 32'h0000_000E, "CHAN_EN after the overflow");
+
+      // the rest of the victim's samples go to a disabled channel
+      while (victim.samples_sent < victim.length)
+        next_cycle();
+      wait_cycles(20);
+      dec_ready_mode = READY_ALWAYS;
+      for (int ch = 1; ch < 4; ch++)
+        channel_hold[ch] = 1'b0;
+      sample_cap[0] = 150;
+      wait_idle(8000);
+      if (!victim.aborted)
+        fail("victim burst ended without an aborted energy word");
+
+      // sticky bit, cleared by a one only
+      check_register(ADDR_STATUS, 32'h1, "STATUS after the stall");
+      axi_write(ADDR_STATUS, 32'h0000_FFFE);
+      check_register(ADDR_STATUS, 32'h1, "STATUS after writing zero to bit 0");
+      axi_write(ADDR_STATUS, 32'h0000_0001);
+      check_register(ADDR_STATUS, 32'h0, "STATUS after writing one to bit 0");
+      axi_read(ADDR_CNT_DISCARD, value);
+      $display("CNT_DISCARD after the overflow: %0d", value);
+      if (value > 1)
+        fail($sformatf("CNT_DISCARD %0d after the overflow: samples of a disabled channel counted", value));
+      check_register(ADDR_CNT_INVALID, 32'h0, "CNT_INVALID after the overflow");
+
+      // re-enabled at a burst boundary
+      overflow_allowed[0] = 1'b0;
+      write_chan_en(16'h000F);
+      void'(plan_burst(0, 10, 1, 200, 24, 1'b1));
+      void'(plan_burst(0, 14, 0, 150, 0, 1'b0));
+      void'(plan_burst(2, 12, 2, 150, 8, 1'b0));
+      wait_idle(6000);
+      check_coef_word(14, "after re-enabling");
+      check_register(ADDR_STATUS, 32'h0, "STATUS at the end");
+      foreach (others[n])
+        require(others[n].finished, "other channels' bursts");
+      require(bursts_aborted == 1, "one aborted burst");
+    endtask
+
+    // TEST: SHORT BURSTS
+    task test_short_bursts();
+      int lengths[$];
+      int total;
+      int modem;
+      int length;
+
+      start_traffic(16'hFFFF, CTRL_RESET);
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        channel_interval[ch] = 1000.0 / (5.12 * period_ns);
+        channel_due[ch] = real'(cycle);
+      end
+
+      // the other fifteen channels carry long bursts in real time
+      for (int ch = 1; ch < CHANNELS; ch++) begin
+        length = random.range(200, 260);
+        void'(plan_random_burst(ch, 32 + ch, length, 0, 32, 1'b1));
+      end
+
+      // channel 0 carries back-to-back short bursts of one modem and some of others
+      lengths = '{1, 2, 3, 5, 8, 13, 16, 20, 4, 24, 7, 30, 9, 12, 6, 18};
+      total = 0;
+      foreach (lengths[n]) begin
+        modem = (n % 3 == 0) ? 60 : 61 + n;
+        void'(plan_random_burst(0, modem, lengths[n], 0, lengths[n], n == 0 || modem != 60));
+        total += lengths[n];
+      end
+      wait_idle(12000);
+      check_counters("after short bursts");
+      check_register(ADDR_STATUS, 32'h0, "STATUS after short bursts");
+      $display("longest descriptor wait %0d cycles, largest lag of a channel behind real time %.0f cycles",
+               descriptor_wait_max, channel_lag[0]);
+      if (descriptor_wait_max > 16 * 72 + 72)
+        fail($sformatf("a descriptor waited %0d cycles, above one round of chunks",
+                       descriptor_wait_max));
+      check_coef_word(60, "after short bursts");
+      require(bursts_finished == 31, "31 bursts");
+    endtask
+
+    // TEST: CORE RESET
+    task test_core_reset();
+      axi_request  id_request;
+      axi_request  status_request;
+      burst_record alone;
+      logic [31:0] value;
+
+      start_traffic(16'h00FF, 32'h0000_0953);
+      for (int ch = 0; ch < 8; ch++)
+        for (int n = 0; n < 2; n++)
+          void'(plan_random_burst(ch, 8 * ch + n, 300, 0, 40, 1'b1));
+      wait_descriptors_sent(2000);
+      wait_decisions(600, 6000);
+
+      // a descriptor cut by the reset after its first beat
+      queue_raw_beats(first_beat(100, 2, 1, 4, 1'b1), 1);
+      wait_descriptors_sent(2000);
+
+      // a read accepted before the reset, answered after the initialisation
+      rready_hold = 1'b1;
+      id_request = queue_read(ADDR_ID);
+      while (id_request.accept_cycle < 0)
+        next_cycle();
+
+      dec_ready_mode = READY_HOLD;
+      wait_cycles(4);
+      core_reset_assert();
+      wait_cycles(3);
+      core_state_after_reset();
+      wait_cycles(5);
+
+      // every port offered a transfer in the first cycle after the reset
+      core_reset_release();
+      queue_raw_beats(second_beat(4), 1);
+      alone = queue_samples_alone(0, 1);
+      status_request = queue_read(ADDR_STATUS);
+      rready_hold = 1'b0;
+      wait_cycles(3);
+      dec_ready_mode = READY_ALWAYS;
+      wait_core_ready(2000);
+      check_reset_timing("core reset");
+
+      wait_request(id_request);
+      register_checks++;
+      if (id_request.rdata !== id_value)
+        fail($sformatf("ID read across the core reset returned %h", id_request.rdata));
+      wait_request(status_request);
+      register_checks++;
+      if (status_request.rdata !== 32'h0)
+        fail($sformatf("STATUS read right after the initialisation returned %h", status_request.rdata));
+
+      wait_descriptors_sent(100);
+      while (alone.sample_cycle.size() == 0)
+        next_cycle();
+      expected_framing = 1;
+      check_counters("after the core reset");
+      check_register(ADDR_CTRL, CTRL_RESET, "CTRL after the core reset");
+      check_register(ADDR_CHAN_EN, 32'h0, "CHAN_EN after the core reset");
+      check_register(ADDR_STATUS, 32'h0, "STATUS after the core reset");
+      check_register(ADDR_COEF_ADDR, 32'h0, "COEF_ADDR after the core reset");
+      for (int r = 0; r < 8; r++)
+        check_register(ADDR_PREAMBLE0 + 12'(4 * r), 32'h0, "PREAMBLE after the core reset");
+      check_coef_word(9, "after the core reset");
+      check_coef_word(511, "after the core reset");
+
+      // exact traffic afterwards, on words the sweep wrote
+      start_traffic(16'h00FF, CTRL_RESET);
+      for (int ch = 0; ch < 8; ch++)
+        void'(plan_random_burst(ch, 8 * ch + 1, 160, 0, 40, 1'b0));
+      wait_idle(6000);
+      check_counters("after traffic following the core reset");
+      require(bursts_finished >= 8, "8 bursts after the reset");
+    endtask
+
+    // TEST: AXI RESET
+    task axi_reset_pulse(int edges);
+      next_aclk_cycle();
+      vif.aresetn = 1'b0;
+      axi_master_drop();
+      repeat (edges)
+        next_aclk_cycle();
+    endtask
+
+    // Release aresetn with a read already on offer, then check it is served.
+    task axi_release_with_read(logic [11:0] addr, logic [31:0] expected, string name);
+      axi_request request;
+      vif.aresetn = 1'b1;
+      request = queue_read(addr);
+      axi_start_read();
+      wait_request(request);
+      register_checks++;
+      if (request.rdata !== expected)
+        fail($sformatf("%s read in the first cycle after aresetn returned %h, expected %h", name,
+                       request.rdata, expected));
+    endtask
+
+    task test_axi_reset();
+      bit [255:0]  preamble;
+      axi_request  request;
+      logic [31:0] value;
+
+      start_traffic(16'h00FF, 32'h0000_0A63);
+      preamble = cfg_preamble;
+      for (int ch = 0; ch < 8; ch++)
+        for (int n = 0; n < 2; n++)
+          void'(plan_random_burst(ch, 8 * ch + n, 260, 40, 120, n == 0));
+      wait_decisions(300, 6000);
+
+      // idle interface
+      axi_reset_pulse(4);
+      axi_release_with_read(ADDR_CTRL, 32'h0000_0A63, "CTRL");
+
+      // write accepted, response held back
+      bready_hold = 1'b1;
+      request = queue_write(ADDR_COEF_ADDR, 32'h0000_1234, 4'hF);
+      while (!(aw_done && w_done))
+        next_cycle();
+      wait_cycles(6);
+      axi_reset_pulse(4);
+      bready_hold = 1'b0;
+      vif.aresetn = 1'b1;
+      wait_cycles(4);
+      axi_read(ADDR_COEF_ADDR, value);
+      register_checks++;
+      if (value !== 32'h0 && value !== 32'h1234)
+        fail($sformatf("COEF_ADDR reads %h after a write cut by aresetn", value));
+      if (request.dropped !== 1'b1)
+        fail("write cut by aresetn was answered");
+
+      // read of the coefficient SRAM accepted, response held back
+      coef_select(3, 2);
+      rready_hold = 1'b1;
+      request = queue_read(ADDR_COEF_DATA);
+      while (request.accept_cycle < 0)
+        next_cycle();
+      wait_cycles(2);
+      axi_reset_pulse(4);
+      rready_hold = 1'b0;
+      axi_release_with_read(ADDR_CHAN_EN, 32'h0000_00FF, "CHAN_EN");
+
+      // write on offer, not yet accepted
+      void'(queue_write(ADDR_PREAMBLE0, preamble[31:0], 4'hF));
+      next_aclk_cycle();
+      next_aclk_cycle();
+      vif.aresetn = 1'b0;
+      axi_master_drop();
+      repeat (4)
+        next_aclk_cycle();
+      axi_release_with_read(ADDR_PREAMBLE0, preamble[31:0], "PREAMBLE0");
+
+      // configuration kept, traffic exact
+      check_register(ADDR_CTRL, 32'h0000_0A63, "CTRL after aresetn");
+      check_register(ADDR_CHAN_EN, 32'h0000_00FF, "CHAN_EN after aresetn");
+      for (int r = 0; r < 8; r++)
+        check_register(ADDR_PREAMBLE0 + 12'(4 * r), preamble[32 * r +: 32], "PREAMBLE after aresetn");
+      wait_idle(8000);
+      check_counters("after aresetn");
+      require(bursts_finished == 16, "16 bursts");
+    endtask
+
+    // TEST: INVALID DESCRIPTORS
+    task test_invalid();
+      start_traffic(16'h003F, CTRL_RESET);
+
+      void'(queue_samples_alone(0, 10));
+      void'(plan_burst(0, 20, 2, 100, 20, 1'b1));
+      void'(plan_other(BURST_INVALID, 0, 30, 3, 40, 0));
+      void'(plan_burst(1, 21, 0, 80, 10, 1'b1));
+      void'(plan_other(BURST_INVALID, 1, 31, 1, 0, 0));
+      void'(plan_burst(1, 22, 1, 70, 0, 1'b1));
+      void'(plan_other(BURST_INVALID, 2, 32, 1, 200, 130));
+      void'(plan_burst(2, 23, 1, 60, 12, 1'b1));
+      void'(plan_other(BURST_INVALID, 3, 33, 0, 30, 50));
+      void'(plan_burst(3, 24, 0, 90, 30, 1'b1));
+      void'(plan_burst(4, 300, 2, 260, 16, 1'b1));
+
+      // a second beat alone
+      queue_raw_beats(second_beat(5), 1);
+      expected_framing++;
+
+      // modem 300 is live on channel 4
+      void'(plan_other(BURST_INVALID, 5, 300, 0, 60, 0));
+
+      // a first beat followed by another first beat
+      queue_raw_beats(first_beat(301, 5, 0, 0, 1'b1), 1);
+      expected_framing++;
+      void'(plan_burst(5, 25, 2, 70, 8, 1'b1));
+
+      // a disabled channel drops everything without counting
+      void'(plan_other(BURST_IGNORED, 6, 26, 0, 50, 0));
+
+      void'(plan_burst(0, 20, 1, 90, 0, 1'b0));
+      void'(queue_samples_alone(1, 25));
+
+      wait_idle(10000);
+      check_counters("after invalid descriptors");
+      require(expected_invalid == 5 && expected_discard == 365 && expected_framing == 2,
+              "the planned counts");
+
+      // each counter clears on any write, whatever the data and strobes
+      axi_write(ADDR_CNT_INVALID, 32'hFFFF_FFFF, 4'h0);
+      expected_invalid = 0;
+      check_counters("after clearing CNT_INVALID");
+      axi_write(ADDR_CNT_FRAMING, 32'h0, 4'hF);
+      expected_framing = 0;
+      check_counters("after clearing CNT_FRAMING");
+      axi_write(ADDR_CNT_DISCARD, 32'h0000_1234, 4'h2);
+      expected_discard = 0;
+      check_counters("after clearing CNT_DISCARD");
+      check_coef_word(300, "after invalid descriptors");
+      require(bursts_finished == 8, "8 valid bursts");
+    endtask
+
+    // TEST: REGISTERS
+    // Bursts of three symbols whose taps are known exactly, checked by the bench
+    // itself as well as against the model.
+    task slicer_burst(int modulation, int modem, int main_tap, int preamble_length,
+                                int values_i[3], int values_q[3]);
+      burst_record b;
+      bit [319:0]  word;
+      int          z_i;
+      int          z_q;
+      int          code_i;
+      int          code_q;
+      int          e_i;
+      int          e_q;
+      logic [31:0] expected;
+      longint      sum;
+
+      if (main_tap != 1024) begin
+        word = '0;
+        word[24 * cursor_used() +: 12] = 12'(main_tap);
+        coef_write_word(modem, word);
+      end
+      b = new_burst(BURST_VALID, 2, modem, modulation, 3, preamble_length, main_tap == 1024);
+      for (int k = 0; k < 3; k++) begin
+        b.sample_i.push_back(values_i[k]);
+        b.sample_q.push_back(values_q[k]);
+      end
+      expect_burst(b);
+      queue_burst(b);
+      wait_idle(2000);
+
+      sum = 0;
+      for (int k = 0; k < 3; k++) begin
+        z_i = round_half_away(longint'(main_tap) * values_i[k]);
+        z_q = round_half_away(longint'(main_tap) * values_q[k]);
+        if (k < preamble_length) begin
+          code_i = preamble_code(modulation, k, 1'b0);
+          code_q = preamble_code(modulation, k, 1'b1);
+        end else begin
+          code_i = slice_code(modulation, z_i);
+          code_q = slice_code(modulation, z_q);
+        end
+        e_i = saturate(z_i - code_level(modulation, code_i), -128, 127);
+        e_q = saturate(z_q - code_level(modulation, code_q), -128, 127);
+        sum += e_i * e_i + e_q * e_q;
+        expected = '0;
+        expected[30] = (k == 0);
+        expected[29] = (k == 2);
+        expected[28:25] = 4'd2;
+        expected[24] = (k < preamble_length);
+        expected[23:21] = 3'(code_q);
+        expected[20:18] = 3'(code_i);
+        expected[17:16] = 2'(modulation);
+        expected[15:8] = 8'(e_q);
+        expected[7:0] = 8'(e_i);
+        independent_checks++;
+        if (b.received.size() < 3 || b.received[k] !== expected)
+          fail($sformatf("slicer: modulation %0d tap %h samples %0d,%0d: word %h, expected %h", modulation,
+                         main_tap, values_i[k], values_q[k],
+                         (b.received.size() > k) ? b.received[k] : 32'hx, expected));
+      end
+      if (b.received.size() < 4 || b.received[3] !== energy_word(1'b0, 2, sum))
+        fail($sformatf("slicer: modulation %0d energy word wrong", modulation));
+    endtask
+
+    task test_registers();
+      logic [31:0] value;
+      logic [31:0] pattern;
+      logic [31:0] mask;
+      logic [3:0]  strobe;
+      bit [319:0]  word;
+      burst_record live;
+      burst_record b;
+      int          unmapped[8] = '{'h01C, 'h028, 'h02C, 'h03C, 'h060, 'h100, 'h800, 'hFFC};
+
+      // reset values
+      check_register(ADDR_ID, id_value, "ID");
+      if (ffe_taps != 6)
+        $display("ID gives FFE_TAPS %0d", ffe_taps);
+      check_register(ADDR_CTRL, CTRL_RESET, "CTRL");
+      check_register(ADDR_CHAN_EN, 32'h0, "CHAN_EN");
+      check_register(ADDR_STATUS, 32'h0, "STATUS");
+      check_register(ADDR_CNT_INVALID, 32'h0, "CNT_INVALID");
+      check_register(ADDR_CNT_FRAMING, 32'h0, "CNT_FRAMING");
+      check_register(ADDR_CNT_DISCARD, 32'h0, "CNT_DISCARD");
+      check_register(ADDR_COEF_ADDR, 32'h0, "COEF_ADDR");
+      for (int r = 0; r < 8; r++)
+        check_register(ADDR_PREAMBLE0 + 12'(4 * r), 32'h0, "PREAMBLE");
+      foreach (unmapped[n])
+        check_register(12'(unmapped[n]), 32'h0, "unmapped address");
+
+      // read and write, reserved bits and strobes
+      axi_write(ADDR_ID, 32'hFFFF_FFFF);
+      check_register(ADDR_ID, id_value, "ID after a write");
+      axi_write(ADDR_CTRL, 32'hFFFF_FFFF);
+      check_register(ADDR_CTRL, 32'h0000_0FF7, "CTRL all ones");
+      axi_write(ADDR_CTRL, 32'h0, 4'b0010);
+      check_register(ADDR_CTRL, 32'h0000_00F7, "CTRL byte 1 cleared");
+      axi_write(ADDR_CTRL, 32'h0, 4'b0001);
+      check_register(ADDR_CTRL, 32'h0000_0000, "CTRL byte 0 cleared");
+      axi_write(ADDR_CTRL + 12'h3, 32'h0000_0A5C, 4'b0011);
+      check_register(ADDR_CTRL, 32'h0000_0A54, "CTRL through an unaligned address");
+      axi_write(ADDR_CHAN_EN, 32'hFFFF_FFFF, 4'b0001);
+      check_register(ADDR_CHAN_EN, 32'h0000_00FF, "CHAN_EN byte 0");
+      axi_write(ADDR_CHAN_EN, 32'hFFFF_FFFF, 4'b1110);
+      check_register(ADDR_CHAN_EN, 32'h0000_FFFF, "CHAN_EN bytes 1 to 3");
+      axi_write(ADDR_CHAN_EN, 32'h0, 4'b0010);
+      check_register(ADDR_CHAN_EN, 32'h0000_00FF, "CHAN_EN byte 1 cleared");
+      axi_write(ADDR_CHAN_EN, 32'h0);
+      axi_write(ADDR_STATUS, 32'hFFFF_FFFF);
+      check_register(ADDR_STATUS, 32'h0, "STATUS after writing ones");
+      axi_write(ADDR_COEF_ADDR, 32'hFFFF_FFFF);
+      check_register(ADDR_COEF_ADDR, 32'h0000_1FFF, "COEF_ADDR all ones");
+      axi_write(ADDR_COEF_ADDR, 32'h0, 4'b0010);
+      check_register(ADDR_COEF_ADDR, 32'h0000_00FF, "COEF_ADDR byte 1 cleared");
+      for (int r = 0; r < 8; r++)
+        axi_write(ADDR_PREAMBLE0 + 12'(4 * r) + 12'(r % 4), 32'h1111_1111 * (r + 1) ^ 32'hA5C3_0F96);
+      for (int r = 0; r < 8; r++)
+        check_register(ADDR_PREAMBLE0 + 12'(4 * r), 32'h1111_1111 * (r + 1) ^ 32'hA5C3_0F96,
+                       "PREAMBLE");
+      axi_write(ADDR_PREAMBLE0 + 12'h4, 32'h0, 4'b0101);
+      check_register(ADDR_PREAMBLE0 + 12'h4, (32'h2222_2222 ^ 32'hA5C3_0F96) & 32'hFF00_FF00,
+                     "PREAMBLE1 bytes 0 and 2 cleared");
+      foreach (unmapped[n])
+        axi_write(12'(unmapped[n]), 32'hFFFF_FFFF);
+      foreach (unmapped[n])
+        check_register(12'(unmapped[n]), 32'h0, "unmapped address after a write");
+      check_register(ADDR_CTRL, 32'h0000_0A54, "CTRL after unmapped writes");
+      check_register(ADDR_CHAN_EN, 32'h0, "CHAN_EN after unmapped writes");
+      check_register(ADDR_COEF_ADDR, 32'h0000_00FF, "COEF_ADDR after unmapped writes");
+
+      // coefficient words after the initialisation
+      check_coef_word(0, "default word");
+      check_coef_word(511, "default word");
+      for (int h = 10; h < 16; h++) begin
+        coef_select(5, h);
+        check_register(ADDR_COEF_DATA, 32'h0, "COEF_DATA half above 9");
+        axi_write(ADDR_COEF_DATA, 32'hFFFF_FFFF);
+        check_register(ADDR_COEF_DATA, 32'h0, "COEF_DATA half above 9 after a write");
+      end
+
+      // masked writes of every half and byte
+      for (int h = 0; h < 10; h++) begin
+        coef_select(450, h);
+        pattern = 32'h0123_4567 * (h + 3) ^ 32'h5A5A_A5A5;
+        axi_write(ADDR_COEF_DATA, pattern);
+        strobe = 4'(h + 1) ^ 4'(h >> 2);
+        mask = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+        axi_write(ADDR_COEF_DATA, ~pattern, strobe);
+        check_register(ADDR_COEF_DATA, (~pattern & mask) | (pattern & ~mask), "COEF_DATA masked write");
+        check_register(ADDR_COEF_ADDR, {19'h0, 4'(h), 9'd450}, "COEF_ADDR after COEF_DATA");
+        word[32 * h +: 32] = (~pattern & mask) | (pattern & ~mask);
+      end
+      modem_word[450] = word;
+      modem_known[450] = 1'b1;
+      check_coef_word(450, "after masked writes");
+      check_coef_word(449, "beside the masked writes");
+
+      // counters count, stay read-only and clear on any write
+      write_chan_en(16'h0024);
+      queue_raw_beats(second_beat(3), 1);
+      expected_framing++;
+      void'(plan_other(BURST_INVALID, 5, 40, 3, 2, 0));
+      wait_idle(1000);
+      void'(queue_samples_alone(5, 3));
+      wait_idle(1000);
+      check_counters("after one event of each kind");
+      axi_write(ADDR_CNT_DISCARD, 32'h0000_0000, 4'h0);
+      expected_discard = 0;
+      check_counters("after clearing CNT_DISCARD");
+      axi_write(ADDR_CNT_INVALID, 32'h0000_FFFF);
+      expected_invalid = 0;
+      axi_write(ADDR_CNT_FRAMING, 32'h0000_0007, 4'h1);
+      expected_framing = 0;
+      check_counters("after clearing every counter");
+
+      // a write to a live modem's word is overwritten by its write-back
+      write_ctrl(CTRL_RESET);
+      write_preamble(random_preamble());
+      live = plan_burst(2, 420, 2, 180, 16, 1'b1);
+      while (live.decisions < 10)
+        next_cycle();
+      coef_select(420, 0);
+      axi_write(ADDR_COEF_DATA, 32'hDEAD_BEEF);
+      wait_idle(3000);
+      check_coef_word(420, "live modem after its write-back");
+
+      // slicer boundaries and rounding ties, each modulation
+      write_ctrl(32'h0000_0FF2);
+      slicer_burst(2, 400, 512, 0, '{127, -127, 1}, '{-1, 383, -385});
+      slicer_burst(2, 400, 512, 3, '{255, -257, 0}, '{129, -129, 511});
+      slicer_burst(2, 401, 1024, 0, '{64, -64, 0}, '{-65, 192, 500});
+      slicer_burst(1, 402, 512, 0, '{255, -255, -1}, '{257, -257, 1});
+      slicer_burst(1, 402, 512, 2, '{383, -383, 3}, '{-3, 255, -511});
+      slicer_burst(1, 403, 1024, 0, '{128, -128, 0}, '{-129, 127, 400});
+      slicer_burst(0, 404, 512, 0, '{-1, 1, 0}, '{511, -511, -3});
+      slicer_burst(0, 404, 512, 1, '{-1, 1, -2}, '{3, -3, 0});
+      slicer_burst(0, 405, 1024, 0, '{0, -1, 1}, '{-500, 500, 255});
+
+      // energy saturation: constant samples give constant saturated errors
+      b = new_burst(BURST_VALID, 2, 410, 0, 2200, 0, 1'b1);
+      for (int k = 0; k < b.length; k++) begin
+        b.sample_i.push_back(511);
+        b.sample_q.push_back(511);
+      end
+      expect_burst(b);
+      if (b.words[b.length][25:0] !== ENERGY_LIMIT)
+        fail("bench: the saturation burst does not reach the energy limit in the model");
+      queue_burst(b);
+      wait_idle(5000);
+
+      check_counters("at the end");
+      require(independent_checks == 27, "27 independent symbol checks");
+      require(register_checks > 100, "100 register checks");
+    endtask
+
+    // TEST: RANDOM TRAFFIC
+    task test_random();
+      logic [15:0] channels;
+      int          modem;
+      int          length;
+      int          rounds;
+      bit          default_taps;
+      logic [31:0] ctrl;
+
+      channels = 16'(random.next()) | 16'h0101;
+      ctrl = '0;
+      ctrl[2:0] = 3'(random.below(8));
+      ctrl[7:4] = 4'(random.range(2, 6));
+      ctrl[11:8] = 4'(random.range(5, 10));
+      start_traffic(channels, ctrl);
+      $display("channels %h, CTRL %h", channels, ctrl);
+      offer_rate = 0.6 + 0.4 * real'(random.below(100)) / 100.0;
+      dec_ready_mode = READY_RANDOM;
+      dec_ready_percent = random.range(60, 95);
+      axi_ready_percent = 70;
+      rounds = 3;
+      for (int n = 0; n < rounds; n++)
+        for (int ch = 0; ch < CHANNELS; ch++) begin
+          if (!channels[ch])
+            continue;
+          modem = 32 * ch + random.below(3);
+          length = random.chance(25) ? random.range(1, 20) : random.range(40, 300);
+          default_taps = !modem_known[modem] || random.chance(20);
+          void'(plan_random_burst(ch, modem, length, 0, (length < 128) ? length : 128, default_taps));
+        end
+      wait_idle(30000);
+      dec_ready_mode = READY_ALWAYS;
+      check_counters("after random traffic");
+      check_register(ADDR_STATUS, 32'h0, "STATUS after random traffic");
+      require(words_checked > 1000, "1000 words");
+    endtask
+
+    // MAIN
+    task run();
+      if ($value$plusargs("period_ns=%f", period_ns) == 0)
+        period_ns = 8.695;
+      drive_offset = 0.3 * period_ns;
+      test_offset = 0.55 * period_ns;
+      sample_offset = 0.5 * period_ns;
+      init_state();
+      fork
+        edge_loop();
+      join_none
+
+      void'($value$plusargs("test=%s", test_name));
+      void'($value$plusargs("seed=%d", seed));
+      random = new(32'(seed) * 32'h9E37_79B9 + 32'h2545);
+      load_channel();
+      $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
+
+      power_on_reset();
+      case (test_name)
+        "workload":     test_workload();
+        "converge":     test_converge();
+        "backpressure": test_backpressure();
+        "independence": test_independence();
+        "history":      test_history();
+        "overflow":     test_overflow();
+        "short_bursts": test_short_bursts();
+        "core_reset":   test_core_reset();
+        "axi_reset":    test_axi_reset();
+        "invalid":      test_invalid();
+        "registers":    test_registers();
+        "random":       test_random();
+        default:        fail($sformatf("unknown test %s", test_name));
+      endcase
+      if (!traffic_done())
+        fail("traffic left over at the end of the run");
+      end_run();
+    endtask
+
+  endclass
+
+endpackage
