@@ -82,6 +82,14 @@ package dfe_model_pkg;
       return -((-s + 512) / 1024);
     endfunction
 
+    static function int round_step(int g, int m);
+      int half;
+      half = (1 << m) >> 1;
+      if (g >= 0)
+        return (g + half) >> m;
+      return -((-g + half) >> m);
+    endfunction
+
     static function int scale_of(int modulation_code);
       case (modulation_code)
         0: return 4;
@@ -329,8 +337,8 @@ package dfe_model_pkg;
           sign_q = sgn(x_q(k + c - i));
           g_i = e_i * sign_i + e_q * sign_q;
           g_q = e_q * sign_i - e_i * sign_q;
-          w_i[current][i] = sat_tap(w_i[current][i] - floor_div(g_i, 1 << m));
-          w_q[current][i] = sat_tap(w_q[current][i] - floor_div(g_q, 1 << m));
+          w_i[current][i] = sat_tap(w_i[current][i] - round_step(g_i, m));
+          w_q[current][i] = sat_tap(w_q[current][i] - round_step(g_q, m));
         end
 
         // Feedback updates
@@ -344,8 +352,8 @@ package dfe_model_pkg;
             sign_q = sgn(d_q(k - j));
             g_i = e_i * sign_i + e_q * sign_q;
             g_q = e_q * sign_i - e_i * sign_q;
-            b_tap_i[current][j] = sat_tap(b_tap_i[current][j] + floor_div(g_i, 1 << m));
-            b_tap_q[current][j] = sat_tap(b_tap_q[current][j] + floor_div(g_q, 1 << m));
+            b_tap_i[current][j] = sat_tap(b_tap_i[current][j] + round_step(g_i, m));
+            b_tap_q[current][j] = sat_tap(b_tap_q[current][j] + round_step(g_q, m));
           end
         end
       end

@@ -124,10 +124,11 @@ module dfe_model_check;
   int wrong;
   int main_tap;
   // Errors of the tap lag burst, I and Q alike
-  int lag_error[70] = '{8, 8, 8, 8, 8, 5, 2, -1, -5, -8, -9, -9, -7, -3, 1, 6, 10, 13, 14, 12,
-                        8, 2, -4, -10, -15, -17, -16, -12, -6, 3, 11, 17, 21, 22, 19, 12, 3, -8,
-                        -17, -24, -27, -25, -18, -7, 6, 19, 29, 35, 34, 28, 16, 0, -16, -31,
-                        -41, -44, -39, -26, -8, 14, 34, 49, 56, 53, -43, -43, -43, -40, -29, -7};
+  int lag_error[70] = '{8, 8, 8, 8, 8, 5, 2, -1, -5, -9, -10, -10, -8, -4, 1, 6, 10, 13, 13, 11,
+                        7, 1, -6, -12, -17, -19, -18, -13, -5, 4, 13, 21, 25, 25, 20, 11, -1,
+                        -14, -25, -32, -34, -29, -18, -4, 12, 28, 39, 43, 40, 30, 12, -8, -29,
+                        -45, -54, -54, -44, -24, 1, 27, 51, 66, 70, 61, -68, -68, -68, -64, -47,
+                        -13};
 
   initial begin
 
@@ -214,17 +215,17 @@ module dfe_model_check;
     check_output("train symbol 0", model.words[0], decision_word(1, 0, 5, 1, 4, 4, 0, -128, -118));
     check_output("train symbol 1", model.words[1], decision_word(0, 1, 5, 0, 4, 3, 0, -78, 68));
     check_output("train energy", model.words[2], energy_word(0, 5, 41016));
-    expected_word = with_tap('0, 0, 1033, -126);
+    expected_word = with_tap('0, 0, 1032, -127);
     expected_word = with_tap(expected_word, 24, 110, -11);
-    expected_word = with_tap(expected_word, 48, 130, -28);
-    expected_word = with_tap(expected_word, 72, 130, -28);
-    expected_word = with_tap(expected_word, 272, -2, 18);
+    expected_word = with_tap(expected_word, 48, 129, -28);
+    expected_word = with_tap(expected_word, 72, 129, -28);
+    expected_word = with_tap(expected_word, 272, -1, 18);
     expected_word = with_history(expected_word, 1, 4, 3);
     expected_word = with_history(expected_word, 2, 4, 4);
     check_coefficients("train end word", model.end_word, expected_word);
-    check_value("train tap_i 0", model.tap_i(model.end_word, 0), 1033);
-    check_value("train tap_q 0", model.tap_q(model.end_word, 0), -126);
-    check_value("train b_i 1", model.b_i(model.end_word, 1), -2);
+    check_value("train tap_i 0", model.tap_i(model.end_word, 0), 1032);
+    check_value("train tap_q 0", model.tap_q(model.end_word, 0), -127);
+    check_value("train b_i 1", model.b_i(model.end_word, 1), -1);
     check_value("train b_q 1", model.b_q(model.end_word, 1), 18);
     check_output("aborted after 1", model.aborted_energy_word(1), energy_word(1, 5, 16384 + 13924));
     check_output("aborted after 2", model.aborted_energy_word(2), energy_word(1, 5, 41016));
@@ -256,6 +257,23 @@ module dfe_model_check;
     expected_word = with_tap(expected_word, 272, 300, -300);
     expected_word = with_history(expected_word, 1, 4, 3);
     check_coefficients("saturation end word", model.end_word, expected_word);
+
+    // ROUNDED STEP
+    // One symbol -63-65j with mu 8 gives e = 65+63j, so g = 128-2j on taps 1
+    // to 3 (zero samples) and -128+2j on tap 0. The ties of 0.5 and -0.5 round
+    // away from zero, and -2/256 rounds to 0 where a floor gives -1.
+    model = new_burst(4, 0, 0, 8, 8);
+    model.start_word = with_tap('0, 0, 1024, 0);
+    add_sample(model, -63, -65);
+    model.run();
+    check_output("step symbol 0", model.words[0], decision_word(1, 1, 0, 0, 3, 3, 0, 65, 63));
+    check_output("step energy", model.words[1], energy_word(0, 0, 8194));
+    expected_word = with_tap('0, 0, 1025, 0);
+    expected_word = with_tap(expected_word, 24, -1, 0);
+    expected_word = with_tap(expected_word, 48, -1, 0);
+    expected_word = with_tap(expected_word, 72, -1, 0);
+    expected_word = with_history(expected_word, 1, 3, 3);
+    check_coefficients("step end word", model.end_word, expected_word);
 
     // MAIN TAP ABOVE ONE
     // One symbol 128+128j on a main tap of 1088 gives e = 8+8j, and with mu 0
@@ -290,10 +308,11 @@ module dfe_model_check;
     check_value("main tap wrong decisions", wrong, 0);
     main_tap = model.tap_i(model.end_word, 2);
     check_value("main tap moved toward 1.0", int'(main_tap > 1024 && main_tap < 1088), 1);
-    check_value("main tap after 300 symbols", model.tap_i(model.end_word, 2), 1049);
-    check_output("main tap energy", model.words[300], energy_word(0, 0, 104622));
-    check_value("tap 0 after 300 symbols", model.tap_i(model.end_word, 0), 20);
-    check_value("b4 after 300 symbols", model.b_q(model.end_word, 4), -20);
+    check_value("main tap after 300 symbols", model.tap_i(model.end_word, 2), 1042);
+    check_output("main tap energy", model.words[300], energy_word(0, 0, 7016));
+    check_value("tap 0 after 300 symbols", model.tap_i(model.end_word, 0), -2);
+    check_value("b4 I after 300 symbols", model.b_i(model.end_word, 4), -2);
+    check_value("b4 Q after 300 symbols", model.b_q(model.end_word, 4), 0);
 
     // TAP LAG
     // Constant 128+128j on a main tap of 1088 with mu 2. Symbols 0 to 4 and
@@ -307,15 +326,15 @@ module dfe_model_check;
     for (int k = 0; k < 70; k++)
       check_output($sformatf("lag symbol %0d", k), model.words[k],
                    decision_word(k == 0, k == 69, 0, 0, 4, 4, 0, lag_error[k], lag_error[k]));
-    check_output("lag energy", model.words[70], energy_word(0, 0, 72884));
-    expected_word = with_tap('0, 0, 1137, 0);
-    expected_word = with_tap(expected_word, 24, 49, 0);
-    expected_word = with_tap(expected_word, 48, 49, 0);
-    expected_word = with_tap(expected_word, 72, 49, 0);
-    expected_word = with_tap(expected_word, 272, -53, 0);
-    expected_word = with_tap(expected_word, 96, -57, 0);
-    expected_word = with_tap(expected_word, 120, -61, 0);
-    expected_word = with_tap(expected_word, 144, -65, 0);
+    check_output("lag energy", model.words[70], energy_word(0, 0, 128360));
+    expected_word = with_tap('0, 0, 1172, 0);
+    expected_word = with_tap(expected_word, 24, 84, 0);
+    expected_word = with_tap(expected_word, 48, 84, 0);
+    expected_word = with_tap(expected_word, 72, 84, 0);
+    expected_word = with_tap(expected_word, 272, -88, 0);
+    expected_word = with_tap(expected_word, 96, -92, 0);
+    expected_word = with_tap(expected_word, 120, -96, 0);
+    expected_word = with_tap(expected_word, 144, -100, 0);
     for (int age = 1; age <= 4; age++)
       expected_word = with_history(expected_word, age, 4, 4);
     check_coefficients("lag end word", model.end_word, expected_word);
