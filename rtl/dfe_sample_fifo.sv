@@ -80,6 +80,29 @@ module dfe_sample_fifo (
   logic [15:0] pointer_enable;
   logic [15:0] pointer_clk;
 
+  // Shared pointer updates
+  // At most one channel takes each kind of update in a cycle, so each new
+  // value is computed once from the pointers of its channel.
+  logic [5:0] store_word;
+  logic [1:0] store_lane;
+  logic [8:0] base_sum;
+  logic [7:0] start_base;
+  logic [5:0] empty_word;
+  logic [7:0] empty_base;
+  logic [7:0] done_fill;
+
+  assign store_word = (write_lane[arrival_channel_q] == 2'd2) ? write_word[arrival_channel_q] + 6'd1
+                                                              : write_word[arrival_channel_q];
+  assign store_lane = (write_lane[arrival_channel_q] == 2'd2) ? 2'd0 : write_lane[arrival_channel_q] + 2'd1;
+
+  assign base_sum = {1'b0, chunk_base[feed_channel]} + {2'd0, feed_advance};
+  assign start_base = (base_sum >= 9'd192) ? 8'(base_sum - 9'd192) : base_sum[7:0];
+
+  assign empty_word = write_word[empty_channel];
+  assign empty_base = {1'b0, empty_word, 1'b0} + {2'd0, empty_word} + {6'd0, write_lane[empty_channel]};
+
+  assign done_fill = fill[stream_channel] + {7'd0, store_hit[stream_channel]} - {1'b0, stream_release};
+
   for (genvar ch = 0; ch < 16; ch++) begin : g_pointers
     assign store_hit[ch] = arrival_valid_q & arrival_store & (arrival_channel_q == 4'(ch));
     assign start_hit[ch] = feed_start & feed_idle & (feed_channel == 4'(ch));
@@ -98,13 +121,6 @@ module dfe_sample_fifo (
     logic [1:0] lane_q;
     logic [7:0] base_q;
     logic [7:0] fill_q;
-    logic [7:0] fill_added;
-    logic [7:0] base_moved;
-
-    assign fill_added = fill_q + {7'd0, store_hit[ch]};
-    assign base_moved = ({1'b0, base_q} + {2'd0, feed_advance} >= 9'd192)
-                      ? base_q + {1'b0, feed_advance} - CHANNEL_SAMPLES
-                      : base_q + {1'b0, feed_advance};
 
     always_ff @(posedge pointer_clk[ch]) begin
       if (core_reset) begin
@@ -113,26 +129,22 @@ module dfe_sample_fifo (
         base_q <= 8'd0;
         fill_q <= 8'd0;
       end else if (empty_hit[ch]) begin
-        base_q <= {1'b0, word_q, 1'b0} + {2'd0, word_q} + {6'd0, lane_q};
+        base_q <= empty_base;
         fill_q <= 8'd0;
       end else begin
         if (store_hit[ch]) begin
-          if (lane_q == 2'd2) begin
-            lane_q <= 2'd0;
-            word_q <= word_q + 6'd1;
-          end else begin
-            lane_q <= lane_q + 2'd1;
-          end
+          word_q <= store_word;
+          lane_q <= store_lane;
         end
 
         if (start_hit[ch]) begin
-          base_q <= base_moved;
+          base_q <= start_base;
         end
 
         if (done_hit[ch]) begin
-          fill_q <= fill_added - {1'b0, stream_release};
+          fill_q <= done_fill;
         end else begin
-          fill_q <= fill_added;
+          fill_q <= fill_q + {7'd0, store_hit[ch]};
         end
       end
     end

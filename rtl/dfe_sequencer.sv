@@ -75,22 +75,35 @@ module dfe_sequencer
   assign cursor_clamped = (ctrl_cursor > LAST_TAP) ? LAST_TAP : ctrl_cursor;
 
   // CONTEXT STATE
-  // Each channel holds its current burst and one pending burst. A burst is
-  // good when its descriptor passed the checks; bad bursts only claim samples.
+  // Each channel holds two burst slots: current_slot names the one with its
+  // current burst, the other holds the pending burst. A burst is good when its
+  // descriptor passed the checks; bad bursts only claim samples.
+  logic [15:0][1:0]       slot_exists;
+  logic [15:0][1:0]       slot_good;
+  logic [15:0][1:0][8:0]  slot_modem;
+  logic [15:0][1:0][1:0]  slot_modulation;
+  logic [15:0][1:0][7:0]  slot_preamble;
+  logic [15:0][1:0]       slot_default;
+  logic [15:0][1:0][15:0] slot_owed;        // samples still to claim
+  logic [15:0][1:0][7:0]  slot_available;   // claimed samples from the next chunk's start on
+  logic [15:0]            current_slot;
+  logic [15:0][1:0]       chunk_count;      // chunks issued, saturating at 2
+
   logic [15:0]        current_exists;
   logic [15:0]        current_good;
-  logic [15:0][8:0]   current_modem;
-  logic [15:0][1:0]   current_modulation;
-  logic [15:0][7:0]   current_preamble;
-  logic [15:0]        current_default;
-  logic [15:0][15:0]  current_length;
-  logic [15:0][15:0]  current_claimed;
-  logic [15:0][10:0]  current_chunk_next;   // one more than the chunks already issued
+  logic [15:0][15:0]  current_owed_count;
+  logic [15:0][7:0]   current_available;
   logic [15:0]        pending_exists;
   logic [15:0]        pending_good;
-  logic [15:0][8:0]   pending_modem;
-  logic [15:0][15:0]  pending_length;
-  logic [15:0][15:0]  pending_claimed;
+
+  for (genvar ch = 0; ch < 16; ch++) begin : g_current
+    assign current_exists[ch] = slot_exists[ch][current_slot[ch]];
+    assign current_good[ch] = slot_good[ch][current_slot[ch]];
+    assign current_owed_count[ch] = slot_owed[ch][current_slot[ch]];
+    assign current_available[ch] = slot_available[ch][current_slot[ch]];
+    assign pending_exists[ch] = slot_exists[ch][~current_slot[ch]];
+    assign pending_good[ch] = slot_good[ch][~current_slot[ch]];
+  end
 
   logic [15:0] close_flag;    // the channel's bursts end once no chunk of it is in flight
   logic [15:0] close_words;   // they end with aborted energy words
@@ -128,8 +141,8 @@ module dfe_sequencer
   logic [1:0]  head_modulation;
   logic [7:0]  head_preamble;
   logic        head_default;
-  logic [15:0] head_length;
-  logic [15:0] head_claimed;
+  logic [15:0] head_owed_count;
+  logic [7:0]  head_available;
   logic        head_leaves;
 
   assign beat_complete = beat_valid & ~beat_data[31] & first_valid;
@@ -180,11 +193,8 @@ module dfe_sequencer
   always_comb begin
     new_conflict = 1'b0;
     for (int ch = 0; ch < 16; ch++) begin
-      if (4'(ch) != new_channel) begin
-        if (current_exists[ch] & current_good[ch] & (current_modem[ch] == new_modem)) begin
-          new_conflict = 1'b1;
-        end
-        if (pending_exists[ch] & pending_good[ch] & (pending_modem[ch] == new_modem)) begin
+      for (int s = 0; s < 2; s++) begin
+        if ((4'(ch) != new_channel) & slot_exists[ch][s] & slot_good[ch][s] & (slot_modem[ch][s] == new_modem)) begin
           new_conflict = 1'b1;
         end
       end
@@ -229,8 +239,8 @@ module dfe_sequencer
   logic [1:0]  install_modulation;
   logic [7:0]  install_preamble;
   logic        install_default;
-  logic [15:0] install_length;
-  logic [15:0] install_claimed;
+  logic [15:0] install_owed;
+  logic [7:0]  install_available;
 
   assign direct_install = form & enabled[new_channel]
                         & (~current_exists[new_channel] | ~pending_exists[new_channel]);
@@ -246,8 +256,8 @@ module dfe_sequencer
   assign install_modulation = direct_install ? new_modulation : head_modulation;
   assign install_preamble = direct_install ? new_preamble : head_preamble;
   assign install_default = direct_install ? new_default : head_default;
-  assign install_length = direct_install ? new_length : head_length;
-  assign install_claimed = direct_install ? 16'd0 : head_claimed + {15'd0, claim_head & ~overflow};
+  assign install_owed = direct_install ? new_length : head_owed_count - {15'd0, claim_head & ~overflow};
+  assign install_available = direct_install ? 8'd0 : head_available + {7'd0, claim_head & ~overflow};
 
   dfe_clock_gate u_head_gate (
     .clk         (clk),
@@ -265,8 +275,8 @@ module dfe_sequencer
       head_modulation <= 2'd0;
       head_preamble <= 8'd0;
       head_default <= 1'b0;
-      head_length <= 16'd0;
-      head_claimed <= 16'd0;
+      head_owed_count <= 16'd0;
+      head_available <= 8'd0;
     end else if (head_load) begin
       head_valid <= 1'b1;
       head_good <= new_good;
@@ -275,12 +285,13 @@ module dfe_sequencer
       head_modulation <= new_modulation;
       head_preamble <= new_preamble;
       head_default <= new_default;
-      head_length <= new_length;
-      head_claimed <= 16'd0;
+      head_owed_count <= new_length;
+      head_available <= 8'd0;
     end else if (head_leaves) begin
       head_valid <= 1'b0;
     end else if (claim_head) begin
-      head_claimed <= head_claimed + 16'd1;
+      head_owed_count <= head_owed_count - 16'd1;
+      head_available <= head_available + 8'd1;
     end
   end
 
@@ -310,11 +321,11 @@ module dfe_sequencer
   logic        head_owed;
 
   for (genvar ch = 0; ch < 16; ch++) begin : g_owed
-    assign current_owed[ch] = current_exists[ch] & (current_claimed[ch] != current_length[ch]);
-    assign pending_owed[ch] = pending_exists[ch] & (pending_claimed[ch] != pending_length[ch]);
+    assign current_owed[ch] = current_exists[ch] & (current_owed_count[ch] != 16'd0);
+    assign pending_owed[ch] = pending_exists[ch] & (slot_owed[ch][~current_slot[ch]] != 16'd0);
   end
 
-  assign head_owed = head_valid & (head_claimed != head_length);
+  assign head_owed = head_valid & (head_owed_count != 16'd0);
   assign arrival_enabled = arrival_valid & enabled[arrival_channel];
   assign claim_current = arrival_enabled & current_owed[arrival_channel];
   assign claim_pending = arrival_enabled & ~current_owed[arrival_channel] & pending_owed[arrival_channel];
@@ -347,20 +358,24 @@ module dfe_sequencer
   // channel with queued writes needs eight samples of margin.
   logic [15:0] chunk_ready;
   logic [15:0] in_flight;
+  logic        select;
+  logic [3:0]  select_channel;
+  logic [7:0]  need;
+  logic [7:0]  need_margin;
+
+  assign need = 8'd64 + {5'd0, cursor_clamped};
+  assign need_margin = 8'd72 + {5'd0, cursor_clamped};
 
   for (genvar ch = 0; ch < 16; ch++) begin : g_ready
-    logic [16:0] need;
-    logic [16:0] need_margin;
-    logic        enough;
-    logic        enough_margin;
+    logic enough;
+    logic enough_margin;
 
-    assign need = {current_chunk_next[ch], 3'd0, cursor_clamped};
-    assign need_margin = {current_chunk_next[ch], 3'd1, cursor_clamped};
-    assign enough = ({1'b0, current_claimed[ch]} >= need);
-    assign enough_margin = ({1'b0, current_claimed[ch]} >= need_margin);
+    assign enough = (current_available[ch] >= need);
+    assign enough_margin = (current_available[ch] >= need_margin);
 
     assign in_flight[ch] = (live_valid & (live_channel == 4'(ch)))
                          | (next_valid & (next_channel == 4'(ch)))
+                         | (select & (select_channel == 4'(ch)))
                          | (write_back_pending & (write_back_channel == 4'(ch)));
 
     assign chunk_ready[ch] = current_exists[ch] & current_good[ch] & enabled[ch]
@@ -370,30 +385,41 @@ module dfe_sequencer
   end
 
   // ROUND-ROBIN SELECTION
-  logic        select;
-  logic [3:0]  select_channel;
+  // The choice is registered, and the chunk parameters follow from the
+  // registered channel and cursor one cycle later.
+  logic        choose;
+  logic [3:0]  choose_channel;
   logic [3:0]  last_channel;
+  logic [2:0]  select_cursor;
   logic        next_fed;
   logic        cleanup_active;
   logic [3:0]  cleanup_channel;
 
   always_comb begin
-    select_channel = last_channel;
-    select = 1'b0;
+    choose_channel = last_channel;
+    choose = 1'b0;
     for (int step = 16; step >= 1; step--) begin
       if (chunk_ready[4'(last_channel + 4'(step))]) begin
-        select_channel = 4'(last_channel + 4'(step));
-        select = 1'b1;
+        choose_channel = 4'(last_channel + 4'(step));
+        choose = 1'b1;
       end
     end
-    select = select & ~next_valid & (feed_idle | feed_ending) & ~init_busy;
+    choose = choose & ~select & ~next_valid & (feed_idle | feed_ending) & ~init_busy;
   end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       last_channel <= 4'd15;
-    end else if (select) begin
-      last_channel <= select_channel;
+      select <= 1'b0;
+      select_channel <= 4'd0;
+      select_cursor <= 3'd0;
+    end else begin
+      select <= choose;
+      if (choose) begin
+        last_channel <= choose_channel;
+        select_channel <= choose_channel;
+        select_cursor <= cursor_clamped;
+      end
     end
   end
 
@@ -401,7 +427,8 @@ module dfe_sequencer
   // Chunk q of L symbols shifts x(64q + c - N + 1) to x(64q + L - 1 + c).
   // Positions before the burst become leading zeros, positions past its end
   // trailing zeros, and the rest is read from the FIFO.
-  logic [9:0]  chunk_index;
+  logic        chunk_first;
+  logic        chunk_second;
   logic [15:0] remaining;
   logic        chunk_last;
   logic [6:0]  chunk_length;
@@ -413,26 +440,27 @@ module dfe_sequencer
   logic [6:0]  train_count;
   logic [7:0]  select_preamble;
 
-  assign chunk_index = 10'(current_chunk_next[select_channel] - 11'd1);
-  assign remaining = current_length[select_channel] - {chunk_index, 6'd0};
+  assign chunk_first = (chunk_count[select_channel] == 2'd0);
+  assign chunk_second = (chunk_count[select_channel] == 2'd1);
+  assign remaining = current_owed_count[select_channel] + {8'd0, current_available[select_channel]};
   assign chunk_last = (remaining <= 16'd64);
   assign chunk_length = chunk_last ? remaining[6:0] : 7'd64;
-  assign prime_back = 3'(PRIMING) - cursor_clamped;
-  assign lead_zeros = (chunk_index == 10'd0) ? prime_back : 3'd0;
-  assign select_preamble = current_preamble[select_channel];
+  assign prime_back = 3'(PRIMING) - select_cursor;
+  assign lead_zeros = chunk_first ? prime_back : 3'd0;
+  assign select_preamble = slot_preamble[select_channel][current_slot[select_channel]];
 
   always_comb begin
     if (chunk_last) begin
-      trail_zeros = cursor_clamped;
-    end else if (remaining < 16'd64 + {13'd0, cursor_clamped}) begin
-      trail_zeros = 3'(16'd64 + {13'd0, cursor_clamped} - remaining);
+      trail_zeros = select_cursor;
+    end else if (remaining < 16'd64 + {13'd0, select_cursor}) begin
+      trail_zeros = 3'(16'd64 + {13'd0, select_cursor} - remaining);
     end else begin
       trail_zeros = 3'd0;
     end
 
-    if (chunk_index == 10'd0) begin
+    if (chunk_first) begin
       train_count = (select_preamble > 8'd64) ? 7'd64 : select_preamble[6:0];
-    end else if ((chunk_index == 10'd1) & (select_preamble > 8'd64)) begin
+    end else if (chunk_second & (select_preamble > 8'd64)) begin
       train_count = 7'(select_preamble - 8'd64);
     end else begin
       train_count = 7'd0;
@@ -441,7 +469,7 @@ module dfe_sequencer
 
   assign stored_samples = 7'(PRIMING) + chunk_length - {4'd0, lead_zeros} - {4'd0, trail_zeros};
   assign release_samples = (chunk_last ? chunk_length : 7'(64 - PRIMING))
-                         + ((chunk_index == 10'd0) ? 7'd0 : 7'(PRIMING));
+                         + (chunk_first ? 7'd0 : 7'(PRIMING));
 
   // NEXT CHUNK
   logic        next_clk;
@@ -518,18 +546,18 @@ module dfe_sequencer
       next_release <= 7'd0;
     end else begin
       next_channel <= select_channel;
-      next_modem <= current_modem[select_channel];
-      next_modulation <= current_modulation[select_channel];
-      next_default <= current_default[select_channel];
-      next_first <= (chunk_index == 10'd0);
+      next_modem <= slot_modem[select_channel][current_slot[select_channel]];
+      next_modulation <= slot_modulation[select_channel][current_slot[select_channel]];
+      next_default <= slot_default[select_channel][current_slot[select_channel]];
+      next_first <= chunk_first;
       next_last <= chunk_last;
       next_length <= chunk_length;
       next_train <= train_count;
-      next_upper <= (chunk_index == 10'd1);
-      next_cursor <= cursor_clamped;
+      next_upper <= chunk_second;
+      next_cursor <= select_cursor;
       next_mu_train <= mu_train;
       next_mu_track <= mu_track;
-      next_back <= (chunk_index == 10'd0) ? 3'd0 : prime_back;
+      next_back <= chunk_first ? 3'd0 : prime_back;
       next_lead <= lead_zeros;
       next_stored <= stored_samples;
       next_trail <= trail_zeros;
@@ -764,7 +792,7 @@ module dfe_sequencer
 
   assign abort_request = cleanup_active & close_words[cleanup_channel] & cleanup_item & (cleanup_step != 2'd3);
   assign abort_channel = cleanup_channel;
-  assign abort_started = (cleanup_step == 2'd0) & (current_chunk_next[cleanup_channel] != 11'd1);
+  assign abort_started = (cleanup_step == 2'd0) & (chunk_count[cleanup_channel] != 2'd0);
   assign cleanup_clear = cleanup_active & (cleanup_step == 2'd3);
   assign head_clear = cleanup_clear & head_valid & (head_channel == cleanup_channel);
   assign empty_request = cleanup_clear;
@@ -804,157 +832,128 @@ module dfe_sequencer
   end
 
   // CONTEXT UPDATE
-  logic [15:0] context_clk;
-
+  // A burst is written into a slot once and its counts move in place. When the
+  // current burst ends, the pointer moves to the pending slot, and the freed
+  // slot takes a descriptor installed in the same cycle.
   for (genvar ch = 0; ch < 16; ch++) begin : g_context
     logic hit_current;
     logic hit_pending;
     logic picked;
     logic install;
-    logic current_ends;
     logic clear;
-    logic context_enable;
-    logic [15:0] current_claimed_new;
-    logic [15:0] pending_claimed_new;
-
-    logic        current_exists_q;
-    logic        current_good_q;
-    logic [8:0]  current_modem_q;
-    logic [1:0]  current_modulation_q;
-    logic [7:0]  current_preamble_q;
-    logic        current_default_q;
-    logic [15:0] current_length_q;
-    logic [15:0] current_claimed_q;
-    logic [10:0] current_chunk_next_q;
-    logic        pending_exists_q;
-    logic        pending_good_q;
-    logic [8:0]  pending_modem_q;
-    logic [1:0]  pending_modulation_q;
-    logic [7:0]  pending_preamble_q;
-    logic        pending_default_q;
-    logic [15:0] pending_length_q;
-    logic [15:0] pending_claimed_q;
+    logic owed_one;
+    logic current_ends;
 
     assign hit_current = claim_current & (arrival_channel == 4'(ch)) & ~overflow;
     assign hit_pending = claim_pending & (arrival_channel == 4'(ch)) & ~overflow;
     assign picked = select & (select_channel == 4'(ch));
     assign install = install_valid & (install_channel == 4'(ch));
     assign clear = cleanup_clear & (cleanup_channel == 4'(ch));
-
-    assign current_claimed_new = current_claimed_q + {15'd0, hit_current};
-    assign pending_claimed_new = pending_claimed_q + {15'd0, hit_pending};
+    assign owed_one = (current_owed_count[ch] == 16'd1);
 
     // A good burst leaves its slot when its last chunk is issued, a bad one
     // when it has claimed all of its samples.
-    assign current_ends = current_exists_q
+    assign current_ends = current_exists[ch]
                         & ((picked & chunk_last)
-                           | (~current_good_q & (current_claimed_new == current_length_q)));
+                           | (~current_good[ch] & (~current_owed[ch] | (hit_current & owed_one))));
 
-    assign context_enable = hit_current | hit_pending | picked | install | clear
-                          | (current_exists_q & ~current_good_q & ~current_owed[ch])
-                          | core_reset;
+    logic       slot_q;
+    logic [1:0] count_q;
 
-    dfe_clock_gate u_context_gate (
-      .clk         (clk),
-      .enable      (context_enable),
-      .test_enable (scan_en),
-      .gated_clk   (context_clk[ch])
-    );
-
-    always_ff @(posedge context_clk[ch]) begin
+    always_ff @(posedge clk) begin
       if (core_reset | clear) begin
-        current_exists_q <= 1'b0;
-        current_good_q <= 1'b0;
-        current_modem_q <= 9'd0;
-        current_modulation_q <= 2'd0;
-        current_preamble_q <= 8'd0;
-        current_default_q <= 1'b0;
-        current_length_q <= 16'd0;
-        current_claimed_q <= 16'd0;
-        current_chunk_next_q <= 11'd1;
-        pending_exists_q <= 1'b0;
-        pending_good_q <= 1'b0;
-        pending_modem_q <= 9'd0;
-        pending_modulation_q <= 2'd0;
-        pending_preamble_q <= 8'd0;
-        pending_default_q <= 1'b0;
-        pending_length_q <= 16'd0;
-        pending_claimed_q <= 16'd0;
-      end else if (current_ends) begin
-        current_chunk_next_q <= 11'd1;
-        if (pending_exists_q) begin
-          current_exists_q <= 1'b1;
-          current_good_q <= pending_good_q;
-          current_modem_q <= pending_modem_q;
-          current_modulation_q <= pending_modulation_q;
-          current_preamble_q <= pending_preamble_q;
-          current_default_q <= pending_default_q;
-          current_length_q <= pending_length_q;
-          current_claimed_q <= pending_claimed_new;
-          pending_exists_q <= install;
-          pending_good_q <= install_good;
-          pending_modem_q <= install_modem;
-          pending_modulation_q <= install_modulation;
-          pending_preamble_q <= install_preamble;
-          pending_default_q <= install_default;
-          pending_length_q <= install_length;
-          pending_claimed_q <= install_claimed;
-        end else begin
-          current_exists_q <= install;
-          current_good_q <= install_good;
-          current_modem_q <= install_modem;
-          current_modulation_q <= install_modulation;
-          current_preamble_q <= install_preamble;
-          current_default_q <= install_default;
-          current_length_q <= install_length;
-          current_claimed_q <= install_claimed;
-        end
+        slot_q <= 1'b0;
+        count_q <= 2'd0;
       end else begin
-        if (picked) begin
-          current_chunk_next_q <= current_chunk_next_q + 11'd1;
+        if (current_ends & pending_exists[ch]) begin
+          slot_q <= ~slot_q;
         end
-        if (install & ~current_exists_q) begin
-          current_exists_q <= 1'b1;
-          current_good_q <= install_good;
-          current_modem_q <= install_modem;
-          current_modulation_q <= install_modulation;
-          current_preamble_q <= install_preamble;
-          current_default_q <= install_default;
-          current_length_q <= install_length;
-          current_claimed_q <= install_claimed;
-          current_chunk_next_q <= 11'd1;
-        end else begin
-          current_claimed_q <= current_claimed_new;
-        end
-        if (install & current_exists_q) begin
-          pending_exists_q <= 1'b1;
-          pending_good_q <= install_good;
-          pending_modem_q <= install_modem;
-          pending_modulation_q <= install_modulation;
-          pending_preamble_q <= install_preamble;
-          pending_default_q <= install_default;
-          pending_length_q <= install_length;
-          pending_claimed_q <= install_claimed;
-        end else begin
-          pending_claimed_q <= pending_claimed_new;
+        if (current_ends | (install & ~current_exists[ch])) begin
+          count_q <= 2'd0;
+        end else if (picked & (count_q != 2'd2)) begin
+          count_q <= count_q + 2'd1;
         end
       end
     end
 
-    assign current_exists[ch] = current_exists_q;
-    assign current_good[ch] = current_good_q;
-    assign current_modem[ch] = current_modem_q;
-    assign current_modulation[ch] = current_modulation_q;
-    assign current_preamble[ch] = current_preamble_q;
-    assign current_default[ch] = current_default_q;
-    assign current_length[ch] = current_length_q;
-    assign current_claimed[ch] = current_claimed_q;
-    assign current_chunk_next[ch] = current_chunk_next_q;
-    assign pending_exists[ch] = pending_exists_q;
-    assign pending_good[ch] = pending_good_q;
-    assign pending_modem[ch] = pending_modem_q;
-    assign pending_length[ch] = pending_length_q;
-    assign pending_claimed[ch] = pending_claimed_q;
+    assign current_slot[ch] = slot_q;
+    assign chunk_count[ch] = count_q;
+
+    for (genvar s = 0; s < 2; s++) begin : g_slot
+      logic is_current;
+      logic load;
+      logic hit;
+      logic step;
+      logic data_clk;
+      logic count_clk;
+      logic        exists_q;
+      logic        good_q;
+      logic [8:0]  modem_q;
+      logic [1:0]  modulation_q;
+      logic [7:0]  preamble_q;
+      logic        default_q;
+      logic [15:0] owed_q;
+      logic [7:0]  available_q;
+
+      assign is_current = (current_slot[ch] == 1'(s));
+      assign load = install & (is_current ? (current_ends | ~current_exists[ch])
+                                          : (~current_ends & current_exists[ch]));
+      assign hit = is_current ? hit_current : hit_pending;
+      assign step = is_current & picked;
+
+      always_ff @(posedge clk) begin
+        if (core_reset | clear) begin
+          exists_q <= 1'b0;
+        end else if (is_current & current_ends) begin
+          exists_q <= install;
+        end else if (load) begin
+          exists_q <= 1'b1;
+        end
+      end
+
+      // Descriptor fields are read only while the slot holds a burst, so they
+      // have no reset value.
+      dfe_clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (load | core_reset),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+      );
+
+      always_ff @(posedge data_clk) begin
+        good_q <= install_good;
+        modem_q <= install_modem;
+        modulation_q <= install_modulation;
+        preamble_q <= install_preamble;
+        default_q <= install_default;
+      end
+
+      dfe_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (load | hit | step | core_reset),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+      );
+
+      always_ff @(posedge count_clk) begin
+        if (load) begin
+          owed_q <= install_owed;
+          available_q <= install_available;
+        end else begin
+          owed_q <= owed_q - {15'd0, hit};
+          available_q <= available_q + {7'd0, hit} - {1'b0, step, 6'd0};
+        end
+      end
+
+      assign slot_exists[ch][s] = exists_q;
+      assign slot_good[ch][s] = good_q;
+      assign slot_modem[ch][s] = modem_q;
+      assign slot_modulation[ch][s] = modulation_q;
+      assign slot_preamble[ch][s] = preamble_q;
+      assign slot_default[ch][s] = default_q;
+      assign slot_owed[ch][s] = owed_q;
+      assign slot_available[ch][s] = available_q;
+    end
   end
 
   // CHECKS
