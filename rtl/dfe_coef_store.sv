@@ -319,7 +319,9 @@ module dfe_coef_store
   end
 
   // CONTRACT WITH THE SEQUENCER
-  no_switch_in_sweep : assert property (@(posedge clk) disable iff (core_reset) !(init_busy && (switch_write || switch_read)));
-  no_switch_in_read : assert property (@(posedge clk) disable iff (core_reset) !((access_start && access_real || access_capture) && (switch_write || switch_read)));
+  // The checks hold off until core_reset reads 0, because it is unknown until
+  // the reset has passed its two registers and the state here is unknown with it.
+  no_switch_in_sweep : assert property (@(posedge clk) disable iff (core_reset !== 1'b0) !(init_busy && (switch_write || switch_read)));
+  no_switch_in_read : assert property (@(posedge clk) disable iff (core_reset !== 1'b0) !((access_start && access_real || access_capture) && (switch_write || switch_read)));
 
 endmodule

@@ -200,6 +200,9 @@ module dfe_decision_out
     end
   end
 
-  no_word_beside_energy : assert property (@(posedge clk) disable iff (core_reset) !(energy_pending && dw_valid && advance));
+  // OUTPUT CONTRACT
+  // The check holds off until core_reset reads 0, because it is unknown until
+  // the reset has passed its two registers and the state here is unknown with it.
+  no_word_beside_energy : assert property (@(posedge clk) disable iff (core_reset !== 1'b0) !(energy_pending && dw_valid && advance));
 
 endmodule

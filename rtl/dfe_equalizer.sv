@@ -45,8 +45,15 @@ module dfe_equalizer
   logic [FFE_TAPS-1:0][TAP_BITS-1:0] ffe_tap_q;
   logic [4:1][TAP_BITS-1:0]          feedback_tap_i;
   logic [4:1][TAP_BITS-1:0]          feedback_tap_q;
-  logic [TAP_BITS-1:0]               next_first_tap_i;
-  logic [TAP_BITS-1:0]               next_first_tap_q;
+  logic                              first_update;
+  logic                              first_negative_i;
+  logic                              first_negative_q;
+  logic [16:0]                       first_scaled_floor_i;
+  logic [16:0]                       first_scaled_floor_q;
+  logic                              first_carry_i;
+  logic                              first_carry_q;
+  logic                              first_saturated_i;
+  logic                              first_saturated_q;
 
   // COEFFICIENT WORD
   logic [FFE_TAPS-1:0][TAP_BITS-1:0] read_ffe_tap_i;
@@ -130,8 +137,17 @@ module dfe_equalizer
     .partial_sum_q               (partial_sum_q),
     .partial_negative_i          (partial_negative_i),
     .partial_negative_q          (partial_negative_q),
-    .next_first_tap_i            (next_first_tap_i),
-    .next_first_tap_q            (next_first_tap_q),
+    .first_tap_i                 (feedback_tap_i[1]),
+    .first_tap_q                 (feedback_tap_q[1]),
+    .first_update                (first_update),
+    .first_negative_i            (first_negative_i),
+    .first_negative_q            (first_negative_q),
+    .first_scaled_floor_i        (first_scaled_floor_i),
+    .first_scaled_floor_q        (first_scaled_floor_q),
+    .first_carry_i               (first_carry_i),
+    .first_carry_q               (first_carry_q),
+    .first_saturated_i           (first_saturated_i),
+    .first_saturated_q           (first_saturated_q),
     .history_code_i              (history_code_i),
     .history_code_q              (history_code_q),
     .history_zero                (history_zero),
@@ -160,6 +176,7 @@ module dfe_equalizer
     .load                        (sw_load),
     .load_default_taps           (sw_load_default),
     .load_cursor                 (cursor),
+    .chunk_modulation            (chunk_modulation),
     .load_ffe_tap_i              (read_ffe_tap_i),
     .load_ffe_tap_q              (read_ffe_tap_q),
     .load_feedback_tap_i         (read_feedback_tap_i),
@@ -181,8 +198,15 @@ module dfe_equalizer
     .ffe_tap_q                   (ffe_tap_q),
     .feedback_tap_i              (feedback_tap_i),
     .feedback_tap_q              (feedback_tap_q),
-    .next_first_tap_i            (next_first_tap_i),
-    .next_first_tap_q            (next_first_tap_q),
+    .first_update                (first_update),
+    .first_negative_i            (first_negative_i),
+    .first_negative_q            (first_negative_q),
+    .first_scaled_floor_i        (first_scaled_floor_i),
+    .first_scaled_floor_q        (first_scaled_floor_q),
+    .first_carry_i               (first_carry_i),
+    .first_carry_q               (first_carry_q),
+    .first_saturated_i           (first_saturated_i),
+    .first_saturated_q           (first_saturated_q),
     .dw_valid                    (dw_valid),
     .dw_data                     (dw_data)
   );

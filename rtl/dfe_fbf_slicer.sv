@@ -25,8 +25,17 @@ module dfe_fbf_slicer
   input  logic [FFE_TAPS-1:0]         partial_negative_q,
 
   // FIRST FEEDBACK TAP
-  input  logic [TAP_BITS-1:0]         next_first_tap_i,      // the value b1 takes at this edge
-  input  logic [TAP_BITS-1:0]         next_first_tap_q,
+  input  logic [TAP_BITS-1:0]         first_tap_i,           // b1
+  input  logic [TAP_BITS-1:0]         first_tap_q,
+  input  logic                        first_update,          // b1 takes its step at this edge
+  input  logic                        first_negative_i,      // sign of a step that clamps b1
+  input  logic                        first_negative_q,
+  input  logic [16:0]                 first_scaled_floor_i,  // floor of the step times S
+  input  logic [16:0]                 first_scaled_floor_q,
+  input  logic                        first_carry_i,         // the step is the floor plus this bit
+  input  logic                        first_carry_q,
+  input  logic                        first_saturated_i,     // b1 + step is clamped
+  input  logic                        first_saturated_q,
 
   // DECISION HISTORY
   output logic [4:1][2:0]             history_code_i,
@@ -59,6 +68,7 @@ module dfe_fbf_slicer
   logic decision_clk;
   logic history_clk;
   logic decided_clk;
+  logic multiple_clk;
 
   dfe_clock_gate u_advance_gate (
     .clk         (clk),
@@ -81,6 +91,13 @@ module dfe_fbf_slicer
     .gated_clk   (history_clk)
   );
 
+  dfe_clock_gate u_multiple_gate (
+    .clk         (clk),
+    .enable      (advance & (reload | first_update)),
+    .test_enable (scan_en),
+    .gated_clk   (multiple_clk)
+  );
+
   dfe_clock_gate u_decided_gate (
     .clk         (clk),
     .enable      (advance & partial_valid | core_reset),
@@ -100,34 +117,58 @@ module dfe_fbf_slicer
   end
 
   // MULTIPLES OF B1
-  // Entry m holds b1 (2m + 1) S, which enters the sum at bit 5.
+  // Entry m holds b1 (2m + 1) S, which enters the sum at bit 5. They change at
+  // the edge that changes b1: an update adds the multiples of the step, formed
+  // beside the adder of b1, and a clamped b1 takes the limit's multiples. The
+  // sums wrap in 17 bits, since an unclamped result fits.
   logic [3:0][16:0] multiple_i;
   logic [3:0][16:0] multiple_q;
+
+  function automatic logic [1:0] scale_shift(input logic [1:0] modulation);
+    case (modulation)
+      MOD_QPSK:  return 2'd2;
+      MOD_QAM16: return 2'd1;
+      default:   return 2'd0;
+    endcase
+  endfunction
 
   function automatic logic [3:0][16:0] scaled_multiples(
     input logic [TAP_BITS-1:0] tap,
     input logic [1:0]          modulation
   );
     logic [16:0] single;
-    logic [16:0] triple;
-    logic [16:0] quintuple;
-    logic [16:0] septuple;
     logic [1:0]  shift;
     single = 17'($signed(tap));
-    triple = single + (single << 1);
-    quintuple = single + (single << 2);
-    septuple = (single << 3) - single;
-    case (modulation)
-      MOD_QPSK:  shift = 2'd2;
-      MOD_QAM16: shift = 2'd1;
-      default:   shift = 2'd0;
-    endcase
-    return {septuple << shift, quintuple << shift, triple << shift, single << shift};
+    shift = scale_shift(modulation);
+    return {((single << 3) - single) << shift, (single + (single << 2)) << shift, (single + (single << 1)) << shift, single << shift};
   endfunction
 
-  always_ff @(posedge advance_clk) begin
-    multiple_i <= scaled_multiples(next_first_tap_i, chunk_modulation);
-    multiple_q <= scaled_multiples(next_first_tap_q, chunk_modulation);
+  function automatic logic [3:0][16:0] stepped_multiples(
+    input logic [3:0][16:0] multiple,
+    input logic [16:0]      floor,
+    input logic             carry,
+    input logic [1:0]       modulation
+  );
+    logic [16:0] unit;
+    unit = carry ? 17'd1 << scale_shift(modulation) : 17'd0;
+    return {multiple[3] + (floor << 3) - floor + (unit << 3) - unit,
+            multiple[2] + floor + (floor << 2) + unit + (unit << 2),
+            multiple[1] + floor + (floor << 1) + unit + (unit << 1),
+            multiple[0] + floor + unit};
+  endfunction
+
+  function automatic logic [TAP_BITS-1:0] limit(input logic negative);
+    return negative ? 12'h800 : 12'h7ff;
+  endfunction
+
+  always_ff @(posedge multiple_clk) begin
+    if (reload) begin
+      multiple_i <= scaled_multiples(first_tap_i, chunk_modulation);
+      multiple_q <= scaled_multiples(first_tap_q, chunk_modulation);
+    end else begin
+      multiple_i <= first_saturated_i ? scaled_multiples(limit(first_negative_i), chunk_modulation) : stepped_multiples(multiple_i, first_scaled_floor_i, first_carry_i, chunk_modulation);
+      multiple_q <= first_saturated_q ? scaled_multiples(limit(first_negative_q), chunk_modulation) : stepped_multiples(multiple_q, first_scaled_floor_q, first_carry_q, chunk_modulation);
+    end
   end
 
   // DECISION REGISTER

@@ -13,6 +13,7 @@ module dfe_lms
   input  logic                              load,                 // A_DOUT is captured at this edge
   input  logic                              load_default_taps,
   input  logic [2:0]                        load_cursor,          // at most FFE_TAPS - 1
+  input  logic [1:0]                        chunk_modulation,     // held from the load to the next load
   input  logic [FFE_TAPS-1:0][TAP_BITS-1:0] load_ffe_tap_i,
   input  logic [FFE_TAPS-1:0][TAP_BITS-1:0] load_ffe_tap_q,
   input  logic [4:1][TAP_BITS-1:0]          load_feedback_tap_i,
@@ -38,8 +39,17 @@ module dfe_lms
   output logic [FFE_TAPS-1:0][TAP_BITS-1:0] ffe_tap_q,
   output logic [4:1][TAP_BITS-1:0]          feedback_tap_i,
   output logic [4:1][TAP_BITS-1:0]          feedback_tap_q,
-  output logic [TAP_BITS-1:0]               next_first_tap_i,     // b1 after this edge, loads aside
-  output logic [TAP_BITS-1:0]               next_first_tap_q,
+
+  // FIRST FEEDBACK TAP UPDATE
+  output logic                              first_update,         // b1 takes its step at this edge
+  output logic                              first_negative_i,     // sign of the step's floor
+  output logic                              first_negative_q,
+  output logic [16:0]                       first_scaled_floor_i, // the floor times S, in 17 bits
+  output logic [16:0]                       first_scaled_floor_q,
+  output logic                              first_carry_i,        // the step is the floor plus this bit
+  output logic                              first_carry_q,
+  output logic                              first_saturated_i,    // b1 + step is clamped
+  output logic                              first_saturated_q,
 
   // DECISION WORD
   output logic                              dw_valid,             // E register, taken at the next advancing edge
@@ -125,16 +135,19 @@ module dfe_lms
   endfunction
 
   // UPDATE STEPS
-  // Every gradient component is plus or minus e_I + e_Q or e_I - e_Q. Both are
-  // shifted here as floor(v / 2^m) with a flag for the bits shifted out, since
-  // floor(-v / 2^m) is then the complement of the step plus the negated flag.
-  // A step is clipped to 13 bits, which still drives every tap to the same
-  // saturated value.
+  // Every gradient component is plus or minus e_I + e_Q or e_I - e_Q, and
+  // round(-v / 2^m) = -round(v / 2^m) with ties away from zero. Both are kept
+  // as floor(v / 2^m) and a round-up bit, so that a tap adds the floor and the
+  // bit, or the complement of the floor and the inverted bit. A floor is
+  // clipped to 13 bits, which still drives every tap to the same saturated
+  // value.
   logic [18:0] error_sum;
   logic [18:0] error_difference;
 
-  assign error_sum = 19'($signed(error_i)) + 19'($signed(error_q));
-  assign error_difference = 19'($signed(error_i)) - 19'($signed(error_q));
+  // The sums are written out from the register fields, so that synthesis
+  // can form each with one carry-propagate adder.
+  assign error_sum = 19'($signed(decided_quotient_i)) + 19'($signed(decided_quotient_q)) - 19'(decided_tie_i) - 19'(decided_tie_q) - 19'($signed(level_i)) - 19'($signed(level_q));
+  assign error_difference = 19'($signed(decided_quotient_i)) - 19'($signed(decided_quotient_q)) - 19'(decided_tie_i) + 19'(decided_tie_q) - 19'($signed(level_i)) + 19'($signed(level_q));
 
   function automatic logic [12:0] clipped_step(
     input logic [18:0] value,
@@ -151,30 +164,87 @@ module dfe_lms
     return shifted[12:0];
   endfunction
 
-  function automatic logic shifted_out(
+  // The half bit rounds up, except in a negative tie.
+  function automatic logic round_up(
     input logic [18:0] value,
     input logic [3:0]  shift
   );
-    return (value & ~({19{1'b1}} << shift)) != 19'd0;
+    logic [18:0] below_half;
+    if (shift == 4'd0) begin
+      return 1'b0;
+    end
+    below_half = value & ~({19{1'b1}} << (shift - 4'd1));
+    return value[shift - 4'd1] & ~(value[18] & below_half == 19'd0);
   endfunction
+
+  logic [12:0] next_sum_step;
+  logic        next_sum_round;
+  logic [12:0] next_difference_step;
+  logic        next_difference_round;
+
+  assign next_sum_step = clipped_step(error_sum, decided_tag.mu_shift);
+  assign next_sum_round = round_up(error_sum, decided_tag.mu_shift);
+  assign next_difference_step = clipped_step(error_difference, decided_tag.mu_shift);
+  assign next_difference_round = round_up(error_difference, decided_tag.mu_shift);
+
+  // FIRST FEEDBACK STEP
+  // The step of b1 is registered apart, as the signed floor and its carry,
+  // with a copy of the floor scaled by S for the multiples of b1 in the
+  // decision loop, so that b1 and its multiples need only one adder at the
+  // update.
+  logic [12:0] next_first_floor_i;
+  logic [12:0] next_first_floor_q;
+  logic        next_first_carry_i;
+  logic        next_first_carry_q;
+  logic [1:0]  chunk_shift;
+
+  always_comb begin
+    if (decided_feedback_negative_i[1] ^ decided_feedback_negative_q[1]) begin
+      next_first_floor_i = next_difference_step ^ {13{decided_feedback_negative_i[1]}};
+      next_first_carry_i = next_difference_round ^ decided_feedback_negative_i[1];
+      next_first_floor_q = next_sum_step ^ {13{~decided_feedback_negative_q[1]}};
+      next_first_carry_q = next_sum_round ^ ~decided_feedback_negative_q[1];
+    end else begin
+      next_first_floor_i = next_sum_step ^ {13{decided_feedback_negative_i[1]}};
+      next_first_carry_i = next_sum_round ^ decided_feedback_negative_i[1];
+      next_first_floor_q = next_difference_step ^ {13{~decided_feedback_negative_q[1]}};
+      next_first_carry_q = next_difference_round ^ ~decided_feedback_negative_q[1];
+    end
+  end
+
+  always_comb begin
+    case (chunk_modulation)
+      MOD_QPSK:  chunk_shift = 2'd2;
+      MOD_QAM16: chunk_shift = 2'd1;
+      default:   chunk_shift = 2'd0;
+    endcase
+  end
 
   // E REGISTER
   logic [12:0]         sum_step;
-  logic                sum_remainder;
+  logic                sum_round;
   logic [12:0]         difference_step;
-  logic                difference_remainder;
+  logic                difference_round;
   logic [FFE_TAPS-1:0] error_negative_i;
   logic [FFE_TAPS-1:0] error_negative_q;
   logic [4:1]          error_feedback_negative_i;
   logic [4:1]          error_feedback_negative_q;
+  logic [12:0]         first_floor_i;
+  logic [12:0]         first_floor_q;
 
   always_ff @(posedge error_clk) begin
     dw_data <= {1'b0, decided_tag.first_of_burst, decided_tag.last_of_burst, decided_tag.channel, decided_tag.training,
                 decided_code_q, decided_code_i, decided_tag.modulation, saturate_error(error_q), saturate_error(error_i)};
-    sum_step <= clipped_step(error_sum, decided_tag.mu_shift);
-    sum_remainder <= shifted_out(error_sum, decided_tag.mu_shift);
-    difference_step <= clipped_step(error_difference, decided_tag.mu_shift);
-    difference_remainder <= shifted_out(error_difference, decided_tag.mu_shift);
+    sum_step <= next_sum_step;
+    sum_round <= next_sum_round;
+    difference_step <= next_difference_step;
+    difference_round <= next_difference_round;
+    first_floor_i <= next_first_floor_i;
+    first_floor_q <= next_first_floor_q;
+    first_scaled_floor_i <= 17'($signed(next_first_floor_i)) << chunk_shift;
+    first_scaled_floor_q <= 17'($signed(next_first_floor_q)) << chunk_shift;
+    first_carry_i <= next_first_carry_i;
+    first_carry_q <= next_first_carry_q;
     error_negative_i <= decided_negative_i;
     error_negative_q <= decided_negative_q;
     error_feedback_negative_i <= decided_feedback_negative_i;
@@ -186,24 +256,7 @@ module dfe_lms
   // With g = e conj(sgn(v)), the in-phase part is e_I + e_Q when Re v and Im v
   // have the same sign and e_I - e_Q when they differ, negated when Re v < 0.
   // The quadrature part takes the other one, negated when Im v >= 0.
-  function automatic logic [TAP_BITS-1:0] stepped_tap(
-    input logic [TAP_BITS-1:0] tap,
-    input logic [12:0]         step,
-    input logic                remainder,
-    input logic                negate,
-    input logic                descend          // feed-forward taps move against g
-  );
-    logic        invert;
-    logic        carry;
-    logic [13:0] total;
-    if (descend) begin
-      invert = ~negate;
-      carry = negate ? remainder : 1'b1;
-    end else begin
-      invert = negate;
-      carry = negate & ~remainder;
-    end
-    total = 14'($signed(tap)) + 14'($signed(invert ? ~step : step)) + 14'(carry);
+  function automatic logic [TAP_BITS-1:0] saturated_tap(input logic [13:0] total);
     if ($signed(total) > 2047) begin
       return 12'sd2047;
     end
@@ -213,25 +266,37 @@ module dfe_lms
     return total[11:0];
   endfunction
 
+  function automatic logic [TAP_BITS-1:0] stepped_tap(
+    input logic [TAP_BITS-1:0] tap,
+    input logic [12:0]         step,
+    input logic                round,
+    input logic                negate,
+    input logic                descend          // feed-forward taps move against g
+  );
+    logic invert;
+    invert = descend ^ negate;
+    return saturated_tap(14'($signed(tap)) + 14'($signed(invert ? ~step : step)) + 14'(round ^ invert));
+  endfunction
+
   function automatic logic [2*TAP_BITS-1:0] updated_tap(
     input logic [TAP_BITS-1:0] tap_i,
     input logic [TAP_BITS-1:0] tap_q,
     input logic                negative_i,
     input logic                negative_q,
     input logic [12:0]         step_of_sum,
-    input logic                remainder_of_sum,
+    input logic                round_of_sum,
     input logic [12:0]         step_of_difference,
-    input logic                remainder_of_difference,
+    input logic                round_of_difference,
     input logic                descend          // feed-forward taps move against g
   );
     logic [TAP_BITS-1:0] next_i;
     logic [TAP_BITS-1:0] next_q;
     if (negative_i ^ negative_q) begin
-      next_i = stepped_tap(tap_i, step_of_difference, remainder_of_difference, negative_i, descend);
-      next_q = stepped_tap(tap_q, step_of_sum, remainder_of_sum, ~negative_q, descend);
+      next_i = stepped_tap(tap_i, step_of_difference, round_of_difference, negative_i, descend);
+      next_q = stepped_tap(tap_q, step_of_sum, round_of_sum, ~negative_q, descend);
     end else begin
-      next_i = stepped_tap(tap_i, step_of_sum, remainder_of_sum, negative_i, descend);
-      next_q = stepped_tap(tap_q, step_of_difference, remainder_of_difference, ~negative_q, descend);
+      next_i = stepped_tap(tap_i, step_of_sum, round_of_sum, negative_i, descend);
+      next_q = stepped_tap(tap_q, step_of_difference, round_of_difference, ~negative_q, descend);
     end
     return {next_q, next_i};
   endfunction
@@ -242,7 +307,7 @@ module dfe_lms
 
   always_comb begin
     for (int tap = 0; tap < FFE_TAPS; tap++) begin
-      {next_ffe_tap_q[tap], next_ffe_tap_i[tap]} = updated_tap(ffe_tap_i[tap], ffe_tap_q[tap], error_negative_i[tap], error_negative_q[tap], sum_step, sum_remainder, difference_step, difference_remainder, 1'b1);
+      {next_ffe_tap_q[tap], next_ffe_tap_i[tap]} = updated_tap(ffe_tap_i[tap], ffe_tap_q[tap], error_negative_i[tap], error_negative_q[tap], sum_step, sum_round, difference_step, difference_round, 1'b1);
     end
   end
 
@@ -266,10 +331,17 @@ module dfe_lms
   // its clock gate.
   logic [4:1][TAP_BITS-1:0] next_feedback_tap_i;
   logic [4:1][TAP_BITS-1:0] next_feedback_tap_q;
+  logic [13:0]              first_total_i;
+  logic [13:0]              first_total_q;
+
+  assign first_total_i = 14'($signed(feedback_tap_i[1])) + 14'($signed(first_floor_i)) + 14'(first_carry_i);
+  assign first_total_q = 14'($signed(feedback_tap_q[1])) + 14'($signed(first_floor_q)) + 14'(first_carry_q);
 
   always_comb begin
-    for (int age = 1; age <= 4; age++) begin
-      {next_feedback_tap_q[age], next_feedback_tap_i[age]} = updated_tap(feedback_tap_i[age], feedback_tap_q[age], error_feedback_negative_i[age], error_feedback_negative_q[age], sum_step, sum_remainder, difference_step, difference_remainder, 1'b0);
+    next_feedback_tap_i[1] = saturated_tap(first_total_i);
+    next_feedback_tap_q[1] = saturated_tap(first_total_q);
+    for (int age = 2; age <= 4; age++) begin
+      {next_feedback_tap_q[age], next_feedback_tap_i[age]} = updated_tap(feedback_tap_i[age], feedback_tap_q[age], error_feedback_negative_i[age], error_feedback_negative_q[age], sum_step, sum_round, difference_step, difference_round, 1'b0);
     end
   end
 
@@ -294,7 +366,10 @@ module dfe_lms
     assign feedback_tap_q[age] = tap_q;
   end
 
-  assign next_first_tap_i = (dw_valid & ~error_feedback_zero[1]) ? next_feedback_tap_i[1] : feedback_tap_i[1];
-  assign next_first_tap_q = (dw_valid & ~error_feedback_zero[1]) ? next_feedback_tap_q[1] : feedback_tap_q[1];
+  assign first_update = dw_valid & ~error_feedback_zero[1];
+  assign first_negative_i = first_floor_i[12];
+  assign first_negative_q = first_floor_q[12];
+  assign first_saturated_i = first_total_i[13:11] != {3{first_total_i[13]}};
+  assign first_saturated_q = first_total_q[13:11] != {3{first_total_q[13]}};
 
 endmodule
