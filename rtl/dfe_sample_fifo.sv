@@ -28,7 +28,7 @@ module dfe_sample_fifo (
   input  logic [6:0]  feed_stored,
   input  logic [2:0]  feed_trail,      // zeros after the burst end
   input  logic [6:0]  feed_advance,    // the channel's next chunk starts this many samples later
-  input  logic [6:0]  feed_release,    // samples freed once the chunk is read
+  input  logic [6:0]  feed_release,    // samples freed as the chunk reads them
 
   output logic [3:0]  buffer_count,
   output logic [19:0] buffer_sample,
@@ -70,12 +70,14 @@ module dfe_sample_fifo (
 
   logic       feed_active;
   logic [3:0] stream_channel;
-  logic [6:0] stream_release;
+  logic [6:0] release_left;
+  logic [6:0] free_count;
+  logic       issue;
   logic       stream_done;
 
   logic [15:0] store_hit;
   logic [15:0] start_hit;
-  logic [15:0] done_hit;
+  logic [15:0] free_hit;
   logic [15:0] empty_hit;
   logic [15:0] pointer_enable;
   logic [15:0] pointer_clk;
@@ -89,7 +91,7 @@ module dfe_sample_fifo (
   logic [7:0] start_base;
   logic [5:0] empty_word;
   logic [7:0] empty_base;
-  logic [7:0] done_fill;
+  logic [7:0] free_fill;
 
   assign store_word = (write_lane[arrival_channel_q] == 2'd2) ? write_word[arrival_channel_q] + 6'd1
                                                               : write_word[arrival_channel_q];
@@ -101,14 +103,14 @@ module dfe_sample_fifo (
   assign empty_word = write_word[empty_channel];
   assign empty_base = {1'b0, empty_word, 1'b0} + {2'd0, empty_word} + {6'd0, write_lane[empty_channel]};
 
-  assign done_fill = fill[stream_channel] + {7'd0, store_hit[stream_channel]} - {1'b0, stream_release};
+  assign free_fill = fill[stream_channel] + {7'd0, store_hit[stream_channel]} - {1'b0, free_count};
 
   for (genvar ch = 0; ch < 16; ch++) begin : g_pointers
     assign store_hit[ch] = arrival_valid_q & arrival_store & (arrival_channel_q == 4'(ch));
     assign start_hit[ch] = feed_start & feed_idle & (feed_channel == 4'(ch));
-    assign done_hit[ch] = stream_done & (stream_channel == 4'(ch));
+    assign free_hit[ch] = issue & (stream_channel == 4'(ch));
     assign empty_hit[ch] = empty_request & (empty_channel == 4'(ch));
-    assign pointer_enable[ch] = store_hit[ch] | start_hit[ch] | done_hit[ch] | empty_hit[ch] | core_reset;
+    assign pointer_enable[ch] = store_hit[ch] | start_hit[ch] | free_hit[ch] | empty_hit[ch] | core_reset;
 
     dfe_clock_gate u_pointer_gate (
       .clk         (clk),
@@ -141,8 +143,8 @@ module dfe_sample_fifo (
           base_q <= start_base;
         end
 
-        if (done_hit[ch]) begin
-          fill_q <= done_fill;
+        if (free_hit[ch]) begin
+          fill_q <= free_fill;
         end else begin
           fill_q <= fill_q + {7'd0, store_hit[ch]};
         end
@@ -332,7 +334,6 @@ module dfe_sample_fifo (
   logic [7:0] start_word;
   logic [1:0] start_lane;
 
-  logic       issue;
   logic [1:0] issue_count;
   logic [1:0] issue_first_lane;
   logic       issue_zero;
@@ -404,6 +405,21 @@ module dfe_sample_fifo (
   assign stream_done = issue & (stream_left == {6'd0, issue_count});
   assign feed_ending = feed_active & (stream_left <= 8'd6);
 
+  // Samples freed by this issue
+  // Free one sample of the release count with each stored sample issued, so
+  // that a stalled output holds only samples still to be read. The last item
+  // frees the rest: the samples ahead of the first read, which the chunk
+  // before has read.
+  always_comb begin
+    if (stream_done) begin
+      free_count = release_left;
+    end else if (issue & ~issue_zero) begin
+      free_count = (release_left < {5'd0, issue_count}) ? release_left : {5'd0, issue_count};
+    end else begin
+      free_count = 7'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       feed_active <= 1'b0;
@@ -413,7 +429,7 @@ module dfe_sample_fifo (
       feed_word <= 6'd0;
       feed_lane <= 2'd0;
       stream_channel <= 4'd0;
-      stream_release <= 7'd0;
+      release_left <= 7'd0;
     end else if (feed_start & feed_idle) begin
       feed_active <= 1'b1;
       lead_left <= feed_lead;
@@ -422,11 +438,12 @@ module dfe_sample_fifo (
       feed_word <= start_word[5:0];
       feed_lane <= start_lane;
       stream_channel <= feed_channel;
-      stream_release <= feed_release;
+      release_left <= feed_release;
     end else if (issue) begin
       if (stream_done) begin
         feed_active <= 1'b0;
       end
+      release_left <= release_left - free_count;
       if (lead_left != 3'd0) begin
         lead_left <= lead_left - {1'b0, issue_count};
       end else if (stored_left != 7'd0) begin
