@@ -1,6 +1,6 @@
 // Adaptive decision-feedback equalizer for 16 DOCSIS upstream channels.
 module fermont_dfe #(
-  parameter int FFE_TAPS = 6
+  parameter int FFE_TAPS = 4
 ) (
   input  logic        clk,
   input  logic        aclk,
