@@ -53,3 +53,62 @@ $(PNR_DIR)/placed.def: $(PNR_RESULTS)/3_place.odb flow/check_layout.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_layout.tcl RUN_LOG_NAME_STEM=3_check CHECK_STAGE=place
 	$(ORFS) 3_place.odb.def
 	cp $(PNR_RESULTS)/3_place.odb.def $@
+
+# PLACED NETLIST
+# It is written only from a placement that passed the layout check.
+$(PNR_DIR)/placed.v: $(PNR_DIR)/placed.def
+	$(ORFS) 3_place.odb.v
+	cp $(PNR_RESULTS)/3_place.odb.v $@
+
+# EQUIVALENCE OF THE PLACED NETLIST
+# As for the synthesized netlist, in a folder of its own. The stitched chains
+# drive scan_out here, so the port goes from a copy of the netlist.
+EQCHECK_PLACED_DIR := $(shell readlink -f build)/eqcheck_placed
+CLEAN_DIRS += build/eqcheck_placed
+
+eqcheck-placed: $(PNR_DIR)/placed.v
+	rm -rf $(EQCHECK_PLACED_DIR)
+	mkdir -p $(EQCHECK_PLACED_DIR)/in
+	cp $(SLOW_LIB) $(EQCHECK_PLACED_DIR)/in/cells.lib
+	cp $(SRAM_SLOW_LIB) $(EQCHECK_PLACED_DIR)/in/sram.lib
+	cp -r $(SYNTH_DIR)stages $(EQCHECK_PLACED_DIR)/in/stages
+	cp tools/eqcheck.yaml $(EQCHECK_PLACED_DIR)/job.yaml
+
+	gatesyn ref --top $(DESIGN) --lib $(EQCHECK_PLACED_DIR)/in/cells.lib --lib $(EQCHECK_PLACED_DIR)/in/sram.lib \
+		--remove-port scan_out --findings $(EQCHECK_PLACED_DIR)/in/ref.findings \
+		-o $(EQCHECK_PLACED_DIR)/in/ref.v $(RTL_FILES) > $(EQCHECK_PLACED_DIR)/ref.log 2>&1 \
+		|| { cat $(EQCHECK_PLACED_DIR)/ref.log; exit 1; }
+
+	sed -e '0,/);/ { /^ *scan_out,$$/d }' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
+		$(PNR_DIR)/placed.v > $(EQCHECK_PLACED_DIR)/in/net.v
+	grep -q '^ wire \[7:0\] scan_out;' $(EQCHECK_PLACED_DIR)/in/net.v \
+		|| { echo "eqcheck-placed: scan_out is still a port of the netlist copy" >&2; exit 1; }
+
+	cd $(EQCHECK_PLACED_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
+		|| { tail -n 20 eqcheck.log; exit 1; }
+	grep 'Verdict' $(EQCHECK_PLACED_DIR)/eqcheck.log
+
+# PLACED TIMING
+place-timing: $(PNR_DIR)/reports/place_timing.txt
+
+$(PNR_DIR)/reports/place_timing.txt: $(PNR_DIR)/placed.def flow/place_timing.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_timing.tcl RUN_LOG_NAME_STEM=3_timing \
+		PLACE_TIMING_REPORT=$(abspath $@)
+	cat $@
+
+# clock tree, port budgets again and repair at both corners
+cts: $(PNR_DIR)/clock_report.txt
+
+$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb flow/post_cts.tcl
+	$(ORFS) do-4_1_cts do-4_cts
+
+$(PNR_DIR)/clock_report.txt: $(PNR_RESULTS)/4_cts.odb flow/clock_report.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=4_clock_report \
+		CLOCK_REPORT=$(abspath $@)
+.PHONY: cts grt
+
+# global route, repair on its wires and antenna diodes
+grt: $(PNR_RESULTS)/5_1_grt.odb
+
+$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb flow/pre_global_route.tcl flow/post_global_route.tcl
+	$(ORFS) do-5_1_grt
