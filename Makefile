@@ -25,14 +25,14 @@ include tools/synth.mk
 include tools/eqcheck.mk
 -include tools/pnr.mk
 
-.PHONY: all synth eqcheck test early signoff floorplan place layout-targets picture clean
+.PHONY: all synth eqcheck test early signoff floorplan place eqcheck-placed place-timing layout-targets picture clean
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
 all: synth
 
 ifeq ($(wildcard tools/pnr.mk),)
-floorplan place:
+floorplan place eqcheck-placed place-timing:
 	@echo "$@: tools/pnr.mk is missing, so the layout steps are not set up" >&2; exit 1
 endif
 

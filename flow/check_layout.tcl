@@ -44,7 +44,7 @@ if { $stage == "place" } {
   set channel [open $endpoint_log]
   set report [read $channel]
   close $channel
-  if { [regexp {unconstrained endpoints} $report] } {
+  if { [regexp {unconstrained endpoint} $report] } {
     fail "unconstrained endpoints, listed in $endpoint_log"
   }
 }
