@@ -84,7 +84,10 @@ module dfe_coef_store
 
   always_comb begin
     default_word = '0;
-    default_word[24 * cursor +: TAP_BITS] = 12'h400;
+    for (int tap = 0; tap < FFE_TAPS; tap++) begin
+      if (cursor == tap)
+        default_word[24 * tap +: TAP_BITS] = 12'h400;
+    end
   end
 
   always_comb begin
@@ -233,7 +236,10 @@ module dfe_coef_store
     end else if (access_start & access_real) begin
       enable[access_memory] = 1'b1;
       write = coef_write;
-      write_mask[64 * access_memory +: 64] = strobe_mask;
+      for (int memory = 0; memory < MEMORIES; memory++) begin
+        if (access_memory == memory)
+          write_mask[64 * memory +: 64] = strobe_mask;
+      end
     end
   end
 
