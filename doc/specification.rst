@@ -338,44 +338,70 @@ one gate level (DR-2), leaving 8.695 - 3.9 - 0.26 = 4.5 ns for ``dec_ready``.
 Size
 ----
 
+``FFE_TAPS`` is 4. The plan of about 32,000 placed cells was set before any
+synthesis; the first full synthesis gave 54,281 cells with six taps, and four
+taps, the value nearest the plan, still give about 45,000 after synthesis and
+about 50,000 placed cells (run record "Trial synthesis and FFE_TAPS"). The
+planned size is therefore corrected to about 50,000 placed cells before the
+clock tree and repair. The overrun is in the control units, whose per-channel
+state the plan underestimated, and in the decision loop's parallel update of
+the b1 multiples.
+
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Function
      - Cells (plan)
+     - Cells (synthesis, FFE_TAPS = 4)
    * - ``dfe_sample_fifo``
-     - FIFO in F0 and F1, write queue, sample feeder
+     - FIFO in F0 and F1, write queues, sample feeder with a 12-entry prefetch buffer
      - 1,500
+     - 6,345
    * - ``dfe_sequencer``
-     - descriptor intake and checks, 16 channel contexts, chunk scheduler, switch sequence, advance enable
+     - descriptor intake and checks, 16 channel contexts of two burst slots, chunk scheduler, switch sequence
      - 4,000
+     - 11,921
    * - ``dfe_coef_store``
      - C0 to C4, word map, write-back and load, initialisation sweep, AXI access
      - 1,200
+     - 1,362
    * - ``dfe_ffe``
      - delay line, N complex multipliers, adder tree, feedback partial sum
-     - 15,000
+     - 15,000 (six taps)
+     - 13,709
    * - ``dfe_fbf_slicer``
-     - decision loop
+     - decision loop and the b1 multiples
      - 2,000
+     - 3,790
    * - ``dfe_lms``
-     - tap registers, error, sign-data updates, error energy
+     - tap registers, error, sign-data updates
      - 3,500
+     - 3,784
    * - ``dfe_decision_out``
-     - output words, output register and skid entry
+     - output words, 16 energy accumulators, output register and skid entry
      - 300
+     - 1,561
    * - ``dfe_config``
      - registers, channel enables, preamble, counters
      - 1,500
+     - 1,911
    * - ``dfe_axil_slave``
      - AXI4-Lite slave on ``aclk``
      - 300
+     - 219
+   * - top level
+     - reset registers
+     -
+     - 246
+   * - total
+     -
+     - about 29,000 logic
+     - 44,848
 
 The flow adds a tie cell on the reset pin of every flop (each IHP flop has one),
 the scan flops, about two delay cells on each SRAM input for hold, and the clock
-tree. The planned total is about 32,000 placed cells; the count from synthesis,
-and the ``FFE_TAPS`` value chosen from it, are recorded in the run records.
+tree.
 
 Floorplan
 ---------

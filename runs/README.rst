@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is one run of the flow on a committed tree, from a clean clone, at
+the slow corner for setup and the fast corner for hold. Setup figures before
+the clock tree use ideal clocks and wires estimated from the placement. The
+records beside this file give the cause and fix of each run that decided
+something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - GR overflow
+     - DRC
+     - Cells, die (um)
+     - Record
+   * - first placements
+     - working copy
+     - detailed placement
+     - -5.10 to -0.06
+     - -8,279 to -0.06
+     - not run
+     - not run
+     - not run
+     - about 55,000, 1929.6 x 1485.5
+     - First placement
+   * - placed timing, six taps
+     - 0855665
+     - detailed placement
+     - -0.316
+     - -0.683
+     - -0.194 (no hold repair yet)
+     - not run
+     - not run
+     - about 55,000, 1929.6 x 1485.5
+     - First placement
+   * - four taps
+     - 6914065
+     - detailed placement
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - 49,674, 1849.0 x 1421.3
+     - Trial synthesis and FFE_TAPS
