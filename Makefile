@@ -56,6 +56,7 @@ picture: doc/layout_placed.png
 
 doc/layout_placed.png: build/flow/placed.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=build/flow/placed.def PNG=$@ openroad -gui -exit scripts/layout_picture.tcl
+	convert $@ -colors 32 -strip $@
 
 clean:
 	rm -rf $(CLEAN_DIRS)

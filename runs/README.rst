@@ -50,3 +50,13 @@ something.
      - not run
      - 49,674, 1849.0 x 1421.3
      - Trial synthesis and FFE_TAPS
+   * - CI sequence, four taps
+     - c9ded50
+     - detailed placement
+     - -0.310
+     - -0.922
+     - not run
+     - not run
+     - not run
+     - 49,961, 1848.96 x 1421.28
+     - this table
