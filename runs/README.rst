@@ -59,4 +59,4 @@ something.
      - not run
      - not run
      - 49,961, 1848.96 x 1421.28
-     - this table
+     - Placed timing with four taps
