@@ -26,3 +26,5 @@ reason = "scan flops are swapped in and the eight chains stitched by location af
 
 [power]
 workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
