@@ -1,0 +1,57 @@
+# SIMULATION
+# Poppy simulates in four states, so every register and memory starts at X.
+# The cell models' specify blocks hold only zero delays and timing checks,
+# and are left out.
+DFT_DIR := build/dft
+SIM_SECONDS ?= 300
+SIM := timeout $(SIM_SECONDS) poppy sim --seed 1 --threads 4 -nospecify
+SIM_MODELS := -DFUNCTIONAL \
+	$(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+CLEAN_DIRS += $(DFT_DIR)/scan $(DFT_DIR)/xcheck
+
+# SCAN SHIFT
+# The chains are traced through the netlist and compared with the record of
+# the stitching step first; the simulation then takes each chain's length
+# and parity from that trace.
+SCAN_NETLIST ?= build/flow/placed.v
+SCAN_CHAINS ?= build/flow/scan_chains.txt
+SCAN_DIR := $(DFT_DIR)/scan
+
+scan-shift:
+	rm -rf $(SCAN_DIR)
+	mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_chain_trace.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)/chains.f
+	$(SIM) $(SIM_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv -f $(SCAN_DIR)/chains.f \
+		--top scan_shift_tb > $(SCAN_DIR)/sim.log 2>&1 \
+		|| { status=$$?; tail -n 20 $(SCAN_DIR)/sim.log; echo "SCAN SHIFT FAIL: the simulation ended with status $$status" >&2; exit 1; }
+	grep -E '^chain [0-9]+:' $(SCAN_DIR)/sim.log
+	grep '^SCAN SHIFT PASS' $(SCAN_DIR)/sim.log \
+		|| { echo "SCAN SHIFT FAIL: the simulation gave no verdict" >&2; exit 1; }
+
+# FOUR-STATE RESET
+XCHECK_NETLIST ?= $(SYNTH_NETLIST)
+XCHECK_DIR := $(DFT_DIR)/xcheck
+
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	mkdir -p $(XCHECK_DIR)
+	$(SIM) $(SIM_MODELS) $(RTL_FILES) tests/xcheck/reset_xcheck_tb.sv \
+		--top reset_xcheck_tb > $(XCHECK_DIR)/rtl.log 2>&1 \
+		|| { status=$$?; tail -n 25 $(XCHECK_DIR)/rtl.log; echo "XCHECK FAIL: the RTL simulation ended with status $$status" >&2; exit 1; }
+	tail -n 2 $(XCHECK_DIR)/rtl.log
+	grep -q '^XCHECK PASS' $(XCHECK_DIR)/rtl.log \
+		|| { echo "XCHECK FAIL: the RTL simulation gave no verdict" >&2; exit 1; }
+
+xcheck-netlist:
+	mkdir -p $(XCHECK_DIR)
+	test -f $(XCHECK_NETLIST) || { echo "XCHECK FAIL: no netlist at $(XCHECK_NETLIST)" >&2; exit 1; }
+	$(SIM) $(SIM_MODELS) $(XCHECK_NETLIST) tests/xcheck/reset_xcheck_tb.sv \
+		--top reset_xcheck_tb > $(XCHECK_DIR)/netlist.log 2>&1 \
+		|| { status=$$?; tail -n 25 $(XCHECK_DIR)/netlist.log; echo "XCHECK FAIL: the netlist simulation ended with status $$status" >&2; exit 1; }
+	tail -n 2 $(XCHECK_DIR)/netlist.log
+	grep -q '^XCHECK PASS' $(XCHECK_DIR)/netlist.log \
+		|| { echo "XCHECK FAIL: the netlist simulation gave no verdict" >&2; exit 1; }
