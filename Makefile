@@ -23,9 +23,11 @@ CLEAN_DIRS := build/synth build/eqcheck build/signoff
 
 include tools/synth.mk
 include tools/eqcheck.mk
+include tools/sim.mk
 -include tools/pnr.mk
 
-.PHONY: all synth eqcheck test early signoff floorplan place eqcheck-placed place-timing layout-targets picture clean
+.PHONY: all synth eqcheck test early signoff floorplan place eqcheck-placed place-timing layout-targets picture clean \
+	scan-shift xcheck xcheck-rtl xcheck-netlist
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
