@@ -510,8 +510,8 @@ with their outcome.
      - The core, its registers and counters return to their reset values,
        every channel is disabled and all bursts and queued samples are
        forgotten. ``smp_ready``, ``dsc_ready`` and ``dec_valid`` are low
-       after the second rising edge of ``clk`` that sees ``rst_n`` low, and
-       stay low until the reset ends. A descriptor cut between its beats is dropped
+       at the latest after the third rising edge of ``clk`` that sees
+       ``rst_n`` low, and stay low until the reset ends. A descriptor cut between its beats is dropped
        and its second beat counts as a framing error.
    * - End of ``rst_n``
      - The core leaves reset on the second edge at which ``rst_n`` is seen
@@ -528,9 +528,9 @@ with their outcome.
        effect before the reset (and be cleared by it), after it, or both;
        every register write is idempotent, so these are the only outcomes.
    * - ``aresetn`` asserted
-     - The AXI interface returns to idle, and every AXI output is low after
-       the second rising edge of ``aclk`` that sees ``aresetn`` low, and stays
-       low until the reset ends. A transaction in progress is dropped without a
+     - The AXI interface returns to idle, and every AXI output is low at the
+       latest after the third rising edge of ``aclk`` that sees ``aresetn``
+       low, and stays low until the reset ends. A transaction in progress is dropped without a
        response. A write in progress may or may not take effect. The core
        and its streams carry on unchanged.
    * - End of ``aresetn``
