@@ -61,6 +61,7 @@ package dfe_bench_env_pkg;
     longint decisions_total = 0;
     int     bursts_finished = 0;
     int     bursts_aborted = 0;
+    int     bursts_cut = 0;
     int     register_checks = 0;
     int     independent_checks = 0;
 
@@ -98,6 +99,7 @@ package dfe_bench_env_pkg;
     // descriptor source
     descriptor_item descriptor_active = null;
     longint         descriptor_wait_max = 0;
+    longint         dsc_ready_rise_cycle = -1;
 
     // output sink
     int     dec_ready_mode = READY_ALWAYS;
@@ -458,6 +460,8 @@ package dfe_bench_env_pkg;
     endfunction
 
     function void descriptor_step();
+      if (clk_view.dsc_ready === 1'b1 && clk_view_before.dsc_ready !== 1'b1)
+        dsc_ready_rise_cycle = cycle;
       if (clk_view.dsc_valid === 1'b1 && clk_view.dsc_ready === 1'b1) begin
         if (descriptor_active != null) begin
           descriptor_active.beat_index++;
@@ -545,6 +549,32 @@ package dfe_bench_env_pkg;
       outstanding[b.channel] = 0;
       bursts_aborted++;
       finish_burst(b);
+    endfunction
+
+    // Samples of a channel that software is disabling go out at full rate,
+    // since the design drops them once the write has taken effect.
+    function void release_channel_samples(int ch);
+      for (int n = 0; n < sample_jobs[ch].size(); n++)
+        sample_jobs[ch][n].aborted = 1'b1;
+    endfunction
+
+    // The bursts of a channel cleared in CHAN_EN end without further words,
+    // after the chunk in progress. Their modems' words are no longer known.
+    function void cut_channel_bursts(int ch);
+      burst_record b;
+      while (output_bursts[ch].size() > 0) begin
+        b = output_bursts[ch][0];
+        if (b.received.size() % CHUNK != 0)
+          fail($sformatf("disabled channel %0d stopped after %0d words of burst %0d, not at a chunk end",
+                         ch, b.received.size(), b.id));
+        void'(output_bursts[ch].pop_front());
+        modem_live[b.modem]--;
+        modem_known[b.modem] = 1'b0;
+        bursts_cut++;
+      end
+      outstanding[ch] = 0;
+      if (last_word_channel == ch)
+        last_word_channel = -1;
     endfunction
 
     function void accept_word(logic [31:0] word);
@@ -1312,8 +1342,8 @@ package dfe_bench_env_pkg;
     task end_run();
       finished = 1'b1;
       if (errors == 0) begin
-        $display("checked %0d words (%0d decisions, %0d bursts, %0d aborted), %0d register reads, %0d independent symbol checks",
-                 words_checked, decisions_total, bursts_finished, bursts_aborted, register_checks,
+        $display("checked %0d words (%0d decisions, %0d bursts, %0d aborted, %0d cut), %0d register reads, %0d independent symbol checks",
+                 words_checked, decisions_total, bursts_finished, bursts_aborted, bursts_cut, register_checks,
                  independent_checks);
         $display("BENCH PASS");
         $finish;

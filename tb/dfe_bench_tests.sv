@@ -331,6 +331,134 @@ package dfe_bench_tests_pkg;
     endtask
 
     // TEST: OVERFLOW
+    task wait_samples_sent(int ch, int limit);
+      longint start;
+      start = cycle;
+      while (sample_jobs[ch].size() > 0) begin
+        next_cycle();
+        if (cycle - start > limit) begin
+          fail($sformatf("samples of channel %0d not sent after %0d cycles", ch, limit));
+          report_waiting();
+          end_run();
+        end
+      end
+    endtask
+
+    // Overflows on six channels while six others wait in mid-burst. Each
+    // victim's pending burst is aborted with no decisions.
+    task overflow_together();
+      int          victims[6] = '{2, 3, 6, 7, 14, 15};
+      int          holders[6] = '{0, 1, 4, 5, 12, 13};
+      burst_record victim_bursts[$];
+      burst_record waiting_bursts[$];
+      logic [31:0] value;
+      longint      start;
+
+      write_chan_en(16'hF0FF);
+      foreach (holders[n])
+        waiting_bursts.push_back(plan_random_burst(holders[n], 30 + holders[n], 320, 0, 30, 1'b1));
+      foreach (victims[n])
+        victim_bursts.push_back(plan_random_burst(victims[n], 50 + victims[n], 500, 0, 30, 1'b1));
+      foreach (victims[n])
+        victim_bursts.push_back(plan_random_burst(victims[n], 70 + victims[n], 90, 0, 30, 1'b1));
+      wait_decisions(decisions_total + 300, 4000);
+
+      // stall the output and load only the victims
+      dec_ready_mode = READY_HOLD;
+      foreach (holders[n])
+        channel_hold[holders[n]] = 1'b1;
+      foreach (victims[n]) begin
+        sample_cap[victims[n]] = 100000;
+        overflow_allowed[victims[n]] = 1'b1;
+      end
+      start = cycle;
+      value = '0;
+      while (value !== 32'h0000_C0CC) begin
+        axi_read(ADDR_STATUS, value);
+        if (cycle - start > 4000) begin
+          fail($sformatf("STATUS reads %h after 4000 stalled cycles, expected 0000c0cc", value));
+          end_run();
+        end
+      end
+      check_register(ADDR_CHAN_EN, 32'h0000_3033, "CHAN_EN after six overflows");
+
+      // the victims' remaining samples go to disabled channels
+      foreach (victims[n])
+        wait_samples_sent(victims[n], 4000);
+      wait_cycles(20);
+      dec_ready_mode = READY_ALWAYS;
+      foreach (holders[n])
+        channel_hold[holders[n]] = 1'b0;
+      foreach (victims[n])
+        sample_cap[victims[n]] = 150;
+      wait_idle(10000);
+      foreach (victim_bursts[n])
+        if (!victim_bursts[n].aborted)
+          fail($sformatf("burst %0d on channel %0d ended without an aborted energy word",
+                         victim_bursts[n].id, victim_bursts[n].channel));
+      foreach (waiting_bursts[n])
+        require(waiting_bursts[n].finished, "bursts of the waiting channels");
+      foreach (victims[n])
+        overflow_allowed[victims[n]] = 1'b0;
+
+      axi_write(ADDR_STATUS, 32'h0000_C0CC);
+      check_register(ADDR_STATUS, 32'h0, "STATUS after clearing six overflows");
+      check_counters("after six overflows");
+    endtask
+
+    // Clears the channels in CHAN_EN while their bursts are in progress.
+    task disable_channels(logic [15:0] mask);
+      write_chan_en(cfg_chan_en & ~mask);
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (mask[ch])
+          release_channel_samples(ch);
+
+      // two chunks at most are in flight
+      wait_cycles(400);
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (mask[ch]) begin
+          cut_channel_bursts(ch);
+          wait_samples_sent(ch, 4000);
+        end
+    endtask
+
+    // Six channels cleared together, then channel 14 alone, each while other
+    // channels carry bursts; all are enabled again afterwards.
+    task disable_by_software();
+      int          kept[6] = '{2, 3, 4, 6, 7, 15};
+      burst_record last[$];
+      int          cut_before;
+
+      cut_before = bursts_cut;
+      write_chan_en(16'hF0FF);
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (cfg_chan_en[ch])
+          void'(plan_random_burst(ch, 100 + ch, 300, 0, 30, 1'b1));
+      wait_decisions(decisions_total + 900, 6000);
+      disable_channels(16'h80DC);
+      check_register(ADDR_CHAN_EN, 32'h0000_7023, "CHAN_EN after clearing six channels");
+
+      write_chan_en(16'hF0FF);
+      foreach (kept[n])
+        last.push_back(plan_random_burst(kept[n], 120 + kept[n], 260, 0, 30, 1'b1));
+      void'(plan_random_burst(14, 134, 260, 0, 30, 1'b1));
+      wait_decisions(decisions_total + 500, 6000);
+      disable_channels(16'h4000);
+      check_register(ADDR_CHAN_EN, 32'h0000_B0FF, "CHAN_EN after clearing channel 14");
+
+      write_chan_en(16'hF0FF);
+      last.push_back(plan_random_burst(14, 150, 200, 0, 30, 1'b1));
+      last.push_back(plan_random_burst(12, 152, 150, 0, 30, 1'b0));
+      wait_idle(8000);
+      foreach (last[n])
+        require(last[n].finished, "bursts beside and after the cleared channels");
+      require(bursts_cut - cut_before == 7, "seven bursts cut by clearing CHAN_EN");
+      check_register(ADDR_STATUS, 32'h0, "STATUS after clearing CHAN_EN");
+      check_counters("after clearing CHAN_EN");
+      check_coef_word(152, "after clearing CHAN_EN");
+      check_coef_word(150, "after clearing CHAN_EN");
+    endtask
+
     task test_overflow();
       burst_record victim;
       burst_record others[$];
@@ -398,6 +526,10 @@ package dfe_bench_tests_pkg;
       foreach (others[n])
         require(others[n].finished, "other channels' bursts");
       require(bursts_aborted == 1, "one aborted burst");
+
+      overflow_together();
+      require(bursts_aborted == 13, "thirteen aborted bursts");
+      disable_by_software();
     endtask
 
     // TEST: SHORT BURSTS
@@ -600,7 +732,42 @@ package dfe_bench_tests_pkg;
     endtask
 
     // TEST: INVALID DESCRIPTORS
+    // An invalid burst, a valid burst and a third descriptor on one channel:
+    // the third waits at the head until the invalid burst has claimed its
+    // samples. Gives the cycles from its last sample to the rise of dsc_ready.
+    task held_descriptor_wait(int ch, int length, output int delay);
+      burst_record invalid;
+      longint      last_sample;
+      longint      start;
+
+      invalid = plan_other(BURST_INVALID, ch, 340 + ch, 3, length, 0);
+      void'(plan_burst(ch, 360 + ch, 0, 4, 0, 1'b1));
+      void'(plan_burst(ch, 380 + ch, 1, 3, 0, 1'b1));
+      start = cycle;
+      while (invalid.sample_cycle.size() < length) begin
+        next_cycle();
+        if (cycle - start > 2000) begin
+          fail($sformatf("samples of the invalid burst on channel %0d not sent", ch));
+          end_run();
+        end
+      end
+      last_sample = invalid.sample_cycle[length - 1];
+      require(clk_view.dsc_ready === 1'b0, "a descriptor held behind an invalid burst");
+      while (dsc_ready_rise_cycle < last_sample) begin
+        next_cycle();
+        if (cycle - last_sample > 200) begin
+          fail($sformatf("dsc_ready still low 200 cycles after the invalid burst on channel %0d ended", ch));
+          end_run();
+        end
+      end
+      delay = int'(dsc_ready_rise_cycle - last_sample);
+      wait_idle(2000);
+    endtask
+
     task test_invalid();
+      int delay;
+      int delays[$];
+
       start_traffic(16'h003F, CTRL_RESET);
 
       void'(queue_samples_alone(0, 10));
@@ -650,6 +817,21 @@ package dfe_bench_tests_pkg;
       check_counters("after clearing CNT_DISCARD");
       check_coef_word(300, "after invalid descriptors");
       require(bursts_finished == 8, "8 valid bursts");
+
+      // a descriptor held behind an invalid burst, on every channel
+      write_chan_en(16'hFFFF);
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        held_descriptor_wait(ch, 24 + ch % 4, delay);
+        delays.push_back(delay);
+      end
+      $display("a descriptor held behind an invalid burst is taken %0d cycles after its last sample",
+               delays[0]);
+      foreach (delays[ch])
+        if (delays[ch] != delays[0])
+          fail($sformatf("channel %0d: held descriptor taken %0d cycles after the invalid burst's last sample, channel 0 %0d",
+                         ch, delays[ch], delays[0]));
+      check_counters("after held descriptors");
+      require(bursts_finished == 40, "32 valid bursts beside held descriptors");
     endtask
 
     // TEST: REGISTERS
