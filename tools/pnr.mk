@@ -105,10 +105,47 @@ $(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb flow/post_cts.tcl
 $(PNR_DIR)/clock_report.txt: $(PNR_RESULTS)/4_cts.odb flow/clock_report.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=4_clock_report \
 		CLOCK_REPORT=$(abspath $@)
-.PHONY: cts grt
+
 
 # global route, repair on its wires and antenna diodes
 grt: $(PNR_RESULTS)/5_1_grt.odb
 
 $(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb flow/pre_global_route.tcl flow/post_global_route.tcl
 	$(ORFS) do-5_1_grt
+
+# congestion map of the SRAM channels
+$(PNR_DIR)/cts.def: $(PNR_RESULTS)/4_cts.odb
+	$(ORFS) 4_cts.odb.def
+	cp $(PNR_RESULTS)/4_cts.odb.def $@
+
+doc/congestion_channels.png: $(PNR_DIR)/cts.def flow/congestion_picture.tcl flow/pre_global_route.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ FLOW_HOME=$(FLOW_HOME) \
+		SRAM_LEF=$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+		openroad -threads 8 -gui -exit flow/congestion_picture.tcl
+
+# detailed route with antenna repair, then fill cells
+route: $(PNR_RESULTS)/5_route.odb
+
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, hand-off views and GDS with the SRAMs merged
+FINAL_DEF ?= $(PNR_DIR)/final.def
+FINAL_GDS ?= $(PNR_DIR)/final.gds
+SIGNOFF_INPUTS += $(FINAL_DEF) $(FINAL_GDS)
+
+final: $(FINAL_DEF) $(FINAL_GDS)
+
+$(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(FINAL_DEF): $(PNR_RESULTS)/6_final.odb
+	cp $(PNR_RESULTS)/6_final.v $(PNR_DIR)/final.v
+	cp $(PNR_RESULTS)/6_final.sdc $(PNR_DIR)/final.sdc
+	cp $(PNR_RESULTS)/6_final.spef $(PNR_DIR)/final.spef
+	cp $(PNR_RESULTS)/6_final.def $@
+
+$(FINAL_GDS): $(PNR_RESULTS)/6_final.odb
+	$(ORFS) do-gds
+	cp $(PNR_RESULTS)/6_final.gds $@
+.PHONY: cts grt route final
