@@ -50,3 +50,23 @@ export IO_PLACER_V = Metal2 Metal4
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# CLOCK TREE
+# The fanout limit of 8 binds the leaves, and the skew bound keeps the tree
+# builder from spending skew on timing. Port delays are set again once the
+# tree stands, so the repair after the tree runs from the hook.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export BUDGET_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# DETAILED ROUTE AND FILL
+# Decap cells break Metal1 spacing next to the rails, so the rows are
+# filled with plain fill cells alone.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
