@@ -162,3 +162,13 @@ commit; the run records hold the figures.
        counted; length 0 claims none.
      - ``invalid``
      - passes at c9ded50
+   * - DR-19
+     - The first global route, with the FIFO pair in the west column and
+       64 um channels, overflowed 16,893 tracks: 330 to 510 nets leave each
+       channel through an opening of about 205 tracks, and Metal5 over the
+       SRAMs cannot be reached from the channel.
+     - high
+     - F1 and F0 move to the south-east corner as a facing pair; the two
+       coefficient channels take the freed height.
+     - global route of the reworked floorplan
+     - open

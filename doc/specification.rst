@@ -414,18 +414,28 @@ Metal1 to TopMetal2.
 
 Each SRAM is 784.48 x 191.34 um, with its signal pins on one long edge on
 Metal2 and its supply stripes upright on Metal4; all seven keep that
-orientation or its mirror about the x axis. Six of them form a west column of
-facing pairs, C0 over C1, C2 over C3 and F1 over F0. Each pair faces a channel
-that opens to the east and holds the registers that the pins serve: channel A
-the taps in C0 and C1, channel B those in C2 and C3, the FIFO channel the
-sample write queue and feeder. Backs of neighbouring pairs abut with 10 um
-halos. The column needs 6 x 191.34 + 3 x 65 + 2 x 10 = 1,363 um of core height
-with 65 um channels.
+orientation or its mirror about the x axis. Every pair of SRAMs faces a
+channel that holds the logic their pins serve. Because the SRAMs block
+Metal1 to Metal4 and the layers above Metal4 are vertical power straps or
+horizontal Metal5, every net that leaves a channel crosses its open end on
+Metal2 to Metal5, and the channel's height sets how many can.
 
-C4 lies below the keep-out against the east edge, pins facing down to the
-decision loop, which sits under it. The FFE multipliers stand east of the
-channels that hold their taps, the sequencer and delay line east of the FIFO
-channel, the configuration and AXI slave along the south edge.
+The four coefficient SRAMs form a west column that hangs from the top edge: C0
+over C1 and C2 over C3, the backs of the two pairs 10 um apart. Their channels
+open to the east and share the rest of the column's height, about 250 to
+300 um each with the present outline, so that the taps, their updates and the
+FFE multipliers that use them sit in or just east of the channel. A channel of
+height h carries about 2.4 h Metal3 tracks and 1.2 h Metal5 tracks before the
+router's reserve; the first layout, with the FIFO pair in the same column and
+channels of 64 um, had to pass 330 to 510 nets through each and overflowed
+(run record "Channel congestion").
+
+F1 over F0 form a facing pair in the south-east corner, F0 against the south
+edge, with their channel opening west toward the sequencer and delay line. The
+sample stream is registered at the west edge and carried east to the FIFO's
+write queue. C4 lies below the keep-out against the east edge, pins facing
+down to the decision loop, which sits under it. The configuration and AXI
+slave lie along the south edge.
 
 .. list-table:: Pin edges
    :header-rows: 1
@@ -433,14 +443,14 @@ channel, the configuration and AXI slave along the south edge.
    * - Edge
      - Ports
    * - west
-     - samples at the FIFO channel's mouth, descriptors just above
+     - samples low on the edge, nearest the FIFO, descriptors just above
    * - east, below the keep-out
      - decisions, beside the decision loop
    * - south
      - AXI4-Lite, clocks, resets, scan
 
-Signals route on Metal1 to Metal5. The channels get soft placement blockages at
-their mouths, and the SRAMs halos of 10 um where no pins face.
+Signals route on Metal1 to Metal5. The SRAMs get halos of 10 um where no pins
+face.
 
 Power grid
 ----------

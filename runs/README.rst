@@ -60,3 +60,13 @@ something.
      - not run
      - 49,961, 1848.96 x 1421.28
      - Placed timing with four taps
+   * - first global route
+     - netlist 936d51f1dec1 (six taps)
+     - global route, failed
+     - +0.414 after the tree
+     - 0
+     - +0.100 fast, +0.219 slow
+     - 16,893
+     - not run
+     - about 55,000, 1929.6 x 1485.5
+     - Channel congestion
