@@ -172,3 +172,36 @@ commit; the run records hold the figures.
        coefficient channels take the freed height.
      - global route of the reworked floorplan
      - open
+   * - DR-20
+     - With the F pair in the south-east corner, the corridor of about 220 um
+       between it and the west column is the only north-south route at F1's
+       height: 916 to 1,000 vertical tracks against an estimated 325 to 660
+       crossing nets plus the pin access of cells placed there.
+     - medium
+     - The delay line lies north of the corridor, so only the feeder's
+       sample crosses; the corridor's use is read in the congestion map.
+     - global route of the reworked floorplan
+     - open
+   * - DR-21
+     - The FIFO channel and the decision band were not sized: below the
+       keep-out they share about 507 um of the east edge.
+     - medium
+     - The specification sizes both; the FIFO channel from the 327 nets of
+       the first layout.
+     - floorplan of the reworked layout
+     - open
+   * - DR-22
+     - With two 300 um channels only a 5.9 um strip remains under C3, and
+       configuration, AXI and the sample ports crowd the corridor.
+     - medium
+     - Channel A taller than channel B, and a strip of at least 70 um under
+       C3.
+     - floorplan of the reworked layout
+     - open
+   * - DR-23
+     - The b3 tap straddles C1 and C2, about 1.2 mm apart, beyond the 340 um
+       that one ``A_DOUT`` pin can drive to a single register.
+     - low
+     - Its bits are captured at their pins in two groups.
+     - placed timing of the coefficient load paths
+     - open

@@ -415,10 +415,11 @@ Metal1 to TopMetal2.
 Each SRAM is 784.48 x 191.34 um, with its signal pins on one long edge on
 Metal2 and its supply stripes upright on Metal4; all seven keep that
 orientation or its mirror about the x axis. Every pair of SRAMs faces a
-channel that holds the logic their pins serve. Because the SRAMs block
-Metal1 to Metal4 and the layers above Metal4 are vertical power straps or
-horizontal Metal5, every net that leaves a channel crosses its open end on
-Metal2 to Metal5, and the channel's height sets how many can.
+channel that holds the logic their pins serve. The SRAMs block Metal1 to
+Metal4, and Metal2 and Metal4 are vertical, so every net that leaves a channel
+crosses its open end on Metal3 or Metal5 (horizontal), and the channel's
+height sets how many can. For the same reason no net crosses the west column
+from north to south.
 
 The four coefficient SRAMs form a west column that hangs from the top edge: C0
 over C1 and C2 over C3, the backs of the two pairs 10 um apart. Their channels
@@ -430,8 +431,22 @@ router's reserve; the first layout, with the FIFO pair in the same column and
 channels of 64 um, had to pass 330 to 510 nets through each and overflowed
 (run record "Channel congestion").
 
+The two channels need not be equal. With four taps, C0 and C1 hold every
+feed-forward tap and part of the feedback taps, and the multipliers that use
+them, while C2 and C3 hold the rest of the feedback taps, so channel A is made
+taller than channel B. A strip of at least 70 um stays under C3 for the
+configuration, the AXI slave and the sample ports. The b3 tap straddles C1
+and C2, so its bits are captured at their pins in two groups.
+
 F1 over F0 form a facing pair in the south-east corner, F0 against the south
-edge, with their channel opening west toward the sequencer and delay line. The
+edge, with their channel opening west toward the sequencer and delay line.
+Below the keep-out the east edge holds F0, the FIFO channel, F1, the band of
+the decision loop and C4, so the FIFO channel and the decision band share
+about 507 um; the FIFO channel is sized from the 327 nets that crossed its
+mouth in the first layout, and the decision band from the area of the loop,
+output stage and C4 logic. Between the west column and the F pair a corridor
+of about 220 um is the only north-south route at F1's height, so the delay
+line lies north of it and only the feeder's sample crosses it. The
 sample stream is registered at the west edge and carried east to the FIFO's
 write queue. C4 lies below the keep-out against the east edge, pins facing
 down to the decision loop, which sits under it. The configuration and AXI
