@@ -19,15 +19,16 @@ FUNC_SDC := constraints/func.sdc
 SYNTH_NETLIST := build/synth/$(DESIGN).v
 EARLY_INPUT := $(SYNTH_NETLIST)
 SIGNOFF_INPUTS := $(SYNTH_NETLIST)
-CLEAN_DIRS := build/synth build/eqcheck build/signoff
+CLEAN_DIRS := build/synth build/eqcheck build/signoff build/signoff_targets
 
 include tools/synth.mk
 include tools/eqcheck.mk
 include tools/sim.mk
 -include tools/pnr.mk
+include tools/handoff.mk
 
 .PHONY: all synth eqcheck test early signoff floorplan place eqcheck-placed place-timing layout-targets picture clean \
-	scan-shift xcheck xcheck-rtl xcheck-netlist
+	scan-shift xcheck xcheck-rtl xcheck-netlist signoff-targets
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -59,6 +60,17 @@ picture: doc/layout_placed.png
 doc/layout_placed.png: build/flow/placed.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=build/flow/placed.def PNG=$@ openroad -gui -exit scripts/layout_picture.tcl
 	convert $@ -colors 32 -strip $@
+
+# SPECIFICATION TARGETS
+# Clock gating, scan and the decision loop, which sign-off does not measure,
+# on the hand-off netlist with the slow corner's parasitics.
+TARGET_NETLIST ?= $(HANDOFF_DIR)/$(DESIGN).v
+TARGET_SPEF ?= $(HANDOFF_DIR)/$(DESIGN)_slow.spef
+
+signoff-targets: $(TARGET_NETLIST) $(TARGET_SPEF)
+	python3 scripts/check_signoff_targets.py --netlist $(TARGET_NETLIST) --spef $(TARGET_SPEF) \
+		--cell-lib $(SLOW_LIB) --sram-lib $(SRAM_SLOW_LIB) \
+		--sdc func=$(FUNC_SDC) --sdc shift=constraints/shift.sdc --work build/signoff_targets
 
 clean:
 	rm -rf $(CLEAN_DIRS)

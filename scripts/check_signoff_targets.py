@@ -1,0 +1,299 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+from collections import Counter
+
+from scan_chain_trace import (BUFFER_CELL, CHAINS, FLOP_CELL, INVERTER_CELL, SCAN_FLOP_CELL, Netlist,
+                              NetlistError, trace)
+
+CLOCK_GATE_CELL = "sg13g2_slgcp_1"
+CLOCK_PORTS = ("clk", "aclk")
+LOOP_PREFIX = "u_equalizer.u_fbf_slicer."
+
+# UNGATED REGISTERS
+# Gating is used throughout, so every flop is gated but these. The reset
+# registers make the registered resets that every gate enable includes, so
+# they must see every edge (DR-8). The port registers take or drive a port
+# on every cycle, their enable being the port's own valid and ready; those
+# of dec_ready, s_axi_bready and s_axi_rready load through one gate level
+# from the port (DR-2), which leaves no time for a clock gate's enable.
+ALLOWED_UNGATED = {
+    "reset_stage": "rst_n, first stage",
+    "core_reset": "rst_n, second stage",
+    "axi_reset_stage": "aresetn, first stage",
+    "axi_reset": "aresetn, second stage",
+    "u_sample_fifo.arrival_valid_q": "smp_ input register",
+    "u_sample_fifo.arrival_channel_q[]": "smp_ input register",
+    "u_sample_fifo.arrival_sample_q[]": "smp_ input register",
+    "u_sample_fifo.smp_ready_q": "smp_ready output register",
+    "u_sequencer.beat_valid": "dsc_ input register",
+    "u_sequencer.beat_data[]": "dsc_ input register",
+    "u_sequencer.dsc_ready_q": "dsc_ready output register",
+    "u_decision_out.dec_valid": "dec_ output register, loaded through dec_ready",
+    "u_decision_out.dec_data[]": "dec_ output register, loaded through dec_ready",
+    "u_decision_out.advance": "dec_ output register, loaded through dec_ready",
+    "u_axil_slave.awvalid_seen": "s_axi_ input register",
+    "u_axil_slave.wvalid_seen": "s_axi_ input register",
+    "u_axil_slave.arvalid_seen": "s_axi_ input register",
+    "u_axil_slave.s_axi_bvalid": "s_axi_ output register, loaded through s_axi_bready",
+    "u_axil_slave.s_axi_rvalid": "s_axi_ output register, loaded through s_axi_rready",
+}
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def register_name(instance):
+    return re.sub(r"\[\d+\]", "[]", instance.split("$", 1)[0])
+
+
+def unit_of(instance):
+    name = instance.split("$", 1)[0]
+    return name.rsplit(".", 1)[0] if "." in name else "(top)"
+
+
+# LIBERTY
+# Only the output pins of each cell are read, to find the driver of a net.
+def read_outputs(paths):
+    outputs = {}
+    for path in paths:
+        cell = pin = None
+        with open(path) as liberty:
+            for line in liberty:
+                match = re.match(r'\s*(cell|pin|bus)\s*\(\s*"?([^")\s]+)"?\s*\)', line)
+                if match:
+                    if match.group(1) == "cell":
+                        cell = match.group(2)
+                        outputs[cell] = set()
+                    else:
+                        pin = match.group(2)
+                    continue
+                if cell and pin and re.match(r'\s*direction\s*:\s*"?output"?\s*;', line):
+                    outputs[cell].add(pin)
+    if not outputs:
+        raise NetlistError(f"no cell read from {', '.join(paths)}")
+    return outputs
+
+
+def drivers(netlist, outputs):
+    driven = {}
+    for instance, pins in netlist.pins.items():
+        cell = netlist.cells[instance]
+        if cell not in outputs:
+            if any(net is not None for nets in pins.values() for net in nets):
+                raise NetlistError(f"{instance} is a {cell}, which no Liberty file holds")
+            continue
+        for pin, nets in pins.items():
+            if pin in outputs[cell]:
+                for net in nets:
+                    if net is not None:
+                        driven[netlist.root(net)] = (instance, pin)
+    return driven
+
+
+# CLOCK GATING
+# From each flop's clock pin back through buffers and inverters, to a clock
+# gate or a clock port. Any other cell on the way is a fault of its own.
+def clock_source(netlist, driven, flop):
+    nets = netlist.pins[flop].get("CLK", [])
+    if len(nets) != 1 or nets[0] is None:
+        raise NetlistError(f"{flop} has no clock net")
+    net = netlist.root(nets[0])
+    for _ in range(100):
+        if net not in driven:
+            if net in CLOCK_PORTS:
+                return net
+            raise NetlistError(f"the clock of {flop} comes from net {net}, which nothing drives")
+        instance, pin = driven[net]
+        cell = netlist.cells[instance]
+        if cell == CLOCK_GATE_CELL and pin == "GCLK":
+            return instance
+        if not (BUFFER_CELL.match(cell) or INVERTER_CELL.match(cell)):
+            raise NetlistError(f"the clock of {flop} passes through {instance} ({cell})")
+        net = netlist.root(netlist.pins[instance]["A"][0])
+    raise NetlistError(f"the clock of {flop} is a loop of buffers")
+
+
+def check_gating(report, netlist, driven, flops):
+    gated = 0
+    faults = []
+    allowed = Counter()
+    missed = {}
+    for flop in flops:
+        try:
+            source = clock_source(netlist, driven, flop)
+        except NetlistError as error:
+            faults.append(str(error))
+            continue
+        if source not in CLOCK_PORTS:
+            gated += 1
+        elif register_name(flop) in ALLOWED_UNGATED:
+            allowed[register_name(flop)] += 1
+        else:
+            missed.setdefault(unit_of(flop), []).append(flop)
+    for name, count in sorted(allowed.items()):
+        print(f"  ungated as allowed: {name} ({count}), {ALLOWED_UNGATED[name]}")
+    for unit, names in sorted(missed.items()):
+        print(f"  ungated in {unit}: {len(names)}")
+        for name in sorted(names):
+            print(f"    {name}")
+    for fault in faults:
+        print(f"  {fault}")
+    share = 100.0 * gated / len(flops)
+    count = sum(len(names) for names in missed.values())
+    by_unit = ", ".join(f"{unit} {len(names)}" for unit, names in sorted(missed.items()))
+    report.check("clock gating", count == 0 and not faults,
+                 f"{gated} of {len(flops)} flops gated ({share:.1f}%), {sum(allowed.values())} ungated as allowed, "
+                 f"{count} ungated otherwise{' (' + by_unit + ')' if by_unit else ''}, "
+                 f"{len(faults)} clocks not traced")
+
+
+# SCAN
+def check_scan(report, netlist, flops):
+    plain = sorted(flop for flop in flops if not SCAN_FLOP_CELL.match(netlist.cells[flop]))
+    for flop in plain:
+        print(f"  not a scan flop: {flop} ({netlist.cells[flop]})")
+    report.check("scan flops", not plain, f"{len(flops) - len(plain)} of {len(flops)} flops are scan flops")
+
+    chained = set()
+    faults = []
+    lengths = []
+    for n in range(CHAINS):
+        try:
+            chain, _ = trace(netlist, n)
+        except NetlistError as error:
+            faults.append(str(error))
+            continue
+        chained.update(chain)
+        lengths.append(str(len(chain)))
+    unchained = sorted(set(flops) - chained)
+    for fault in faults:
+        print(f"  {fault}")
+    for flop in unchained[:20]:
+        print(f"  on no chain: {flop}")
+    if len(unchained) > 20:
+        print(f"  and {len(unchained) - 20} more on no chain")
+    report.check("scan chains", not faults and not unchained,
+                 f"{len(chained & set(flops))} of {len(flops)} flops on {CHAINS - len(faults)} traced chains "
+                 f"({' '.join(lengths)}), {len(faults)} chains broken")
+
+
+# DECISION LOOP
+def run_timer(args, mode, sdc, spef):
+    log = os.path.join(args.work, f"loop_{mode}.log")
+    environment = dict(os.environ, NETLIST=args.netlist, DESIGN=args.design, CELL_LIB=args.cell_lib,
+                       SRAM_LIB=args.sram_lib, SDC=sdc, SPEF=spef,
+                       LOOP_REPORT=os.path.join(args.work, f"loop_{mode}_path.txt"))
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "signoff_targets.tcl")
+    with open(log, "w") as handle:
+        subprocess.run(["sta", "-no_init", "-exit", script], env=environment, stdout=handle,
+                       stderr=subprocess.STDOUT, check=False)
+    with open(log) as handle:
+        lines = handle.read().splitlines()
+    if "done" not in lines:
+        raise RuntimeError(f"the timer stopped early in mode {mode}; see {log}")
+    return lines
+
+
+def value(lines, key):
+    found = [line.split()[1] for line in lines if line.startswith(key + " ")]
+    if len(found) != 1:
+        raise RuntimeError(f"the timer's output has {len(found)} '{key}' lines")
+    return found[0]
+
+
+def check_loop(report, args):
+    modes = dict(entry.split("=", 1) for entry in args.sdc)
+    if args.timing_mode not in modes:
+        report.check("loop setup", False, f"no constraints given for mode {args.timing_mode}")
+    for mode, sdc in modes.items():
+        name = f"loop exceptions ({mode})"
+        try:
+            lines = run_timer(args, mode, sdc, args.spef if mode == args.timing_mode else "")
+            registers = int(value(lines, "loop_registers"))
+            total = int(value(lines, "exceptions"))
+        except (RuntimeError, ValueError) as error:
+            report.check(name, False, str(error))
+            continue
+        loop = [line for line in lines if line.startswith("exception loop ")]
+        for line in lines:
+            if line.startswith("exception "):
+                print(f"  {line}")
+        if registers == 0:
+            report.check(name, False, f"no register matches {LOOP_PREFIX}*")
+            continue
+        report.check(name, not loop,
+                     f"{len(loop)} of {total} exceptions in {sdc} name or reach the {registers} loop registers")
+        if mode != args.timing_mode:
+            continue
+
+        name = f"loop setup ({mode}, slow corner)"
+        timing = [line for line in lines if line.startswith("loop_slack ")]
+        if "loop_paths 0" in lines or len(timing) != 1:
+            report.check(name, False, "no timed path between the loop registers")
+            continue
+        match = re.fullmatch(r"loop_slack (\S+) launch (\S+) capture (\S+) period (\S+) from (\S+) to (\S+)",
+                             timing[0])
+        if not match:
+            report.check(name, False, f"cannot read '{timing[0]}'")
+            continue
+        slack, launch, capture, period = (float(match.group(i)) for i in range(1, 5))
+        one_cycle = abs(capture - launch - period) < 0.001
+        report.check(name, slack >= 0 and one_cycle,
+                     f"loop slack {slack:.3f} ns, captured {capture - launch:.3f} ns after launch "
+                     f"(period {period:.3f}), from {match.group(5)} to {match.group(6)}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--design", default="fermont_dfe")
+    parser.add_argument("--cell-lib", required=True)
+    parser.add_argument("--sram-lib", required=True)
+    parser.add_argument("--spef", required=True)
+    parser.add_argument("--sdc", action="append", required=True, help="MODE=FILE")
+    parser.add_argument("--timing-mode", default="func")
+    parser.add_argument("--work", required=True)
+    args = parser.parse_args()
+    os.makedirs(args.work, exist_ok=True)
+    report = Report()
+
+    try:
+        for path in (args.netlist, args.spef, args.cell_lib, args.sram_lib):
+            if not os.path.isfile(path):
+                raise NetlistError(f"{path} is missing")
+        netlist = Netlist(args.netlist)
+        driven = drivers(netlist, read_outputs([args.cell_lib, args.sram_lib]))
+    except (OSError, NetlistError) as error:
+        for name in ("clock gating", "scan flops", "scan chains", "decision loop"):
+            report.check(name, False, str(error))
+        print(f"{report.passed} passed, {report.failed} failed")
+        return 1
+
+    flops = sorted(name for name, cell in netlist.cells.items() if FLOP_CELL.match(cell))
+    if not flops:
+        report.check("flops", False, f"no flop in {args.netlist}")
+    else:
+        check_gating(report, netlist, driven, flops)
+        check_scan(report, netlist, flops)
+    check_loop(report, args)
+
+    print(f"{report.passed} passed, {report.failed} failed")
+    return 0 if report.failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
