@@ -79,12 +79,20 @@ module dfe_axil_slave (
 
   // REQUEST TO THE CORE
   logic response;
+  logic request_clock;
   logic address_clock;
   logic data_clock;
 
   assign response = axi_request & core_ack;
 
-  always_ff @(posedge aclk) begin
+  dfe_clock_gate u_request_gate (
+    .clk         (aclk),
+    .enable      (write_accept | read_accept | core_ack | axi_reset),
+    .test_enable (scan_en),
+    .gated_clk   (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
     if (axi_reset) begin
       axi_request <= 1'b0;
     end else if (write_accept | read_accept) begin

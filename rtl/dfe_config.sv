@@ -66,6 +66,7 @@ module dfe_config #(
   logic register_read;
   logic coef_answer;
   logic coef_start;
+  logic access_clock;
 
   assign coef_select = axi_address == INDEX_COEF_DATA;
   assign access_start = axi_request & ~core_ack & ~coef_request & ~core_busy;
@@ -74,7 +75,14 @@ module dfe_config #(
   assign coef_start = access_start & coef_select;
   assign coef_answer = coef_request & coef_done & axi_request & ~request_withdrawn;
 
-  always_ff @(posedge clk) begin
+  dfe_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_start | coef_request | core_ack | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (access_clock)
+  );
+
+  always_ff @(posedge access_clock) begin
     if (core_reset) begin
       core_ack <= 1'b0;
       coef_request <= 1'b0;

@@ -77,6 +77,7 @@ module dfe_decision_out
   logic [TERM_BITS-1:0]        term;
   logic                        term_first;
   logic                        term_clock;
+  logic                        pending_clock;
 
   assign square_i = error_i * error_i;
   assign square_q = error_q * error_q;
@@ -104,9 +105,22 @@ module dfe_decision_out
   always_ff @(posedge clk) begin
     if (core_reset) begin
       term_valid <= 1'b0;
-      energy_pending <= 1'b0;
     end else begin
       term_valid <= take_decision;
+    end
+  end
+
+  dfe_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      ((take_decision & word_last) | take_energy | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clock)
+  );
+
+  always_ff @(posedge pending_clock) begin
+    if (core_reset) begin
+      energy_pending <= 1'b0;
+    end else begin
       energy_pending <= (energy_pending & ~take_energy) | (take_decision & word_last);
     end
   end

@@ -221,10 +221,18 @@ module dfe_sample_fifo (
     logic [QUEUE_DEPTH-1:0][8:0]  address_q;
     logic [QUEUE_DEPTH-1:0][1:0]  lane_q;
     logic [QUEUE_DEPTH-1:0][19:0] sample_q;
+    logic control_clk;
 
     assign queue_count_next[f] = count_q + {2'd0, enqueue} - {2'd0, dequeue};
 
-    always_ff @(posedge clk) begin
+    dfe_clock_gate u_control_gate (
+      .clk         (clk),
+      .enable      (enqueue | dequeue | core_reset),
+      .test_enable (scan_en),
+      .gated_clk   (control_clk)
+    );
+
+    always_ff @(posedge control_clk) begin
       if (core_reset) begin
         count_q <= 3'd0;
         head_q <= 2'd0;
@@ -329,6 +337,7 @@ module dfe_sample_fifo (
   logic [2:0] trail_left;
   logic [5:0] feed_word;
   logic [1:0] feed_lane;
+  logic       feed_clk;
 
   logic [7:0] start_position;
   logic [7:0] start_word;
@@ -420,7 +429,14 @@ module dfe_sample_fifo (
     end
   end
 
-  always_ff @(posedge clk) begin
+  dfe_clock_gate u_feed_gate (
+    .clk         (clk),
+    .enable      ((feed_start & feed_idle) | issue | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (feed_clk)
+  );
+
+  always_ff @(posedge feed_clk) begin
     if (core_reset) begin
       feed_active <= 1'b0;
       lead_left <= 3'd0;
@@ -439,7 +455,7 @@ module dfe_sample_fifo (
       feed_lane <= start_lane;
       stream_channel <= feed_channel;
       release_left <= feed_release;
-    end else if (issue) begin
+    end else begin
       if (stream_done) begin
         feed_active <= 1'b0;
       end
@@ -550,20 +566,20 @@ module dfe_sample_fifo (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      buffer_count_q <= 4'd0;
-    end else begin
-      buffer_count_q <= fill_point + push_count;
-    end
-  end
-
   dfe_clock_gate u_buffer_gate (
     .clk         (clk),
     .enable      (buffer_pop | word_valid | core_reset),
     .test_enable (scan_en),
     .gated_clk   (buffer_clk)
   );
+
+  always_ff @(posedge buffer_clk) begin
+    if (core_reset) begin
+      buffer_count_q <= 4'd0;
+    end else begin
+      buffer_count_q <= fill_point + push_count;
+    end
+  end
 
   always_ff @(posedge buffer_clk) begin
     if (core_reset) begin

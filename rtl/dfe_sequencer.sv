@@ -133,6 +133,7 @@ module dfe_sequencer
   logic [23:0] first_data;    // bits 30:7 of the first beat
   logic        beat_complete;
   logic        form;
+  logic        first_clk;
 
   logic        head_valid;
   logic        head_good;
@@ -149,11 +150,18 @@ module dfe_sequencer
   assign form = beat_complete;
   assign framing_event = beat_valid & (beat_data[31] ? first_valid : ~first_valid);
 
-  always_ff @(posedge clk) begin
+  dfe_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (beat_valid | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
     if (core_reset) begin
       first_valid <= 1'b0;
       first_data <= 24'd0;
-    end else if (beat_valid) begin
+    end else begin
       first_valid <= beat_data[31];
       if (beat_data[31]) begin
         first_data <= beat_data[30:7];
@@ -394,6 +402,7 @@ module dfe_sequencer
   logic        next_fed;
   logic        cleanup_active;
   logic [3:0]  cleanup_channel;
+  logic        choose_clk;
 
   always_comb begin
     choose_channel = last_channel;
@@ -409,17 +418,28 @@ module dfe_sequencer
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      last_channel <= 4'd15;
       select <= 1'b0;
+    end else begin
+      select <= choose;
+    end
+  end
+
+  dfe_clock_gate u_choose_gate (
+    .clk         (clk),
+    .enable      (choose | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (choose_clk)
+  );
+
+  always_ff @(posedge choose_clk) begin
+    if (core_reset) begin
+      last_channel <= 4'd15;
       select_channel <= 4'd0;
       select_cursor <= 3'd0;
     end else begin
-      select <= choose;
-      if (choose) begin
-        last_channel <= choose_channel;
-        select_channel <= choose_channel;
-        select_cursor <= cursor_clamped;
-      end
+      last_channel <= choose_channel;
+      select_channel <= choose_channel;
+      select_cursor <= cursor_clamped;
     end
   end
 
@@ -473,6 +493,7 @@ module dfe_sequencer
 
   // NEXT CHUNK
   logic        next_clk;
+  logic        next_flag_clk;
   logic [1:0]  next_modulation;
   logic        next_default;
   logic        next_first;
@@ -500,7 +521,14 @@ module dfe_sequencer
   assign feed_advance = next_advance;
   assign feed_release = next_release;
 
-  always_ff @(posedge clk) begin
+  dfe_clock_gate u_next_flag_gate (
+    .clk         (clk),
+    .enable      (select | (feed_start & feed_idle) | (start_now & advance) | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (next_flag_clk)
+  );
+
+  always_ff @(posedge next_flag_clk) begin
     if (core_reset) begin
       next_valid <= 1'b0;
       next_fed <= 1'b0;
@@ -584,6 +612,9 @@ module dfe_sequencer
   logic [127:0] live_preamble;
   logic        live_clk;
   logic        preamble_clk;
+  logic        step_clk;
+  logic        gap_clk;
+  logic        write_back_clk;
   logic [2:0]  gap;               // advancing edges since the last main shift, saturating
   logic [2:0]  quiet;             // cycles with coef_allow low, saturating
   logic        chunk_end;
@@ -610,18 +641,22 @@ module dfe_sequencer
   assign sw_write_modem = write_back_modem;
   assign cursor = live_valid ? live_cursor : cursor_clamped;
 
-  always_ff @(posedge clk) begin
+  // Chunk steps
+  dfe_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      ((advance & (start_now | live_valid)) | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
     if (core_reset) begin
       live_valid <= 1'b0;
       live_main <= 1'b0;
       prime_left <= 3'd0;
       symbol <= 6'd0;
-      gap <= 3'd7;
-      write_back_pending <= 1'b0;
-      write_back_channel <= 4'd0;
-      write_back_modem <= 9'd0;
       chunk_modulation <= 2'd0;
-    end else if (advance) begin
+    end else begin
       if (start_now) begin
         live_valid <= 1'b1;
         live_main <= 1'b0;
@@ -642,20 +677,48 @@ module dfe_sequencer
       if (sw_load) begin
         chunk_modulation <= live_modulation;
       end
+    end
+  end
 
-      if (chunk_end) begin
-        gap <= 3'd0;
-        write_back_pending <= 1'b1;
-        write_back_channel <= live_channel;
-        write_back_modem <= live_modem;
-      end else begin
-        if (gap != 3'd7) begin
-          gap <= gap + 3'd1;
-        end
-        if (sw_write_back) begin
-          write_back_pending <= 1'b0;
-        end
+  // Gap and write-back
+  dfe_clock_gate u_gap_gate (
+    .clk         (clk),
+    .enable      ((advance & (chunk_end | (gap != 3'd7))) | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (gap_clk)
+  );
+
+  always_ff @(posedge gap_clk) begin
+    if (core_reset) begin
+      gap <= 3'd7;
+      write_back_pending <= 1'b0;
+    end else if (chunk_end) begin
+      gap <= 3'd0;
+      write_back_pending <= 1'b1;
+    end else begin
+      if (gap != 3'd7) begin
+        gap <= gap + 3'd1;
       end
+      if (sw_write_back) begin
+        write_back_pending <= 1'b0;
+      end
+    end
+  end
+
+  dfe_clock_gate u_write_back_gate (
+    .clk         (clk),
+    .enable      ((advance & chunk_end) | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (write_back_clk)
+  );
+
+  always_ff @(posedge write_back_clk) begin
+    if (core_reset) begin
+      write_back_channel <= 4'd0;
+      write_back_modem <= 9'd0;
+    end else begin
+      write_back_channel <= live_channel;
+      write_back_modem <= live_modem;
     end
   end
 
@@ -735,6 +798,8 @@ module dfe_sequencer
   // at least four cycles with coef_allow low.
   logic want_quiet;
   logic coef_allow_q;
+  logic quiet_moves;
+  logic quiet_clk;
 
   assign want_quiet = next_valid | write_back_pending
                     | (live_valid & (~live_main | (symbol == 6'd0)
@@ -743,14 +808,28 @@ module dfe_sequencer
   always_ff @(posedge clk) begin
     if (core_reset) begin
       coef_allow_q <= 1'b0;
-      quiet <= 3'd0;
     end else begin
       coef_allow_q <= ~want_quiet;
-      if (coef_allow_q) begin
-        quiet <= 3'd0;
-      end else if (quiet != 3'd7) begin
-        quiet <= quiet + 3'd1;
-      end
+    end
+  end
+
+  // The count rests at 0 while access is allowed and at 7 once it saturates.
+  assign quiet_moves = coef_allow_q ? (quiet != 3'd0) : (quiet != 3'd7);
+
+  dfe_clock_gate u_quiet_gate (
+    .clk         (clk),
+    .enable      (quiet_moves | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (quiet_clk)
+  );
+
+  always_ff @(posedge quiet_clk) begin
+    if (core_reset) begin
+      quiet <= 3'd0;
+    end else if (coef_allow_q) begin
+      quiet <= 3'd0;
+    end else if (quiet != 3'd7) begin
+      quiet <= quiet + 3'd1;
     end
   end
 
@@ -765,6 +844,7 @@ module dfe_sequencer
   logic        cleanup_item;
   logic        cleanup_clear;
   logic [3:0]  cleanup_pick;
+  logic        close_clk;
 
   for (genvar ch = 0; ch < 16; ch++) begin : g_close
     assign close_needed[ch] = ~chan_enable[ch]
@@ -798,7 +878,14 @@ module dfe_sequencer
   assign empty_request = cleanup_clear;
   assign empty_channel = cleanup_channel;
 
-  always_ff @(posedge clk) begin
+  dfe_clock_gate u_close_gate (
+    .clk         (clk),
+    .enable      (overflow | (close_needed != 16'd0) | (cleanup_wanted != 16'd0) | cleanup_active | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (close_clk)
+  );
+
+  always_ff @(posedge close_clk) begin
     if (core_reset) begin
       cleanup_active <= 1'b0;
       cleanup_channel <= 4'd0;
@@ -843,6 +930,7 @@ module dfe_sequencer
     logic clear;
     logic owed_one;
     logic current_ends;
+    logic context_clk;
 
     assign hit_current = claim_current & (arrival_channel == 4'(ch)) & ~overflow;
     assign hit_pending = claim_pending & (arrival_channel == 4'(ch)) & ~overflow;
@@ -860,7 +948,14 @@ module dfe_sequencer
     logic       slot_q;
     logic [1:0] count_q;
 
-    always_ff @(posedge clk) begin
+    dfe_clock_gate u_context_gate (
+      .clk         (clk),
+      .enable      (install | current_ends | picked | clear | core_reset),
+      .test_enable (scan_en),
+      .gated_clk   (context_clk)
+    );
+
+    always_ff @(posedge context_clk) begin
       if (core_reset | clear) begin
         slot_q <= 1'b0;
         count_q <= 2'd0;
@@ -901,7 +996,7 @@ module dfe_sequencer
       assign hit = is_current ? hit_current : hit_pending;
       assign step = is_current & picked;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge context_clk) begin
         if (core_reset | clear) begin
           exists_q <= 1'b0;
         end else if (is_current & current_ends) begin
