@@ -19,7 +19,8 @@ LOOP_PREFIX = "u_equalizer.u_fbf_slicer."
 # they must see every edge (DR-8). The port registers take or drive a port
 # on every cycle, their enable being the port's own valid and ready; those
 # of dec_ready, s_axi_bready and s_axi_rready load through one gate level
-# from the port (DR-2), which leaves no time for a clock gate's enable.
+# from the port (DR-2), which leaves no time for a clock gate's enable. The
+# rest take a new value in every cycle, so a gate would open at every edge.
 ALLOWED_UNGATED = {
     "reset_stage": "rst_n, first stage",
     "core_reset": "rst_n, second stage",
@@ -40,6 +41,28 @@ ALLOWED_UNGATED = {
     "u_axil_slave.arvalid_seen": "s_axi_ input register",
     "u_axil_slave.s_axi_bvalid": "s_axi_ output register, loaded through s_axi_bready",
     "u_axil_slave.s_axi_rvalid": "s_axi_ output register, loaded through s_axi_rready",
+    "u_sequencer.select": "new value every cycle",
+    "u_sequencer.coef_allow_q": "new value every cycle",
+    "u_sample_fifo.item_valid": "feeder issue stage, new value every cycle",
+    "u_sample_fifo.item_zero": "feeder issue stage, new value every cycle",
+    "u_sample_fifo.item_sram": "feeder issue stage, new value every cycle",
+    "u_sample_fifo.item_count[]": "feeder issue stage, new value every cycle",
+    "u_sample_fifo.item_first_lane[]": "feeder issue stage, new value every cycle",
+    "u_sample_fifo.read_address[]": "feeder issue stage, new value every cycle",
+    "u_sample_fifo.read_valid": "feeder read stage, new value every cycle",
+    "u_sample_fifo.read_zero": "feeder read stage, new value every cycle",
+    "u_sample_fifo.read_sram": "feeder read stage, new value every cycle",
+    "u_sample_fifo.read_count[]": "feeder read stage, new value every cycle",
+    "u_sample_fifo.read_first_lane[]": "feeder read stage, new value every cycle",
+    "u_sample_fifo.word_valid": "feeder word stage, new value every cycle",
+    "u_sample_fifo.word_zero": "feeder word stage, new value every cycle",
+    "u_sample_fifo.word_count[]": "feeder word stage, new value every cycle",
+    "u_sample_fifo.word_first_lane[]": "feeder word stage, new value every cycle",
+    "u_config.core_busy": "new value every cycle",
+    "u_decision_out.term_valid": "new value every cycle",
+    "u_decision_out.abort_done": "one-cycle pulse, new value every cycle",
+    "u_axil_slave.write_accept": "one-cycle pulse, new value every cycle",
+    "u_axil_slave.read_accept": "one-cycle pulse, new value every cycle",
 }
 
 
