@@ -280,7 +280,10 @@ document gives the cycle at which each ready rises.
 Clock gating is used throughout, through the ``dfe_clock_gate`` wrapper of
 ``sg13g2_slgcp_1`` with its test enable on ``scan_en``. Every gate enable
 includes the registered reset, so a gated register always sees the edges that
-reset it (DR-8).
+reset it (DR-8). Only the reset registers, the port registers and a few
+control registers that take a new value in every cycle (the feeder's
+pipeline stages, one-cycle pulses) run on the free clock, 36 flops besides
+the port and reset registers.
 
 .. list-table:: Modes
    :header-rows: 1
