@@ -48,8 +48,16 @@ test:
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) -j 8
 
+# The sign-off command first, then the project's own checks of what it does
+# not judge; every one runs, and the target fails if any failed.
 signoff: $(SIGNOFF_INPUTS)
-	signoff run $(SIGNOFF_CONFIG) -j 8
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PNR_DIR)/final.v || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory layout-targets || status=1; \
+	$(MAKE) --no-print-directory signoff-targets || status=1; \
+	exit $$status
 
 # LAYOUT CHECKS
 layout-targets: build/flow/placed.def

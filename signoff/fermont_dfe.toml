@@ -1,6 +1,7 @@
 include = "signoff/fermont_dfe.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "aclk"]]
+patience = 2
 
 [files]
 synth = "build/synth/fermont_dfe.v"
