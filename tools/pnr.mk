@@ -12,7 +12,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(abspath $(PNR_DIR)) OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=8 \
 	SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) SDC_FILE=$(abspath $(PNR_SDC))
 
-FLOORPLAN_HOOKS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/tracks.tcl
+FLOORPLAN_HOOKS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/tracks.tcl \
+	flow/routing.tcl
 EARLY_INPUT := $(PNR_DIR)/placed.def
 CLEAN_DIRS += $(PNR_DIR)
 
@@ -110,7 +111,7 @@ $(PNR_DIR)/clock_report.txt: $(PNR_RESULTS)/4_cts.odb flow/clock_report.tcl
 # global route, repair on its wires and antenna diodes
 grt: $(PNR_RESULTS)/5_1_grt.odb
 
-$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb flow/pre_global_route.tcl flow/post_global_route.tcl
+$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb flow/post_global_route.tcl
 	$(ORFS) do-5_1_grt
 
 # congestion map of the SRAM channels
@@ -118,10 +119,11 @@ $(PNR_DIR)/cts.def: $(PNR_RESULTS)/4_cts.odb
 	$(ORFS) 4_cts.odb.def
 	cp $(PNR_RESULTS)/4_cts.odb.def $@
 
-doc/congestion_channels.png: $(PNR_DIR)/cts.def flow/congestion_picture.tcl flow/pre_global_route.tcl
+doc/congestion_channels.png: $(PNR_DIR)/cts.def flow/congestion_picture.tcl flow/routing.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ FLOW_HOME=$(FLOW_HOME) \
 		SRAM_LEF=$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
 		openroad -threads 8 -gui -exit flow/congestion_picture.tcl
+	convert $@ -colors 32 -strip $@
 
 # detailed route with antenna repair, then fill cells
 route: $(PNR_RESULTS)/5_route.odb
