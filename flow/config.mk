@@ -34,7 +34,13 @@ export MACRO_PLACE_HALO = 0 0
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FLOORPLAN_UTILIZATION = 0.54
 export FLOORPLAN_ASPECT_RATIO = 1.3
-export FLOORPLAN_CHANNEL = 65
+# The FIFO channel's mouth carries about 330 nets, and Metal3 and Metal5
+# give about 3.5 tracks an um across it after the layer adjustments, so
+# 140 um leaves half as many again in hand.
+export FLOORPLAN_FIFO_CHANNEL = 140
+# About 120 nets pass between the west ends of the two coefficient channels.
+# With the die margin of 20 um, a lane of 40 um gives them about 160 tracks.
+export FLOORPLAN_WEST_LANE = 40
 export FLOORPLAN_HALO = 10
 export FLOORPLAN_KEEPOUT = 300
 
@@ -50,6 +56,7 @@ export IO_PLACER_V = Metal2 Metal4
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(FLOW_DIR)/routing.tcl
 
 # CLOCK TREE
 # The fanout limit of 8 binds the leaves, and the skew bound keeps the tree
@@ -62,7 +69,6 @@ export BUDGET_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
 
 # GLOBAL ROUTE
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 

@@ -9,16 +9,20 @@ set dbu [$block getDbUnitsPerMicron]
 # TARGETS
 set utilization $::env(FLOORPLAN_UTILIZATION)
 set aspect_ratio $::env(FLOORPLAN_ASPECT_RATIO)
-set channel_target $::env(FLOORPLAN_CHANNEL)
+set fifo_channel_target $::env(FLOORPLAN_FIFO_CHANNEL)
+set west_lane $::env(FLOORPLAN_WEST_LANE)
 set halo $::env(FLOORPLAN_HALO)
 set keepout $::env(FLOORPLAN_KEEPOUT)
 
 # ROWS AND MARGINS
-# The core stands about 10 um inside the die, on whole sites and rows.
+# The core stands about 10 um inside the die at the top and bottom, on whole
+# sites and rows. The side margins are 20 um: C4 is flush with the east core
+# edge, and the nets from the east end of its pins climb past it there to the
+# logic above it.
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [expr { double([$site getWidth]) / $dbu }]
 set row_height [expr { double([$site getHeight]) / $dbu }]
-set margin_x [expr { 21 * $site_width }]
+set margin_x [expr { 42 * $site_width }]
 set margin_y [expr { 3 * $row_height }]
 
 set sram_master [[find_sram $decision_sram] getMaster]
@@ -27,7 +31,7 @@ set sram_height [expr { double([$sram_master getHeight]) / $dbu }]
 
 set geometry [dict create margin_x $margin_x margin_y $margin_y row_height $row_height \
   site_width $site_width width $sram_width height $sram_height \
-  channel_target $channel_target halo $halo keepout $keepout]
+  fifo_channel_target $fifo_channel_target west_lane $west_lane halo $halo keepout $keepout]
 
 # CELL AREA
 # Measured after the scan swap and after the flow gave every tied pin its
@@ -42,10 +46,25 @@ foreach inst [$block getInsts] {
 
 # MACRO ARRANGEMENT
 # Every pin edge lies on a row line, so each channel holds whole rows. The
-# column hangs from the top of the core with backs 10 um apart, and the rows
-# that the outline leaves under F0 join the south edge's logic.
+# west column fills the core height: C0 hangs from the top, C3 stands on the
+# south edge, the backs of C1 and C2 are 10 um apart, and the two coefficient
+# channels share the rest. The FIFO pair stands in the south-east corner, its
+# channel open to the west, and C4 hangs below the keep-out.
+#
+# Three lanes are kept free of cells for nets that pass between SRAMs. West
+# of the column, the nets between the west ends of the two coefficient
+# channels pass the backs of C1 and C2. Beside F1, the corridor between the
+# column and the FIFO pair is the only way from the lower coefficient channel,
+# the FIFO channel and the south pins to the rest of the die; below F1 it
+# holds the logic at the FIFO channel's mouth and the clock buffers that reach
+# the FIFO pair. Between C4 and the keep-out, two halos take the nets from the
+# east margin to the logic above C4.
 proc snap_down { value origin pitch } {
   return [expr { $origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch }]
+}
+
+proc snap_up { value origin pitch } {
+  return [expr { $origin + ceil(($value - $origin) / $pitch - 1e-6) * $pitch }]
 }
 
 proc arrange_macros { geometry die_width die_height } {
@@ -55,33 +74,45 @@ proc arrange_macros { geometry die_width die_height } {
   set y0 $margin_y
   set x1 [expr { $die_width - $margin_x }]
   set y1 [expr { $die_height - $margin_y }]
-  set channel [expr { round($channel_target / $row_height) * $row_height }]
 
   set c0_y [snap_down [expr { $y1 - $height }] $y0 $row_height]
-  set c1_y [expr { $c0_y - $channel - $height }]
-  set c2_y [snap_down [expr { $c1_y - $halo - $height }] $y0 $row_height]
-  set c3_y [expr { $c2_y - $channel - $height }]
-  set f1_y [snap_down [expr { $c3_y - $halo - $height }] $y0 $row_height]
-  set f0_y [expr { $f1_y - $channel - $height }]
+  set c3_top [snap_up [expr { $y0 + $height }] $y0 $row_height]
+  set backs [snap_up [expr { 2 * $height + $halo }] 0 $row_height]
+  set channel_rows [expr { round(($c0_y - $c3_top - $backs) / $row_height) }]
+  set channel_a [expr { ($channel_rows / 2) * $row_height }]
+  set channel_b [expr { ($channel_rows - $channel_rows / 2) * $row_height }]
+  set c1_top [expr { $c0_y - $channel_a }]
+  set c2_y [expr { $c1_top - $backs }]
 
-  set c4_x [snap_down [expr { $x1 - $width }] $x0 $site_width]
-  set c4_y [snap_down [expr { $die_height - $keepout - $halo - $height }] $y0 $row_height]
+  set west_x [snap_up [expr { $x0 + $west_lane }] $x0 $site_width]
+  set east_x [snap_down [expr { $x1 - $width }] $x0 $site_width]
+  set f0_top $c3_top
+  set fifo_channel [expr { round($fifo_channel_target / $row_height) * $row_height }]
+  set f1_y [expr { $f0_top + $fifo_channel }]
+  set c4_y [snap_down [expr { $die_height - $keepout - 2 * $halo - $height }] $y0 $row_height]
 
   return [dict create \
     core [list $x0 $y0 $x1 $y1] \
-    bottom_space [expr { $f0_y - $y0 }] \
-    channels [list \
-      [list [expr { $c1_y + $height }] $c0_y] \
-      [list [expr { $c3_y + $height }] $c2_y] \
-      [list [expr { $f0_y + $height }] $f1_y]] \
+    lanes [list \
+      [list $x0 $y0 $west_x $y1] \
+      [list [expr { $west_x + $width + $halo }] $f1_y [expr { $east_x - $halo }] \
+        [expr { $f1_y + $height + $halo }]] \
+      [list [expr { $east_x - $halo }] [expr { $c4_y + $height }] $x1 \
+        [expr { $die_height - $keepout }]]] \
+    coefficient_channel [expr { min($channel_a, $channel_b) }] \
+    fifo_channel $fifo_channel \
+    mouths [list \
+      [list [expr { $west_x + $width }] $c1_top $c0_y] \
+      [list [expr { $west_x + $width }] $c3_top $c2_y]] \
+    decision_space [expr { $c4_y - $f1_y - $height - $halo }] \
     placements [list \
-      u_equalizer/u_coef_store/u_c0 $x0 $c0_y R0 \
-      u_equalizer/u_coef_store/u_c1 $x0 $c1_y MX \
-      u_equalizer/u_coef_store/u_c2 $x0 $c2_y R0 \
-      u_equalizer/u_coef_store/u_c3 $x0 $c3_y MX \
-      u_sample_fifo/u_f1 $x0 $f1_y R0 \
-      u_sample_fifo/u_f0 $x0 $f0_y MX \
-      u_equalizer/u_coef_store/u_c4 $c4_x $c4_y R0] \
+      u_equalizer/u_coef_store/u_c0 $west_x $c0_y R0 \
+      u_equalizer/u_coef_store/u_c1 $west_x [expr { $c1_top - $height }] MX \
+      u_equalizer/u_coef_store/u_c2 $west_x $c2_y R0 \
+      u_equalizer/u_coef_store/u_c3 $west_x [expr { $c3_top - $height }] MX \
+      u_sample_fifo/u_f1 $east_x $f1_y R0 \
+      u_sample_fifo/u_f0 $east_x [expr { $f0_top - $height }] MX \
+      u_equalizer/u_coef_store/u_c4 $east_x $c4_y R0] \
     keepout [list [expr { $die_width - $keepout }] [expr { $die_height - $keepout }] \
       $die_width $die_height]]
 }
@@ -118,12 +149,13 @@ proc halo_boxes { geometry arrangement } {
 }
 
 # BLOCKED AREA
-# Union of the SRAMs, their halos and the part of the keep-out inside the
-# core, counted on the grid of all box edges.
+# Union of the SRAMs, their halos, the lanes and the part of the keep-out
+# inside the core, counted on the grid of all box edges.
 proc blocked_area { geometry arrangement } {
   dict with geometry {}
   lassign [dict get $arrangement core] x0 y0 x1 y1
   set boxes [halo_boxes $geometry $arrangement]
+  lappend boxes {*}[dict get $arrangement lanes]
   foreach {path x y orient} [dict get $arrangement placements] {
     lappend boxes [list $x $y [expr { $x + $width }] [expr { $y + $height }]]
   }
@@ -185,9 +217,12 @@ for { set pass 0 } { $pass < 5 } { incr pass } {
   set sites $new_sites
 }
 
-if { [dict get $arrangement bottom_space] < 0 } {
-  utl::error FLW 921 [format "The west column is %.2f um taller than the core of %.2f um." \
-    [expr { -[dict get $arrangement bottom_space] }] [expr { $rows * $row_height }]]
+if { [dict get $arrangement coefficient_channel] <= 0 } {
+  utl::error FLW 921 [format "The west column leaves no room for its channels in a core of %.2f um." \
+    [expr { $rows * $row_height }]]
+}
+if { [dict get $arrangement decision_space] < 0 } {
+  utl::error FLW 924 [format "The FIFO pair reaches %.2f um into C4." [expr { -[dict get $arrangement decision_space] }]]
 }
 
 lassign [dict get $arrangement core] core_x0 core_y0 core_x1 core_y1
@@ -198,6 +233,9 @@ source $flow_dir/tracks.tcl
 set free_area [expr { ($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $blocked }]
 utl::info FLW 922 [format "Die %.2f x %.2f um, cells %.0f um2 in %.0f um2 of free area (%.2f%%)." \
   $die_width $die_height $cell_area $free_area [expr { 100 * $cell_area / $free_area }]]
+utl::info FLW 925 [format "Coefficient channels %.2f um, FIFO channel %.2f um, %.2f um between the FIFO pair and C4." \
+  [dict get $arrangement coefficient_channel] [dict get $arrangement fifo_channel] \
+  [dict get $arrangement decision_space]]
 
 # Ties placed for the first outline may now lie outside it; the placer
 # starts them afresh.
@@ -221,7 +259,7 @@ proc microns_to_dbu { box } {
   return [lmap value $box { expr { round($value * $dbu) } }]
 }
 
-foreach box [halo_boxes $geometry $arrangement] {
+foreach box [concat [halo_boxes $geometry $arrangement] [dict get $arrangement lanes]] {
   odb::dbBlockage_create $block {*}[microns_to_dbu $box]
 }
 
@@ -252,11 +290,11 @@ foreach row [$block getRows] {
 
 # CHANNEL MOUTHS
 # Soft blockages keep the first placement from filling the last 30 um of each
-# channel and the 30 um in front of it, where the channel's nets leave east.
-set mouth_x [expr { $core_x0 + $sram_width }]
-foreach channel [dict get $arrangement channels] {
-  lassign $channel bottom top
-  set mouth [odb::dbBlockage_create $block \
+# coefficient channel and the 30 um in front of it, where the channel's nets
+# leave east and those between the two channels turn round the column.
+foreach mouth [dict get $arrangement mouths] {
+  lassign $mouth mouth_x bottom top
+  set blockage [odb::dbBlockage_create $block \
     {*}[microns_to_dbu [list [expr { $mouth_x - 30 }] $bottom [expr { $mouth_x + 30 }] $top]]]
-  $mouth setSoft
+  $blockage setSoft
 }

@@ -20,14 +20,16 @@ proc ports { pattern } {
 }
 
 # WEST: SAMPLES AND DESCRIPTORS
-# Both streams enter at the mouth of the FIFO channel, the samples in its
-# lower half and the descriptors just above them, so that every net runs
-# straight into the channel on a horizontal layer.
-set fifo_bottom [microns [[[find_sram u_sample_fifo/u_f0] getBBox] yMax]]
-set fifo_top [microns [[[find_sram u_sample_fifo/u_f1] getBBox] yMin]]
-set fifo_middle [expr { ($fifo_bottom + $fifo_top) / 2 }]
-set_io_pin_constraint -pin_names [ports smp_*] -region left:[expr { $fifo_bottom + 2 }]-$fifo_middle
-set_io_pin_constraint -pin_names [ports dsc_*] -region left:$fifo_middle-[expr { $fifo_top - 2 }]
+# The lowest stretch of the west edge lies in front of C3, level with the
+# FIFO pair. The samples take its lower half and the descriptors the upper,
+# and both run east over C3 on Metal5, which the SRAMs leave free, to the
+# mouth of the FIFO channel.
+set c3_box [[find_sram u_equalizer/u_coef_store/u_c3] getBBox]
+set c3_bottom [microns [$c3_box yMin]]
+set c3_top [microns [$c3_box yMax]]
+set c3_middle [expr { ($c3_bottom + $c3_top) / 2 }]
+set_io_pin_constraint -pin_names [ports smp_*] -region left:[expr { $c3_bottom + 5 }]-$c3_middle
+set_io_pin_constraint -pin_names [ports dsc_*] -region left:$c3_middle-[expr { $c3_top - 5 }]
 
 # EAST: DECISIONS
 # Below C4, beside the decision loop that sits under it.
@@ -36,8 +38,10 @@ set_io_pin_constraint -pin_names [ports dec_*] \
   -region right:[expr { $decision_bottom - 70 }]-[expr { $decision_bottom - 5 }]
 
 # SOUTH: AXI, CLOCKS, RESETS AND SCAN
-# East of the west column, whose lowest SRAM stands on the south edge.
-set column_east [microns [[[find_sram u_sample_fifo/u_f0] getBBox] xMax]]
+# Between the west column and the FIFO pair, which both stand on the south
+# edge.
+set column_east [microns [[[find_sram u_equalizer/u_coef_store/u_c3] getBBox] xMax]]
+set fifo_west [microns [[[find_sram u_sample_fifo/u_f0] getBBox] xMin]]
 set south_ports [concat [ports s_axi_*] [ports clk] [ports aclk] [ports rst_n] [ports aresetn] [ports scan_*]]
 set_io_pin_constraint -pin_names $south_ports \
-  -region bottom:[expr { $column_east + 20 }]-[expr { $die_width - 20 }]
+  -region bottom:[expr { $column_east + 20 }]-[expr { $fifo_west - 20 }]

@@ -10,6 +10,8 @@ COLUMN = [
     ("u_equalizer/u_coef_store/u_c1", "FS"),
     ("u_equalizer/u_coef_store/u_c2", "N"),
     ("u_equalizer/u_coef_store/u_c3", "FS"),
+]
+FIFO_PAIR = [
     ("u_sample_fifo/u_f1", "N"),
     ("u_sample_fifo/u_f0", "FS"),
 ]
@@ -26,7 +28,11 @@ ALL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "To
 UTILIZATION = (53.5, 57.0)
 ASPECT_RATIO = (1.28, 1.32)
 KEEPOUT_UM = 300.0
-CHANNEL_UM = (60.0, 70.0)
+# The coefficient channels share what the column leaves of the core height
+# and must stay wide for the nets that leave them. The FIFO channel is sized
+# for the 330 nets of its mouth.
+COEFFICIENT_CHANNEL_MIN_UM = 250.0
+FIFO_CHANNEL_UM = (130.0, 150.0)
 HALO_UM = 10.0
 ROW_UM = 3.78
 CHAINS = 8
@@ -250,9 +256,9 @@ def check_settings(report, settings):
     for name, value in SETTINGS.items():
         report.check(f"setting {name}", settings.get(name) == value,
                      f"{settings.get(name)} (target {value})")
-    channel = float(settings.get("FLOORPLAN_CHANNEL", "nan"))
-    report.check("setting FLOORPLAN_CHANNEL", CHANNEL_UM[0] <= channel <= CHANNEL_UM[1],
-                 f"{channel} um (about 65)")
+    channel = float(settings.get("FLOORPLAN_FIFO_CHANNEL", "nan"))
+    report.check("setting FLOORPLAN_FIFO_CHANNEL", FIFO_CHANNEL_UM[0] <= channel <= FIFO_CHANNEL_UM[1],
+                 f"{channel} um (about 140)")
     for name in ("IO_PLACER_H", "IO_PLACER_V"):
         layers = settings.get(name, "").split()
         report.check(f"setting {name}", bool(layers) and all(l in SIGNAL_LAYERS for l in layers),
@@ -313,8 +319,10 @@ def check_keepout(report, layout, sizes):
 def check_macros(report, layout, sizes):
     dbu = layout["dbu"]
     core = layout["core"]
+    row = round(ROW_UM * dbu)
+    site = round(0.48 * dbu)
     boxes = {}
-    for path, orient in COLUMN + [(DECISION_SRAM, "N")]:
+    for path, orient in COLUMN + FIFO_PAIR + [(DECISION_SRAM, "N")]:
         name = find_sram(layout, path)
         actual = layout["components"][name][3]
         report.check(f"orientation of {path}", actual == orient and actual in ("N", "FS"),
@@ -322,26 +330,49 @@ def check_macros(report, layout, sizes):
         boxes[path] = component_box(layout, sizes, name)
 
     column = [boxes[path] for path, _ in COLUMN]
-    report.check("west column against the west core edge", all(box[0] == core[0] for box in column),
-                 f"x = {[box[0] / dbu for box in column]} um, core at {core[0] / dbu} um")
+    report.check("west column in one line west of the middle", len({box[0] for box in column}) == 1
+                 and column[0][2] < (core[0] + core[2]) / 2,
+                 f"x = {[box[0] / dbu for box in column]} um, core from {core[0] / dbu} um")
     order = all(upper[1] > lower[3] for upper, lower in zip(column, column[1:]))
-    report.check("west column order C0 C1 C2 C3 F1 F0 from the top", order, "each SRAM above the next")
+    report.check("west column order C0 C1 C2 C3 from the top", order, "each SRAM above the next")
+    report.check("C0 hangs from the top of the core", 0 <= core[3] - column[0][3] < row,
+                 f"top at {column[0][3] / dbu:.2f} um, core to {core[3] / dbu:.2f} um")
+    report.check("C3 stands on the south edge of the core", 0 <= column[-1][1] - core[1] < row,
+                 f"bottom at {column[-1][1] / dbu:.2f} um, core from {core[1] / dbu:.2f} um")
+    channels = []
     for index, (upper, lower) in enumerate(zip(column, column[1:])):
         gap = (upper[1] - lower[3]) / dbu
         if index % 2 == 0:
-            report.check(f"channel below {COLUMN[index][0]}", CHANNEL_UM[0] <= gap <= CHANNEL_UM[1],
-                         f"{gap:.2f} um (about 65)")
+            channels.append(gap)
+            report.check(f"channel below {COLUMN[index][0]}", gap >= COEFFICIENT_CHANNEL_MIN_UM,
+                         f"{gap:.2f} um (at least {COEFFICIENT_CHANNEL_MIN_UM:.0f})")
         else:
             report.check(f"back gap below {COLUMN[index][0]}", HALO_UM <= gap < HALO_UM + ROW_UM,
                          f"{gap:.2f} um (backs abut with {HALO_UM:.0f} um halos, within a row)")
+    report.check("coefficient channels alike", max(channels) - min(channels) <= ROW_UM + 1e-6,
+                 f"{' and '.join(f'{channel:.2f}' for channel in channels)} um, within a row")
+
+    upper, lower = (boxes[path] for path, _ in FIFO_PAIR)
+    report.check("FIFO pair against the east core edge",
+                 all(core[2] - site < box[2] <= core[2] for box in (upper, lower)),
+                 f"right edges at {upper[2] / dbu:.2f} and {lower[2] / dbu:.2f} um, core to {core[2] / dbu:.2f} um")
+    report.check("F0 stands on the south edge of the core under F1",
+                 0 <= lower[1] - core[1] < row and upper[1] > lower[3],
+                 f"F0 from {lower[1] / dbu:.2f} um, F1 from {upper[1] / dbu:.2f} um")
+    fifo_channel = (upper[1] - lower[3]) / dbu
+    report.check("FIFO channel between F0 and F1", FIFO_CHANNEL_UM[0] <= fifo_channel <= FIFO_CHANNEL_UM[1],
+                 f"{fifo_channel:.2f} um (about 140)")
+    report.check("FIFO pair clear of the west column", lower[0] - column[-1][2] >= 2 * HALO_UM * dbu,
+                 f"{(lower[0] - column[-1][2]) / dbu:.2f} um between them")
 
     decision = boxes[DECISION_SRAM]
     keepout = layout["keepout"]
-    site = round(0.48 * dbu)
     report.check("C4 against the east core edge", core[2] - site < decision[2] <= core[2],
                  f"right edge at {decision[2] / dbu:.2f} um, core at {core[2] / dbu:.2f} um")
     report.check("C4 below the keep-out", decision[3] <= keepout[1] and decision[0] <= keepout[0],
                  f"top at {decision[3] / dbu:.2f} um, keep-out from {keepout[1] / dbu:.2f} um")
+    report.check("C4 above the FIFO pair", upper[3] + HALO_UM * dbu <= decision[1],
+                 f"F1 to {upper[3] / dbu:.2f} um, C4 from {decision[1] / dbu:.2f} um")
     layout["sram_boxes"] = boxes
 
 
@@ -370,18 +401,28 @@ def check_pins(report, layout):
     report.check("supply pins on TopMetal2", supply == {"TopMetal2"}, f"layers {sorted(supply)}")
 
     boxes = layout["sram_boxes"]
-    mouth = (boxes["u_sample_fifo/u_f0"][3], boxes["u_sample_fifo/u_f1"][1])
+    c3 = boxes["u_equalizer/u_coef_store/u_c3"]
     samples = [pin[2][0][1] for name, pin in signal.items() if name.startswith("smp_")]
     descriptors = [pin[2][0][1] for name, pin in signal.items() if name.startswith("dsc_")]
-    report.check("samples at the FIFO channel's mouth", mouth[0] <= min(samples) and max(samples) <= mouth[1],
-                 f"{min(samples) / dbu:.1f} to {max(samples) / dbu:.1f} um, mouth "
-                 f"{mouth[0] / dbu:.1f} to {mouth[1] / dbu:.1f} um")
+    report.check("samples lowest on the west edge, level with C3", c3[1] <= min(samples) and max(samples) <= c3[3],
+                 f"{min(samples) / dbu:.1f} to {max(samples) / dbu:.1f} um, C3 "
+                 f"{c3[1] / dbu:.1f} to {c3[3] / dbu:.1f} um")
     report.check("descriptors just above the samples",
-                 min(descriptors) >= max(samples) and max(descriptors) <= mouth[1] + HALO_UM * dbu,
+                 min(descriptors) >= max(samples) and max(descriptors) <= c3[3],
                  f"{min(descriptors) / dbu:.1f} to {max(descriptors) / dbu:.1f} um")
     decisions = [pin[2][0][1] for name, pin in signal.items() if name.startswith("dec_")]
-    report.check("decisions below C4", max(decisions) < boxes[DECISION_SRAM][1],
-                 f"up to {max(decisions) / dbu:.1f} um, C4 from {boxes[DECISION_SRAM][1] / dbu:.1f} um")
+    report.check("decisions between the FIFO pair and C4",
+                 boxes["u_sample_fifo/u_f1"][3] < min(decisions) and max(decisions) < boxes[DECISION_SRAM][1],
+                 f"{min(decisions) / dbu:.1f} to {max(decisions) / dbu:.1f} um, F1 to "
+                 f"{boxes['u_sample_fifo/u_f1'][3] / dbu:.1f} um, C4 from {boxes[DECISION_SRAM][1] / dbu:.1f} um")
+    south = [pin[2][0][0] for name, pin in signal.items()
+             if re.match(r"(s_axi_|clk$|aclk$|rst_n$|aresetn$|scan_)", name)]
+    column_east = boxes["u_equalizer/u_coef_store/u_c3"][2]
+    fifo_west = boxes["u_sample_fifo/u_f0"][0]
+    report.check("south pins between the column and the FIFO pair",
+                 column_east < min(south) and max(south) < fifo_west,
+                 f"{min(south) / dbu:.1f} to {max(south) / dbu:.1f} um, between "
+                 f"{column_east / dbu:.1f} and {fifo_west / dbu:.1f} um")
 
 
 def read_chains(path):
