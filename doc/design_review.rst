@@ -90,7 +90,7 @@ commit; the run records hold the figures.
      - Facing SRAM pairs with 65 um channels opening east; nets leave on
        Metal3 in the channel and Metal5 over the SRAMs.
      - first floorplan and global route, congestion map
-     - open: global route not yet recorded
+     - failed at 64 um channels (DR-19), closed after the rework
    * - DR-10
      - The FIFO pair under the coefficient column left a 93 um strip for the
        FFE, 1.3 mm from its taps.
@@ -171,17 +171,19 @@ commit; the run records hold the figures.
      - F1 and F0 move to the south-east corner as a facing pair; the two
        coefficient channels take the freed height.
      - global route of the reworked floorplan
-     - open
+     - overflow 16,893 to 8 tracks, detailed route 0 violations, on
+       netlist 55e479e65b74
    * - DR-20
      - With the F pair in the south-east corner, the corridor of about 220 um
        between it and the west column is the only north-south route at F1's
        height: 916 to 1,000 vertical tracks against an estimated 325 to 660
        crossing nets plus the pin access of cells placed there.
      - medium
-     - The delay line lies north of the corridor, so only the feeder's
-       sample crosses; the corridor's use is read in the congestion map.
+     - The corridor beside F1 is kept free of cells; the congestion map
+       showed it carrying the nets south of the column.
      - global route of the reworked floorplan
-     - open
+     - global route at 8 tracks of overflow, detailed route clean, on
+       netlist 55e479e65b74
    * - DR-21
      - The FIFO channel and the decision band were not sized: below the
        keep-out they share about 507 um of the east edge.
@@ -189,15 +191,16 @@ commit; the run records hold the figures.
      - The specification sizes both; the FIFO channel from the 327 nets of
        the first layout.
      - floorplan of the reworked layout
-     - open
+     - FIFO channel 139.86 um, decision band about 400 um
    * - DR-22
      - With two 300 um channels only a 5.9 um strip remains under C3, and
        configuration, AXI and the sample ports crowd the corridor.
      - medium
-     - Channel A taller than channel B, and a strip of at least 70 um under
-       C3.
+     - Not taken: the channels stay equal and the south-edge logic sits
+       between the column and the F pair; the reworked layout routed clean
+       with them.
      - floorplan of the reworked layout
-     - open
+     - routed clean on netlist 55e479e65b74
    * - DR-23
      - The b3 tap straddles C1 and C2, about 1.2 mm apart, beyond the 340 um
        that one ``A_DOUT`` pin can drive to a single register.

@@ -426,34 +426,30 @@ from north to south.
 
 The four coefficient SRAMs form a west column that hangs from the top edge: C0
 over C1 and C2 over C3, the backs of the two pairs 10 um apart. Their channels
-open to the east and share the rest of the column's height, about 250 to
-300 um each with the present outline, so that the taps, their updates and the
-FFE multipliers that use them sit in or just east of the channel. A channel of
+open to the east and share the rest of the column's height equally (328.86 um
+each with the present outline), so that the taps, their updates and the FFE
+multipliers that use them sit in or just east of the channel. A channel of
 height h carries about 2.4 h Metal3 tracks and 1.2 h Metal5 tracks before the
 router's reserve; the first layout, with the FIFO pair in the same column and
 channels of 64 um, had to pass 330 to 510 nets through each and overflowed
-(run record "Channel congestion").
-
-The two channels need not be equal. With four taps, C0 and C1 hold every
-feed-forward tap and part of the feedback taps, and the multipliers that use
-them, while C2 and C3 hold the rest of the feedback taps, so channel A is made
-taller than channel B. A strip of at least 70 um stays under C3 for the
-configuration, the AXI slave and the sample ports. The b3 tap straddles C1
-and C2, so its bits are captured at their pins in two groups.
+(run record "Channel congestion"). A lane of 40 um free of cells runs between
+the column and the west core edge, so that nets between the two channels can
+pass the backs of C1 and C2, and the die has 20 um margins at its sides. The
+b3 tap straddles C1 and C2, so its bits are captured at their pins in two
+groups.
 
 F1 over F0 form a facing pair in the south-east corner, F0 against the south
-edge, with their channel opening west toward the sequencer and delay line.
-Below the keep-out the east edge holds F0, the FIFO channel, F1, the band of
-the decision loop and C4, so the FIFO channel and the decision band share
-about 507 um; the FIFO channel is sized from the 327 nets that crossed its
-mouth in the first layout, and the decision band from the area of the loop,
-output stage and C4 logic. Between the west column and the F pair a corridor
-of about 220 um is the only north-south route at F1's height, so the delay
-line lies north of it and only the feeder's sample crosses it. The
-sample stream is registered at the west edge and carried east to the FIFO's
-write queue. C4 lies below the keep-out against the east edge, pins facing
-down to the decision loop, which sits under it. The configuration and AXI
-slave lie along the south edge.
+edge, with a channel of 139.86 um between them that opens west toward the
+sequencer and delay line. It is sized from the 327 nets that crossed the FIFO
+channel's mouth in the first layout. The sample stream is registered at the
+west edge and carried east to the FIFO's write queue. C4 lies below the
+keep-out against the east edge, pins facing down, two halos below the
+keep-out so that its east-end nets can pass between them; the decision loop
+sits between C4 and the FFE, and the output stage under C4, in the band of
+about 400 um between C4 and F1. The configuration and AXI slave lie along the
+south edge. Between the column and the F pair, the corridor beside F1 is the
+only north-south route at that height, so it is kept free of cells; below F1
+it stays open, since blocking it made the FIFO SRAMs' clock arrive late.
 
 .. list-table:: Pin edges
    :header-rows: 1
@@ -461,14 +457,17 @@ slave lie along the south edge.
    * - Edge
      - Ports
    * - west
-     - samples low on the edge, nearest the FIFO, descriptors just above
+     - samples and descriptors in front of C3, samples lower
    * - east, below the keep-out
      - decisions, beside the decision loop
    * - south
      - AXI4-Lite, clocks, resets, scan
 
 Signals route on Metal1 to Metal5. The SRAMs get halos of 10 um where no pins
-face.
+face, and the two coefficient channels soft placement blockages at their
+mouths. Placement and routing use the same layer adjustments (Metal2 0.55,
+Metal3 0.35, Metal4 and Metal5 0.15), and the free area that sets the 54%
+also leaves out the lanes.
 
 Power grid
 ----------
