@@ -70,3 +70,13 @@ something.
      - not run
      - about 55,000, 1929.6 x 1485.5
      - Channel congestion
+   * - reworked floorplan
+     - netlist 55e479e65b74 (four taps)
+     - GDS
+     - +0.477
+     - 0
+     - +0.061 fast, +0.153 slow
+     - 8
+     - 0 (router)
+     - 1896.00 x 1459.08
+     - Floorplan rework
