@@ -52,7 +52,7 @@ early: $(EARLY_INPUT)
 # not judge; every one runs, and the target fails if any failed.
 signoff: $(SIGNOFF_INPUTS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PNR_DIR)/final.v || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory layout-targets || status=1; \

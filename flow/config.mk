@@ -53,6 +53,13 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2 Metal4
 
+# DESIGN RULE REPAIR
+# Repair works on estimated wires, and a net repaired to exactly the
+# capacitance limit went 2 fF over it once routed and extracted, so the
+# repairs keep 10% below the limits.
+export CAP_MARGIN = 10
+export SLEW_MARGIN = 10
+
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
