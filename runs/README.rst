@@ -80,3 +80,13 @@ something.
      - 0 (router)
      - 1896.00 x 1459.08
      - Floorplan rework
+   * - first full sign-off
+     - 6df2e60
+     - sign-off, FAIL (structure, electrical, record)
+     - +0.223
+     - 0
+     - +0.080 fast, +0.272 slow
+     - 8
+     - 0 (KLayout, main and extra rules)
+     - 52,174, 1895.52 x 1459.08
+     - First full sign-off
