@@ -26,7 +26,7 @@ commit; the run records hold the figures.
      - Feed-forward taps w <- sat(w - mu e sgn(x)*), feedback taps
        b <- sat(b + mu e sgn(d)*), since z = r - b d.
      - ``converge``, judged on absolute error energy
-     - passes at c9ded50
+     - passes at c9ded50 and 6df2e60
    * - DR-2
      - A registered ``dec_ready`` cannot tell at the end of a cycle whether the
        offered word went, so it is repeated or lost; ``bready`` and ``rready``
@@ -35,7 +35,7 @@ commit; the run records hold the figures.
      - The three ready inputs drive their output register's load enable
        through one gate level (4.5 ns on ``dec_ready``).
      - ``backpressure``, stream checkers
-     - passes at c9ded50
+     - passes at c9ded50 and 6df2e60
    * - DR-3
      - A 100-symbol burst cut at 64 sees lags 1 to 4 on symbols 64 to 67; cut
        at 40 under other traffic, other symbols differ.
@@ -43,7 +43,7 @@ commit; the run records hold the figures.
      - Chunks start at multiples of 64 from the burst start; the lag for each
        position in a chunk is specified.
      - ``independence``
-     - passes at c9ded50
+     - passes at c9ded50 and 6df2e60
    * - DR-4
      - A modem's next burst starts with the last burst's decisions; one modem
        on two channels loads the other channel's history.
@@ -51,7 +51,7 @@ commit; the run records hold the figures.
      - Zero history at a burst's first chunk; a modem live on another channel
        makes the descriptor invalid.
      - ``history``
-     - passes at c9ded50
+     - passes at c9ded50 and 6df2e60
    * - DR-5
      - A 40 us output stall fills a FIFO; one dropped sample shifts every later
        burst of the channel by one symbol.
@@ -59,7 +59,7 @@ commit; the run records hold the figures.
      - Overflow disables the channel, aborts its bursts with a flagged energy
        word and sets a sticky bit; channels start disabled.
      - ``overflow``
-     - passes at c9ded50
+     - passes at c9ded50 and 6df2e60
    * - DR-6
      - A stall inside a switch writes a modem without its last update, or
        lets an AXI read replace ``A_DOUT`` before capture.
@@ -67,7 +67,7 @@ commit; the run records hold the figures.
      - One advance enable freezes every stage, the switch and its SRAM
        operations; AXI coefficient access only between switches.
      - ``backpressure``
-     - passes at c9ded50
+     - passes at c9ded50 and 6df2e60
    * - DR-7
      - A third descriptor for a busy channel holds ``dsc_ready`` low for
        1.9 ms, and another channel's FIFO overflows behind it.
@@ -75,14 +75,14 @@ commit; the run records hold the figures.
      - Descriptors in order of burst start, each before its first sample; the
        head waits at most one round of chunks.
      - ``short_bursts``
-     - passes at c9ded50
+     - passes at c9ded50 and 6df2e60
    * - DR-8
      - From an all-ones start with ``dec_ready`` low through reset, closed
        clock gates never pass the edge that resets their registers.
      - medium
      - Every clock-gate enable includes the registered reset.
      - ``core_reset``; gate simulation from all ones
-     - bench passes at c9ded50; gate simulation not yet run
+     - bench and gate simulation from all ones pass at 6df2e60
    * - DR-9
      - 50 um coefficient channels need 71% of their area for tap logic and
        about 230 nets through a 208-track mouth.
@@ -98,14 +98,14 @@ commit; the run records hold the figures.
      - West column of both coefficient pairs and the FIFO pair, logic east of
        it, C4 below the keep-out over the slicer.
      - placed timing of tap-to-multiplier and update paths
-     - placed at c9ded50: FFE paths -0.208 ns before repair
+     - setup met at 6df2e60 (+0.223 ns worst)
    * - DR-11
      - Sized without scan, tie and SRAM tie-off cells, the placed design
        reads 61.7% instead of 54%.
      - medium
      - The outline is sized at the floorplan stage after scan swap and ties.
      - floorplan target check, utilization
-     - 54.06% at c9ded50
+     - 54.02% at 6df2e60
    * - DR-12
      - The slow Liberty asks 1.05 ns hold on ``A_DIN`` and ``A_BM``, about
        1,900 delay cells.
@@ -113,7 +113,7 @@ commit; the run records hold the figures.
      - Counted in the cell and area budgets; an early SRAM clock may replace
        part of them.
      - hold at both corners after the clock tree
-     - open: hold not yet measured after the tree
+     - hold met at both corners at 6df2e60 (+0.080 ns fast)
    * - DR-13
      - The gap less 3 gave 5 for a switch called 6, and a real-time workload
        offers 81.92 Msym/s, below the 82 goal.
@@ -121,7 +121,7 @@ commit; the run records hold the figures.
      - Switch latency counted in edges (5, limit 6); the workload offers at
        least 88 Msym/s and reports the decision rate.
      - ``workload``, its two figures
-     - 102.19 Msym/s and 5 cycles at c9ded50
+     - 102.19 Msym/s and 5 cycles at 6df2e60
    * - DR-14
      - With configuration on ``aclk``, ``aresetn`` mid-chunk clears the
        preamble under the loop.
@@ -129,7 +129,7 @@ commit; the run records hold the figures.
      - Configuration, preamble and counters live in the core; only the AXI
        interface is on ``aclk``.
      - ``axi_reset``
-     - passes at c9ded50
+     - passes at c9ded50 and 6df2e60
    * - DR-15
      - ``rst_n`` between the two beats of a descriptor shifts every later
        pair.
@@ -137,7 +137,7 @@ commit; the run records hold the figures.
      - Bit 31 marks the first beat; a framing error resynchronises and is
        counted.
      - ``core_reset``
-     - passes at c9ded50
+     - passes at c9ded50 and 6df2e60
    * - DR-16
      - A ripple adder and slicer reach 7.5 to 8 ns of the 8.0 ns left after
        uncertainty and derate.
@@ -145,7 +145,7 @@ commit; the run records hold the figures.
      - Registered multiples of b1, one carry-save row, a prefix adder, the
        slicer on its sum bits (about 6.6 ns).
      - placed slow-corner timing of the loop
-     - +1.670 ns placed at c9ded50
+     - +1.038 ns routed and extracted at 6df2e60
    * - DR-17
      - ``A_DOUT`` drives 64 fF at most; an AXI read selecting among SRAMs
        1 mm apart after 6.5 ns does not fit.
@@ -153,7 +153,7 @@ commit; the run records hold the figures.
      - A buffer near each ``A_DOUT`` pin; AXI read data captured in the
        ``clk`` domain on a timed path.
      - placed timing of SRAM load and AXI read paths
-     - open: -0.310 ns placed at c9ded50, before the tree and repair
+     - setup met at 6df2e60 (+0.223 ns worst)
    * - DR-18
      - Length 0, an over-long preamble or modulation 3 had no outcome; length
        0 could leave a context that never ends.
@@ -161,7 +161,7 @@ commit; the run records hold the figures.
      - An invalid descriptor still claims its samples, which are dropped and
        counted; length 0 claims none.
      - ``invalid``
-     - passes at c9ded50
+     - passes at c9ded50 and 6df2e60
    * - DR-19
      - The first global route, with the FIFO pair in the west column and
        64 um channels, overflowed 16,893 tracks: 330 to 510 nets leave each
@@ -207,4 +207,4 @@ commit; the run records hold the figures.
      - low
      - Its bits are captured at their pins in two groups.
      - placed timing of the coefficient load paths
-     - open
+     - setup met at 6df2e60
