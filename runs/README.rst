@@ -90,3 +90,13 @@ something.
      - 0 (KLayout, main and extra rules)
      - 52,174, 1895.52 x 1459.08
      - First full sign-off
+   * - sign-off pass
+     - 29b0964
+     - sign-off, PASS
+     - +0.460
+     - 0
+     - +0.076 fast, +0.210 slow
+     - 8
+     - 0 (KLayout, main and extra rules)
+     - 51,989, 1895.52 x 1459.08
+     - Sign-off pass
