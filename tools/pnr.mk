@@ -64,10 +64,10 @@ $(PNR_DIR)/placed.v: $(PNR_DIR)/placed.def
 # EQUIVALENCE OF THE PLACED NETLIST
 # As for the synthesized netlist, in a folder of its own. The stitched chains
 # drive scan_out here, so the port goes from a copy of the netlist.
-EQCHECK_PLACED_DIR := $(shell readlink -f build)/eqcheck_placed
-CLEAN_DIRS += build/eqcheck_placed
+EQCHECK_PLACED_DIR := $(shell readlink -f build)/equiv_placed
+CLEAN_DIRS += build/equiv_placed
 
-eqcheck-placed: $(PNR_DIR)/placed.v
+equiv-placed: $(PNR_DIR)/placed.v
 	rm -rf $(EQCHECK_PLACED_DIR)
 	mkdir -p $(EQCHECK_PLACED_DIR)/in
 	cp $(SLOW_LIB) $(EQCHECK_PLACED_DIR)/in/cells.lib
@@ -83,7 +83,7 @@ eqcheck-placed: $(PNR_DIR)/placed.v
 	sed -e '0,/);/ { /^ *scan_out,$$/d }' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
 		$(PNR_DIR)/placed.v > $(EQCHECK_PLACED_DIR)/in/net.v
 	grep -q '^ wire \[7:0\] scan_out;' $(EQCHECK_PLACED_DIR)/in/net.v \
-		|| { echo "eqcheck-placed: scan_out is still a port of the netlist copy" >&2; exit 1; }
+		|| { echo "equiv-placed: scan_out is still a port of the netlist copy" >&2; exit 1; }
 
 	cd $(EQCHECK_PLACED_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
 		|| { tail -n 20 eqcheck.log; exit 1; }

@@ -1,8 +1,8 @@
 # The checker refuses a path through a link and inputs in its own folder, so
 # it runs in the real build folder with its inputs copied one level below.
-EQCHECK_DIR := $(shell readlink -f build)/eqcheck
+EQCHECK_DIR := $(shell readlink -f build)/equiv
 
-eqcheck: $(SYNTH_NETLIST)
+equiv: $(SYNTH_NETLIST)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	cp $(SLOW_LIB) $(EQCHECK_DIR)/in/cells.lib
@@ -20,7 +20,7 @@ eqcheck: $(SYNTH_NETLIST)
 	sed -e '0,/);/ s/, *scan_out\b//' -e 's/^  output \[7:0\] scan_out;/  wire [7:0] scan_out;/' \
 		$(SYNTH_NETLIST) > $(EQCHECK_DIR)/in/net.v
 	grep -q '^  wire \[7:0\] scan_out;' $(EQCHECK_DIR)/in/net.v \
-		|| { echo "eqcheck: scan_out is still a port of the netlist copy" >&2; exit 1; }
+		|| { echo "equiv: scan_out is still a port of the netlist copy" >&2; exit 1; }
 
 	cd $(EQCHECK_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
 		|| { tail -n 20 eqcheck.log; exit 1; }
