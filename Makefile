@@ -19,15 +19,15 @@ FUNC_SDC := constraints/func.sdc
 SYNTH_NETLIST := build/synth/$(DESIGN).v
 EARLY_INPUT := $(SYNTH_NETLIST)
 SIGNOFF_INPUTS := $(SYNTH_NETLIST)
-CLEAN_DIRS := build/synth build/eqcheck build/signoff build/signoff_targets
+CLEAN_DIRS := build/synth build/equiv build/signoff build/signoff_targets
 
 include tools/synth.mk
-include tools/eqcheck.mk
+include tools/equiv.mk
 include tools/sim.mk
 -include tools/pnr.mk
 include tools/handoff.mk
 
-.PHONY: all synth eqcheck test early signoff floorplan place eqcheck-placed place-timing layout-targets picture clean \
+.PHONY: all synth equiv test early signoff floorplan place equiv-placed place-timing layout-targets picture clean \
 	scan-shift xcheck xcheck-rtl xcheck-netlist signoff-targets
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
@@ -35,7 +35,7 @@ include tools/handoff.mk
 all: synth
 
 ifeq ($(wildcard tools/pnr.mk),)
-floorplan place eqcheck-placed place-timing:
+floorplan place equiv-placed place-timing:
 	@echo "$@: tools/pnr.mk is missing, so the layout steps are not set up" >&2; exit 1
 endif
 
