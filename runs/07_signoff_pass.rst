@@ -82,6 +82,12 @@ coefficient write-data register into C1's inputs.
    * - Coverage, mutants
      - lines 99.3%, branches 97.1%; 30 of 30 and 20 of 20 caught
 
+The design is one flat level, so the flat timing of a hierarchy does not
+apply: the sign-off command times the whole layout flat with its extracted
+parasitics. Hold repair left 393 delay cells in the final netlist, against the
+1,900 that design review DR-12 feared, because the tree clocks every SRAM
+early.
+
 Not judged by this run: the chip-level share of the IR-drop budget (the
 block's own 0.11% is what a chip grid adds to), and anything inside the
 SRAMs, which LVS and DRC take as the kit's black boxes.
