@@ -71,6 +71,18 @@ after a rising edge of its clock.
      - clk
      - west
      - in-phase and quadrature sample, two's complement
+   * - ``smp_first``
+     - in
+     - 1
+     - clk
+     - west
+     - the sample is the first of a burst
+   * - ``smp_burst``
+     - in
+     - 3
+     - clk
+     - west
+     - burst number, read only with ``smp_first``
    * - ``dsc_valid``
      - in
      - 1
@@ -218,6 +230,13 @@ One transfer carries one complex sample of one channel. Samples of one
 channel must arrive in time order. Samples of different channels may be
 interleaved in any order.
 
+The source marks the first sample of every burst with ``smp_first`` and gives
+the burst's number on ``smp_burst`` in the same transfer. The number is the
+one in the burst's descriptor, and two consecutive bursts of a channel must
+have different numbers (a count modulo 8 serves). The block uses the mark to
+find where each burst starts, so that a channel enabled in mid-burst, a
+descriptor lost to a framing error or a reset never shifts a burst's samples.
+
 Descriptor stream
 ~~~~~~~~~~~~~~~~~
 
@@ -247,9 +266,12 @@ A burst descriptor is two beats. Bit 31 marks the first beat.
    * - 7
      - ``default_taps``
      - 1 loads the default taps at the burst's first chunk
-   * - 6:0
+   * - 6:3
      -
      - reserved, ignored
+   * - 2:0
+     - ``burst``
+     - burst number, as on ``smp_burst`` with the burst's first sample
 
 .. list-table:: Second beat
    :header-rows: 1
@@ -273,15 +295,38 @@ descriptor. Each of these adds one to ``CNT_FRAMING``.
 
 A descriptor must be transferred before the first sample of its burst, and
 descriptors of all channels must be sent in order of burst start. A burst
-claims the next ``length`` samples of its channel that arrive after its
-descriptor was transferred.
+starts at the first sample of its channel that arrives after its descriptor
+was transferred with ``smp_first`` set and ``smp_burst`` equal to its
+number, and claims that sample and the next ``length`` - 1 samples of its
+channel. Until its burst starts, the oldest burst of a channel that is still
+owed samples claims nothing, and every sample of the channel is dropped and
+added to ``CNT_DISCARD``, marked samples with another number included. A
+burst whose descriptor was lost or dropped is therefore discarded whole, and
+after ``CHAN_EN`` sets a channel's bit, or after ``rst_n``, the channel's
+samples are discarded until a burst with a descriptor starts.
+
+A marked sample that arrives while the channel's started burst has not yet
+claimed all of its samples shows that the burst's length was wrong. The
+sample is dropped without being counted, ``CNT_FRAMING`` counts one, and the
+channel is closed as after a FIFO overflow (see Contention) except that its
+``overflow`` bit is not set.
 
 A descriptor is invalid if its modulation is 3, its length is 0, its
 preamble is longer than 128 symbols or longer than the burst, or its modem
-index belongs to a burst of another channel that has not ended. An invalid
-descriptor adds one to ``CNT_INVALID``. It takes one of its channel's two burst
-slots like a valid one, and still claims ``length`` samples of its channel,
-which are dropped and added to ``CNT_DISCARD``. It produces no output word.
+index belongs to a valid burst of another channel that has not yet claimed
+all of its samples when the descriptor's second beat is transferred (the two
+bursts overlap). A sample transferred at the same edge as that beat is not
+yet claimed. An invalid descriptor adds one to ``CNT_INVALID``. It takes one
+of its channel's two burst slots like a valid one, and still starts and
+claims ``length`` samples of its channel, which are dropped and added to
+``CNT_DISCARD``. It produces no output word.
+
+A modem may move to another channel once its burst there has all of its
+samples. The new burst is valid, and its first chunk waits until every
+earlier valid burst of that modem on other channels has ended and written its
+taps back, so it starts from the taps that those bursts left. The outcome
+depends only on the order of transfers at the ports, never on ``dec_ready``
+or on how the chunks are scheduled.
 
 Samples and descriptors of a disabled channel are accepted and dropped
 without being counted. A sample of an enabled channel that no burst claims is
@@ -346,7 +391,7 @@ to 5 and 64-QAM all eight. In a training symbol the code is the preamble's.
      - 1
    * - 30
      - ``aborted``
-     - the burst was cut short by a FIFO overflow
+     - the burst was cut short by a FIFO overflow or a marked sample inside it
    * - 29:26
      - ``channel``
      - channel of the burst
@@ -425,9 +470,15 @@ address returns 0, and a write to it has no effect. Reserved bits read 0.
      - two bits a symbol, 16 symbols a register
 
 ``cursor`` is the position of the main feed-forward tap. A value above
-``FFE_TAPS`` - 1 is taken as ``FFE_TAPS`` - 1. ``mu_train`` and ``mu_track``
-are the right shifts of the tap updates in and after the preamble. ``CTRL``
-is read at the start of every chunk, so a change takes effect at the next
+``FFE_TAPS`` - 1 is taken as ``FFE_TAPS`` - 1. It can be changed only while
+every bit of ``CHAN_EN`` is 0, and a write with any channel enabled keeps the
+old value in that field. A write that changes it starts the coefficient
+initialisation again at the new value, once no chunk is in flight: every
+modem's word becomes the default word with its main tap at the new cursor,
+``dsc_ready`` is low, and later AXI accesses wait until it ends, as after
+``rst_n``. ``mu_train`` and ``mu_track`` are the right shifts of the tap
+updates in and after the preamble. ``CTRL`` is read at the start of every
+chunk, so a change of ``mu_train`` or ``mu_track`` takes effect at the next
 chunk. The counters clear on any write, whatever the data and strobes.
 
 Preamble symbol k is held in ``PREAMBLE[k/16]`` at bits 2(k mod 16) (in-phase)
@@ -502,7 +553,20 @@ with their outcome.
        descriptors for it are dropped.
    * - AXI write to ``CTRL`` or ``PREAMBLE`` during traffic
      - Chunks that start after the write use the new value; chunks already
-       started use the old one.
+       started use the old one. The ``cursor`` field keeps its value while
+       any channel is enabled.
+   * - AXI write to ``CTRL`` that changes ``cursor``, every channel disabled
+     - Chunks still in flight complete and write back. Then all 512 words
+       are set to the default word at the new cursor in 512 cycles, with
+       ``dsc_ready`` low. AXI accesses after the write wait until then.
+   * - Marked sample while the channel's burst still owes samples
+     - Counted in ``CNT_FRAMING`` and dropped. The channel's enable bit is
+       cleared and each of its bursts ends with an energy word with
+       ``aborted`` set, as after an overflow, but ``overflow`` stays 0.
+   * - Descriptor naming a modem that has a burst on another channel
+     - Invalid if that burst has not yet claimed all of its samples when
+       the second beat is transferred. Otherwise valid, and its first chunk
+       waits for the last write-back of that burst.
    * - AXI read and write waiting together
      - They are served one at a time; the write goes first. Only one access
        is in progress at once.

@@ -136,8 +136,15 @@ the burst start are written as code 0. Code 0 is also a real level, but no
 chunk reads those positions: a burst's later chunks start at symbol 64 or
 beyond, and its first chunk takes the history as zero.
 
-A descriptor whose modem is still live on another channel (in a burst that has
-not ended) is invalid, so two channels never share a word. A modem may follow
+Two channels never share a word. A descriptor whose modem has a valid burst
+on another channel that is still owed samples is invalid, because the two
+bursts overlap at the ports. Once that burst has all of its samples the modem
+may move: the new burst is valid, and its first chunk is held until the
+earlier burst's last write-back, so it starts from the taps that burst left
+(DR-25). Every valid burst keeps, from its descriptor, a count of the earlier
+valid bursts of its modem on other channels, and the count falls at the end of
+each of them. Which bursts are valid therefore follows from the order of
+transfers at the ports alone, and no stall changes it. A modem may follow
 itself on its own channel: its next burst starts from the taps that the last
 one wrote back.
 
@@ -234,16 +241,31 @@ most one round of chunks for a busy channel (16 x 71 = 1,136 cycles, 51 samples
 of each channel at 5.12 Msym/s), and a channel's FIFO peaks near 130 of its 192
 samples (DR-7). Only a stalled output can fill it. A sample for a full FIFO
 disables its channel, sets its sticky overflow bit and aborts its bursts with a
-flagged energy word, so a channel never loses its sample alignment silently
-(DR-5). Channels are enabled by software and all are disabled after ``rst_n``.
+flagged energy word (DR-5). Channels are enabled by software and all are
+disabled after ``rst_n``.
+
+Samples carry no burst boundary of their own, so the first sample of every
+burst is marked (``smp_first``) with a three-bit burst number that its
+descriptor repeats. A burst starts claiming only at its own marked sample;
+until then the channel's samples are discarded and counted. A channel enabled
+in mid-burst, a descriptor lost to a framing error and a reset therefore cost
+the samples of the bursts concerned, and the next burst with a descriptor
+starts at its own first sample (DR-24). A marked sample inside a started burst
+means a wrong length, and closes the channel as an overflow does, counted as a
+framing error, so a channel never loses its sample alignment silently.
 
 Coefficient store
 -----------------
 
 C0 to C4 are read and written together as one 320-bit word, addressed by the
 modem index. After ``rst_n`` an initialisation sweep writes the default word
-(main tap 1.0 at the reset cursor) to all 512 modems in 512 cycles, while
-``dsc_ready`` is low. AXI4-Lite reaches one 32-bit half of one SRAM word by a
+(main tap 1.0 at the cursor) to all 512 modems in 512 cycles, while
+``dsc_ready`` is low. AXI accesses wait for the sweep, so software can set the
+cursor only afterwards. A cursor write is therefore taken only while every
+channel is disabled, and one that changes the value runs the sweep again once
+no chunk is in flight, so that a modem's first burst without the
+``default_taps`` flag starts with its main tap where the look-ahead and the
+preamble alignment expect it (DR-26). AXI4-Lite reaches one 32-bit half of one SRAM word by a
 masked access, granted only between switches; its read data is captured in the
 ``clk`` domain.
 
@@ -258,7 +280,12 @@ Clocks, resets and modes
 
 ``clk`` (8.695 ns) and ``aclk`` (17.39 ns) are separate ports with aligned
 rising edges, and are timed together as synchronous clocks; there is no
-asynchronous crossing. Only the AXI4-Lite interface runs on ``aclk``.
+asynchronous crossing. Because ``aclk`` comes from a divider outside the
+block, its edge may arrive at the port earlier or later than the ``clk`` edge
+it is aligned to. The skew between the two ports must stay within 0.2 ns in
+every corner, and chip integration must check it there; the block's timing
+adds 0.2 ns to the setup and hold uncertainty of every path between the two
+clocks, in both directions (DR-28). Only the AXI4-Lite interface runs on ``aclk``.
 Configuration, the preamble and the counters live in the core. A request from
 the AXI interface to the core is a level held with its address and data until
 the core answers with a level, and each side drops its level only after seeing
@@ -266,7 +293,11 @@ the other's (a four-phase handshake), so every signal between the domains is
 held for at least two ``clk`` cycles.
 
 Both resets are synchronous and active low. Each is registered twice at its
-port and then drives a buffered tree.
+port and then drives a buffered tree. Both handshake levels are 0 between
+accesses, so after any number of accesses a reset of either side leaves the
+two sides agreeing. A reset can never start an access that nobody requested
+or make one look complete before it ran, and only an access that was in
+progress at ``rst_n`` can run after the sweep (DR-27).
 
 - ``rst_n`` alone clears the core and its configuration, disables every channel
   and starts the initialisation sweep. AXI accesses wait unaccepted until the
@@ -332,7 +363,8 @@ Timing budgets
      - 10 ns
 
 Budgets count from the mean clock arrival at the registers, with 0.26 ns of
-setup and 50 ps of hold uncertainty, 5% derates on cells and nets, the slow
+setup and 50 ps of hold uncertainty (0.46 ns and 0.25 ns between ``clk`` and
+``aclk``, for the port skew), 5% derates on cells and nets, the slow
 corner (1.08 V, 125 C) for setup and both corners for hold. Inputs and outputs
 are registered at the boundary except ``dec_ready``, ``s_axi_bready`` and
 ``s_axi_rready``, which drive the load enable of their output register through
