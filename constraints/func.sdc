@@ -7,6 +7,16 @@ create_clock -name aclk -period 17.39 -waveform {0 8.695} [get_ports aclk]
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# clk and aclk enter on separate ports, and the divider outside the block may
+# put either edge up to 0.2 ns ahead of the other. That skew is added to the
+# uncertainty of every path between them, both ways, and chip integration
+# must hold the two ports within it.
+set port_skew 0.2
+set_clock_uncertainty -setup [expr {0.26 + $port_skew}] -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -setup [expr {0.26 + $port_skew}] -from [get_clocks aclk] -to [get_clocks clk]
+set_clock_uncertainty -hold [expr {0.05 + $port_skew}] -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -hold [expr {0.05 + $port_skew}] -from [get_clocks aclk] -to [get_clocks clk]
+
 # MODE
 # Scan shift is off in functional mode, which holds the scan muxes on
 # their data inputs and leaves the clock gates to their enables.

@@ -6,6 +6,14 @@ create_clock -name aclk -period 40.0 -waveform {0 20.0} [get_ports aclk]
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# The two clock ports may be up to 0.2 ns apart in shift as in functional
+# mode, so paths between the clocks get the same allowance.
+set port_skew 0.2
+set_clock_uncertainty -setup [expr {0.26 + $port_skew}] -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -setup [expr {0.26 + $port_skew}] -from [get_clocks aclk] -to [get_clocks clk]
+set_clock_uncertainty -hold [expr {0.05 + $port_skew}] -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -hold [expr {0.05 + $port_skew}] -from [get_clocks aclk] -to [get_clocks clk]
+
 # MODE
 # Scan shift holds every scan mux on its scan input and opens every clock
 # gate through its test enable.
