@@ -6,7 +6,8 @@ statement of work and the plan, and who worked concrete cases through it. Each
 row gives the failing case they showed, its severity, the fix taken into the
 specification, and the bench run (``+test=NAME``) or layout run that covers
 it. The status column gives the latest result of that test or run, with its
-commit; the run records hold the figures.
+commit; the run records hold the figures. DR-24 to DR-28 came from a second
+reading of the plan and the statement of work, after the first sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -208,3 +209,54 @@ commit; the run records hold the figures.
      - Its bits are captured at their pins in two groups.
      - placed timing of the coefficient load paths
      - setup met at 6df2e60
+   * - DR-24
+     - A channel enabled while a burst is on the air takes that burst's
+       remaining samples as the start of the next descriptor's burst, and
+       every later burst on it stays shifted with nothing flagged. A
+       descriptor lost to a framing error does the same.
+     - high
+     - The first sample of each burst is marked, with a burst number that
+       the descriptor repeats. A burst starts only at its own mark, earlier
+       samples are discarded and counted, and a mark inside a burst closes
+       the channel.
+     - ``realign``
+     - STATUS_DR24
+   * - DR-25
+     - A modem's burst on a second channel, starting after its burst on the
+       first ended, was invalid while the first burst's last chunk still
+       waited in the FIFO, so a ``dec_ready`` stall decided whether it was
+       equalized.
+     - medium
+     - Overlap is judged at the ports: invalid only while the other burst
+       is still owed samples. Otherwise the burst waits for that burst's
+       last write-back and starts from its taps.
+     - ``modem_move``
+     - STATUS_DR25
+   * - DR-26
+     - The sweep after ``rst_n`` runs before software can set the cursor, so
+       with any cursor but the reset one a modem's first burst without
+       ``default_taps`` starts with its main tap in the wrong place.
+     - medium
+     - The sweep puts the main tap at the cursor; the cursor is written only
+       while every channel is disabled, and a change reruns the sweep.
+     - ``cursor_init``
+     - STATUS_DR26
+   * - DR-27
+     - With toggles between the domains, resetting one side alone after an
+       odd number of accesses replays the last write or starts an access
+       that nobody asked for.
+     - none
+     - The handshake is four-phase on levels, both 0 between accesses, so
+       no parity is left for a reset to break.
+     - ``reset_parity``
+     - STATUS_DR27
+   * - DR-28
+     - ``clk`` and ``aclk`` enter on separate ports, and block timing gave no
+       allowance for skew between them; 150 ps of it breaks hold on a
+       crossing closed at zero slack.
+     - medium
+     - Skew between the ports is specified as 0.2 ns at most and added to the
+       uncertainty of every path between the clocks; chip integration checks
+       it.
+     - sign-off timing at the fast corner
+     - STATUS_DR28
