@@ -48,6 +48,7 @@ package dfe_bench_env_pkg;
     burst_record    output_bursts[CHANNELS][$];
     descriptor_item descriptor_queue[$];
     int             burst_count = 0;
+    int             channel_number[CHANNELS];   // burst numbers, counted per channel
     int             start_order_count = 0;
     int             next_start_order = 0;
 
@@ -95,11 +96,14 @@ package dfe_bench_env_pkg;
     real         channel_due[CHANNELS];
     real         channel_lag[CHANNELS];
     longint      samples_transferred = 0;
+    bit          offer_first = 1'b0;       // mark of the sample on offer
+    logic [2:0]  offer_burst = '0;
 
     // descriptor source
     descriptor_item descriptor_active = null;
     longint         descriptor_wait_max = 0;
     longint         dsc_ready_rise_cycle = -1;
+    longint         dsc_ready_fall_cycle = -1;
 
     // output sink
     int     dec_ready_mode = READY_ALWAYS;
@@ -137,6 +141,7 @@ package dfe_bench_env_pkg;
     int         axi_ready_percent = 100;
     bit         bready_hold = 1'b0;
     bit         rready_hold = 1'b0;
+    longint     axi_completed = 0;        // responses since the last aresetn
 
     // FAILURES
     function void fail(string message);
@@ -224,6 +229,7 @@ package dfe_bench_env_pkg;
         channel_due[ch] = 0.0;
         channel_lag[ch] = 0.0;
         overflow_allowed[ch] = 1'b0;
+        channel_number[ch] = 0;
       end
       for (int m = 0; m < MODEMS; m++) begin
         modem_word[m] = '0;
@@ -377,6 +383,9 @@ package dfe_bench_env_pkg;
         return 1'b0;
       if (job.samples_sent == 0 && !descriptor_before_samples_done(job))
         return 1'b0;
+      if (job.samples_sent == job.hold_index &&
+          (job.hold_until == null || !job.hold_until.descriptor_sent))
+        return 1'b0;
       return 1'b1;
     endfunction
 
@@ -418,10 +427,12 @@ package dfe_bench_env_pkg;
         vif.smp_channel = ch[3:0];
         vif.smp_i = job.sample_i[job.samples_sent][9:0];
         vif.smp_q = job.sample_q[job.samples_sent][9:0];
+        offer_first = (job.samples_sent == job.mark_index);
+        offer_burst = job.mark_number[2:0];
         job.samples_sent++;
         if (job.kind == BURST_VALID && !job.aborted)
           outstanding[ch]++;
-        if (job.samples_sent == job.length)
+        if (job.samples_sent == job.sample_total)
           void'(sample_jobs[ch].pop_front());
         sample_active = job;
         sample_round_robin = ch;
@@ -441,9 +452,17 @@ package dfe_bench_env_pkg;
     // DESCRIPTOR SOURCE
     // A descriptor waits until the samples that no burst may claim have gone.
     function bit descriptor_may_go(descriptor_item item);
+      burst_record after;
       foreach (item.samples_first[n])
-        if (item.samples_first[n].sample_cycle.size() < item.samples_first[n].length)
+        if (item.samples_first[n].sample_cycle.size() < item.samples_first[n].sample_total)
           return 1'b0;
+      if (item.burst != null && item.burst.descriptor_after != null) begin
+        after = item.burst.descriptor_after;
+        if (after.sample_cycle.size() < after.sample_total)
+          return 1'b0;
+        if (cycle < after.sample_cycle[after.sample_total - 1] + item.burst.descriptor_delay)
+          return 1'b0;
+      end
       return 1'b1;
     endfunction
 
@@ -462,6 +481,8 @@ package dfe_bench_env_pkg;
     function void descriptor_step();
       if (clk_view.dsc_ready === 1'b1 && clk_view_before.dsc_ready !== 1'b1)
         dsc_ready_rise_cycle = cycle;
+      if (clk_view.dsc_ready !== 1'b1 && clk_view_before.dsc_ready === 1'b1)
+        dsc_ready_fall_cycle = cycle;
       if (clk_view.dsc_valid === 1'b1 && clk_view.dsc_ready === 1'b1) begin
         if (descriptor_active != null) begin
           descriptor_active.beat_index++;
@@ -486,7 +507,7 @@ package dfe_bench_env_pkg;
       if (descriptor_active == null && descriptor_queue.size() > 0)
         if (descriptor_may_go(descriptor_queue[0]))
           descriptor_active = descriptor_queue.pop_front();
-      if (descriptor_active != null) begin
+      if (descriptor_active != null && descriptor_active.hold_beat != descriptor_active.beat_index) begin
         vif.dsc_valid = 1'b1;
         vif.dsc_data = descriptor_active.beats[descriptor_active.beat_index];
       end
@@ -770,7 +791,9 @@ package dfe_bench_env_pkg;
           if (axi_view.bresp !== 2'b00)
             fail($sformatf("write to %h answered %b", write_active.addr, axi_view.bresp));
           write_active.done = 1'b1;
+          write_active.done_cycle = cycle;
           write_active = null;
+          axi_completed++;
         end
       end
 
@@ -789,7 +812,9 @@ package dfe_bench_env_pkg;
           if (axi_view.rresp !== 2'b00)
             fail($sformatf("read of %h answered %b", read_active.addr, axi_view.rresp));
           read_active.done = 1'b1;
+          read_active.done_cycle = cycle;
           read_active = null;
+          axi_completed++;
         end
       end
 
@@ -962,6 +987,25 @@ package dfe_bench_env_pkg;
       expected_discard = 0;
     endfunction
 
+    // A CTRL write moves the cursor only while every channel is disabled, and
+    // a new cursor puts the default word at that cursor into every modem.
+    function void note_ctrl_write(logic [31:0] value, logic [3:0] strobe = 4'hF);
+      bit [319:0] word;
+      if (strobe[0]) begin
+        if (cfg_chan_en == '0 && int'(value[2:0]) != cfg_cursor) begin
+          cfg_cursor = value[2:0];
+          word = dfe_burst_model::default_word(ffe_taps, cursor_used());
+          for (int m = 0; m < MODEMS; m++) begin
+            modem_word[m] = word;
+            modem_known[m] = 1'b1;
+          end
+        end
+        cfg_mu_train = value[7:4];
+      end
+      if (strobe[1])
+        cfg_mu_track = value[11:8];
+    endfunction
+
     task coef_select(int modem, int half);
       logic [12:0] value;
       value = {4'(half), 9'(modem)};
@@ -1022,9 +1066,22 @@ package dfe_bench_env_pkg;
       b.length = length;
       b.preamble_length = preamble_length;
       b.default_taps = default_taps;
-      b.beat_first = first_beat(modem, channel, modulation, preamble_length, default_taps);
+      b.sample_total = length;
       b.beat_second = second_beat(length);
+      if (kind == SAMPLES_ALONE)
+        b.mark_index = -1;
+      else
+        give_number(b);
       return b;
+    endfunction
+
+    function void give_number(burst_record b);
+      b.number = channel_number[b.channel];
+      b.mark_number = b.number;
+      b.mark_index = 0;
+      channel_number[b.channel] = (channel_number[b.channel] + 1) % 8;
+      b.beat_first = first_beat(b.modem, b.channel, b.modulation, b.preamble_length, b.default_taps,
+                                b.number);
     endfunction
 
     function int preamble_code(int modulation, int k, bit quadrature);
@@ -1124,18 +1181,22 @@ package dfe_bench_env_pkg;
       modem_known[b.modem] = 1'b1;
     endfunction
 
-    function void queue_descriptor(burst_record b);
+    function descriptor_item queue_descriptor(burst_record b);
       descriptor_item item;
       item = new();
       item.beats.push_back(b.beat_first);
       item.beats.push_back(b.beat_second);
       item.burst = b;
-      if (sample_active != null && sample_active.kind == SAMPLES_ALONE && sample_active.channel == b.channel)
+      if (b.hold_second_beat)
+        item.hold_beat = 1;
+      if (sample_active != null && sample_active.kind == SAMPLES_ALONE && sample_active.channel == b.channel &&
+          !sample_active.descriptor_passes)
         item.samples_first.push_back(sample_active);
       for (int n = 0; n < sample_jobs[b.channel].size(); n++)
-        if (sample_jobs[b.channel][n].kind == SAMPLES_ALONE)
+        if (sample_jobs[b.channel][n].kind == SAMPLES_ALONE && !sample_jobs[b.channel][n].descriptor_passes)
           item.samples_first.push_back(sample_jobs[b.channel][n]);
       descriptor_queue.push_back(item);
+      return item;
     endfunction
 
     function void queue_raw_beats(logic [31:0] first, int count, logic [31:0] second = '0);
@@ -1152,13 +1213,15 @@ package dfe_bench_env_pkg;
         b.start_order = start_order_count++;
         sample_jobs[b.channel].push_back(b);
       end
-      queue_descriptor(b);
+      void'(queue_descriptor(b));
       if (b.kind == BURST_VALID) begin
         output_bursts[b.channel].push_back(b);
         modem_live[b.modem]++;
       end else if (b.kind == BURST_INVALID) begin
         expected_invalid++;
-        expected_discard += b.length;
+        expected_discard += b.sample_total;
+      end else if (b.kind == BURST_UNSTARTED) begin
+        expected_discard += b.sample_total;
       end
     endfunction
 
@@ -1201,6 +1264,35 @@ package dfe_bench_env_pkg;
       sample_jobs[channel].push_back(b);
       if (cfg_chan_en[channel])
         expected_discard += count;
+      return b;
+    endfunction
+
+    // A burst whose first beat is dropped by the first beat that follows it.
+    // Its marked samples wait for the next descriptor and are all discarded.
+    function burst_record queue_lost_burst(int channel, int modem, int length);
+      burst_record b;
+      b = new_burst(SAMPLES_ALONE, channel, modem, 0, length, 0, 1'b0);
+      give_number(b);
+      random_samples(b);
+      b.descriptor_passes = 1'b1;
+      queue_raw_beats(b.beat_first, 1);
+      expected_framing++;
+      sample_jobs[channel].push_back(b);
+      if (cfg_chan_en[channel])
+        expected_discard += length;
+      return b;
+    endfunction
+
+    // A valid descriptor whose burst never finds its marked sample. The
+    // samples are discarded and the burst stays owed until the channel is cleared.
+    function burst_record plan_unstarted(int channel, int modem, int length, int mark_index,
+                                         int mark_number);
+      burst_record b;
+      b = new_burst(BURST_UNSTARTED, channel, modem, 1, length, 0, 1'b1);
+      b.mark_index = mark_index;
+      b.mark_number = mark_number;
+      random_samples(b);
+      queue_burst(b);
       return b;
     endfunction
 
@@ -1331,6 +1423,7 @@ package dfe_bench_env_pkg;
       next_aclk_cycle();
       vif.rst_n = 1'b1;
       vif.aresetn = 1'b1;
+      axi_completed = 0;
       core_state_after_reset();
       wait_core_ready(2000);
       check_reset_timing("power-on reset");

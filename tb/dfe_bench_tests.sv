@@ -1086,6 +1086,521 @@ package dfe_bench_tests_pkg;
       require(words_checked > 1000, "1000 words");
     endtask
 
+    // TEST: REALIGN
+    task wait_transferred(burst_record b, int count, int limit);
+      longint start;
+      start = cycle;
+      while (b.sample_cycle.size() < count) begin
+        next_cycle();
+        if (cycle - start > limit) begin
+          fail($sformatf("burst %0d: %0d of %0d samples transferred after %0d cycles", b.id,
+                         b.sample_cycle.size(), count, limit));
+          report_waiting();
+          end_run();
+        end
+      end
+    endtask
+
+    task wait_descriptor(burst_record b, int limit);
+      longint start;
+      start = cycle;
+      while (!b.descriptor_sent) begin
+        next_cycle();
+        if (cycle - start > limit) begin
+          fail($sformatf("descriptor of burst %0d not taken after %0d cycles", b.id, limit));
+          report_waiting();
+          end_run();
+        end
+      end
+    endtask
+
+    // Clears one channel while it has no chunk to run, then enables it again.
+    task reenable_channel(int ch);
+      write_chan_en(cfg_chan_en & ~(16'h1 << ch));
+      wait_cycles(40);
+      write_chan_en(cfg_chan_en | (16'h1 << ch));
+    endtask
+
+    task test_realign();
+      burst_record first;
+      burst_record second;
+      burst_record third;
+      burst_record bystander;
+      burst_record lost;
+      burst_record exact[$];
+      burst_record stuck;
+      burst_record cut_short;
+      burst_record closing;
+      logic [31:0] value;
+
+      start_traffic(16'h0010, CTRL_RESET);
+
+      // B1 starts while channel 3 is disabled, so its descriptor is dropped
+      first = plan_other(BURST_IGNORED, 3, 70, 1, 1000, 0);
+      first.hold_index = 600;
+      bystander = plan_random_burst(4, 90, 900, 0, 40, 1'b1);
+      wait_transferred(first, 600, 4000);
+      write_chan_en(16'h0018);
+
+      // B2's descriptor goes before the last 400 samples of B1
+      second = plan_burst(3, 71, 2, 500, 32, 1'b1);
+      third = plan_burst(3, 71, 1, 300, 16, 1'b0);
+      wait_descriptor(second, 2000);
+      expected_discard += 400;
+      first.hold_index = -1;
+      wait_idle(10000);
+      $display("B2 descriptor at cycle %0d, last sample of B1 at %0d, first of B2 at %0d",
+               second.descriptor_cycle, first.sample_cycle[first.length - 1], second.sample_cycle[0]);
+      require(second.descriptor_cycle < first.sample_cycle[600], "B2's descriptor before B1's last 400 samples");
+      require(second.finished && third.finished && bystander.finished, "B2, B3 and the bystander burst");
+      check_counters("after enabling channel 3 in mid-burst");
+      check_coef_word(71, "after B2 and B3");
+
+      // a descriptor lost to a framing error: its samples wait for the next one
+      lost = queue_lost_burst(3, 72, 150);
+      lost.hold_index = 0;
+      exact.push_back(plan_burst(3, 73, 0, 260, 24, 1'b1));
+      lost.hold_until = exact[0];
+      wait_idle(8000);
+      require(exact[0].descriptor_cycle < lost.sample_cycle[0], "the next descriptor before the lost burst's samples");
+      check_counters("after a lost descriptor");
+
+      // no mark: the burst never starts and its samples are discarded
+      stuck = plan_unstarted(3, 74, 120, -1, 0);
+      wait_idle(4000);
+      wait_cycles(100);
+      check_counters("after a burst without a mark");
+      reenable_channel(3);
+      exact.push_back(plan_burst(3, 75, 1, 140, 0, 1'b1));
+      wait_idle(4000);
+
+      // a wrong number holds the burst, and the next burst behind it is discarded too
+      stuck = plan_unstarted(3, 76, 90, 0, 3);
+      void'(plan_unstarted(3, 77, 80, 0, 0));
+      wait_idle(4000);
+      wait_cycles(100);
+      check_counters("after a mark with a wrong number");
+      reenable_channel(3);
+      exact.push_back(plan_burst(3, 78, 2, 170, 40, 1'b1));
+      wait_idle(4000);
+      check_counters("after re-enabling channel 3");
+
+      // a marked sample inside a started burst closes the channel
+      cut_short = plan_burst(3, 79, 2, 200, 16, 1'b1);
+      cut_short.sample_total = 150;
+      cut_short.hold_index = 149;
+      closing = plan_burst(3, 80, 0, 100, 8, 1'b1);
+      overflow_allowed[3] = 1'b1;
+      while (cut_short.decisions < 2 * CHUNK)
+        next_cycle();
+      wait_cycles(20);
+      cut_short.hold_index = -1;
+      expected_framing++;
+      wait_idle(4000);
+      cfg_chan_en[3] = 1'b0;
+      overflow_allowed[3] = 1'b0;
+      if (!cut_short.aborted || cut_short.decisions != 2 * CHUNK)
+        fail($sformatf("burst of wrong length: %0d decisions, aborted %b, expected 128 and an aborted energy word",
+                       cut_short.decisions, cut_short.aborted));
+      if (!closing.aborted || closing.decisions != 0)
+        fail($sformatf("burst behind the wrong length: %0d decisions, aborted %b, expected none and an aborted energy word",
+                       closing.decisions, closing.aborted));
+      check_register(ADDR_CHAN_EN, 32'h0000_0010, "CHAN_EN after a marked sample inside a burst");
+      check_register(ADDR_STATUS, 32'h0, "STATUS after a marked sample inside a burst");
+      check_counters("after a marked sample inside a burst");
+
+      write_chan_en(16'h0018);
+      exact.push_back(plan_burst(3, 81, 1, 220, 20, 1'b1));
+      wait_idle(4000);
+      check_counters("at the end");
+      foreach (exact[n])
+        require(exact[n].finished, "the bursts after each realignment");
+      require(bursts_aborted == 2, "two aborted bursts");
+    endtask
+
+    // TEST: MODEM MOVE
+    // The second burst's descriptor goes a given number of cycles after the
+    // first burst's last sample, while dec_ready is held low for the given
+    // cycles after it (-1 for no stall).
+    task modem_move_once(burst_record first_source, burst_record second_source, int delay, int stall,
+                         int ready_percent, output burst_record first, output burst_record second);
+      longint start;
+      first = copy_burst(first_source);
+      expect_burst(first);
+      queue_burst(first);
+      second = copy_burst(second_source);
+      second.descriptor_after = first;
+      second.descriptor_delay = delay;
+      expect_burst(second);
+      queue_burst(second);
+
+      if (stall >= 0) begin
+        while (first.sample_cycle.size() < first.length - 24)
+          next_cycle();
+        dec_ready_mode = READY_HOLD;
+        start = cycle;
+        while (!second.descriptor_sent) begin
+          next_cycle();
+          if (cycle - start > 3000) begin
+            fail("descriptor of the moved modem not taken during the stall");
+            end_run();
+          end
+        end
+        require(first.received.size() < first.words.size(),
+                "the first burst's last chunk still waiting at the move");
+        wait_cycles(stall);
+      end
+      if (ready_percent < 100) begin
+        dec_ready_mode = READY_RANDOM;
+        dec_ready_percent = ready_percent;
+      end else begin
+        dec_ready_mode = READY_ALWAYS;
+      end
+      wait_idle(8000);
+      dec_ready_mode = READY_ALWAYS;
+      $display("move with descriptor %0d cycles after the last sample, stall %0d, ready %0d%%: first burst's energy word at %0d",
+               second.descriptor_cycle - first.sample_cycle[first.length - 1], stall, ready_percent,
+               first.descriptor_cycle);
+    endtask
+
+    function bit same_words_as(burst_record a, burst_record b);
+      if (a.received.size() != b.received.size() || a.received.size() == 0)
+        return 1'b0;
+      foreach (a.received[n])
+        if (a.received[n] !== b.received[n])
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    task test_modem_move();
+      int          delays[6] = '{1, 6, 40, 150, 2, 90};
+      int          stalls[6] = '{40, 300, 0, 800, -1, -1};
+      int          percents[6] = '{100, 100, 60, 100, 100, 50};
+      burst_record first_source;
+      burst_record second_source;
+      burst_record firsts[$];
+      burst_record seconds[$];
+      burst_record first;
+      burst_record second;
+      burst_record held;
+      burst_record other;
+      descriptor_item item;
+      longint      start;
+
+      start_traffic(16'h0003, CTRL_RESET);
+      first_source = new_burst(BURST_VALID, 0, 7, 2, 200, 24, 1'b1);
+      make_symbols(first_source);
+      transmit(first_source);
+      second_source = new_burst(BURST_VALID, 1, 7, 1, 230, 0, 1'b0);
+      make_symbols(second_source);
+      transmit(second_source);
+
+      // after the last sample: valid, and the words never depend on the stall
+      foreach (delays[n]) begin
+        modem_move_once(first_source, second_source, delays[n], stalls[n], percents[n], first, second);
+        firsts.push_back(first);
+        seconds.push_back(second);
+      end
+      foreach (seconds[n]) begin
+        require(seconds[n].finished && firsts[n].finished, "both bursts of each move");
+        independent_checks++;
+        if (!same_words_as(firsts[n], firsts[0]) || !same_words_as(seconds[n], seconds[0]))
+          fail($sformatf("move %0d gives other words than move 0", n));
+      end
+      check_counters("after moves behind the last sample");
+      check_coef_word(7, "after the moves");
+
+      // descriptor before the other burst's last sample: invalid
+      held = plan_burst(0, 9, 1, 150, 16, 1'b1);
+      held.hold_index = held.length - 1;
+      other = plan_other(BURST_INVALID, 1, 9, 2, 120, 8);
+      other.invalid_by_modem = 1'b1;
+      held.hold_until = other;
+      wait_idle(4000);
+      require(other.descriptor_cycle < held.sample_cycle[held.length - 1],
+              "the overlapping descriptor before the last sample");
+      check_counters("after an overlapping move");
+      check_coef_word(9, "after an overlapping move");
+
+      // second beat at the edge of the last sample: still invalid
+      held = plan_burst(0, 11, 2, 130, 0, 1'b1);
+      held.hold_index = held.length - 1;
+      other = new_burst(BURST_INVALID, 1, 11, 0, 90, 0, 1'b0);
+      random_samples(other);
+      other.invalid_by_modem = 1'b1;
+      other.hold_second_beat = 1'b1;
+      queue_burst(other);
+      start = cycle;
+      while (held.sample_cycle.size() < held.length - 1 || descriptor_active == null ||
+             descriptor_active.burst != other || descriptor_active.beat_index != 1) begin
+        next_cycle();
+        if (cycle - start > 3000) begin
+          fail("the same-edge move was not set up");
+          end_run();
+        end
+      end
+      item = descriptor_active;
+      held.hold_index = -1;
+      item.hold_beat = -1;
+      wait_idle(4000);
+      require(other.descriptor_cycle == held.sample_cycle[held.length - 1],
+              "second beat and last sample at the same edge");
+      check_counters("after a move at the edge of the last sample");
+
+      // second beat one edge later: valid, from the taps that burst left
+      held = plan_burst(0, 13, 0, 140, 12, 1'b1);
+      held.hold_index = held.length - 1;
+      other = new_burst(BURST_VALID, 1, 13, 2, 110, 0, 1'b0);
+      make_symbols(other);
+      transmit(other);
+      other.hold_second_beat = 1'b1;
+      expect_burst(other);
+      queue_burst(other);
+      start = cycle;
+      while (held.sample_cycle.size() < held.length - 1 || descriptor_active == null ||
+             descriptor_active.burst != other || descriptor_active.beat_index != 1) begin
+        next_cycle();
+        if (cycle - start > 3000) begin
+          fail("the next-edge move was not set up");
+          end_run();
+        end
+      end
+      item = descriptor_active;
+      held.hold_index = -1;
+      next_cycle();
+      item.hold_beat = -1;
+      wait_idle(4000);
+      require(other.descriptor_cycle == held.sample_cycle[held.length - 1] + 1,
+              "second beat one edge after the last sample");
+      require(other.finished, "the move one edge after the last sample");
+      check_counters("at the end");
+      check_coef_word(13, "after the move one edge after the last sample");
+    endtask
+
+    // TEST: CURSOR INIT
+    task expect_init_rerun(axi_request write, string where);
+      longint start;
+      start = cycle;
+      while (!(dsc_ready_fall_cycle > write.issue_cycle && dsc_ready_rise_cycle > dsc_ready_fall_cycle)) begin
+        next_cycle();
+        if (cycle - start > 2000) begin
+          fail($sformatf("%s: dsc_ready did not fall and rise again within 2000 cycles", where));
+          return;
+        end
+      end
+      $display("%s: dsc_ready low from cycle %0d for %0d cycles", where, dsc_ready_fall_cycle,
+               dsc_ready_rise_cycle - dsc_ready_fall_cycle);
+      register_checks++;
+      if (dsc_ready_rise_cycle - dsc_ready_fall_cycle < INIT_CYCLES)
+        fail($sformatf("%s: dsc_ready low for %0d cycles, below the %0d of the initialisation", where,
+                       dsc_ready_rise_cycle - dsc_ready_fall_cycle, INIT_CYCLES));
+    endtask
+
+    task expect_no_rerun(longint since, string where);
+      wait_cycles(INIT_CYCLES + 100);
+      register_checks++;
+      if (dsc_ready_fall_cycle > since)
+        fail($sformatf("%s: dsc_ready fell at cycle %0d", where, dsc_ready_fall_cycle));
+    endtask
+
+    task cursor_write(logic [31:0] value, output axi_request write);
+      write = queue_write(ADDR_CTRL, value, 4'hF);
+      wait_request(write);
+      note_ctrl_write(value);
+    endtask
+
+    task test_cursor_init();
+      axi_request  write;
+      axi_request  read;
+      burst_record b;
+      bit [319:0]  word;
+      longint      since;
+
+      // the sweep after rst_n writes the default word at the reset cursor
+      check_coef_word(0, "after rst_n");
+      check_coef_word(300, "after rst_n");
+
+      // cursor 3 with every channel disabled: the sweep runs again, and the
+      // read queued behind the write sees its result
+      coef_select(511, 2);
+      cursor_write(32'h0000_0843, write);
+      read = queue_read(ADDR_COEF_DATA);
+      expect_init_rerun(write, "cursor 2 to 3");
+      wait_request(read);
+      word = dfe_burst_model::default_word(ffe_taps, cursor_used());
+      register_checks++;
+      if (read.rdata !== word[64 +: 32])
+        fail($sformatf("COEF_DATA read behind the cursor write returned %h, expected %h", read.rdata,
+                       word[64 +: 32]));
+      if (read.done_cycle < dsc_ready_rise_cycle)
+        fail($sformatf("read behind the cursor write answered at cycle %0d, before the sweep ended at %0d",
+                       read.done_cycle, dsc_ready_rise_cycle));
+      check_register(ADDR_CTRL, 32'h0000_0843, "CTRL after the cursor write");
+      check_coef_word(0, "after the cursor change");
+      check_coef_word(200, "after the cursor change");
+      check_coef_word(511, "after the cursor change");
+
+      // the first burst without default_taps starts from that word
+      write_preamble(random_preamble());
+      write_chan_en(16'h0003);
+      b = plan_burst(1, 33, 1, 200, 24, 1'b0);
+      wait_idle(4000);
+      check_coef_word(33, "after the first burst at cursor 3");
+
+      // with a channel enabled the cursor stays, the step sizes change
+      since = cycle;
+      cursor_write(32'h0000_0951, write);
+      check_register(ADDR_CTRL, 32'h0000_0953, "CTRL after a cursor write with channels enabled");
+      expect_no_rerun(since, "cursor write with channels enabled");
+      check_coef_word(33, "after a cursor write with channels enabled");
+      b = plan_burst(1, 33, 2, 150, 0, 1'b0);
+      wait_idle(4000);
+
+      // the same cursor with every channel disabled keeps trained words
+      write_chan_en(16'h0000);
+      since = cycle;
+      cursor_write(32'h0000_0A63, write);
+      expect_no_rerun(since, "CTRL write with the same cursor");
+      check_coef_word(33, "after a CTRL write with the same cursor");
+
+      // a new cursor replaces trained words too
+      cursor_write(32'h0000_0841, write);
+      expect_init_rerun(write, "cursor 3 to 1");
+      check_coef_word(33, "after the cursor change to 1");
+      check_coef_word(0, "after the cursor change to 1");
+      write_chan_en(16'h0003);
+      b = plan_burst(0, 33, 0, 180, 32, 1'b0);
+      wait_idle(4000);
+      check_coef_word(33, "after a burst at cursor 1");
+      check_counters("at the end");
+      require(bursts_finished == 3, "three bursts");
+    endtask
+
+    // TEST: RESET PARITY
+    // Pads with reads so that the next access completes an odd (1) or even (0)
+    // number since the last aresetn.
+    task pad_accesses(int parity);
+      logic [31:0] value;
+      while ((axi_completed + 1) % 2 != parity)
+        axi_read(ADDR_CTRL, value);
+    endtask
+
+    task core_reset_pulse(int edges);
+      core_reset_assert();
+      wait_cycles(edges);
+      core_reset_release();
+      core_state_after_reset();
+      wait_core_ready(2000);
+    endtask
+
+    task axi_reset_alone();
+      next_aclk_cycle();
+      vif.aresetn = 1'b0;
+      axi_master_drop();
+      repeat (4)
+        next_aclk_cycle();
+      vif.aresetn = 1'b1;
+      axi_completed = 0;
+    endtask
+
+    task test_reset_parity();
+      int          parities[4] = '{1, 0, 0, 1};
+      longint      count;
+      logic [31:0] value;
+      axi_request  request;
+      bit          answered_before;
+      longint      reset_cycle;
+      int          outcome[2];
+      bit [255:0]  preamble;
+      logic [31:0] ctrl;
+
+      // rst_n alone after completed accesses, the last one enabling every channel
+      foreach (parities[n]) begin
+        if (n == 2)
+          power_on_reset();
+        pad_accesses(parities[n]);
+        axi_write(ADDR_CHAN_EN, 32'h0000_FFFF);
+        cfg_chan_en = 16'hFFFF;
+        count = axi_completed;
+        wait_cycles(10);
+        core_reset_pulse(6);
+        wait_cycles(200);
+        $display("rst_n after %0d completed accesses", count);
+        check_register(ADDR_CHAN_EN, 32'h0, $sformatf("CHAN_EN after rst_n, %0d accesses", count));
+        void'(queue_samples_alone(5, 4));
+        wait_idle(500);
+        check_counters($sformatf("after rst_n, %0d accesses", count));
+        check_register(ADDR_CHAN_EN, 32'h0, $sformatf("CHAN_EN later after rst_n, %0d accesses", count));
+      end
+
+      // aresetn alone after completed accesses, the last one clearing the
+      // counters or reading one; a replay would clear CNT_DISCARD again
+      start_traffic(16'h0020, 32'h0000_0A62);
+      preamble = cfg_preamble;
+      ctrl = 32'h0000_0A62;
+      coef_select(77, 4);
+      foreach (parities[n]) begin
+        pad_accesses(parities[n]);
+        if (n < 2) begin
+          axi_write(ADDR_CNT_DISCARD, 32'h0);
+          expected_invalid = 0;
+          expected_framing = 0;
+          expected_discard = 0;
+        end else begin
+          axi_read(ADDR_CNT_INVALID, value);
+        end
+        count = axi_completed;
+        void'(queue_samples_alone(5, 3 + n));
+        wait_idle(500);
+        axi_reset_alone();
+        wait_cycles(100);
+        $display("aresetn after %0d completed accesses", count);
+        check_counters($sformatf("after aresetn, %0d accesses", count));
+        check_register(ADDR_CTRL, ctrl, "CTRL after aresetn");
+        check_register(ADDR_CHAN_EN, 32'h0000_0020, "CHAN_EN after aresetn");
+        check_register(ADDR_PREAMBLE0, preamble[31:0], "PREAMBLE0 after aresetn");
+        check_register(ADDR_COEF_ADDR, {19'h0, 4'd4, 9'd77}, "COEF_ADDR after aresetn");
+      end
+
+      // rst_n while a CHAN_EN write is in progress: one response, after the sweep
+      write_chan_en(16'h0000);
+      outcome = '{0, 0};
+      for (int offset = 0; offset < 12; offset++) begin
+        bready_hold = (offset == 11);
+        request = queue_write(ADDR_CHAN_EN, 32'h0000_FFFF, 4'hF);
+        while (!(aw_done && w_done && write_active == request))
+          next_cycle();
+        wait_cycles(offset % 11);
+        answered_before = request.done;
+        reset_cycle = cycle;
+        core_reset_assert();
+        wait_cycles(6);
+        bready_hold = 1'b0;
+        core_reset_release();
+        core_state_after_reset();
+        wait_core_ready(2000);
+        wait_request(request);
+        register_checks++;
+        if (!answered_before && offset != 11 && request.done_cycle > reset_cycle + 6 &&
+            request.done_cycle < dsc_ready_rise_cycle)
+          fail($sformatf("CHAN_EN write cut by rst_n %0d cycles after acceptance answered at cycle %0d, during the reset or sweep",
+                         offset, request.done_cycle));
+        wait_cycles(200);
+        axi_read(ADDR_CHAN_EN, value);
+        register_checks++;
+        if (value !== 32'h0 && value !== 32'h0000_FFFF)
+          fail($sformatf("CHAN_EN reads %h after a write cut by rst_n", value));
+        else
+          outcome[value[0]]++;
+        $display("rst_n %0d cycles after a CHAN_EN write was accepted: answered %s the reset, CHAN_EN %h",
+                 offset % 11, answered_before ? "before" : "after", value);
+        cfg_chan_en = value[15:0];
+        write_chan_en(16'h0000);
+      end
+      $display("CHAN_EN after the cut write: %0d times cleared by the reset, %0d times written after it",
+               outcome[0], outcome[1]);
+    endtask
+
     // MAIN
     task run();
       if ($value$plusargs("period_ns=%f", period_ns) == 0)
@@ -1118,6 +1633,10 @@ package dfe_bench_tests_pkg;
         "invalid":      test_invalid();
         "registers":    test_registers();
         "random":       test_random();
+        "realign":      test_realign();
+        "modem_move":   test_modem_move();
+        "cursor_init":  test_cursor_init();
+        "reset_parity": test_reset_parity();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
       if (!traffic_done())

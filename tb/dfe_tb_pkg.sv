@@ -29,6 +29,7 @@ package dfe_tb_pkg;
   localparam int BURST_INVALID   = 1;  // counted, samples discarded and counted
   localparam int BURST_IGNORED   = 2;  // disabled channel, nothing counted
   localparam int SAMPLES_ALONE   = 3;  // samples that no descriptor claims
+  localparam int BURST_UNSTARTED = 4;  // valid descriptor whose marked sample never comes
 
   // PORT VIEWS
   typedef struct packed {
@@ -74,7 +75,8 @@ package dfe_tb_pkg;
 
   // DESCRIPTOR BEATS
   function automatic logic [31:0] first_beat(int modem, int channel, int modulation,
-                                             int preamble_length, bit default_taps);
+                                             int preamble_length, bit default_taps,
+                                             int number = 0);
     logic [31:0] beat;
     beat = '0;
     beat[31]    = 1'b1;
@@ -83,6 +85,7 @@ package dfe_tb_pkg;
     beat[17:16] = modulation[1:0];
     beat[15:8]  = preamble_length[7:0];
     beat[7]     = default_taps;
+    beat[2:0]   = number[2:0];
     return beat;
   endfunction
 
@@ -211,6 +214,17 @@ package dfe_tb_pkg;
     int          preamble_length;
     int          length;
     bit          default_taps;
+    int          number;            // burst number in the descriptor
+    int          mark_number;       // number sent with the marked sample
+    int          mark_index;        // sample that carries the mark, -1 for none
+    int          sample_total;      // samples the source sends
+    int          hold_index;        // sample held back, -1 for none
+    burst_record hold_until;        // releases the held sample once its descriptor is sent
+    bit          descriptor_passes; // later descriptors need not wait for these samples
+    bit          invalid_by_modem;  // invalid because its modem is owed samples elsewhere
+    burst_record descriptor_after;  // descriptor waits for this burst's last sample
+    int          descriptor_delay;
+    bit          hold_second_beat;
     logic [31:0] beat_first;
     logic [31:0] beat_second;
     int          start_order;       // position in the order of burst starts, -1 if none
@@ -241,6 +255,17 @@ package dfe_tb_pkg;
       preamble_length = 0;
       length = 0;
       default_taps = 1'b0;
+      number = 0;
+      mark_number = 0;
+      mark_index = 0;
+      sample_total = 0;
+      hold_index = -1;
+      hold_until = null;
+      descriptor_passes = 1'b0;
+      invalid_by_modem = 1'b0;
+      descriptor_after = null;
+      descriptor_delay = 0;
+      hold_second_beat = 1'b0;
       beat_first = '0;
       beat_second = '0;
       start_order = -1;
@@ -264,11 +289,13 @@ package dfe_tb_pkg;
     burst_record  burst;
     burst_record  samples_first[$];   // unclaimed samples that must go before it
     int           beat_index;
+    int           hold_beat;          // beat held back by the run, -1 for none
     longint       wait_cycles;
 
     function new();
       burst = null;
       beat_index = 0;
+      hold_beat = -1;
       wait_cycles = 0;
     endfunction
   endclass
@@ -285,6 +312,7 @@ package dfe_tb_pkg;
     bit          dropped;
     longint      issue_cycle;
     longint      accept_cycle;
+    longint      done_cycle;
 
     function new();
       write = 1'b0;
@@ -297,6 +325,7 @@ package dfe_tb_pkg;
       dropped = 1'b0;
       issue_cycle = 0;
       accept_cycle = -1;
+      done_cycle = -1;
     endfunction
   endclass
 
