@@ -67,7 +67,11 @@
       "+test=axi_reset",
       "+test=invalid",
       "+test=registers",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=realign",
+      "+test=modem_move",
+      "+test=cursor_init",
+      "+test=reset_parity"
     ],
     "timescale": "1ns/1ps"
   },

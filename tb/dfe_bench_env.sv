@@ -207,6 +207,8 @@ package dfe_bench_env_pkg;
       vif.smp_channel = '0;
       vif.smp_i = '0;
       vif.smp_q = '0;
+      vif.smp_first = 1'b0;
+      vif.smp_burst = '0;
       vif.dsc_valid = 1'b0;
       vif.dsc_data = '0;
       vif.dec_ready = 1'b1;
@@ -429,6 +431,8 @@ package dfe_bench_env_pkg;
         vif.smp_q = job.sample_q[job.samples_sent][9:0];
         offer_first = (job.samples_sent == job.mark_index);
         offer_burst = job.mark_number[2:0];
+        vif.smp_first = offer_first;
+        vif.smp_burst = offer_burst;
         job.samples_sent++;
         if (job.kind == BURST_VALID && !job.aborted)
           outstanding[ch]++;
@@ -478,6 +482,32 @@ package dfe_bench_env_pkg;
       return sample_jobs[ch].size() == 0 || sample_jobs[ch][0] == item.burst;
     endfunction
 
+    // Whether a modem's burst on another channel makes a descriptor invalid
+    // follows from the order of transfers alone, and the plan must agree with
+    // it. A sample at the same edge as the second beat is still owed.
+    function void check_modem_order(burst_record b);
+      burst_record other;
+      burst_record owed;
+      owed = null;
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        if (ch == b.channel)
+          continue;
+        for (int n = 0; n < output_bursts[ch].size(); n++) begin
+          other = output_bursts[ch][n];
+          if (other.modem == b.modem && other.descriptor_sent && !other.aborted &&
+              (other.sample_cycle.size() < other.sample_total ||
+               other.sample_cycle[other.sample_total - 1] >= cycle))
+            owed = other;
+        end
+      end
+      if (b.kind == BURST_VALID && owed != null)
+        fail($sformatf("bench: burst %0d of modem %0d is planned valid, but burst %0d on channel %0d still owed samples at its descriptor",
+                       b.id, b.modem, owed.id, owed.channel));
+      if (b.kind == BURST_INVALID && b.invalid_by_modem && owed == null)
+        fail($sformatf("bench: burst %0d of modem %0d is planned invalid, but no burst of its modem was owed samples at its descriptor",
+                       b.id, b.modem));
+    endfunction
+
     function void descriptor_step();
       if (clk_view.dsc_ready === 1'b1 && clk_view_before.dsc_ready !== 1'b1)
         dsc_ready_rise_cycle = cycle;
@@ -490,6 +520,7 @@ package dfe_bench_env_pkg;
             if (descriptor_active.burst != null) begin
               descriptor_active.burst.descriptor_sent = 1'b1;
               descriptor_active.burst.descriptor_cycle = cycle;
+              check_modem_order(descriptor_active.burst);
             end
             if (descriptor_active.wait_cycles > descriptor_wait_max)
               descriptor_wait_max = descriptor_active.wait_cycles;
@@ -901,9 +932,7 @@ package dfe_bench_env_pkg;
     // CONFIGURATION
     task write_ctrl(logic [31:0] value);
       axi_write(ADDR_CTRL, value);
-      cfg_cursor = value[2:0];
-      cfg_mu_train = value[7:4];
-      cfg_mu_track = value[11:8];
+      note_ctrl_write(value);
     endtask
 
     task write_chan_en(logic [15:0] mask);
@@ -1286,11 +1315,11 @@ package dfe_bench_env_pkg;
     // A valid descriptor whose burst never finds its marked sample. The
     // samples are discarded and the burst stays owed until the channel is cleared.
     function burst_record plan_unstarted(int channel, int modem, int length, int mark_index,
-                                         int mark_number);
+                                         int number_offset);
       burst_record b;
       b = new_burst(BURST_UNSTARTED, channel, modem, 1, length, 0, 1'b1);
       b.mark_index = mark_index;
-      b.mark_number = mark_number;
+      b.mark_number = (b.number + number_offset) % 8;
       random_samples(b);
       queue_burst(b);
       return b;

@@ -308,20 +308,24 @@ package dfe_bench_tests_pkg;
       burst_record second;
       burst_record third;
       burst_record fourth;
+      burst_record shared;
 
       start_traffic(16'h0220, CTRL_RESET);
 
       // three bursts of modem 77 back to back, ending on the outer corner
       first = plan_burst(5, 77, 2, 200, 32, 1'b1, 7);
       second = plan_burst(5, 77, 0, 150, 40, 1'b0, 4);
-      // modem 77 named on channel 9 while it is live on channel 5
-      void'(plan_other(BURST_INVALID, 9, 77, 1, 100, 10));
+      // modem 77 named on channel 9 while channel 5 still owes it samples
+      shared = plan_other(BURST_INVALID, 9, 77, 1, 100, 10);
+      shared.invalid_by_modem = 1'b1;
+      first.hold_index = first.length - 1;
+      first.hold_until = shared;
       third = plan_burst(5, 77, 1, 130, 20, 1'b0);
       wait_idle(8000);
       check_counters("after the shared modem");
       check_coef_word(77, "after three bursts");
 
-      // modem 77 moves to channel 9 once its bursts have ended
+      // modem 77 moves to channel 9 after its last sample on channel 5
       fourth = plan_burst(9, 77, 2, 120, 16, 1'b0);
       wait_idle(4000);
       check_coef_word(77, "after the move to channel 9");
@@ -765,8 +769,10 @@ package dfe_bench_tests_pkg;
     endtask
 
     task test_invalid();
-      int delay;
-      int delays[$];
+      int          delay;
+      int          delays[$];
+      burst_record owner;
+      burst_record shared;
 
       start_traffic(16'h003F, CTRL_RESET);
 
@@ -780,14 +786,17 @@ package dfe_bench_tests_pkg;
       void'(plan_burst(2, 23, 1, 60, 12, 1'b1));
       void'(plan_other(BURST_INVALID, 3, 33, 0, 30, 50));
       void'(plan_burst(3, 24, 0, 90, 30, 1'b1));
-      void'(plan_burst(4, 300, 2, 260, 16, 1'b1));
+      owner = plan_burst(4, 300, 2, 260, 16, 1'b1);
 
       // a second beat alone
       queue_raw_beats(second_beat(5), 1);
       expected_framing++;
 
-      // modem 300 is live on channel 4
-      void'(plan_other(BURST_INVALID, 5, 300, 0, 60, 0));
+      // channel 4 still owes modem 300 samples
+      shared = plan_other(BURST_INVALID, 5, 300, 0, 60, 0);
+      shared.invalid_by_modem = 1'b1;
+      owner.hold_index = owner.length - 1;
+      owner.hold_until = shared;
 
       // a first beat followed by another first beat
       queue_raw_beats(first_beat(301, 5, 0, 0, 1'b1), 1);
@@ -928,12 +937,16 @@ package dfe_bench_tests_pkg;
       axi_write(ADDR_ID, 32'hFFFF_FFFF);
       check_register(ADDR_ID, id_value, "ID after a write");
       axi_write(ADDR_CTRL, 32'hFFFF_FFFF);
+      note_ctrl_write(32'hFFFF_FFFF);
       check_register(ADDR_CTRL, 32'h0000_0FF7, "CTRL all ones");
       axi_write(ADDR_CTRL, 32'h0, 4'b0010);
+      note_ctrl_write(32'h0, 4'b0010);
       check_register(ADDR_CTRL, 32'h0000_00F7, "CTRL byte 1 cleared");
       axi_write(ADDR_CTRL, 32'h0, 4'b0001);
+      note_ctrl_write(32'h0, 4'b0001);
       check_register(ADDR_CTRL, 32'h0000_0000, "CTRL byte 0 cleared");
       axi_write(ADDR_CTRL + 12'h3, 32'h0000_0A5C, 4'b0011);
+      note_ctrl_write(32'h0000_0A5C, 4'b0011);
       check_register(ADDR_CTRL, 32'h0000_0A54, "CTRL through an unaligned address");
       axi_write(ADDR_CHAN_EN, 32'hFFFF_FFFF, 4'b0001);
       check_register(ADDR_CHAN_EN, 32'h0000_00FF, "CHAN_EN byte 0");
@@ -1258,9 +1271,8 @@ package dfe_bench_tests_pkg;
       end
       wait_idle(8000);
       dec_ready_mode = READY_ALWAYS;
-      $display("move with descriptor %0d cycles after the last sample, stall %0d, ready %0d%%: first burst's energy word at %0d",
-               second.descriptor_cycle - first.sample_cycle[first.length - 1], stall, ready_percent,
-               first.descriptor_cycle);
+      $display("move with the descriptor %0d cycles after the last sample, stall %0d, ready %0d%%",
+               second.descriptor_cycle - first.sample_cycle[first.length - 1], stall, ready_percent);
     endtask
 
     function bit same_words_as(burst_record a, burst_record b);

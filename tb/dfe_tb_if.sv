@@ -10,6 +10,8 @@ interface dfe_tb_if;
   logic [3:0]  smp_channel;
   logic [9:0]  smp_i;
   logic [9:0]  smp_q;
+  logic        smp_first;
+  logic [2:0]  smp_burst;
 
   logic        dsc_valid;
   logic        dsc_ready;

@@ -16,6 +16,8 @@ module fermont_dfe_tb;
     .smp_channel   (bus.smp_channel),
     .smp_i         (bus.smp_i),
     .smp_q         (bus.smp_q),
+    .smp_first     (bus.smp_first),
+    .smp_burst     (bus.smp_burst),
     .dsc_valid     (bus.dsc_valid),
     .dsc_ready     (bus.dsc_ready),
     .dsc_data      (bus.dsc_data),
