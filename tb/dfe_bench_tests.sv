@@ -1577,12 +1577,19 @@ package dfe_bench_tests_pkg;
       // rst_n while a CHAN_EN write is in progress: one response, after the sweep
       write_chan_en(16'h0000);
       outcome = '{0, 0};
-      for (int offset = 0; offset < 12; offset++) begin
+      // offsets 12 to 15 assert rst_n 0 to 3 cycles after the offer, before acceptance
+      for (int offset = 0; offset < 16; offset++) begin
         bready_hold = (offset == 11);
         request = queue_write(ADDR_CHAN_EN, 32'h0000_FFFF, 4'hF);
-        while (!(aw_done && w_done && write_active == request))
-          next_cycle();
-        wait_cycles(offset % 11);
+        if (offset < 12) begin
+          while (!(aw_done && w_done && write_active == request))
+            next_cycle();
+          wait_cycles(offset % 11);
+        end else begin
+          while (write_active != request)
+            next_cycle();
+          wait_cycles(offset - 12);
+        end
         answered_before = request.done;
         reset_cycle = cycle;
         core_reset_assert();
@@ -1604,8 +1611,10 @@ package dfe_bench_tests_pkg;
           fail($sformatf("CHAN_EN reads %h after a write cut by rst_n", value));
         else
           outcome[value[0]]++;
-        $display("rst_n %0d cycles after a CHAN_EN write was accepted: answered %s the reset, CHAN_EN %h",
-                 offset % 11, answered_before ? "before" : "after", value);
+        $display("rst_n %0d cycles after a CHAN_EN write was %s: answered %s the reset at cycle %0d, reset at %0d, sweep ended at %0d, CHAN_EN %h",
+                 (offset < 12) ? offset % 11 : offset - 12, (offset < 12) ? "accepted" : "offered",
+                 answered_before ? "before" : "after", request.done_cycle, reset_cycle,
+                 dsc_ready_rise_cycle, value);
         cfg_chan_en = value[15:0];
         write_chan_en(16'h0000);
       end
