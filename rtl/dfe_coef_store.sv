@@ -43,6 +43,8 @@ module dfe_coef_store
   output logic                              coef_done,
   output logic [31:0]                       coef_read_data,
 
+  input  logic                              sweep_request,
+  input  logic                              sequencer_idle,
   output logic                              init_busy
 );
 
@@ -108,13 +110,20 @@ module dfe_coef_store
   end
 
   // INITIALISATION SWEEP
+  // The sweep after reset starts at once. One asked for by a cursor write
+  // holds init_busy from the write on and starts once no chunk is in flight,
+  // so that no write-back lands after it.
   logic       sweep_clk;
+  logic       sweep_running;
   logic [8:0] sweep_modem;
   logic       sweep_write;
+  logic       sweep_last;
+
+  assign sweep_last = sweep_running & (sweep_modem == 9'd511);
 
   dfe_clock_gate u_sweep_gate (
     .clk         (clk),
-    .enable      (init_busy | core_reset),
+    .enable      (init_busy | sweep_request | core_reset),
     .test_enable (scan_en),
     .gated_clk   (sweep_clk)
   );
@@ -122,14 +131,20 @@ module dfe_coef_store
   always_ff @(posedge sweep_clk) begin
     if (core_reset) begin
       init_busy <= 1'b1;
+      sweep_running <= 1'b1;
       sweep_modem <= 9'd0;
     end else begin
-      init_busy <= sweep_modem != 9'd511;
-      sweep_modem <= sweep_modem + 9'd1;
+      init_busy <= sweep_request | ~sweep_last;
+      if (sweep_running) begin
+        sweep_running <= ~sweep_last;
+        sweep_modem <= sweep_modem + 9'd1;
+      end else begin
+        sweep_running <= init_busy & sequencer_idle;
+      end
     end
   end
 
-  assign sweep_write = init_busy & ~core_reset;
+  assign sweep_write = sweep_running & ~core_reset;
 
   // AXI ACCESS
   // A read takes three edges: the SRAM read, the capture of the half beside
@@ -192,8 +207,8 @@ module dfe_coef_store
   end
 
   // SRAM PORTS
-  // The sweep runs before any chunk, and coef_allow keeps the AXI access
-  // clear of the switch, so the three never meet.
+  // The sweep runs while no chunk is in flight, and coef_allow keeps the AXI
+  // access clear of the switch, so the three never meet.
   logic [8:0]           address;
   logic [MEMORIES-1:0]  enable;
   logic                 write;
@@ -327,7 +342,9 @@ module dfe_coef_store
   // CONTRACT WITH THE SEQUENCER
   // The checks hold off until core_reset reads 0, because it is unknown until
   // the reset has passed its two registers and the state here is unknown with it.
-  no_switch_in_sweep : assert property (@(posedge clk) disable iff (core_reset !== 1'b0) !(init_busy && (switch_write || switch_read)));
+  no_switch_in_sweep : assert property (@(posedge clk) disable iff (core_reset !== 1'b0) !(sweep_running && (switch_write || switch_read)));
+  no_sweep_without_busy : assert property (@(posedge clk) disable iff (core_reset !== 1'b0) !(sweep_running && !init_busy));
+  no_request_in_sweep : assert property (@(posedge clk) disable iff (core_reset !== 1'b0) !(sweep_request && init_busy));
   no_switch_in_read : assert property (@(posedge clk) disable iff (core_reset !== 1'b0) !((access_start && access_real || access_capture) && (switch_write || switch_read)));
 
 endmodule

@@ -17,6 +17,7 @@ module dfe_config #(
   input  logic         init_busy,
 
   output logic [2:0]   ctrl_cursor,
+  output logic         sweep_request,
   output logic [3:0]   mu_train,
   output logic [3:0]   mu_track,
   output logic [15:0]  chan_enable,
@@ -131,10 +132,17 @@ module dfe_config #(
   end
 
   // CTRL
+  // The cursor moves only while every channel is disabled, and a move
+  // rewrites every modem's default word through the initialisation sweep.
   logic [31:0] ctrl_word;
+  logic [2:0]  cursor_merged;
+  logic        cursor_open;
   logic        ctrl_clock;
 
   assign ctrl_word = {20'd0, mu_track, mu_train, 1'b0, ctrl_cursor};
+  assign cursor_merged = (ctrl_cursor & ~write_mask[2:0]) | (axi_write_data[2:0] & write_mask[2:0]);
+  assign cursor_open = (chan_enable == 16'd0);
+  assign sweep_request = ctrl_write & cursor_open & (cursor_merged != ctrl_cursor);
 
   dfe_clock_gate u_ctrl_gate (
     .clk         (clk),
@@ -149,7 +157,9 @@ module dfe_config #(
       mu_train <= MU_TRAIN_RESET;
       mu_track <= MU_TRACK_RESET;
     end else begin
-      ctrl_cursor <= (ctrl_cursor & ~write_mask[2:0]) | (axi_write_data[2:0] & write_mask[2:0]);
+      if (cursor_open) begin
+        ctrl_cursor <= cursor_merged;
+      end
       mu_train <= (mu_train & ~write_mask[7:4]) | (axi_write_data[7:4] & write_mask[7:4]);
       mu_track <= (mu_track & ~write_mask[11:8]) | (axi_write_data[11:8] & write_mask[11:8]);
     end

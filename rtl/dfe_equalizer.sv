@@ -37,6 +37,8 @@ module dfe_equalizer
   output logic              coef_done,
   output logic [31:0]       coef_read_data,
 
+  input  logic              sweep_request,
+  input  logic              sequencer_idle,
   output logic              init_busy
 );
 
@@ -244,6 +246,8 @@ module dfe_equalizer
     .coef_allow          (coef_allow),
     .coef_done           (coef_done),
     .coef_read_data      (coef_read_data),
+    .sweep_request       (sweep_request),
+    .sequencer_idle      (sequencer_idle),
     .init_busy           (init_busy)
   );
 

@@ -39,6 +39,7 @@ module dfe_sequencer
   input  logic [15:0]  chan_enable,
   input  logic [255:0] preamble,
   input  logic         init_busy,
+  output logic         sequencer_idle,
   output logic [15:0]  overflow_event,
   output logic         invalid_event,
   output logic         framing_event,
@@ -791,6 +792,9 @@ module dfe_sequencer
     f1_tag.last_of_burst = live_last & chunk_end;
     f1_tag.mu_shift = training ? live_mu_train : live_mu_track;
   end
+
+  // IDLE
+  assign sequencer_idle = ~select & ~next_valid & ~live_valid & ~write_back_pending & ~cleanup_active;
 
   // COEFFICIENT ACCESS WINDOW
   // The equalizer may start an AXI coefficient access while coef_allow is

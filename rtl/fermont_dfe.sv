@@ -102,6 +102,8 @@ module fermont_dfe #(
   logic         dw_valid;
   logic [31:0]  dw_data;
   logic         init_busy;
+  logic         sweep_request;
+  logic         sequencer_idle;
 
   logic         abort_request;
   logic [3:0]   abort_channel;
@@ -204,6 +206,7 @@ module fermont_dfe #(
     .chan_enable      (chan_enable),
     .preamble         (preamble),
     .init_busy        (init_busy),
+    .sequencer_idle   (sequencer_idle),
     .overflow_event   (overflow_event),
     .invalid_event    (invalid_event),
     .framing_event    (framing_event),
@@ -260,6 +263,8 @@ module fermont_dfe #(
     .coef_allow        (coef_allow),
     .coef_done         (coef_done),
     .coef_read_data    (coef_read_data),
+    .sweep_request     (sweep_request),
+    .sequencer_idle    (sequencer_idle),
     .init_busy         (init_busy)
   );
 
@@ -297,6 +302,7 @@ module fermont_dfe #(
     .core_busy         (core_busy),
     .init_busy         (init_busy),
     .ctrl_cursor       (ctrl_cursor),
+    .sweep_request     (sweep_request),
     .mu_train          (mu_train),
     .mu_track          (mu_track),
     .chan_enable       (chan_enable),
