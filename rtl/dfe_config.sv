@@ -24,6 +24,7 @@ module dfe_config #(
   output logic [255:0] preamble,
 
   input  logic [15:0]  overflow_event,
+  input  logic [15:0]  length_event,
   input  logic         invalid_event,
   input  logic         framing_event,
   input  logic         discard_event,
@@ -118,14 +119,20 @@ module dfe_config #(
   logic        status_write;
   logic        coef_address_write;
   logic [7:0]  preamble_write;
+  logic [15:0] close_event;
+  logic        any_close;
   logic        any_overflow;
+  logic        length_error;
 
   assign write_mask = {{8{axi_write_strobe[3]}}, {8{axi_write_strobe[2]}}, {8{axi_write_strobe[1]}}, {8{axi_write_strobe[0]}}};
   assign ctrl_write = register_write & (axi_address == INDEX_CTRL);
   assign chan_write = register_write & (axi_address == INDEX_CHAN_EN);
   assign status_write = register_write & (axi_address == INDEX_STATUS);
   assign coef_address_write = register_write & (axi_address == INDEX_COEF_ADDR);
+  assign close_event = overflow_event | length_event;
+  assign any_close = |close_event;
   assign any_overflow = |overflow_event;
+  assign length_error = |length_event;
 
   for (genvar r = 0; r < 8; r++) begin : g_preamble_write
     assign preamble_write[r] = register_write & (axi_address[11:5] == PREAMBLE_BLOCK) & (axi_address[4:2] == 3'(r));
@@ -166,8 +173,8 @@ module dfe_config #(
   end
 
   // CHANNEL ENABLES
-  // An overflow in the cycle of a write wins, so the channel stays off and
-  // its overflow bit tells software why.
+  // An overflow or a length error in the cycle of a write wins, so the
+  // channel stays off and its overflow bit or CNT_FRAMING tells software why.
   logic [15:0] chan_merged;
   logic        chan_clock;
 
@@ -175,7 +182,7 @@ module dfe_config #(
 
   dfe_clock_gate u_chan_gate (
     .clk         (clk),
-    .enable      (chan_write | any_overflow | core_reset),
+    .enable      (chan_write | any_close | core_reset),
     .test_enable (scan_en),
     .gated_clk   (chan_clock)
   );
@@ -184,9 +191,9 @@ module dfe_config #(
     if (core_reset) begin
       chan_enable <= '0;
     end else if (chan_write) begin
-      chan_enable <= chan_merged & ~overflow_event;
+      chan_enable <= chan_merged & ~close_event;
     end else begin
-      chan_enable <= chan_enable & ~overflow_event;
+      chan_enable <= chan_enable & ~close_event;
     end
   end
 
@@ -214,18 +221,25 @@ module dfe_config #(
 
   // COUNTERS
   // A write clears a counter whatever its data, and an event in the same
-  // cycle is counted after the clear.
+  // cycle is counted after the clear. A descriptor framing error and a
+  // length error can meet in one cycle, so CNT_FRAMING may step by two.
   logic [15:0]         count [COUNTERS];
   logic [COUNTERS-1:0] count_event;
   logic [COUNTERS-1:0] count_clear;
+  logic [1:0]          count_step [COUNTERS];
 
-  assign count_event = {discard_event, framing_event, invalid_event};
+  assign count_event = {discard_event, framing_event | length_error, invalid_event};
+  assign count_step[0] = {1'b0, invalid_event};
+  assign count_step[1] = {1'b0, framing_event} + {1'b0, length_error};
+  assign count_step[2] = {1'b0, discard_event};
 
   for (genvar n = 0; n < COUNTERS; n++) begin : g_counter
     logic [15:0] value;
+    logic [16:0] sum;
     logic        count_clock;
 
     assign count_clear[n] = register_write & (axi_address == INDEX_CNT_INVALID + 10'(n));
+    assign sum = {1'b0, value} + {15'd0, count_step[n]};
 
     dfe_clock_gate u_count_gate (
       .clk         (clk),
@@ -238,9 +252,11 @@ module dfe_config #(
       if (core_reset) begin
         value <= '0;
       end else if (count_clear[n]) begin
-        value <= 16'(count_event[n]);
-      end else if (value != 16'hFFFF) begin
-        value <= value + 16'd1;
+        value <= 16'(count_step[n]);
+      end else if (sum[16]) begin
+        value <= 16'hFFFF;
+      end else begin
+        value <= sum[15:0];
       end
     end
 

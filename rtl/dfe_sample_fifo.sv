@@ -10,9 +10,13 @@ module dfe_sample_fifo (
   input  logic [3:0]  smp_channel,
   input  logic [9:0]  smp_i,
   input  logic [9:0]  smp_q,
+  input  logic        smp_first,
+  input  logic [2:0]  smp_burst,
 
   output logic        arrival_valid,
   output logic [3:0]  arrival_channel,
+  output logic        arrival_first,
+  output logic [2:0]  arrival_burst,
   input  logic        arrival_store,
   output logic [15:0] channel_full,
   output logic [15:0] write_pending,
@@ -42,17 +46,23 @@ module dfe_sample_fifo (
   // BOUNDARY REGISTER
   logic        arrival_valid_q;
   logic [3:0]  arrival_channel_q;
+  logic        arrival_first_q;
+  logic [2:0]  arrival_burst_q;
   logic [19:0] arrival_sample_q;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       arrival_valid_q <= 1'b0;
       arrival_channel_q <= 4'd0;
+      arrival_first_q <= 1'b0;
+      arrival_burst_q <= 3'd0;
       arrival_sample_q <= 20'd0;
     end else begin
       arrival_valid_q <= smp_valid & smp_ready;
       if (smp_valid & smp_ready) begin
         arrival_channel_q <= smp_channel;
+        arrival_first_q <= smp_first;
+        arrival_burst_q <= smp_burst;
         arrival_sample_q <= {smp_q, smp_i};
       end
     end
@@ -60,6 +70,8 @@ module dfe_sample_fifo (
 
   assign arrival_valid = arrival_valid_q;
   assign arrival_channel = arrival_channel_q;
+  assign arrival_first = arrival_first_q;
+  assign arrival_burst = arrival_burst_q;
 
   // CHANNEL POINTERS
   // Write position as word and lane, chunk start as a linear position 0 to 191.

@@ -14,6 +14,8 @@ module dfe_sequencer
 
   input  logic         arrival_valid,
   input  logic [3:0]   arrival_channel,
+  input  logic         arrival_first,
+  input  logic [2:0]   arrival_burst,
   output logic         arrival_store,
   input  logic [15:0]  channel_full,
   input  logic [15:0]  write_pending,
@@ -41,6 +43,7 @@ module dfe_sequencer
   input  logic         init_busy,
   output logic         sequencer_idle,
   output logic [15:0]  overflow_event,
+  output logic [15:0]  length_event,
   output logic         invalid_event,
   output logic         framing_event,
   output logic         discard_event,
@@ -78,9 +81,12 @@ module dfe_sequencer
   // CONTEXT STATE
   // Each channel holds two burst slots: current_slot names the one with its
   // current burst, the other holds the pending burst. A burst is good when its
-  // descriptor passed the checks; bad bursts only claim samples.
+  // descriptor passed the checks; bad bursts only claim samples. A burst
+  // claims nothing until its marked first sample has started it.
   logic [15:0][1:0]       slot_exists;
   logic [15:0][1:0]       slot_good;
+  logic [15:0][1:0][2:0]  slot_number;
+  logic [15:0][1:0]       slot_started;
   logic [15:0][1:0][8:0]  slot_modem;
   logic [15:0][1:0][1:0]  slot_modulation;
   logic [15:0][1:0][7:0]  slot_preamble;
@@ -94,16 +100,24 @@ module dfe_sequencer
   logic [15:0]        current_good;
   logic [15:0][15:0]  current_owed_count;
   logic [15:0][7:0]   current_available;
+  logic [15:0]        current_started;
+  logic [15:0][2:0]   current_number;
   logic [15:0]        pending_exists;
   logic [15:0]        pending_good;
+  logic [15:0]        pending_started;
+  logic [15:0][2:0]   pending_number;
 
   for (genvar ch = 0; ch < 16; ch++) begin : g_current
     assign current_exists[ch] = slot_exists[ch][current_slot[ch]];
     assign current_good[ch] = slot_good[ch][current_slot[ch]];
+    assign current_started[ch] = slot_started[ch][current_slot[ch]];
+    assign current_number[ch] = slot_number[ch][current_slot[ch]];
     assign current_owed_count[ch] = slot_owed[ch][current_slot[ch]];
     assign current_available[ch] = slot_available[ch][current_slot[ch]];
     assign pending_exists[ch] = slot_exists[ch][~current_slot[ch]];
     assign pending_good[ch] = slot_good[ch][~current_slot[ch]];
+    assign pending_started[ch] = slot_started[ch][~current_slot[ch]];
+    assign pending_number[ch] = slot_number[ch][~current_slot[ch]];
   end
 
   logic [15:0] close_flag;    // the channel's bursts end once no chunk of it is in flight
@@ -132,12 +146,15 @@ module dfe_sequencer
   // DESCRIPTOR FRAMING
   logic        first_valid;
   logic [23:0] first_data;    // bits 30:7 of the first beat
+  logic [2:0]  first_burst;
   logic        beat_complete;
   logic        form;
   logic        first_clk;
 
   logic        head_valid;
   logic        head_good;
+  logic [2:0]  head_number;
+  logic        head_started;
   logic [8:0]  head_modem;
   logic [3:0]  head_channel;
   logic [1:0]  head_modulation;
@@ -162,15 +179,18 @@ module dfe_sequencer
     if (core_reset) begin
       first_valid <= 1'b0;
       first_data <= 24'd0;
+      first_burst <= 3'd0;
     end else begin
       first_valid <= beat_data[31];
       if (beat_data[31]) begin
         first_data <= beat_data[30:7];
+        first_burst <= beat_data[2:0];
       end
     end
   end
 
   // DESCRIPTOR CHECKS
+  logic [2:0]  new_number;
   logic [8:0]  new_modem;
   logic [3:0]  new_channel;
   logic [1:0]  new_modulation;
@@ -190,6 +210,7 @@ module dfe_sequencer
   logic [3:0]  write_back_channel;
   logic [8:0]  write_back_modem;
 
+  assign new_number = first_burst;
   assign new_modem = first_data[23:15];
   assign new_channel = first_data[14:11];
   assign new_modulation = first_data[10:9];
@@ -244,6 +265,8 @@ module dfe_sequencer
   logic        install_valid;
   logic [3:0]  install_channel;
   logic        install_good;
+  logic [2:0]  install_number;
+  logic        install_started;
   logic [8:0]  install_modem;
   logic [1:0]  install_modulation;
   logic [7:0]  install_preamble;
@@ -261,6 +284,8 @@ module dfe_sequencer
   assign install_valid = direct_install | head_install;
   assign install_channel = direct_install ? new_channel : head_channel;
   assign install_good = direct_install ? new_good : head_good;
+  assign install_number = direct_install ? new_number : head_number;
+  assign install_started = ~direct_install & (head_started | claim_head);
   assign install_modem = direct_install ? new_modem : head_modem;
   assign install_modulation = direct_install ? new_modulation : head_modulation;
   assign install_preamble = direct_install ? new_preamble : head_preamble;
@@ -279,6 +304,8 @@ module dfe_sequencer
     if (core_reset) begin
       head_valid <= 1'b0;
       head_good <= 1'b0;
+      head_number <= 3'd0;
+      head_started <= 1'b0;
       head_modem <= 9'd0;
       head_channel <= 4'd0;
       head_modulation <= 2'd0;
@@ -289,6 +316,8 @@ module dfe_sequencer
     end else if (head_load) begin
       head_valid <= 1'b1;
       head_good <= new_good;
+      head_number <= new_number;
+      head_started <= 1'b0;
       head_modem <= new_modem;
       head_channel <= new_channel;
       head_modulation <= new_modulation;
@@ -299,6 +328,7 @@ module dfe_sequencer
     end else if (head_leaves) begin
       head_valid <= 1'b0;
     end else if (claim_head) begin
+      head_started <= 1'b1;
       head_owed_count <= head_owed_count - 16'd1;
       head_available <= head_available + 8'd1;
     end
@@ -307,7 +337,7 @@ module dfe_sequencer
   // DESCRIPTOR READY
   // Ready is registered and falls while a descriptor waits in the head. A
   // descriptor is then never complete while the head is taken, so its burst
-  // claims every sample that arrives after its second beat.
+  // sees every sample that arrives after its second beat.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       dsc_ready_q <= 1'b0;
@@ -319,12 +349,21 @@ module dfe_sequencer
   assign dsc_ready = dsc_ready_q;
 
   // SAMPLE CLAIMS
-  // A sample goes to the oldest burst of its channel that is still owed samples.
-  logic       arrival_enabled;
-  logic       claim_current;
-  logic       claim_pending;
-  logic       claim_any;
-  logic       claim_good;
+  // A sample goes to the oldest burst of its channel that is still owed
+  // samples. That burst takes it once started, or when the sample carries
+  // its mark; a mark inside a started burst is a length error.
+  logic        arrival_enabled;
+  logic        target_current;
+  logic        target_pending;
+  logic        target_head;
+  logic        target_any;
+  logic        target_good;
+  logic        target_started;
+  logic [2:0]  target_number;
+  logic        take;
+  logic        length_error;
+  logic        claim_current;
+  logic        claim_pending;
   logic [15:0] current_owed;
   logic [15:0] pending_owed;
   logic        head_owed;
@@ -336,29 +375,44 @@ module dfe_sequencer
 
   assign head_owed = head_valid & (head_owed_count != 16'd0);
   assign arrival_enabled = arrival_valid & enabled[arrival_channel];
-  assign claim_current = arrival_enabled & current_owed[arrival_channel];
-  assign claim_pending = arrival_enabled & ~current_owed[arrival_channel] & pending_owed[arrival_channel];
-  assign claim_head = arrival_enabled & ~current_owed[arrival_channel] & ~pending_owed[arrival_channel]
-                    & head_owed & (head_channel == arrival_channel);
-  assign claim_any = claim_current | claim_pending | claim_head;
+  assign target_current = current_owed[arrival_channel];
+  assign target_pending = ~current_owed[arrival_channel] & pending_owed[arrival_channel];
+  assign target_head = ~current_owed[arrival_channel] & ~pending_owed[arrival_channel]
+                     & head_owed & (head_channel == arrival_channel);
+  assign target_any = target_current | target_pending | target_head;
 
   always_comb begin
-    if (claim_current) begin
-      claim_good = current_good[arrival_channel];
-    end else if (claim_pending) begin
-      claim_good = pending_good[arrival_channel];
+    if (target_current) begin
+      target_good = current_good[arrival_channel];
+      target_started = current_started[arrival_channel];
+      target_number = current_number[arrival_channel];
+    end else if (target_pending) begin
+      target_good = pending_good[arrival_channel];
+      target_started = pending_started[arrival_channel];
+      target_number = pending_number[arrival_channel];
     end else begin
-      claim_good = head_good;
+      target_good = head_good;
+      target_started = head_started;
+      target_number = head_number;
     end
   end
 
-  assign overflow = claim_any & claim_good & channel_full[arrival_channel];
-  assign arrival_store = claim_any & claim_good & ~channel_full[arrival_channel];
-  assign discard_event = arrival_enabled & ~(claim_any & claim_good);
+  assign take = arrival_enabled & target_any
+              & (target_started ? ~arrival_first : (arrival_first & (arrival_burst == target_number)));
+  assign length_error = arrival_enabled & target_any & target_started & arrival_first;
+  assign claim_current = take & target_current;
+  assign claim_pending = take & target_pending;
+  assign claim_head = take & target_head;
+
+  assign overflow = take & target_good & channel_full[arrival_channel];
+  assign arrival_store = take & target_good & ~channel_full[arrival_channel];
+  assign discard_event = arrival_enabled & ~(take & target_good) & ~length_error;
 
   always_comb begin
     overflow_event = 16'd0;
     overflow_event[arrival_channel] = overflow;
+    length_event = 16'd0;
+    length_event[arrival_channel] = length_error;
   end
 
   // CHUNK READINESS
@@ -840,8 +894,9 @@ module dfe_sequencer
   assign coef_allow = coef_allow_q;
 
   // CHANNEL CLOSING
-  // An overflow or a cleared enable closes the channel. Its chunk in flight
-  // completes, then its bursts end, with aborted energy words after an overflow.
+  // An overflow, a length error or a cleared enable closes the channel. Its
+  // chunk in flight completes, then its bursts end, with aborted energy words
+  // after an overflow or a length error.
   logic [15:0] close_needed;
   logic [15:0] cleanup_wanted;
   logic [1:0]  cleanup_step;     // current, pending, head, clear
@@ -884,7 +939,7 @@ module dfe_sequencer
 
   dfe_clock_gate u_close_gate (
     .clk         (clk),
-    .enable      (overflow | (close_needed != 16'd0) | (cleanup_wanted != 16'd0) | cleanup_active | core_reset),
+    .enable      (overflow | length_error | (close_needed != 16'd0) | (cleanup_wanted != 16'd0) | cleanup_active | core_reset),
     .test_enable (scan_en),
     .gated_clk   (close_clk)
   );
@@ -898,7 +953,7 @@ module dfe_sequencer
       close_words <= 16'd0;
     end else begin
       for (int ch = 0; ch < 16; ch++) begin
-        if (overflow_event[ch]) begin
+        if (overflow_event[ch] | length_event[ch]) begin
           close_flag[ch] <= 1'b1;
           close_words[ch] <= 1'b1;
         end else if (close_needed[ch]) begin
@@ -987,6 +1042,8 @@ module dfe_sequencer
       logic count_clk;
       logic        exists_q;
       logic        good_q;
+      logic [2:0]  number_q;
+      logic        started_q;
       logic [8:0]  modem_q;
       logic [1:0]  modulation_q;
       logic [7:0]  preamble_q;
@@ -1021,6 +1078,7 @@ module dfe_sequencer
 
       always_ff @(posedge data_clk) begin
         good_q <= install_good;
+        number_q <= install_number;
         modem_q <= install_modem;
         modulation_q <= install_modulation;
         preamble_q <= install_preamble;
@@ -1036,9 +1094,11 @@ module dfe_sequencer
 
       always_ff @(posedge count_clk) begin
         if (load) begin
+          started_q <= install_started;
           owed_q <= install_owed;
           available_q <= install_available;
         end else begin
+          started_q <= started_q | hit;
           owed_q <= owed_q - {15'd0, hit};
           available_q <= available_q + {7'd0, hit} - {1'b0, step, 6'd0};
         end
@@ -1046,6 +1106,8 @@ module dfe_sequencer
 
       assign slot_exists[ch][s] = exists_q;
       assign slot_good[ch][s] = good_q;
+      assign slot_number[ch][s] = number_q;
+      assign slot_started[ch][s] = started_q;
       assign slot_modem[ch][s] = modem_q;
       assign slot_modulation[ch][s] = modulation_q;
       assign slot_preamble[ch][s] = preamble_q;

@@ -12,6 +12,8 @@ module fermont_dfe #(
   input  logic [3:0]  smp_channel,
   input  logic [9:0]  smp_i,
   input  logic [9:0]  smp_q,
+  input  logic        smp_first,
+  input  logic [2:0]  smp_burst,
 
   input  logic        dsc_valid,
   output logic        dsc_ready,
@@ -65,6 +67,8 @@ module fermont_dfe #(
   // INTERNAL NETS
   logic         arrival_valid;
   logic [3:0]   arrival_channel;
+  logic         arrival_first;
+  logic [2:0]   arrival_burst;
   logic         arrival_store;
   logic [15:0]  channel_full;
   logic [15:0]  write_pending;
@@ -116,6 +120,7 @@ module fermont_dfe #(
   logic [15:0]  chan_enable;
   logic [255:0] preamble;
   logic [15:0]  overflow_event;
+  logic [15:0]  length_event;
   logic         invalid_event;
   logic         framing_event;
   logic         discard_event;
@@ -149,8 +154,12 @@ module fermont_dfe #(
     .smp_channel     (smp_channel),
     .smp_i           (smp_i),
     .smp_q           (smp_q),
+    .smp_first       (smp_first),
+    .smp_burst       (smp_burst),
     .arrival_valid   (arrival_valid),
     .arrival_channel (arrival_channel),
+    .arrival_first   (arrival_first),
+    .arrival_burst   (arrival_burst),
     .arrival_store   (arrival_store),
     .channel_full    (channel_full),
     .write_pending   (write_pending),
@@ -183,6 +192,8 @@ module fermont_dfe #(
     .dsc_data         (dsc_data),
     .arrival_valid    (arrival_valid),
     .arrival_channel  (arrival_channel),
+    .arrival_first    (arrival_first),
+    .arrival_burst    (arrival_burst),
     .arrival_store    (arrival_store),
     .channel_full     (channel_full),
     .write_pending    (write_pending),
@@ -208,6 +219,7 @@ module fermont_dfe #(
     .init_busy        (init_busy),
     .sequencer_idle   (sequencer_idle),
     .overflow_event   (overflow_event),
+    .length_event     (length_event),
     .invalid_event    (invalid_event),
     .framing_event    (framing_event),
     .discard_event    (discard_event),
@@ -308,6 +320,7 @@ module fermont_dfe #(
     .chan_enable       (chan_enable),
     .preamble          (preamble),
     .overflow_event    (overflow_event),
+    .length_event      (length_event),
     .invalid_event     (invalid_event),
     .framing_event     (framing_event),
     .discard_event     (discard_event),
