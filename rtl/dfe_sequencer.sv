@@ -93,6 +93,8 @@ module dfe_sequencer
   logic [15:0][1:0]       slot_default;
   logic [15:0][1:0][15:0] slot_owed;        // samples still to claim
   logic [15:0][1:0][7:0]  slot_available;   // claimed samples from the next chunk's start on
+  logic [15:0][1:0][5:0]  slot_wait;        // earlier good bursts of the modem on other channels not yet ended
+  logic [15:0][1:0]       slot_gone;        // left the channel at a cleanup step, or leaves in this cycle
   logic [15:0]            current_slot;
   logic [15:0][1:0]       chunk_count;      // chunks issued, saturating at 2
 
@@ -102,8 +104,10 @@ module dfe_sequencer
   logic [15:0][7:0]   current_available;
   logic [15:0]        current_started;
   logic [15:0][2:0]   current_number;
+  logic [15:0]        current_waiting;
   logic [15:0]        pending_exists;
   logic [15:0]        pending_good;
+  logic [15:0]        pending_waiting;
   logic [15:0]        pending_started;
   logic [15:0][2:0]   pending_number;
 
@@ -112,12 +116,14 @@ module dfe_sequencer
     assign current_good[ch] = slot_good[ch][current_slot[ch]];
     assign current_started[ch] = slot_started[ch][current_slot[ch]];
     assign current_number[ch] = slot_number[ch][current_slot[ch]];
+    assign current_waiting[ch] = (slot_wait[ch][current_slot[ch]] != 6'd0);
     assign current_owed_count[ch] = slot_owed[ch][current_slot[ch]];
     assign current_available[ch] = slot_available[ch][current_slot[ch]];
     assign pending_exists[ch] = slot_exists[ch][~current_slot[ch]];
     assign pending_good[ch] = slot_good[ch][~current_slot[ch]];
     assign pending_started[ch] = slot_started[ch][~current_slot[ch]];
     assign pending_number[ch] = slot_number[ch][~current_slot[ch]];
+    assign pending_waiting[ch] = (slot_wait[ch][~current_slot[ch]] != 6'd0);
   end
 
   logic [15:0] close_flag;    // the channel's bursts end once no chunk of it is in flight
@@ -162,6 +168,8 @@ module dfe_sequencer
   logic        head_default;
   logic [15:0] head_owed_count;
   logic [7:0]  head_available;
+  logic [5:0]  head_wait;
+  logic        head_gone;
   logic        head_leaves;
 
   assign beat_complete = beat_valid & ~beat_data[31] & first_valid;
@@ -203,12 +211,22 @@ module dfe_sequencer
   logic        live_valid;
   logic [3:0]  live_channel;
   logic [8:0]  live_modem;
+  logic        live_last;
   logic        next_valid;
   logic [3:0]  next_channel;
   logic [8:0]  next_modem;
+  logic        next_last;
   logic        write_back_pending;
   logic [3:0]  write_back_channel;
   logic [8:0]  write_back_modem;
+  logic        write_back_last;
+
+  logic        cleanup_active;
+  logic [3:0]  cleanup_channel;
+  logic        cleanup_end;          // a good burst leaves at this cleanup step
+  logic [8:0]  cleanup_modem;
+  logic        write_back_end;       // a good burst's last write-back
+  logic [5:0]  new_wait;
 
   assign new_number = first_burst;
   assign new_modem = first_data[23:15];
@@ -218,28 +236,44 @@ module dfe_sequencer
   assign new_default = first_data[0];
   assign new_length = beat_data[15:0];
 
-  // A modem is live while any burst of another channel that uses its word has
-  // not ended, including chunks already issued and a write-back still due.
+  // MODEM ORDER
+  // A modem is taken while a good burst of another enabled channel that uses
+  // its word is still owed samples. Otherwise the new burst counts the good
+  // bursts of its modem on other channels that have not ended: those in a
+  // slot or the head, and last chunks issued and not yet written back. A
+  // burst that ends in this cycle is not counted.
   always_comb begin
     new_conflict = 1'b0;
+    new_wait = 6'd0;
     for (int ch = 0; ch < 16; ch++) begin
       for (int s = 0; s < 2; s++) begin
         if ((4'(ch) != new_channel) & slot_exists[ch][s] & slot_good[ch][s] & (slot_modem[ch][s] == new_modem)) begin
-          new_conflict = 1'b1;
+          if (enabled[ch] & (slot_owed[ch][s] != 16'd0)) begin
+            new_conflict = 1'b1;
+          end
+          if (!slot_gone[ch][s]) begin
+            new_wait = new_wait + 6'd1;
+          end
         end
       end
     end
     if (head_valid & head_good & (head_channel != new_channel) & (head_modem == new_modem)) begin
-      new_conflict = 1'b1;
+      if (enabled[head_channel] & (head_owed_count != 16'd0)) begin
+        new_conflict = 1'b1;
+      end
+      if (!head_gone) begin
+        new_wait = new_wait + 6'd1;
+      end
     end
-    if (live_valid & (live_channel != new_channel) & (live_modem == new_modem)) begin
-      new_conflict = 1'b1;
+    if (next_valid & next_last & (next_channel != new_channel) & (next_modem == new_modem)) begin
+      new_wait = new_wait + 6'd1;
     end
-    if (next_valid & (next_channel != new_channel) & (next_modem == new_modem)) begin
-      new_conflict = 1'b1;
+    if (live_valid & live_last & (live_channel != new_channel) & (live_modem == new_modem)) begin
+      new_wait = new_wait + 6'd1;
     end
-    if (write_back_pending & (write_back_channel != new_channel) & (write_back_modem == new_modem)) begin
-      new_conflict = 1'b1;
+    if (write_back_pending & write_back_last & ~write_back_end
+        & (write_back_channel != new_channel) & (write_back_modem == new_modem)) begin
+      new_wait = new_wait + 6'd1;
     end
   end
 
@@ -273,6 +307,8 @@ module dfe_sequencer
   logic        install_default;
   logic [15:0] install_owed;
   logic [7:0]  install_available;
+  logic [5:0]  install_wait;
+  logic [1:0]  head_ended;
 
   assign direct_install = form & enabled[new_channel]
                         & (~current_exists[new_channel] | ~pending_exists[new_channel]);
@@ -292,10 +328,17 @@ module dfe_sequencer
   assign install_default = direct_install ? new_default : head_default;
   assign install_owed = direct_install ? new_length : head_owed_count - {15'd0, claim_head & ~overflow};
   assign install_available = direct_install ? 8'd0 : head_available + {7'd0, claim_head & ~overflow};
+  assign install_wait = direct_install ? new_wait : head_wait - {4'd0, head_ended};
+
+  // Earlier bursts of the head's modem that end in this cycle
+  assign head_ended = {1'b0, head_valid & head_good & write_back_end
+                             & (write_back_channel != head_channel) & (write_back_modem == head_modem)}
+                    + {1'b0, head_valid & head_good & cleanup_end
+                             & (cleanup_channel != head_channel) & (cleanup_modem == head_modem)};
 
   dfe_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load | claim_head | head_leaves | core_reset),
+    .enable      (head_load | claim_head | head_leaves | (head_ended != 2'd0) | core_reset),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
@@ -313,6 +356,7 @@ module dfe_sequencer
       head_default <= 1'b0;
       head_owed_count <= 16'd0;
       head_available <= 8'd0;
+      head_wait <= 6'd0;
     end else if (head_load) begin
       head_valid <= 1'b1;
       head_good <= new_good;
@@ -325,12 +369,16 @@ module dfe_sequencer
       head_default <= new_default;
       head_owed_count <= new_length;
       head_available <= 8'd0;
+      head_wait <= new_wait;
     end else if (head_leaves) begin
       head_valid <= 1'b0;
-    end else if (claim_head) begin
-      head_started <= 1'b1;
-      head_owed_count <= head_owed_count - 16'd1;
-      head_available <= head_available + 8'd1;
+    end else begin
+      if (claim_head) begin
+        head_started <= 1'b1;
+        head_owed_count <= head_owed_count - 16'd1;
+        head_available <= head_available + 8'd1;
+      end
+      head_wait <= head_wait - {4'd0, head_ended};
     end
   end
 
@@ -441,7 +489,7 @@ module dfe_sequencer
                          | (select & (select_channel == 4'(ch)))
                          | (write_back_pending & (write_back_channel == 4'(ch)));
 
-    assign chunk_ready[ch] = current_exists[ch] & current_good[ch] & enabled[ch]
+    assign chunk_ready[ch] = current_exists[ch] & current_good[ch] & enabled[ch] & ~current_waiting[ch]
                            & (enough_margin
                               | (enough & ~write_pending[ch])
                               | (~current_owed[ch] & ~write_pending[ch]));
@@ -455,8 +503,6 @@ module dfe_sequencer
   logic [3:0]  last_channel;
   logic [2:0]  select_cursor;
   logic        next_fed;
-  logic        cleanup_active;
-  logic [3:0]  cleanup_channel;
   logic        choose_clk;
 
   always_comb begin
@@ -552,7 +598,6 @@ module dfe_sequencer
   logic [1:0]  next_modulation;
   logic        next_default;
   logic        next_first;
-  logic        next_last;
   logic [6:0]  next_length;
   logic [6:0]  next_train;
   logic        next_upper;       // the chunk lies in preamble symbols 64 to 127
@@ -658,7 +703,6 @@ module dfe_sequencer
   logic [1:0]  live_modulation;
   logic        live_default;
   logic        live_first;
-  logic        live_last;
   logic [6:0]  live_length;
   logic [6:0]  live_train;
   logic [2:0]  live_cursor;
@@ -771,11 +815,15 @@ module dfe_sequencer
     if (core_reset) begin
       write_back_channel <= 4'd0;
       write_back_modem <= 9'd0;
+      write_back_last <= 1'b0;
     end else begin
       write_back_channel <= live_channel;
       write_back_modem <= live_modem;
+      write_back_last <= live_last;
     end
   end
+
+  assign write_back_end = advance & sw_write_back & write_back_last;
 
   dfe_clock_gate u_live_gate (
     .clk         (clk),
@@ -897,10 +945,19 @@ module dfe_sequencer
   // An overflow, a length error or a cleared enable closes the channel. Its
   // chunk in flight completes, then its bursts end, with aborted energy words
   // after an overflow or a length error.
+  // The cleanup also waits until none of the channel's good bursts still
+  // waits for an earlier burst of its modem. A burst that leaves then has no
+  // earlier burst of its modem on another channel, so every such burst left
+  // counted it and its end may be taken off all of them.
   logic [15:0] close_needed;
   logic [15:0] cleanup_wanted;
+  logic [15:0] close_waiting;
   logic [1:0]  cleanup_step;     // current, pending, head, clear
   logic        cleanup_item;
+  logic        cleanup_moves;
+  logic        cleanup_past_current;
+  logic        cleanup_past_pending;
+  logic        cleanup_past_head;
   logic        cleanup_clear;
   logic [3:0]  cleanup_pick;
   logic        close_clk;
@@ -908,7 +965,10 @@ module dfe_sequencer
   for (genvar ch = 0; ch < 16; ch++) begin : g_close
     assign close_needed[ch] = ~chan_enable[ch]
                             & (current_exists[ch] | (head_valid & (head_channel == 4'(ch))));
-    assign cleanup_wanted[ch] = close_flag[ch] & ~in_flight[ch];
+    assign close_waiting[ch] = (current_exists[ch] & current_good[ch] & current_waiting[ch])
+                             | (pending_exists[ch] & pending_good[ch] & pending_waiting[ch])
+                             | (head_valid & head_good & (head_channel == 4'(ch)) & (head_wait != 6'd0));
+    assign cleanup_wanted[ch] = close_flag[ch] & ~in_flight[ch] & ~close_waiting[ch];
   end
 
   always_comb begin
@@ -929,6 +989,14 @@ module dfe_sequencer
     endcase
   end
 
+  always_comb begin
+    case (cleanup_step)
+      2'd0: cleanup_modem = slot_modem[cleanup_channel][current_slot[cleanup_channel]];
+      2'd1: cleanup_modem = slot_modem[cleanup_channel][~current_slot[cleanup_channel]];
+      default: cleanup_modem = head_modem;
+    endcase
+  end
+
   assign abort_request = cleanup_active & close_words[cleanup_channel] & cleanup_item & (cleanup_step != 2'd3);
   assign abort_channel = cleanup_channel;
   assign abort_started = (cleanup_step == 2'd0) & (chunk_count[cleanup_channel] != 2'd0);
@@ -936,6 +1004,23 @@ module dfe_sequencer
   assign head_clear = cleanup_clear & head_valid & (head_channel == cleanup_channel);
   assign empty_request = cleanup_clear;
   assign empty_channel = cleanup_channel;
+
+  // A step moves on once its abort word, if any, is taken. A good burst ends
+  // as its step moves on, and counts from then on as gone.
+  assign cleanup_moves = cleanup_active & (cleanup_step != 2'd3) & (~abort_request | abort_done);
+  assign cleanup_end = cleanup_moves & cleanup_item;
+  assign cleanup_past_current = cleanup_active & ((cleanup_step != 2'd0) | cleanup_moves);
+  assign cleanup_past_pending = cleanup_active & (cleanup_step[1] | ((cleanup_step == 2'd1) & cleanup_moves));
+  assign cleanup_past_head = cleanup_active & ((cleanup_step == 2'd3) | ((cleanup_step == 2'd2) & cleanup_moves));
+  assign head_gone = cleanup_past_head & (head_channel == cleanup_channel);
+
+  for (genvar ch = 0; ch < 16; ch++) begin : g_gone
+    logic here;
+
+    assign here = (cleanup_channel == 4'(ch));
+    assign slot_gone[ch][0] = here & (current_slot[ch] ? cleanup_past_pending : cleanup_past_current);
+    assign slot_gone[ch][1] = here & (current_slot[ch] ? cleanup_past_current : cleanup_past_pending);
+  end
 
   dfe_clock_gate u_close_gate (
     .clk         (clk),
@@ -971,7 +1056,7 @@ module dfe_sequencer
         cleanup_active <= 1'b0;
         close_flag[cleanup_channel] <= 1'b0;
         close_words[cleanup_channel] <= 1'b0;
-      end else if (!abort_request | abort_done) begin
+      end else if (cleanup_moves) begin
         cleanup_step <= cleanup_step + 2'd1;
       end
     end
@@ -1050,12 +1135,20 @@ module dfe_sequencer
       logic        default_q;
       logic [15:0] owed_q;
       logic [7:0]  available_q;
+      logic [5:0]  wait_q;
+      logic [1:0]  ended;
 
       assign is_current = (current_slot[ch] == 1'(s));
       assign load = install & (is_current ? (current_ends | ~current_exists[ch])
                                           : (~current_ends & current_exists[ch]));
       assign hit = is_current ? hit_current : hit_pending;
       assign step = is_current & picked;
+
+      // Earlier bursts of the slot's modem that end in this cycle
+      assign ended = {1'b0, exists_q & good_q & write_back_end
+                            & (write_back_channel != 4'(ch)) & (write_back_modem == modem_q)}
+                   + {1'b0, exists_q & good_q & cleanup_end
+                            & (cleanup_channel != 4'(ch)) & (cleanup_modem == modem_q)};
 
       always_ff @(posedge context_clk) begin
         if (core_reset | clear) begin
@@ -1087,7 +1180,7 @@ module dfe_sequencer
 
       dfe_clock_gate u_count_gate (
         .clk         (clk),
-        .enable      (load | hit | step | core_reset),
+        .enable      (load | hit | step | (ended != 2'd0) | core_reset),
         .test_enable (scan_en),
         .gated_clk   (count_clk)
       );
@@ -1097,10 +1190,18 @@ module dfe_sequencer
           started_q <= install_started;
           owed_q <= install_owed;
           available_q <= install_available;
+          wait_q <= install_wait;
         end else begin
           started_q <= started_q | hit;
           owed_q <= owed_q - {15'd0, hit};
           available_q <= available_q + {7'd0, hit} - {1'b0, step, 6'd0};
+          wait_q <= wait_q - {4'd0, ended};
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!core_reset) begin
+          assert (!(exists_q && good_q && !load && ({4'd0, ended} > wait_q)));
         end
       end
 
@@ -1114,15 +1215,28 @@ module dfe_sequencer
       assign slot_default[ch][s] = default_q;
       assign slot_owed[ch][s] = owed_q;
       assign slot_available[ch][s] = available_q;
+      assign slot_wait[ch][s] = wait_q;
     end
   end
 
   // CHECKS
+  // Chunks of one modem on two channels are never in flight together.
+  logic shared_modem;
+
+  assign shared_modem = (next_valid & live_valid & (next_channel != live_channel) & (next_modem == live_modem))
+                      | (next_valid & write_back_pending & (next_channel != write_back_channel)
+                         & (next_modem == write_back_modem))
+                      | (live_valid & write_back_pending & (live_channel != write_back_channel)
+                         & (live_modem == write_back_modem));
+
   always_ff @(posedge clk) begin
     if (!core_reset) begin
       assert (!(advance && f1_shift && buffer_count == 4'd0));
       assert (!(pending_exists != 16'd0 && (pending_exists & ~current_exists) != 16'd0));
       assert (!(form && head_valid && !head_leaves));
+      assert (!(select && current_waiting[select_channel]));
+      assert (!(head_valid && head_good && !head_load && ({4'd0, head_ended} > head_wait)));
+      assert (!shared_modem);
     end
   end
 
