@@ -60,18 +60,14 @@
       "+test=converge",
       "+test=backpressure",
       "+test=independence",
-      "+test=history",
+      "+test=history,modem_move",
       "+test=overflow",
       "+test=short_bursts",
       "+test=core_reset",
-      "+test=axi_reset",
-      "+test=invalid",
-      "+test=registers",
-      "+test=random +seed=1",
-      "+test=realign",
-      "+test=modem_move",
-      "+test=cursor_init",
-      "+test=reset_parity"
+      "+test=axi_reset,reset_parity",
+      "+test=invalid,realign",
+      "+test=registers,cursor_init",
+      "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1622,6 +1622,41 @@ package dfe_bench_tests_pkg;
                outcome[0], outcome[1]);
     endtask
 
+    // A plusargs entry may name several runs, separated by commas, so that
+    // related runs share one simulation.
+    string test_list = "workload";
+    string test_names[$];
+
+    function void split_test_list();
+      int start;
+      start = 0;
+      for (int i = 0; i <= test_list.len(); i++)
+        if (i == test_list.len() || test_list[i] == ",") begin
+          if (i > start)
+            test_names.push_back(test_list.substr(start, i - 1));
+          start = i + 1;
+        end
+    endfunction
+
+    // Each run counts from zero and starts from the bench's defaults.
+    function void restart_bench();
+      words_checked = 0;
+      decisions_total = 0;
+      bursts_finished = 0;
+      bursts_aborted = 0;
+      bursts_cut = 0;
+      register_checks = 0;
+      independent_checks = 0;
+      sweep_anchors = 0;
+      descriptor_wait_max = 0;
+      dec_ready_mode = READY_ALWAYS;
+      axi_ready_percent = 100;
+      bready_hold = 1'b0;
+      rready_hold = 1'b0;
+      offer_rate = 1.0;
+      measure_window = 1'b0;
+    endfunction
+
     // MAIN
     task run();
       if ($value$plusargs("period_ns=%f", period_ns) == 0)
@@ -1634,13 +1669,25 @@ package dfe_bench_tests_pkg;
         edge_loop();
       join_none
 
-      void'($value$plusargs("test=%s", test_name));
+      void'($value$plusargs("test=%s", test_list));
       void'($value$plusargs("seed=%d", seed));
       random = new(32'(seed) * 32'h9E37_79B9 + 32'h2545);
       load_channel();
-      $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
+      split_test_list();
+      foreach (test_names[n]) begin
+        test_name = test_names[n];
+        $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
+        if (n > 0)
+          restart_bench();
+        power_on_reset();
+        run_one();
+        if (!traffic_done())
+          fail("traffic left over at the end of the run");
+      end
+      end_run();
+    endtask
 
-      power_on_reset();
+    task run_one();
       case (test_name)
         "workload":     test_workload();
         "converge":     test_converge();
@@ -1660,9 +1707,6 @@ package dfe_bench_tests_pkg;
         "reset_parity": test_reset_parity();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
-      if (!traffic_done())
-        fail("traffic left over at the end of the run");
-      end_run();
     endtask
 
   endclass
