@@ -60,13 +60,13 @@
       "+test=converge",
       "+test=backpressure",
       "+test=independence",
-      "+test=history",
+      "+test=history,modem_move",
       "+test=overflow",
       "+test=short_bursts",
       "+test=core_reset",
-      "+test=axi_reset",
-      "+test=invalid",
-      "+test=registers",
+      "+test=axi_reset,reset_parity",
+      "+test=invalid,realign",
+      "+test=registers,cursor_init",
       "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps"

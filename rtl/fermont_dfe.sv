@@ -12,6 +12,8 @@ module fermont_dfe #(
   input  logic [3:0]  smp_channel,
   input  logic [9:0]  smp_i,
   input  logic [9:0]  smp_q,
+  input  logic        smp_first,
+  input  logic [2:0]  smp_burst,
 
   input  logic        dsc_valid,
   output logic        dsc_ready,
@@ -65,6 +67,8 @@ module fermont_dfe #(
   // INTERNAL NETS
   logic         arrival_valid;
   logic [3:0]   arrival_channel;
+  logic         arrival_first;
+  logic [2:0]   arrival_burst;
   logic         arrival_store;
   logic [15:0]  channel_full;
   logic [15:0]  write_pending;
@@ -102,6 +106,8 @@ module fermont_dfe #(
   logic         dw_valid;
   logic [31:0]  dw_data;
   logic         init_busy;
+  logic         sweep_request;
+  logic         sequencer_idle;
 
   logic         abort_request;
   logic [3:0]   abort_channel;
@@ -114,6 +120,7 @@ module fermont_dfe #(
   logic [15:0]  chan_enable;
   logic [255:0] preamble;
   logic [15:0]  overflow_event;
+  logic [15:0]  length_event;
   logic         invalid_event;
   logic         framing_event;
   logic         discard_event;
@@ -147,8 +154,12 @@ module fermont_dfe #(
     .smp_channel     (smp_channel),
     .smp_i           (smp_i),
     .smp_q           (smp_q),
+    .smp_first       (smp_first),
+    .smp_burst       (smp_burst),
     .arrival_valid   (arrival_valid),
     .arrival_channel (arrival_channel),
+    .arrival_first   (arrival_first),
+    .arrival_burst   (arrival_burst),
     .arrival_store   (arrival_store),
     .channel_full    (channel_full),
     .write_pending   (write_pending),
@@ -181,6 +192,8 @@ module fermont_dfe #(
     .dsc_data         (dsc_data),
     .arrival_valid    (arrival_valid),
     .arrival_channel  (arrival_channel),
+    .arrival_first    (arrival_first),
+    .arrival_burst    (arrival_burst),
     .arrival_store    (arrival_store),
     .channel_full     (channel_full),
     .write_pending    (write_pending),
@@ -204,7 +217,9 @@ module fermont_dfe #(
     .chan_enable      (chan_enable),
     .preamble         (preamble),
     .init_busy        (init_busy),
+    .sequencer_idle   (sequencer_idle),
     .overflow_event   (overflow_event),
+    .length_event     (length_event),
     .invalid_event    (invalid_event),
     .framing_event    (framing_event),
     .discard_event    (discard_event),
@@ -260,6 +275,8 @@ module fermont_dfe #(
     .coef_allow        (coef_allow),
     .coef_done         (coef_done),
     .coef_read_data    (coef_read_data),
+    .sweep_request     (sweep_request),
+    .sequencer_idle    (sequencer_idle),
     .init_busy         (init_busy)
   );
 
@@ -297,11 +314,13 @@ module fermont_dfe #(
     .core_busy         (core_busy),
     .init_busy         (init_busy),
     .ctrl_cursor       (ctrl_cursor),
+    .sweep_request     (sweep_request),
     .mu_train          (mu_train),
     .mu_track          (mu_track),
     .chan_enable       (chan_enable),
     .preamble          (preamble),
     .overflow_event    (overflow_event),
+    .length_event      (length_event),
     .invalid_event     (invalid_event),
     .framing_event     (framing_event),
     .discard_event     (discard_event),
