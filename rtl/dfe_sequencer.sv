@@ -93,8 +93,9 @@ module dfe_sequencer
   logic [15:0][1:0]       slot_default;
   logic [15:0][1:0][15:0] slot_owed;        // samples still to claim
   logic [15:0][1:0][7:0]  slot_available;   // claimed samples from the next chunk's start on
-  logic [15:0][1:0][5:0]  slot_wait;        // earlier good bursts of the modem on other channels not yet ended
-  logic [15:0][1:0]       slot_gone;        // left the channel at a cleanup step, or leaves in this cycle
+  logic [15:0][1:0]       slot_waiting;     // an earlier good burst of the modem on another channel has not ended
+  logic [15:0][1:0]       slot_owing;
+  logic [15:0][1:0]       slot_gone;        // passed by a cleanup step
   logic [15:0]            current_slot;
   logic [15:0][1:0]       chunk_count;      // chunks issued, saturating at 2
 
@@ -116,14 +117,14 @@ module dfe_sequencer
     assign current_good[ch] = slot_good[ch][current_slot[ch]];
     assign current_started[ch] = slot_started[ch][current_slot[ch]];
     assign current_number[ch] = slot_number[ch][current_slot[ch]];
-    assign current_waiting[ch] = (slot_wait[ch][current_slot[ch]] != 6'd0);
+    assign current_waiting[ch] = slot_waiting[ch][current_slot[ch]];
     assign current_owed_count[ch] = slot_owed[ch][current_slot[ch]];
     assign current_available[ch] = slot_available[ch][current_slot[ch]];
     assign pending_exists[ch] = slot_exists[ch][~current_slot[ch]];
     assign pending_good[ch] = slot_good[ch][~current_slot[ch]];
     assign pending_started[ch] = slot_started[ch][~current_slot[ch]];
     assign pending_number[ch] = slot_number[ch][~current_slot[ch]];
-    assign pending_waiting[ch] = (slot_wait[ch][~current_slot[ch]] != 6'd0);
+    assign pending_waiting[ch] = slot_waiting[ch][~current_slot[ch]];
   end
 
   logic [15:0] close_flag;    // the channel's bursts end once no chunk of it is in flight
@@ -223,9 +224,15 @@ module dfe_sequencer
 
   logic        cleanup_active;
   logic [3:0]  cleanup_channel;
-  logic        cleanup_end;          // a good burst leaves at this cleanup step
-  logic [8:0]  cleanup_modem;
+  logic        cleanup_end;          // a good burst left at an earlier cleanup step
+  logic [3:0]  cleanup_end_channel;
+  logic [8:0]  cleanup_end_modem;
+  logic        cleanup_end_held;
   logic        write_back_end;       // a good burst's last write-back
+  logic        end_valid;
+  logic [3:0]  end_channel;
+  logic [8:0]  end_modem;
+  logic [36:0] counted;
   logic [5:0]  new_wait;
 
   assign new_number = first_burst;
@@ -240,41 +247,49 @@ module dfe_sequencer
   // A modem is taken while a good burst of another enabled channel that uses
   // its word is still owed samples. Otherwise the new burst counts the good
   // bursts of its modem on other channels that have not ended: those in a
-  // slot or the head, and last chunks issued and not yet written back. A
-  // burst that ends in this cycle is not counted.
+  // slot or the head, last chunks issued and not yet written back, and a
+  // cleanup end held back. A burst that ends in this cycle is not counted.
   always_comb begin
     new_conflict = 1'b0;
-    new_wait = 6'd0;
+    counted = 37'd0;
     for (int ch = 0; ch < 16; ch++) begin
       for (int s = 0; s < 2; s++) begin
         if ((4'(ch) != new_channel) & slot_exists[ch][s] & slot_good[ch][s] & (slot_modem[ch][s] == new_modem)) begin
-          if (enabled[ch] & (slot_owed[ch][s] != 16'd0)) begin
-            new_conflict = 1'b1;
-          end
-          if (!slot_gone[ch][s]) begin
-            new_wait = new_wait + 6'd1;
-          end
+          new_conflict = new_conflict | (enabled[ch] & slot_owing[ch][s]);
+          counted[2 * ch + s] = ~slot_gone[ch][s];
         end
       end
     end
     if (head_valid & head_good & (head_channel != new_channel) & (head_modem == new_modem)) begin
-      if (enabled[head_channel] & (head_owed_count != 16'd0)) begin
-        new_conflict = 1'b1;
-      end
-      if (!head_gone) begin
-        new_wait = new_wait + 6'd1;
-      end
+      new_conflict = new_conflict | (enabled[head_channel] & (head_owed_count != 16'd0));
+      counted[32] = ~head_gone;
     end
-    if (next_valid & next_last & (next_channel != new_channel) & (next_modem == new_modem)) begin
-      new_wait = new_wait + 6'd1;
+    counted[33] = next_valid & next_last & (next_channel != new_channel) & (next_modem == new_modem);
+    counted[34] = live_valid & live_last & (live_channel != new_channel) & (live_modem == new_modem);
+    counted[35] = write_back_pending & write_back_last & ~write_back_end
+                & (write_back_channel != new_channel) & (write_back_modem == new_modem);
+    counted[36] = cleanup_end_held & (cleanup_end_channel != new_channel) & (cleanup_end_modem == new_modem);
+  end
+
+  // Count as a tree of adders
+  logic [17:0][1:0] count_pairs;
+  logic [8:0][2:0]  count_fours;
+  logic [4:0][3:0]  count_eights;
+
+  always_comb begin
+    for (int n = 0; n < 18; n++) begin
+      count_pairs[n] = {1'b0, counted[2 * n]} + {1'b0, counted[2 * n + 1]};
     end
-    if (live_valid & live_last & (live_channel != new_channel) & (live_modem == new_modem)) begin
-      new_wait = new_wait + 6'd1;
+    for (int n = 0; n < 9; n++) begin
+      count_fours[n] = {1'b0, count_pairs[2 * n]} + {1'b0, count_pairs[2 * n + 1]};
     end
-    if (write_back_pending & write_back_last & ~write_back_end
-        & (write_back_channel != new_channel) & (write_back_modem == new_modem)) begin
-      new_wait = new_wait + 6'd1;
+    for (int n = 0; n < 4; n++) begin
+      count_eights[n] = {1'b0, count_fours[2 * n]} + {1'b0, count_fours[2 * n + 1]};
     end
+    count_eights[4] = {1'b0, count_fours[8]} + {3'd0, counted[36]};
+    new_wait = ({2'd0, count_eights[0]} + {2'd0, count_eights[1]})
+             + ({2'd0, count_eights[2]} + {2'd0, count_eights[3]})
+             + {2'd0, count_eights[4]};
   end
 
   assign new_good = (new_modulation != 2'd3)
@@ -308,7 +323,7 @@ module dfe_sequencer
   logic [15:0] install_owed;
   logic [7:0]  install_available;
   logic [5:0]  install_wait;
-  logic [1:0]  head_ended;
+  logic        head_ended;
 
   assign direct_install = form & enabled[new_channel]
                         & (~current_exists[new_channel] | ~pending_exists[new_channel]);
@@ -328,17 +343,14 @@ module dfe_sequencer
   assign install_default = direct_install ? new_default : head_default;
   assign install_owed = direct_install ? new_length : head_owed_count - {15'd0, claim_head & ~overflow};
   assign install_available = direct_install ? 8'd0 : head_available + {7'd0, claim_head & ~overflow};
-  assign install_wait = direct_install ? new_wait : head_wait - {4'd0, head_ended};
+  assign install_wait = direct_install ? new_wait : head_wait - {5'd0, head_ended};
 
-  // Earlier bursts of the head's modem that end in this cycle
-  assign head_ended = {1'b0, head_valid & head_good & write_back_end
-                             & (write_back_channel != head_channel) & (write_back_modem == head_modem)}
-                    + {1'b0, head_valid & head_good & cleanup_end
-                             & (cleanup_channel != head_channel) & (cleanup_modem == head_modem)};
+  // An earlier burst of the head's modem ends in this cycle
+  assign head_ended = head_valid & head_good & end_valid & (end_channel != head_channel) & (end_modem == head_modem);
 
   dfe_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load | claim_head | head_leaves | (head_ended != 2'd0) | core_reset),
+    .enable      (head_load | claim_head | head_leaves | head_ended | core_reset),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
@@ -378,7 +390,7 @@ module dfe_sequencer
         head_owed_count <= head_owed_count - 16'd1;
         head_available <= head_available + 8'd1;
       end
-      head_wait <= head_wait - {4'd0, head_ended};
+      head_wait <= head_wait - {5'd0, head_ended};
     end
   end
 
@@ -419,6 +431,8 @@ module dfe_sequencer
   for (genvar ch = 0; ch < 16; ch++) begin : g_owed
     assign current_owed[ch] = current_exists[ch] & (current_owed_count[ch] != 16'd0);
     assign pending_owed[ch] = pending_exists[ch] & (slot_owed[ch][~current_slot[ch]] != 16'd0);
+    assign slot_owing[ch][0] = current_slot[ch] ? pending_owed[ch] : current_owed[ch];
+    assign slot_owing[ch][1] = current_slot[ch] ? current_owed[ch] : pending_owed[ch];
   end
 
   assign head_owed = head_valid & (head_owed_count != 16'd0);
@@ -825,6 +839,14 @@ module dfe_sequencer
 
   assign write_back_end = advance & sw_write_back & write_back_last;
 
+  // End port
+  // One burst end reaches the counts in a cycle. A cleanup end that meets a
+  // last write-back waits one cycle in its register and holds the next step.
+  assign cleanup_end_held = cleanup_end & write_back_end;
+  assign end_valid = write_back_end | cleanup_end;
+  assign end_channel = write_back_end ? write_back_channel : cleanup_end_channel;
+  assign end_modem = write_back_end ? write_back_modem : cleanup_end_modem;
+
   dfe_clock_gate u_live_gate (
     .clk         (clk),
     .enable      ((start_now & advance) | core_reset),
@@ -955,9 +977,11 @@ module dfe_sequencer
   logic [1:0]  cleanup_step;     // current, pending, head, clear
   logic        cleanup_item;
   logic        cleanup_moves;
+  logic [8:0]  cleanup_modem;
   logic        cleanup_past_current;
   logic        cleanup_past_pending;
   logic        cleanup_past_head;
+  logic        cleanup_end_clk;
   logic        cleanup_clear;
   logic [3:0]  cleanup_pick;
   logic        close_clk;
@@ -1005,14 +1029,35 @@ module dfe_sequencer
   assign empty_request = cleanup_clear;
   assign empty_channel = cleanup_channel;
 
-  // A step moves on once its abort word, if any, is taken. A good burst ends
-  // as its step moves on, and counts from then on as gone.
-  assign cleanup_moves = cleanup_active & (cleanup_step != 2'd3) & (~abort_request | abort_done);
-  assign cleanup_end = cleanup_moves & cleanup_item;
-  assign cleanup_past_current = cleanup_active & ((cleanup_step != 2'd0) | cleanup_moves);
-  assign cleanup_past_pending = cleanup_active & (cleanup_step[1] | ((cleanup_step == 2'd1) & cleanup_moves));
-  assign cleanup_past_head = cleanup_active & ((cleanup_step == 2'd3) | ((cleanup_step == 2'd2) & cleanup_moves));
+  // A step moves on once its abort word, if any, is taken. A good burst
+  // counts as gone once its step has moved on, and its end reaches the counts
+  // of the later bursts of its modem in the next cycle, or the one after if
+  // it is held. A held end never meets abort_done, because the step before
+  // it moved in the cycle before.
+  assign cleanup_moves = cleanup_active & (cleanup_step != 2'd3) & (~abort_request | abort_done) & ~cleanup_end_held;
+  assign cleanup_past_current = cleanup_active & (cleanup_step != 2'd0);
+  assign cleanup_past_pending = cleanup_active & cleanup_step[1];
+  assign cleanup_past_head = cleanup_active & (cleanup_step == 2'd3);
   assign head_gone = cleanup_past_head & (head_channel == cleanup_channel);
+
+  dfe_clock_gate u_cleanup_end_gate (
+    .clk         (clk),
+    .enable      (cleanup_moves | cleanup_end | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (cleanup_end_clk)
+  );
+
+  always_ff @(posedge cleanup_end_clk) begin
+    if (core_reset) begin
+      cleanup_end <= 1'b0;
+      cleanup_end_channel <= 4'd0;
+      cleanup_end_modem <= 9'd0;
+    end else if (!cleanup_end_held) begin
+      cleanup_end <= cleanup_moves & cleanup_item;
+      cleanup_end_channel <= cleanup_channel;
+      cleanup_end_modem <= cleanup_modem;
+    end
+  end
 
   for (genvar ch = 0; ch < 16; ch++) begin : g_gone
     logic here;
@@ -1136,7 +1181,7 @@ module dfe_sequencer
       logic [15:0] owed_q;
       logic [7:0]  available_q;
       logic [5:0]  wait_q;
-      logic [1:0]  ended;
+      logic        ended;
 
       assign is_current = (current_slot[ch] == 1'(s));
       assign load = install & (is_current ? (current_ends | ~current_exists[ch])
@@ -1144,11 +1189,8 @@ module dfe_sequencer
       assign hit = is_current ? hit_current : hit_pending;
       assign step = is_current & picked;
 
-      // Earlier bursts of the slot's modem that end in this cycle
-      assign ended = {1'b0, exists_q & good_q & write_back_end
-                            & (write_back_channel != 4'(ch)) & (write_back_modem == modem_q)}
-                   + {1'b0, exists_q & good_q & cleanup_end
-                            & (cleanup_channel != 4'(ch)) & (cleanup_modem == modem_q)};
+      // An earlier burst of the slot's modem ends in this cycle
+      assign ended = exists_q & good_q & end_valid & (end_channel != 4'(ch)) & (end_modem == modem_q);
 
       always_ff @(posedge context_clk) begin
         if (core_reset | clear) begin
@@ -1180,7 +1222,7 @@ module dfe_sequencer
 
       dfe_clock_gate u_count_gate (
         .clk         (clk),
-        .enable      (load | hit | step | (ended != 2'd0) | core_reset),
+        .enable      (load | hit | step | ended | core_reset),
         .test_enable (scan_en),
         .gated_clk   (count_clk)
       );
@@ -1195,13 +1237,13 @@ module dfe_sequencer
           started_q <= started_q | hit;
           owed_q <= owed_q - {15'd0, hit};
           available_q <= available_q + {7'd0, hit} - {1'b0, step, 6'd0};
-          wait_q <= wait_q - {4'd0, ended};
+          wait_q <= wait_q - {5'd0, ended};
         end
       end
 
       always_ff @(posedge clk) begin
         if (!core_reset) begin
-          assert (!(exists_q && good_q && !load && ({4'd0, ended} > wait_q)));
+          assert (!(ended && !load && wait_q == 6'd0));
         end
       end
 
@@ -1215,7 +1257,7 @@ module dfe_sequencer
       assign slot_default[ch][s] = default_q;
       assign slot_owed[ch][s] = owed_q;
       assign slot_available[ch][s] = available_q;
-      assign slot_wait[ch][s] = wait_q;
+      assign slot_waiting[ch][s] = (wait_q != 6'd0);
     end
   end
 
@@ -1235,7 +1277,8 @@ module dfe_sequencer
       assert (!(pending_exists != 16'd0 && (pending_exists & ~current_exists) != 16'd0));
       assert (!(form && head_valid && !head_leaves));
       assert (!(select && current_waiting[select_channel]));
-      assert (!(head_valid && head_good && !head_load && ({4'd0, head_ended} > head_wait)));
+      assert (!(head_ended && !head_load && head_wait == 6'd0));
+      assert (!(cleanup_end_held && abort_done));
       assert (!shared_modem);
     end
   end
