@@ -39,7 +39,7 @@ set core [at_mean_arrival clk]
 set axi [at_mean_arrival aclk]
 
 # samples
-set sample_inputs [get_ports {smp_valid smp_channel[*] smp_i[*] smp_q[*]}]
+set sample_inputs [get_ports {smp_valid smp_channel[*] smp_i[*] smp_q[*] smp_first smp_burst[*]}]
 set_input_delay {*}$core -max 3.5 $sample_inputs
 set_input_delay {*}$core -min 0.0 $sample_inputs
 set_output_delay {*}$core -max 3.5 [get_ports smp_ready]

@@ -36,7 +36,7 @@ set core [at_mean_arrival clk]
 set axi [at_mean_arrival aclk]
 
 # clk ports, with scan chains 0 to 6
-set core_inputs [get_ports {rst_n scan_en smp_valid smp_channel[*] smp_i[*] smp_q[*] dsc_valid dsc_data[*] dec_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_inputs [get_ports {rst_n scan_en smp_valid smp_channel[*] smp_i[*] smp_q[*] smp_first smp_burst[*] dsc_valid dsc_data[*] dec_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_outputs [get_ports {smp_ready dsc_ready dec_valid dec_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core -max 10.0 $core_inputs
 set_input_delay {*}$core -min 0.0 $core_inputs

@@ -28,6 +28,8 @@ module scan_shift_tb;
     .smp_channel   (4'd0),
     .smp_i         (10'd0),
     .smp_q         (10'd0),
+    .smp_first     (1'b0),
+    .smp_burst     (3'd0),
     .dsc_valid     (1'b0),
     .dsc_ready     (),
     .dsc_data      (32'd0),

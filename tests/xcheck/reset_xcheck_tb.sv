@@ -22,6 +22,7 @@ module reset_xcheck_tb;
   logic [3:0]  smp_channel = '0;
   logic [9:0]  smp_i = '0;
   logic [9:0]  smp_q = '0;
+  logic        smp_first = 1'b0;
   logic        dsc_valid = 1'b0;
   logic [31:0] dsc_data = '0;
   logic        dec_ready = 1'b0;
@@ -59,6 +60,8 @@ module reset_xcheck_tb;
     .smp_channel   (smp_channel),
     .smp_i         (smp_i),
     .smp_q         (smp_q),
+    .smp_first     (smp_first),
+    .smp_burst     (3'd0),
     .dsc_valid     (dsc_valid),
     .dsc_ready     (dsc_ready),
     .dsc_data      (dsc_data),
@@ -303,6 +306,7 @@ module reset_xcheck_tb;
     send_descriptor_beat({1'b1, 9'd0, 4'd0, 2'd0, 8'd0, 1'b1, 7'd0});
     send_descriptor_beat({1'b0, 15'd0, 16'(BURST_SYMBOLS)});
     for (int symbol = 0; symbol < BURST_SYMBOLS; symbol++) begin
+      smp_first = (symbol == 0);
       send_sample(symbol[0] ? 10'sd96 : -10'sd96, symbol[1] ? 10'sd96 : -10'sd96);
     end
 
