@@ -380,7 +380,9 @@ about 50,000 placed cells (run record "Trial synthesis and FFE_TAPS"). The
 planned size is therefore corrected to about 50,000 placed cells before the
 clock tree and repair. The overrun is in the control units, whose per-channel
 state the plan underestimated, and in the decision loop's parallel update of
-the b1 multiples.
+the b1 multiples. The burst-start marks and the modem order by port order
+(DR-24, DR-25) later added about 3,400 cells to the sequencer, so synthesis now
+gives 48,679 cells; the table gives that synthesis, of commit f3ff2a6.
 
 .. list-table::
    :header-rows: 1
@@ -392,47 +394,47 @@ the b1 multiples.
    * - ``dfe_sample_fifo``
      - FIFO in F0 and F1, write queues, sample feeder with a 12-entry prefetch buffer
      - 1,500
-     - 6,345
+     - 6,350
    * - ``dfe_sequencer``
      - descriptor intake and checks, 16 channel contexts of two burst slots, chunk scheduler, switch sequence
      - 4,000
-     - 11,921
+     - 15,311
    * - ``dfe_coef_store``
      - C0 to C4, word map, write-back and load, initialisation sweep, AXI access
      - 1,200
-     - 1,362
+     - 1,377
    * - ``dfe_ffe``
      - delay line, N complex multipliers, adder tree, feedback partial sum
      - 15,000 (six taps)
-     - 13,709
+     - 14,053
    * - ``dfe_fbf_slicer``
      - decision loop and the b1 multiples
      - 2,000
-     - 3,790
+     - 3,825
    * - ``dfe_lms``
      - tap registers, error, sign-data updates
      - 3,500
-     - 3,784
+     - 3,719
    * - ``dfe_decision_out``
      - output words, 16 energy accumulators, output register and skid entry
      - 300
-     - 1,561
+     - 1,591
    * - ``dfe_config``
      - registers, channel enables, preamble, counters
      - 1,500
-     - 1,911
+     - 1,977
    * - ``dfe_axil_slave``
      - AXI4-Lite slave on ``aclk``
      - 300
-     - 219
+     - 222
    * - top level
      - reset registers
      -
-     - 246
+     - 254
    * - total
      -
      - about 29,000 logic
-     - 44,848
+     - 48,679
 
 The flow adds a tie cell on the reset pin of every flop (each IHP flop has one),
 the scan flops, about two delay cells on each SRAM input for hold, and the clock
