@@ -311,6 +311,18 @@ sample is dropped without being counted, ``CNT_FRAMING`` counts one, and the
 channel is closed as after a FIFO overflow (see Contention) except that its
 ``overflow`` bit is not set.
 
+The source must mark every burst that has a descriptor at its first symbol,
+whether or not the modem transmitted. If a mark is lost all the same, the next
+burst's mark shows it. A marked sample whose number is not that of the
+channel's waiting burst (its oldest burst still owed samples, before that
+burst has started) but is that of the burst right behind it (the channel's
+next descriptor) drops the waiting burst, which gives no output word, adds one
+to ``CNT_FRAMING``, and starts the burst behind it. This is not done while the
+waiting burst is valid and still waits for an earlier burst of its modem on
+another channel; the marked sample is then discarded. A channel whose waiting
+burst has no mark and no burst behind it, or is held in that way, discards its
+samples until its ``CHAN_EN`` bit is cleared, which ends its bursts.
+
 A descriptor is invalid if its modulation is 3, its length is 0, its
 preamble is longer than 128 symbols or longer than the burst, or its modem
 index belongs to a valid burst of another channel that has not yet claimed
@@ -559,6 +571,10 @@ with their outcome.
      - Chunks still in flight complete and write back. Then all 512 words
        are set to the default word at the new cursor in 512 cycles, with
        ``dsc_ready`` low. AXI accesses after the write wait until then.
+   * - Marked sample with the number of the burst behind the waiting one
+     - The waiting burst is dropped with no output word and counted in
+       ``CNT_FRAMING``, and the sample starts the burst behind it, unless the
+       waiting burst is valid and waits for an earlier burst of its modem.
    * - Marked sample while the channel's burst still owes samples
      - Counted in ``CNT_FRAMING`` and dropped. The channel's enable bit is
        cleared and each of its bursts ends with an energy word with
