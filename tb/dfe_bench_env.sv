@@ -130,6 +130,7 @@ package dfe_bench_env_pkg;
     bit     gap_chunk_ready = 1'b0;
     int     gap_max = 0;
     int     gaps_counted = 0;
+    longint switch_gap_worst = 0;
 
     // AXI master
     axi_request write_queue[$];
@@ -676,6 +677,9 @@ package dfe_bench_env_pkg;
       b.received.push_back(word);
 
       if (!word[31]) begin
+        if (b.decisions == 0)
+          b.first_decision_cycle = cycle;
+        b.last_decision_cycle = cycle;
         b.decisions++;
         decisions_total++;
         if (outstanding[ch] > 0)

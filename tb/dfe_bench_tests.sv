@@ -170,6 +170,38 @@ package dfe_bench_tests_pkg;
       end
     endtask
 
+    // A stalled output holds the partner channel's one-chunk burst while the
+    // channel takes a backlog at full rate into the same SRAM. Once the output
+    // runs, the backlog's first decision must follow the partner's last within
+    // the switch limit, although its samples still arrive every cycle and
+    // their writes wait behind the partner's reads.
+    task backlog_after_stall(int ch);
+      burst_record holder;
+      burst_record backlog;
+      int          partner;
+      longint      gap;
+
+      partner = ch ^ 1;
+      sample_cap[ch] = 185;
+      dec_ready_mode = READY_HOLD;
+      holder = plan_burst(partner, 440 + partner, 0, CHUNK, 0, 1'b1);
+      wait_transferred(holder, holder.length, 2000);
+      backlog = plan_burst(ch, 460 + ch, 1, 260, 16, 1'b1);
+      wait_transferred(backlog, 110, 2000);
+      require(holder.received.size() == 0, "the partner's chunk held by the stall");
+      dec_ready_mode = READY_ALWAYS;
+      wait_idle(6000);
+      sample_cap[ch] = 150;
+
+      gap = backlog.first_decision_cycle - holder.last_decision_cycle;
+      if (gap - 3 > 6)
+        fail($sformatf("channel %0d: first decision of a backlog %0d cycles after the last decision of channel %0d, a switch of %0d edges against the limit of 6",
+                       ch, gap, partner, gap - 3));
+      if (gap > switch_gap_worst)
+        switch_gap_worst = gap;
+      require(holder.finished && backlog.finished, "the bursts around a backlog after a stall");
+    endtask
+
     task test_backpressure();
       int channels[6] = '{0, 3, 6, 9, 12, 15};
       int modem;
@@ -218,6 +250,15 @@ package dfe_bench_tests_pkg;
       foreach (used_modems[n])
         check_coef_word(used_modems[n], "after backpressure");
       check_counters("after backpressure");
+
+      // a backlog on every channel in turn
+      write_chan_en(16'hFFFF);
+      switch_gap_worst = 0;
+      for (int ch = 0; ch < CHANNELS; ch++)
+        backlog_after_stall(ch);
+      $display("a backlog's first decision follows the partner's last after %0d cycles at most",
+               switch_gap_worst);
+      check_counters("after the backlogs");
       $display("%0d ready drops placed around chunk ends", sweep_anchors);
       require(sweep_anchors >= 32, "32 ready drops around chunk ends");
       require(words_checked > 3000, "3000 words");
@@ -1284,6 +1325,28 @@ package dfe_bench_tests_pkg;
       return 1'b1;
     endfunction
 
+    // The output has been held since a short burst ahead of the first burst,
+    // so that burst still has its last chunk in its slot when the move's
+    // descriptor comes. Two rounds on a channel put it in each of the two slots.
+    task move_from_slot(int ch);
+      burst_record lead;
+      burst_record first;
+      burst_record second;
+
+      dec_ready_mode = READY_HOLD;
+      lead = plan_burst(ch, 400 + ch, 0, 10, 0, 1'b1);
+      first = plan_burst(ch, 420 + ch, 1, 100, 16, 1'b1);
+      second = plan_burst((ch + 1) % CHANNELS, 420 + ch, 2, 80, 8, 1'b0);
+      second.descriptor_after = first;
+      second.descriptor_delay = 2;
+      wait_transferred(second, 70, 4000);
+      require(lead.received.size() == 0 && first.received.size() == 0,
+              "the first burst's chunks held at the move");
+      dec_ready_mode = READY_ALWAYS;
+      wait_idle(4000);
+      require(lead.finished && first.finished && second.finished, "a move from a burst slot");
+    endtask
+
     task test_modem_move();
       int          delays[6] = '{1, 6, 40, 150, 2, 90};
       int          stalls[6] = '{40, 300, 0, 800, -1, -1};
@@ -1385,8 +1448,17 @@ package dfe_bench_tests_pkg;
       require(other.descriptor_cycle == held.sample_cycle[held.length - 1] + 1,
               "second beat one edge after the last sample");
       require(other.finished, "the move one edge after the last sample");
-      check_counters("at the end");
+      check_counters("after the moves at the last sample");
       check_coef_word(13, "after the move one edge after the last sample");
+
+      // moves from each burst slot of every channel
+      write_chan_en(16'hFFFF);
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        move_from_slot(ch);
+        move_from_slot(ch);
+        check_coef_word(420 + ch, "after moves from both burst slots");
+      end
+      check_counters("at the end");
     endtask
 
     // TEST: CURSOR INIT

@@ -237,6 +237,8 @@ package dfe_tb_pkg;
     bit [31:0]   words[$];          // expected output words
     bit [31:0]   received[$];
     longint      sample_cycle[$];
+    longint      first_decision_cycle;
+    longint      last_decision_cycle;
     int          samples_sent;
     int          decisions;
     bit          descriptor_sent;
@@ -271,6 +273,8 @@ package dfe_tb_pkg;
       start_order = -1;
       start_word = '0;
       end_word = '0;
+      first_decision_cycle = -1;
+      last_decision_cycle = -1;
       samples_sent = 0;
       decisions = 0;
       descriptor_sent = 1'b0;
