@@ -46,6 +46,7 @@ package dfe_bench_env_pkg;
     // traffic queues
     burst_record    sample_jobs[CHANNELS][$];
     burst_record    output_bursts[CHANNELS][$];
+    burst_record    unstarted_bursts[CHANNELS][$];   // valid descriptors still waiting for their mark
     descriptor_item descriptor_queue[$];
     int             burst_count = 0;
     int             channel_number[CHANNELS];   // burst numbers, counted per channel
@@ -500,8 +501,17 @@ package dfe_bench_env_pkg;
                other.sample_cycle[other.sample_total - 1] >= cycle))
             owed = other;
         end
+        // A burst that never started is owed all of its samples until the
+        // next burst's mark drops it or its channel is cleared.
+        for (int n = 0; n < unstarted_bursts[ch].size(); n++) begin
+          other = unstarted_bursts[ch][n];
+          if (other.modem == b.modem && other.descriptor_sent && !other.cut &&
+              (other.dropped_by == null || other.dropped_by.sample_cycle.size() == 0 ||
+               other.dropped_by.sample_cycle[0] >= cycle))
+            owed = other;
+        end
       end
-      if (b.kind == BURST_VALID && owed != null)
+      if ((b.kind == BURST_VALID || b.kind == BURST_UNSTARTED) && owed != null)
         fail($sformatf("bench: burst %0d of modem %0d is planned valid, but burst %0d on channel %0d still owed samples at its descriptor",
                        b.id, b.modem, owed.id, owed.channel));
       if (b.kind == BURST_INVALID && b.invalid_by_modem && owed == null)
@@ -941,6 +951,12 @@ package dfe_bench_env_pkg;
 
     task write_chan_en(logic [15:0] mask);
       axi_write(ADDR_CHAN_EN, {16'h0, mask});
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (cfg_chan_en[ch] && !mask[ch]) begin
+          for (int n = 0; n < unstarted_bursts[ch].size(); n++)
+            unstarted_bursts[ch][n].cut = 1'b1;
+          unstarted_bursts[ch].delete();
+        end
       cfg_chan_en = mask;
     endtask
 
@@ -977,6 +993,7 @@ package dfe_bench_env_pkg;
       for (int ch = 0; ch < CHANNELS; ch++) begin
         sample_jobs[ch].delete();
         output_bursts[ch].delete();
+        unstarted_bursts[ch].delete();
         outstanding[ch] = 0;
         channel_hold[ch] = 1'b0;
         sample_cap[ch] = 150;
@@ -1242,7 +1259,7 @@ package dfe_bench_env_pkg;
     endfunction
 
     function void queue_burst(burst_record b);
-      if (b.length > 0) begin
+      if (b.length > 0 && b.sample_total > 0) begin
         b.start_order = start_order_count++;
         sample_jobs[b.channel].push_back(b);
       end
@@ -1254,6 +1271,7 @@ package dfe_bench_env_pkg;
         expected_invalid++;
         expected_discard += b.sample_total;
       end else if (b.kind == BURST_UNSTARTED) begin
+        unstarted_bursts[b.channel].push_back(b);
         expected_discard += b.sample_total;
       end
     endfunction
@@ -1316,16 +1334,44 @@ package dfe_bench_env_pkg;
       return b;
     endfunction
 
-    // A valid descriptor whose burst never finds its marked sample. The
-    // samples are discarded and the burst stays owed until the channel is cleared.
+    // A descriptor whose burst never finds its marked sample, valid or with
+    // modulation 3. Its samples are discarded, and it stays owed until the
+    // next burst's mark drops it or the channel is cleared. A sample count
+    // below the length sends only the first samples, none for 0.
     function burst_record plan_unstarted(int channel, int modem, int length, int mark_index,
-                                         int number_offset);
+                                         int number_offset, bit invalid = 1'b0,
+                                         int samples = -1);
       burst_record b;
-      b = new_burst(BURST_UNSTARTED, channel, modem, 1, length, 0, 1'b1);
+      b = new_burst(invalid ? BURST_INVALID : BURST_UNSTARTED, channel, modem, invalid ? 3 : 1,
+                    length, 0, 1'b1);
       b.mark_index = mark_index;
       b.mark_number = (b.number + number_offset) % 8;
+      if (samples >= 0)
+        b.sample_total = samples;
       random_samples(b);
       queue_burst(b);
+      return b;
+    endfunction
+
+    // Marked samples with a number of no queued burst, sent after the given
+    // burst's descriptor and ahead of its samples.
+    function burst_record queue_stray_mark(burst_record target, int number, int count);
+      burst_record b;
+      int          index;
+      b = new_burst(SAMPLES_ALONE, target.channel, 0, 0, count, 0, 1'b0);
+      random_samples(b);
+      b.mark_index = 0;
+      b.mark_number = number;
+      b.descriptor_passes = 1'b1;
+      b.hold_index = 0;
+      b.hold_until = target;
+      index = sample_jobs[target.channel].size();
+      for (int n = sample_jobs[target.channel].size() - 1; n >= 0; n--)
+        if (sample_jobs[target.channel][n] == target)
+          index = n;
+      sample_jobs[target.channel].insert(index, b);
+      if (cfg_chan_en[target.channel])
+        expected_discard += count;
       return b;
     endfunction
 

@@ -1175,6 +1175,76 @@ package dfe_bench_tests_pkg;
       write_chan_en(cfg_chan_en | (16'h1 << ch));
     endtask
 
+    // The burst behind sits in the pending slot when its mark drops the unmarked one.
+    task lost_mark_behind(int ch, bit valid, int modem);
+      burst_record waiting;
+      burst_record behind;
+      waiting = plan_unstarted(ch, modem, 50, -1, 0, !valid);
+      behind = plan_burst(ch, modem + 1, 1, 120, 12, 1'b1);
+      if (valid)
+        waiting.dropped_by = behind;
+      expected_framing++;
+      wait_idle(4000);
+      require(behind.finished, "the burst behind a lost mark");
+      check_counters($sformatf("after a lost mark of %0s burst", valid ? "a valid" : "an invalid"));
+    endtask
+
+    // A stalled output keeps a three-chunk burst in its slot, so the burst
+    // behind the unmarked one waits in the head register at its mark.
+    task lost_mark_at_head(int ch, bit valid, int modem);
+      burst_record ahead;
+      burst_record waiting;
+      burst_record behind;
+      sample_cap[ch] = 185;
+      dec_ready_mode = READY_HOLD;
+      ahead = plan_burst(ch, modem, 2, 150, 16, 1'b1);
+      waiting = plan_unstarted(ch, modem + 1, 40, -1, 0, !valid);
+      behind = plan_burst(ch, modem + 2, 0, 90, 8, 1'b1);
+      if (valid)
+        waiting.dropped_by = behind;
+      expected_framing++;
+      wait_transferred(behind, 1, 4000);
+      require(clk_view.dsc_ready === 1'b0 && ahead.received.size() == 0,
+              "the burst behind a lost mark in the head register at its mark");
+      wait_cycles(10);
+      dec_ready_mode = READY_ALWAYS;
+      wait_idle(4000);
+      sample_cap[ch] = 150;
+      require(ahead.finished && behind.finished, "the bursts around a lost mark with the head taken");
+      check_counters($sformatf("after a lost mark of %0s burst with the head taken",
+                               valid ? "a valid" : "an invalid"));
+    endtask
+
+    // The unmarked burst is valid and waits for its modem's burst on channel
+    // 5, which a stalled output holds, when the mark of the burst behind comes.
+    // That mark is discarded and counted, and the channel discards until it is cleared.
+    task held_lost_mark();
+      burst_record earlier;
+      burst_record waiting;
+      burst_record behind;
+      burst_record after;
+      dec_ready_mode = READY_HOLD;
+      earlier = plan_burst(5, 96, 1, 150, 16, 1'b1);
+      waiting = plan_unstarted(3, 96, 40, -1, 0);
+      waiting.descriptor_after = earlier;
+      waiting.descriptor_delay = 2;
+      behind = plan_unstarted(3, 97, 60, 0, 0);
+      wait_transferred(behind, behind.sample_total, 4000);
+      require(waiting.descriptor_cycle > earlier.sample_cycle[earlier.length - 1] &&
+              earlier.received.size() == 0,
+              "the modem's earlier burst with all samples in and no word out at the next mark");
+      wait_cycles(10);
+      dec_ready_mode = READY_ALWAYS;
+      wait_idle(4000);
+      wait_cycles(100);
+      check_counters("after a mark behind a burst held by its modem");
+      reenable_channel(3);
+      check_coef_word(96, "after a burst held by its modem");
+      after = plan_burst(3, 96, 2, 120, 16, 1'b0);
+      wait_idle(4000);
+      require(earlier.finished && after.finished, "the bursts around a burst held by its modem");
+    endtask
+
     task test_realign();
       burst_record first;
       burst_record second;
@@ -1183,6 +1253,9 @@ package dfe_bench_tests_pkg;
       burst_record lost;
       burst_record exact[$];
       burst_record stuck;
+      burst_record waiting;
+      burst_record behind;
+      burst_record later;
       burst_record cut_short;
       burst_record closing;
       logic [31:0] value;
@@ -1219,7 +1292,7 @@ package dfe_bench_tests_pkg;
       require(exact[0].descriptor_cycle < lost.sample_cycle[0], "the next descriptor before the lost burst's samples");
       check_counters("after a lost descriptor");
 
-      // no mark: the burst never starts and its samples are discarded
+      // no mark and no burst behind: the channel discards until it is cleared
       stuck = plan_unstarted(3, 74, 120, -1, 0);
       wait_idle(4000);
       wait_cycles(100);
@@ -1228,16 +1301,43 @@ package dfe_bench_tests_pkg;
       exact.push_back(plan_burst(3, 75, 1, 140, 0, 1'b1));
       wait_idle(4000);
 
-      // a wrong number holds the burst, and the next burst behind it is discarded too
-      stuck = plan_unstarted(3, 76, 90, 0, 3);
-      void'(plan_unstarted(3, 77, 80, 0, 0));
+      // a number of no queued burst is discarded, and both bursts start at their own marks
+      waiting = plan_burst(3, 76, 2, 90, 12, 1'b1);
+      exact.push_back(waiting);
+      exact.push_back(plan_burst(3, 77, 0, 80, 0, 1'b1));
+      void'(queue_stray_mark(waiting, (waiting.number + 4) % 8, 5));
       wait_idle(4000);
-      wait_cycles(100);
-      check_counters("after a mark with a wrong number");
-      reenable_channel(3);
-      exact.push_back(plan_burst(3, 78, 2, 170, 40, 1'b1));
+      check_counters("after a mark with the number of no queued burst");
+
+      // lost marks, found by the mark of the burst behind
+      lost_mark_behind(3, 1'b1, 82);
+      lost_mark_behind(3, 1'b0, 84);
+      lost_mark_at_head(3, 1'b1, 86);
+      lost_mark_at_head(3, 1'b0, 89);
+
+      // the first sample after a descriptor carries the next burst's number
+      void'(plan_unstarted(3, 92, 70, -1, 0, 1'b0, 0));
+      exact.push_back(plan_burst(3, 93, 2, 80, 10, 1'b1));
+      expected_framing++;
       wait_idle(4000);
-      check_counters("after re-enabling channel 3");
+      check_counters("after a mark with the next burst's number");
+
+      // the modem of a dropped burst moves to channel 6 right after the drop
+      write_chan_en(16'h0078);
+      waiting = plan_unstarted(3, 94, 45, -1, 0);
+      behind = plan_burst(3, 95, 1, 100, 10, 1'b1);
+      waiting.dropped_by = behind;
+      expected_framing++;
+      wait_transferred(behind, 1, 4000);
+      later = plan_burst(6, 94, 0, 110, 20, 1'b0);
+      exact.push_back(behind);
+      exact.push_back(later);
+      wait_idle(4000);
+      check_counters("after a move of a dropped burst's modem");
+      check_coef_word(94, "after a move of a dropped burst's modem");
+
+      held_lost_mark();
+      write_chan_en(16'h0018);
 
       // a marked sample inside a started burst closes the channel
       cut_short = plan_burst(3, 79, 2, 200, 16, 1'b1);

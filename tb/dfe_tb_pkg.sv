@@ -225,6 +225,8 @@ package dfe_tb_pkg;
     burst_record descriptor_after;  // descriptor waits for this burst's last sample
     int          descriptor_delay;
     bit          hold_second_beat;
+    burst_record dropped_by;        // burst whose marked sample drops this unstarted one
+    bit          cut;               // ended by a CHAN_EN clear before it started
     logic [31:0] beat_first;
     logic [31:0] beat_second;
     int          start_order;       // position in the order of burst starts, -1 if none
@@ -268,6 +270,8 @@ package dfe_tb_pkg;
       descriptor_after = null;
       descriptor_delay = 0;
       hold_second_beat = 1'b0;
+      dropped_by = null;
+      cut = 1'b0;
       beat_first = '0;
       beat_second = '0;
       start_order = -1;
