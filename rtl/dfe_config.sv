@@ -27,6 +27,7 @@ module dfe_config #(
   input  logic [15:0]  length_event,
   input  logic         invalid_event,
   input  logic         framing_event,
+  input  logic         drop_event,
   input  logic         discard_event,
 
   output logic         coef_request,
@@ -123,6 +124,7 @@ module dfe_config #(
   logic        any_close;
   logic        any_overflow;
   logic        length_error;
+  logic        mark_error;
 
   assign write_mask = {{8{axi_write_strobe[3]}}, {8{axi_write_strobe[2]}}, {8{axi_write_strobe[1]}}, {8{axi_write_strobe[0]}}};
   assign ctrl_write = register_write & (axi_address == INDEX_CTRL);
@@ -133,6 +135,7 @@ module dfe_config #(
   assign any_close = |close_event;
   assign any_overflow = |overflow_event;
   assign length_error = |length_event;
+  assign mark_error = length_error | drop_event;
 
   for (genvar r = 0; r < 8; r++) begin : g_preamble_write
     assign preamble_write[r] = register_write & (axi_address[11:5] == PREAMBLE_BLOCK) & (axi_address[4:2] == 3'(r));
@@ -221,16 +224,17 @@ module dfe_config #(
 
   // COUNTERS
   // A write clears a counter whatever its data, and an event in the same
-  // cycle is counted after the clear. A descriptor framing error and a
-  // length error can meet in one cycle, so CNT_FRAMING may step by two.
+  // cycle is counted after the clear. A length error and a dropped burst
+  // come from one marked sample and never meet, but either can meet a
+  // descriptor framing error, so CNT_FRAMING may step by two.
   logic [15:0]         count [COUNTERS];
   logic [COUNTERS-1:0] count_event;
   logic [COUNTERS-1:0] count_clear;
   logic [1:0]          count_step [COUNTERS];
 
-  assign count_event = {discard_event, framing_event | length_error, invalid_event};
+  assign count_event = {discard_event, framing_event | mark_error, invalid_event};
   assign count_step[0] = {1'b0, invalid_event};
-  assign count_step[1] = {1'b0, framing_event} + {1'b0, length_error};
+  assign count_step[1] = {1'b0, framing_event} + {1'b0, mark_error};
   assign count_step[2] = {1'b0, discard_event};
 
   for (genvar n = 0; n < COUNTERS; n++) begin : g_counter

@@ -46,6 +46,7 @@ module dfe_sequencer
   output logic [15:0]  length_event,
   output logic         invalid_event,
   output logic         framing_event,
+  output logic         drop_event,
   output logic         discard_event,
 
   input  logic         advance,
@@ -411,7 +412,13 @@ module dfe_sequencer
   // SAMPLE CLAIMS
   // A sample goes to the oldest burst of its channel that is still owed
   // samples. That burst takes it once started, or when the sample carries
-  // its mark; a mark inside a started burst is a length error.
+  // its mark; a mark inside a started burst is a length error. A mark with
+  // the number of the channel's next burst drops an unstarted target and
+  // starts that burst instead, unless the target is good and still waits for
+  // an earlier burst of its modem.
+  // A dropped good burst sends no end to the modem counts. Its own count is
+  // zero, and a later descriptor of its modem on another channel is invalid
+  // while the burst is owed samples, so no count can include it.
   logic        arrival_enabled;
   logic        target_current;
   logic        target_pending;
@@ -419,8 +426,20 @@ module dfe_sequencer
   logic        target_any;
   logic        target_good;
   logic        target_started;
+  logic        target_waiting;
   logic [2:0]  target_number;
+  logic        head_here;
+  logic        behind_pending;   // the next burst is in the pending slot, else in the head
+  logic        behind_any;
+  logic        behind_good;
+  logic        behind_started;
+  logic [2:0]  behind_number;
   logic        take;
+  logic        drop;
+  logic        drop_current;
+  logic        drop_pending;
+  logic        claim;
+  logic        claim_good;
   logic        length_error;
   logic        claim_current;
   logic        claim_pending;
@@ -439,36 +458,57 @@ module dfe_sequencer
   assign arrival_enabled = arrival_valid & enabled[arrival_channel];
   assign target_current = current_owed[arrival_channel];
   assign target_pending = ~current_owed[arrival_channel] & pending_owed[arrival_channel];
-  assign target_head = ~current_owed[arrival_channel] & ~pending_owed[arrival_channel]
-                     & head_owed & (head_channel == arrival_channel);
+  assign head_here = head_owed & (head_channel == arrival_channel);
+  assign target_head = ~current_owed[arrival_channel] & ~pending_owed[arrival_channel] & head_here;
   assign target_any = target_current | target_pending | target_head;
 
   always_comb begin
     if (target_current) begin
       target_good = current_good[arrival_channel];
       target_started = current_started[arrival_channel];
+      target_waiting = current_waiting[arrival_channel];
       target_number = current_number[arrival_channel];
     end else if (target_pending) begin
       target_good = pending_good[arrival_channel];
       target_started = pending_started[arrival_channel];
+      target_waiting = pending_waiting[arrival_channel];
       target_number = pending_number[arrival_channel];
     end else begin
       target_good = head_good;
       target_started = head_started;
+      target_waiting = (head_wait != 6'd0);
       target_number = head_number;
     end
   end
 
+  // Next burst
+  // While the pending slot is empty the head is the next burst of a current
+  // target. The head installs in that cycle and is taken as the next burst
+  // all the same, so that a drop does not depend on when the slot was freed.
+  assign behind_pending = target_current & pending_exists[arrival_channel];
+  assign behind_any = (target_current & (pending_owed[arrival_channel] | (~pending_exists[arrival_channel] & head_here)))
+                    | (target_pending & head_here);
+  assign behind_good = behind_pending ? pending_good[arrival_channel] : head_good;
+  assign behind_started = behind_pending ? pending_started[arrival_channel] : head_started;
+  assign behind_number = behind_pending ? pending_number[arrival_channel] : head_number;
+
   assign take = arrival_enabled & target_any
               & (target_started ? ~arrival_first : (arrival_first & (arrival_burst == target_number)));
+  assign drop = arrival_enabled & arrival_first & target_any & ~target_started & ~(target_good & target_waiting)
+              & (arrival_burst != target_number) & behind_any & (arrival_burst == behind_number);
   assign length_error = arrival_enabled & target_any & target_started & arrival_first;
+  assign drop_current = drop & target_current;
+  assign drop_pending = drop & target_pending;
+  assign claim = take | drop;
+  assign claim_good = drop ? behind_good : target_good;
   assign claim_current = take & target_current;
-  assign claim_pending = take & target_pending;
-  assign claim_head = take & target_head;
+  assign claim_pending = (take & target_pending) | (drop & behind_pending);
+  assign claim_head = (take & target_head) | (drop & ~behind_pending);
 
-  assign overflow = take & target_good & channel_full[arrival_channel];
-  assign arrival_store = take & target_good & ~channel_full[arrival_channel];
-  assign discard_event = arrival_enabled & ~(take & target_good) & ~length_error;
+  assign overflow = claim & claim_good & channel_full[arrival_channel];
+  assign arrival_store = claim & claim_good & ~channel_full[arrival_channel];
+  assign discard_event = arrival_enabled & ~(claim & claim_good) & ~length_error;
+  assign drop_event = drop;
 
   always_comb begin
     overflow_event = 16'd0;
@@ -1110,10 +1150,13 @@ module dfe_sequencer
   // CONTEXT UPDATE
   // A burst is written into a slot once and its counts move in place. When the
   // current burst ends, the pointer moves to the pending slot, and the freed
-  // slot takes a descriptor installed in the same cycle.
+  // slot takes a descriptor installed in the same cycle. A dropped pending
+  // burst only frees its slot.
   for (genvar ch = 0; ch < 16; ch++) begin : g_context
+    logic arrival_here;
     logic hit_current;
     logic hit_pending;
+    logic pending_drops;
     logic picked;
     logic install;
     logic clear;
@@ -1121,8 +1164,10 @@ module dfe_sequencer
     logic current_ends;
     logic context_clk;
 
-    assign hit_current = claim_current & (arrival_channel == 4'(ch)) & ~overflow;
-    assign hit_pending = claim_pending & (arrival_channel == 4'(ch)) & ~overflow;
+    assign arrival_here = (arrival_channel == 4'(ch));
+    assign hit_current = claim_current & arrival_here & ~overflow;
+    assign hit_pending = claim_pending & arrival_here & ~overflow;
+    assign pending_drops = drop_pending & arrival_here;
     assign picked = select & (select_channel == 4'(ch));
     assign install = install_valid & (install_channel == 4'(ch));
     assign clear = cleanup_clear & (cleanup_channel == 4'(ch));
@@ -1132,6 +1177,7 @@ module dfe_sequencer
     // when it has claimed all of its samples.
     assign current_ends = current_exists[ch]
                         & ((picked & chunk_last)
+                           | (drop_current & arrival_here)
                            | (~current_good[ch] & (~current_owed[ch] | (hit_current & owed_one))));
 
     logic       slot_q;
@@ -1139,7 +1185,7 @@ module dfe_sequencer
 
     dfe_clock_gate u_context_gate (
       .clk         (clk),
-      .enable      (install | current_ends | picked | clear | core_reset),
+      .enable      (install | current_ends | pending_drops | picked | clear | core_reset),
       .test_enable (scan_en),
       .gated_clk   (context_clk)
     );
@@ -1197,6 +1243,8 @@ module dfe_sequencer
           exists_q <= 1'b0;
         end else if (is_current & current_ends) begin
           exists_q <= install;
+        end else if (~is_current & pending_drops) begin
+          exists_q <= 1'b0;
         end else if (load) begin
           exists_q <= 1'b1;
         end
@@ -1244,6 +1292,7 @@ module dfe_sequencer
       always_ff @(posedge clk) begin
         if (!core_reset) begin
           assert (!(ended && !load && wait_q == 6'd0));
+          assert (!(load && !is_current && pending_drops));
         end
       end
 
@@ -1264,12 +1313,35 @@ module dfe_sequencer
   // CHECKS
   // Chunks of one modem on two channels are never in flight together.
   logic shared_modem;
+  logic [8:0] target_modem;
+  logic drop_shared;
 
   assign shared_modem = (next_valid & live_valid & (next_channel != live_channel) & (next_modem == live_modem))
                       | (next_valid & write_back_pending & (next_channel != write_back_channel)
                          & (next_modem == write_back_modem))
                       | (live_valid & write_back_pending & (live_channel != write_back_channel)
                          & (live_modem == write_back_modem));
+
+  // A dropped good burst shares its modem with no good burst of another
+  // channel that has not ended.
+  always_comb begin
+    if (target_current) begin
+      target_modem = slot_modem[arrival_channel][current_slot[arrival_channel]];
+    end else if (target_pending) begin
+      target_modem = slot_modem[arrival_channel][~current_slot[arrival_channel]];
+    end else begin
+      target_modem = head_modem;
+    end
+    drop_shared = head_valid & head_good & ~head_gone & (head_channel != arrival_channel) & (head_modem == target_modem);
+    for (int ch = 0; ch < 16; ch++) begin
+      for (int s = 0; s < 2; s++) begin
+        if ((4'(ch) != arrival_channel) & slot_exists[ch][s] & slot_good[ch][s] & ~slot_gone[ch][s]
+            & (slot_modem[ch][s] == target_modem)) begin
+          drop_shared = 1'b1;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!core_reset) begin
@@ -1280,6 +1352,10 @@ module dfe_sequencer
       assert (!(head_ended && !head_load && head_wait == 6'd0));
       assert (!(cleanup_end_held && abort_done));
       assert (!shared_modem);
+      assert (!(drop && (target_started || (target_good && target_waiting))));
+      assert (!(drop && behind_started));
+      assert (!(drop && length_error));
+      assert (!(drop && target_good && drop_shared));
     end
   end
 

@@ -123,6 +123,7 @@ module fermont_dfe #(
   logic [15:0]  length_event;
   logic         invalid_event;
   logic         framing_event;
+  logic         drop_event;
   logic         discard_event;
 
   logic         coef_request;
@@ -222,6 +223,7 @@ module fermont_dfe #(
     .length_event     (length_event),
     .invalid_event    (invalid_event),
     .framing_event    (framing_event),
+    .drop_event       (drop_event),
     .discard_event    (discard_event),
     .advance          (advance),
     .f1_shift         (f1_shift),
@@ -323,6 +325,7 @@ module fermont_dfe #(
     .length_event      (length_event),
     .invalid_event     (invalid_event),
     .framing_event     (framing_event),
+    .drop_event        (drop_event),
     .discard_event     (discard_event),
     .coef_request      (coef_request),
     .coef_write        (coef_write),
