@@ -225,6 +225,8 @@ package dfe_tb_pkg;
     burst_record descriptor_after;  // descriptor waits for this burst's last sample
     int          descriptor_delay;
     bit          hold_second_beat;
+    burst_record dropped_by;        // burst whose marked sample drops this unstarted one
+    bit          cut;               // ended by a CHAN_EN clear before it started
     logic [31:0] beat_first;
     logic [31:0] beat_second;
     int          start_order;       // position in the order of burst starts, -1 if none
@@ -237,6 +239,8 @@ package dfe_tb_pkg;
     bit [31:0]   words[$];          // expected output words
     bit [31:0]   received[$];
     longint      sample_cycle[$];
+    longint      first_decision_cycle;
+    longint      last_decision_cycle;
     int          samples_sent;
     int          decisions;
     bit          descriptor_sent;
@@ -266,11 +270,15 @@ package dfe_tb_pkg;
       descriptor_after = null;
       descriptor_delay = 0;
       hold_second_beat = 1'b0;
+      dropped_by = null;
+      cut = 1'b0;
       beat_first = '0;
       beat_second = '0;
       start_order = -1;
       start_word = '0;
       end_word = '0;
+      first_decision_cycle = -1;
+      last_decision_cycle = -1;
       samples_sent = 0;
       decisions = 0;
       descriptor_sent = 1'b0;
