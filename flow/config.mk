@@ -74,6 +74,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export BUDGET_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
+# The repairs estimate wires with the platform's nominal capacitance, and
+# sign-off extracts the slow corner with 1.12 times as much. The long SRAM
+# write-data nets then lost up to 0.23 ns between the two, so setup repair
+# aims 0.15 ns above zero. At 0.3 ns it rebuilt the SRAM read outputs' first
+# gates far from their pins, and A_DOUT broke its 64 fF limit.
+export SETUP_SLACK_MARGIN = 0.15
 
 # GLOBAL ROUTE
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
