@@ -217,10 +217,12 @@ reading of the plan and the statement of work, after the first sign-off.
      - high
      - The first sample of each burst is marked, with a burst number that
        the descriptor repeats. A burst starts only at its own mark, earlier
-       samples are discarded and counted, and a mark inside a burst closes
-       the channel.
+       samples are discarded and counted, a mark inside a burst closes
+       the channel, and the next burst's mark drops a burst whose own mark
+       was lost.
      - ``realign``
-     - STATUS_DR24
+     - fails on the RTL of 03940bb (the next burst takes the
+       last 400 samples); passes at 6c51d4b
    * - DR-25
      - A modem's burst on a second channel, starting after its burst on the
        first ended, was invalid while the first burst's last chunk still
@@ -231,7 +233,8 @@ reading of the plan and the statement of work, after the first sign-off.
        is still owed samples. Otherwise the burst waits for that burst's
        last write-back and starts from its taps.
      - ``modem_move``
-     - STATUS_DR25
+     - fails on the RTL of 03940bb (the move is invalid);
+       passes at 6c51d4b
    * - DR-26
      - The sweep after ``rst_n`` runs before software can set the cursor, so
        with any cursor but the reset one a modem's first burst without
@@ -240,7 +243,8 @@ reading of the plan and the statement of work, after the first sign-off.
      - The sweep puts the main tap at the cursor; the cursor is written only
        while every channel is disabled, and a change reruns the sweep.
      - ``cursor_init``
-     - STATUS_DR26
+     - fails on the RTL of 03940bb (no second sweep, main tap
+       at 2); passes at 6c51d4b
    * - DR-27
      - With toggles between the domains, resetting one side alone after an
        odd number of accesses replays the last write or starts an access
@@ -249,7 +253,8 @@ reading of the plan and the statement of work, after the first sign-off.
      - The handshake is four-phase on levels, both 0 between accesses, so
        no parity is left for a reset to break.
      - ``reset_parity``
-     - STATUS_DR27
+     - passes on the RTL of 03940bb and at 6c51d4b, so the
+       design was left alone
    * - DR-28
      - ``clk`` and ``aclk`` enter on separate ports, and block timing gave no
        allowance for skew between them; 150 ps of it breaks hold on a

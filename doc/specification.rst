@@ -252,7 +252,10 @@ in mid-burst, a descriptor lost to a framing error and a reset therefore cost
 the samples of the bursts concerned, and the next burst with a descriptor
 starts at its own first sample (DR-24). A marked sample inside a started burst
 means a wrong length, and closes the channel as an overflow does, counted as a
-framing error, so a channel never loses its sample alignment silently.
+framing error, so a channel never loses its sample alignment silently. A burst
+whose own mark is lost is dropped, also as a framing error, when the mark of
+the burst behind it arrives, so that one lost mark does not hold the channel
+and, through the head descriptor, the descriptor stream of every channel.
 
 Coefficient store
 -----------------
