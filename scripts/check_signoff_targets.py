@@ -29,6 +29,8 @@ ALLOWED_UNGATED = {
     "u_sample_fifo.arrival_valid_q": "smp_ input register",
     "u_sample_fifo.arrival_channel_q[]": "smp_ input register",
     "u_sample_fifo.arrival_sample_q[]": "smp_ input register",
+    "u_sample_fifo.arrival_first_q": "smp_ input register",
+    "u_sample_fifo.arrival_burst_q[]": "smp_ input register",
     "u_sample_fifo.smp_ready_q": "smp_ready output register",
     "u_sequencer.beat_valid": "dsc_ input register",
     "u_sequencer.beat_data[]": "dsc_ input register",
