@@ -264,4 +264,6 @@ reading of the plan and the statement of work, after the first sign-off.
        uncertainty of every path between the clocks; chip integration checks
        it.
      - sign-off timing at the fast corner
-     - STATUS_DR28
+     - the layout of 29b0964 misses fast-corner hold on 17
+       crossing paths with the skew added (worst -0.04 ns); 56220da meets
+       it, +0.061 ns

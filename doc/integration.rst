@@ -50,7 +50,9 @@ together as synchronous clocks, with no asynchronous crossing. The chip must:
   exactly that allowance added to their uncertainty (0.46 ns setup,
   0.25 ns hold);
 - balance its own tree to the block's clock insertion delay, which the
-  timing views carry and the run records give for the signed-off layout;
+  timing views carry: in the signed-off layout of 56220da the mean arrival at
+  the registers is 1.87 ns for both clocks at the slow corner, and 0.81 ns
+  (``clk``) and 0.78 ns (``aclk``) at the fast corner;
 - drive both clocks at 25 MHz, in phase and within the same skew, in scan
   shift.
 

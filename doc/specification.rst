@@ -385,7 +385,9 @@ clock tree and repair. The overrun is in the control units, whose per-channel
 state the plan underestimated, and in the decision loop's parallel update of
 the b1 multiples. The burst-start marks and the modem order by port order
 (DR-24, DR-25) later added about 3,400 cells to the sequencer, so synthesis now
-gives 48,679 cells; the table gives that synthesis, of commit f3ff2a6.
+gives 48,679 cells; the table gives that synthesis, of commit f3ff2a6. The
+lost-mark drop brought it to 48,681, and the signed-off layout of 56220da has
+56,179 placed cells (run record "Sign-off after the second review").
 
 .. list-table::
    :header-rows: 1
@@ -463,7 +465,7 @@ from north to south.
 
 The four coefficient SRAMs form a west column that hangs from the top edge: C0
 over C1 and C2 over C3, the backs of the two pairs 10 um apart. Their channels
-open to the east and share the rest of the column's height equally (328.86 um
+open to the east and share the rest of the column's height equally (343.98 um
 each with the present outline), so that the taps, their updates and the FFE
 multipliers that use them sit in or just east of the channel. A channel of
 height h carries about 2.4 h Metal3 tracks and 1.2 h Metal5 tracks before the

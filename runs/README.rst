@@ -100,3 +100,33 @@ something.
      - 0 (KLayout, main and extra rules)
      - 51,989, 1895.52 x 1459.08
      - Sign-off pass
+   * - review RTL, no setup margin
+     - 06e74ed
+     - sign-off timing checks
+     - +0.003
+     - 0
+     - +0.056, worst corner
+     - not read
+     - not run
+     - not read
+     - Second review cases
+   * - lost-mark RTL, margins 0 to 0.3 ns
+     - 19eea9b on 506adb5's flow
+     - sign-off timing checks
+     - -0.226 to +0.388
+     - not read
+     - +0.046 to +0.106, worst corner
+     - not read
+     - not run
+     - not read
+     - Second review cases
+   * - sign-off after the second review
+     - 56220da
+     - sign-off, PASS; own clock-gating target failed
+     - +0.331
+     - 0
+     - +0.061 fast, +0.184 slow
+     - 1,022
+     - 0 (KLayout, main and extra rules)
+     - 56,179, 1936.32 x 1489.32
+     - Sign-off after the second review
