@@ -562,7 +562,12 @@ with their outcome.
    * - AXI write to ``CHAN_EN`` clearing a channel with a burst in progress
      - The chunk in progress completes. The channel's bursts then end with
        no further words, its FIFO is emptied, and later samples and
-       descriptors for it are dropped.
+       descriptors for it are dropped. If one of its valid bursts still
+       waits for an earlier burst of its modem on another channel, its
+       bursts end only once that earlier burst has ended, and until then the
+       channel drops its samples and descriptors without counting them, even
+       if its ``CHAN_EN`` bit is set again. The same holds after an overflow
+       or a marked sample inside a burst.
    * - AXI write to ``CTRL`` or ``PREAMBLE`` during traffic
      - Chunks that start after the write use the new value; chunks already
        started use the old one. The ``cursor`` field keeps its value while
