@@ -32,7 +32,13 @@ The four flops are the new sample port registers of ``smp_first`` and
 ``smp_burst``, which load on the port's valid and ready like the other sample
 registers and so have no clock gate. The script's list of port registers
 lacked them. With the list corrected (commit 1315bca), ``make
-signoff-targets`` on the same build passed 6 of 6.
+signoff-targets`` on the same build passed 6 of 6. ``make signoff
+SIGNOFF_ARGS=--record`` then ran again from a clean clone of 1315bca, which
+differs from 56220da only in that list and in documents. It gave SIGNOFF PASS
+with the same 29 checks, a byte-identical routed DEF and the same figure file,
+and every own script passed: scan shift, the four-state reset check, 89 of 89
+layout targets and 6 of 6 specification targets. The figures below hold for
+both runs.
 
 .. list-table:: Slack by mode and corner (ns)
    :header-rows: 1

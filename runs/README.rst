@@ -130,3 +130,13 @@ something.
      - 0 (KLayout, main and extra rules)
      - 56,179, 1936.32 x 1489.32
      - Sign-off after the second review
+   * - sign-off, target list corrected
+     - 1315bca
+     - sign-off, PASS; every own script passed
+     - +0.331
+     - 0
+     - +0.061 fast, +0.184 slow
+     - 1,022
+     - 0 (KLayout, main and extra rules)
+     - 56,179, 1936.32 x 1489.32
+     - Sign-off after the second review
