@@ -89,3 +89,7 @@ min = 82.0
 [[goal]]
 figure = "bench_switch_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 2890000
