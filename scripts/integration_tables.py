@@ -1,0 +1,297 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import statistics
+import sys
+
+CORNERS = ("slow", "typ", "fast")
+CLOCK_PORTS = ("clk", "aclk")
+
+
+# READERS
+def read_def(path):
+    layout = {"pins": {}}
+    statement = []
+    inside = False
+    with open(path) as def_file:
+        for line in def_file:
+            stripped = line.strip()
+            if not inside:
+                if stripped.startswith("UNITS DISTANCE MICRONS"):
+                    layout["dbu"] = int(stripped.split()[3])
+                elif stripped.startswith("DIEAREA"):
+                    layout["die"] = tuple(int(n) for n in re.findall(r"-?\d+", stripped))
+                elif re.match(r"PINS\s+\d+\s*;", stripped):
+                    inside = True
+                continue
+            if stripped.startswith("END PINS"):
+                break
+            statement.append(stripped)
+            if stripped.endswith(";"):
+                read_pin(layout, " ".join(statement))
+                statement = []
+    if not layout["pins"] or "dbu" not in layout or len(layout.get("die", ())) != 4:
+        raise ValueError(f"{path}: no die, units or pins read")
+    return layout
+
+
+def read_pin(layout, statement):
+    name = re.match(r"- (\S+) \+ NET", statement).group(1)
+    shapes = []
+    for port in statement.split("+ PORT"):
+        placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", port)
+        for layer, *corners in re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
+            dx, dy = int(placed.group(1)), int(placed.group(2))
+            x0, y0, x1, y1 = (int(value) for value in corners)
+            shapes.append((layer, (x0 + dx, y0 + dy, x1 + dx, y1 + dy)))
+    if not shapes:
+        raise ValueError(f"pin {name} has no placed shape")
+    use = re.search(r"\+ USE (\S+)", statement)
+    layout["pins"][name] = {
+        "direction": re.search(r"\+ DIRECTION (\S+)", statement).group(1),
+        "use": use.group(1) if use else "SIGNAL",
+        "shapes": shapes,
+    }
+
+
+def read_budgets(path):
+    """{port: {(kind, bound): (value, clock)}} from a written SDC."""
+    budgets = {}
+    pattern = re.compile(r"set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] .*-(min|max) .*"
+                         r"\[get_ports \{(\S+)\}\]\s*$")
+    with open(path) as sdc:
+        for line in sdc:
+            if not line.startswith(("set_input_delay", "set_output_delay")):
+                continue
+            match = pattern.match(line)
+            if not match:
+                raise ValueError(f"{path}: cannot read '{line.strip()}'")
+            kind, value, clock, bound, port = match.groups()
+            budgets.setdefault(port, {})[(kind, bound)] = (float(value), clock)
+    if not budgets:
+        raise ValueError(f"{path}: no port budget")
+    return budgets
+
+
+def read_latency(paths):
+    latency = {}
+    pattern = re.compile(r"clock (\S+) corner (\S+) registers (\d+) mean (\S+) earliest (\S+) latest (\S+)$")
+    for path in paths:
+        with open(path) as report:
+            for line in report:
+                match = pattern.match(line.strip())
+                if not match:
+                    raise ValueError(f"{path}: cannot read '{line.strip()}'")
+                clock, corner, count, mean, earliest, latest = match.groups()
+                latency[(clock, corner)] = (int(count), float(mean), float(earliest), float(latest))
+    return latency
+
+
+def read_manifest(path):
+    with open(path) as manifest:
+        header = dict(line.split(None, 1) for line in manifest.read().split("\n\n")[0].splitlines()
+                      if line.startswith(("commit", "dirty")))
+    return header["commit"].strip()[:12], header["dirty"].strip()
+
+
+# TABLES
+def edge(layout, box):
+    x0, y0, x1, y1 = layout["die"]
+    cx, cy = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+    distances = {"west": cx - x0, "east": x1 - cx, "south": cy - y0, "north": y1 - cy}
+    return min(distances, key=distances.get)
+
+
+def base_name(port):
+    return re.sub(r"\[\d+\]$", "", port)
+
+
+def list_table(widths, header, rows):
+    lines = [".. list-table::", "   :header-rows: 1", f"   :widths: {' '.join(str(w) for w in widths)}", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {cell}" for cell in row[1:])
+    return lines
+
+
+def budget_text(budget):
+    parts = []
+    for kind in ("input", "output"):
+        if (kind, "max") in budget:
+            maximum = budget[(kind, "max")][0]
+            minimum = budget.get((kind, "min"), (None,))[0]
+            text = f"{kind} {maximum:.2f}"
+            if minimum is not None:
+                text += f" (min {minimum:.2f})"
+            parts.append(text)
+    return ", ".join(parts)
+
+
+def bit_list(ports):
+    indices = sorted(int(re.search(r"\[(\d+)\]$", port).group(1)) for port in ports)
+    if len(indices) == 1:
+        return f"bit {indices[0]}"
+    if indices == list(range(indices[0], indices[-1] + 1)):
+        return f"bits {indices[-1]}:{indices[0]}"
+    return "bits " + ", ".join(str(i) for i in indices)
+
+
+def pin_rows(layout, func):
+    dbu = layout["dbu"]
+    groups = {}
+    order = []
+    for port, pin in layout["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        name = base_name(port)
+        if name not in groups:
+            order.append(name)
+        groups.setdefault(name, []).append(port)
+
+    rows = []
+    for name in sorted(order, key=lambda n: (edge(layout, layout["pins"][groups[n][0]]["shapes"][0][1]), n)):
+        ports = groups[name]
+        pins = [layout["pins"][port] for port in ports]
+        directions = {pin["direction"].lower() for pin in pins}
+        boxes = [box for pin in pins for _, box in pin["shapes"]]
+        edges = sorted({edge(layout, box) for box in boxes})
+        layers = sorted({layer for pin in pins for layer, _ in pin["shapes"]})
+        horizontal = edges[0] in ("south", "north")
+        along = [((box[0] + box[2]) / 2 if horizontal else (box[1] + box[3]) / 2) / dbu for box in boxes]
+        axis = "x" if horizontal else "y"
+        position = f"{axis} {min(along):.2f}" if len(set(along)) == 1 else \
+            f"{axis} {min(along):.2f} to {max(along):.2f}"
+        indices = [int(re.search(r"\[(\d+)\]$", port).group(1)) for port in ports if port.endswith("]")]
+        label = f"``{name}[{max(indices)}:{min(indices)}]``" if indices else f"``{name}``"
+        if name in CLOCK_PORTS:
+            clock, budget = "(clock)", "none"
+        else:
+            found = [func.get(port) for port in ports]
+            if any(entry is None for entry in found):
+                raise ValueError(f"{name}: a bit has no budget in the functional constraints")
+            bits = {}
+            for port, entry in zip(ports, found):
+                for clock_name in {clock_name for _, clock_name in entry.values()}:
+                    bits.setdefault(clock_name, []).append(port)
+            texts = sorted({budget_text(entry) for entry in found})
+            if len(bits) == 1:
+                clock = f"``{next(iter(bits))}``"
+            else:
+                clock = ", ".join(f"``{c}`` ({bit_list(bits[c])})" for c in sorted(bits))
+            budget = "; ".join(texts)
+        rows.append([label, "/".join(sorted(directions)), str(len(ports)), "/".join(edges), ", ".join(layers),
+                     position, clock, budget])
+    return rows
+
+
+def supply_rows(layout):
+    dbu = layout["dbu"]
+    rows = []
+    for name, pin in sorted(layout["pins"].items()):
+        if pin["use"] not in ("POWER", "GROUND"):
+            continue
+        straps = sorted({box for _, box in pin["shapes"] if box[2] - box[0] > 10 * (box[3] - box[1])},
+                        key=lambda box: box[1])
+        centres = sorted({(box[1] + box[3]) / 2 for box in straps})
+        pitch = statistics.median(b - a for a, b in zip(centres, centres[1:])) / dbu if len(centres) > 1 else 0
+        widths = sorted({(box[3] - box[1]) / dbu for box in straps})
+        layers = sorted({layer for layer, _ in pin["shapes"]})
+        rows.append([f"``{name}``", pin["use"].lower(), ", ".join(layers), str(len(centres)),
+                     f"{pitch:.2f}", ", ".join(f"{w:.2f}" for w in widths),
+                     f"y {centres[0] / dbu:.2f} to {centres[-1] / dbu:.2f}"])
+    if not rows:
+        raise ValueError("no supply pin read")
+    return rows
+
+
+def shift_sentence(shift):
+    values = sorted({f"{value:.1f}" for entry in shift.values() for (kind, bound), (value, _) in entry.items()
+                     if bound == "max"})
+    return (f"In shift mode every port but the clocks has a budget of {' or '.join(values)} ns, "
+            f"and the minimum is 0 ns.")
+
+
+def write_pins(path, source, layout, func, shift):
+    dbu = layout["dbu"]
+    x0, y0, x1, y1 = layout["die"]
+    lines = [
+        ".. Generated by scripts/integration_tables.py (make integration-doc). Do not edit.",
+        "",
+        f"The table is generated from the routed layout of {source}. The die is "
+        f"{(x1 - x0) / dbu:.2f} x {(y1 - y0) / dbu:.2f} um with its origin at the south-west corner, and a "
+        f"position is the centre of the pin along its edge, in um. Budgets are the functional "
+        f"mode's input and output delays in ns, counted from the clock as the hand-off constraints give it.",
+        "",
+    ]
+    lines += list_table([16, 8, 6, 8, 14, 18, 8, 22],
+                        ["Port", "Direction", "Width", "Edge", "Layer", "Position", "Clock", "Budget (ns)"],
+                        pin_rows(layout, func))
+    lines += ["", shift_sentence(shift), "", "The supply pins are straps that run east and west:", ""]
+    lines += list_table([10, 10, 12, 8, 10, 10, 20],
+                        ["Net", "Use", "Layer", "Straps", "Pitch (um)", "Width (um)", "Position"],
+                        supply_rows(layout))
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+
+def write_clocks(path, source, latency):
+    rows = []
+    counts = {}
+    for corner in CORNERS:
+        row = [corner]
+        means = {}
+        for clock in CLOCK_PORTS:
+            if (clock, corner) not in latency:
+                raise ValueError(f"no insertion delay of {clock} at the {corner} corner")
+            count, mean, earliest, latest = latency[(clock, corner)]
+            counts.setdefault(clock, set()).add(count)
+            means[clock] = mean
+            row.append(f"{mean:.3f} ({earliest:.3f} to {latest:.3f})")
+        row.append(f"{means['clk'] - means['aclk']:+.3f}")
+        rows.append(row)
+    registers = " and ".join(f"{'/'.join(str(c) for c in sorted(counts[clock]))} registers of ``{clock}``"
+                             for clock in CLOCK_PORTS)
+    lines = [
+        ".. Generated by scripts/integration_tables.py (make integration-doc). Do not edit.",
+        "",
+        f"The insertion delay of each clock's own tree runs from its port to the clock pins of its "
+        f"registers ({registers}) in the functional mode of the routed layout of {source}. Each register "
+        f"is taken midway between its early and late arrival, and the SRAMs and clock gates are left out.",
+        "",
+    ]
+    lines += list_table([10, 26, 26, 16],
+                        ["Corner", "clk mean (earliest to latest), ns", "aclk mean (earliest to latest), ns",
+                         "clk less aclk, ns"], rows)
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the pin and clock tables of the integration notes.")
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--func-sdc", required=True)
+    parser.add_argument("--shift-sdc", required=True)
+    parser.add_argument("--latency", nargs="+", required=True)
+    parser.add_argument("--manifest", required=True)
+    parser.add_argument("--pins", required=True)
+    parser.add_argument("--clocks", required=True)
+    args = parser.parse_args()
+
+    try:
+        commit, dirty = read_manifest(args.manifest)
+        source = f"commit {commit}" + (" with uncommitted changes" if dirty == "yes" else "")
+        layout = read_def(args.def_path)
+        func = read_budgets(args.func_sdc)
+        shift = read_budgets(args.shift_sdc)
+        latency = read_latency(args.latency)
+        write_pins(args.pins, source, layout, func, shift)
+        write_clocks(args.clocks, source, latency)
+    except (OSError, ValueError, KeyError, AttributeError) as error:
+        print(f"integration tables: {type(error).__name__}: {error}", file=sys.stderr)
+        return 1
+    print(f"wrote {args.pins} and {args.clocks} from {source}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
