@@ -28,7 +28,7 @@ include tools/sim.mk
 include tools/handoff.mk
 
 .PHONY: all synth equiv test early signoff floorplan place equiv-placed place-timing layout-targets picture clean \
-	scan-shift xcheck xcheck-rtl xcheck-netlist signoff-targets
+	scan-shift xcheck xcheck-rtl xcheck-netlist signoff-targets abstract-cases integration-doc
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -68,6 +68,58 @@ picture: doc/layout_placed.png
 doc/layout_placed.png: build/flow/placed.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=build/flow/placed.def PNG=$@ openroad -gui -exit scripts/layout_picture.tcl
 	convert $@ -colors 32 -strip $@
+
+# HAND-OFF CHECKS
+# The abstract is compared with the routed database before the manifest is
+# written, so a manifest stands only for views that passed.
+ABSTRACT_REPORT := $(HANDOFF_WORK)/abstract_check.txt
+HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.txt
+
+handoff: $(ABSTRACT_REPORT) $(HANDOFF_MANIFEST)
+
+$(ABSTRACT_REPORT): $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DEF) flow/config.mk scripts/check_abstract.py
+	python3 scripts/check_abstract.py --lef $< --def $(HANDOFF_DEF) > $@ || { cat $@; exit 1; }
+	tail -n 1 $@
+
+$(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) $(ABSTRACT_REPORT) scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py --out $@ $(HANDOFF_VIEWS)
+
+# Each case edits a copy of the abstract and names on its first line the
+# item that must fail.
+ABSTRACT_CASES := $(wildcard tests/cases/abstract_*.sed)
+
+abstract-cases: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DEF)
+	mkdir -p $(HANDOFF_WORK)/cases
+	test -n "$(ABSTRACT_CASES)" || { echo "abstract-cases: no case found" >&2; exit 1; }
+	for case in $(ABSTRACT_CASES); do \
+		name=$$(basename $$case .sed); \
+		expected=$$(sed -n '1s/^# fails: //p' $$case); \
+		test -n "$$expected" || { echo "$$case: the first line names no item" >&2; exit 1; }; \
+		sed -f $$case $(HANDOFF_DIR)/$(DESIGN).lef > $(HANDOFF_WORK)/cases/$$name.lef; \
+		if cmp -s $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_WORK)/cases/$$name.lef; then \
+			echo "$$name: the edit changed nothing" >&2; exit 1; fi; \
+		if python3 scripts/check_abstract.py --lef $(HANDOFF_WORK)/cases/$$name.lef --def $(HANDOFF_DEF) \
+			> $(HANDOFF_WORK)/cases/$$name.txt; then echo "$$name: the check passed" >&2; exit 1; fi; \
+		grep "^FAIL $$expected:" $(HANDOFF_WORK)/cases/$$name.txt \
+			|| { echo "$$name: no failure of '$$expected'" >&2; cat $(HANDOFF_WORK)/cases/$$name.txt; exit 1; }; \
+		if grep -q '^FAIL check ran to the end' $(HANDOFF_WORK)/cases/$$name.txt; then \
+			echo "$$name: the check stopped early" >&2; exit 1; fi; \
+	done
+	@echo "abstract-cases: $(words $(ABSTRACT_CASES)) cases failed as expected"
+
+# INTEGRATION TABLES
+# The pin and clock tables of the integration notes are written from the
+# routed database and the hand-off sessions, and committed.
+INTEGRATION_TABLES := doc/integration_pins.rst doc/integration_clocks.rst
+
+integration-doc: $(INTEGRATION_TABLES)
+
+$(INTEGRATION_TABLES) &: $(HANDOFF_DEF) $(HANDOFF_SDCS) $(HANDOFF_LATENCY) $(HANDOFF_MANIFEST) \
+		scripts/integration_tables.py
+	python3 scripts/integration_tables.py --def $(HANDOFF_DEF) \
+		--func-sdc $(HANDOFF_DIR)/$(DESIGN)_func.sdc --shift-sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc \
+		--latency $(filter %/latency_func_slow.txt %/latency_func_typ.txt %/latency_func_fast.txt,$(HANDOFF_LATENCY)) \
+		--manifest $(HANDOFF_MANIFEST) --pins doc/integration_pins.rst --clocks doc/integration_clocks.rst
 
 # SPECIFICATION TARGETS
 # Clock gating, scan and the decision loop, which sign-off does not measure,
