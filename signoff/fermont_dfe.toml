@@ -39,3 +39,44 @@ reason = "every AXI4-Lite access gets the response OKAY, as the interface docume
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 32-bit words, so the byte offset within a word is ignored, as the interface document's register section states"
+
+# FAULTS OF THE PROJECT'S OWN CHECKS
+# Each command reads the built files directly or keeps make from remaking
+# them, so that the copy of the build is never laid out again.
+[[fault]]
+name = "scan_enable_cut"
+build = "python3 tests/faults/scan_enable_cut.py"
+command = "make scan-shift SCAN_NETLIST=build/flow/final.v SCAN_CHAINS=build/flow/scan_chains.txt"
+says = "bits wrong"
+needs = ["build/flow/final.v", "build/flow/scan_chains.txt"]
+
+[[fault]]
+patch = "tests/faults/xcheck_bvalid_no_reset.patch"
+command = "make xcheck-rtl"
+says = "s_axi_bvalid is x"
+
+[[fault]]
+patch = "tests/faults/layout_targets_settings.patch"
+command = "python3 scripts/check_layout_targets.py"
+says = "FAIL setting FLOORPLAN_KEEPOUT"
+needs = ["build/flow/placed.def", "build/flow/scan_chains.txt"]
+
+[[fault]]
+name = "ungated_register"
+build = "python3 tests/faults/ungated_register.py"
+command = "make -o build/handoff/fermont_dfe.v -o build/handoff/fermont_dfe_slow.spef signoff-targets"
+says = "ungated in u_equalizer.u_lms.g_feedback_tap["
+needs = ["build/handoff/fermont_dfe.v", "build/handoff/fermont_dfe_slow.spef"]
+
+[[fault]]
+patch = "tests/faults/targets_port_register_missing.patch"
+command = "make -o build/handoff/fermont_dfe.v -o build/handoff/fermont_dfe_slow.spef signoff-targets"
+says = "ungated in u_sample_fifo: 1"
+needs = ["build/handoff/fermont_dfe.v", "build/handoff/fermont_dfe_slow.spef"]
+
+[[fault]]
+name = "abstract_moved_pin"
+build = "sed -i -f tests/cases/abstract_moved_pin.sed build/handoff/fermont_dfe.lef"
+command = "python3 scripts/check_abstract.py --lef build/handoff/fermont_dfe.lef --def build/flow/final.def"
+says = "FAIL pin positions"
+needs = ["build/handoff/fermont_dfe.lef", "build/flow/final.def"]
