@@ -108,18 +108,20 @@ abstract-cases: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DEF)
 	@echo "abstract-cases: $(words $(ABSTRACT_CASES)) cases failed as expected"
 
 # INTEGRATION TABLES
-# The pin and clock tables of the integration notes are written from the
-# routed database and the hand-off sessions, and committed.
-INTEGRATION_TABLES := doc/integration_pins.rst doc/integration_clocks.rst
+# The pin, clock and scan tables of the integration notes are written from
+# the routed database, the hand-off sessions and the record of the scan
+# stitching, and committed.
+INTEGRATION_TABLES := doc/integration_pins.rst doc/integration_clocks.rst doc/integration_scan.rst
 
 integration-doc: $(INTEGRATION_TABLES)
 
 $(INTEGRATION_TABLES) &: $(HANDOFF_DEF) $(HANDOFF_SDCS) $(HANDOFF_LATENCY) $(HANDOFF_MANIFEST) \
-		scripts/integration_tables.py
+		$(SCAN_CHAINS) scripts/integration_tables.py
 	python3 scripts/integration_tables.py --def $(HANDOFF_DEF) \
 		--func-sdc $(HANDOFF_DIR)/$(DESIGN)_func.sdc --shift-sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc \
 		--latency $(filter %/latency_func_slow.txt %/latency_func_typ.txt %/latency_func_fast.txt,$(HANDOFF_LATENCY)) \
-		--manifest $(HANDOFF_MANIFEST) --pins doc/integration_pins.rst --clocks doc/integration_clocks.rst
+		--manifest $(HANDOFF_MANIFEST) --chains $(SCAN_CHAINS) \
+		--pins doc/integration_pins.rst --clocks doc/integration_clocks.rst --scan doc/integration_scan.rst
 
 # SPECIFICATION TARGETS
 # Clock gating, scan and the decision loop, which sign-off does not measure,
