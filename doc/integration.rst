@@ -2,15 +2,23 @@ Fermont-DFE integration notes
 =============================
 
 Fermont-DFE is delivered as one flat hard macro, ``fermont_dfe``, on IHP
-SG13G2. These notes give what the chip must provide around it and what it can
-take from the views. Port functions and timing are in the interface document
-and the specification.
+SG13G2. It runs on two clocks from one source (``clk`` at 115 MHz and
+``aclk`` at 57.5 MHz), takes samples and burst descriptors on the west edge,
+gives decisions on the east edge below the keep-out, and is configured over
+AXI4-Lite from the south edge. These notes give what the chip must provide
+around the block and what it can take from the views. The functions and
+cycle timing of the ports are in the Fermont-DFE interface document, and the
+floorplan and its derivation in the specification, section Floorplan.
+
+Figures that depend on the layout stand in the generated tables below. Each
+table names the hand-off it was generated from, and ``make integration-doc``
+writes them again from the views in ``build/handoff``.
 
 Views
 -----
 
 ``make handoff`` writes the views into ``build/handoff`` from the routed
-database.
+database, after ``make final``. It runs in about a minute.
 
 .. list-table::
    :header-rows: 1
@@ -20,66 +28,185 @@ database.
    * - ``fermont_dfe.gds``
      - layout, with the seven SRAMs' cells merged
    * - ``fermont_dfe.lef``
-     - abstract: outline, pins, obstructions and supply pins
-   * - ``fermont_dfe_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing views at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C
-   * - ``fermont_dfe_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - parasitics of the block's own nets
+     - abstract: outline, signal and supply pins, obstructions
    * - ``fermont_dfe.v``
-     - netlist with the scan chains stitched
-   * - ``fermont_dfe.sdc``
-     - the block's functional constraints as the layout used them
+     - timing netlist, with the scan chains stitched
+   * - ``fermont_dfe_power.v``
+     - the same netlist with the supply connections, for the chip's LVS
+   * - ``fermont_dfe_func.sdc``, ``fermont_dfe_shift.sdc``
+     - constraints of the functional and the scan shift mode
+   * - ``fermont_dfe_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics of the block's own nets at each corner
+   * - ``fermont_dfe_func_slow.lib`` and the five others
+     - timing views of each mode at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C
+   * - ``manifest.txt``
+     - size and SHA-256 of each view, the commit they were built from and
+       whether the tree had uncommitted changes
 
-Each timing view is written in a timing session that holds only its own
-corner, because a session with several corners loaded gives the fast view
-the slow corner's clock-to-output. The views are timed without a driving
-cell on the clock ports. All three SPEF files come from the platform's one
-set of extraction rules; the sign-off's own extraction scales it by 1.12 and
-0.88 for the slow and fast corners, so chip timing with the hand-off SPEF at
-those corners is slightly optimistic at slow and pessimistic at fast.
+The parasitics are extracted once with the kit's own rules
+(``IHP_rcx_patterns.rules`` from the PDK's OpenRCX files, the same file as the
+platform's ``rcx_patterns.rules``), as sign-off extracts them. The typical
+SPEF keeps that nominal capacitance. The slow and fast SPEF scale it by 1.12
+and 0.88 in the header's unit (``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``),
+as sign-off does, and resistance is not scaled. A SPEF reader that takes only
+a whole-number multiplier in that unit will need the values scaled instead.
+
+Each timing view is written in a session that holds only its own corner's
+Liberty and SPEF, because a session with several corners loaded gives the
+fast view the slow corner's clock-to-output. The views are timed from a copy
+of the mode's constraints without ``set_driving_cell``, so that the driving
+cell of the clock ports is not counted into every arc. A view holds the arcs
+from each port to the registers of its own clock, with the clock tree's
+insertion delay inside them. It cannot hold the relationship between the two
+clock pins, which the chip must therefore set up itself (see Clocks).
+
+The constraints of each mode are written out by the timer from a session
+that read the routed database, the three corners' SPEF and the mode's
+constraints. The port budgets then stand as plain ``set_input_delay`` and
+``set_output_delay`` lines, one for each port and bound, with no file path
+and nothing sourced. As in sign-off, each budget counts from the clock pin of
+the register whose arrival lies nearest the mean of its clock at every
+corner (``-reference_pin``), so the file is meant for timing the block flat,
+with its netlist and SPEF. For a chip timed with the Liberty views, the views
+already hold the budgets' clock side.
+
+``make handoff`` then compares the abstract with the routed DEF: every
+port's name, direction, layer and position, the supply pins on TopMetal2,
+the keep-out blocked on every routing layer, and the size against the die.
+The manifest is written only once that check has passed. ``make
+abstract-cases`` runs the same check on two edited copies of the abstract
+(a moved pin and a keep-out opened on Metal3, from ``tests/cases``) and
+passes only when each fails on the item it names.
+
+Pins
+----
+
+.. include:: integration_pins.rst
+
+Every signal pin is a small rectangle on the die edge, on Metal2 to Metal5,
+whose size the abstract gives. The top must reach each pin from outside the
+die on the pin's own layer, because the abstract blocks every layer over the
+whole die.
 
 Clocks
 ------
 
-``clk`` runs at 115 MHz and ``aclk`` at 57.5 MHz, divided from ``clk``
-outside the block with rising edges aligned. The block times the two
-together as synchronous clocks, with no asynchronous crossing. The chip must:
+``aclk`` is ``clk`` divided by two outside the block, with rising edges
+aligned. The block times the two together as synchronous clocks, with no
+asynchronous crossing and no timing exception between them. The chip must:
 
 - keep the skew between the ``clk`` and ``aclk`` ports within 0.2 ns, either
-  way, at every corner, because the block's crossing paths were closed with
-  exactly that allowance added to their uncertainty (0.46 ns setup,
-  0.25 ns hold);
-- balance its own tree to the block's clock insertion delay, which the
-  timing views carry: in the signed-off layout of 56220da the mean arrival at
-  the registers is 1.87 ns for both clocks at the slow corner, and 0.81 ns
-  (``clk``) and 0.78 ns (``aclk``) at the fast corner;
-- drive both clocks at 25 MHz, in phase and within the same skew, in scan
-  shift.
+  way, at every corner. The paths between the two clocks inside the block were
+  closed with that skew added to their uncertainty (0.46 ns for setup,
+  0.25 ns for hold), and the Liberty views cannot show it;
+- define ``aclk`` in its own constraints as a clock generated from ``clk``,
+  divided by two, at the divider's output, so that its timer sees the
+  alignment;
+- balance its own tree to the block's insertion delay of each clock. The
+  Liberty views carry it, and the table gives it at each corner.
 
-Resets and modes
-----------------
+.. include:: integration_clocks.rst
 
-Both resets are synchronous and active low: ``rst_n`` must be driven from
-the ``clk`` domain and ``aresetn`` from the ``aclk`` domain. Each is
-registered twice inside the block. Either may be asserted alone; the
-interface document gives the outcome and the cycles at which each ready
-returns. ``scan_en`` must be held at 0 in functional mode.
+In scan shift both clocks run at 25 MHz in phase, with the same 0.2 ns
+limit on their skew, and ``scan_en`` is 1. In functional mode ``scan_en``
+must be held at 0.
 
-Scan has eight chains: ``scan_in[6:0]`` to ``scan_out[6:0]`` hold the
-``clk`` registers and chain 7 the ``aclk`` registers. The SRAMs' built-in
-self-test pins are tied off inside the block, and the SRAMs' enables are held
-off while ``scan_en`` is 1.
+Resets
+------
 
-Floorplan and power
--------------------
+Both resets are synchronous and active low. ``rst_n`` must be driven from the
+``clk`` domain and ``aresetn`` from the ``aclk`` domain, within the budgets
+of the pin table. Each is registered twice at its port (two flops on the
+port's own clock) and then drives a buffered tree. Either may be asserted
+alone, in any traffic.
 
-The outline, pin edges and the 300 x 300 um keep-out in the north-east
-corner are as the specification's floorplan section gives them. The keep-out
-is blocked on every layer from Metal1 to TopMetal2 and is free for the
-sampling-clock PLL. Signals use Metal1 to Metal5 only, and the block's power
-grid uses Metal5, TopMetal1 and TopMetal2.
+.. list-table::
+   :header-rows: 1
 
-``VDD`` and ``VSS`` are pins on TopMetal2 straps. The SRAMs' ``VDDARRAY!``
-joins ``VDD`` inside the block. The block's static drop was signed off at
-3% a rail fed at its own pins, so the chip grid's drop up to those pins adds
-to it and must be budgeted on top.
+   * - Event
+     - Effect
+     - Ports
+   * - ``rst_n`` low
+     - The core, its configuration and counters return to their reset
+       values, every channel is disabled, and queued samples and bursts
+       are dropped. The AXI interface is not reset.
+     - ``smp_ready``, ``dsc_ready`` and ``dec_valid`` are low from the third
+       rising ``clk`` edge that sees ``rst_n`` low, at the latest, until the
+       reset ends.
+   * - ``rst_n`` high again
+     - The core leaves reset on the second edge that sees ``rst_n`` high and
+       writes the default taps to all 512 modems in 512 cycles.
+     - ``smp_ready`` rises 2 or 3 edges after the first edge that sees
+       ``rst_n`` high. ``dsc_ready`` rises when the initialisation ends,
+       512 to 520 cycles after the core leaves reset. AXI requests wait
+       unaccepted until then.
+   * - ``aresetn`` low
+     - The AXI interface returns to idle and drops a transaction in
+       progress without a response. The core and its streams run on, and
+       the configuration is kept.
+     - Every AXI output is low from the third rising ``aclk`` edge that sees
+       ``aresetn`` low, at the latest, until the reset ends.
+   * - ``aresetn`` high again
+     - The interface accepts requests again.
+     - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` can rise
+       from the second or third ``aclk`` edge after the first edge that sees
+       ``aresetn`` high, once the core has finished an access that was in
+       progress.
+
+The outcome of a write that a reset meets is given in the interface
+document, section Contention.
+
+Test
+----
+
+Every flop is a scan flop, and scan shift runs at 25 MHz with ``scan_en`` at
+1, which also opens every clock gate through its test enable. Each chain
+lies within one clock, and none ends on the first stage of a reset
+synchronizer.
+
+.. include:: integration_scan.rst
+
+Inside the block ``scan_en`` also holds the SRAMs' enables off, so no SRAM is
+read or written while the chains shift. The SRAMs' built-in self-test port
+is not brought out. The SRAM wrapper ties ``A_BIST_EN``, ``A_BIST_CLK``,
+``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``,
+``A_BIST_DIN`` and ``A_BIST_BM`` to 0, and ``A_DLY`` to 1, so the chip
+cannot run the SRAMs' self-test.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on TopMetal2 straps that run east and west
+across the block (2.2 um wide, 75.6 um apart for each net, and the two nets
+interleaved), stopping short of the keep-out. The supply table under Pins
+gives their count and position. The chip connects to them from above. The
+SRAMs' ``VDDARRAY!`` joins ``VDD`` inside the block.
+
+The sign-off of commit 56220da (run record "Sign-off after the second
+review") measured a static drop of 0.096% (1.15 mV) on ``VDD`` and 0.096%
+(1.15 mV) on ``VSS`` at the typical corner, fed at the block's pins, and
+41.73 mW over the workload window of the testbench, of which 5.99 mW is the
+clock and 12.59 mW the SRAMs. The specification's limit of 3% per rail is
+shared between the block and the chip, since their drops add. The chip's
+grid up to the block's pins must therefore stay within what the block leaves.
+
+Decap figures will come from the closure run.
+
+Keep-out and routing
+--------------------
+
+The 300 x 300 um keep-out in the north-east corner is reserved for the
+sampling-clock PLL. It holds no cell, row, supply wire or pin, and the
+abstract blocks it on every layer from Metal1 to TopMetal2, which the
+abstract check confirms at each hand-off.
+
+The top may route over the block on no layer. The abstract blocks Metal1 to
+TopMetal2 over the whole die, pins aside, and the block's own signals use
+Metal2 to Metal5 with its power grid on Metal5, TopMetal1 and TopMetal2.
+The chip's own wires to the block end at its signal pins on the edge and at
+the TopMetal2 supply straps.
+
+Known limits
+------------
+
+The known limits of the release are listed here when it is made.
