@@ -200,6 +200,11 @@ sampling-clock PLL. It holds no cell, row, supply wire or pin, and the
 abstract blocks it on every layer from Metal1 to TopMetal2, which the
 abstract check confirms at each hand-off.
 
+The abstract takes the keep-out's blockages from the routed database. The
+routed DEF that sign-off reads lists none of them, although the placed DEF
+lists all seven, so only the abstract check shows the keep-out closed in the
+routed block.
+
 The top may route over the block on no layer. The abstract blocks Metal1 to
 TopMetal2 over the whole die, pins aside, and the block's own signals use
 Metal2 to Metal5 with its power grid on Metal5, TopMetal1 and TopMetal2.
