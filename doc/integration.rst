@@ -98,10 +98,10 @@ asynchronous crossing and no timing exception between them. The chip must:
 - keep the skew between the ``clk`` and ``aclk`` ports within 0.2 ns, either
   way, at every corner. The paths between the two clocks inside the block were
   closed with that skew added to their uncertainty (0.46 ns for setup,
-  0.25 ns for hold), and the Liberty views cannot show it;
+  0.25 ns for hold), and the Liberty views cannot show it.
 - define ``aclk`` in its own constraints as a clock generated from ``clk``,
   divided by two, at the divider's output, so that its timer sees the
-  alignment;
+  alignment.
 - balance its own tree to the block's insertion delay of each clock. The
   Liberty views carry it, and the table gives it at each corner.
 
