@@ -86,7 +86,12 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 
 # CONSTRAINTS FOR THE CHIP
 # The port budgets are written out against the three corners' parasitics.
-# The driving cell loses its library name, which only one corner has.
+# The driving cell loses its library name, which only one corner has. The
+# writer drops comments, so the reasons for the mode's case analysis and the
+# added uncertainty between the clocks are put back above them.
+SDC_REASONS := -e '/^set_case_analysis .*scan_en/i \# scan_en is 0 in functional mode and 1 in scan shift, which sets the scan muxes and clock gates.' \
+	-e '0,/^set_clock_uncertainty -rise_from/ { /^set_clock_uncertainty -rise_from/i \# The clk and aclk ports may be up to 0.2 ns apart, so that skew is added to the uncertainty of every path between the two clocks.' \
+	-e '}'
 define mode_sdc
 $(HANDOFF_DIR)/$(DESIGN)_$(1).sdc: $(HANDOFF_ODB) $(HANDOFF_SPEF) $(MODE_SDC_$(1)) flow/handoff_sdc.tcl
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
@@ -95,7 +100,10 @@ $(HANDOFF_DIR)/$(DESIGN)_$(1).sdc: $(HANDOFF_ODB) $(HANDOFF_SPEF) $(MODE_SDC_$(1
 		SRAM_LIB_$(corner)=$(SRAM_LIB_$(corner)) SPEF_$(corner)=$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) \
 		$(LAYPNR) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$(1).log 2>&1 \
 		|| { tail -n 20 $(HANDOFF_WORK)/sdc_$(1).log; exit 1; }
-	sed -e '/^# generated-by:/d' -e '/^# libraries:/d' -e 's/-library [^ ]* //' $(HANDOFF_WORK)/written_$(1).sdc > $$@
+	sed -e '/^# generated-by:/d' -e '/^# libraries:/d' -e 's/-library [^ ]* //' $(SDC_REASONS) \
+		$(HANDOFF_WORK)/written_$(1).sdc > $$@
+	test "$$$$(grep -c '^# scan_en is 0\|^# The clk and aclk ports' $$@)" = 2 \
+		|| { echo "$$@: the reasons were not put back" >&2; rm -f $$@; exit 1; }
 	if grep -nE 'source|at_mean_arrival|-library|/(opt|work|home|tmp)/|build/' $$@; then \
 		echo "$$@: a path, a library or the budget helper is still there" >&2; rm -f $$@; exit 1; fi
 	grep -q 'set_input_delay' $$@ || { echo "$$@: no port budget" >&2; rm -f $$@; exit 1; }
