@@ -43,9 +43,10 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef \
 handoff: $(HANDOFF_VIEWS)
 
 # PARASITICS
-$(HANDOFF_WORK)/nominal.spef: $(HANDOFF_ODB) flow/handoff_extract.tcl
+$(HANDOFF_WORK)/nominal.spef: $(HANDOFF_ODB) flow/handoff_extract.tcl flow/via_ohms.tcl
 	mkdir -p $(@D)
 	HANDOFF_ODB=$(HANDOFF_ODB) CELL_LIB=$(CELL_LIB_typ) SRAM_LIB=$(SRAM_LIB_typ) RCX_RULES=$(RCX_RULES) SPEF=$@ \
+	TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 		$(LAYPNR) flow/handoff_extract.tcl > $(HANDOFF_WORK)/extract.log 2>&1 \
 		|| { tail -n 20 $(HANDOFF_WORK)/extract.log; rm -f $@; exit 1; }
 	test "$$(grep -c '^\*C_UNIT 1 PF$$' $@)" = 1 \

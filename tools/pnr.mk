@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) SDC_FILE=$(abspath $(PNR_SDC))
 
 FLOORPLAN_HOOKS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/tracks.tcl \
-	flow/routing.tcl
+	flow/routing.tcl flow/layer_rc.tcl flow/via_ohms.tcl
 EARLY_INPUT := $(PNR_DIR)/placed.def
 CLEAN_DIRS += $(PNR_DIR)
 
@@ -38,7 +38,8 @@ $(PNR_DIR)/floorplan.def: $(PNR_RESULTS)/2_floorplan.odb flow/check_layout.tcl
 	cp $(PNR_RESULTS)/2_floorplan.odb.def $@
 
 # first placement and scan stitching
-$(PNR_RESULTS)/3_1_place_gp_skip_io.odb: $(PNR_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+$(PNR_RESULTS)/3_1_place_gp_skip_io.odb: $(PNR_RESULTS)/2_floorplan.odb flow/first_placement.tcl flow/scan_stitch.tcl \
+	flow/tie_share.tcl
 	$(ORFS) do-3_1_place_gp_skip_io
 	cp $(PNR_RESULTS)/scan_chains.txt $(PNR_DIR)/scan_chains.txt
 
@@ -111,7 +112,10 @@ $(PNR_DIR)/clock_report.txt: $(PNR_RESULTS)/4_cts.odb flow/clock_report.tcl
 # global route, repair on its wires and antenna diodes
 grt: $(PNR_RESULTS)/5_1_grt.odb
 
+# The stage's hook stops it where the route overflows, so the reports of an
+# earlier run go first.
 $(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb flow/post_global_route.tcl
+	rm -f $(PNR_DIR)/reports/ihp-sg13g2/$(DESIGN)/base/congestion*.rpt
 	$(ORFS) do-5_1_grt
 
 # congestion map of the SRAM channels
@@ -128,8 +132,17 @@ doc/congestion_channels.png: $(PNR_DIR)/cts.def flow/congestion_picture.tcl flow
 # detailed route with antenna repair, then fill cells
 route: $(PNR_RESULTS)/5_route.odb
 
-$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb flow/decap.tcl
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ECO on the routed database with sign-off's parasitics, reported in
+# eco_report.txt, whose result stands in for the density fill stage
+eco: $(PNR_DIR)/eco_report.txt
+
+$(PNR_RESULTS)/5_4_eco.odb $(PNR_DIR)/eco_report.txt &: $(PNR_RESULTS)/5_route.odb flow/eco.tcl flow/decap.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_REPORT=$(abspath $(PNR_DIR))/eco_report.txt
+	cat $(PNR_DIR)/eco_report.txt
 
 # final database, hand-off views and GDS with the SRAMs merged
 FINAL_DEF ?= $(PNR_DIR)/final.def
@@ -138,8 +151,10 @@ SIGNOFF_INPUTS += $(FINAL_DEF) $(FINAL_GDS)
 
 final: $(FINAL_DEF) $(FINAL_GDS)
 
-$(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/5_route.odb
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/5_4_eco.odb
+	cp $(PNR_RESULTS)/5_4_eco.odb $(PNR_RESULTS)/6_1_fill.odb
+	cp $(PNR_RESULTS)/5_4_eco.sdc $(PNR_RESULTS)/6_1_fill.sdc
+	$(ORFS) do-6_final.sdc do-6_report
 
 $(FINAL_DEF): $(PNR_RESULTS)/6_final.odb
 	cp $(PNR_RESULTS)/6_final.v $(PNR_DIR)/final.v
@@ -150,4 +165,4 @@ $(FINAL_DEF): $(PNR_RESULTS)/6_final.odb
 $(FINAL_GDS): $(PNR_RESULTS)/6_final.odb
 	$(ORFS) do-gds
 	cp $(PNR_RESULTS)/6_final.gds $@
-.PHONY: cts grt route final
+.PHONY: cts grt route eco final
