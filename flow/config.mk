@@ -21,6 +21,7 @@ export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_MASTER).gds
 
 # CORNERS
 export CORNERS = slow fast
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # FLOORPLAN
 # floorplan.tcl replaces this first outline by one sized from the cell area
@@ -43,14 +44,33 @@ export FLOORPLAN_FIFO_CHANNEL = 140
 export FLOORPLAN_WEST_LANE = 40
 export FLOORPLAN_HALO = 10
 export FLOORPLAN_KEEPOUT = 300
+# About 30 nets pass the east end of the FIFO pair between its channel and
+# the logic above it, and more climb past the east end of C4. The east
+# margin is 40 um, twice the others, which gives them about 80 tracks on
+# each upright layer outside the core.
+export FLOORPLAN_EAST_MARGIN = 20.16
+export FLOORPLAN_LOWER_CHANNEL_SHARE = 0.5
+export FLOORPLAN_CORNER_DENSITY = 100
+export FLOORPLAN_CORNER_REACH = 200
+export FLOORPLAN_CORRIDOR_REACH = 0
+export FLOORPLAN_FACE_REACH = 0
+export FLOORPLAN_SOUTH_DENSITY = 100
+export FLOORPLAN_NORTH_UNITS =
+# Each SRAM read output drives this buffer at its pin.
+export SRAM_READ_BUFFER = sg13g2_buf_4
+# Tie cells are shared by up to 8 loads, the fanout limit, in squares of
+# 40 um, so that no tie net reaches further than about ten rows.
+export TIE_FANOUT = 8
+export TIE_SPAN = 40
 
 # POWER GRID
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/first_placement.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = Metal3 Metal5
+export DESCRIPTOR_PINS = c3
 export IO_PLACER_V = Metal2 Metal4
 
 # DESIGN RULE REPAIR
@@ -83,9 +103,17 @@ export SETUP_SLACK_MARGIN = 0.15
 
 # GLOBAL ROUTE
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+export GLOBAL_ROUTE_OVERFLOW_LIMIT = 0
 export SKIP_ANTENNA_REPAIR = 1
 
 # DETAILED ROUTE AND FILL
-# Decap cells break Metal1 spacing next to the rails, so the rows are
-# filled with plain fill cells alone.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+export DECAP_TCL = $(FLOW_DIR)/decap.tcl
+export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
+
+# ECO
+# After routing, sign-off's extraction is repeated and the repairs aim at
+# these margins; most runs need no change.
+export ECO_SETUP_MARGIN = 0.02
+export ECO_HOLD_MARGIN = 0.02

@@ -13,6 +13,8 @@ set fifo_channel_target $::env(FLOORPLAN_FIFO_CHANNEL)
 set west_lane $::env(FLOORPLAN_WEST_LANE)
 set halo $::env(FLOORPLAN_HALO)
 set keepout $::env(FLOORPLAN_KEEPOUT)
+set east_margin $::env(FLOORPLAN_EAST_MARGIN)
+set lower_share $::env(FLOORPLAN_LOWER_CHANNEL_SHARE)
 
 # ROWS AND MARGINS
 # The core stands about 10 um inside the die at the top and bottom, on whole
@@ -31,17 +33,43 @@ set sram_height [expr { double([$sram_master getHeight]) / $dbu }]
 
 set geometry [dict create margin_x $margin_x margin_y $margin_y row_height $row_height \
   site_width $site_width width $sram_width height $sram_height \
-  fifo_channel_target $fifo_channel_target west_lane $west_lane halo $halo keepout $keepout]
+  fifo_channel_target $fifo_channel_target west_lane $west_lane east_margin $east_margin halo $halo \
+  keepout $keepout lower_share $lower_share]
 
 # CELL AREA
-# Measured after the scan swap and after the flow gave every tied pin its
-# own tie cell.
+# Measured after the scan swap. A tie cell with one load counts for
+# 1 / TIE_FANOUT, since the first placement shares them, and each SRAM read
+# output gets a buffer below.
+proc master_area { master } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr { double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+}
+
+set read_buffer_master [[ord::get_db] findMaster $::env(SRAM_READ_BUFFER)]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { ![$master isBlock] } {
-    set cell_area [expr { $cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+  if { [$master isBlock] } {
+    foreach iterm [$inst getITerms] {
+      if { [string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] != "NULL" } {
+        set cell_area [expr { $cell_area + [master_area $read_buffer_master] }]
+      }
+    }
+    continue
   }
+  set share 1.0
+  if { [regexp {^sg13g2_tie(hi|lo)$} [$master getName]] } {
+    set net [[lindex [$inst getITerms] 0] getNet]
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] == "SIGNAL" } {
+        set net [$iterm getNet]
+      }
+    }
+    if { $net != "NULL" && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0 } {
+      set share [expr { 1.0 / $::env(TIE_FANOUT) }]
+    }
+  }
+  set cell_area [expr { $cell_area + $share * [master_area $master] }]
 }
 
 # MACRO ARRANGEMENT
@@ -72,15 +100,16 @@ proc arrange_macros { geometry die_width die_height } {
 
   set x0 $margin_x
   set y0 $margin_y
-  set x1 [expr { $die_width - $margin_x }]
+  set x1 [expr { $die_width - $margin_x - $east_margin }]
   set y1 [expr { $die_height - $margin_y }]
 
   set c0_y [snap_down [expr { $y1 - $height }] $y0 $row_height]
   set c3_top [snap_up [expr { $y0 + $height }] $y0 $row_height]
   set backs [snap_up [expr { 2 * $height + $halo }] 0 $row_height]
   set channel_rows [expr { round(($c0_y - $c3_top - $backs) / $row_height) }]
-  set channel_a [expr { ($channel_rows / 2) * $row_height }]
-  set channel_b [expr { ($channel_rows - $channel_rows / 2) * $row_height }]
+  set lower_rows [expr { round($channel_rows * $lower_share) }]
+  set channel_a [expr { ($channel_rows - $lower_rows) * $row_height }]
+  set channel_b [expr { $lower_rows * $row_height }]
   set c1_top [expr { $c0_y - $channel_a }]
   set c2_y [expr { $c1_top - $backs }]
 
@@ -100,6 +129,9 @@ proc arrange_macros { geometry die_width die_height } {
       [list [expr { $east_x - $halo }] [expr { $c4_y + $height }] $x1 \
         [expr { $die_height - $keepout }]]] \
     coefficient_channel [expr { min($channel_a, $channel_b) }] \
+    south_channels [list \
+      [list $west_x [expr { $c3_top + $row_height }] [expr { $west_x + $width }] [expr { $c2_y - $row_height }]] \
+      [list $east_x [expr { $f0_top + $row_height }] $x1 [expr { $f1_y - $row_height }]]] \
     fifo_channel $fifo_channel \
     mouths [list \
       [list [expr { $west_x + $width }] $c1_top $c0_y] \
@@ -206,7 +238,7 @@ for { set pass 0 } { $pass < 5 } { incr pass } {
   set die_height [expr { ($b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a) }]
   set new_rows [expr { round(($die_height - 2 * $margin_y) / $row_height) }]
   set new_sites [expr { round(($aspect_ratio * $die_height - 2 * $margin_x) / $site_width) }]
-  set die_width [expr { 2 * $margin_x + $new_sites * $site_width }]
+  set die_width [expr { 2 * $margin_x + $east_margin + $new_sites * $site_width }]
   set die_height [expr { 2 * $margin_y + $new_rows * $row_height }]
   set arrangement [arrange_macros $geometry $die_width $die_height]
   set blocked [blocked_area $geometry $arrangement]
@@ -254,13 +286,67 @@ foreach {path x y orient} [dict get $arrangement placements] {
   utl::info FLW 923 [format "%s at %.2f %.2f %s" [$inst getName] $x $y $orient]
 }
 
+# SRAM READ BUFFERS
+# Each read output drives a buffer in the row in front of its pin, fixed
+# and kept from repairs, so that no later step can hang a long wire on a pin
+# whose load limit is 64 fF.
+proc row_at { y } {
+  foreach row [[ord::get_db_block] getRows] {
+    if { [[$row getBBox] yMin] == $y } {
+      return $row
+    }
+  }
+  utl::error FLW 926 "No row starts at $y."
+}
+
+set read_buffers 0
+foreach {path x y orient} [dict get $arrangement placements] {
+  set sram [find_sram $path]
+  set sram_box [$sram getBBox]
+  if { $orient == "R0" } {
+    set row [row_at [expr { [$sram_box yMin] - round($row_height * $dbu) }]]
+  } else {
+    set row [row_at [$sram_box yMax]]
+  }
+  set row_x [[$row getBBox] xMin]
+  set site_dbu [[$row getSite] getWidth]
+  foreach iterm [$sram getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if { ![string match A_DOUT* $pin_name] || $net == "NULL" } {
+      continue
+    }
+    set bit [regsub -all {[^0-9]} $pin_name ""]
+    set buffer [odb::dbInst_create $block $read_buffer_master "[$sram getName]_read_buffer_$bit"]
+    set pin_net [odb::dbNet_create $block "[$sram getName]_read_$bit"]
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$buffer findITerm A] connect $pin_net
+    [$buffer findITerm X] connect $net
+    set pin_box [$iterm getBBox]
+    set center [expr { ([$pin_box xMin] + [$pin_box xMax] - [$read_buffer_master getWidth]) / 2 }]
+    set buffer_x [expr { $row_x + (($center - $row_x) / $site_dbu) * $site_dbu }]
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $buffer_x [[$row getBBox] yMin]
+    $buffer setPlacementStatus FIRM
+    $buffer setDoNotTouch 1
+    $pin_net setDoNotTouch 1
+    incr read_buffers
+  }
+}
+global_connect
+utl::info FLW 927 "$read_buffers SRAM read outputs buffered at their pins."
+
 proc microns_to_dbu { box } {
   upvar dbu dbu
   return [lmap value $box { expr { round($value * $dbu) } }]
 }
 
 foreach box [concat [halo_boxes $geometry $arrangement] [dict get $arrangement lanes]] {
-  odb::dbBlockage_create $block {*}[microns_to_dbu $box]
+  lassign $box bx0 by0 bx1 by1
+  if { $bx1 > $bx0 && $by1 > $by0 } {
+    odb::dbBlockage_create $block {*}[microns_to_dbu $box]
+  }
 }
 
 # KEEP-OUT
@@ -297,4 +383,65 @@ foreach mouth [dict get $arrangement mouths] {
   set blockage [odb::dbBlockage_create $block \
     {*}[microns_to_dbu [list [expr { $mouth_x - 30 }] $bottom [expr { $mouth_x + 30 }] $top]]]
   $blockage setSoft
+}
+
+# CROWDED CORNERS
+# Nets between the upper channel, the logic under C4 and the logic above it
+# turn round the south-west corner of C4, and those between the south and
+# the rest of the die leave the corridor beside F1 at its top. Partial
+# blockages there keep the cell density down, so that the turning nets find
+# free tracks.
+set density $::env(FLOORPLAN_CORNER_DENSITY)
+set reach $::env(FLOORPLAN_CORNER_REACH)
+set c4_box [[find_sram $decision_sram] getBBox]
+set corner_x [expr { double([$c4_box xMin]) / $dbu - $halo }]
+set corner_y [expr { double([$c4_box yMin]) / $dbu }]
+set crowded [list [list [expr { $corner_x - $reach }] [expr { $corner_y - $reach / 2 }] $corner_x \
+  [expr { $corner_y + $reach / 2 }]]]
+lassign [lindex [dict get $arrangement lanes] 1] lane_x0 - lane_x1 lane_y1
+if { $::env(FLOORPLAN_CORRIDOR_REACH) > 0 } {
+  lappend crowded [list $lane_x0 $lane_y1 $lane_x1 [expr { $lane_y1 + $::env(FLOORPLAN_CORRIDOR_REACH) }]]
+}
+lassign [dict get $arrangement mouths] upper_mouth lower_mouth
+if { $::env(FLOORPLAN_FACE_REACH) > 0 } {
+  lassign $upper_mouth face_x face_top
+  lassign $lower_mouth - - face_bottom
+  lappend crowded [list [expr { $face_x + $halo }] $face_bottom \
+    [expr { $face_x + $halo + $::env(FLOORPLAN_FACE_REACH) }] $face_top]
+}
+foreach box $crowded {
+  set blockage [odb::dbBlockage_create $block {*}[microns_to_dbu $box]]
+  $blockage setMaxDensity $density
+}
+
+# NORTH UNITS
+# These units have few nets to the south, so they are kept above the top of
+# the corridor beside F1, where the first placement would otherwise spread
+# them into the south channels and cross the corridor with their own nets.
+set north_units $::env(FLOORPLAN_NORTH_UNITS)
+if { [llength $north_units] > 0 } {
+  lassign [dict get $arrangement core] core_x0 core_y0 core_x1 core_y1
+  set region [odb::dbRegion_create $block north_units]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[microns_to_dbu [list $core_x0 $lane_y1 $core_x1 $core_y1]]
+  set group [odb::dbGroup_create $region north_units]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach unit $north_units {
+      if { [string match "$unit.*" [$inst getName]] } {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  utl::info FLW 928 "$members cells of $north_units kept north of [format %.2f $lane_y1] um."
+}
+
+# SOUTH CHANNELS
+if { $::env(FLOORPLAN_SOUTH_DENSITY) < 100 } {
+  foreach box [dict get $arrangement south_channels] {
+    set blockage [odb::dbBlockage_create $block {*}[microns_to_dbu $box]]
+    $blockage setMaxDensity $::env(FLOORPLAN_SOUTH_DENSITY)
+  }
 }

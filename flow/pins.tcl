@@ -29,7 +29,13 @@ set c3_bottom [microns [$c3_box yMin]]
 set c3_top [microns [$c3_box yMax]]
 set c3_middle [expr { ($c3_bottom + $c3_top) / 2 }]
 set_io_pin_constraint -pin_names [ports smp_*] -region left:[expr { $c3_bottom + 5 }]-$c3_middle
-set_io_pin_constraint -pin_names [ports dsc_*] -region left:$c3_middle-[expr { $c3_top - 5 }]
+if { $::env(DESCRIPTOR_PINS) == "backs" } {
+  set backs_bottom [microns [[[find_sram u_equalizer/u_coef_store/u_c2] getBBox] yMin]]
+  set backs_top [microns [[[find_sram u_equalizer/u_coef_store/u_c1] getBBox] yMax]]
+  set_io_pin_constraint -pin_names [ports dsc_*] -region left:[expr { $backs_bottom + 5 }]-[expr { $backs_top - 5 }]
+} else {
+  set_io_pin_constraint -pin_names [ports dsc_*] -region left:$c3_middle-[expr { $c3_top - 5 }]
+}
 
 # EAST: DECISIONS
 # Below C4, beside the decision loop that sits under it.

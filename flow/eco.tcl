@@ -1,0 +1,112 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+set report [open $::env(ECO_REPORT) w]
+
+# PORT BUDGETS
+set ::clock_tree_built 1
+source $::env(BUDGET_SDC)
+set_propagated_clock [all_clocks]
+
+# SIGN-OFF PARASITICS
+# As sign-off extracts them: the kit's nominal rules with the technology
+# LEF's via resistance, and the capacitance scaled for each corner.
+proc read_corner_parasitics { } {
+  foreach {name ohms} $::via_ohms {
+    set layer [[ord::get_db_tech] findLayer $name]
+    if { $layer != "NULL" } {
+      $layer setResistance $ohms
+    }
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set nominal $::env(RESULTS_DIR)/5_4_eco_nominal.spef
+  write_spef $nominal
+  set source [open $nominal]
+  set text [read $source]
+  close $source
+  foreach corner $::env(CORNERS) {
+    set scale [dict get $::corner_capacitance_scale $corner]
+    set path $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+    set out [open $path w]
+    puts -nonewline $out [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    close $out
+    read_spef -corner $corner $path
+  }
+}
+
+proc worst_slack { corner side } {
+  set worst 1.0
+  foreach end [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] {
+    set worst [expr { min($worst, [$end slack] * 1e9) }]
+  }
+  return $worst
+}
+
+proc timing_summary { label } {
+  set line [format "%-8s" $label]
+  foreach corner $::env(CORNERS) {
+    append line [format "  %s setup %+.3f ns hold %+.3f ns" $corner \
+      [worst_slack $corner max] [worst_slack $corner min]]
+  }
+  return $line
+}
+
+proc cell_list { } {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isFiller] } {
+      lappend cells [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+  }
+  return [lsort $cells]
+}
+
+read_corner_parasitics
+puts $report [timing_summary before]
+set cells_before [cell_list]
+
+# REPAIR
+# Fillers leave the rows for the repairs and come back in the same order as
+# in the flow: decap before routing, plain fill after it.
+remove_fillers
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN)
+set cells_after [cell_list]
+
+set changed 0
+foreach cell $cells_after {
+  if { [lsearch -sorted -exact $cells_before $cell] < 0 } {
+    puts $report "changed: [lrange $cell 0 1]"
+    incr changed
+  }
+}
+foreach cell $cells_before {
+  if { [lsearch -sorted -exact $cells_after $cell] < 0 && \
+    [lsearch -exact -index 0 $cells_after [lindex $cell 0]] < 0 } {
+    puts $report "removed: [lrange $cell 0 1]"
+    incr changed
+  }
+}
+puts $report "cells changed or added: $changed"
+
+# ROUTE AGAIN
+if { $changed > 0 } {
+  global_route -start_incremental
+  detailed_placement
+  source $::env(DECAP_TCL)
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  read_corner_parasitics
+} else {
+  source $::env(DECAP_TCL)
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+puts $report [timing_summary after]
+close $report
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
