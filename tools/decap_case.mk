@@ -17,7 +17,10 @@ $(DECAP_CASE_WORK)/gcd.v:
 		|| { tail -n 5 $(DECAP_CASE_WORK)/synth.log; exit 1; }
 
 # Each variant starts from an empty folder, since the stock Makefile would
-# otherwise keep the stages of an earlier run.
+# otherwise keep the stages of an earlier run. The GDS files are kept for a
+# look after the checks, which make would delete as intermediate files.
+.PRECIOUS: $(DECAP_CASE_RESULTS)/%/6_final.gds
+
 $(DECAP_CASE_RESULTS)/%/6_final.gds: $(DECAP_CASE_WORK)/gcd.v tests/cases/decap/config.mk flow/decap.tcl
 	rm -rf $(addsuffix /ihp-sg13g2/gcd_decap/$*,$(addprefix $(DECAP_CASE_WORK)/flow/,results logs reports objects))
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/tests/cases/decap/config.mk \
