@@ -86,6 +86,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
 # DETAILED ROUTE AND FILL
-# Decap cells break Metal1 spacing next to the rails, so the rows are
-# filled with plain fill cells alone.
+# The rows hold plain fill cells until a sign-off run with flow/decap.tcl as
+# PRE_DETAIL_ROUTE_TCL. Decap cells broke no Metal1 rule in the case of run
+# record "Decap cells and rule M1.b", but LVS with them is not checked yet.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
