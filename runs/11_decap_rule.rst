@@ -40,7 +40,7 @@ under Metal1 rails of the grid's 0.44 um width that run 5 um past the row
 ends.
 
 The project's layout was checked as well, from the routed and global-route
-databases of the main tree's build (not rebuilt here): the late variant by
+databases of the main working tree's build (not rebuilt here): the late variant by
 ``filler_placement`` with the four cells on the routed database, and the early
 one by ``flow/decap.tcl`` and detailed routing with the stock arguments on the
 global-route database. Their GDS, merged as the flow merges it, went through
@@ -217,8 +217,10 @@ Not run
 - The deck's extra rules, on either case. The project's layouts went through
   the Metal1 table alone.
 - The density rules in a layout with fill, and IR drop with the decap cells.
-- The commit of the main tree's build, from which the project's layouts
-  were taken, was not checked.
+- The project's layouts were taken from the build of the main working tree,
+  written at 08:22 to 08:25 UTC on the day of these runs, while that tree
+  held uncommitted changes to the flow's scripts. They stand for a working
+  copy, not for a commit.
 
 Run times
 ---------
