@@ -109,7 +109,6 @@ export SKIP_ANTENNA_REPAIR = 1
 # DETAILED ROUTE AND FILL
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
 export DECAP_TCL = $(FLOW_DIR)/decap.tcl
-export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
 export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
 
 # ECO
