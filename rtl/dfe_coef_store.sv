@@ -6,6 +6,7 @@ module dfe_coef_store
 ) (
   input  logic                              clk,
   input  logic                              core_reset,
+  input  logic                              rst_n,       // reset port, read by the checks only
   input  logic                              scan_en,
   input  logic                              advance,
 
@@ -340,11 +341,12 @@ module dfe_coef_store
   end
 
   // CONTRACT WITH THE SEQUENCER
-  // The checks hold off until core_reset reads 0, because it is unknown until
-  // the reset has passed its two registers and the state here is unknown with it.
-  no_switch_in_sweep : assert property (@(posedge clk) disable iff (core_reset !== 1'b0) !(sweep_running && (switch_write || switch_read)));
-  no_sweep_without_busy : assert property (@(posedge clk) disable iff (core_reset !== 1'b0) !(sweep_running && !init_busy));
-  no_request_in_sweep : assert property (@(posedge clk) disable iff (core_reset !== 1'b0) !(sweep_request && init_busy));
-  no_switch_in_read : assert property (@(posedge clk) disable iff (core_reset !== 1'b0) !((access_start && access_real || access_capture) && (switch_write || switch_read)));
+  // The checks hold off while the rst_n port is low and until core_reset reads
+  // 0. The register alone is not enough, because from a random power-on state
+  // it can read 0 before the port has reached it.
+  no_switch_in_sweep : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_reset !== 1'b0) !(sweep_running && (switch_write || switch_read)));
+  no_sweep_without_busy : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_reset !== 1'b0) !(sweep_running && !init_busy));
+  no_request_in_sweep : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_reset !== 1'b0) !(sweep_request && init_busy));
+  no_switch_in_read : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_reset !== 1'b0) !((access_start && access_real || access_capture) && (switch_write || switch_read)));
 
 endmodule

@@ -4,6 +4,7 @@ module dfe_decision_out
 (
   input  logic        clk,
   input  logic        core_reset,
+  input  logic        rst_n,           // reset port, read by the checks only
   input  logic        scan_en,
 
   input  logic        dw_valid,
@@ -215,8 +216,9 @@ module dfe_decision_out
   end
 
   // OUTPUT CONTRACT
-  // The check holds off until core_reset reads 0, because it is unknown until
-  // the reset has passed its two registers and the state here is unknown with it.
-  no_word_beside_energy : assert property (@(posedge clk) disable iff (core_reset !== 1'b0) !(energy_pending && dw_valid && advance));
+  // The check holds off while the rst_n port is low and until core_reset reads
+  // 0. The register alone is not enough, because from a random power-on state
+  // it can read 0 before the port has reached it.
+  no_word_beside_energy : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_reset !== 1'b0) !(energy_pending && dw_valid && advance));
 
 endmodule

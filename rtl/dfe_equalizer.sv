@@ -6,6 +6,7 @@ module dfe_equalizer
 ) (
   input  logic              clk,
   input  logic              core_reset,
+  input  logic              rst_n,             // reset port, read by the checks only
   input  logic              scan_en,
   input  logic              advance,
 
@@ -218,6 +219,7 @@ module dfe_equalizer
   ) u_coef_store (
     .clk                 (clk),
     .core_reset          (core_reset),
+    .rst_n               (rst_n),
     .scan_en             (scan_en),
     .advance             (advance),
     .sw_write_back       (sw_write_back),

@@ -3,6 +3,7 @@ module dfe_sample_fifo (
   input  logic        clk,
   input  logic        core_reset,
   input  logic        reset_stage,     // first reset register, one edge ahead of core_reset
+  input  logic        rst_n,           // reset port, read by the checks only
   input  logic        scan_en,
 
   input  logic        smp_valid,
@@ -615,8 +616,11 @@ module dfe_sample_fifo (
   assign buffer_sample = buffer_entry[0];
 
   // CHECKS
+  // The checks wait for the rst_n port as well as core_reset. From a random
+  // power-on state core_reset is itself a register and can read 0 before the
+  // port has reached it.
   always_ff @(posedge clk) begin
-    if (!core_reset) begin
+    if (rst_n && !core_reset) begin
       assert (!(buffer_pop && buffer_count_q == 4'd0));
       assert (queue_count[0] <= 3'(QUEUE_DEPTH) && queue_count[1] <= 3'(QUEUE_DEPTH));
     end

@@ -6,6 +6,7 @@ module dfe_sequencer
 ) (
   input  logic         clk,
   input  logic         core_reset,
+  input  logic         rst_n,        // reset port, read by the checks only
   input  logic         scan_en,
 
   input  logic         dsc_valid,
@@ -1290,7 +1291,7 @@ module dfe_sequencer
       end
 
       always_ff @(posedge clk) begin
-        if (!core_reset) begin
+        if (rst_n && !core_reset) begin
           assert (!(ended && !load && wait_q == 6'd0));
           assert (!(load && !is_current && pending_drops));
         end
@@ -1343,8 +1344,10 @@ module dfe_sequencer
     end
   end
 
+  // The checks wait for the rst_n port as well as core_reset, which can read 0
+  // in a random power-on state before the port has reached it.
   always_ff @(posedge clk) begin
-    if (!core_reset) begin
+    if (rst_n && !core_reset) begin
       assert (!(advance && f1_shift && buffer_count == 4'd0));
       assert (!(pending_exists != 16'd0 && (pending_exists & ~current_exists) != 16'd0));
       assert (!(form && head_valid && !head_leaves));

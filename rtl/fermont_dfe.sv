@@ -149,6 +149,7 @@ module fermont_dfe #(
     .clk             (clk),
     .core_reset      (core_reset),
     .reset_stage     (reset_stage),
+    .rst_n           (rst_n),
     .scan_en         (scan_en),
     .smp_valid       (smp_valid),
     .smp_ready       (smp_ready),
@@ -187,6 +188,7 @@ module fermont_dfe #(
   ) u_sequencer (
     .clk              (clk),
     .core_reset       (core_reset),
+    .rst_n            (rst_n),
     .scan_en          (scan_en),
     .dsc_valid        (dsc_valid),
     .dsc_ready        (dsc_ready),
@@ -251,6 +253,7 @@ module fermont_dfe #(
   ) u_equalizer (
     .clk               (clk),
     .core_reset        (core_reset),
+    .rst_n             (rst_n),
     .scan_en           (scan_en),
     .advance           (advance),
     .f1_shift          (f1_shift),
@@ -286,6 +289,7 @@ module fermont_dfe #(
   dfe_decision_out u_decision_out (
     .clk           (clk),
     .core_reset    (core_reset),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .dw_valid      (dw_valid),
     .dw_data       (dw_data),
