@@ -60,13 +60,13 @@
       "+test=converge",
       "+test=backpressure",
       "+test=independence",
-      "+test=history,modem_move",
+      "+test=history,modem_move,drop_edge",
       "+test=overflow",
       "+test=short_bursts",
       "+test=core_reset",
       "+test=axi_reset,reset_parity",
-      "+test=invalid,realign",
-      "+test=registers,cursor_init",
+      "+test=invalid,realign,head_waiting,mark_two_behind",
+      "+test=registers,cursor_init,cursor_in_flight",
       "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps"

@@ -1372,6 +1372,242 @@ package dfe_bench_tests_pkg;
       require(bursts_aborted == 2, "two aborted bursts");
     endtask
 
+    // TEST: HEAD WAITING
+    // The unmarked burst's descriptor sits in the head register behind two
+    // full burst slots, with a count of one for its modem's burst on channel
+    // 5. A stalled output holds everything until its samples have gone. The
+    // modem's burst ends while the unmarked one is still in the head, or once
+    // it has moved into a slot. A burst leaves its slot when its last chunk
+    // is chosen, so the burst ahead is given two or three chunks to keep the
+    // slot through the stall.
+    task unmarked_head(int modem, bit ends_in_head);
+      burst_record earlier;
+      burst_record current;
+      burst_record pending;
+      burst_record waiting;
+      burst_record behind;
+      longint      start;
+
+      sample_cap[3] = 185;
+      sample_cap[5] = 192;
+      dec_ready_mode = READY_HOLD;
+      earlier = plan_burst(5, modem, 1, ends_in_head ? 60 : 190, 16, 1'b1);
+      current = plan_burst(3, modem + 1, 2, ends_in_head ? 150 : 100, 16, 1'b1);
+      pending = plan_burst(3, modem + 2, 0, 30, 8, 1'b1);
+      waiting = plan_unstarted(3, modem, 40, -1, 0);
+      waiting.descriptor_after = earlier;
+      waiting.descriptor_delay = 2;
+      behind = plan_burst(3, modem + 3, 1, 90, 8, 1'b1);
+      waiting.dropped_by = behind;
+      expected_framing++;
+
+      wait_transferred(waiting, waiting.sample_total, 4000);
+      channel_hold[3] = 1'b1;
+      wait_cycles(10);
+      require(clk_view.dsc_ready === 1'b0 && !behind.descriptor_sent && earlier.received.size() < 2 &&
+              current.received.size() < 2,
+              "the unmarked burst in the head register with its samples gone and the output held");
+
+      // the mark of the burst behind comes only after the modem's burst has ended
+      dec_ready_mode = READY_ALWAYS;
+      start = cycle;
+      while (!earlier.finished) begin
+        next_cycle();
+        if (cycle - start > 4000) begin
+          fail("the modem's earlier burst did not end");
+          end_run();
+        end
+      end
+      // the burst behind can be taken only once the head register is free
+      if (ends_in_head)
+        require(!behind.descriptor_sent, "the unmarked burst still in the head register when its modem's burst ended");
+      else
+        require(behind.descriptor_sent, "the unmarked burst in a slot when its modem's burst ended");
+      wait_cycles(20);
+      channel_hold[3] = 1'b0;
+      wait_idle(4000);
+      sample_cap[3] = 150;
+      sample_cap[5] = 150;
+      require(current.finished && pending.finished && behind.finished,
+              "the bursts around an unmarked burst that waited in the head register");
+      check_counters($sformatf("after a lost mark in the head register, modem burst ending %0s",
+                               ends_in_head ? "in the head" : "in a slot"));
+      check_coef_word(modem, "after a lost mark in the head register");
+    endtask
+
+    task test_head_waiting();
+      start_traffic(16'h0028, CTRL_RESET);
+      unmarked_head(200, 1'b1);
+      unmarked_head(210, 1'b0);
+      void'(plan_burst(3, 200, 2, 100, 0, 1'b0));
+      wait_idle(4000);
+      check_counters("at the end");
+      require(bursts_finished == 9, "nine bursts");
+    endtask
+
+    // TEST: MARK TWO BEHIND
+    // The waiting burst and the one behind it both lose their marks, and the
+    // burst two behind, in the head register, comes with its own. That number
+    // is neither the waiting burst's nor the next one's, so the mark and every
+    // later sample are discarded until the channel is cleared.
+    task test_mark_two_behind();
+      burst_record waiting;
+      burst_record next;
+      burst_record far;
+
+      start_traffic(16'h0018, CTRL_RESET);
+      void'(plan_burst(4, 225, 1, 200, 16, 1'b1));
+      waiting = plan_unstarted(3, 220, 50, -1, 0);
+      next = plan_unstarted(3, 221, 40, -1, 0);
+      far = plan_unstarted(3, 222, 60, 0, 0);
+      wait_transferred(far, far.sample_total, 4000);
+      wait_cycles(20);
+      require(clk_view.dsc_ready === 1'b0, "the burst two behind in the head register");
+      check_counters("after a mark with the number of the burst two behind");
+      check_register(ADDR_CHAN_EN, 32'h0000_0018, "CHAN_EN after a mark two behind");
+
+      // later samples are still discarded
+      void'(queue_samples_alone(3, 30));
+      wait_idle(4000);
+      check_counters("after samples behind a mark two bursts ahead");
+
+      // clearing the channel ends all three, and the modems keep their words
+      reenable_channel(3);
+      wait_cycles(20);
+      require(clk_view.dsc_ready === 1'b1, "the head register free after clearing the channel");
+      void'(plan_burst(3, 220, 0, 120, 16, 1'b0));
+      void'(plan_burst(3, 223, 2, 90, 8, 1'b1));
+      wait_idle(4000);
+      check_counters("at the end");
+      check_coef_word(221, "after a mark two behind");
+      check_coef_word(222, "after a mark two behind");
+      require(bursts_finished == 3, "three bursts");
+    endtask
+
+    // TEST: DROP EDGE
+    // The mark that drops an unmarked burst shares its edge with the second
+    // beat of a descriptor naming the dropped burst's modem on channel 6, or
+    // comes one edge before it.
+    task drop_beside_move(int modem, int lag);
+      burst_record waiting;
+      burst_record behind;
+      burst_record other;
+      descriptor_item item;
+      longint      start;
+
+      waiting = plan_unstarted(3, modem, 45, -1, 0);
+      behind = plan_burst(3, modem + 1, 1, 100, 10, 1'b1);
+      behind.hold_index = 0;
+      waiting.dropped_by = behind;
+      expected_framing++;
+      if (lag == 0) begin
+        other = new_burst(BURST_INVALID, 6, modem, 0, 90, 0, 1'b0);
+        random_samples(other);
+        other.invalid_by_modem = 1'b1;
+      end else begin
+        other = new_burst(BURST_VALID, 6, modem, 2, 110, 12, 1'b0);
+        make_symbols(other);
+        transmit(other);
+        expect_burst(other);
+      end
+      other.hold_second_beat = 1'b1;
+      queue_burst(other);
+
+      start = cycle;
+      while (waiting.sample_cycle.size() < waiting.sample_total || descriptor_active == null ||
+             descriptor_active.burst != other || descriptor_active.beat_index != 1) begin
+        next_cycle();
+        if (cycle - start > 3000) begin
+          fail("the drop beside a move was not set up");
+          end_run();
+        end
+      end
+      item = descriptor_active;
+      behind.hold_index = -1;
+      repeat (lag)
+        next_cycle();
+      item.hold_beat = -1;
+      wait_idle(4000);
+      require(other.descriptor_cycle == behind.sample_cycle[0] + lag,
+              $sformatf("second beat %0d edges after the mark that drops the unmarked burst", lag));
+      require(behind.finished && (lag == 0 || other.finished), "the bursts around a drop beside a move");
+      check_counters($sformatf("after a drop with a move of its modem %0d edges later", lag));
+    endtask
+
+    task test_drop_edge();
+      start_traffic(16'h0048, CTRL_RESET);
+      drop_beside_move(230, 0);
+      drop_beside_move(234, 1);
+      check_coef_word(234, "after a move one edge after a drop");
+      void'(plan_burst(6, 230, 0, 80, 8, 1'b0));
+      wait_idle(4000);
+      check_coef_word(230, "after the modem of a dropped burst moved");
+      require(bursts_finished == 4, "four bursts");
+    endtask
+
+    // TEST: CURSOR IN FLIGHT
+    // Channel 2 is cleared with a chunk stalled in the output, and the cursor
+    // is changed at once. The chunks in flight complete at the old cursor and
+    // write back, and only then does the sweep set every word to the default
+    // at the new cursor. A stall three words before a chunk end also catches
+    // the next chunk chosen but not yet started.
+    task cursor_change_in_flight(int modem, int stall_at, logic [31:0] ctrl);
+      burst_record b;
+      axi_request  write;
+      axi_request  read;
+      bit [319:0]  word;
+      longint      decided;
+
+      write_chan_en(16'h0004);
+      decided = decisions_total;
+      b = plan_burst(2, modem, 1, 300, 24, 1'b1);
+      wait_decisions(decided + stall_at, 4000);
+      dec_ready_mode = READY_HOLD;
+      wait_cycles(30);
+      write_chan_en(16'h0000);
+      release_channel_samples(2);
+      coef_select(modem, 0);
+      cursor_write(ctrl, write);
+      read = queue_read(ADDR_COEF_DATA);
+      wait_cycles(20);
+      require(b.received.size() < stall_at + 4 && !read.done,
+              "the chunk still held in the output at the cursor write");
+      dec_ready_mode = READY_ALWAYS;
+
+      expect_init_rerun(write, $sformatf("cursor change with a chunk in flight after %0d words", stall_at));
+      wait_request(read);
+      word = dfe_burst_model::default_word(ffe_taps, cursor_used());
+      register_checks++;
+      if (read.rdata !== word[31:0])
+        fail($sformatf("COEF_DATA of modem %0d behind the cursor write returned %h, expected %h",
+                       modem, read.rdata, word[31:0]));
+      require(b.received.size() >= (stall_at / CHUNK + 1) * CHUNK, "the chunk in flight completed");
+      $display("cursor change after %0d words: %0d words out before the cut", stall_at, b.received.size());
+      cut_channel_bursts(2);
+      wait_samples_sent(2, 4000);
+
+      // The sweep comes after the write-back of the cut burst, so its modem's
+      // word is the new default and not unknown as after other cuts.
+      modem_word[modem] = word;
+      modem_known[modem] = 1'b1;
+      check_register(ADDR_CTRL, ctrl, "CTRL after the cursor write");
+      check_coef_word(modem, "after the cursor change behind a chunk in flight");
+      check_coef_word(modem + 1, "after the cursor change behind a chunk in flight");
+
+      write_chan_en(16'h0004);
+      void'(plan_burst(2, modem, 2, 150, 16, 1'b0));
+      wait_idle(4000);
+      check_coef_word(modem, "after a burst at the new cursor");
+    endtask
+
+    task test_cursor_in_flight();
+      start_traffic(16'h0004, CTRL_RESET);
+      cursor_change_in_flight(240, 70, 32'h0000_0843);
+      cursor_change_in_flight(244, 125, 32'h0000_0841);
+      check_counters("at the end");
+      require(bursts_finished == 2 && bursts_cut == 2, "two bursts cut and two finished");
+    endtask
+
     // TEST: MODEM MOVE
     // The second burst's descriptor goes a given number of cycles after the
     // first burst's last sample, while dec_ready is held low for the given
@@ -1877,6 +2113,10 @@ package dfe_bench_tests_pkg;
         "modem_move":   test_modem_move();
         "cursor_init":  test_cursor_init();
         "reset_parity": test_reset_parity();
+        "head_waiting":     test_head_waiting();
+        "mark_two_behind":  test_mark_two_behind();
+        "drop_edge":        test_drop_edge();
+        "cursor_in_flight": test_cursor_in_flight();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
