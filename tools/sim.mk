@@ -55,3 +55,33 @@ xcheck-netlist:
 	tail -n 2 $(XCHECK_DIR)/netlist.log
 	grep -q '^XCHECK PASS' $(XCHECK_DIR)/netlist.log \
 		|| { echo "XCHECK FAIL: the netlist simulation gave no verdict" >&2; exit 1; }
+
+# BENCH FROM A RANDOM START
+# Every bench entry of design.json, with the design's registers and memories
+# starting from random values instead of X, so that a unit which does not
+# reset cleanly, or a check that trusts a register before the reset has
+# reached it, shows up as a failed run.
+RANDOM_DIR := $(DFT_DIR)/random_start
+RANDOM_SEED ?= 7
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_ENTRIES := $(shell python3 -c "import json; print(' '.join(p.replace(' ', '@') for p in json.load(open('design.json'))['bench']['plusargs']))")
+CLEAN_DIRS += $(RANDOM_DIR)
+
+bench-random:
+	rm -rf $(RANDOM_DIR)
+	mkdir -p $(RANDOM_DIR)
+	status=0; \
+	for entry in $(BENCH_ENTRIES); do \
+		args=$$(echo $$entry | tr '@' ' '); \
+		log=$(RANDOM_DIR)/$$(echo $$entry | tr -c 'a-z0-9_\n' '_').log; \
+		$(SIM) $(SIM_MODELS) --two-state=random:$(RANDOM_SEED) --two-state-module $(DESIGN) \
+			--timescale 1ns/1ps $(RTL_FILES) $(BENCH_FILES) --top fermont_dfe_tb $$args +period_ns=8.695 \
+			> $$log 2>&1; \
+		rc=$$?; \
+		if [ $$rc -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q '^ERROR' $$log; then \
+			echo "pass  $$args"; \
+		else \
+			echo "FAIL  $$args (exit $$rc): $$(grep -m 1 -E '^ERROR|BENCH FAIL' $$log)"; status=1; \
+		fi; \
+	done; \
+	exit $$status
