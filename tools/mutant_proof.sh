@@ -1,10 +1,5 @@
 #!/bin/sh
-# Usage: tools/mutant_proof.sh NAME UNIT EXPECT WORK
-# Applies tests/cases/mutant_NAME.patch to a copy of rtl/ in WORK/NAME,
-# synthesizes the mutated UNIT with gatesyn and proves the netlist with
-# eqcheck twice: against the mutated RTL, so that synthesis is shown to keep
-# the mutation, and against the unchanged RTL, which is the claim. EXPECT is
-# "equal" when the claim must pass and "different" when it must fail.
+# Usage: tools/mutant_proof.sh NAME UNIT equal|different WORK
 set -u
 name=$1
 unit=$2
