@@ -220,9 +220,10 @@ reading of the plan and the statement of work, after the first sign-off.
        samples are discarded and counted, a mark inside a burst closes
        the channel, and the next burst's mark drops a burst whose own mark
        was lost.
-     - ``realign``
-     - fails on the RTL of 03940bb (the next burst takes the
-       last 400 samples); passes at 6c51d4b
+     - ``realign``, ``head_waiting``, ``mark_two_behind``, ``drop_edge``
+     - ``realign`` fails on the RTL of 03940bb (the next burst takes the
+       last 400 samples) and passes at 6c51d4b; the other three pass at
+       846d184
    * - DR-25
      - A modem's burst on a second channel, starting after its burst on the
        first ended, was invalid while the first burst's last chunk still
@@ -242,9 +243,10 @@ reading of the plan and the statement of work, after the first sign-off.
      - medium
      - The sweep puts the main tap at the cursor; the cursor is written only
        while every channel is disabled, and a change reruns the sweep.
-     - ``cursor_init``
-     - fails on the RTL of 03940bb (no second sweep, main tap
-       at 2); passes at 6c51d4b
+     - ``cursor_init``, ``cursor_in_flight``
+     - ``cursor_init`` fails on the RTL of 03940bb (no second sweep, main
+       tap at 2) and passes at 6c51d4b; ``cursor_in_flight`` passes at
+       846d184
    * - DR-27
      - With toggles between the domains, resetting one side alone after an
        odd number of accesses replays the last write or starts an access

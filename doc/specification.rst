@@ -257,6 +257,24 @@ whose own mark is lost is dropped, also as a framing error, when the mark of
 the burst behind it arrives, so that one lost mark does not hold the channel
 and, through the head descriptor, the descriptor stream of every channel.
 
+A few cases of the lost-mark rule follow from it and are fixed here:
+
+- A dropped burst ends at the edge at which the dropping mark is
+  transferred, and from then on it is owed no samples. A descriptor of its
+  modem on another channel whose second beat is transferred at that same
+  edge is invalid, as for the last sample of a burst, and one transferred
+  an edge later is valid.
+- Only the burst right behind the waiting one can drop it. A mark with the
+  number of the burst two behind, sent when the marks of the waiting burst
+  and the one behind it were both lost, is discarded and counted like any
+  other number, and the channel discards its samples until it is cleared.
+- A burst whose descriptor still waits in the head register can start and
+  claim samples like one in a burst slot. If its mark is lost, the burst
+  behind it cannot be transferred until it has moved into a slot, so the
+  drop comes only after that, and not while the burst still waits for an
+  earlier burst of its modem, whether that wait was counted in the head or
+  in the slot.
+
 Coefficient store
 -----------------
 
@@ -268,9 +286,13 @@ cursor only afterwards. A cursor write is therefore taken only while every
 channel is disabled, and one that changes the value runs the sweep again once
 no chunk is in flight, so that a modem's first burst without the
 ``default_taps`` flag starts with its main tap where the look-ahead and the
-preamble alignment expect it (DR-26). AXI4-Lite reaches one 32-bit half of one SRAM word by a
-masked access, granted only between switches; its read data is captured in the
-``clk`` domain.
+preamble alignment expect it (DR-26). A channel cleared just before the
+cursor write can still have chunks in flight: the chunk in progress and the
+next chunk of the same channel if it was already chosen. Both complete at the
+old cursor and write back, and the sweep starts after the last write-back, so
+every word ends as the default at the new cursor. AXI4-Lite reaches one
+32-bit half of one SRAM word by a masked access, granted only between
+switches; its read data is captured in the ``clk`` domain.
 
 Every SRAM output goes straight into a register, with one buffer near the pin.
 ``A_DOUT`` may drive at most 64 fF (about 340 um of wire); after its 6.5 ns
