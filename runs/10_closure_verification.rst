@@ -142,14 +142,15 @@ Sign-off figures
 ----------------
 
 ``signoff run signoff/fermont_dfe.toml --only design,bench,coverage,mutants
---out build/signoff/final -j 6`` on c63d657:
+--out build/signoff/final -j 6``, with the RTL, bench and ``design.json`` of
+846d184, which no later commit of this round changes:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - 6c51d4b (run record "Second review cases")
-     - c63d657
+     - 846d184
    * - Bench
      - 16 runs in 12 entries, pass
      - 20 runs in 12 entries, pass (16 of 16 items)
