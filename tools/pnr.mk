@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) SDC_FILE=$(abspath $(PNR_SDC))
 
 FLOORPLAN_HOOKS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/tracks.tcl \
-	flow/routing.tcl flow/layer_rc.tcl flow/via_ohms.tcl
+	flow/routing.tcl flow/layer_rc.tcl flow/via_ohms.tcl flow/read_buffers.tcl
 EARLY_INPUT := $(PNR_DIR)/placed.def
 CLEAN_DIRS += $(PNR_DIR)
 
@@ -166,3 +166,19 @@ $(FINAL_GDS): $(PNR_RESULTS)/6_final.odb
 	$(ORFS) do-gds
 	cp $(PNR_RESULTS)/6_final.gds $@
 .PHONY: cts grt route eco final
+
+# TIMING CORRELATION
+# The flow's slack at global route against a sign-off run's on the worst
+# endpoints. SIGNOFF_TIMING is the sign-off run's timing folder of the main
+# mode.
+SIGNOFF_TIMING ?= build/signoff/$(DESIGN)/timing/func
+correlation: $(PNR_DIR)/timing_correlation.rst
+
+$(PNR_DIR)/endpoint_slacks.csv: $(PNR_RESULTS)/5_1_grt.odb flow/endpoint_slacks.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/endpoint_slacks.tcl RUN_LOG_NAME_STEM=5_5_endpoints \
+		ENDPOINT_SLACKS=$(abspath $@)
+
+$(PNR_DIR)/timing_correlation.rst: $(PNR_DIR)/endpoint_slacks.csv scripts/timing_correlation.py
+	python3 scripts/timing_correlation.py --signoff-slow $(SIGNOFF_TIMING)/slow_1p08V_125C \
+		--signoff-fast $(SIGNOFF_TIMING)/fast_1p32V_m40C --flow $< --out $@
+.PHONY: correlation
