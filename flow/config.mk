@@ -30,6 +30,7 @@ export CORE_UTILIZATION = 54
 export CORE_ASPECT_RATIO = 0.77
 export CORE_MARGIN = 10
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/read_buffers.tcl
 # The halos are floorplan.tcl's own blockages; the macro step adds none.
 export MACRO_PLACE_HALO = 0 0
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
@@ -39,23 +40,24 @@ export FLOORPLAN_ASPECT_RATIO = 1.3
 # give about 3.5 tracks an um across it after the layer adjustments, so
 # 140 um leaves half as many again in hand.
 export FLOORPLAN_FIFO_CHANNEL = 140
-# About 120 nets pass between the west ends of the two coefficient channels.
-# With the die margin of 20 um, a lane of 40 um gives them about 160 tracks.
-export FLOORPLAN_WEST_LANE = 40
+# About 120 nets pass between the west ends of the two coefficient channels,
+# and the descriptor nets join them in front of the backs of C2 and C1. With
+# the die margin of 20 um, a lane of 48 um gives them about 190 tracks.
+export FLOORPLAN_WEST_LANE = 48
 export FLOORPLAN_HALO = 10
 export FLOORPLAN_KEEPOUT = 300
-# About 30 nets pass the east end of the FIFO pair between its channel and
-# the logic above it, and more climb past the east end of C4. The east
-# margin is 40 um, twice the others, which gives them about 80 tracks on
+# About 120 nets pass the east end of F1 between the FIFO channel and the
+# logic above it, and more climb past the east end of C4. The east margin is
+# 40 um, 20 um more than the others, which gives them about 80 tracks on
 # each upright layer outside the core.
 export FLOORPLAN_EAST_MARGIN = 20.16
-export FLOORPLAN_LOWER_CHANNEL_SHARE = 0.5
-export FLOORPLAN_CORNER_DENSITY = 100
+# Every net between the lower coefficient channel and the rest of the die
+# crosses the corridor beside F1, so the lower channel takes 35% of the
+# column's free height and the upper one the rest.
+export FLOORPLAN_LOWER_CHANNEL_SHARE = 0.35
+# Cells fill at most 40% of a 200 um square west of C4's south-west corner.
+export FLOORPLAN_CORNER_DENSITY = 40
 export FLOORPLAN_CORNER_REACH = 200
-export FLOORPLAN_CORRIDOR_REACH = 0
-export FLOORPLAN_FACE_REACH = 0
-export FLOORPLAN_SOUTH_DENSITY = 100
-export FLOORPLAN_NORTH_UNITS =
 # Each SRAM read output drives this buffer at its pin.
 export SRAM_READ_BUFFER = sg13g2_buf_4
 # Tie cells are shared by up to 8 loads, the fanout limit, in squares of
@@ -67,10 +69,13 @@ export TIE_SPAN = 40
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
+# At the platform's density of 0.65 the placer spread the sequencer into the
+# south channels, and about 300 of its own nets crossed the corridor beside
+# F1. At 0.72 each unit stays together.
+export PLACE_DENSITY = 0.72
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/first_placement.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = Metal3 Metal5
-export DESCRIPTOR_PINS = c3
 export IO_PLACER_V = Metal2 Metal4
 
 # DESIGN RULE REPAIR
@@ -93,17 +98,21 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export BUDGET_SDC = $(SDC_FILE)
+# The repairs estimate each corner as sign-off extracts it. On the worst 50
+# endpoints of a routed layout, the estimate at global route was up to
+# 0.20 ns better than sign-off for setup (12 of them by over 0.1 ns), and up
+# to 0.17 ns better for hold (2 of them by over 0.1 ns), so setup repair aims
+# 0.2 ns above zero and hold repair 0.1 ns. The ECO stage mends what hold
+# misses with sign-off's own parasitics.
 export HOLD_SLACK_MARGIN = 0.1
-# The repairs estimate wires with the platform's nominal capacitance, and
-# sign-off extracts the slow corner with 1.12 times as much. The long SRAM
-# write-data nets then lost up to 0.23 ns between the two, so setup repair
-# aims 0.15 ns above zero. At 0.3 ns it rebuilt the SRAM read outputs' first
-# gates far from their pins, and A_DOUT broke its 64 fF limit.
-export SETUP_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.2
 
 # GLOBAL ROUTE
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
-export GLOBAL_ROUTE_OVERFLOW_LIMIT = 0
+# The flow stops where the last global route leaves more than this many
+# tracks over the adjusted capacity (see the specification's floorplan
+# section).
+export GLOBAL_ROUTE_OVERFLOW_LIMIT = 10
 export SKIP_ANTENNA_REPAIR = 1
 
 # DETAILED ROUTE AND FILL

@@ -97,7 +97,7 @@ if { $changed > 0 } {
   detailed_placement
   source $::env(DECAP_TCL)
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
   read_corner_parasitics
 } else {
   source $::env(DECAP_TCL)

@@ -129,9 +129,6 @@ proc arrange_macros { geometry die_width die_height } {
       [list [expr { $east_x - $halo }] [expr { $c4_y + $height }] $x1 \
         [expr { $die_height - $keepout }]]] \
     coefficient_channel [expr { min($channel_a, $channel_b) }] \
-    south_channels [list \
-      [list $west_x [expr { $c3_top + $row_height }] [expr { $west_x + $width }] [expr { $c2_y - $row_height }]] \
-      [list $east_x [expr { $f0_top + $row_height }] $x1 [expr { $f1_y - $row_height }]]] \
     fifo_channel $fifo_channel \
     mouths [list \
       [list [expr { $west_x + $width }] $c1_top $c0_y] \
@@ -287,29 +284,10 @@ foreach {path x y orient} [dict get $arrangement placements] {
 }
 
 # SRAM READ BUFFERS
-# Each read output drives a buffer in the row in front of its pin, fixed
-# and kept from repairs, so that no later step can hang a long wire on a pin
-# whose load limit is 64 fF.
-proc row_at { y } {
-  foreach row [[ord::get_db_block] getRows] {
-    if { [[$row getBBox] yMin] == $y } {
-      return $row
-    }
-  }
-  utl::error FLW 926 "No row starts at $y."
-}
-
+# Each read output gets a buffer, placed once the rows are cut.
 set read_buffers 0
 foreach {path x y orient} [dict get $arrangement placements] {
   set sram [find_sram $path]
-  set sram_box [$sram getBBox]
-  if { $orient == "R0" } {
-    set row [row_at [expr { [$sram_box yMin] - round($row_height * $dbu) }]]
-  } else {
-    set row [row_at [$sram_box yMax]]
-  }
-  set row_x [[$row getBBox] xMin]
-  set site_dbu [[$row getSite] getWidth]
   foreach iterm [$sram getITerms] {
     set pin_name [[$iterm getMTerm] getName]
     set net [$iterm getNet]
@@ -323,19 +301,12 @@ foreach {path x y orient} [dict get $arrangement placements] {
     $iterm connect $pin_net
     [$buffer findITerm A] connect $pin_net
     [$buffer findITerm X] connect $net
-    set pin_box [$iterm getBBox]
-    set center [expr { ([$pin_box xMin] + [$pin_box xMax] - [$read_buffer_master getWidth]) / 2 }]
-    set buffer_x [expr { $row_x + (($center - $row_x) / $site_dbu) * $site_dbu }]
-    $buffer setOrient [$row getOrient]
-    $buffer setLocation $buffer_x [[$row getBBox] yMin]
-    $buffer setPlacementStatus FIRM
     $buffer setDoNotTouch 1
     $pin_net setDoNotTouch 1
     incr read_buffers
   }
 }
-global_connect
-utl::info FLW 927 "$read_buffers SRAM read outputs buffered at their pins."
+utl::info FLW 927 "$read_buffers SRAM read outputs buffered."
 
 proc microns_to_dbu { box } {
   upvar dbu dbu
@@ -385,63 +356,14 @@ foreach mouth [dict get $arrangement mouths] {
   $blockage setSoft
 }
 
-# CROWDED CORNERS
+# C4 CORNER
 # Nets between the upper channel, the logic under C4 and the logic above it
-# turn round the south-west corner of C4, and those between the south and
-# the rest of the die leave the corridor beside F1 at its top. Partial
-# blockages there keep the cell density down, so that the turning nets find
-# free tracks.
-set density $::env(FLOORPLAN_CORNER_DENSITY)
+# turn round the south-west corner of C4. A partial blockage there keeps the
+# cell density down, so that the turning nets find free tracks.
 set reach $::env(FLOORPLAN_CORNER_REACH)
 set c4_box [[find_sram $decision_sram] getBBox]
 set corner_x [expr { double([$c4_box xMin]) / $dbu - $halo }]
 set corner_y [expr { double([$c4_box yMin]) / $dbu }]
-set crowded [list [list [expr { $corner_x - $reach }] [expr { $corner_y - $reach / 2 }] $corner_x \
-  [expr { $corner_y + $reach / 2 }]]]
-lassign [lindex [dict get $arrangement lanes] 1] lane_x0 - lane_x1 lane_y1
-if { $::env(FLOORPLAN_CORRIDOR_REACH) > 0 } {
-  lappend crowded [list $lane_x0 $lane_y1 $lane_x1 [expr { $lane_y1 + $::env(FLOORPLAN_CORRIDOR_REACH) }]]
-}
-lassign [dict get $arrangement mouths] upper_mouth lower_mouth
-if { $::env(FLOORPLAN_FACE_REACH) > 0 } {
-  lassign $upper_mouth face_x face_top
-  lassign $lower_mouth - - face_bottom
-  lappend crowded [list [expr { $face_x + $halo }] $face_bottom \
-    [expr { $face_x + $halo + $::env(FLOORPLAN_FACE_REACH) }] $face_top]
-}
-foreach box $crowded {
-  set blockage [odb::dbBlockage_create $block {*}[microns_to_dbu $box]]
-  $blockage setMaxDensity $density
-}
-
-# NORTH UNITS
-# These units have few nets to the south, so they are kept above the top of
-# the corridor beside F1, where the first placement would otherwise spread
-# them into the south channels and cross the corridor with their own nets.
-set north_units $::env(FLOORPLAN_NORTH_UNITS)
-if { [llength $north_units] > 0 } {
-  lassign [dict get $arrangement core] core_x0 core_y0 core_x1 core_y1
-  set region [odb::dbRegion_create $block north_units]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[microns_to_dbu [list $core_x0 $lane_y1 $core_x1 $core_y1]]
-  set group [odb::dbGroup_create $region north_units]
-  set members 0
-  foreach inst [$block getInsts] {
-    foreach unit $north_units {
-      if { [string match "$unit.*" [$inst getName]] } {
-        $group addInst $inst
-        incr members
-        break
-      }
-    }
-  }
-  utl::info FLW 928 "$members cells of $north_units kept north of [format %.2f $lane_y1] um."
-}
-
-# SOUTH CHANNELS
-if { $::env(FLOORPLAN_SOUTH_DENSITY) < 100 } {
-  foreach box [dict get $arrangement south_channels] {
-    set blockage [odb::dbBlockage_create $block {*}[microns_to_dbu $box]]
-    $blockage setMaxDensity $::env(FLOORPLAN_SOUTH_DENSITY)
-  }
-}
+set blockage [odb::dbBlockage_create $block {*}[microns_to_dbu [list [expr { $corner_x - $reach }] \
+  [expr { $corner_y - $reach / 2 }] $corner_x [expr { $corner_y + $reach / 2 }]]]]
+$blockage setMaxDensity $::env(FLOORPLAN_CORNER_DENSITY)

@@ -20,22 +20,19 @@ proc ports { pattern } {
 }
 
 # WEST: SAMPLES AND DESCRIPTORS
-# The lowest stretch of the west edge lies in front of C3, level with the
-# FIFO pair. The samples take its lower half and the descriptors the upper,
-# and both run east over C3 on Metal5, which the SRAMs leave free, to the
-# mouth of the FIFO channel.
+# The samples take the lower half of the stretch in front of C3, level with
+# the FIFO pair, and run east over C3 on Metal5, which the SRAMs leave free,
+# to the mouth of the FIFO channel. The descriptors enter in front of the
+# backs of C2 and C1 and cross them on Metal5 to the sequencer, which then
+# stays north of the corridor beside F1.
 set c3_box [[find_sram u_equalizer/u_coef_store/u_c3] getBBox]
 set c3_bottom [microns [$c3_box yMin]]
 set c3_top [microns [$c3_box yMax]]
 set c3_middle [expr { ($c3_bottom + $c3_top) / 2 }]
 set_io_pin_constraint -pin_names [ports smp_*] -region left:[expr { $c3_bottom + 5 }]-$c3_middle
-if { $::env(DESCRIPTOR_PINS) == "backs" } {
-  set backs_bottom [microns [[[find_sram u_equalizer/u_coef_store/u_c2] getBBox] yMin]]
-  set backs_top [microns [[[find_sram u_equalizer/u_coef_store/u_c1] getBBox] yMax]]
-  set_io_pin_constraint -pin_names [ports dsc_*] -region left:[expr { $backs_bottom + 5 }]-[expr { $backs_top - 5 }]
-} else {
-  set_io_pin_constraint -pin_names [ports dsc_*] -region left:$c3_middle-[expr { $c3_top - 5 }]
-}
+set backs_bottom [microns [[[find_sram u_equalizer/u_coef_store/u_c2] getBBox] yMin]]
+set backs_top [microns [[[find_sram u_equalizer/u_coef_store/u_c1] getBBox] yMax]]
+set_io_pin_constraint -pin_names [ports dsc_*] -region left:[expr { $backs_bottom + 5 }]-[expr { $backs_top - 5 }]
 
 # EAST: DECISIONS
 # Below C4, beside the decision loop that sits under it.

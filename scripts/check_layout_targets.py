@@ -28,10 +28,13 @@ ALL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "To
 UTILIZATION = (53.5, 57.0)
 ASPECT_RATIO = (1.28, 1.32)
 KEEPOUT_UM = 300.0
-# The coefficient channels share what the column leaves of the core height
-# and must stay wide for the nets that leave them. The FIFO channel is sized
+# The coefficient channels share what the column leaves of the core height,
+# the lower one LOWER_CHANNEL_SHARE of it, since every net from the lower
+# channel to the rest of the die crosses the corridor beside F1. Both must
+# stay wide enough for the nets that leave them. The FIFO channel is sized
 # for the 330 nets of its mouth.
-COEFFICIENT_CHANNEL_MIN_UM = 250.0
+COEFFICIENT_CHANNEL_MIN_UM = 200.0
+LOWER_CHANNEL_SHARE = 0.35
 FIFO_CHANNEL_UM = (130.0, 150.0)
 HALO_UM = 10.0
 ROW_UM = 3.78
@@ -42,6 +45,7 @@ SETTINGS = {
     "FLOORPLAN_KEEPOUT": "300",
     "FLOORPLAN_HALO": "10",
     "MAX_ROUTING_LAYER": "Metal5",
+    "FLOORPLAN_LOWER_CHANNEL_SHARE": "0.35",
 }
 
 
@@ -143,7 +147,8 @@ def read_def(path):
         box = tuple(int(n) for n in re.findall(r"\( (-?\d+) (-?\d+) \)", statement)[0] +
                     re.findall(r"\( (-?\d+) (-?\d+) \)", statement)[1])
         layer = re.search(r"- LAYER (\S+)", statement)
-        kind = layer.group(1) if layer else ("SOFT" if "+ SOFT" in statement else "PLACEMENT")
+        kind = layer.group(1) if layer else ("SOFT" if "+ SOFT" in statement
+                                             else "PARTIAL" if "+ PARTIAL" in statement else "PLACEMENT")
         layout["blockages"].append((kind, box))
     for statement in def_statements(path, "NETS"):
         name = statement.split()[1]
@@ -349,8 +354,11 @@ def check_macros(report, layout, sizes):
         else:
             report.check(f"back gap below {COLUMN[index][0]}", HALO_UM <= gap < HALO_UM + ROW_UM,
                          f"{gap:.2f} um (backs abut with {HALO_UM:.0f} um halos, within a row)")
-    report.check("coefficient channels alike", max(channels) - min(channels) <= ROW_UM + 1e-6,
-                 f"{' and '.join(f'{channel:.2f}' for channel in channels)} um, within a row")
+    lower_share = channels[1] / sum(channels)
+    report.check("coefficient channels split as set",
+                 abs(channels[1] - LOWER_CHANNEL_SHARE * sum(channels)) <= ROW_UM / 2 + 1e-6,
+                 f"{' and '.join(f'{channel:.2f}' for channel in channels)} um, lower share "
+                 f"{lower_share:.3f} (target {LOWER_CHANNEL_SHARE}, within half a row)")
 
     upper, lower = (boxes[path] for path, _ in FIFO_PAIR)
     report.check("FIFO pair against the east core edge",
@@ -407,9 +415,11 @@ def check_pins(report, layout):
     report.check("samples lowest on the west edge, level with C3", c3[1] <= min(samples) and max(samples) <= c3[3],
                  f"{min(samples) / dbu:.1f} to {max(samples) / dbu:.1f} um, C3 "
                  f"{c3[1] / dbu:.1f} to {c3[3] / dbu:.1f} um")
-    report.check("descriptors just above the samples",
-                 min(descriptors) >= max(samples) and max(descriptors) <= c3[3],
-                 f"{min(descriptors) / dbu:.1f} to {max(descriptors) / dbu:.1f} um")
+    backs = (boxes["u_equalizer/u_coef_store/u_c2"][1], boxes["u_equalizer/u_coef_store/u_c1"][3])
+    report.check("descriptors level with the backs of C2 and C1",
+                 backs[0] <= min(descriptors) and max(descriptors) <= backs[1],
+                 f"{min(descriptors) / dbu:.1f} to {max(descriptors) / dbu:.1f} um, backs "
+                 f"{backs[0] / dbu:.1f} to {backs[1] / dbu:.1f} um")
     decisions = [pin[2][0][1] for name, pin in signal.items() if name.startswith("dec_")]
     report.check("decisions between the FIFO pair and C4",
                  boxes["u_sample_fifo/u_f1"][3] < min(decisions) and max(decisions) < boxes[DECISION_SRAM][1],
