@@ -409,7 +409,11 @@ the b1 multiples. The burst-start marks and the modem order by port order
 (DR-24, DR-25) later added about 3,400 cells to the sequencer, so synthesis now
 gives 48,679 cells; the table gives that synthesis, of commit f3ff2a6. The
 lost-mark drop brought it to 48,681, and the signed-off layout of 56220da has
-56,179 placed cells (run record "Sign-off after the second review").
+56,179 placed cells (run record "Sign-off after the second review"). The
+closure work of run record "Closure with margin" shares the tie cells, adds a
+buffer at each of the 448 SRAM read outputs and leaves 56,288 placed cells,
+1.76 times the statement of work's estimate of 32,000; the sign-off size check
+takes the locked ceiling of 64,000.
 
 .. list-table::
    :header-rows: 1
@@ -463,16 +467,29 @@ lost-mark drop brought it to 48,681, and the signed-off layout of 56220da has
      - about 29,000 logic
      - 48,679
 
-The flow adds a tie cell on the reset pin of every flop (each IHP flop has one),
-the scan flops, about two delay cells on each SRAM input for hold, and the clock
+The flow adds the scan flops, tie cells for the reset pins of the flops that
+have no reset (each IHP flop has a reset pin), a buffer at each SRAM read
+output, about two delay cells on each SRAM input for hold, and the clock
 tree.
+
+Tie cells are shared. After the first global placement the tied pins are
+grouped in squares of 40 um on a side, and each group of up to 8 pins shares
+one tie cell at its centre. Eight is Liberty's fanout limit, which sign-off
+holds every net to, and 40 um keeps a tie net within about ten rows of its
+cell, with a load far below the tie cell's limit of 300 fF and no antenna
+risk (the tie cell's output is a diffusion). A tie of a port or of an SRAM pin stays alone. The 5,602 tie
+cells that the flow gives the tied pins at the floorplan become 1,074, and the
+outline counts them as shared.
 
 Floorplan
 ---------
 
 The outline is a rectangle of about 1.3 to 1, sized at the floorplan stage from
-the cell area after scan swap and ties, so that cells fill 54% of the area that
-the SRAMs, their halos and the keep-out leave free. A 300 x 300 um keep-out in the
+the cell area after scan swap and ties (counted as shared) and with the SRAM
+read buffers, so that cells fill 54% of the area that the SRAMs, their halos,
+the lanes and the keep-out leave free. The die must not exceed 2,890,000 um2;
+the present one is 1937.76 x 1474.20 um (2,856,600 um2), and the placed cells
+fill 55.8% of the free area once placement has added its buffers. A 300 x 300 um keep-out in the
 north-east corner is blocked for placement and for routing on every layer, from
 Metal1 to TopMetal2.
 
@@ -487,15 +504,19 @@ from north to south.
 
 The four coefficient SRAMs form a west column that hangs from the top edge: C0
 over C1 and C2 over C3, the backs of the two pairs 10 um apart. Their channels
-open to the east and share the rest of the column's height equally (343.98 um
-each with the present outline), so that the taps, their updates and the FFE
-multipliers that use them sit in or just east of the channel. A channel of
+open to the east, so that the taps, their updates and the FFE multipliers that
+use them sit in or just east of the channel. The lower channel takes 35% of
+the height that the column leaves (234.36 um with the present outline) and the
+upper one the rest (434.70 um), because every net between the lower channel
+and the rest of the die must pass the corridor beside F1 (see below). A channel of
 height h carries about 2.4 h Metal3 tracks and 1.2 h Metal5 tracks before the
 router's reserve; the first layout, with the FIFO pair in the same column and
 channels of 64 um, had to pass 330 to 510 nets through each and overflowed
-(run record "Channel congestion"). A lane of 40 um free of cells runs between
-the column and the west core edge, so that nets between the two channels can
-pass the backs of C1 and C2, and the die has 20 um margins at its sides. The
+(run record "Channel congestion"). A lane of 48 um free of cells runs between
+the column and the west core edge, so that nets between the two channels and
+the descriptor nets can pass the backs of C1 and C2. The die has a 20 um margin
+on the west side and 40 um on the east, where about 120 nets pass the east end
+of F1 and more climb past the east end of C4. The
 b3 tap straddles C1 and C2, so its bits are captured at their pins in two
 groups.
 
@@ -512,13 +533,30 @@ south edge. Between the column and the F pair, the corridor beside F1 is the
 only north-south route at that height, so it is kept free of cells; below F1
 it stays open, since blocking it made the FIFO SRAMs' clock arrive late.
 
+The corridor is about 260 um wide and carries about 750 tracks on Metal2 and
+Metal4 after the adjustments, so the layout keeps each unit on one side of
+it. The descriptor pins enter in front of the backs of C2 and C1 and cross
+them on Metal5, which draws the sequencer's descriptor intake north of the
+corridor, and placement runs at a target density of 0.72 (the platform's
+0.65 spread the sequencer into the south channels, and about 300 of its own
+nets crossed the corridor). Nets between the upper channel, the logic under
+C4 and the logic above it turn round the south-west corner of C4, so a
+partial blockage keeps cells to 40% of a 200 um square west of that corner.
+With these, the last global route leaves 6 tracks over the adjusted capacity
+on 6 gcell edges, one track on each, against 993 on 601 edges for 1315bca
+(run record "Closure with margin"). The flow stops where more than 10 tracks
+remain: the adjustments hold back 55%, 35% and 15% of each layer's tracks
+for pin access and the detailed router, every edge over them still has free
+tracks, and the detailed route is clean, but a larger excess would mean a
+placement that has lost its partition.
+
 .. list-table:: Pin edges
    :header-rows: 1
 
    * - Edge
      - Ports
    * - west
-     - samples and descriptors in front of C3, samples lower
+     - samples in front of C3, descriptors in front of the backs of C2 and C1
    * - east, below the keep-out
      - decisions, beside the decision loop
    * - south
@@ -528,7 +566,10 @@ Signals route on Metal1 to Metal5. The SRAMs get halos of 10 um where no pins
 face, and the two coefficient channels soft placement blockages at their
 mouths. Placement and routing use the same layer adjustments (Metal2 0.55,
 Metal3 0.35, Metal4 and Metal5 0.15), and the free area that sets the 54%
-also leaves out the lanes.
+also leaves out the lanes. Each SRAM read output drives a buffer
+(``sg13g2_buf_4``) in the second row in front of its pin, fixed and kept from
+the repairs, so that no later step can hang a long wire on a pin whose load
+limit is 64 fF; the first row, which touches the SRAM, is cut with its rail.
 
 Power grid
 ----------
@@ -539,3 +580,48 @@ SRAMs' Metal4 supply stripes in a macro grid, and ``VDDARRAY!`` joins ``VDD``.
 Each channel gets its own TopMetal1 straps. The static drop is at most 3% on
 each rail at the typical corner, fed at the block's pins; at the chip level this
 block's share of the drop budget must be added to the chip grid's own.
+
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill every gap in the
+rows that they fit, and plain fill cells the rest. They go in before detailed
+routing, so that the router checks its vias against their Metal1; the case of
+run record "Decap cells and rule M1.b" found no rule that they break beside a
+rail or a via, placed before or after routing. The present layout holds 40,512
+decap cells, 478,400 um2 of them. The kit's Liberty gives these cells no
+capacitance, so no decap capacitance is stated.
+
+Layout closure
+--------------
+
+Every estimate and repair of the flow times the slow and the fast corner with
+the wires that sign-off extracts there: the platform's fitted wire values
+with the capacitance scaled by 1.12 and 0.88, as sign-off scales the kit's
+nominal extraction, and each via at the technology LEF's resistance (20 ohm
+for Via1 to Via4, where the platform gives 2 ohm). On the worst 50 endpoints
+of the routed layout, the flow's slack at global route differed from
+sign-off's as follows (run record "Closure with margin").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Corner
+     - Mean, flow less sign-off
+     - Most optimistic
+     - Endpoints over 0.1 ns optimistic
+   * - setup
+     - slow
+     - +0.08 ns
+     - +0.29 ns
+     - 20 of 50
+   * - hold
+     - fast
+     - +0.03 ns
+     - +0.09 ns
+     - 0 of 50
+
+The setup repair therefore aims 0.2 ns above zero and the hold repair 0.1 ns.
+The endpoints that the estimate judges best are SRAM read-data registers
+(up to 0.29 ns), which all met sign-off by 0.5 ns or more. After detailed
+routing an ECO stage extracts the layout as sign-off does, repairs design
+rules, setup and hold to 0.02 ns, routes the changed nets again and refills
+the rows; it reports every cell that it adds or resizes, which can be none.
