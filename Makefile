@@ -95,10 +95,14 @@ mutant-formal:
 layout-targets: build/flow/placed.def
 	python3 scripts/check_layout_targets.py
 
-picture: doc/layout_placed.png
+picture: doc/layout_placed.png doc/layout_routed.png
 
 doc/layout_placed.png: build/flow/placed.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=build/flow/placed.def PNG=$@ openroad -gui -exit scripts/layout_picture.tcl
+	convert $@ -colors 32 -strip $@
+
+doc/layout_routed.png: $(FINAL_DEF) scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) PNG=$@ openroad -gui -exit scripts/layout_picture.tcl
 	convert $@ -colors 32 -strip $@
 
 # HAND-OFF CHECKS
