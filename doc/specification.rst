@@ -411,7 +411,7 @@ gives 48,679 cells; the table gives that synthesis, of commit f3ff2a6. The
 lost-mark drop brought it to 48,681, and the signed-off layout of 56220da has
 56,179 placed cells (run record "Sign-off after the second review"). The
 closure work of run record "Closure with margin" shares the tie cells, adds a
-buffer at each of the 448 SRAM read outputs and leaves 56,288 placed cells,
+buffer at each of the 448 SRAM read outputs and leaves 56,281 placed cells,
 1.76 times the statement of work's estimate of 32,000; the sign-off size check
 takes the locked ceiling of 64,000.
 
