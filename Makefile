@@ -51,8 +51,13 @@ early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) -j 8
 
 # The sign-off command first, then the project's own checks of what it does
-# not judge; every one runs, and the target fails if any failed.
-signoff: $(SIGNOFF_INPUTS)
+# not judge; every one runs, and the target fails if any failed. The planted
+# faults of the project's own checks run inside the sign-off command, so the
+# placed DEF and the hand-off views that those checks read are built first.
+FAULT_INPUTS = $(PNR_DIR)/placed.def $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v \
+	$(HANDOFF_DIR)/$(DESIGN)_slow.spef
+
+signoff: $(SIGNOFF_INPUTS) $(FAULT_INPUTS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PNR_DIR)/final.v || status=1; \
