@@ -7,7 +7,9 @@ row gives the failing case they showed, its severity, the fix taken into the
 specification, and the bench run (``+test=NAME``) or layout run that covers
 it. The status column gives the latest result of that test or run, with its
 commit; the run records hold the figures. DR-24 to DR-28 came from a second
-reading of the plan and the statement of work, after the first sign-off.
+reading of the plan and the statement of work, after the first sign-off, and
+DR-29 to DR-33 from a reading of the signed-off layout of 1315bca before
+hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -269,3 +271,54 @@ reading of the plan and the statement of work, after the first sign-off.
      - the layout of 29b0964 misses fast-corner hold on 17
        crossing paths with the skew added (worst -0.04 ns); 56220da meets
        it, +0.061 ns
+   * - DR-29
+     - The signed-off layout's last global route leaves 993 tracks over the
+       adjusted capacity, mostly in the corridor beside F1, and only the
+       detailed router's reserve absorbs them, so a later metal change has
+       no room there.
+     - medium
+     - The sequencer and the FIFO stay on their own sides of the corridor
+       (descriptor pins in front of the column backs, placement density
+       0.72), the lower channel takes 35% of the column's free height, a
+       partial blockage thins the cells west of C4's corner, and the flow
+       stops where more than 10 tracks remain.
+     - global route in every flow run
+     - 993 tracks at 1315bca; 6 tracks on 6 edges at b03efa7, under
+       the limit of 10; zero not reached
+   * - DR-30
+     - The flow estimates every corner with nominal wires and 2 ohm vias,
+       while sign-off extracts with 1.12 and 0.88 times the capacitance and
+       the LEF's 20 ohm vias, and the 0.15 ns setup margin was found by trial.
+     - medium
+     - Estimates take sign-off's scaling at each corner and the LEF's via
+       resistance; the repair margins rest on a comparison of the flow's and
+       sign-off's slack on the worst 50 endpoints of each check.
+     - ``make correlation``
+     - setup mean +0.08 ns, at most +0.29 ns; hold mean +0.03 ns, at
+       most +0.09 ns (b03efa7)
+   * - DR-31
+     - A repair that moves the first gate after an SRAM read output away
+       from the pin breaks the output's 64 fF load limit (seen with a 0.3 ns
+       setup margin).
+     - medium
+     - Each read output drives a fixed buffer in the second row in front of
+       its pin, which no repair may move, resize or remove.
+     - sign-off electrical check
+     - 19 of 19 items at b03efa7
+   * - DR-32
+     - The rows carry no decap, because decap cells were taken to break
+       Metal1 spacing beside the rails.
+     - low
+     - A small case shows them clean before and after routing; the rows are
+       filled with decap before detailed routing.
+     - ``make decap-case``, sign-off DRC
+     - no M1.b marker in the case; DRC 0 at b03efa7 with 40,512
+       decap cells
+   * - DR-33
+     - The flow has no stage that repairs the routed layout with sign-off's
+       parasitics, so every miss after routing needs a new run.
+     - low
+     - An ECO stage extracts as sign-off does, repairs to 0.02 ns, routes the
+       changed nets again and reports what it changed.
+     - ``make eco``, every ``make final``
+     - 49 cells changed at b03efa7, route clean

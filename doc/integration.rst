@@ -182,15 +182,18 @@ interleaved), stopping short of the keep-out. The supply table under Pins
 gives their count and position. The chip connects to them from above. The
 SRAMs' ``VDDARRAY!`` joins ``VDD`` inside the block.
 
-The sign-off of commit 56220da (run record "Sign-off after the second
-review") measured a static drop of 0.096% (1.15 mV) on ``VDD`` and 0.096%
-(1.15 mV) on ``VSS`` at the typical corner, fed at the block's pins, and
-41.73 mW over the workload window of the testbench, of which 5.99 mW is the
-clock and 12.59 mW the SRAMs. The specification's limit of 3% per rail is
-shared between the block and the chip, since their drops add. The chip's
-grid up to the block's pins must therefore stay within what the block leaves.
+The release sign-off (run record "Release 1.0") measured a static drop of
+0.097% (1.16 mV) on ``VDD`` and 0.098% (1.18 mV) on ``VSS`` at the typical
+corner, fed at the block's pins, and 40.97 mW over the workload window of the
+testbench, of which 5.46 mW is the clock and 12.58 mW the SRAMs. The
+specification's limit of 3% per rail is shared between the block and the
+chip, since their drops add. The block takes about 0.1 of the 3 points, and
+the chip's grid up to the block's pins may drop the rest.
 
-Decap figures will come from the closure run.
+The rows hold 40,512 decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``,
+478,400 um2) in every gap that they fit, placed before detailed routing. The
+kit's Liberty gives these cells no capacitance, so the notes state no decap
+capacitance.
 
 Keep-out and routing
 --------------------
@@ -214,4 +217,25 @@ the TopMetal2 supply straps.
 Known limits
 ------------
 
-The known limits of the release are listed here when it is made.
+- The block places 56,281 cells, 1.76 times the statement of work's estimate
+  of 32,000, with ``FFE_TAPS`` = 4 (specification, section Size).
+- The last global route leaves 6 tracks over the adjusted capacity on 6
+  gcell edges, one track each; the detailed route is clean. The flow stops
+  above 10 tracks.
+- The flow's setup estimate at global route is up to 0.29 ns better than
+  sign-off on the FIFO's read-data registers, more than the 0.2 ns repair
+  margin; those endpoints meet sign-off by 0.5 ns or more.
+- The slow and fast SPEF scale the capacitance in the header's unit
+  (``*C_UNIT 1.12 PF``), as sign-off does; a reader that takes only 1 PF
+  must scale the values itself.
+- The constraints give the port budgets against the mean clock arrival of
+  the block's registers through reference pins inside the block, so they
+  suit flat timing of the chip; with the Liberty views the budgets are built
+  in.
+- The routed DEF lists no keep-out blockage; the abstract blocks the keep-out
+  on every layer, and the abstract check confirms it.
+- The static drop is analysed at the workload's power only; no dynamic drop
+  was analysed, and no decap capacitance is stated.
+- The kit's DRC deck ran with its extra rules in the sign-off of the closure
+  layout; the release run, as the sign-off command does for a block of this
+  size, ran the main rules only.

@@ -140,3 +140,23 @@ something.
      - 0 (KLayout, main and extra rules)
      - 56,179, 1936.32 x 1489.32
      - Sign-off after the second review
+   * - closure trials
+     - working copy on 6beaee9 to 1ac68e3
+     - global route
+     - not read
+     - not read
+     - not read
+     - 4,193 to 6; failed routes
+     - not run
+     - 56,281, 1937.76 x 1474.20 at the end
+     - Closure with margin
+   * - sign-off of the closure layout
+     - b03efa7
+     - sign-off, FAIL on four planted faults only; every own script passed
+     - +0.424
+     - 0
+     - +0.080 fast, +0.163 slow
+     - 6
+     - 0 (KLayout, main and extra rules)
+     - 56,281, 1937.76 x 1474.20
+     - Closure with margin

@@ -73,7 +73,9 @@ def main():
     for check, corner, count, mean, most, least, signed, estimated in summary:
         head += [f"   * - {check}", f"     - {corner}", f"     - {count}", f"     - {mean:+.3f}", f"     - {most:+.3f}",
                  f"     - {least:+.3f}", f"     - {signed:+.3f}", f"     - {estimated:+.3f}"]
-    pathlib.Path(args.out).write_text("\n".join(head + [""] + lines))
+    note = [".. Written by scripts/timing_correlation.py (make correlation): the flow's slack at global",
+            "   route against a sign-off run's, on the worst endpoints of each check.", ""]
+    pathlib.Path(args.out).write_text("\n".join(note + head + [""] + lines))
     print("\n".join(head))
 
 
