@@ -141,8 +141,9 @@ built the placed DEF and the hand-off views, which those checks read, only
 after the sign-off command. The ``signoff`` target now builds them first
 (316087a), and the faults check on the same build then passed 6 of 6 in
 375 s. The figures of this run are the record (42c5af4). ``make signoff
-SIGNOFF_ARGS=--record`` ran again from a clean clone of 42c5af4, and the
-release run with it (run record "Release 1.0").
+SIGNOFF_ARGS=--record`` then ran again from a clean clone of 42c5af4 and gave
+SIGNOFF PASS with every own script passing, beside the release run (run
+record "Release 1.0").
 
 .. list-table:: Before and after
    :header-rows: 1

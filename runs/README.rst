@@ -160,3 +160,23 @@ something.
      - 0 (KLayout, main and extra rules)
      - 56,281, 1937.76 x 1474.20
      - Closure with margin
+   * - release run
+     - 42c5af4
+     - sign-off with ``--release``, PASS, nothing open
+     - +0.424
+     - 0
+     - +0.080 fast, +0.163 slow
+     - 6
+     - 0 (KLayout, main rules)
+     - 56,281, 1937.76 x 1474.20
+     - Release 1.0
+   * - sign-off of the release commit
+     - 42c5af4
+     - sign-off, PASS; every own script passed
+     - +0.424
+     - 0
+     - +0.080 fast, +0.163 slow
+     - 6
+     - 0 (KLayout, main and extra rules)
+     - 56,281, 1937.76 x 1474.20
+     - Release 1.0
