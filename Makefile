@@ -26,10 +26,9 @@ include tools/equiv.mk
 include tools/sim.mk
 -include tools/pnr.mk
 include tools/handoff.mk
-include tools/decap_case.mk
 
 .PHONY: all synth equiv test early signoff floorplan place equiv-placed place-timing layout-targets picture clean \
-	scan-shift xcheck xcheck-rtl xcheck-netlist signoff-targets abstract-cases integration-doc decap-case \
+	scan-shift xcheck xcheck-rtl xcheck-netlist signoff-targets abstract-cases integration-doc \
 	mutant-proofs mutant-equiv mutant-formal bench-random
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
@@ -174,33 +173,6 @@ signoff-targets: $(TARGET_NETLIST) $(TARGET_SPEF)
 	python3 scripts/check_signoff_targets.py --netlist $(TARGET_NETLIST) --spef $(TARGET_SPEF) \
 		--cell-lib $(SLOW_LIB) --sram-lib $(SRAM_SLOW_LIB) \
 		--sdc func=$(FUNC_SDC) --sdc shift=constraints/shift.sdc --work build/signoff_targets
-
-# DECAP CASE
-# The kit's DRC deck on both variants of the case and on rows of decap cells
-# alone, and the Metal1 clearance around every decap cell of each variant.
-decap-case: $(DECAP_CASE_WORK)/drc_late.txt $(DECAP_CASE_WORK)/drc_early.txt \
-	$(DECAP_CASE_WORK)/clearance_late.txt $(DECAP_CASE_WORK)/clearance_early.txt \
-	$(DECAP_CASE_WORK)/drc_decap_row.txt
-
-# drc.sh exits 1 on any marker and 2 when the deck wrote no report. The case
-# has no metal fill, so the density rules always mark it and only 2 stops.
-$(DECAP_CASE_WORK)/drc_%.txt: $(DECAP_CASE_RESULTS)/%/6_final.gds tests/cases/decap/drc.sh \
-		tests/cases/decap/drc_report.py
-	tests/cases/decap/drc.sh $< $(DECAP_CASE_WORK)/drc_$* $(DECAP_CASE_CORES) > $@; test $$? -le 1
-	cat $@
-
-$(DECAP_CASE_WORK)/clearance_%.txt: $(DECAP_CASE_RESULTS)/%/6_final.gds tests/cases/decap/decap_clearance.py
-	python3 tests/cases/decap/decap_clearance.py $< > $@ || { cat $@; exit 1; }
-	cat $@
-
-$(DECAP_CASE_WORK)/decap_row.gds: tests/cases/decap/decap_row.py
-	mkdir -p $(DECAP_CASE_WORK)
-	python3 tests/cases/decap/decap_row.py $@
-
-$(DECAP_CASE_WORK)/drc_decap_row.txt: $(DECAP_CASE_WORK)/decap_row.gds tests/cases/decap/drc.sh \
-		tests/cases/decap/drc_report.py
-	tests/cases/decap/drc.sh $< $(DECAP_CASE_WORK)/drc_decap_row $(DECAP_CASE_CORES) > $@; test $$? -le 1
-	cat $@
 
 clean:
 	rm -rf $(CLEAN_DIRS)

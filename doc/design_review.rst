@@ -311,7 +311,8 @@ hand-off.
      - low
      - A small case shows them clean before and after routing; the rows are
        filled with decap before detailed routing.
-     - ``make decap-case``, sign-off DRC
+     - sign-off DRC (the small case of run record "Decap cells and rule
+       M1.b" was run at e34ec4d and is no longer in the repository)
      - no M1.b marker in the case; DRC 0 at b03efa7 with 40,512
        decap cells
    * - DR-33

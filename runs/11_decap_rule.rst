@@ -1,6 +1,14 @@
 Decap cells and rule M1.b
 =========================
 
+The case described here is no longer part of the repository. It
+synthesized and routed another design, read from the flow's own example
+folder, and the repository holds one design only. ``make decap-case``,
+``tools/decap_case.mk`` and ``tests/cases/decap`` were removed after release
+1.0. They stand at commit e34ec4d, where the runs below were made. The
+evidence that remains is the block's own sign-off DRC, with decap cells in
+its rows (DRC 0 at 42c5af4, run record "Release 1.0").
+
 The rows of Fermont-DFE hold plain fill cells only, on a note that the kit's
 decap cells (``sg13g2_decap_8``, ``sg13g2_decap_4``) break rule M1.b next to
 the rails when the stock fill step places them after detailed routing. A
