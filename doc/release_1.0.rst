@@ -2,8 +2,10 @@ Fermont-DFE release 1.0
 =======================
 
 Release 1.0 hands Fermont-DFE to chip integration as one flat hard macro,
-``fermont_dfe``, on IHP SG13G2 at 115 MHz. The release commit is 42c5af4,
-tagged ``v1.0``. The release run of the sign-off command on a clean clone of
+``fermont_dfe``, on IHP SG13G2 at 115 MHz. The release commit is 42c5af4.
+An earlier version of this note said that the commit was tagged ``v1.0``. No
+such tag is in the repository, because only the branch is kept, so a release
+is marked by its version and commit in this note and in the README. The release run of the sign-off command on a clean clone of
 it gave SIGNOFF PASS with nothing open, and ``make signoff`` on another clean
 clone ran every check with the kit's extra DRC rules and the project's own
 scripts (run record "Release 1.0"). The layout is that of the closure work
