@@ -75,10 +75,10 @@ module dfe_sample_fifo (
   assign arrival_burst = arrival_burst_q;
 
   // CHANNEL POINTERS
-  // Write position as word and lane, chunk start as a linear position 0 to 191.
+  // Write position and chunk start, each as word and lane (lane 0 to 2).
   logic [15:0][5:0] write_word;
   logic [15:0][1:0] write_lane;
-  logic [15:0][7:0] chunk_base;
+  logic [15:0][7:0] chunk_base;   // word in 7:2, lane in 1:0
   logic [15:0][7:0] fill;
 
   logic       feed_active;
@@ -92,17 +92,18 @@ module dfe_sample_fifo (
   logic [15:0] start_hit;
   logic [15:0] free_hit;
   logic [15:0] empty_hit;
-  logic [15:0] pointer_enable;
-  logic [15:0] pointer_clk;
 
   // Shared pointer updates
   // At most one channel takes each kind of update in a cycle, so each new
   // value is computed once from the pointers of its channel.
   logic [5:0] store_word;
   logic [1:0] store_lane;
-  logic [8:0] base_sum;
+  logic [5:0] base_word;
+  logic [1:0] base_lane;
+  logic [5:0] advance_word;
+  logic [1:0] advance_lane;
+  logic [2:0] advance_lane_sum;
   logic [7:0] start_base;
-  logic [5:0] empty_word;
   logic [7:0] empty_base;
   logic [7:0] free_fill;
 
@@ -110,57 +111,84 @@ module dfe_sample_fifo (
                                                               : write_word[arrival_channel_q];
   assign store_lane = (write_lane[arrival_channel_q] == 2'd2) ? 2'd0 : write_lane[arrival_channel_q] + 2'd1;
 
-  assign base_sum = {1'b0, chunk_base[feed_channel]} + {2'd0, feed_advance};
-  assign start_base = (base_sum >= 9'd192) ? 8'(base_sum - 9'd192) : base_sum[7:0];
+  // Next chunk start, as word and lane, wrapping at 64 words
+  assign {base_word, base_lane} = chunk_base[feed_channel];
+  assign advance_word = 6'(feed_advance / 7'd3);
+  assign advance_lane = 2'(feed_advance % 7'd3);
+  assign advance_lane_sum = {1'b0, base_lane} + {1'b0, advance_lane};
+  assign start_base = (advance_lane_sum >= 3'd3) ? {base_word + advance_word + 6'd1, 2'(advance_lane_sum - 3'd3)}
+                                                 : {base_word + advance_word, advance_lane_sum[1:0]};
 
-  assign empty_word = write_word[empty_channel];
-  assign empty_base = {1'b0, empty_word, 1'b0} + {2'd0, empty_word} + {6'd0, write_lane[empty_channel]};
+  assign empty_base = {write_word[empty_channel], write_lane[empty_channel]};
 
   assign free_fill = fill[stream_channel] + {7'd0, store_hit[stream_channel]} - {1'b0, free_count};
 
+  // Per-channel registers take these values as they stand, each field group
+  // behind its own gate. An empty request wins over a store, a start and a
+  // free of its channel in the same cycle, and the store's position is lost.
+  logic [5:0] word_next;
+  logic [1:0] lane_next;
+  logic [7:0] empty_base_next;
+  logic [7:0] store_fill;
+
+  assign word_next = core_reset ? 6'd0 : store_word;
+  assign lane_next = core_reset ? 2'd0 : store_lane;
+  assign empty_base_next = core_reset ? 8'd0 : empty_base;
+  assign store_fill = fill[arrival_channel_q] + 8'd1;
+
   for (genvar ch = 0; ch < 16; ch++) begin : g_pointers
-    assign store_hit[ch] = arrival_valid_q & arrival_store & (arrival_channel_q == 4'(ch));
-    assign start_hit[ch] = feed_start & feed_idle & (feed_channel == 4'(ch));
-    assign free_hit[ch] = issue & (stream_channel == 4'(ch));
-    assign empty_hit[ch] = empty_request & (empty_channel == 4'(ch));
-    assign pointer_enable[ch] = store_hit[ch] | start_hit[ch] | free_hit[ch] | empty_hit[ch] | core_reset;
-
-    dfe_clock_gate u_pointer_gate (
-      .clk         (clk),
-      .enable      (pointer_enable[ch]),
-      .test_enable (scan_en),
-      .gated_clk   (pointer_clk[ch])
-    );
-
+    logic clear;
+    logic position_clk;
+    logic base_clk;
+    logic fill_clk;
     logic [5:0] word_q;
     logic [1:0] lane_q;
     logic [7:0] base_q;
     logic [7:0] fill_q;
 
-    always_ff @(posedge pointer_clk[ch]) begin
-      if (core_reset) begin
-        word_q <= 6'd0;
-        lane_q <= 2'd0;
-        base_q <= 8'd0;
+    assign store_hit[ch] = arrival_valid_q & arrival_store & (arrival_channel_q == 4'(ch));
+    assign start_hit[ch] = feed_start & feed_idle & (feed_channel == 4'(ch));
+    assign free_hit[ch] = issue & (stream_channel == 4'(ch));
+    assign empty_hit[ch] = empty_request & (empty_channel == 4'(ch));
+    assign clear = empty_hit[ch] | core_reset;
+
+    dfe_clock_gate u_position_gate (
+      .clk         (clk),
+      .enable      ((store_hit[ch] & ~empty_hit[ch]) | core_reset),
+      .test_enable (scan_en),
+      .gated_clk   (position_clk)
+    );
+
+    always_ff @(posedge position_clk) begin
+      word_q <= word_next;
+      lane_q <= lane_next;
+    end
+
+    dfe_clock_gate u_base_gate (
+      .clk         (clk),
+      .enable      (start_hit[ch] | clear),
+      .test_enable (scan_en),
+      .gated_clk   (base_clk)
+    );
+
+    always_ff @(posedge base_clk) begin
+      base_q <= clear ? empty_base_next : start_base;
+    end
+
+    dfe_clock_gate u_fill_gate (
+      .clk         (clk),
+      .enable      (store_hit[ch] | free_hit[ch] | clear),
+      .test_enable (scan_en),
+      .gated_clk   (fill_clk)
+    );
+
+    always_ff @(posedge fill_clk) begin
+      if (clear) begin
         fill_q <= 8'd0;
-      end else if (empty_hit[ch]) begin
-        base_q <= empty_base;
-        fill_q <= 8'd0;
+      end else if (free_hit[ch]) begin
+        fill_q <= free_fill;
       end else begin
-        if (store_hit[ch]) begin
-          word_q <= store_word;
-          lane_q <= store_lane;
-        end
-
-        if (start_hit[ch]) begin
-          base_q <= start_base;
-        end
-
-        if (free_hit[ch]) begin
-          fill_q <= free_fill;
-        end else begin
-          fill_q <= fill_q + {7'd0, store_hit[ch]};
-        end
+        fill_q <= store_fill;
       end
     end
 
@@ -189,13 +217,20 @@ module dfe_sample_fifo (
   logic [1:0][QUEUE_DEPTH-1:0][19:0] queue_sample;
   logic [1:0][QUEUE_DEPTH-1:0]       queue_valid;
   logic [1:0][2:0]  queue_count_next;
-  logic [1:0]       queue_clk;
 
   logic [8:0]  arrival_address;
   logic [1:0]  arrival_lane;
+  logic [8:0]  entry_address;
+  logic [1:0]  entry_lane;
+  logic [19:0] entry_sample;
 
   assign arrival_address = {arrival_channel_q[2:0], write_word[arrival_channel_q]};
   assign arrival_lane = write_lane[arrival_channel_q];
+
+  // Queue entry value, cleared in reset
+  assign entry_address = core_reset ? 9'd0 : arrival_address;
+  assign entry_lane = core_reset ? 2'd0 : arrival_lane;
+  assign entry_sample = core_reset ? 20'd0 : arrival_sample_q;
 
   for (genvar f = 0; f < 2; f++) begin : g_queue
     logic arrival_here;
@@ -264,22 +299,22 @@ module dfe_sample_fifo (
       end
     end
 
-    dfe_clock_gate u_queue_gate (
-      .clk         (clk),
-      .enable      (enqueue | core_reset),
-      .test_enable (scan_en),
-      .gated_clk   (queue_clk[f])
-    );
+    // Each entry has its own gate and loads the shared entry value, so no
+    // entry needs a hold multiplexer.
+    for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
+      logic entry_clk;
 
-    always_ff @(posedge queue_clk[f]) begin
-      if (core_reset) begin
-        address_q <= '0;
-        lane_q <= '0;
-        sample_q <= '0;
-      end else begin
-        address_q[tail_q] <= arrival_address;
-        lane_q[tail_q] <= arrival_lane;
-        sample_q[tail_q] <= arrival_sample_q;
+      dfe_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      ((enqueue & (tail_q == 2'(e))) | core_reset),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        address_q[e] <= entry_address;
+        lane_q[e] <= entry_lane;
+        sample_q[e] <= entry_sample;
       end
     end
 
@@ -352,9 +387,11 @@ module dfe_sample_fifo (
   logic [1:0] feed_lane;
   logic       feed_clk;
 
-  logic [7:0] start_position;
-  logic [7:0] start_word;
+  logic [5:0] start_word;
   logic [1:0] start_lane;
+  logic [1:0] back_word;
+  logic [1:0] back_lane;
+  logic       back_borrow;
 
   logic [1:0] issue_count;
   logic [1:0] issue_first_lane;
@@ -387,15 +424,11 @@ module dfe_sample_fifo (
   assign feed_idle = ~feed_active;
 
   // Start position, back from the chunk base, as word and lane
-  always_comb begin
-    if (chunk_base[feed_channel] < {5'd0, feed_back}) begin
-      start_position = chunk_base[feed_channel] + CHANNEL_SAMPLES - {5'd0, feed_back};
-    end else begin
-      start_position = chunk_base[feed_channel] - {5'd0, feed_back};
-    end
-    start_word = 8'((16'(start_position) * 16'd171) >> 9);   // a third of the position, for 0 to 191
-    start_lane = 2'(start_position - {start_word[6:0], 1'b0} - start_word);
-  end
+  assign back_word = 2'(feed_back / 3'd3);
+  assign back_lane = 2'(feed_back % 3'd3);
+  assign back_borrow = base_lane < back_lane;
+  assign start_lane = back_borrow ? 2'(base_lane + 2'd3 - back_lane) : 2'(base_lane - back_lane);
+  assign start_word = base_word - {4'd0, back_word} - {5'd0, back_borrow};
 
   // Issue one item while the buffer has room for it
   assign in_flight = {2'd0, item_valid ? item_count : 2'd0}
@@ -464,7 +497,7 @@ module dfe_sample_fifo (
       lead_left <= feed_lead;
       stored_left <= feed_stored;
       trail_left <= feed_trail;
-      feed_word <= start_word[5:0];
+      feed_word <= start_word;
       feed_lane <= start_lane;
       stream_channel <= feed_channel;
       release_left <= feed_release;
@@ -623,6 +656,11 @@ module dfe_sample_fifo (
     if (rst_n && !core_reset) begin
       assert (!(buffer_pop && buffer_count_q == 4'd0));
       assert (queue_count[0] <= 3'(QUEUE_DEPTH) && queue_count[1] <= 3'(QUEUE_DEPTH));
+      for (int ch = 0; ch < 16; ch++) begin
+        assert (write_lane[ch] != 2'd3 && chunk_base[ch][1:0] != 2'd3);
+        assert (fill[ch] <= CHANNEL_SAMPLES);
+        assert (!(store_hit[ch] && channel_full[ch] && !free_hit[ch] && !empty_hit[ch]));
+      end
     end
   end
 
