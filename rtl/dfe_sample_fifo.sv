@@ -588,17 +588,28 @@ module dfe_sample_fifo (
   end
 
   // PREFETCH BUFFER
+  // A ring of entries read at its head. A word's samples land after the
+  // last sample held, counted from the head before this edge's pop.
   logic [BUFFER_DEPTH-1:0][19:0] buffer_entry;
   logic [2:0][19:0] push_sample;
   logic [3:0] push_count;
   logic [3:0] pop_count;
   logic [3:0] fill_point;
+  logic [3:0] buffer_head;
+  logic [3:0] head_next;
+  logic [4:0] tail_sum;
+  logic [3:0] buffer_tail;
   logic       buffer_clk;
 
   assign push_count = word_valid ? {2'd0, word_count} : 4'd0;
   assign pop_count = {3'd0, buffer_pop};
   assign fill_point = buffer_count_q - pop_count;
 
+  assign head_next = (buffer_head == 4'(BUFFER_DEPTH - 1)) ? 4'd0 : buffer_head + 4'd1;
+  assign tail_sum = {1'b0, buffer_head} + {1'b0, buffer_count_q};
+  assign buffer_tail = (tail_sum >= 5'(BUFFER_DEPTH)) ? 4'(tail_sum - 5'(BUFFER_DEPTH)) : tail_sum[3:0];
+
+  // Every entry gate opens in reset, so the push samples carry the reset value.
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       case (2'(word_first_lane + 2'(k)))
@@ -606,7 +617,7 @@ module dfe_sample_fifo (
         2'd1: push_sample[k] = word_data[39:20];
         default: push_sample[k] = word_data[59:40];
       endcase
-      if (word_zero) begin
+      if (word_zero | core_reset) begin
         push_sample[k] = 20'd0;
       end
     end
@@ -622,31 +633,39 @@ module dfe_sample_fifo (
   always_ff @(posedge buffer_clk) begin
     if (core_reset) begin
       buffer_count_q <= 4'd0;
+      buffer_head <= 4'd0;
     end else begin
       buffer_count_q <= fill_point + push_count;
-    end
-  end
-
-  always_ff @(posedge buffer_clk) begin
-    if (core_reset) begin
-      buffer_entry <= '0;
-    end else begin
-      for (int e = 0; e < BUFFER_DEPTH; e++) begin
-        if ((4'(e) >= fill_point) & (4'(e) < fill_point + push_count)) begin
-          case (2'(4'(e) - fill_point))
-            2'd0: buffer_entry[e] <= push_sample[0];
-            2'd1: buffer_entry[e] <= push_sample[1];
-            default: buffer_entry[e] <= push_sample[2];
-          endcase
-        end else if (buffer_pop & (e < BUFFER_DEPTH - 1)) begin
-          buffer_entry[e] <= buffer_entry[(e + 1) % BUFFER_DEPTH];
-        end
+      if (buffer_pop) begin
+        buffer_head <= head_next;
       end
     end
   end
 
+  for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_entry
+    logic [3:0] offset;
+    logic       entry_clk;
+
+    assign offset = (4'(e) >= buffer_tail) ? 4'(e) - buffer_tail : 4'(e) + 4'(BUFFER_DEPTH) - buffer_tail;
+
+    dfe_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((word_valid & (offset < {2'd0, word_count})) | core_reset),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      case (offset[1:0])
+        2'd0: buffer_entry[e] <= push_sample[0];
+        2'd1: buffer_entry[e] <= push_sample[1];
+        default: buffer_entry[e] <= push_sample[2];
+      endcase
+    end
+  end
+
   assign buffer_count = buffer_count_q;
-  assign buffer_sample = buffer_entry[0];
+  assign buffer_sample = buffer_entry[buffer_head];
 
   // CHECKS
   // The checks wait for the rst_n port as well as core_reset. From a random
@@ -656,10 +675,11 @@ module dfe_sample_fifo (
     if (rst_n && !core_reset) begin
       assert (!(buffer_pop && buffer_count_q == 4'd0));
       assert (queue_count[0] <= 3'(QUEUE_DEPTH) && queue_count[1] <= 3'(QUEUE_DEPTH));
+      assert (buffer_count_q <= 4'(BUFFER_DEPTH) && buffer_head < 4'(BUFFER_DEPTH));
       for (int ch = 0; ch < 16; ch++) begin
         assert (write_lane[ch] != 2'd3 && chunk_base[ch][1:0] != 2'd3);
         assert (fill[ch] <= CHANNEL_SAMPLES);
-        assert (!(store_hit[ch] && channel_full[ch] && !free_hit[ch] && !empty_hit[ch]));
+        assert (!(store_hit[ch] && channel_full[ch]));
       end
     end
   end
