@@ -268,27 +268,41 @@ module dfe_config #(
   end
 
   // COEFFICIENT ADDRESS
+  // Each byte has its own gate, opened by the write and the byte's strobe,
+  // so it loads the write data as it stands. The preamble bytes below do
+  // the same.
   logic [12:0] coef_address;
-  logic [12:0] coef_address_merged;
-  logic        coef_address_clock;
+  logic [7:0]  coef_address_low;
+  logic [4:0]  coef_address_high;
+  logic [31:0] write_data_next;
+  logic        coef_low_clock;
+  logic        coef_high_clock;
 
-  assign coef_address_merged = (coef_address & ~write_mask[12:0]) | (axi_write_data[12:0] & write_mask[12:0]);
+  assign write_data_next = core_reset ? 32'd0 : axi_write_data;
+  assign coef_address = {coef_address_high, coef_address_low};
   assign coef_modem = coef_address[8:0];
   assign coef_half = coef_address[12:9];
 
-  dfe_clock_gate u_coef_address_gate (
+  dfe_clock_gate u_coef_low_gate (
     .clk         (clk),
-    .enable      (coef_address_write | core_reset),
+    .enable      ((coef_address_write & axi_write_strobe[0]) | core_reset),
     .test_enable (scan_en),
-    .gated_clk   (coef_address_clock)
+    .gated_clk   (coef_low_clock)
   );
 
-  always_ff @(posedge coef_address_clock) begin
-    if (core_reset) begin
-      coef_address <= '0;
-    end else begin
-      coef_address <= coef_address_merged;
-    end
+  dfe_clock_gate u_coef_high_gate (
+    .clk         (clk),
+    .enable      ((coef_address_write & axi_write_strobe[1]) | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (coef_high_clock)
+  );
+
+  always_ff @(posedge coef_low_clock) begin
+    coef_address_low <= write_data_next[7:0];
+  end
+
+  always_ff @(posedge coef_high_clock) begin
+    coef_address_high <= write_data_next[12:8];
   end
 
   // COEFFICIENT WRITE DATA
@@ -305,41 +319,33 @@ module dfe_config #(
   );
 
   always_ff @(posedge coef_data_clock) begin
-    if (core_reset) begin
-      coef_write_data <= '0;
-      coef_write_strobe <= '0;
-    end else begin
-      coef_write_data <= axi_write_data;
-      coef_write_strobe <= axi_write_strobe;
-    end
+    coef_write_data <= write_data_next;
+    coef_write_strobe <= core_reset ? 4'd0 : axi_write_strobe;
   end
 
   // PREAMBLE
   logic [31:0] preamble_word [8];
 
   for (genvar r = 0; r < 8; r++) begin : g_preamble
-    logic [31:0] value;
-    logic [31:0] preamble_merged;
-    logic        preamble_clock;
+    for (genvar b = 0; b < 4; b++) begin : g_byte
+      logic [7:0] value;
+      logic       byte_clock;
 
-    assign preamble_merged = (value & ~write_mask) | (axi_write_data & write_mask);
-    assign preamble_word[r] = value;
-    assign preamble[32*r +: 32] = value;
+      dfe_clock_gate u_preamble_gate (
+        .clk         (clk),
+        .enable      ((preamble_write[r] & axi_write_strobe[b]) | core_reset),
+        .test_enable (scan_en),
+        .gated_clk   (byte_clock)
+      );
 
-    dfe_clock_gate u_preamble_gate (
-      .clk         (clk),
-      .enable      (preamble_write[r] | core_reset),
-      .test_enable (scan_en),
-      .gated_clk   (preamble_clock)
-    );
-
-    always_ff @(posedge preamble_clock) begin
-      if (core_reset) begin
-        value <= '0;
-      end else begin
-        value <= preamble_merged;
+      always_ff @(posedge byte_clock) begin
+        value <= write_data_next[8*b +: 8];
       end
+
+      assign preamble[32*r + 8*b +: 8] = value;
     end
+
+    assign preamble_word[r] = preamble[32*r +: 32];
   end
 
   // READ DATA
