@@ -149,10 +149,11 @@ module dfe_coef_store
 
   // AXI ACCESS
   // A read takes three edges: the SRAM read, the capture of the half beside
-  // its SRAM, and the selection into coef_read_data with coef_done. Writes
-  // and halves 10 to 15 finish at the first edge.
+  // its SRAM, and coef_done. Writes and halves 10 to 15 finish at the first
+  // edge. The captured half is selected into coef_read_data without a
+  // register, because the capture and the coefficient address hold until
+  // the configuration takes the data at coef_done.
   logic        access_clk;
-  logic        result_clk;
   logic        access_start;
   logic        access_real;
   logic        access_capture;
@@ -185,26 +186,13 @@ module dfe_coef_store
     end
   end
 
-  dfe_clock_gate u_result_gate (
-    .clk         (clk),
-    .enable      (access_start & ~access_real & ~coef_write | access_select | core_reset),
-    .test_enable (scan_en),
-    .gated_clk   (result_clk)
-  );
-
-  logic [31:0] selected;
-
   always_comb begin
-    selected = 32'd0;
+    coef_read_data = 32'd0;
     for (int memory = 0; memory < MEMORIES; memory++) begin
-      if (access_select && access_memory == 3'(memory)) begin
-        selected = capture[memory];
+      if (access_memory == 3'(memory)) begin
+        coef_read_data = capture[memory];
       end
     end
-  end
-
-  always_ff @(posedge result_clk) begin
-    coef_read_data <= selected;
   end
 
   // SRAM PORTS
@@ -347,6 +335,7 @@ module dfe_coef_store
   no_switch_in_sweep : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_reset !== 1'b0) !(sweep_running && (switch_write || switch_read)));
   no_sweep_without_busy : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_reset !== 1'b0) !(sweep_running && !init_busy));
   no_request_in_sweep : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_reset !== 1'b0) !(sweep_request && init_busy));
+  captured_half_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_reset !== 1'b0) access_select |=> coef_done && $stable(coef_read_data));
   no_switch_in_read : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_reset !== 1'b0) !((access_start && access_real || access_capture) && (switch_write || switch_read)));
 
 endmodule
