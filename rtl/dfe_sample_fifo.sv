@@ -589,9 +589,12 @@ module dfe_sample_fifo (
 
   // PREFETCH BUFFER
   // A ring of entries read at its head. A word's samples land after the
-  // last sample held, counted from the head before this edge's pop.
+  // last sample held, counted from the head before this edge's pop. The
+  // ring's length is a multiple of three, so the entries that can take a
+  // word's k-th sample all share one phase, and each phase has one sample.
   logic [BUFFER_DEPTH-1:0][19:0] buffer_entry;
-  logic [2:0][19:0] push_sample;
+  logic [2:0][19:0] phase_sample;
+  logic [1:0] tail_phase;
   logic [3:0] push_count;
   logic [3:0] pop_count;
   logic [3:0] fill_point;
@@ -609,16 +612,20 @@ module dfe_sample_fifo (
   assign tail_sum = {1'b0, buffer_head} + {1'b0, buffer_count_q};
   assign buffer_tail = (tail_sum >= 5'(BUFFER_DEPTH)) ? 4'(tail_sum - 5'(BUFFER_DEPTH)) : tail_sum[3:0];
 
-  // Every entry gate opens in reset, so the push samples carry the reset value.
+  assign tail_phase = 2'(buffer_tail % 4'd3);
+
+  // Every entry gate opens in reset, so the phase samples carry the reset value.
   always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      case (2'(word_first_lane + 2'(k)))
-        2'd0: push_sample[k] = word_data[19:0];
-        2'd1: push_sample[k] = word_data[39:20];
-        default: push_sample[k] = word_data[59:40];
+    for (int j = 0; j < 3; j++) begin
+      logic [1:0] k;
+      k = (2'(j) >= tail_phase) ? 2'(j) - tail_phase : 2'(j) + 2'd3 - tail_phase;
+      case (2'(word_first_lane + k))
+        2'd0: phase_sample[j] = word_data[19:0];
+        2'd1: phase_sample[j] = word_data[39:20];
+        default: phase_sample[j] = word_data[59:40];
       endcase
       if (word_zero | core_reset) begin
-        push_sample[k] = 20'd0;
+        phase_sample[j] = 20'd0;
       end
     end
   end
@@ -656,11 +663,7 @@ module dfe_sample_fifo (
     );
 
     always_ff @(posedge entry_clk) begin
-      case (offset[1:0])
-        2'd0: buffer_entry[e] <= push_sample[0];
-        2'd1: buffer_entry[e] <= push_sample[1];
-        default: buffer_entry[e] <= push_sample[2];
-      endcase
+      buffer_entry[e] <= phase_sample[e % 3];
     end
   end
 
