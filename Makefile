@@ -30,7 +30,7 @@ include tools/decap_case.mk
 
 .PHONY: all synth equiv test early signoff floorplan place equiv-placed place-timing layout-targets picture clean \
 	scan-shift xcheck xcheck-rtl xcheck-netlist signoff-targets abstract-cases integration-doc decap-case \
-	mutant-proofs mutant-equiv mutant-formal bench-random
+	mutant-proofs mutant-formal bench-random
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -67,15 +67,16 @@ signoff: $(SIGNOFF_INPUTS) $(FAULT_INPUTS)
 	exit $$status
 
 # MUTANT PROOFS
-# Two mutants of the sign-off's seed-2 draw survive every run. The fill-point
-# mutant is proved equal to the RTL by the equivalence target in tools/, and
-# the chunk-count mutant by a shadow register in a copy of the sequencer,
-# which must equal the count wherever the count is read. Each proof is also
-# run on an observable variant and must fail there.
+# One mutant of the sign-off's seed-2 draw survives every run. The chunk-count
+# mutant is proved by a shadow register in a copy of the sequencer, which
+# must equal the count wherever the count is read. The proof is also run on
+# an observable variant and must fail there.
+MUTANT_DIR := build/mutant_proofs
 FORMAL_DIR := $(MUTANT_DIR)/chunk_count
 FORMAL_SECONDS ?= 900
+CLEAN_DIRS += $(MUTANT_DIR)
 
-mutant-proofs: mutant-equiv mutant-formal
+mutant-proofs: mutant-formal
 
 mutant-formal:
 	rm -rf $(FORMAL_DIR)
