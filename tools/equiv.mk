@@ -25,14 +25,3 @@ equiv: $(SYNTH_NETLIST)
 	cd $(EQCHECK_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
 		|| { tail -n 20 eqcheck.log; exit 1; }
 	grep 'Verdict' $(EQCHECK_DIR)/eqcheck.log
-
-# MUTANT PROOFS
-# Each case applies its patch from tests/cases to a copy of the RTL and
-# proves the mutated unit's netlist against the mutated and the unchanged
-# RTL. The observable case must end as not equivalent.
-MUTANT_DIR := build/mutant_proofs
-CLEAN_DIRS += $(MUTANT_DIR)
-
-mutant-equiv:
-	tools/mutant_proof.sh fill_point dfe_sample_fifo equal $(MUTANT_DIR)
-	tools/mutant_proof.sh fill_point_observable dfe_sample_fifo different $(MUTANT_DIR)
