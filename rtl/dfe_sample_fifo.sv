@@ -667,8 +667,18 @@ module dfe_sample_fifo (
     end
   end
 
+  // Head codes 12 to 15 never occur, but read entry 0 rather than an index
+  // out of range, so that the output is defined from any register state.
+  always_comb begin
+    buffer_sample = buffer_entry[0];
+    for (int e = 1; e < BUFFER_DEPTH; e++) begin
+      if (buffer_head == 4'(e)) begin
+        buffer_sample = buffer_entry[e];
+      end
+    end
+  end
+
   assign buffer_count = buffer_count_q;
-  assign buffer_sample = buffer_entry[buffer_head];
 
   // CHECKS
   // The checks wait for the rst_n port as well as core_reset. From a random
