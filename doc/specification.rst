@@ -413,7 +413,11 @@ lost-mark drop brought it to 48,681, and the signed-off layout of 56220da has
 closure work of run record "Closure with margin" shares the tie cells, adds a
 buffer at each of the 448 SRAM read outputs and leaves 56,281 placed cells,
 1.76 times the statement of work's estimate of 32,000; the sign-off size check
-takes the locked ceiling of 64,000.
+takes the locked ceiling of 64,000. The rows of the sample FIFO, the
+coefficient store, the decision output and the configuration give the
+synthesis of 53604bd, after the area recovery of run record "Area recovery:
+sample FIFO, decision output and control". The other rows and the total are
+still those of f3ff2a6.
 
 .. list-table::
    :header-rows: 1
@@ -423,9 +427,9 @@ takes the locked ceiling of 64,000.
      - Cells (plan)
      - Cells (synthesis, FFE_TAPS = 4)
    * - ``dfe_sample_fifo``
-     - FIFO in F0 and F1, write queues, sample feeder with a 12-entry prefetch buffer
+     - FIFO in F0 and F1, write queues, sample feeder with a 12-entry prefetch ring
      - 1,500
-     - 6,350
+     - 4,548
    * - ``dfe_sequencer``
      - descriptor intake and checks, 16 channel contexts of two burst slots, chunk scheduler, switch sequence
      - 4,000
@@ -433,7 +437,7 @@ takes the locked ceiling of 64,000.
    * - ``dfe_coef_store``
      - C0 to C4, word map, write-back and load, initialisation sweep, AXI access
      - 1,200
-     - 1,377
+     - 1,303
    * - ``dfe_ffe``
      - delay line, N complex multipliers, adder tree, feedback partial sum
      - 15,000 (six taps)
@@ -449,11 +453,11 @@ takes the locked ceiling of 64,000.
    * - ``dfe_decision_out``
      - output words, 16 energy accumulators, output register and skid entry
      - 300
-     - 1,591
+     - 1,563
    * - ``dfe_config``
      - registers, channel enables, preamble, counters
      - 1,500
-     - 1,977
+     - 1,461
    * - ``dfe_axil_slave``
      - AXI4-Lite slave on ``aclk``
      - 300
