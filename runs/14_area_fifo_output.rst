@@ -170,6 +170,24 @@ From the baseline to 53604bd the five units fall from 11,534 to 9,097 cells
 (-2,437) and from 2,282 to 2,254 registers. The design falls from 48,688 to
 46,076 cells at synthesis.
 
+The rows of these units in ``units.txt``, at dd0e537 and at 53604bd::
+
+    unit                            cells  registers     area_um2
+    dfe_axil_slave                    223         87       5549.8
+    dfe_coef_store                   1335        206     771637.2
+    dfe_sample_fifo                  6441       1050     399453.9
+    dfe_config                       1968        433      35089.7
+    dfe_decision_out                 1567        506      35316.5
+    total                           48688       5565    1730836.7
+
+    unit                            cells  registers     area_um2
+    dfe_axil_slave                    222         87       5553.5
+    dfe_coef_store                   1303        174     769969.9
+    dfe_sample_fifo                  4548       1054     384710.3
+    dfe_config                       1461        433      31799.5
+    dfe_decision_out                 1563        506      35221.9
+    total                           46076       5537    1708931.1
+
 Sample FIFO
 ~~~~~~~~~~~
 
@@ -200,7 +218,7 @@ changed how it loads:
   cells).
 - The head select first read ``buffer_entry[buffer_head]``, an index out of
   range for the unused codes 12 to 15. The equivalence check of the
-  synthesized netlist against the RTL ended on 2ba233d as INCONCLUSIVE
+  synthesized netlist against the RTL ended on 2ba233d without an answer
   (exit 2), with the FFE's delay line input, which takes the head sample,
   as the point in doubt. The select now reads entry 0 for those codes, and
   the check proves the netlist equivalent (+35 cells, within the noise).
