@@ -81,52 +81,50 @@ module dfe_sequencer
   assign cursor_clamped = (ctrl_cursor > LAST_TAP) ? LAST_TAP : ctrl_cursor;
 
   // CONTEXT STATE
-  // Each channel holds two burst slots: current_slot names the one with its
-  // current burst, the other holds the pending burst. A burst is good when its
-  // descriptor passed the checks; bad bursts only claim samples. A burst
-  // claims nothing until its marked first sample has started it.
-  logic [15:0][1:0]       slot_exists;
-  logic [15:0][1:0]       slot_good;
-  logic [15:0][1:0][2:0]  slot_number;
-  logic [15:0][1:0]       slot_started;
-  logic [15:0][1:0][8:0]  slot_modem;
-  logic [15:0][1:0][1:0]  slot_modulation;
-  logic [15:0][1:0][7:0]  slot_preamble;
-  logic [15:0][1:0]       slot_default;
-  logic [15:0][1:0][15:0] slot_owed;        // samples still to claim
-  logic [15:0][1:0][7:0]  slot_available;   // claimed samples from the next chunk's start on
-  logic [15:0][1:0]       slot_waiting;     // an earlier good burst of the modem on another channel has not ended
-  logic [15:0][1:0]       slot_owing;
-  logic [15:0][1:0]       slot_gone;        // passed by a cleanup step
-  logic [15:0]            current_slot;
-  logic [15:0][1:0]       chunk_count;      // chunks issued, saturating at 2
-
+  // Each channel holds its current burst and the pending burst behind it in
+  // two fixed register sets. When the current burst ends, the pending one
+  // moves into the current set. A burst is good when its descriptor passed
+  // the checks; bad bursts only claim samples. A burst claims nothing until
+  // its marked first sample has started it.
   logic [15:0]        current_exists;
   logic [15:0]        current_good;
-  logic [15:0][15:0]  current_owed_count;
-  logic [15:0][7:0]   current_available;
-  logic [15:0]        current_started;
   logic [15:0][2:0]   current_number;
+  logic [15:0]        current_started;
+  logic [15:0][8:0]   current_modem;
+  logic [15:0][1:0]   current_modulation;
+  logic [15:0][7:0]   current_preamble;
+  logic [15:0]        current_default;
+  logic [15:0][15:0]  current_owed_count;   // samples still to claim
+  logic [15:0][7:0]   current_available;    // claimed samples from the next chunk's start on
+  logic [15:0][5:0]   current_wait;         // earlier good bursts of the modem on other channels not yet ended
   logic [15:0]        current_waiting;
   logic [15:0]        pending_exists;
   logic [15:0]        pending_good;
-  logic [15:0]        pending_waiting;
-  logic [15:0]        pending_started;
   logic [15:0][2:0]   pending_number;
+  logic [15:0]        pending_started;
+  logic [15:0][8:0]   pending_modem;
+  logic [15:0][1:0]   pending_modulation;
+  logic [15:0][7:0]   pending_preamble;
+  logic [15:0]        pending_default;
+  logic [15:0][15:0]  pending_owed_count;
+  logic [15:0][7:0]   pending_available;
+  logic [15:0][5:0]   pending_wait;
+  logic [15:0]        pending_waiting;
+  logic [15:0][1:0]   chunk_count;          // chunks issued, saturating at 2
 
-  for (genvar ch = 0; ch < 16; ch++) begin : g_current
-    assign current_exists[ch] = slot_exists[ch][current_slot[ch]];
-    assign current_good[ch] = slot_good[ch][current_slot[ch]];
-    assign current_started[ch] = slot_started[ch][current_slot[ch]];
-    assign current_number[ch] = slot_number[ch][current_slot[ch]];
-    assign current_waiting[ch] = slot_waiting[ch][current_slot[ch]];
-    assign current_owed_count[ch] = slot_owed[ch][current_slot[ch]];
-    assign current_available[ch] = slot_available[ch][current_slot[ch]];
-    assign pending_exists[ch] = slot_exists[ch][~current_slot[ch]];
-    assign pending_good[ch] = slot_good[ch][~current_slot[ch]];
-    assign pending_started[ch] = slot_started[ch][~current_slot[ch]];
-    assign pending_number[ch] = slot_number[ch][~current_slot[ch]];
-    assign pending_waiting[ch] = slot_waiting[ch][~current_slot[ch]];
+  // Both sets side by side, current first, for the modem searches
+  logic [15:0][1:0]       slot_exists;
+  logic [15:0][1:0]       slot_good;
+  logic [15:0][1:0][8:0]  slot_modem;
+  logic [15:0][1:0]       slot_owing;
+  logic [15:0][1:0]       slot_gone;        // passed by a cleanup step
+
+  for (genvar ch = 0; ch < 16; ch++) begin : g_sets
+    assign current_waiting[ch] = (current_wait[ch] != 6'd0);
+    assign pending_waiting[ch] = (pending_wait[ch] != 6'd0);
+    assign slot_exists[ch] = {pending_exists[ch], current_exists[ch]};
+    assign slot_good[ch] = {pending_good[ch], current_good[ch]};
+    assign slot_modem[ch] = {pending_modem[ch], current_modem[ch]};
   end
 
   logic [15:0] close_flag;    // the channel's bursts end once no chunk of it is in flight
@@ -450,9 +448,8 @@ module dfe_sequencer
 
   for (genvar ch = 0; ch < 16; ch++) begin : g_owed
     assign current_owed[ch] = current_exists[ch] & (current_owed_count[ch] != 16'd0);
-    assign pending_owed[ch] = pending_exists[ch] & (slot_owed[ch][~current_slot[ch]] != 16'd0);
-    assign slot_owing[ch][0] = current_slot[ch] ? pending_owed[ch] : current_owed[ch];
-    assign slot_owing[ch][1] = current_slot[ch] ? current_owed[ch] : pending_owed[ch];
+    assign pending_owed[ch] = pending_exists[ch] & (pending_owed_count[ch] != 16'd0);
+    assign slot_owing[ch] = {pending_owed[ch], current_owed[ch]};
   end
 
   assign head_owed = head_valid & (head_owed_count != 16'd0);
@@ -623,7 +620,7 @@ module dfe_sequencer
   assign chunk_length = chunk_last ? remaining[6:0] : 7'd64;
   assign prime_back = 3'(PRIMING) - select_cursor;
   assign lead_zeros = chunk_first ? prime_back : 3'd0;
-  assign select_preamble = slot_preamble[select_channel][current_slot[select_channel]];
+  assign select_preamble = current_preamble[select_channel];
 
   always_comb begin
     if (chunk_last) begin
@@ -729,9 +726,9 @@ module dfe_sequencer
       next_release <= 7'd0;
     end else begin
       next_channel <= select_channel;
-      next_modem <= slot_modem[select_channel][current_slot[select_channel]];
-      next_modulation <= slot_modulation[select_channel][current_slot[select_channel]];
-      next_default <= slot_default[select_channel][current_slot[select_channel]];
+      next_modem <= current_modem[select_channel];
+      next_modulation <= current_modulation[select_channel];
+      next_default <= current_default[select_channel];
       next_first <= chunk_first;
       next_last <= chunk_last;
       next_length <= chunk_length;
@@ -1056,8 +1053,8 @@ module dfe_sequencer
 
   always_comb begin
     case (cleanup_step)
-      2'd0: cleanup_modem = slot_modem[cleanup_channel][current_slot[cleanup_channel]];
-      2'd1: cleanup_modem = slot_modem[cleanup_channel][~current_slot[cleanup_channel]];
+      2'd0: cleanup_modem = current_modem[cleanup_channel];
+      2'd1: cleanup_modem = pending_modem[cleanup_channel];
       default: cleanup_modem = head_modem;
     endcase
   end
@@ -1104,8 +1101,7 @@ module dfe_sequencer
     logic here;
 
     assign here = (cleanup_channel == 4'(ch));
-    assign slot_gone[ch][0] = here & (current_slot[ch] ? cleanup_past_pending : cleanup_past_current);
-    assign slot_gone[ch][1] = here & (current_slot[ch] ? cleanup_past_current : cleanup_past_pending);
+    assign slot_gone[ch] = {here & cleanup_past_pending, here & cleanup_past_current};
   end
 
   dfe_clock_gate u_close_gate (
@@ -1149,10 +1145,10 @@ module dfe_sequencer
   end
 
   // CONTEXT UPDATE
-  // A burst is written into a slot once and its counts move in place. When the
-  // current burst ends, the pointer moves to the pending slot, and the freed
-  // slot takes a descriptor installed in the same cycle. A dropped pending
-  // burst only frees its slot.
+  // A burst is written into a set once and its counts move in place. When the
+  // current burst ends, the pending one moves into the current set with the
+  // counts of this cycle, and the pending set takes a descriptor installed in
+  // the same cycle. A dropped pending burst only frees its set.
   for (genvar ch = 0; ch < 16; ch++) begin : g_context
     logic arrival_here;
     logic hit_current;
@@ -1163,7 +1159,16 @@ module dfe_sequencer
     logic clear;
     logic owed_one;
     logic current_ends;
+    logic move;
+    logic load_current;
+    logic load_pending;
+    logic current_ended;
+    logic pending_ended;
     logic context_clk;
+    logic current_data_clk;
+    logic current_count_clk;
+    logic pending_data_clk;
+    logic pending_count_clk;
 
     assign arrival_here = (arrival_channel == 4'(ch));
     assign hit_current = claim_current & arrival_here & ~overflow;
@@ -1174,14 +1179,37 @@ module dfe_sequencer
     assign clear = cleanup_clear & (cleanup_channel == 4'(ch));
     assign owed_one = (current_owed_count[ch] == 16'd1);
 
-    // A good burst leaves its slot when its last chunk is issued, a bad one
+    // A good burst leaves its set when its last chunk is issued, a bad one
     // when it has claimed all of its samples.
     assign current_ends = current_exists[ch]
                         & ((picked & chunk_last)
                            | (drop_current & arrival_here)
                            | (~current_good[ch] & (~current_owed[ch] | (hit_current & owed_one))));
 
-    logic       slot_q;
+    assign move = current_ends & pending_exists[ch] & ~pending_drops;
+    assign load_current = install & (current_ends ? ~pending_exists[ch] : ~current_exists[ch]);
+    assign load_pending = install & (current_ends ? pending_exists[ch] : current_exists[ch]);
+
+    // An earlier burst of the set's modem ends in this cycle
+    assign current_ended = current_exists[ch] & current_good[ch] & end_valid & (end_channel != 4'(ch))
+                         & (end_modem == current_modem[ch]);
+    assign pending_ended = pending_exists[ch] & pending_good[ch] & end_valid & (end_channel != 4'(ch))
+                         & (end_modem == pending_modem[ch]);
+
+    // Pending counts after this cycle, which a move also takes
+    logic        pending_started_next;
+    logic [15:0] pending_owed_next;
+    logic [7:0]  pending_available_next;
+    logic [5:0]  pending_wait_next;
+
+    assign pending_started_next = pending_started[ch] | hit_pending;
+    assign pending_owed_next = pending_owed_count[ch] - {15'd0, hit_pending};
+    assign pending_available_next = pending_available[ch] + {7'd0, hit_pending};
+    assign pending_wait_next = pending_wait[ch] - {5'd0, pending_ended};
+
+    // Presence and chunk count
+    logic       current_exists_q;
+    logic       pending_exists_q;
     logic [1:0] count_q;
 
     dfe_clock_gate u_context_gate (
@@ -1193,12 +1221,24 @@ module dfe_sequencer
 
     always_ff @(posedge context_clk) begin
       if (core_reset | clear) begin
-        slot_q <= 1'b0;
+        current_exists_q <= 1'b0;
+        pending_exists_q <= 1'b0;
         count_q <= 2'd0;
       end else begin
-        if (current_ends & pending_exists[ch]) begin
-          slot_q <= ~slot_q;
+        if (current_ends) begin
+          current_exists_q <= move | load_current;
+        end else if (load_current) begin
+          current_exists_q <= 1'b1;
         end
+
+        if (current_ends & pending_exists[ch]) begin
+          pending_exists_q <= install;
+        end else if (pending_drops) begin
+          pending_exists_q <= 1'b0;
+        end else if (load_pending) begin
+          pending_exists_q <= 1'b1;
+        end
+
         if (current_ends | (install & ~current_exists[ch])) begin
           count_q <= 2'd0;
         end else if (picked & (count_q != 2'd2)) begin
@@ -1207,107 +1247,157 @@ module dfe_sequencer
       end
     end
 
-    assign current_slot[ch] = slot_q;
+    assign current_exists[ch] = current_exists_q;
+    assign pending_exists[ch] = pending_exists_q;
     assign chunk_count[ch] = count_q;
 
-    for (genvar s = 0; s < 2; s++) begin : g_slot
-      logic is_current;
-      logic load;
-      logic hit;
-      logic step;
-      logic data_clk;
-      logic count_clk;
-      logic        exists_q;
-      logic        good_q;
-      logic [2:0]  number_q;
-      logic        started_q;
-      logic [8:0]  modem_q;
-      logic [1:0]  modulation_q;
-      logic [7:0]  preamble_q;
-      logic        default_q;
-      logic [15:0] owed_q;
-      logic [7:0]  available_q;
-      logic [5:0]  wait_q;
-      logic        ended;
+    // Current set
+    // Descriptor fields are read only while the set holds a burst, so they
+    // have no reset value.
+    logic        current_good_q;
+    logic [2:0]  current_number_q;
+    logic [8:0]  current_modem_q;
+    logic [1:0]  current_modulation_q;
+    logic [7:0]  current_preamble_q;
+    logic        current_default_q;
+    logic        current_started_q;
+    logic [15:0] current_owed_q;
+    logic [7:0]  current_available_q;
+    logic [5:0]  current_wait_q;
 
-      assign is_current = (current_slot[ch] == 1'(s));
-      assign load = install & (is_current ? (current_ends | ~current_exists[ch])
-                                          : (~current_ends & current_exists[ch]));
-      assign hit = is_current ? hit_current : hit_pending;
-      assign step = is_current & picked;
+    dfe_clock_gate u_current_data_gate (
+      .clk         (clk),
+      .enable      (load_current | move | core_reset),
+      .test_enable (scan_en),
+      .gated_clk   (current_data_clk)
+    );
 
-      // An earlier burst of the slot's modem ends in this cycle
-      assign ended = exists_q & good_q & end_valid & (end_channel != 4'(ch)) & (end_modem == modem_q);
-
-      always_ff @(posedge context_clk) begin
-        if (core_reset | clear) begin
-          exists_q <= 1'b0;
-        end else if (is_current & current_ends) begin
-          exists_q <= install;
-        end else if (~is_current & pending_drops) begin
-          exists_q <= 1'b0;
-        end else if (load) begin
-          exists_q <= 1'b1;
-        end
+    always_ff @(posedge current_data_clk) begin
+      if (move) begin
+        current_good_q <= pending_good[ch];
+        current_number_q <= pending_number[ch];
+        current_modem_q <= pending_modem[ch];
+        current_modulation_q <= pending_modulation[ch];
+        current_preamble_q <= pending_preamble[ch];
+        current_default_q <= pending_default[ch];
+      end else begin
+        current_good_q <= install_good;
+        current_number_q <= install_number;
+        current_modem_q <= install_modem;
+        current_modulation_q <= install_modulation;
+        current_preamble_q <= install_preamble;
+        current_default_q <= install_default;
       end
+    end
 
-      // Descriptor fields are read only while the slot holds a burst, so they
-      // have no reset value.
-      dfe_clock_gate u_data_gate (
-        .clk         (clk),
-        .enable      (load | core_reset),
-        .test_enable (scan_en),
-        .gated_clk   (data_clk)
-      );
+    dfe_clock_gate u_current_count_gate (
+      .clk         (clk),
+      .enable      (load_current | move | hit_current | picked | current_ended | core_reset),
+      .test_enable (scan_en),
+      .gated_clk   (current_count_clk)
+    );
 
-      always_ff @(posedge data_clk) begin
-        good_q <= install_good;
-        number_q <= install_number;
-        modem_q <= install_modem;
-        modulation_q <= install_modulation;
-        preamble_q <= install_preamble;
-        default_q <= install_default;
+    always_ff @(posedge current_count_clk) begin
+      if (load_current) begin
+        current_started_q <= install_started;
+        current_owed_q <= install_owed;
+        current_available_q <= install_available;
+        current_wait_q <= install_wait;
+      end else if (move) begin
+        current_started_q <= pending_started_next;
+        current_owed_q <= pending_owed_next;
+        current_available_q <= pending_available_next;
+        current_wait_q <= pending_wait_next;
+      end else begin
+        current_started_q <= current_started_q | hit_current;
+        current_owed_q <= current_owed_q - {15'd0, hit_current};
+        current_available_q <= current_available_q + {7'd0, hit_current} - {1'b0, picked, 6'd0};
+        current_wait_q <= current_wait_q - {5'd0, current_ended};
       end
+    end
 
-      dfe_clock_gate u_count_gate (
-        .clk         (clk),
-        .enable      (load | hit | step | ended | core_reset),
-        .test_enable (scan_en),
-        .gated_clk   (count_clk)
-      );
+    assign current_good[ch] = current_good_q;
+    assign current_number[ch] = current_number_q;
+    assign current_modem[ch] = current_modem_q;
+    assign current_modulation[ch] = current_modulation_q;
+    assign current_preamble[ch] = current_preamble_q;
+    assign current_default[ch] = current_default_q;
+    assign current_started[ch] = current_started_q;
+    assign current_owed_count[ch] = current_owed_q;
+    assign current_available[ch] = current_available_q;
+    assign current_wait[ch] = current_wait_q;
 
-      always_ff @(posedge count_clk) begin
-        if (load) begin
-          started_q <= install_started;
-          owed_q <= install_owed;
-          available_q <= install_available;
-          wait_q <= install_wait;
-        end else begin
-          started_q <= started_q | hit;
-          owed_q <= owed_q - {15'd0, hit};
-          available_q <= available_q + {7'd0, hit} - {1'b0, step, 6'd0};
-          wait_q <= wait_q - {5'd0, ended};
-        end
+    // Pending set
+    logic        pending_good_q;
+    logic [2:0]  pending_number_q;
+    logic [8:0]  pending_modem_q;
+    logic [1:0]  pending_modulation_q;
+    logic [7:0]  pending_preamble_q;
+    logic        pending_default_q;
+    logic        pending_started_q;
+    logic [15:0] pending_owed_q;
+    logic [7:0]  pending_available_q;
+    logic [5:0]  pending_wait_q;
+
+    dfe_clock_gate u_pending_data_gate (
+      .clk         (clk),
+      .enable      (load_pending | core_reset),
+      .test_enable (scan_en),
+      .gated_clk   (pending_data_clk)
+    );
+
+    always_ff @(posedge pending_data_clk) begin
+      pending_good_q <= install_good;
+      pending_number_q <= install_number;
+      pending_modem_q <= install_modem;
+      pending_modulation_q <= install_modulation;
+      pending_preamble_q <= install_preamble;
+      pending_default_q <= install_default;
+    end
+
+    dfe_clock_gate u_pending_count_gate (
+      .clk         (clk),
+      .enable      (load_pending | hit_pending | pending_ended | core_reset),
+      .test_enable (scan_en),
+      .gated_clk   (pending_count_clk)
+    );
+
+    always_ff @(posedge pending_count_clk) begin
+      if (load_pending) begin
+        pending_started_q <= install_started;
+        pending_owed_q <= install_owed;
+        pending_available_q <= install_available;
+        pending_wait_q <= install_wait;
+      end else begin
+        pending_started_q <= pending_started_next;
+        pending_owed_q <= pending_owed_next;
+        pending_available_q <= pending_available_next;
+        pending_wait_q <= pending_wait_next;
       end
+    end
 
-      always_ff @(posedge clk) begin
-        if (rst_n && !core_reset) begin
-          assert (!(ended && !load && wait_q == 6'd0));
-          assert (!(load && !is_current && pending_drops));
-        end
+    assign pending_good[ch] = pending_good_q;
+    assign pending_number[ch] = pending_number_q;
+    assign pending_modem[ch] = pending_modem_q;
+    assign pending_modulation[ch] = pending_modulation_q;
+    assign pending_preamble[ch] = pending_preamble_q;
+    assign pending_default[ch] = pending_default_q;
+    assign pending_started[ch] = pending_started_q;
+    assign pending_owed_count[ch] = pending_owed_q;
+    assign pending_available[ch] = pending_available_q;
+    assign pending_wait[ch] = pending_wait_q;
+
+    always_ff @(posedge clk) begin
+      if (rst_n && !core_reset) begin
+        assert (!(current_ended && !(install && (current_ends || !current_exists[ch])) && current_wait[ch] == 6'd0));
+        assert (!(pending_ended && !(install && !current_ends && current_exists[ch]) && pending_wait[ch] == 6'd0));
+        assert (!(load_pending && !current_ends && pending_drops));
+        assert (!(install && !load_current && !load_pending));
+        assert (!(load_current && current_exists[ch] && !current_ends));
+        assert (!(load_pending && pending_exists[ch] && !current_ends));
+        assert (!(move && load_current));
+        assert (!(hit_current && hit_pending));
       end
-
-      assign slot_exists[ch][s] = exists_q;
-      assign slot_good[ch][s] = good_q;
-      assign slot_number[ch][s] = number_q;
-      assign slot_started[ch][s] = started_q;
-      assign slot_modem[ch][s] = modem_q;
-      assign slot_modulation[ch][s] = modulation_q;
-      assign slot_preamble[ch][s] = preamble_q;
-      assign slot_default[ch][s] = default_q;
-      assign slot_owed[ch][s] = owed_q;
-      assign slot_available[ch][s] = available_q;
-      assign slot_waiting[ch][s] = (wait_q != 6'd0);
     end
   end
 
@@ -1327,9 +1417,9 @@ module dfe_sequencer
   // channel that has not ended.
   always_comb begin
     if (target_current) begin
-      target_modem = slot_modem[arrival_channel][current_slot[arrival_channel]];
+      target_modem = current_modem[arrival_channel];
     end else if (target_pending) begin
-      target_modem = slot_modem[arrival_channel][~current_slot[arrival_channel]];
+      target_modem = pending_modem[arrival_channel];
     end else begin
       target_modem = head_modem;
     end
