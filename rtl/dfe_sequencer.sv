@@ -557,16 +557,37 @@ module dfe_sequencer
   logic        next_fed;
   logic        choose_clk;
 
+  // The first ready channel after the last one chosen, else the first ready
+  // channel from 0 up, which reaches the last one itself at the end.
+  logic [15:0] ready_after;
+  logic [3:0]  first_after;
+  logic [3:0]  first_ready;
+
   always_comb begin
-    choose_channel = last_channel;
-    choose = 1'b0;
-    for (int step = 16; step >= 1; step--) begin
-      if (chunk_ready[4'(last_channel + 4'(step))]) begin
-        choose_channel = 4'(last_channel + 4'(step));
-        choose = 1'b1;
+    for (int ch = 0; ch < 16; ch++) begin
+      ready_after[ch] = chunk_ready[ch] & (4'(ch) > last_channel);
+    end
+    first_after = 4'd0;
+    first_ready = 4'd0;
+    for (int ch = 15; ch >= 0; ch--) begin
+      if (ready_after[ch]) begin
+        first_after = 4'(ch);
+      end
+      if (chunk_ready[ch]) begin
+        first_ready = 4'(ch);
       end
     end
-    choose = choose & ~select & ~next_valid & (feed_idle | feed_ending) & ~init_busy;
+  end
+
+  always_comb begin
+    if (ready_after != 16'd0) begin
+      choose_channel = first_after;
+    end else if (chunk_ready != 16'd0) begin
+      choose_channel = first_ready;
+    end else begin
+      choose_channel = last_channel;
+    end
+    choose = (chunk_ready != 16'd0) & ~select & ~next_valid & (feed_idle | feed_ending) & ~init_busy;
   end
 
   always_ff @(posedge clk) begin
