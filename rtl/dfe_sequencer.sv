@@ -137,16 +137,28 @@ module dfe_sequencer
   logic        beat_valid;
   logic [31:0] beat_data;
   logic        dsc_ready_q;
+  logic        beat_clk;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       beat_valid <= 1'b0;
-      beat_data <= 32'd0;
     end else begin
       beat_valid <= dsc_valid & dsc_ready_q;
-      if (dsc_valid & dsc_ready_q) begin
-        beat_data <= dsc_data;
-      end
+    end
+  end
+
+  dfe_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      ((dsc_valid & dsc_ready_q) | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    if (core_reset) begin
+      beat_data <= 32'd0;
+    end else begin
+      beat_data <= dsc_data;
     end
   end
 
@@ -157,6 +169,7 @@ module dfe_sequencer
   logic        beat_complete;
   logic        form;
   logic        first_clk;
+  logic        first_data_clk;
 
   logic        head_valid;
   logic        head_good;
@@ -187,14 +200,25 @@ module dfe_sequencer
   always_ff @(posedge first_clk) begin
     if (core_reset) begin
       first_valid <= 1'b0;
+    end else begin
+      first_valid <= beat_data[31];
+    end
+  end
+
+  dfe_clock_gate u_first_data_gate (
+    .clk         (clk),
+    .enable      ((beat_valid & beat_data[31]) | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (first_data_clk)
+  );
+
+  always_ff @(posedge first_data_clk) begin
+    if (core_reset) begin
       first_data <= 24'd0;
       first_burst <= 3'd0;
     end else begin
-      first_valid <= beat_data[31];
-      if (beat_data[31]) begin
-        first_data <= beat_data[30:7];
-        first_burst <= beat_data[2:0];
-      end
+      first_data <= beat_data[30:7];
+      first_burst <= beat_data[2:0];
     end
   end
 
@@ -311,6 +335,7 @@ module dfe_sequencer
   logic        claim_head;
   logic        overflow;
   logic        head_clk;
+  logic        head_data_clk;
   logic        install_valid;
   logic [3:0]  install_channel;
   logic        install_good;
@@ -358,27 +383,13 @@ module dfe_sequencer
   always_ff @(posedge head_clk) begin
     if (core_reset) begin
       head_valid <= 1'b0;
-      head_good <= 1'b0;
-      head_number <= 3'd0;
       head_started <= 1'b0;
-      head_modem <= 9'd0;
-      head_channel <= 4'd0;
-      head_modulation <= 2'd0;
-      head_preamble <= 8'd0;
-      head_default <= 1'b0;
       head_owed_count <= 16'd0;
       head_available <= 8'd0;
       head_wait <= 6'd0;
     end else if (head_load) begin
       head_valid <= 1'b1;
-      head_good <= new_good;
-      head_number <= new_number;
       head_started <= 1'b0;
-      head_modem <= new_modem;
-      head_channel <= new_channel;
-      head_modulation <= new_modulation;
-      head_preamble <= new_preamble;
-      head_default <= new_default;
       head_owed_count <= new_length;
       head_available <= 8'd0;
       head_wait <= new_wait;
@@ -391,6 +402,33 @@ module dfe_sequencer
         head_available <= head_available + 8'd1;
       end
       head_wait <= head_wait - {5'd0, head_ended};
+    end
+  end
+
+  dfe_clock_gate u_head_data_gate (
+    .clk         (clk),
+    .enable      (head_load | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (head_data_clk)
+  );
+
+  always_ff @(posedge head_data_clk) begin
+    if (core_reset) begin
+      head_good <= 1'b0;
+      head_number <= 3'd0;
+      head_modem <= 9'd0;
+      head_channel <= 4'd0;
+      head_modulation <= 2'd0;
+      head_preamble <= 8'd0;
+      head_default <= 1'b0;
+    end else begin
+      head_good <= new_good;
+      head_number <= new_number;
+      head_modem <= new_modem;
+      head_channel <= new_channel;
+      head_modulation <= new_modulation;
+      head_preamble <= new_preamble;
+      head_default <= new_default;
     end
   end
 
@@ -1101,7 +1139,7 @@ module dfe_sequencer
 
   dfe_clock_gate u_cleanup_end_gate (
     .clk         (clk),
-    .enable      (cleanup_moves | cleanup_end | core_reset),
+    .enable      (((cleanup_moves | cleanup_end) & ~cleanup_end_held) | core_reset),
     .test_enable (scan_en),
     .gated_clk   (cleanup_end_clk)
   );
@@ -1111,7 +1149,7 @@ module dfe_sequencer
       cleanup_end <= 1'b0;
       cleanup_end_channel <= 4'd0;
       cleanup_end_modem <= 9'd0;
-    end else if (!cleanup_end_held) begin
+    end else begin
       cleanup_end <= cleanup_moves & cleanup_item;
       cleanup_end_channel <= cleanup_channel;
       cleanup_end_modem <= cleanup_modem;
