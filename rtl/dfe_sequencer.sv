@@ -1454,8 +1454,24 @@ module dfe_sequencer
         assert (!(install && !load_current && !load_pending));
         assert (!(load_current && current_exists[ch] && !current_ends));
         assert (!(load_pending && pending_exists[ch] && !current_ends));
-        assert (!(move && load_current));
         assert (!(hit_current && hit_pending));
+      end
+    end
+
+    // A moved burst arrives whole, with the counts of its last pending cycle.
+    logic        moved;
+    logic [45:0] moved_burst;
+    logic [45:0] current_burst;
+
+    assign current_burst = {current_good[ch], current_number[ch], current_modem[ch], current_preamble[ch],
+                            current_started[ch], current_owed_count[ch], current_available[ch], current_wait[ch]};
+
+    always_ff @(posedge clk) begin
+      moved <= move & ~clear;
+      moved_burst <= {pending_good[ch], pending_number[ch], pending_modem[ch], pending_preamble[ch],
+                      pending_started_next, pending_owed_next, pending_available_next, pending_wait_next};
+      if (rst_n && !core_reset) begin
+        assert (!(moved && !(current_exists[ch] && current_burst == moved_burst)));
       end
     end
   end
