@@ -137,28 +137,16 @@ module dfe_sequencer
   logic        beat_valid;
   logic [31:0] beat_data;
   logic        dsc_ready_q;
-  logic        beat_clk;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       beat_valid <= 1'b0;
-    end else begin
-      beat_valid <= dsc_valid & dsc_ready_q;
-    end
-  end
-
-  dfe_clock_gate u_beat_gate (
-    .clk         (clk),
-    .enable      ((dsc_valid & dsc_ready_q) | core_reset),
-    .test_enable (scan_en),
-    .gated_clk   (beat_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
-    if (core_reset) begin
       beat_data <= 32'd0;
     end else begin
-      beat_data <= dsc_data;
+      beat_valid <= dsc_valid & dsc_ready_q;
+      if (dsc_valid & dsc_ready_q) begin
+        beat_data <= dsc_data;
+      end
     end
   end
 
