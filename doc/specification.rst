@@ -275,6 +275,36 @@ A few cases of the lost-mark rule follow from it and are fixed here:
   earlier burst of its modem, whether that wait was counted in the head or
   in the slot.
 
+Channel contexts
+~~~~~~~~~~~~~~~~
+
+The two burst slots of a channel are two fixed register sets in the
+sequencer, one for the current burst and one for the pending burst behind
+it. A set holds the descriptor's fields (valid flag, burst number, modem,
+modulation, preamble length and ``default_taps``), a started flag, the
+samples still owed (16 bits), the samples claimed from the next chunk's start
+on (8 bits) and the number of earlier valid bursts of its modem on other
+channels that have not ended (6 bits). That number can reach 35: the two
+sets of each of the 15 other channels, the head register, the next, live and
+written-back chunks and a held cleanup end.
+
+- A descriptor goes into the current set when that set is empty, or when it
+  empties in the same cycle and no burst is pending. Otherwise it goes into
+  the pending set.
+- When the current burst ends, the pending burst moves into the current set
+  with the counts it reaches in that cycle, so a sample that it claims in
+  that cycle, or the end of an earlier burst of its modem, is not lost.
+- A dropped pending burst only frees its set.
+
+Each set steps its own counts. An arrival claims at most one burst, but one
+shared step needs a select of the claimed burst's counts, which costs more
+cells than the 32 steps it replaces (run record "Area recovery:
+sequencer"). The wait count cannot be shared at all,
+because one burst end lowers the counts of all later bursts of its modem.
+The RTL asserts that an install always finds a free set and never overwrites
+a burst, that an arrival claims from at most one set of its channel, and that
+a moved burst arrives in the current set with all of its fields and counts.
+
 Coefficient store
 -----------------
 
@@ -427,9 +457,9 @@ takes the locked ceiling of 64,000.
      - 1,500
      - 6,350
    * - ``dfe_sequencer``
-     - descriptor intake and checks, 16 channel contexts of two burst slots, chunk scheduler, switch sequence
+     - descriptor intake and checks, 16 channel contexts of a current and a pending burst, chunk scheduler, switch sequence
      - 4,000
-     - 15,311
+     - 15,311 (14,257 after the area recovery of run record "Area recovery: sequencer")
    * - ``dfe_coef_store``
      - C0 to C4, word map, write-back and load, initialisation sweep, AXI access
      - 1,200
