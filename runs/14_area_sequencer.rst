@@ -291,8 +291,9 @@ of the release RTL of the sequencer, in the same tree, leaves the same four
 uncovered, and the hold arm of the cleanup end, which is gone now (lines
 99.603%, branches 97.951%).
 
-``make equiv`` proves the netlist of 564f926 equal to its RTL and ``make
-xcheck-rtl`` passes::
+``make equiv`` proves the netlist of 564f926 equal to its RTL, ``make
+xcheck-rtl`` passes, and ``make bench-random`` passes all 12 bench entries
+from random register values (seed 7)::
 
     Verdict: EQUIVALENT (exit 0)
     XCHECK PASS: no control output unknown from reset on
