@@ -1213,9 +1213,12 @@ module dfe_sequencer
     logic pending_ended;
     logic context_clk;
     logic current_data_clk;
-    logic current_count_clk;
+    logic current_claim_clk;
+    logic current_available_clk;
+    logic current_wait_clk;
     logic pending_data_clk;
-    logic pending_count_clk;
+    logic pending_claim_clk;
+    logic pending_wait_clk;
 
     assign arrival_here = (arrival_channel == 4'(ch));
     assign hit_current = claim_current & arrival_here & ~overflow;
@@ -1337,29 +1340,59 @@ module dfe_sequencer
       end
     end
 
-    dfe_clock_gate u_current_count_gate (
+    // The counts have gates of their own, so that a late claim or end only
+    // opens a gate and never enters a borrow chain of the current set.
+    dfe_clock_gate u_current_claim_gate (
       .clk         (clk),
-      .enable      (load_current | move | hit_current | picked | current_ended | core_reset),
+      .enable      (load_current | move | hit_current | core_reset),
       .test_enable (scan_en),
-      .gated_clk   (current_count_clk)
+      .gated_clk   (current_claim_clk)
     );
 
-    always_ff @(posedge current_count_clk) begin
+    always_ff @(posedge current_claim_clk) begin
       if (load_current) begin
         current_started_q <= install_started;
         current_owed_q <= install_owed;
-        current_available_q <= install_available;
-        current_wait_q <= install_wait;
       end else if (move) begin
         current_started_q <= pending_started_next;
         current_owed_q <= pending_owed_next;
+      end else begin
+        current_started_q <= 1'b1;
+        current_owed_q <= current_owed_q - 16'd1;
+      end
+    end
+
+    dfe_clock_gate u_current_available_gate (
+      .clk         (clk),
+      .enable      (load_current | move | hit_current | picked | core_reset),
+      .test_enable (scan_en),
+      .gated_clk   (current_available_clk)
+    );
+
+    always_ff @(posedge current_available_clk) begin
+      if (load_current) begin
+        current_available_q <= install_available;
+      end else if (move) begin
         current_available_q <= pending_available_next;
+      end else begin
+        current_available_q <= current_available_q + {7'd0, hit_current} - {1'b0, picked, 6'd0};
+      end
+    end
+
+    dfe_clock_gate u_current_wait_gate (
+      .clk         (clk),
+      .enable      (load_current | move | current_ended | core_reset),
+      .test_enable (scan_en),
+      .gated_clk   (current_wait_clk)
+    );
+
+    always_ff @(posedge current_wait_clk) begin
+      if (load_current) begin
+        current_wait_q <= install_wait;
+      end else if (move) begin
         current_wait_q <= pending_wait_next;
       end else begin
-        current_started_q <= current_started_q | hit_current;
-        current_owed_q <= current_owed_q - {15'd0, hit_current};
-        current_available_q <= current_available_q + {7'd0, hit_current} - {1'b0, picked, 6'd0};
-        current_wait_q <= current_wait_q - {5'd0, current_ended};
+        current_wait_q <= current_wait_q - 6'd1;
       end
     end
 
@@ -1402,23 +1435,36 @@ module dfe_sequencer
       pending_default_q <= install_default;
     end
 
-    dfe_clock_gate u_pending_count_gate (
+    dfe_clock_gate u_pending_claim_gate (
       .clk         (clk),
-      .enable      (load_pending | hit_pending | pending_ended | core_reset),
+      .enable      (load_pending | hit_pending | core_reset),
       .test_enable (scan_en),
-      .gated_clk   (pending_count_clk)
+      .gated_clk   (pending_claim_clk)
     );
 
-    always_ff @(posedge pending_count_clk) begin
+    always_ff @(posedge pending_claim_clk) begin
       if (load_pending) begin
         pending_started_q <= install_started;
         pending_owed_q <= install_owed;
         pending_available_q <= install_available;
-        pending_wait_q <= install_wait;
       end else begin
         pending_started_q <= pending_started_next;
         pending_owed_q <= pending_owed_next;
         pending_available_q <= pending_available_next;
+      end
+    end
+
+    dfe_clock_gate u_pending_wait_gate (
+      .clk         (clk),
+      .enable      (load_pending | pending_ended | core_reset),
+      .test_enable (scan_en),
+      .gated_clk   (pending_wait_clk)
+    );
+
+    always_ff @(posedge pending_wait_clk) begin
+      if (load_pending) begin
+        pending_wait_q <= install_wait;
+      end else begin
         pending_wait_q <= pending_wait_next;
       end
     end
