@@ -296,10 +296,12 @@ written-back chunks and a held cleanup end.
   that cycle, or the end of an earlier burst of its modem, is not lost.
 - A dropped pending burst only frees its set.
 
-Each set steps its own counts. An arrival claims at most one burst, but one
-shared step needs a select of the claimed burst's counts, which costs more
-cells than the 32 steps it replaces (run record "Area recovery:
-sequencer"). The wait count cannot be shared at all,
+Each set steps its own counts, under clock gates of their own. The current
+set's owed and wait counts step by a constant, so a claim or a burst end,
+which come late in the cycle, only opens their gates. An arrival claims at
+most one burst, but one shared step needs a select of the claimed burst's
+counts, which costs more cells than the 32 steps it replaces (run record
+"Area recovery: sequencer"). The wait count cannot be shared at all,
 because one burst end lowers the counts of all later bursts of its modem.
 The RTL asserts that an install always finds a free set and never overwrites
 a burst, that an arrival claims from at most one set of its channel, and that
@@ -459,7 +461,7 @@ takes the locked ceiling of 64,000.
    * - ``dfe_sequencer``
      - descriptor intake and checks, 16 channel contexts of a current and a pending burst, chunk scheduler, switch sequence
      - 4,000
-     - 15,311 (14,257 after the area recovery of run record "Area recovery: sequencer")
+     - 15,311 (14,048 after the area recovery of run record "Area recovery: sequencer")
    * - ``dfe_coef_store``
      - C0 to C4, word map, write-back and load, initialisation sweep, AXI access
      - 1,200
