@@ -6,9 +6,9 @@ sequencer has 15,462 cells and 2,309 registers, against the plan's 4,000
 cells. We changed its RTL on the same function, ports and cycle timing and
 judged each change by ``make synth``: the unit's cells and registers
 (``units.txt``), the worst ``clk`` path (``paths.txt``), the decision loop
-(``loop.txt``) and the locked bench. Three changes paid and are kept. The
-sequencer now has 14,257 cells and 2,293 registers (commit 564f926), 1,205
-cells (7.8%) fewer, and the whole design 47,365 cells against 48,688.
+(``loop.txt``) and the locked bench. Four changes paid and are kept. The
+sequencer now has 14,048 cells and 2,293 registers (commit d614e87), 1,414
+cells (9.1%) fewer, and the whole design 47,031 cells against 48,688.
 
 Besides ``make synth`` we used two scratch scripts, which are not in the
 repository: a copy of the synthesis script with one more report, the five
@@ -38,6 +38,13 @@ Kept changes
 - The check that a moved burst arrives whole (de90215) keeps the pending
   set's values in registers of its own. Synthesis removes them with the
   check: the netlist has the same counts as that of 32f9424.
+- Count gates (d614e87). The counts of each set load under gates of their
+  own: in the current set one for the owed count and started flag, one for
+  the available count and one for the wait count, and in the pending set
+  one for the claimed counts and one for the wait count. A claim or a burst
+  end then only opens a gate, and the current set's owed and wait counts
+  step by a constant, so the late claim no longer enters their borrow
+  chains. This adds 48 clock gates and still removes 209 cells.
 
 .. list-table:: Sequencer and design by step (make synth)
    :header-rows: 1
@@ -105,84 +112,94 @@ Kept changes
      - -0.836
      - +0.360
      - -0.348
+   * - count gates
+     - d614e87
+     - 14,048
+     - 2,293
+     - 13,971
+     - 47,031
+     - -0.776
+     - -0.298
+     - +0.117
 
 The worst ``clk`` path lies in the FFE or the output stage in every run and
 moves by up to 0.4 ns between runs that change only the sequencer. The same
 goes for the decision loop and for the counts of the other units (the FFE
-moved from 13,724 to 13,643 cells with no change to its RTL). We therefore
+moved from 13,724 to 13,579 cells with no change to its RTL). We therefore
 do not judge sequencer changes by those paths. These slacks are taken with
 ideal clocks and fan-out wires before any repair, and the synthesis's own
 layout estimate met the clock in every run, by 0.07 ns (564f926) to
-0.17 ns (release).
+0.17 ns (release and d614e87).
 
-The sequencer's own worst path runs from a channel's owed count, through
-the choice of the arrival's target and the claim, into the borrow chain of
-that channel's owed count. It was -0.106 ns at the release and is -0.348 ns
-now. No placement was run here, so whether the layout's repair closes it as
-it did at the release is open.
+Up to 564f926 the sequencer's own worst path ran from a channel's owed
+count, through the choice of the arrival's target and the claim, into the
+borrow chain of that channel's owed count. It was -0.106 ns at the release
+and -0.348 ns at 564f926. The count gates take the claim off that chain, and
+at d614e87 the worst path, +0.117 ns, runs from the first beat's modem
+through the modem order into a wait count. No placement was run here.
 
-.. list-table:: Cells by unit, release and 564f926 (make synth)
+.. list-table:: Cells by unit, release and d614e87 (make synth)
    :header-rows: 1
 
    * - Unit
      - Cells, dd0e537
      - Registers, dd0e537
-     - Cells, 564f926
-     - Registers, 564f926
+     - Cells, d614e87
+     - Registers, d614e87
    * - ``dfe_ffe``
      - 13,724
      - 382
-     - 13,643
+     - 13,579
      - 382
    * - ``dfe_sequencer``
      - 15,462
      - 2,309
-     - 14,257
+     - 14,048
      - 2,293
    * - ``dfe_sample_fifo``
      - 6,441
      - 1,050
-     - 6,469
+     - 6,395
      - 1,050
    * - ``dfe_lms``
      - 3,839
      - 333
-     - 3,760
+     - 3,757
      - 333
    * - ``dfe_fbf_slicer``
      - 3,843
      - 255
-     - 3,842
+     - 3,825
      - 255
    * - ``dfe_config``
      - 1,968
      - 433
-     - 1,966
+     - 2,000
      - 433
    * - ``dfe_decision_out``
      - 1,567
      - 506
-     - 1,579
+     - 1,567
      - 506
    * - ``dfe_coef_store``
      - 1,335
      - 206
-     - 1,344
+     - 1,347
      - 206
    * - ``dfe_axil_slave``
      - 223
      - 87
-     - 223
+     - 222
      - 87
    * - top level
      - 286
      - 4
-     - 282
+     - 291
      - 4
    * - total
      - 48,688
      - 5,565
-     - 47,365
+     - 47,031
      - 5,549
 
 Changes that did not pay
@@ -255,7 +272,7 @@ What remains
 ------------
 
 The 16 channels keep two full burst contexts of 56 bits, 1,792 registers,
-and the unit has 2,293 registers and 95 clock gates, so about 2,400 of its
+and the unit has 2,293 registers and 143 clock gates, so about 2,400 of its
 cells are storage. Removing parts of the unit alone showed where much of
 the logic lies. In the release RTL the owed steps took about 1,040 cells
 and the available steps about 650. With the fixed sets the 32 wait counts
@@ -267,19 +284,19 @@ About 600 registers take their data through an AOI22 cell and an inverter,
 because the flops keep their polarity and synthesis maps no select to a
 multiplexer cell. The plan's 4,000 cells cannot be reached while the two
 contexts of each channel are kept in registers. The sequencer stays about
-3.6 times its plan, and the placed count of the design stays off the
+3.5 times its plan, and the placed count of the design stays off the
 statement of work's estimate.
 
 Verification
 ------------
 
-At 564f926 every bench run of design.json passes, with 102.19 Msym/s and a
+At d614e87 every bench run of design.json passes, with 102.19 Msym/s and a
 switch of 5 cycles as before. Coverage and mutants pass (sign-off command,
 ``--only lock,design,bench,coverage,mutants``)::
 
     PASS  coverage     3 of 3 items passed
-          lines 99.62 % (at least 90), 1310 of 1315 covered
-          branches 98.182 % (at least 90), 486 of 495 covered
+          lines 99.623 % (at least 90), 1321 of 1326 covered
+          branches 98.211 % (at least 90), 494 of 503 covered
     PASS  mutants      2 of 2 items passed
           all 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
           control 100 % (at least 70), 20 of 20 caught (3 others proved equivalent, 1 set aside)
@@ -291,7 +308,7 @@ of the release RTL of the sequencer, in the same tree, leaves the same four
 uncovered, and the hold arm of the cleanup end, which is gone now (lines
 99.603%, branches 97.951%).
 
-``make equiv`` proves the netlist of 564f926 equal to its RTL, ``make
+``make equiv`` proves the netlist of d614e87 equal to its RTL, ``make
 xcheck-rtl`` passes, and ``make bench-random`` passes all 12 bench entries
 from random register values (seed 7)::
 
