@@ -249,7 +249,10 @@ and for the head's counts alone it gained nothing.
      - 14,393 and 14,047
 
 The head-only form gains 8 cells in the design and loses 88 alone, so it
-was not kept.
+was not kept. Count gates for the head as for the sets, on top of d614e87,
+gave 13,941 cells alone (13,971 before) but 14,288 in the design (14,048
+before), with the sequencer's worst path at -0.443 ns, and were not kept
+either.
 
 Fields and widths were checked and stay as they are. The wait count needs
 6 bits, because it can reach 35 (the two sets of each of the 15 other
