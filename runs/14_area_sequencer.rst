@@ -122,8 +122,9 @@ Kept changes
      - -0.298
      - +0.117
 
-The worst ``clk`` path lies in the FFE or the output stage in every run and
-moves by up to 0.4 ns between runs that change only the sequencer. The same
+The worst ``clk`` path lies in the FFE, the LMS or the output stage in
+every run and moves by up to 0.4 ns between runs that change only the
+sequencer. The same
 goes for the decision loop and for the counts of the other units (the FFE
 moved from 13,724 to 13,579 cells with no change to its RTL). We therefore
 do not judge sequencer changes by those paths. These slacks are taken with
