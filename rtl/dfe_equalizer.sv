@@ -101,6 +101,7 @@ module dfe_equalizer
     .clk                (clk),
     .scan_en            (scan_en),
     .core_reset         (core_reset),
+    .rst_n              (rst_n),
     .advance            (advance),
     .sample_shift       (f1_shift),
     .symbol_valid       (f1_main),

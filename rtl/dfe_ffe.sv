@@ -7,6 +7,7 @@ module dfe_ffe
   input  logic                              clk,
   input  logic                              scan_en,
   input  logic                              core_reset,
+  input  logic                              rst_n,              // reset port, read by the checks only
   input  logic                              advance,
 
   // SAMPLE FEEDER
@@ -84,45 +85,86 @@ module dfe_ffe
   end
 
   // F1 DELAY LINE
-  // Position i holds x(k + c - i) once symbol k has shifted in.
+  // Position i holds x(k + c - i) once symbol k has shifted in, as x_i, the
+  // sum and difference of its parts and the sign of x_q, which is all that
+  // the products and the updates read.
   logic [FFE_TAPS-1:0][SAMPLE_BITS-1:0] line_i;
-  logic [FFE_TAPS-1:0][SAMPLE_BITS-1:0] line_q;
+  logic [FFE_TAPS-1:0]                  line_negative_q;
+  logic [FFE_TAPS-1:0][SAMPLE_BITS:0]   line_sum;         // x_i + x_q
+  logic [FFE_TAPS-1:0][SAMPLE_BITS:0]   line_difference;  // x_q - x_i
   symbol_tag_t                          line_tag;
 
   always_ff @(posedge line_clk) begin
     line_i[0] <= sample_i;
-    line_q[0] <= sample_q;
+    line_negative_q[0] <= sample_q[SAMPLE_BITS-1];
+    line_sum[0] <= (SAMPLE_BITS + 1)'($signed(sample_i)) + (SAMPLE_BITS + 1)'($signed(sample_q));
+    line_difference[0] <= (SAMPLE_BITS + 1)'($signed(sample_q)) - (SAMPLE_BITS + 1)'($signed(sample_i));
     for (int position = 1; position < FFE_TAPS; position++) begin
       line_i[position] <= line_i[position - 1];
-      line_q[position] <= line_q[position - 1];
+      line_negative_q[position] <= line_negative_q[position - 1];
+      line_sum[position] <= line_sum[position - 1];
+      line_difference[position] <= line_difference[position - 1];
     end
     line_tag <= symbol_tag;
   end
 
   // F2 PRODUCTS
-  logic signed [22:0]         product_i [FFE_TAPS];
-  logic signed [22:0]         product_q [FFE_TAPS];
-  logic signed [22:0]         next_product_i [FFE_TAPS];
-  logic signed [22:0]         next_product_q [FFE_TAPS];
-  logic [FFE_TAPS-1:0]        product_negative_i;
-  logic [FFE_TAPS-1:0]        product_negative_q;
-  symbol_tag_t                product_tag;
+  // Three real products per tap: k1 = x_i (w_i + w_q), k2 = w_q (x_i + x_q)
+  // and k3 = w_i (x_q - x_i), so that w x = (k1 - k2) + j (k1 + k3). Each
+  // kind is summed over the taps here, in 25 bits, which hold every sum
+  // exactly, and F3 combines the three sums.
+  logic [24:0]         shared_sum;      // sum of k1
+  logic [24:0]         real_sum;        // sum of k2
+  logic [24:0]         imaginary_sum;   // sum of k3
+  logic [24:0]         next_shared_sum;
+  logic [24:0]         next_real_sum;
+  logic [24:0]         next_imaginary_sum;
+  logic [FFE_TAPS-1:0] product_negative_i;
+  logic [FFE_TAPS-1:0] product_negative_q;
+  symbol_tag_t         product_tag;
 
   always_comb begin
+    next_shared_sum = '0;
+    next_real_sum = '0;
+    next_imaginary_sum = '0;
     for (int tap = 0; tap < FFE_TAPS; tap++) begin
-      next_product_i[tap] = $signed(ffe_tap_i[tap]) * $signed(line_i[tap]) - $signed(ffe_tap_q[tap]) * $signed(line_q[tap]);
-      next_product_q[tap] = $signed(ffe_tap_i[tap]) * $signed(line_q[tap]) + $signed(ffe_tap_q[tap]) * $signed(line_i[tap]);
+      next_shared_sum = next_shared_sum + 25'($signed(line_i[tap]) * ($signed(ffe_tap_i[tap]) + $signed(ffe_tap_q[tap])));
+      next_real_sum = next_real_sum + 25'($signed(ffe_tap_q[tap]) * $signed(line_sum[tap]));
+      next_imaginary_sum = next_imaginary_sum + 25'($signed(ffe_tap_i[tap]) * $signed(line_difference[tap]));
     end
   end
 
   always_ff @(posedge product_clk) begin
+    shared_sum <= next_shared_sum;
+    real_sum <= next_real_sum;
+    imaginary_sum <= next_imaginary_sum;
     for (int tap = 0; tap < FFE_TAPS; tap++) begin
-      product_i[tap] <= next_product_i[tap];
-      product_q[tap] <= next_product_q[tap];
       product_negative_i[tap] <= line_i[tap][SAMPLE_BITS-1];
-      product_negative_q[tap] <= line_q[tap][SAMPLE_BITS-1];
+      product_negative_q[tap] <= line_negative_q[tap];
     end
     product_tag <= line_tag;
+  end
+
+  // F2 CHECKS
+  // The line's parts must describe one sample, and the three sums must give
+  // the complex products summed over the taps. The checks wait for the rst_n
+  // port as well, because from a random start core_reset can read 0 first.
+  always_ff @(posedge clk) begin
+    if (rst_n && !core_reset && advance && line_valid) begin
+      logic signed [SAMPLE_BITS:0] window_q;
+      logic signed [24:0]          direct_i;
+      logic signed [24:0]          direct_q;
+      direct_i = '0;
+      direct_q = '0;
+      for (int tap = 0; tap < FFE_TAPS; tap++) begin
+        window_q = $signed(line_sum[tap]) - $signed(line_i[tap]);
+        assert (window_q >= -512 && window_q <= 511 && window_q[SAMPLE_BITS] == line_negative_q[tap]
+                && $signed(line_difference[tap]) == window_q - $signed(line_i[tap]));
+        direct_i = direct_i + $signed(ffe_tap_i[tap]) * $signed(line_i[tap]) - $signed(ffe_tap_q[tap]) * window_q;
+        direct_q = direct_q + $signed(ffe_tap_i[tap]) * window_q + $signed(ffe_tap_q[tap]) * $signed(line_i[tap]);
+      end
+      assert (next_shared_sum - next_real_sum == direct_i && next_shared_sum + next_imaginary_sum == direct_q);
+    end
   end
 
   // F3 FEEDBACK DECISIONS
@@ -183,12 +225,8 @@ module dfe_ffe
   endfunction
 
   always_comb begin
-    next_partial_i = 27'd512;
-    next_partial_q = 27'd512;
-    for (int tap = 0; tap < FFE_TAPS; tap++) begin
-      next_partial_i = next_partial_i + 27'(product_i[tap]);
-      next_partial_q = next_partial_q + 27'(product_q[tap]);
-    end
+    next_partial_i = 27'd512 + 27'($signed(shared_sum)) - 27'($signed(real_sum));
+    next_partial_q = 27'd512 + 27'($signed(shared_sum)) + 27'($signed(imaginary_sum));
     for (int age = 2; age <= 4; age++) begin
       for (int upper = 0; upper < 2; upper++) begin
         next_partial_i = next_partial_i + level_part(feedback_tap_i[age], older_code_i[age], older_zero[age], scale_shift, 1'b1, upper[0]);
