@@ -193,12 +193,14 @@ module dfe_ffe
 
   // F3 ADDER TREE
   // Each feedback product b D enters the tree as two shifted copies of b,
-  // because |2c - 7| is 1, 2 + 1, 4 + 1 or 8 - 1. The sum starts at 512, the
+  // because |2c - 7| is 1, 2 + 1, 4 + 1 or 8 - 1. The copies are multiples of
+  // 32, so they are summed on bits 26:5, and a negated copy enters inverted
+  // with its +1 among the carries into bit 5. The sum starts at 512, the
   // rounding offset of the slicer input.
   logic [26:0] next_partial_i;
   logic [26:0] next_partial_q;
 
-  function automatic logic [26:0] level_part(
+  function automatic logic [22:0] level_part(
     input logic [TAP_BITS-1:0] tap,
     input logic [2:0]          code,
     input logic                zero,
@@ -207,32 +209,46 @@ module dfe_ffe
     input logic                upper
   );
     logic [1:0]  magnitude;
-    logic [26:0] copy;
+    logic [21:0] copy;
     logic        subtract;
     magnitude = code[2] ? code[1:0] : ~code[1:0];
-    copy = 27'($signed(tap));
+    copy = 22'($signed(tap));
     subtract = negate ^ ~code[2];
     if (upper) begin
-      copy = (magnitude == 2'd0) ? 27'd0 : copy << magnitude;
+      copy = (magnitude == 2'd0) ? 22'd0 : copy << magnitude;
     end else begin
       subtract = subtract ^ (magnitude == 2'd3);
     end
-    copy = copy << (5 + shift);
+    copy = copy << shift;
     if (zero) begin
-      copy = 27'd0;
+      copy = 22'd0;
+      subtract = 1'b0;
     end
-    return subtract ? -copy : copy;
+    return {copy ^ {22{subtract}}, subtract};
   endfunction
+
+  logic [2:4][1:0][3:0][22:0] part;  // age, copy, term: I of b_I, I of b_Q, Q of b_I, Q of b_Q
+
+  always_comb begin
+    for (int age = 2; age <= 4; age++) begin
+      for (int upper = 0; upper < 2; upper++) begin
+        part[age][upper][0] = level_part(feedback_tap_i[age], older_code_i[age], older_zero[age], scale_shift, 1'b1, upper[0]);
+        part[age][upper][1] = level_part(feedback_tap_q[age], older_code_q[age], older_zero[age], scale_shift, 1'b0, upper[0]);
+        part[age][upper][2] = level_part(feedback_tap_i[age], older_code_q[age], older_zero[age], scale_shift, 1'b1, upper[0]);
+        part[age][upper][3] = level_part(feedback_tap_q[age], older_code_i[age], older_zero[age], scale_shift, 1'b1, upper[0]);
+      end
+    end
+  end
 
   always_comb begin
     next_partial_i = 27'd512 + 27'($signed(shared_sum)) - 27'($signed(real_sum));
     next_partial_q = 27'd512 + 27'($signed(shared_sum)) + 27'($signed(imaginary_sum));
     for (int age = 2; age <= 4; age++) begin
       for (int upper = 0; upper < 2; upper++) begin
-        next_partial_i = next_partial_i + level_part(feedback_tap_i[age], older_code_i[age], older_zero[age], scale_shift, 1'b1, upper[0]);
-        next_partial_i = next_partial_i + level_part(feedback_tap_q[age], older_code_q[age], older_zero[age], scale_shift, 1'b0, upper[0]);
-        next_partial_q = next_partial_q + level_part(feedback_tap_i[age], older_code_q[age], older_zero[age], scale_shift, 1'b1, upper[0]);
-        next_partial_q = next_partial_q + level_part(feedback_tap_q[age], older_code_i[age], older_zero[age], scale_shift, 1'b1, upper[0]);
+        for (int term = 0; term < 2; term++) begin
+          next_partial_i = next_partial_i + {part[age][upper][term][22:1], 5'd0} + {21'd0, part[age][upper][term][0], 5'd0};
+          next_partial_q = next_partial_q + {part[age][upper][term + 2][22:1], 5'd0} + {21'd0, part[age][upper][term + 2][0], 5'd0};
+        end
       end
     end
   end
