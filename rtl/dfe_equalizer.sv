@@ -129,6 +129,7 @@ module dfe_equalizer
     .clk                         (clk),
     .scan_en                     (scan_en),
     .core_reset                  (core_reset),
+    .rst_n                       (rst_n),
     .advance                     (advance),
     .load                        (sw_load),
     .load_first_chunk            (sw_first_chunk),

@@ -7,6 +7,7 @@ module dfe_fbf_slicer
   input  logic                        clk,
   input  logic                        scan_en,
   input  logic                        core_reset,
+  input  logic                        rst_n,                 // reset port, read by the checks only
   input  logic                        advance,
 
   // CHUNK LOAD
@@ -93,7 +94,7 @@ module dfe_fbf_slicer
 
   dfe_clock_gate u_multiple_gate (
     .clk         (clk),
-    .enable      (advance & (reload | first_update)),
+    .enable      (advance & (load | reload | first_update)),
     .test_enable (scan_en),
     .gated_clk   (multiple_clk)
   );
@@ -143,18 +144,24 @@ module dfe_fbf_slicer
     return {((single << 3) - single) << shift, (single + (single << 2)) << shift, (single + (single << 1)) << shift, single << shift};
   endfunction
 
+  // A reload forms the multiples of b1 S in the adders of the update, from
+  // the zeros that the load leaves, so both share one set of adders.
   function automatic logic [3:0][16:0] stepped_multiples(
-    input logic [3:0][16:0] multiple,
-    input logic [16:0]      floor,
-    input logic             carry,
-    input logic [1:0]       modulation
+    input logic [3:0][16:0]     multiple,
+    input logic [16:0]          floor,
+    input logic                 carry,
+    input logic [TAP_BITS-1:0]  tap,
+    input logic                 fresh,
+    input logic [1:0]           modulation
   );
+    logic [16:0] step;
     logic [16:0] unit;
-    unit = carry ? 17'd1 << scale_shift(modulation) : 17'd0;
-    return {multiple[3] + (floor << 3) - floor + (unit << 3) - unit,
-            multiple[2] + floor + (floor << 2) + unit + (unit << 2),
-            multiple[1] + floor + (floor << 1) + unit + (unit << 1),
-            multiple[0] + floor + unit};
+    step = fresh ? 17'($signed(tap)) << scale_shift(modulation) : floor;
+    unit = (carry & ~fresh) ? 17'd1 << scale_shift(modulation) : 17'd0;
+    return {multiple[3] + (step << 3) - step + (unit << 3) - unit,
+            multiple[2] + step + (step << 2) + unit + (unit << 2),
+            multiple[1] + step + (step << 1) + unit + (unit << 1),
+            multiple[0] + step + unit};
   endfunction
 
   function automatic logic [TAP_BITS-1:0] limit(input logic negative);
@@ -162,12 +169,31 @@ module dfe_fbf_slicer
   endfunction
 
   always_ff @(posedge multiple_clk) begin
-    if (reload) begin
-      multiple_i <= scaled_multiples(first_tap_i, chunk_modulation);
-      multiple_q <= scaled_multiples(first_tap_q, chunk_modulation);
+    if (load) begin
+      multiple_i <= '0;
+      multiple_q <= '0;
     end else begin
-      multiple_i <= first_saturated_i ? scaled_multiples(limit(first_negative_i), chunk_modulation) : stepped_multiples(multiple_i, first_scaled_floor_i, first_carry_i, chunk_modulation);
-      multiple_q <= first_saturated_q ? scaled_multiples(limit(first_negative_q), chunk_modulation) : stepped_multiples(multiple_q, first_scaled_floor_q, first_carry_q, chunk_modulation);
+      if (first_saturated_i && !reload) begin
+        multiple_i <= scaled_multiples(limit(first_negative_i), chunk_modulation);
+      end else begin
+        multiple_i <= stepped_multiples(multiple_i, first_scaled_floor_i, first_carry_i, first_tap_i, reload, chunk_modulation);
+      end
+      if (first_saturated_q && !reload) begin
+        multiple_q <= scaled_multiples(limit(first_negative_q), chunk_modulation);
+      end else begin
+        multiple_q <= stepped_multiples(multiple_q, first_scaled_floor_q, first_carry_q, first_tap_q, reload, chunk_modulation);
+      end
+    end
+  end
+
+  // MULTIPLE CHECKS
+  // Wherever the loop reads them, the multiples must equal b1 (2m + 1) S in
+  // 17 bits. The checks wait for the rst_n port as well, because from a
+  // random start core_reset can read 0 first.
+  always_ff @(posedge clk) begin
+    if (rst_n && !core_reset && advance && partial_valid) begin
+      assert (multiple_i == scaled_multiples(first_tap_i, chunk_modulation)
+              && multiple_q == scaled_multiples(first_tap_q, chunk_modulation));
     end
   end
 
