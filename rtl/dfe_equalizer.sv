@@ -51,8 +51,8 @@ module dfe_equalizer
   logic                              first_update;
   logic                              first_negative_i;
   logic                              first_negative_q;
-  logic [16:0]                       first_scaled_floor_i;
-  logic [16:0]                       first_scaled_floor_q;
+  logic [12:0]                       first_floor_i;
+  logic [12:0]                       first_floor_q;
   logic                              first_carry_i;
   logic                              first_carry_q;
   logic                              first_saturated_i;
@@ -147,8 +147,8 @@ module dfe_equalizer
     .first_update                (first_update),
     .first_negative_i            (first_negative_i),
     .first_negative_q            (first_negative_q),
-    .first_scaled_floor_i        (first_scaled_floor_i),
-    .first_scaled_floor_q        (first_scaled_floor_q),
+    .first_floor_i               (first_floor_i),
+    .first_floor_q               (first_floor_q),
     .first_carry_i               (first_carry_i),
     .first_carry_q               (first_carry_q),
     .first_saturated_i           (first_saturated_i),
@@ -181,7 +181,6 @@ module dfe_equalizer
     .load                        (sw_load),
     .load_default_taps           (sw_load_default),
     .load_cursor                 (cursor),
-    .chunk_modulation            (chunk_modulation),
     .load_ffe_tap_i              (read_ffe_tap_i),
     .load_ffe_tap_q              (read_ffe_tap_q),
     .load_feedback_tap_i         (read_feedback_tap_i),
@@ -206,8 +205,8 @@ module dfe_equalizer
     .first_update                (first_update),
     .first_negative_i            (first_negative_i),
     .first_negative_q            (first_negative_q),
-    .first_scaled_floor_i        (first_scaled_floor_i),
-    .first_scaled_floor_q        (first_scaled_floor_q),
+    .first_floor_i               (first_floor_i),
+    .first_floor_q               (first_floor_q),
     .first_carry_i               (first_carry_i),
     .first_carry_q               (first_carry_q),
     .first_saturated_i           (first_saturated_i),

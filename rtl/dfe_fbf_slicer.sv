@@ -31,8 +31,8 @@ module dfe_fbf_slicer
   input  logic                        first_update,          // b1 takes its step at this edge
   input  logic                        first_negative_i,      // sign of a step that clamps b1
   input  logic                        first_negative_q,
-  input  logic [16:0]                 first_scaled_floor_i,  // floor of the step times S
-  input  logic [16:0]                 first_scaled_floor_q,
+  input  logic [12:0]                 first_floor_i,         // floor of the step
+  input  logic [12:0]                 first_floor_q,
   input  logic                        first_carry_i,         // the step is the floor plus this bit
   input  logic                        first_carry_q,
   input  logic                        first_saturated_i,     // b1 + step is clamped
@@ -148,7 +148,7 @@ module dfe_fbf_slicer
   // the zeros that the load leaves, so both share one set of adders.
   function automatic logic [3:0][16:0] stepped_multiples(
     input logic [3:0][16:0]     multiple,
-    input logic [16:0]          floor,
+    input logic [12:0]          floor,
     input logic                 carry,
     input logic [TAP_BITS-1:0]  tap,
     input logic                 fresh,
@@ -156,7 +156,7 @@ module dfe_fbf_slicer
   );
     logic [16:0] step;
     logic [16:0] unit;
-    step = fresh ? 17'($signed(tap)) << scale_shift(modulation) : floor;
+    step = (fresh ? 17'($signed(tap)) : 17'($signed(floor))) << scale_shift(modulation);
     unit = (carry & ~fresh) ? 17'd1 << scale_shift(modulation) : 17'd0;
     return {multiple[3] + (step << 3) - step + (unit << 3) - unit,
             multiple[2] + step + (step << 2) + unit + (unit << 2),
@@ -176,12 +176,12 @@ module dfe_fbf_slicer
       if (first_saturated_i && !reload) begin
         multiple_i <= scaled_multiples(limit(first_negative_i), chunk_modulation);
       end else begin
-        multiple_i <= stepped_multiples(multiple_i, first_scaled_floor_i, first_carry_i, first_tap_i, reload, chunk_modulation);
+        multiple_i <= stepped_multiples(multiple_i, first_floor_i, first_carry_i, first_tap_i, reload, chunk_modulation);
       end
       if (first_saturated_q && !reload) begin
         multiple_q <= scaled_multiples(limit(first_negative_q), chunk_modulation);
       end else begin
-        multiple_q <= stepped_multiples(multiple_q, first_scaled_floor_q, first_carry_q, first_tap_q, reload, chunk_modulation);
+        multiple_q <= stepped_multiples(multiple_q, first_floor_q, first_carry_q, first_tap_q, reload, chunk_modulation);
       end
     end
   end

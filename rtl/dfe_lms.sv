@@ -13,7 +13,6 @@ module dfe_lms
   input  logic                              load,                 // A_DOUT is captured at this edge
   input  logic                              load_default_taps,
   input  logic [2:0]                        load_cursor,          // at most FFE_TAPS - 1
-  input  logic [1:0]                        chunk_modulation,     // held from the load to the next load
   input  logic [FFE_TAPS-1:0][TAP_BITS-1:0] load_ffe_tap_i,
   input  logic [FFE_TAPS-1:0][TAP_BITS-1:0] load_ffe_tap_q,
   input  logic [4:1][TAP_BITS-1:0]          load_feedback_tap_i,
@@ -44,8 +43,8 @@ module dfe_lms
   output logic                              first_update,         // b1 takes its step at this edge
   output logic                              first_negative_i,     // sign of the step's floor
   output logic                              first_negative_q,
-  output logic [16:0]                       first_scaled_floor_i, // the floor times S, in 17 bits
-  output logic [16:0]                       first_scaled_floor_q,
+  output logic [12:0]                       first_floor_i,        // the step's floor
+  output logic [12:0]                       first_floor_q,
   output logic                              first_carry_i,        // the step is the floor plus this bit
   output logic                              first_carry_q,
   output logic                              first_saturated_i,    // b1 + step is clamped
@@ -189,14 +188,12 @@ module dfe_lms
 
   // FIRST FEEDBACK STEP
   // The step of b1 is registered apart, as the signed floor and its carry,
-  // with a copy of the floor scaled by S for the multiples of b1 in the
-  // decision loop, so that b1 and its multiples need only one adder at the
-  // update.
+  // so that b1 and its multiples in the decision loop need only one adder at
+  // the update. The loop's unit scales the floor by S itself.
   logic [12:0] next_first_floor_i;
   logic [12:0] next_first_floor_q;
   logic        next_first_carry_i;
   logic        next_first_carry_q;
-  logic [1:0]  chunk_shift;
 
   always_comb begin
     if (decided_feedback_negative_i[1] ^ decided_feedback_negative_q[1]) begin
@@ -212,14 +209,6 @@ module dfe_lms
     end
   end
 
-  always_comb begin
-    case (chunk_modulation)
-      MOD_QPSK:  chunk_shift = 2'd2;
-      MOD_QAM16: chunk_shift = 2'd1;
-      default:   chunk_shift = 2'd0;
-    endcase
-  end
-
   // E REGISTER
   logic [12:0]         sum_step;
   logic                sum_round;
@@ -229,8 +218,6 @@ module dfe_lms
   logic [FFE_TAPS-1:0] error_negative_q;
   logic [4:1]          error_feedback_negative_i;
   logic [4:1]          error_feedback_negative_q;
-  logic [12:0]         first_floor_i;
-  logic [12:0]         first_floor_q;
 
   always_ff @(posedge error_clk) begin
     dw_data <= {1'b0, decided_tag.first_of_burst, decided_tag.last_of_burst, decided_tag.channel, decided_tag.training,
@@ -241,8 +228,6 @@ module dfe_lms
     difference_round <= next_difference_round;
     first_floor_i <= next_first_floor_i;
     first_floor_q <= next_first_floor_q;
-    first_scaled_floor_i <= 17'($signed(next_first_floor_i)) << chunk_shift;
-    first_scaled_floor_q <= 17'($signed(next_first_floor_q)) << chunk_shift;
     first_carry_i <= next_first_carry_i;
     first_carry_q <= next_first_carry_q;
     error_negative_i <= decided_negative_i;
