@@ -166,11 +166,11 @@ stall changes no result (DR-6).
    * - Stage
      - Work
    * - F1
-     - the delay line shifts in x(k + c)
+     - the delay line shifts in x(k + c), with x_I + x_Q and x_Q - x_I
    * - F2
-     - the N complex products w_i x are registered
+     - the three kinds of real products of the N taps are each summed over the taps and registered
    * - F3
-     - the adder tree sums them and subtracts b2 D(k-2), b3 D(k-3) and b4 D(k-4), giving r(k)
+     - the adder tree combines the three sums into the complex filter sum and subtracts b2 D(k-2), b3 D(k-3) and b4 D(k-4), giving r(k)
    * - L
      - z(k) = r(k) - b1 D(k-1) is rounded and sliced, or replaced by the preamble symbol, and D(k) is registered
    * - E
@@ -178,11 +178,36 @@ stall changes no result (DR-6).
    * - U
      - the taps are updated
 
+Each complex product w x takes three real multiplications, which give it
+exactly in integers:
+
+- k1 = x_I (w_I + w_Q), 10 by 13 bits
+- k2 = w_Q (x_I + x_Q), 12 by 11 bits
+- k3 = w_I (x_Q - x_I), 12 by 11 bits
+- Re(w x) = k1 - k2 and Im(w x) = k1 + k3
+
+The two sample sums are formed once, as a sample enters the delay line, and
+the line carries them beside x_I and the sign of x_Q, which the updates read
+(33 bits a position). The tap sum w_I + w_Q is formed in F2 from the tap
+registers. It cannot be registered where the tap is written, because at the
+load edge the taps come straight from ``A_DOUT`` (see Coefficient store) and
+the first symbol's F2 follows at the next edge. F2 registers the sums over the
+N taps of k1, k2 and k3, 25 bits each, which hold every such sum exactly. F3
+forms r(k) + 512 as 512 + sum k1 - sum k2 (I) and 512 + sum k1 + sum k3 (Q),
+plus the feedback terms. Each of b2 D(k-2) to b4 D(k-4) enters as two
+shifted copies of the tap, because 2c - 7 is 1, 2 + 1, 4 + 1 or 8 - 1 in
+magnitude. The copies are multiples of 32, so they are summed on bits 26 to
+5, and a negated copy enters inverted with its +1 as a carry into bit 5.
+
 In L the products of b1 with 1, 3, 5 and 7 (already scaled by S and 32) are
 registers beside b1, so the loop holds a select with conditional negation, a
 carry-save row, one prefix adder, the slicer and the training multiplexer. A
 duplicate of the decision register feeds E and U, so their fan-out stays out of
 the loop. The loop closes in one cycle with no timing exception (DR-16).
+The multiples change at the edge that changes b1. An update adds (2m + 1)
+times the step, whose floor E registers once in 13 bits and U scales by S.
+The load clears the multiples, and at the edge after it the same adders add
+(2m + 1) b1 S to the zeros, so no other adders form them.
 
 Before a chunk's first symbol, the delay line is filled with the N - 1 samples
 ahead of x(k0 + c); these are re-read from the FIFO during the switch.
@@ -435,17 +460,17 @@ takes the locked ceiling of 64,000.
      - 1,200
      - 1,377
    * - ``dfe_ffe``
-     - delay line, N complex multipliers, adder tree, feedback partial sum
+     - delay line with the sample sums, three real products per tap summed over the taps, adder tree, feedback partial sum
      - 15,000 (six taps)
-     - 14,053
+     - 12,564
    * - ``dfe_fbf_slicer``
      - decision loop and the b1 multiples
      - 2,000
-     - 3,825
+     - 3,154
    * - ``dfe_lms``
      - tap registers, error, sign-data updates
      - 3,500
-     - 3,719
+     - 3,607
    * - ``dfe_decision_out``
      - output words, 16 energy accumulators, output register and skid entry
      - 300
@@ -466,6 +491,11 @@ takes the locked ceiling of 64,000.
      -
      - about 29,000 logic
      - 48,679
+
+The rows of ``dfe_ffe``, ``dfe_fbf_slicer`` and ``dfe_lms`` give the synthesis
+after the datapath's area recovery (run record "Area recovery: equalizer
+datapath"), 2,272 cells below their sum in f3ff2a6; the other rows and the
+total are those of f3ff2a6.
 
 The flow adds the scan flops, tie cells for the reset pins of the flops that
 have no reset (each IHP flop has a reset pin), a buffer at each SRAM read
