@@ -25,6 +25,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the eight chains stitched by location after the first global placement, so the RTL leaves scan_in open and scan_out at 0"
 
+# The locked bench never drives b1 to a limit, so this bench loads it there
+# to test the loop's clamped b1 multiples.
+[[extra_bench]]
+top = "dfe_clamp_tb"
+files = ["model/dfe_model.sv", "tb/dfe_tb_pkg.sv", "tb/dfe_tb_if.sv", "tb/dfe_bench_env.sv",
+         "tb/dfe_bench_tests.sv", "tests/bench/dfe_clamp_tb.sv"]
+plusargs = ["+seed=1"]
+
 [power]
 workload = "test=workload"
 from_ns = "window_start_ns"
