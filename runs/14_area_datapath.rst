@@ -169,7 +169,17 @@ On 0422d45:
 - The locked bench passed all 12 runs of ``design.json`` (102.19 Msym/s, a
   switch of 5 cycles), and so did every step.
 - Coverage passed with 99.15% of lines and 97.13% of branches. Mutants passed
-  with 29 of 30 caught and 20 of 20 in control logic.
+  with 29 of 30 caught and 20 of 20 in control logic. Mutant 21 survived:
+  ``rtl/dfe_fbf_slicer.sv:144``, bit 0 of the limit stuck at 0 in 5 times
+  the clamped b1 (``multiple_q``). No run of the locked bench clamps b1, and
+  coverage left the clamped-multiples branches (lines 167, 168, 176 and 181)
+  unreached as well.
+- A second bench (``tests/bench/dfe_clamp_tb.sv``, 495d11f) loads b1 at
+  +2047 and at -2048 for two 64-QAM bursts with both step shifts at 0, so
+  that b1 runs into its limits again and again. With it, coverage reaches
+  99.61% of lines and 97.95% of branches, the clamped branches included, and
+  mutants 30 of 30 (mutant 21 caught by this bench) and 20 of 20. At a
+  release only the design's own bench counts, and that still gives 29 of 30.
 - The synthesized netlist (seed 0) is equivalent to the RTL, by the
   equivalence target's steps run with 4 threads.
 - ``make xcheck-rtl`` passed.
@@ -185,11 +195,9 @@ place of 5 in the second multiple's update (12 runs).
 Open
 ----
 
-- Mutant 21 survives: ``rtl/dfe_fbf_slicer.sv:144``, bit 0 of the limit
-  stuck at 0 in 5 times the clamped b1 (``multiple_q``). No bench run clamps
-  b1, so coverage also leaves the clamped-multiples branches (lines 167, 168,
-  176 and 181) unreached. The bench is locked, and a test that drives b1 to
-  its limit is still to be written.
+- The clamp bench shows that b1 reaches its limits only through coverage,
+  since a bench may not look inside the design; it checks the output words
+  and the coefficient words against the model.
 - The statement of work's 32,000 placed cells is still missed: 51,447 placed
   without the SRAMs before the clock tree and repair.
 - The smaller outline moves the SRAMs and narrows the channels and the
