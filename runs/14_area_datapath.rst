@@ -38,6 +38,7 @@ Steps
      - ``dfe_lms``
      - Total
      - Worst ``clk`` slack, seeds 0 / 1 / 2 (ns)
+     - First path of ``loop.txt`` (ns)
    * - 42c5af4
      - release 1.0
      - 13,724 / 382 (13,748)
@@ -45,6 +46,7 @@ Steps
      - 3,839 / 333 (3,792)
      - 48,688 / 5,565 (48,721)
      - -0.65 / -0.78 / -0.67 (F2)
+     - -0.29 / +0.03 / +0.45
    * - 1442cd5
      - three real products per tap, each kind summed over the taps in F2
      - 12,872 / 325 (12,919)
@@ -52,6 +54,7 @@ Steps
      - 3,752 / 333
      - 47,522 / 5,508 (47,697)
      - -0.75 / -0.67 / -0.71 (F2)
+     - -0.29 / -0.41 / -0.36
    * - 392c4e0
      - F3 feedback copies on bits 26:5, negation by inversion and a carry
      - 12,497 / 325 (12,479)
@@ -59,6 +62,7 @@ Steps
      - 3,788 / 333
      - 47,233 / 5,508 (47,303)
      - -0.94 / -0.80 / -0.96 (F2)
+     - -0.56 / +0.18 / -0.50
    * - 3e1c290
      - reloaded b1 multiples formed in the update's adders
      - 12,470 / 325
@@ -66,6 +70,7 @@ Steps
      - 3,974 / 333
      - 46,662 / 5,508 (46,592)
      - -0.85 / -0.91 / -0.91 (F2, F2, multiples)
+     - -0.62 / -0.64 (multiples) / -0.36 (multiples)
    * - 0422d45
      - b1 step scaled by S in the loop's unit, not registered scaled
      - 12,564 / 325 (12,530)
@@ -73,6 +78,11 @@ Steps
      - 3,607 / 299 (3,605)
      - 46,304 / 5,474 (46,283)
      - -0.89 / -0.82 / -0.88 (multiples, F2, F2)
+     - -0.89 / -0.61 / -0.60 (all multiples)
+
+A slack marked "multiples" is the update of the b1 multiples in U, which
+``loop.txt`` lists because it ends in the slicer. The others in that column
+start at the decision register.
 
 Together the steps remove 2,384 cells (4.9%) and 91 registers at synthesis,
 2,438 on the mean of three seeds. The three datapath units fall from 21,406
@@ -182,7 +192,8 @@ On 0422d45:
   release only the design's own bench counts, and that still gives 29 of 30.
 - The synthesized netlist (seed 0) is equivalent to the RTL, by the
   equivalence target's steps run with 4 threads.
-- ``make xcheck-rtl`` passed.
+- ``make xcheck-rtl`` passed, and so did ``make bench-random`` (all 12 runs
+  from random register values).
 
 Two new checks hold the new structure. In ``dfe_ffe`` the line's sum,
 difference and sign must describe one sample, and the three sums must equal
