@@ -201,25 +201,23 @@ module dfe_ffe
   logic [26:0] next_partial_q;
 
   function automatic logic [22:0] level_part(
-    input logic [TAP_BITS-1:0] tap,
-    input logic [2:0]          code,
-    input logic                zero,
-    input logic [1:0]          shift,
-    input logic                negate,
-    input logic                upper
+    input logic [21:0] scaled,          // b S
+    input logic [2:0]  code,
+    input logic        zero,
+    input logic        negate,
+    input logic        upper
   );
     logic [1:0]  magnitude;
     logic [21:0] copy;
     logic        subtract;
     magnitude = code[2] ? code[1:0] : ~code[1:0];
-    copy = 22'($signed(tap));
+    copy = scaled;
     subtract = negate ^ ~code[2];
     if (upper) begin
       copy = (magnitude == 2'd0) ? 22'd0 : copy << magnitude;
     end else begin
       subtract = subtract ^ (magnitude == 2'd3);
     end
-    copy = copy << shift;
     if (zero) begin
       copy = 22'd0;
       subtract = 1'b0;
@@ -227,15 +225,20 @@ module dfe_ffe
     return {copy ^ {22{subtract}}, subtract};
   endfunction
 
+  // Each tap is scaled by S once, for the four copies that read it.
+  logic [4:2][21:0]           scaled_tap_i;
+  logic [4:2][21:0]           scaled_tap_q;
   logic [2:4][1:0][3:0][22:0] part;  // age, copy, term: I of b_I, I of b_Q, Q of b_I, Q of b_Q
 
   always_comb begin
     for (int age = 2; age <= 4; age++) begin
+      scaled_tap_i[age] = 22'($signed(feedback_tap_i[age])) << scale_shift;
+      scaled_tap_q[age] = 22'($signed(feedback_tap_q[age])) << scale_shift;
       for (int upper = 0; upper < 2; upper++) begin
-        part[age][upper][0] = level_part(feedback_tap_i[age], older_code_i[age], older_zero[age], scale_shift, 1'b1, upper[0]);
-        part[age][upper][1] = level_part(feedback_tap_q[age], older_code_q[age], older_zero[age], scale_shift, 1'b0, upper[0]);
-        part[age][upper][2] = level_part(feedback_tap_i[age], older_code_q[age], older_zero[age], scale_shift, 1'b1, upper[0]);
-        part[age][upper][3] = level_part(feedback_tap_q[age], older_code_i[age], older_zero[age], scale_shift, 1'b1, upper[0]);
+        part[age][upper][0] = level_part(scaled_tap_i[age], older_code_i[age], older_zero[age], 1'b1, upper[0]);
+        part[age][upper][1] = level_part(scaled_tap_q[age], older_code_q[age], older_zero[age], 1'b0, upper[0]);
+        part[age][upper][2] = level_part(scaled_tap_i[age], older_code_q[age], older_zero[age], 1'b1, upper[0]);
+        part[age][upper][3] = level_part(scaled_tap_q[age], older_code_i[age], older_zero[age], 1'b1, upper[0]);
       end
     end
   end
