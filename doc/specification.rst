@@ -196,8 +196,9 @@ N taps of k1, k2 and k3, 25 bits each, which hold every such sum exactly. F3
 forms r(k) + 512 as 512 + sum k1 - sum k2 (I) and 512 + sum k1 + sum k3 (Q),
 plus the feedback terms. Each of b2 D(k-2) to b4 D(k-4) enters as two
 shifted copies of the tap, because 2c - 7 is 1, 2 + 1, 4 + 1 or 8 - 1 in
-magnitude. The copies are multiples of 32, so they are summed on bits 26 to
-5, and a negated copy enters inverted with its +1 as a carry into bit 5.
+magnitude. Each tap is scaled by S once for its four copies. The copies are
+multiples of 32, so they are summed on bits 26 to 5, and a negated copy
+enters inverted with its +1 as a carry into bit 5.
 
 In L the products of b1 with 1, 3, 5 and 7 (already scaled by S and 32) are
 registers beside b1, so the loop holds a select with conditional negation, a
@@ -462,15 +463,15 @@ takes the locked ceiling of 64,000.
    * - ``dfe_ffe``
      - delay line with the sample sums, three real products per tap summed over the taps, adder tree, feedback partial sum
      - 15,000 (six taps)
-     - 12,564
+     - 11,959
    * - ``dfe_fbf_slicer``
      - decision loop and the b1 multiples
      - 2,000
-     - 3,154
+     - 3,152
    * - ``dfe_lms``
      - tap registers, error, sign-data updates
      - 3,500
-     - 3,607
+     - 3,579
    * - ``dfe_decision_out``
      - output words, 16 energy accumulators, output register and skid entry
      - 300
@@ -494,7 +495,7 @@ takes the locked ceiling of 64,000.
 
 The rows of ``dfe_ffe``, ``dfe_fbf_slicer`` and ``dfe_lms`` give the synthesis
 after the datapath's area recovery (run record "Area recovery: equalizer
-datapath"), 2,272 cells below their sum in f3ff2a6; the other rows and the
+datapath"), 2,907 cells below their sum in f3ff2a6; the other rows and the
 total are those of f3ff2a6.
 
 The flow adds the scan flops, tie cells for the reset pins of the flops that
