@@ -4,7 +4,7 @@ Area recovery: equalizer datapath
 Release 1.0 synthesizes to 48,688 cells and places 56,281, against the
 statement of work's estimate of about 32,000 placed cells with ``FFE_TAPS`` =
 4. The feed-forward filter is the largest datapath unit (13,724 cells, 382
-registers at synthesis of 42c5af4). We changed the datapath's RTL in four
+registers at synthesis of 42c5af4). We changed the datapath's RTL in five
 steps on the same function, ports and cycle timing, and judged each at
 synthesis by the unit's cells and registers, the worst ``clk`` slack
 (``paths.txt``), the decision loop (``loop.txt``) and a passing bench.
@@ -21,9 +21,9 @@ The slack in ``paths.txt`` and ``loop.txt`` is taken before any repair, with
 ideal clocks and wires by fan-out, and with the script's extra 5% derate for
 layout loss. It is a poor guide to the loop: the unchanged loop of 42c5af4
 reads -0.294, +0.027 and +0.449 ns over the three seeds. We therefore also
-placed the first and the last netlist (seed 0) with the layout flow up to
-``place-timing`` (clocks ideal, wires from the placement, placement repair
-done).
+placed the netlists of 42c5af4, 0422d45 and c55492d (seed 0) with the
+layout flow up to ``place-timing`` (clocks ideal, wires from the placement,
+placement repair done).
 
 Steps
 -----
@@ -79,15 +79,26 @@ Steps
      - 46,304 / 5,474 (46,283)
      - -0.89 / -0.82 / -0.88 (multiples, F2, F2)
      - -0.89 / -0.61 / -0.60 (all multiples)
+   * - c55492d
+     - b2 to b4 scaled by S once per tap for their four F3 copies
+     - 11,959 / 325 (11,971)
+     - 3,152 / 255 (3,168)
+     - 3,579 / 299 (3,594)
+     - 45,679 / 5,474 (45,771)
+     - -0.68 / -1.28 / -0.65 (FIFO feeder, output stage, F2)
+     - -0.42 / -0.95 / -0.30 (all multiples)
 
 A slack marked "multiples" is the update of the b1 multiples in U, which
 ``loop.txt`` lists because it ends in the slicer. The others in that column
 start at the decision register.
 
-Together the steps remove 2,384 cells (4.9%) and 91 registers at synthesis,
-2,438 on the mean of three seeds. The three datapath units fall from 21,406
-to 19,325 cells. The rest of the total's change is the other units'
-variation between builds.
+Together the steps remove 3,009 cells (6.2%) and 91 registers at synthesis,
+2,950 on the mean of three seeds. The three datapath units fall from 21,406
+to 18,690 cells. The rest of the total's change is the other units'
+variation between builds. The worst paths of c55492d at seeds 0 and 1 lie in
+units outside the datapath (the FIFO's feeder word and the output stage's
+energy accumulators); its decision register to itself reads -0.240, -0.205
+and +0.238 ns.
 
 Three real products. With k1 = x_I (w_I + w_Q), k2 = w_Q (x_I + x_Q) and
 k3 = w_I (x_Q - x_I), Re(w x) = k1 - k2 and Im(w x) = k1 + k3. This variant
@@ -105,9 +116,11 @@ taps straight from ``A_DOUT`` and the first symbol's F2 is the next edge.
 
 F3. Each feedback copy is a multiple of 32. Summing the copies on 22 bits,
 each negated copy inverted and its +1 sent in as a carry at bit 5, removed
-about 400 cells. Fewer feedback operands were not tried: one operand per
-product would need registered 3, 5 and 7 multiples of b2 to b4, about 270
-flops and their update adders.
+about 400 cells. Scaling each of b2 to b4 by S once for its four copies,
+in place of a shift in every copy, removed about 560 more (c55492d). Fewer
+feedback operands were not tried: one operand per product would need
+registered 3, 5 and 7 multiples of b2 to b4, about 270 flops and their update
+adders.
 
 Feedback filter and slicer. The reload after a load formed b1 S times 1, 3, 5
 and 7 in adders of their own. The load now clears the multiples and the
@@ -129,8 +142,7 @@ Timing
 
 F2 has, at the slow corner, 8.695 ns less 0.26 ns of uncertainty, setup, the
 5% derate and the synthesis margin of 5%. The estimate after its modelled
-repair puts every path at +0.07 to +0.22 ns in both the first and the last
-netlist, so the margin that synthesis holds for layout stays in hand. The
+repair puts every path at +0.07 to +0.22 ns for every step, so the margin that synthesis holds for layout stays in hand. The
 placed runs give:
 
 .. list-table:: Placed timing at the slow corner, seed 0 netlists (ns)
@@ -139,42 +151,68 @@ placed runs give:
    * - Path
      - 42c5af4
      - 0422d45
-   * - ``clk`` to ``clk``, worst (an SRAM read into its capture register in both)
-     - +0.097
-     - +0.013
+     - c55492d
+     - c55492d, utilization 0.5346
+   * - ``clk`` to ``clk``, worst
+     - +0.097 (SRAM read)
+     - +0.013 (SRAM read)
+     - -1.718 (sequencer to FIFO), 1,472 endpoints failing
+     - -1.497 (sequencer), 2 endpoints failing
    * - F2 (into the product or sum registers)
      - +0.712
      - +0.737
+     - +0.359
+     - +0.583
    * - F3 (into the filter sum)
      - +0.607
      - +0.652
+     - +0.527
+     - +0.691
    * - b1 multiples update
      - +1.507
      - +1.235
+     - +0.999
+     - +1.356
    * - Decision register to itself
      - +1.560
      - +1.382
+     - +1.037
+     - +1.210
    * - Slicer registers to themselves
      - +1.273
      - +1.382
+     - +0.923
+     - +1.210
    * - Placed components (7 SRAMs included)
      - 53,652
      - 51,454
+     - 51,122
+     -
    * - Die from the floorplan (um)
      - 1937.76 x 1474.20
      - 1919.52 x 1462.86
+     - 1915.68 x 1459.08
+     - 1920.96 x 1462.86
+
+The failing paths of c55492d are the sequencer's own: single gates
+(``a22oi_1``, ``xnor2_1``) drive 0.12 to 0.15 pF of wire with slews of 1.5 to
+1.8 ns, which placement repair left unbuffered. With the utilization lowered
+to give the outline of 0422d45 (last column) the failures shrink to two
+endpoints but stay in the sequencer. The datapath's stages keep positive
+slack in every placed run.
 
 At synthesis the decision register to itself reads -0.294, +0.027 and +0.449
 ns for 42c5af4 and -0.329, -0.214 and -0.363 ns for 0422d45, and the first
 line of ``loop.txt`` for 0422d45 is the b1 multiples update (-0.893, -0.612,
 -0.605). The loop's logic is unchanged, it stays one cycle and no timing
-exception was added. The placed loop lost 0.18 ns and keeps +1.38 ns; the
-routed loop of 1.0 had +1.231 ns and was not measured again.
+exception was added. The placed loop keeps +1.04 to +1.38 ns
+(+1.56 ns for 42c5af4); the routed loop of 1.0 had +1.231 ns and was not
+measured again.
 
 Checks
 ------
 
-On 0422d45:
+On 0422d45 (and on c55492d where stated):
 
 - The locked bench passed all 12 runs of ``design.json`` (102.19 Msym/s, a
   switch of 5 cycles), and so did every step.
@@ -190,8 +228,11 @@ On 0422d45:
   99.61% of lines and 97.95% of branches, the clamped branches included, and
   mutants 30 of 30 (mutant 21 caught by this bench) and 20 of 20. At a
   release only the design's own bench counts, and that still gives 29 of 30.
+- On c55492d with both benches: coverage 99.61% of lines and 97.95% of
+  branches, mutants 30 of 30 and 20 of 20, and ``make xcheck-rtl`` and
+  ``make bench-random`` passed.
 - The synthesized netlist (seed 0) is equivalent to the RTL, by the
-  equivalence target's steps run with 4 threads.
+  equivalence target's steps run with 4 threads, on 0422d45 and on c55492d.
 - ``make xcheck-rtl`` passed, and so did ``make bench-random`` (all 12 runs
   from random register values).
 
@@ -200,7 +241,7 @@ difference and sign must describe one sample, and the three sums must equal
 the complex products summed over the taps. In ``dfe_fbf_slicer`` the multiples
 must equal b1 (2m + 1) S wherever the loop reads them. Each failed in the
 bench on a planted fault: an offset of 1 in the line's difference for one
-sample value (3 runs), the tap w_Q in place of w_I in k3 (12 runs), and 3 in
+sample value (10 of 12 runs), the tap w_Q in place of w_I in k3 (12 runs), and 3 in
 place of 5 in the second multiple's update (12 runs).
 
 Open
@@ -209,12 +250,14 @@ Open
 - The clamp bench shows that b1 reaches its limits only through coverage,
   since a bench may not look inside the design; it checks the output words
   and the coefficient words against the model.
-- The statement of work's 32,000 placed cells is still missed: 51,447 placed
-  without the SRAMs before the clock tree and repair.
+- The statement of work's 32,000 placed cells is still missed: 51,115 placed
+  without the SRAMs for c55492d, before the clock tree and repair.
 - The smaller outline moves the SRAMs and narrows the channels and the
-  corridor. Clock tree, routing, the ECO stage and sign-off were not run, so
-  the global-route overflow, the routed loop and sign-off's slack are open.
-- The worst placed path (+0.013 ns) is an SRAM read capture, which the
-  floorplan moved and the closure's buffers and repair serve.
+  corridor. The placement of c55492d fails setup in the sequencer, on long
+  wires that repair left unbuffered: by 1.718 ns on 1,472 endpoints at its
+  own outline and by 1.497 ns on 2 at that of 0422d45. The floorplan and placement settings of the closure need to be
+  tried again at the smaller size. Clock tree, routing, the ECO stage and
+  sign-off were not run, so the global-route overflow, the routed loop and
+  sign-off's slack are open.
 - Synthesis and the equivalence check ran with 4 threads instead of the
   project's 8; ``make synth`` and ``make equiv`` themselves were not run.
