@@ -51,8 +51,8 @@ module dfe_equalizer
   logic                              first_update;
   logic                              first_negative_i;
   logic                              first_negative_q;
-  logic [16:0]                       first_scaled_floor_i;
-  logic [16:0]                       first_scaled_floor_q;
+  logic [12:0]                       first_floor_i;
+  logic [12:0]                       first_floor_q;
   logic                              first_carry_i;
   logic                              first_carry_q;
   logic                              first_saturated_i;
@@ -101,6 +101,7 @@ module dfe_equalizer
     .clk                (clk),
     .scan_en            (scan_en),
     .core_reset         (core_reset),
+    .rst_n              (rst_n),
     .advance            (advance),
     .sample_shift       (f1_shift),
     .symbol_valid       (f1_main),
@@ -128,6 +129,7 @@ module dfe_equalizer
     .clk                         (clk),
     .scan_en                     (scan_en),
     .core_reset                  (core_reset),
+    .rst_n                       (rst_n),
     .advance                     (advance),
     .load                        (sw_load),
     .load_first_chunk            (sw_first_chunk),
@@ -145,8 +147,8 @@ module dfe_equalizer
     .first_update                (first_update),
     .first_negative_i            (first_negative_i),
     .first_negative_q            (first_negative_q),
-    .first_scaled_floor_i        (first_scaled_floor_i),
-    .first_scaled_floor_q        (first_scaled_floor_q),
+    .first_floor_i               (first_floor_i),
+    .first_floor_q               (first_floor_q),
     .first_carry_i               (first_carry_i),
     .first_carry_q               (first_carry_q),
     .first_saturated_i           (first_saturated_i),
@@ -179,7 +181,6 @@ module dfe_equalizer
     .load                        (sw_load),
     .load_default_taps           (sw_load_default),
     .load_cursor                 (cursor),
-    .chunk_modulation            (chunk_modulation),
     .load_ffe_tap_i              (read_ffe_tap_i),
     .load_ffe_tap_q              (read_ffe_tap_q),
     .load_feedback_tap_i         (read_feedback_tap_i),
@@ -204,8 +205,8 @@ module dfe_equalizer
     .first_update                (first_update),
     .first_negative_i            (first_negative_i),
     .first_negative_q            (first_negative_q),
-    .first_scaled_floor_i        (first_scaled_floor_i),
-    .first_scaled_floor_q        (first_scaled_floor_q),
+    .first_floor_i               (first_floor_i),
+    .first_floor_q               (first_floor_q),
     .first_carry_i               (first_carry_i),
     .first_carry_q               (first_carry_q),
     .first_saturated_i           (first_saturated_i),
