@@ -92,9 +92,17 @@ export FASTROUTE_TCL = $(FLOW_DIR)/routing.tcl
 
 # CLOCK TREE
 # The fanout limit of 8 binds the leaves, and the skew bound keeps the tree
-# builder from spending skew on timing. Port delays are set again once the
-# tree stands, so the repair after the tree runs from the hook.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
+# builder from spending skew on timing. Without -no_tree_balance it delayed
+# the whole aclk tree by about 1.3 ns (CTS-0957) with ten extra levels, which
+# post_cts.tcl now does with a few buffers at the aclk root.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -no_tree_balance
+# Clock gates are copied where their registers spread over more than this
+# half perimeter. At 150 um the copies raised the clock power estimated at
+# the tree by a third, and at 1000 um the register skew reached 0.254 ns.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_gates.tcl
+export CTS_GATE_SPAN = 600
+# The clock report fails above this register skew of clk at the slow corner.
+export CLOCK_SKEW_LIMIT = 0.25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export BUDGET_SDC = $(SDC_FILE)
