@@ -56,6 +56,112 @@ foreach clock [all_clocks] {
   }
 }
 
+# REGISTER SKEW
+foreach name $clocks {
+  foreach corner $corners {
+    set times [dict values [dict get $at $name $corner]]
+    set skew [expr { [tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times] }]
+    dict set skew_of $name $corner $skew
+    say [format "%-5s %-5s register skew %.3f ns" $name $corner $skew]
+  }
+}
+
+# TREE CELLS AND LEVELS
+# Each clock sink is traced back to its port through buffers, inverters and
+# clock gates. A level is one such cell on the way, so a register right at
+# the port is on level 0.
+proc tree_kind { master } {
+  global kind_of
+  if { ![info exists kind_of($master)] } {
+    set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
+    set kind_of($master) ""
+    if { $lib_cell != "" } {
+      if { [get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter] } {
+        set kind_of($master) buffer
+      } elseif { [get_property $lib_cell is_clock_gate] } {
+        set kind_of($master) gate
+      }
+    }
+  }
+  return $kind_of($master)
+}
+
+# A buffer has one input, and a clock gate one clock input.
+proc clock_input { inst kind } {
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { $kind == "buffer" || [$iterm isClocked] } {
+      return $iterm
+    }
+  }
+}
+
+# Ends with the cells from the port down; a sink that is not reached from
+# a port fails the report.
+proc trace_sink { iterm } {
+  set cells {}
+  set net [$iterm getNet]
+  while { 1 } {
+    if { $net == "NULL" } {
+      utl::error FLW 952 "[[$iterm getInst] getName] has no clock path to a port."
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      if { [llength [$net getBTerms]] == 0 } {
+        utl::error FLW 952 "[[$iterm getInst] getName] has no clock path to a port."
+      }
+      break
+    }
+    set inst [$driver getInst]
+    set kind [tree_kind [[$inst getMaster] getName]]
+    if { $kind == "" } {
+      utl::error FLW 953 "[[$iterm getInst] getName] is clocked through [$inst getName], which is neither buffer nor clock gate."
+    }
+    lappend cells [list [$inst getName] $kind]
+    set net [[clock_input $inst $kind] getNet]
+  }
+  return $cells
+}
+
+set block [ord::get_db_block]
+foreach name $clocks {
+  dict set tree_cells $name {}
+  set levels {}
+  set sinks 0
+  foreach pin [all_registers -clock $name -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set cells [trace_sink $iterm]
+    incr sinks
+    lappend levels [llength $cells]
+    foreach cell $cells {
+      dict set tree_cells $name [lindex $cell 0] [lindex $cell 1]
+    }
+  }
+  set buffers 0
+  set gates 0
+  dict for {cell kind} [dict get $tree_cells $name] {
+    if { $kind == "buffer" } {
+      incr buffers
+    } else {
+      incr gates
+    }
+  }
+  say [format "%-5s tree: %d sinks, %d buffers and inverters, %d clock gates, levels %d to %d" $name \
+    $sinks $buffers $gates [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels]]
+}
+
+# UNCLOCKED REGISTERS
+set clocked 0
+foreach name $clocks {
+  incr clocked [llength [all_registers -clock $name -clock_pins]]
+}
+set registers [llength [all_registers -edge_triggered -clock_pins]]
+if { $clocked != $registers } {
+  utl::error FLW 955 "[expr { $registers - $clocked }] of $registers register clock pins have no clock."
+}
+
 # CLOCKS AGAINST EACH OTHER
 foreach corner $corners {
   set first [lindex $clocks 0]
@@ -203,6 +309,12 @@ foreach corner $corners {
   }
 }
 close $report
+
+set skew [dict get $skew_of [lindex $clocks 0] [lindex $corners 0]]
+if { $skew > $::env(CLOCK_SKEW_LIMIT) } {
+  utl::error FLW 954 [format "Register skew of %s at the %s corner is %.3f ns, over %s ns." \
+    [lindex $clocks 0] [lindex $corners 0] $skew $::env(CLOCK_SKEW_LIMIT)]
+}
 
 if { [info exists late_srams] } {
   utl::error FLW 951 "SRAM clock pins arrive late: [lsort -unique $late_srams]."
