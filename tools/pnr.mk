@@ -101,7 +101,7 @@ $(PNR_DIR)/reports/place_timing.txt: $(PNR_DIR)/placed.def flow/place_timing.tcl
 # clock tree, port budgets again and repair at both corners
 cts: $(PNR_DIR)/clock_report.txt
 
-$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb flow/post_cts.tcl
+$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb flow/cts_gates.tcl flow/post_cts.tcl
 	$(ORFS) do-4_1_cts do-4_cts
 
 $(PNR_DIR)/clock_report.txt: $(PNR_RESULTS)/4_cts.odb flow/clock_report.tcl
