@@ -98,7 +98,7 @@ foreach gate [$block getInsts] {
         [$copy findITerm [[$iterm getMTerm] getName]] connect $net
       }
     }
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_clock"]
     $net setSigType CLOCK
     [output_iterm $copy] connect $net
     foreach inst $part {
