@@ -95,7 +95,12 @@ export FASTROUTE_TCL = $(FLOW_DIR)/routing.tcl
 # builder from spending skew on timing. Without -no_tree_balance it delayed
 # the whole aclk tree by about 1.3 ns (CTS-0957) with ten extra levels, which
 # post_cts.tcl now does with a few buffers at the aclk root.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -no_tree_balance
+# Left to choose, it sometimes built the tree of buffers alone, whose two
+# stages took 0.96 mW more clock power at sign-off than the inverters of the
+# 1.0 tree. The list keeps inverters first and the larger buffers for the
+# trunk (the tree builder fails with inverters alone, CTS-0900).
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -no_tree_balance \
+	-buf_list {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # Clock gates are copied where their registers spread over more than this
 # half perimeter. At 150 um the copies raised the clock power estimated at
 # the tree by a third, and at 1000 um the register skew reached 0.254 ns.
