@@ -589,6 +589,78 @@ rail or a via, placed before or after routing. The present layout holds 40,512
 decap cells, 478,400 um2 of them. The kit's Liberty gives these cells no
 capacitance, so no decap capacitance is stated.
 
+Clocks
+------
+
+``clk`` enters on the south edge at x = 1088 um, in the 260 um gap between
+the east end of C3 and the west end of F0, and ``aclk`` beside it at
+x = 903 um. The root buffer of ``clk`` is placed near the port. The trunk
+climbs that gap to a hub in the open centre of the die, between the F pair
+and C4 (about 1160, 720 um), where it splits into four branches, two into
+the west half (the coefficient column, its channels, the sequencer and the
+delay line) and two into the east half (the decision loop and output stage
+under C4, and the F pair with the FIFO logic). The tree builder places these
+buffers itself, so the hub and branches follow the placement and are
+described here as built.
+
+Every gated register hangs below its clock gate, and the gate is placed in
+the middle of the registers that it drives. Where those registers spread
+over more than 600 um (half perimeter of their bounding box), the group is
+halved across its longer side until each part fits, and each part gets its
+own copy of the gate with the same enable, test enable (``scan_en``) and
+clock. Below 600 um a gate is left whole, because each copy adds a latch
+that switches on every edge: copying down to 150 um raised the clock power
+estimated at the tree by a third. Of the 181 gates, 44 are copied, which
+gives 267 gates in all. The free registers (port, reset and every-cycle
+registers) are sinks of the trunk like the gates.
+
+The SRAM clock pins are sinks of the same tree. An SRAM clocked early gives
+its inputs more hold margin and its read path more time, and its address
+and write paths have several nanoseconds to spare, so early is allowed. An
+SRAM clocked late would take hold time from all 282 inputs, so the clock
+report stops the flow where an SRAM clock pin arrives more than 50 ps after
+the mean of the registers.
+
+Leaves drive at most 8 sinks, Liberty's fanout limit. The tree builder is
+bounded to 0.15 ns of skew, because without a bound it spends skew on
+timing, and it builds the tree mainly of inverters, which take about half
+the internal power of a two-stage buffer of the same drive.
+
+The two clocks are timed as synchronous, so the mean arrival of ``aclk``
+at its registers is brought to that of ``clk``. The tree builder builds the
+``aclk`` tree as short as it can, and the flow then inserts buffers at the
+``aclk`` root, one at a time, until the gap in mean arrival at the slow
+corner is less than half a buffer's delay. The gap is set at the slow
+corner only; at the fast corner ``aclk`` then arrives up to about 0.1 ns
+early, within the 0.25 ns of hold uncertainty between the two clocks.
+
+The flow's clock report measures the skew over every ``clk`` register,
+SRAMs and gates left out, with each arrival taken midway between its early
+and late edge, and stops the flow above 0.25 ns. The table gives the layout
+of run record "Clock tree".
+
+.. list-table:: Clock tree
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Measured at the tree stage
+   * - Register skew of ``clk``, slow corner
+     - at most 0.25 ns
+     - 0.219 ns
+   * - SRAM clock pins against the register mean, slow corner
+     - never more than 0.05 ns late
+     - 0.026 to 0.184 ns early
+   * - ``aclk`` mean against ``clk`` mean
+     - within half a buffer's delay at the slow corner
+     - +0.034 ns slow, -0.080 ns fast
+   * - Levels from port to register, ``clk`` / ``aclk``
+     - fewer than the 14 of release 1.0
+     - 8 to 12 / 11 to 12, six of them at the ``aclk`` root
+   * - Buffers and inverters, ``clk`` / ``aclk``
+     - fewer than the 1,662 / 38 of release 1.0
+     - 1,424 / 34
+
 Layout closure
 --------------
 
