@@ -8,8 +8,9 @@ estimate_parasitics -placement
 # CLOCK BALANCE
 # The aclk registers trade handshake levels with clk registers, and the two
 # clocks are timed as synchronous, so the small aclk tree is delayed at its
-# root until its mean arrival meets that of clk. Buffers, like the tree's
-# own cells, keep the gap alike at both corners.
+# root until its mean arrival meets that of clk at the slow corner. At the
+# fast corner aclk then arrives up to about 0.1 ns early, within the 0.25 ns
+# of hold uncertainty between the clocks.
 set block [ord::get_db_block]
 set port [$block findBTerm aclk]
 set port_box [$port getBBox]
