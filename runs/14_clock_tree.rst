@@ -111,6 +111,13 @@ only to rank the trials; it read 12.8 mW for the 1.0 tree.
      - 0.219
      - 518
      - 13.2
+   * - As A, inverters and ``sg13g2_buf_4`` only
+     - 263
+     - 1,668
+     - 14 to 19
+     - 0.382
+     - 676
+     - 13.1
 
 The tree builder's own option to copy gates (``-clone_clock_gates``) gave a
 tree identical to 1.0's, so the first row stands for both. With the tree
@@ -224,7 +231,9 @@ Open
   rose) and the inverter-first cell list (6.42 to 6.14 mW). The cause is
   the 86 gate copies (0.25 mW) and the tree builder's larger buffers, which
   take 1.08 mW more than in 1.0 although the tree has 247 fewer cells. A
-  list without ``sg13g2_buf_16`` in the leaves is the next trial.
+  fourth trial at the tree stage, with inverters and ``sg13g2_buf_4`` only,
+  barely moved the estimate and lost the skew (0.382 ns on 19 levels), so it
+  was not routed.
 - The clock report gives the ``clk`` skew at the tree stage, with placement
   wires. Sign-off's clock skew after routing was 0.248 ns on layout B and
   0.260 ns on layout A, the latter over 0.25 ns; how sign-off defines that
