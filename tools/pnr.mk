@@ -7,10 +7,16 @@ PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_SDC ?= $(FUNC_SDC)
 PNR_RESULTS := $(abspath $(PNR_DIR))/results/ihp-sg13g2/$(DESIGN)/base
 
+# laypnr's tree builder delays a whole clock tree to spare hold into a later
+# one (CTS-0957), which put about ten levels and 1.3 ns onto the aclk tree.
+# -no_tree_balance stops it, and post_cts.tcl balances aclk at its root.
+CTS_TOOL_ARGS := -no_tree_balance
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(abspath $(PNR_DIR)) OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=8 \
-	SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) SDC_FILE=$(abspath $(PNR_SDC))
+	SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) SDC_FILE=$(abspath $(PNR_SDC)) \
+	CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 
 FLOORPLAN_HOOKS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/tracks.tcl \
 	flow/routing.tcl flow/layer_rc.tcl flow/via_ohms.tcl flow/read_buffers.tcl
