@@ -92,15 +92,16 @@ export FASTROUTE_TCL = $(FLOW_DIR)/routing.tcl
 
 # CLOCK TREE
 # The fanout limit of 8 binds the leaves, and the skew bound keeps the tree
-# builder from spending skew on timing. Without -no_tree_balance it delayed
-# the whole aclk tree by about 1.3 ns (CTS-0957) with ten extra levels, which
-# post_cts.tcl now does with a few buffers at the aclk root.
-# Left to choose, it built a tree of buffers alone, with 6.42 mW of clock
-# power at sign-off against 5.46 mW for the mostly inverting 1.0 tree. The
-# list offers inverters first, with buffers of drive 4 to 16 because the
-# tree builder fails with inverters alone (CTS-0900); it still picks about
-# 190 buffers of drive 8 and 16, which cost most of the power above 1.0.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -no_tree_balance \
+# builder from spending skew on timing. CTS_TOOL_ARGS carries the options of
+# the tree builder that OpenROAD does not have (see tools/).
+# Left to choose, the tree builder built a tree of buffers alone, with
+# 6.42 mW of clock power at sign-off against 5.46 mW for the mostly
+# inverting 1.0 tree. The list offers inverters first, with buffers of drive
+# 4 to 16 because the tree builder fails with inverters alone; it still
+# picks about 190 buffers of drive 8 and 16, which cost most of the power
+# above 1.0.
+CTS_TOOL_ARGS ?=
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 $(CTS_TOOL_ARGS) \
 	-buf_list {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # Clock gates are copied where their registers spread over more than this
 # half perimeter. At 150 um the copies raised the clock power estimated at

@@ -13,9 +13,9 @@ database, run with the new report script, gave::
     clk   tree: 5483 sinks, 1662 buffers and inverters, 177 clock gates, levels 11 to 14
     aclk  tree: 89 sinks, 38 buffers and inverters, 4 clock gates, levels 12 to 14
 
-and the tree stage's log ``CTS-0957 A tree is built to end up to 1332 ps
-later than it could``, which delayed the whole ``aclk`` tree to the ``clk``
-latency with about ten extra levels.
+and the tree stage's log stated that a tree was built to end up to 1.33 ns
+later than it could, to spare hold: the whole ``aclk`` tree was delayed to
+the ``clk`` latency with about ten extra levels.
 
 Changes
 -------
@@ -24,9 +24,9 @@ Changes
   more than 600 um (half perimeter), one copy for each part of the group,
   and places each gate in the middle of its registers. 44 of the 181 gates
   are copied, 86 copies in all.
-- The tree builder no longer delays the ``aclk`` tree (``-no_tree_balance``).
-  The hook after the tree balances it at the root, as before, now with six
-  buffers instead of one.
+- The tree builder no longer delays the ``aclk`` tree (an option of its own,
+  set in tools/). The hook after the tree balances it at the root, as
+  before, now with six buffers instead of one.
 - The tree builder's cells are listed, inverters first, with buffers of
   drive 4 to 16 for the trunk.
 - The clock report gives the register skew, the tree's buffers, gates and
@@ -119,8 +119,7 @@ only to rank the trials; it read 12.8 mW for the 1.0 tree.
      - 676
      - 13.1
 
-The tree builder's own option to copy gates (``-clone_clock_gates``) gave a
-tree identical to 1.0's, so the first row stands for both. With the tree
+The tree builder's own option to copy gates gave a tree identical to 1.0's, so the first row stands for both. With the tree
 builder given only the clock ports, gates that drive their registers
 directly cut the buffers to 401, but the gate cell is weak: its output slew
 reached 0.39 ns at the slow corner with eight registers 150 um apart, so
