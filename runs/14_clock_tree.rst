@@ -28,7 +28,7 @@ Changes
   set in tools/). The hook after the tree balances it at the root, as
   before, now with six buffers instead of one.
 - The tree builder's cells are listed, inverters first, with buffers of
-  drive 4 to 16 for the trunk.
+  drive 4 to 16.
 - The clock report gives the register skew, the tree's buffers, gates and
   levels, and stops the flow above 0.25 ns of ``clk`` skew at the slow
   corner, where a register has no clock, or where a clock passes a cell
@@ -42,8 +42,9 @@ Trials
 
 Each trial ran the tree stage with its repair on the placement of release
 1.0. The clock power column is the flow's own estimate at the slow corner
-with placement wires and a fixed activity (0.85 on every gate enable), used
-only to rank the trials; it read 12.8 mW for the 1.0 tree.
+with placement wires and a fixed activity (every gate enable high 85% of
+the time, 0.1 toggles a cycle elsewhere), used only to rank the trials; it
+read 12.8 mW for the 1.0 tree.
 
 .. list-table::
    :header-rows: 1
