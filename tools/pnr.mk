@@ -156,11 +156,15 @@ $(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/5_4_eco.odb
 	cp $(PNR_RESULTS)/5_4_eco.sdc $(PNR_RESULTS)/6_1_fill.sdc
 	$(ORFS) do-6_final.sdc do-6_report
 
-$(FINAL_DEF): $(PNR_RESULTS)/6_final.odb
+# The stock final report deletes the routing obstructions before it writes
+# 6_final.def, from which the GDS is streamed. The routed DEF is written
+# again from 6_final.odb, which still holds them, so that it shows the
+# keep-out on every layer.
+$(FINAL_DEF): $(PNR_RESULTS)/6_final.odb flow/routed_def.tcl
 	cp $(PNR_RESULTS)/6_final.v $(PNR_DIR)/final.v
 	cp $(PNR_RESULTS)/6_final.sdc $(PNR_DIR)/final.sdc
 	cp $(PNR_RESULTS)/6_final.spef $(PNR_DIR)/final.spef
-	cp $(PNR_RESULTS)/6_final.def $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/routed_def.tcl RUN_LOG_NAME_STEM=6_routed_def ROUTED_DEF=$(abspath $@)
 
 $(FINAL_GDS): $(PNR_RESULTS)/6_final.odb
 	$(ORFS) do-gds
