@@ -30,7 +30,7 @@ include tools/decap_case.mk
 
 .PHONY: all synth equiv test early signoff floorplan place equiv-placed place-timing layout-targets picture clean \
 	scan-shift xcheck xcheck-rtl xcheck-netlist signoff-targets abstract-cases integration-doc decap-case \
-	mutant-proofs mutant-equiv mutant-formal bench-random
+	mutant-proofs mutant-equiv mutant-formal bench-random layout-target-cases
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -97,8 +97,37 @@ mutant-formal:
 	@echo "MUTANT PROOF PASS chunk_count: the shadow is proved equal to the count wherever it is read, and the observable variant fails"
 
 # LAYOUT CHECKS
-layout-targets: build/flow/placed.def
-	python3 scripts/check_layout_targets.py
+# The keep-out is checked in the placed DEF and again in the routed one.
+layout-targets: build/flow/placed.def $(FINAL_DEF)
+	python3 scripts/check_layout_targets.py --def build/flow/placed.def --routed-def $(FINAL_DEF)
+
+# Each case edits a copy of the placed or the routed DEF, as its name says,
+# and names on its first line the item that must fail.
+LAYOUT_CASES := $(wildcard tests/cases/layout_targets_placed_*.sed tests/cases/layout_targets_routed_*.sed)
+LAYOUT_CASE_DIR := build/layout_cases
+
+layout-target-cases: build/flow/placed.def $(FINAL_DEF)
+	mkdir -p $(LAYOUT_CASE_DIR)
+	test -n "$(LAYOUT_CASES)" || { echo "layout-target-cases: no case found" >&2; exit 1; }
+	for case in $(LAYOUT_CASES); do \
+		name=$$(basename $$case .sed); \
+		expected=$$(sed -n '1s/^# fails: //p' $$case); \
+		test -n "$$expected" || { echo "$$case: the first line names no item" >&2; exit 1; }; \
+		placed=build/flow/placed.def; routed=$(FINAL_DEF); \
+		case $$name in \
+			*_placed_*) original=$$placed; placed=$(LAYOUT_CASE_DIR)/$$name.def ;; \
+			*) original=$$routed; routed=$(LAYOUT_CASE_DIR)/$$name.def ;; \
+		esac; \
+		sed -f $$case $$original > $(LAYOUT_CASE_DIR)/$$name.def; \
+		if cmp -s $$original $(LAYOUT_CASE_DIR)/$$name.def; then echo "$$name: the edit changed nothing" >&2; exit 1; fi; \
+		if python3 scripts/check_layout_targets.py --def $$placed --routed-def $$routed \
+			> $(LAYOUT_CASE_DIR)/$$name.txt; then echo "$$name: the check passed" >&2; exit 1; fi; \
+		grep "^FAIL $$expected:" $(LAYOUT_CASE_DIR)/$$name.txt \
+			|| { echo "$$name: no failure of '$$expected'" >&2; cat $(LAYOUT_CASE_DIR)/$$name.txt; exit 1; }; \
+		if grep -q '^FAIL check ran to the end' $(LAYOUT_CASE_DIR)/$$name.txt; then \
+			echo "$$name: the check stopped early" >&2; exit 1; fi; \
+	done
+	@echo "layout-target-cases: $(words $(LAYOUT_CASES)) cases failed as expected"
 
 picture: doc/layout_placed.png doc/layout_routed.png
 

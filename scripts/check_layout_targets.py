@@ -116,7 +116,7 @@ def def_statements(path, section):
     raise ValueError(f"section {section} not found or not closed")
 
 
-def read_def(path):
+def read_def(path, with_nets=True):
     layout = {"rows": [], "components": {}, "pins": {}, "blockages": [], "nets": {}, "special": []}
     with open(path) as def_file:
         for line in def_file:
@@ -150,7 +150,7 @@ def read_def(path):
         kind = layer.group(1) if layer else ("SOFT" if "+ SOFT" in statement
                                              else "PARTIAL" if "+ PARTIAL" in statement else "PLACEMENT")
         layout["blockages"].append((kind, box))
-    for statement in def_statements(path, "NETS"):
+    for statement in def_statements(path, "NETS") if with_nets else ():
         name = statement.split()[1]
         layout["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", statement)
     for statement in def_statements(path, "SPECIALNETS"):
@@ -301,23 +301,25 @@ def check_outline(report, layout, sizes):
                  f"(target 54%, accepted {UTILIZATION[0]} to {UTILIZATION[1]})")
 
 
-def check_keepout(report, layout, sizes):
+def check_keepout(report, layout, sizes, where=""):
     dbu = layout["dbu"]
     x0, y0, x1, y1 = layout["die"]
     size = round(KEEPOUT_UM * dbu)
     keepout = (x1 - size, y1 - size, x1, y1)
     placement = [box for kind, box in layout["blockages"] if kind == "PLACEMENT"]
-    report.check("keep-out placement blockage", keepout in placement,
+    report.check(f"keep-out placement blockage{where}", keepout in placement,
                  f"{KEEPOUT_UM:.0f} x {KEEPOUT_UM:.0f} um at the north-east corner")
     for layer in ALL_LAYERS:
-        report.check(f"keep-out blocks {layer}", (layer, keepout) in layout["blockages"],
+        report.check(f"keep-out blocks {layer}{where}", (layer, keepout) in layout["blockages"],
                      "routing blockage over the keep-out")
     intruders = [name for name in layout["components"] if overlap(component_box(layout, sizes, name), keepout)]
-    report.check("keep-out holds no cell", not intruders, f"{len(intruders)} cells inside, such as {intruders[:3]}")
+    report.check(f"keep-out holds no cell{where}", not intruders,
+                 f"{len(intruders)} cells inside, such as {intruders[:3]}")
     rows = [r for r in layout["rows"] if overlap((r[0], r[1], r[0] + r[2] * 480, r[1] + 3780), keepout)]
-    report.check("keep-out holds no row", not rows, f"{len(rows)} rows reach into it")
+    report.check(f"keep-out holds no row{where}", not rows, f"{len(rows)} rows reach into it")
     wires = [(layer, box) for layer, box in layout["special"] if overlap(box, keepout)]
-    report.check("keep-out holds no supply wire", not wires, f"{len(wires)} shapes inside, such as {wires[:2]}")
+    report.check(f"keep-out holds no supply wire{where}", not wires,
+                 f"{len(wires)} shapes inside, such as {wires[:2]}")
     layout["keepout"] = keepout
 
 
@@ -501,8 +503,10 @@ def check_chains(report, layout, netlist, chains):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check the placed layout against the floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Check the placed and routed layout against the floorplan "
+                                                 "and scan targets.")
     parser.add_argument("--def", dest="def_path", default="build/flow/placed.def")
+    parser.add_argument("--routed-def", default="build/flow/final.def")
     parser.add_argument("--chains", default="build/flow/scan_chains.txt")
     parser.add_argument("--config", default="flow/config.mk")
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2/lef")
@@ -525,6 +529,11 @@ def main():
         check_macros(report, layout, sizes)
         check_pins(report, layout)
         check_chains(report, layout, netlist, chains)
+
+        # The routed DEF is what the chip team reads, so the keep-out must
+        # still show there after the last stage.
+        routed = read_def(args.routed_def, with_nets=False)
+        check_keepout(report, routed, sizes, " in the routed DEF")
     except (OSError, ValueError, KeyError, AttributeError, IndexError, ZeroDivisionError) as error:
         report.check("check ran to the end", False, f"{type(error).__name__}: {error}")
 

@@ -59,7 +59,14 @@ says = "s_axi_bvalid is x"
 patch = "tests/faults/layout_targets_settings.patch"
 command = "python3 scripts/check_layout_targets.py"
 says = "FAIL setting FLOORPLAN_KEEPOUT"
-needs = ["build/flow/placed.def", "build/flow/scan_chains.txt"]
+needs = ["build/flow/placed.def", "build/flow/final.def", "build/flow/scan_chains.txt"]
+
+[[fault]]
+name = "routed_keepout_open"
+build = "sed -i -f tests/cases/layout_targets_routed_no_obstructions.sed build/flow/final.def"
+command = "python3 scripts/check_layout_targets.py"
+says = "FAIL keep-out blocks Metal1 in the routed DEF"
+needs = ["build/flow/placed.def", "build/flow/final.def", "build/flow/scan_chains.txt"]
 
 [[fault]]
 name = "ungated_register"
