@@ -52,12 +52,12 @@ $(HANDOFF_WORK)/nominal.spef: $(HANDOFF_ODB) flow/handoff_extract.tcl flow/via_o
 	test "$$(grep -c '^\*C_UNIT 1 PF$$' $@)" = 1 \
 		|| { echo "$@: no single '*C_UNIT 1 PF' header to scale" >&2; rm -f $@; exit 1; }
 
-# The capacitance of a corner is scaled in the header's unit, as sign-off
-# scales it.
-$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_WORK)/nominal.spef
+# Every capacitance of a corner, totals, ground and coupling, is multiplied by
+# the corner's factor under the header's unit of 1 PF. A reader that takes
+# the values without the unit then still gets the corner.
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_WORK)/nominal.spef scripts/scale_spef.py
 	mkdir -p $(@D)
-	sed '1,/^\*C_UNIT/ s/^\*C_UNIT 1 PF$$/*C_UNIT $(CAP_SCALE_$*) PF/' $< > $@
-	grep -qx '\*C_UNIT $(CAP_SCALE_$*) PF' $@ || { echo "$@: capacitance not scaled" >&2; rm -f $@; exit 1; }
+	python3 scripts/scale_spef.py --factor $(CAP_SCALE_$*) $< $@ || { rm -f $@; exit 1; }
 
 # CONSTRAINTS OF THE TIMING VIEWS
 # write_timing_model counts the driving cell of the clock ports into every
