@@ -30,7 +30,7 @@ include tools/decap_case.mk
 
 .PHONY: all synth equiv test early signoff floorplan place equiv-placed place-timing layout-targets picture clean \
 	scan-shift xcheck xcheck-rtl xcheck-netlist signoff-targets abstract-cases integration-doc decap-case \
-	mutant-proofs mutant-equiv mutant-formal bench-random layout-target-cases
+	mutant-proofs mutant-equiv mutant-formal bench-random layout-target-cases spef-scale-cases
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -143,15 +143,51 @@ doc/layout_routed.png: $(FINAL_DEF) scripts/layout_picture.tcl
 # The abstract is compared with the routed database before the manifest is
 # written, so a manifest stands only for views that passed.
 ABSTRACT_REPORT := $(HANDOFF_WORK)/abstract_check.txt
+SPEF_SCALE_REPORT := $(HANDOFF_WORK)/spef_scale_check.txt
 HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.txt
 
-handoff: $(ABSTRACT_REPORT) $(HANDOFF_MANIFEST)
+handoff: $(ABSTRACT_REPORT) $(SPEF_SCALE_REPORT) $(HANDOFF_MANIFEST)
 
 $(ABSTRACT_REPORT): $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DEF) flow/config.mk scripts/check_abstract.py
 	python3 scripts/check_abstract.py --lef $< --def $(HANDOFF_DEF) > $@ || { cat $@; exit 1; }
 	tail -n 1 $@
 
-$(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) $(ABSTRACT_REPORT) scripts/handoff_manifest.py
+# The slow and fast SPEF keep the unit of 1 PF, with every value scaled. The
+# largest net's total and its largest capacitance must equal the typical
+# SPEF's times the corner's factor.
+SPEF_SCALE_ARGS = --typical $(HANDOFF_DIR)/$(DESIGN)_typ.spef
+
+$(SPEF_SCALE_REPORT): $(HANDOFF_SPEF) scripts/check_spef_scale.py
+	mkdir -p $(@D)
+	python3 scripts/check_spef_scale.py $(SPEF_SCALE_ARGS) \
+		--scaled slow $(HANDOFF_DIR)/$(DESIGN)_slow.spef $(CAP_SCALE_slow) \
+		--scaled fast $(HANDOFF_DIR)/$(DESIGN)_fast.spef $(CAP_SCALE_fast) > $@ || { cat $@; exit 1; }
+	tail -n 1 $@
+
+# Each case edits a copy of the typical SPEF, which is then checked as the
+# slow one, and names on its first line the item that must fail.
+SPEF_CASES := $(wildcard tests/cases/spef_*.sed)
+
+spef-scale-cases: $(HANDOFF_DIR)/$(DESIGN)_typ.spef scripts/check_spef_scale.py
+	mkdir -p $(HANDOFF_WORK)/cases
+	test -n "$(SPEF_CASES)" || { echo "spef-scale-cases: no case found" >&2; exit 1; }
+	for case in $(SPEF_CASES); do \
+		name=$$(basename $$case .sed); \
+		expected=$$(sed -n '1s/^# fails: //p' $$case); \
+		test -n "$$expected" || { echo "$$case: the first line names no item" >&2; exit 1; }; \
+		sed -f $$case $< > $(HANDOFF_WORK)/cases/$$name.spef; \
+		if cmp -s $< $(HANDOFF_WORK)/cases/$$name.spef; then echo "$$name: the edit changed nothing" >&2; exit 1; fi; \
+		if python3 scripts/check_spef_scale.py $(SPEF_SCALE_ARGS) \
+			--scaled slow $(HANDOFF_WORK)/cases/$$name.spef $(CAP_SCALE_slow) > $(HANDOFF_WORK)/cases/$$name.txt; then \
+			echo "$$name: the check passed" >&2; exit 1; fi; \
+		grep "^FAIL $$expected:" $(HANDOFF_WORK)/cases/$$name.txt \
+			|| { echo "$$name: no failure of '$$expected'" >&2; cat $(HANDOFF_WORK)/cases/$$name.txt; exit 1; }; \
+		if grep -q '^FAIL check ran to the end' $(HANDOFF_WORK)/cases/$$name.txt; then \
+			echo "$$name: the check stopped early" >&2; exit 1; fi; \
+	done
+	@echo "spef-scale-cases: $(words $(SPEF_CASES)) cases failed as expected"
+
+$(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) $(ABSTRACT_REPORT) $(SPEF_SCALE_REPORT) scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --out $@ $(HANDOFF_VIEWS)
 
 # Each case edits a copy of the abstract and names on its first line the

@@ -69,6 +69,13 @@ says = "FAIL keep-out blocks Metal1 in the routed DEF"
 needs = ["build/flow/placed.def", "build/flow/final.def", "build/flow/scan_chains.txt"]
 
 [[fault]]
+name = "spef_unscaled"
+build = "cp build/handoff/fermont_dfe_typ.spef build/handoff/fermont_dfe_slow.spef"
+command = "python3 scripts/check_spef_scale.py --typical build/handoff/fermont_dfe_typ.spef --scaled slow build/handoff/fermont_dfe_slow.spef 1.12"
+says = "FAIL slow net total"
+needs = ["build/handoff/fermont_dfe_typ.spef", "build/handoff/fermont_dfe_slow.spef"]
+
+[[fault]]
 name = "ungated_register"
 build = "python3 tests/faults/ungated_register.py"
 command = "make -o build/handoff/fermont_dfe.v -o build/handoff/fermont_dfe_slow.spef signoff-targets"
