@@ -75,6 +75,13 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.72
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/first_placement.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+# Spare groups for metal-only changes go in once global placement has spread
+# the logic, so that they can be spread over it, and are fixed there before
+# repair and the clock tree, which then route and size around them.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_PREFIX = spare_
+export SPARE_PERCENT = 1
+export SPARE_CLEARANCE = 100
 export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2 Metal4
 
