@@ -214,10 +214,11 @@ abstract-cases: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DEF)
 	@echo "abstract-cases: $(words $(ABSTRACT_CASES)) cases failed as expected"
 
 # INTEGRATION TABLES
-# The pin, clock and scan tables of the integration notes are written from
-# the routed database, the hand-off sessions and the record of the scan
+# The pin, clock, scan and spare tables of the integration notes are written
+# from the routed database, the hand-off sessions and the record of the scan
 # stitching, and committed.
-INTEGRATION_TABLES := doc/integration_pins.rst doc/integration_clocks.rst doc/integration_scan.rst
+INTEGRATION_TABLES := doc/integration_pins.rst doc/integration_clocks.rst doc/integration_scan.rst \
+	doc/integration_spares.rst
 
 integration-doc: $(INTEGRATION_TABLES)
 
@@ -227,7 +228,8 @@ $(INTEGRATION_TABLES) &: $(HANDOFF_DEF) $(HANDOFF_SDCS) $(HANDOFF_LATENCY) $(HAN
 		--func-sdc $(HANDOFF_DIR)/$(DESIGN)_func.sdc --shift-sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc \
 		--latency $(filter %/latency_func_slow.txt %/latency_func_typ.txt %/latency_func_fast.txt,$(HANDOFF_LATENCY)) \
 		--manifest $(HANDOFF_MANIFEST) --chains $(SCAN_CHAINS) \
-		--pins doc/integration_pins.rst --clocks doc/integration_clocks.rst --scan doc/integration_scan.rst
+		--pins doc/integration_pins.rst --clocks doc/integration_clocks.rst --scan doc/integration_scan.rst \
+		--spares doc/integration_spares.rst
 
 # SPECIFICATION TARGETS
 # Clock gating, scan and the decision loop, which sign-off does not measure,

@@ -76,6 +76,7 @@ def read_settings(path):
 def read_lef(paths):
     sizes = {}
     outputs = {}
+    inputs = {}
     for path in paths:
         macro = None
         pin = None
@@ -87,13 +88,16 @@ def read_lef(paths):
                 if words[0] == "MACRO":
                     macro = words[1]
                     outputs[macro] = set()
+                    inputs[macro] = set()
                 elif words[0] == "SIZE" and macro:
                     sizes[macro] = (float(words[1]), float(words[3]))
                 elif words[0] == "PIN" and macro:
                     pin = words[1]
                 elif words[0] == "DIRECTION" and macro and pin and words[1] == "OUTPUT":
                     outputs[macro].add(pin)
-    return sizes, outputs
+                elif words[0] == "DIRECTION" and macro and pin and words[1] == "INPUT":
+                    inputs[macro].add(pin)
+    return sizes, outputs, inputs
 
 
 def def_statements(path, section):
@@ -117,7 +121,7 @@ def def_statements(path, section):
 
 
 def read_def(path, with_nets=True):
-    layout = {"rows": [], "components": {}, "pins": {}, "blockages": [], "nets": {}, "special": []}
+    layout = {"rows": [], "components": {}, "fixed": set(), "pins": {}, "blockages": [], "nets": {}, "special": []}
     with open(path) as def_file:
         for line in def_file:
             if line.startswith("UNITS DISTANCE MICRONS"):
@@ -131,11 +135,13 @@ def read_def(path, with_nets=True):
             elif line.startswith("COMPONENTS"):
                 break
     for statement in def_statements(path, "COMPONENTS"):
-        match = re.match(r"- (\S+) (\S+) .*\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        match = re.match(r"- (\S+) (\S+) .*\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
         if not match:
             raise ValueError(f"unplaced or unread component: {statement[:80]}")
-        name, master, x, y, orient = match.groups()
+        name, master, status, x, y, orient = match.groups()
         layout["components"][name] = (master, int(x), int(y), orient)
+        if status == "FIXED":
+            layout["fixed"].add(name)
     for statement in def_statements(path, "PINS"):
         name = statement.split()[1]
         net = re.search(r"\+ NET (\S+)", statement).group(1)
@@ -270,7 +276,7 @@ def check_settings(report, settings):
                      f"{' '.join(layers)} (pins on Metal2 to Metal5)")
 
 
-def check_outline(report, layout, sizes):
+def check_outline(report, layout, sizes, spare_prefix):
     dbu = layout["dbu"]
     x0, y0, x1, y1 = layout["die"]
     width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
@@ -292,13 +298,16 @@ def check_outline(report, layout, sizes):
                for b in blocked]
     blocked = [b for b in blocked if b[0] < b[2] and b[1] < b[3]]
     free = (core[2] - core[0]) * (core[3] - core[1]) - union_area(blocked)
-    cells = sum(sizes[master][0] * sizes[master][1] * dbu * dbu
-                for master, *_ in layout["components"].values()
-                if master != SRAM_MASTER and not re.match(r"sg13g2_(fill|decap)", master))
-    utilization = 100.0 * cells / free
+    areas = {"logic": 0.0, "spare": 0.0}
+    for name, (master, *_) in layout["components"].items():
+        if master != SRAM_MASTER and not re.match(r"sg13g2_(fill|decap)", master):
+            kind = "spare" if name.startswith(spare_prefix) else "logic"
+            areas[kind] += sizes[master][0] * sizes[master][1] * dbu * dbu
+    utilization = 100.0 * areas["logic"] / free
     report.check("utilization of the free area", UTILIZATION[0] <= utilization <= UTILIZATION[1],
                  f"{utilization:.2f}% of {free / dbu / dbu:.0f} um2 "
-                 f"(target 54%, accepted {UTILIZATION[0]} to {UTILIZATION[1]})")
+                 f"(target 54%, accepted {UTILIZATION[0]} to {UTILIZATION[1]}), "
+                 f"spare cells and their ties another {100.0 * areas['spare'] / free:.2f}%")
 
 
 def check_keepout(report, layout, sizes, where=""):
@@ -386,6 +395,44 @@ def check_macros(report, layout, sizes):
     layout["sram_boxes"] = boxes
 
 
+def check_spares(report, layout, sizes, netlist, inputs, spare_prefix, tie_fanout):
+    spares = {name: master for name, (master, *_) in layout["components"].items() if name.startswith(spare_prefix)}
+    ties = {name for name, master in spares.items() if re.match(r"sg13g2_tie(lo|hi)$", master)}
+    cells = sorted(set(spares) - ties)
+    groups = {re.match(rf"{re.escape(spare_prefix)}(\d+)_", name).group(1) for name in spares
+              if re.match(rf"{re.escape(spare_prefix)}\d+_", name)}
+    report.check("spare cells placed", cells and len(groups) * 8 == len(cells),
+                 f"{len(cells)} cells and {len(ties)} ties in {len(groups)} groups of 8")
+    loose = sorted(name for name in spares if name not in layout["fixed"])
+    report.check("spare cells fixed", not loose, f"{len(loose)} not fixed, such as {loose[:3]}")
+
+    clear = [box for kind, box in layout["blockages"] if kind in ("PLACEMENT", "SOFT", "PARTIAL")]
+    clear += [component_box(layout, sizes, name) for name, (master, *_) in layout["components"].items()
+              if master == SRAM_MASTER]
+    inside = sorted(name for name in spares if any(overlap(component_box(layout, sizes, name), box) for box in clear))
+    report.check("spare cells clear of the SRAMs, halos, lanes, mouths and keep-out", not inside,
+                 f"{len(inside)} inside, such as {inside[:3]}")
+
+    open_inputs = []
+    loads = {}
+    for name in cells:
+        for pin in sorted(inputs.get(spares[name], ())):
+            net = netlist.net_of.get((name, pin))
+            driver = netlist.driver(net) if net else None
+            if driver is None or driver[0] not in ties:
+                open_inputs.append(f"{name}/{pin}")
+            else:
+                loads[net] = loads.get(net, 0) + 1
+    report.check("every spare input tied through a spare tie cell", not open_inputs,
+                 f"{len(open_inputs)} not, such as {open_inputs[:3]}")
+    crowded = sorted(net for net, count in loads.items() if count > tie_fanout)
+    report.check("spare tie nets within the fanout limit", loads and not crowded,
+                 f"{len(loads)} tie nets, at most {max(loads.values(), default=0)} loads (limit {tie_fanout})")
+    driven = sorted(f"{name}/{pin}" for name in cells for pin in netlist.outputs.get(spares[name], ())
+                    if (name, pin) in netlist.net_of)
+    report.check("spare outputs open", not driven, f"{len(driven)} connected, such as {driven[:3]}")
+
+
 def pin_side(layout, point):
     x0, y0, x1, y1 = layout["die"]
     x, y = point
@@ -453,15 +500,21 @@ def read_chains(path):
     return chains
 
 
-def check_chains(report, layout, netlist, chains):
-    flops = {name for name, (master, *_) in layout["components"].items() if master.startswith("sg13g2_sdf")}
+def check_chains(report, layout, netlist, chains, spare_prefix):
+    flops = {name for name, (master, *_) in layout["components"].items()
+             if master.startswith("sg13g2_sdf") and not name.startswith(spare_prefix)}
+    spares = sorted(name for name, (master, *_) in layout["components"].items()
+                    if master.startswith("sg13g2_sdf") and name.startswith(spare_prefix))
     plain = [name for name, (master, *_) in layout["components"].items() if re.match(r"sg13g2_df", master)]
     report.check("every flop is a scan flop", not plain, f"{len(plain)} plain flops, such as {plain[:3]}")
     report.check("eight chains", len(chains) == CHAINS and [c["index"] for c in chains] == list(range(CHAINS)),
                  f"{len(chains)} chains in the record")
     listed = [flop for chain in chains for flop in chain["flops"]]
     report.check("every scan flop in one chain", sorted(listed) == sorted(flops),
-                 f"{len(listed)} listed, {len(flops)} scan flops, {len(listed) - len(set(listed))} repeated")
+                 f"{len(listed)} listed, {len(flops)} scan flops, {len(listed) - len(set(listed))} repeated, "
+                 f"{len(spares)} spare flops apart")
+    chained = sorted(set(listed) & set(spares))
+    report.check("no spare flop in a chain", not chained, f"{len(chained)} chained, such as {chained[:3]}")
 
     def clock_of(flop):
         source, inversions = netlist.trace(netlist.net_of.get((flop, "CLK")), through_gates=True)
@@ -503,8 +556,8 @@ def check_chains(report, layout, netlist, chains):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check the placed and routed layout against the floorplan "
-                                                 "and scan targets.")
+    parser = argparse.ArgumentParser(description="Check the placed and routed layout against the floorplan, "
+                                                 "scan and spare-cell targets.")
     parser.add_argument("--def", dest="def_path", default="build/flow/placed.def")
     parser.add_argument("--routed-def", default="build/flow/final.def")
     parser.add_argument("--chains", default="build/flow/scan_chains.txt")
@@ -517,18 +570,20 @@ def main():
     report = Report()
     try:
         settings = read_settings(args.config)
-        sizes, outputs = read_lef(args.lef)
+        sizes, outputs, inputs = read_lef(args.lef)
         layout = read_def(args.def_path)
         layout["path"] = args.def_path
         chains = read_chains(args.chains)
         netlist = Netlist(layout, outputs)
 
         check_settings(report, settings)
-        check_outline(report, layout, sizes)
+        spare_prefix = settings["SPARE_PREFIX"]
+        check_outline(report, layout, sizes, spare_prefix)
         check_keepout(report, layout, sizes)
         check_macros(report, layout, sizes)
         check_pins(report, layout)
-        check_chains(report, layout, netlist, chains)
+        check_chains(report, layout, netlist, chains, spare_prefix)
+        check_spares(report, layout, sizes, netlist, inputs, spare_prefix, int(settings["TIE_FANOUT"]))
 
         # The routed DEF is what the chip team reads, so the keep-out must
         # still show there after the last stage.

@@ -6,8 +6,8 @@ import subprocess
 import sys
 from collections import Counter
 
-from scan_chain_trace import (BUFFER_CELL, CHAINS, FLOP_CELL, INVERTER_CELL, SCAN_FLOP_CELL, Netlist,
-                              NetlistError, trace)
+from scan_chain_trace import (BUFFER_CELL, CHAINS, FLOP_CELL, INVERTER_CELL, SCAN_FLOP_CELL, SPARE_PREFIX,
+                              Netlist, NetlistError, trace)
 
 CLOCK_GATE_CELL = "sg13g2_slgcp_1"
 CLOCK_PORTS = ("clk", "aclk")
@@ -308,7 +308,11 @@ def main():
         print(f"{report.passed} passed, {report.failed} failed")
         return 1
 
-    flops = sorted(name for name, cell in netlist.cells.items() if FLOP_CELL.match(cell))
+    flops = sorted(name for name, cell in netlist.cells.items()
+                   if FLOP_CELL.match(cell) and not name.startswith(SPARE_PREFIX))
+    spares = [name for name, cell in netlist.cells.items() if name.startswith(SPARE_PREFIX)]
+    print(f"  spare cells apart: {len(spares)}, of which "
+          f"{sum(1 for name in spares if FLOP_CELL.match(netlist.cells[name]))} flops")
     if not flops:
         report.check("flops", False, f"no flop in {args.netlist}")
     else:

@@ -8,6 +8,8 @@ BUFFER_CELL = re.compile(r"^sg13g2_(buf|clkbuf|dlygate\w*)_\d+$")
 INVERTER_CELL = re.compile(r"^sg13g2_(inv|clkinv)_\d+$")
 SCAN_FLOP_CELL = re.compile(r"^sg13g2_sdf\w+$")
 FLOP_CELL = re.compile(r"^sg13g2_s?df\w+$")
+# Spare flops for metal-only changes are on no chain, by design.
+SPARE_PREFIX = "spare_"
 
 TOKEN = re.compile(r"""
     (?P<space>\s+)
@@ -273,7 +275,14 @@ def main():
             continue
         print(f"chain {n} on {clock}: {len(chain)} flops, as recorded{', inverting' if inverted else ''}")
 
-    flops = [name for name, cell in netlist.cells.items() if FLOP_CELL.match(cell)]
+    flops = [name for name, cell in netlist.cells.items()
+             if FLOP_CELL.match(cell) and not name.startswith(SPARE_PREFIX)]
+    spares = [name for name, cell in netlist.cells.items()
+              if FLOP_CELL.match(cell) and name.startswith(SPARE_PREFIX)]
+    chained_spares = set(traced) & set(spares)
+    if chained_spares:
+        print(f"SCAN TRACE FAIL: {len(chained_spares)} spare flops are on a chain", file=sys.stderr)
+        failures += 1
     unchained = len(flops) - len(set(traced) & set(flops))
     if failures == 0 and unchained:
         print(f"SCAN TRACE FAIL: {unchained} of {len(flops)} flops are on no chain", file=sys.stderr)
@@ -285,7 +294,7 @@ def main():
         for n, (clock, length, recorded) in enumerate(chains):
             handle.write(f"+chain_length_{n}={length}\n")
             handle.write(f"+chain_inverted_{n}={inversions[n]}\n")
-    print(f"SCAN TRACE PASS: {len(traced)} flops on {CHAINS} chains")
+    print(f"SCAN TRACE PASS: {len(traced)} flops on {CHAINS} chains, {len(spares)} spare flops apart")
     return 0
 
 

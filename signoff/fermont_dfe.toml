@@ -69,6 +69,13 @@ says = "FAIL keep-out blocks Metal1 in the routed DEF"
 needs = ["build/flow/placed.def", "build/flow/final.def", "build/flow/scan_chains.txt"]
 
 [[fault]]
+name = "spare_input_open"
+build = "sed -i -f tests/cases/layout_targets_placed_spare_open_input.sed build/flow/placed.def"
+command = "python3 scripts/check_layout_targets.py"
+says = "FAIL every spare input tied through a spare tie cell"
+needs = ["build/flow/placed.def", "build/flow/final.def", "build/flow/scan_chains.txt"]
+
+[[fault]]
 name = "spef_unscaled"
 build = "cp build/handoff/fermont_dfe_typ.spef build/handoff/fermont_dfe_slow.spef"
 command = "python3 scripts/check_spef_scale.py --typical build/handoff/fermont_dfe_typ.spef --scaled slow build/handoff/fermont_dfe_slow.spef 1.12"
