@@ -56,9 +56,9 @@ set split_ties 0
 foreach entry $tree_loads {
   lassign $entry iterm value
   set load [$iterm getInst]
-  set name "[$load getName]_tie_[[$iterm getMTerm] getName]"
-  set tie [odb::dbInst_create $block [dict get $tie_masters $value] $name]
-  set net [odb::dbNet_create $block $name]
+  set name "[$load getName]_[regsub -all {[^A-Za-z0-9_]} [[$iterm getMTerm] getName] _]"
+  set tie [odb::dbInst_create $block [dict get $tie_masters $value] ${name}_tie]
+  set net [odb::dbNet_create $block ${name}_tied]
   $iterm disconnect
   $iterm connect $net
   [$tie findITerm [dict get $tie_ports $value]] connect $net
