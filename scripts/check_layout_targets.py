@@ -433,6 +433,13 @@ def check_spares(report, layout, sizes, netlist, inputs, spare_prefix, tie_fanou
     report.check("spare outputs open", not driven, f"{len(driven)} connected, such as {driven[:3]}")
 
 
+def check_names(report, layout):
+    # A written netlist cannot hold a cell and a wire of one name.
+    clashes = sorted(set(layout["components"]) & set(layout["nets"]))
+    report.check("no cell shares its name with a net", not clashes,
+                 f"{len(clashes)} names, such as {clashes[:3]}")
+
+
 def pin_side(layout, point):
     x0, y0, x1, y1 = layout["die"]
     x, y = point
@@ -584,6 +591,7 @@ def main():
         check_pins(report, layout)
         check_chains(report, layout, netlist, chains, spare_prefix)
         check_spares(report, layout, sizes, netlist, inputs, spare_prefix, int(settings["TIE_FANOUT"]))
+        check_names(report, layout)
 
         # The routed DEF is what the chip team reads, so the keep-out must
         # still show there after the last stage.
