@@ -46,10 +46,13 @@ database, after ``make final``. It runs in about a minute.
 The parasitics are extracted once with the kit's own rules
 (``IHP_rcx_patterns.rules`` from the PDK's OpenRCX files, the same file as the
 platform's ``rcx_patterns.rules``), as sign-off extracts them. The typical
-SPEF keeps that nominal capacitance. The slow and fast SPEF scale it by 1.12
-and 0.88 in the header's unit (``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``),
-as sign-off does, and resistance is not scaled. A SPEF reader that takes only
-a whole-number multiplier in that unit will need the values scaled instead.
+SPEF keeps that nominal capacitance. The slow and fast SPEF keep the same
+header, ``*C_UNIT 1 PF``, and every capacitance in them (totals, ground and
+coupling) is the nominal value times 1.12 or 0.88, as sign-off scales its
+corners. Resistance is not scaled. ``make handoff`` checks one net's total
+and one of its capacitances in each of the two against the typical SPEF
+times the factor before it writes the manifest, and ``make spef-scale-cases``
+shows that check failing on a SPEF scaled only in its header.
 
 Each timing view is written in a session that holds only its own corner's
 Liberty and SPEF, because a session with several corners loaded gives the
@@ -162,7 +165,7 @@ Test
 Every flop is a scan flop, and scan shift runs at 25 MHz with ``scan_en`` at
 1, which also opens every clock gate through its test enable. Each chain
 lies within one clock, and none ends on the first stage of a reset
-synchronizer.
+synchronizer. The spare flops (see Spare cells) are on no chain.
 
 .. include:: integration_scan.rst
 
@@ -203,10 +206,9 @@ sampling-clock PLL. It holds no cell, row, supply wire or pin, and the
 abstract blocks it on every layer from Metal1 to TopMetal2, which the
 abstract check confirms at each hand-off.
 
-The abstract takes the keep-out's blockages from the routed database. The
-routed DEF that sign-off reads lists none of them, although the placed DEF
-lists all seven, so only the abstract check shows the keep-out closed in the
-routed block.
+The abstract takes the keep-out's blockages from the routed database, and
+the routed DEF lists the same seven routing blockages and the placement
+blockage as the placed DEF. ``make layout-targets`` checks them in both.
 
 The top may route over the block on no layer. The abstract blocks Metal1 to
 TopMetal2 over the whole die, pins aside, and the block's own signals use
@@ -214,26 +216,39 @@ Metal2 to Metal5 with its power grid on Metal5, TopMetal1 and TopMetal2.
 The chip's own wires to the block end at its signal pins on the edge and at
 the TopMetal2 supply straps.
 
+Spare cells
+-----------
+
+The block holds spare groups for metal-only changes, spread over the logic
+and fixed after global placement. Each group holds an inverter, NAND2, NOR2,
+AOI21, OAI21, a 2-input mux, a buffer and a scan flop, with every input tied
+low through the group's own tie cells and every output open. A change
+connects a spare by cutting its tie in metal and routing to its pins. The
+spare flop's clock, data, scan and reset pins are tied, so it holds 0 and
+is clocked by nothing until a change connects it, and it is on no scan
+chain. The instance names start with ``spare_`` and carry the group's number
+and the cell's function.
+
+.. include:: integration_spares.rst
+
 Known limits
 ------------
 
-- The block places 56,281 cells, 1.76 times the statement of work's estimate
-  of 32,000, with ``FFE_TAPS`` = 4 (specification, section Size).
-- The last global route leaves 6 tracks over the adjusted capacity on 6
-  gcell edges, one track each; the detailed route is clean. The flow stops
-  above 10 tracks.
+- The block places 56,792 cells and 660 spare cells and ties, 1.77 times the
+  statement of work's estimate of 32,000 without the spares, with
+  ``FFE_TAPS`` = 4 (specification, section Size).
+- The last global route leaves 9 tracks over the adjusted capacity on 9
+  gcell edges, one track each (run record "Release review findings in the
+  flow"). The flow stops above 10 tracks.
 - The flow's setup estimate at global route is up to 0.29 ns better than
   sign-off on the FIFO's read-data registers, more than the 0.2 ns repair
   margin; those endpoints meet sign-off by 0.5 ns or more.
-- The slow and fast SPEF scale the capacitance in the header's unit
-  (``*C_UNIT 1.12 PF``), as sign-off does; a reader that takes only 1 PF
-  must scale the values itself.
 - The constraints give the port budgets against the mean clock arrival of
   the block's registers through reference pins inside the block, so they
   suit flat timing of the chip; with the Liberty views the budgets are built
   in.
-- The routed DEF lists no keep-out blockage; the abstract blocks the keep-out
-  on every layer, and the abstract check confirms it.
+- A spare flop that a change puts to use stays off the scan chains unless
+  the same change stitches it in.
 - The static drop is analysed at the workload's power only; no dynamic drop
   was analysed, and no decap capacitance is stated.
 - The kit's DRC deck ran with its extra rules in the sign-off of the closure

@@ -413,7 +413,10 @@ lost-mark drop brought it to 48,681, and the signed-off layout of 56220da has
 closure work of run record "Closure with margin" shares the tie cells, adds a
 buffer at each of the 448 SRAM read outputs and leaves 56,281 placed cells,
 1.76 times the statement of work's estimate of 32,000; the sign-off size check
-takes the locked ceiling of 64,000.
+takes the locked ceiling of 64,000. Tying the pins behind constant trees at
+their own tie cells (see below) gives 56,792 placed cells, and the 480 spare
+cells and their 180 ties come on top (run record "Release review findings in
+the flow").
 
 .. list-table::
    :header-rows: 1
@@ -478,8 +481,16 @@ one tie cell at its centre. Eight is Liberty's fanout limit, which sign-off
 holds every net to, and 40 um keeps a tie net within about ten rows of its
 cell, with a load far below the tie cell's limit of 300 fF and no antenna
 risk (the tie cell's output is a diffusion). A tie of a port or of an SRAM pin stays alone. The 5,602 tie
-cells that the flow gives the tied pins at the floorplan become 1,074, and the
+cells that the flow gives the tied pins at the floorplan became 1,074, and the
 outline counts them as shared.
+
+Synthesis leaves about a thousand tied pins, nearly all SRAM BIST pins,
+behind trees of buffers and inverters from one tie cell. The repairs never
+size such a tree, since it carries a constant, and with the spare cells in
+place one branch broke the slew limit of four BIST pins of C1 in sign-off.
+Before the sharing, each pin behind such a tree therefore gets a tie cell of
+its own value and the tree is removed: 148 buffers and inverters give way to
+996 tie cells, and 6,588 tie cells before sharing become 2,068.
 
 Floorplan
 ---------
@@ -489,9 +500,18 @@ the cell area after scan swap and ties (counted as shared) and with the SRAM
 read buffers, so that cells fill 54% of the area that the SRAMs, their halos,
 the lanes and the keep-out leave free. The die must not exceed 2,890,000 um2;
 the present one is 1937.76 x 1474.20 um (2,856,600 um2), and the placed cells
-fill 55.8% of the free area once placement has added its buffers. A 300 x 300 um keep-out in the
+fill 56.2% of the free area once placement has added its buffers, with the
+spare cells another 0.6% (run record "Release review findings in the flow"). A 300 x 300 um keep-out in the
 north-east corner is blocked for placement and for routing on every layer, from
 Metal1 to TopMetal2.
+
+The seven routing blockages of the keep-out stay in the database through
+routing, the ECO stage and the final stage, but the stock final stage deletes
+them before it writes its DEF, from which the GDS is streamed. The routed DEF
+(``build/flow/final.def``) is therefore written again from the final
+database, so that it lists them as the placed DEF does, and the GDS is
+streamed as before. The layout target check reads the keep-out's placement
+blockage and all seven routing blockages in both DEFs.
 
 Each SRAM is 784.48 x 191.34 um, with its signal pins on one long edge on
 Metal2 and its supply stripes upright on Metal4; all seven keep that
@@ -544,7 +564,9 @@ C4 and the logic above it turn round the south-west corner of C4, so a
 partial blockage keeps cells to 40% of a 200 um square west of that corner.
 With these, the last global route leaves 6 tracks over the adjusted capacity
 on 6 gcell edges, one track on each, against 993 on 601 edges for 1315bca
-(run record "Closure with margin"). The flow stops where more than 10 tracks
+(run record "Closure with margin"), and 9 tracks on 9 edges once the spare
+cells and the split ties of section Size are in (run record "Release review
+findings in the flow"). The flow stops where more than 10 tracks
 remain: the adjustments hold back 55%, 35% and 15% of each layer's tracks
 for pin access and the detailed router, every edge over them still has free
 tracks, and the detailed route is clean, but a larger excess would mean a
@@ -625,3 +647,42 @@ The endpoints that the estimate judges best are SRAM read-data registers
 routing an ECO stage extracts the layout as sign-off does, repairs design
 rules, setup and hold to 0.02 ns, routes the changed nets again and refills
 the rows; it reports every cell that it adds or resizes, which can be none.
+
+The slow and fast SPEF of the hand-off keep the header ``*C_UNIT 1 PF`` of
+the nominal extraction, and every capacitance in them (each net's total, its
+ground and its coupling values) is the nominal one times 1.12 or 0.88.
+``make handoff`` checks the largest net's total and its largest capacitance
+in both files against the typical SPEF times the factor. Sign-off scales its
+own corners and does not read these files.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells for metal-only changes take about 1% of the logic's cells. The
+count is derived when they go in, from the cells that are neither buffers
+nor ties nor physical cells (as sign-off counts logic cells), and rounded to
+whole groups. Each group stands in one row and holds the kit's smallest cell
+of each common function, found by its Liberty function: an inverter, NAND2,
+NOR2, AOI21, OAI21, a 2-input mux, a buffer and the scan flop
+``sg13g2_sdfrbpq_1``. Every input is tied low through tie cells of its own
+group, 8 pins at most on each as for the logic's ties, and the outputs stay
+open. Every spare cell and spare tie is named ``spare_NN_function`` (or
+``spare_NN_tie_K``), so ``get_cells spare_*`` finds them.
+
+The groups go in after global placement and are fixed there, before the
+repairs and the clock tree, so that those and detailed placement work round
+them and no later step moves them. The gates and ties are kept from the
+repairs. The flop is not, because the clock tree builder stops on a kept
+flop, and no repair touches it since none of its pins is on a timed path.
+The groups lie on a square grid over the core, at whatever pitch gives
+enough points clear of the SRAMs, the halos, the lanes and the keep-out, and
+at least 100 um from the channel mouths and the C4 corner, whose nets fan
+out beyond their blockages. The first placement without that distance put a
+group at the exit of the upper channel's mouth, and global route then left
+28 tracks over the adjusted capacity south of it.
+
+The project's own checks and reports count the spares apart from the
+logic: the utilization, scan and chain figures of the layout target check,
+the scan trace, and the gating and scan figures of the specification target
+check. The spare flops are on no chain, and their clock and data pins are
+tied. Sign-off counts every placed cell, spares included.
