@@ -67,7 +67,28 @@ says = "s_axi_bvalid is x"
 patch = "tests/faults/layout_targets_settings.patch"
 command = "python3 scripts/check_layout_targets.py"
 says = "FAIL setting FLOORPLAN_KEEPOUT"
-needs = ["build/flow/placed.def", "build/flow/scan_chains.txt"]
+needs = ["build/flow/placed.def", "build/flow/final.def", "build/flow/scan_chains.txt"]
+
+[[fault]]
+name = "routed_keepout_open"
+build = "sed -i -f tests/cases/layout_targets_routed_no_obstructions.sed build/flow/final.def"
+command = "python3 scripts/check_layout_targets.py"
+says = "FAIL keep-out blocks Metal1 in the routed DEF"
+needs = ["build/flow/placed.def", "build/flow/final.def", "build/flow/scan_chains.txt"]
+
+[[fault]]
+name = "spare_input_open"
+build = "sed -i -f tests/cases/layout_targets_placed_spare_open_input.sed build/flow/placed.def"
+command = "python3 scripts/check_layout_targets.py"
+says = "FAIL every spare input tied through a spare tie cell"
+needs = ["build/flow/placed.def", "build/flow/final.def", "build/flow/scan_chains.txt"]
+
+[[fault]]
+name = "spef_unscaled"
+build = "cp build/handoff/fermont_dfe_typ.spef build/handoff/fermont_dfe_slow.spef"
+command = "python3 scripts/check_spef_scale.py --typical build/handoff/fermont_dfe_typ.spef --scaled slow build/handoff/fermont_dfe_slow.spef 1.12"
+says = "FAIL slow net total"
+needs = ["build/handoff/fermont_dfe_typ.spef", "build/handoff/fermont_dfe_slow.spef"]
 
 [[fault]]
 name = "ungated_register"
