@@ -487,7 +487,7 @@ outline counts them as shared.
 Synthesis leaves about a thousand tied pins, nearly all SRAM BIST pins,
 behind trees of buffers and inverters from one tie cell. The repairs never
 size such a tree, since it carries a constant, and with the spare cells in
-place one branch broke the slew limit of four BIST pins of C1 in sign-off.
+place branches broke the slew limit of six BIST pins of C1 and C2 in sign-off.
 Before the sharing, each pin behind such a tree therefore gets a tie cell of
 its own value and the tree is removed: 148 buffers and inverters give way to
 996 tie cells, and 6,588 tie cells before sharing become 2,068.
