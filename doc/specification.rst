@@ -192,7 +192,9 @@ the line carries them beside x_I and the sign of x_Q, which the updates read
 registers. It cannot be registered where the tap is written, because at the
 load edge the taps come straight from ``A_DOUT`` (see Coefficient store) and
 the first symbol's F2 follows at the next edge. F2 registers the sums over the
-N taps of k1, k2 and k3, 25 bits each, which hold every such sum exactly. F3
+N taps of k1, k2 and k3, each in 22 + ceil(log2(N + 1)) bits, which hold
+every such sum exactly. Each product reaches 2^21 in magnitude, so four taps
+take 25 bits and eight take 26 (DR-38). F3
 forms r(k) + 512 as 512 + sum k1 - sum k2 (I) and 512 + sum k1 + sum k3 (Q),
 plus the feedback terms. Each of b2 D(k-2) to b4 D(k-4) enters as two
 shifted copies of the tap, because 2c - 7 is 1, 2 + 1, 4 + 1 or 8 - 1 in

@@ -111,14 +111,17 @@ module dfe_ffe
   // F2 PRODUCTS
   // Three real products per tap: k1 = x_i (w_i + w_q), k2 = w_q (x_i + x_q)
   // and k3 = w_i (x_q - x_i), so that w x = (k1 - k2) + j (k1 + k3). Each
-  // kind is summed over the taps here, in 25 bits, which hold every sum
-  // exactly, and F3 combines the three sums.
-  logic [24:0]         shared_sum;      // sum of k1
-  logic [24:0]         real_sum;        // sum of k2
-  logic [24:0]         imaginary_sum;   // sum of k3
-  logic [24:0]         next_shared_sum;
-  logic [24:0]         next_real_sum;
-  logic [24:0]         next_imaginary_sum;
+  // kind is summed over the taps here, in KIND_BITS, which hold every sum
+  // exactly (25 bits for four taps, 26 for eight), and F3 combines the
+  // three sums.
+  localparam int KIND_BITS = 22 + $clog2(FFE_TAPS + 1);
+
+  logic [KIND_BITS-1:0] shared_sum;      // sum of k1
+  logic [KIND_BITS-1:0] real_sum;        // sum of k2
+  logic [KIND_BITS-1:0] imaginary_sum;   // sum of k3
+  logic [KIND_BITS-1:0] next_shared_sum;
+  logic [KIND_BITS-1:0] next_real_sum;
+  logic [KIND_BITS-1:0] next_imaginary_sum;
   logic [FFE_TAPS-1:0] product_negative_i;
   logic [FFE_TAPS-1:0] product_negative_q;
   symbol_tag_t         product_tag;
@@ -128,9 +131,9 @@ module dfe_ffe
     next_real_sum = '0;
     next_imaginary_sum = '0;
     for (int tap = 0; tap < FFE_TAPS; tap++) begin
-      next_shared_sum = next_shared_sum + 25'($signed(line_i[tap]) * ($signed(ffe_tap_i[tap]) + $signed(ffe_tap_q[tap])));
-      next_real_sum = next_real_sum + 25'($signed(ffe_tap_q[tap]) * $signed(line_sum[tap]));
-      next_imaginary_sum = next_imaginary_sum + 25'($signed(ffe_tap_i[tap]) * $signed(line_difference[tap]));
+      next_shared_sum = next_shared_sum + KIND_BITS'($signed(line_i[tap]) * ($signed(ffe_tap_i[tap]) + $signed(ffe_tap_q[tap])));
+      next_real_sum = next_real_sum + KIND_BITS'($signed(ffe_tap_q[tap]) * $signed(line_sum[tap]));
+      next_imaginary_sum = next_imaginary_sum + KIND_BITS'($signed(ffe_tap_i[tap]) * $signed(line_difference[tap]));
     end
   end
 
@@ -152,8 +155,8 @@ module dfe_ffe
   always_ff @(posedge clk) begin
     if (rst_n && !core_reset && advance && line_valid) begin
       logic signed [SAMPLE_BITS:0] window_q;
-      logic signed [24:0]          direct_i;
-      logic signed [24:0]          direct_q;
+      logic signed [KIND_BITS-1:0] direct_i;
+      logic signed [KIND_BITS-1:0] direct_q;
       direct_i = '0;
       direct_q = '0;
       for (int tap = 0; tap < FFE_TAPS; tap++) begin
