@@ -27,7 +27,7 @@ include tools/sim.mk
 -include tools/pnr.mk
 include tools/handoff.mk
 
-.PHONY: all synth equiv test early signoff floorplan place equiv-placed place-timing layout-targets picture clean \
+.PHONY: all synth equiv test early signoff floorplan place equiv-placed place-timing layout-targets layout-targets-placed picture clean \
 	scan-shift xcheck xcheck-rtl xcheck-netlist signoff-targets abstract-cases integration-doc \
 	mutant-proofs mutant-formal bench-random layout-target-cases spef-scale-cases
 .DELETE_ON_ERROR:
@@ -97,9 +97,13 @@ mutant-formal:
 	@echo "MUTANT PROOF PASS chunk_count: the shadow is proved equal to the count wherever it is read, and the observable variant fails"
 
 # LAYOUT CHECKS
-# The keep-out is checked in the placed DEF and again in the routed one.
+# The keep-out is checked in the placed DEF and again in the routed one. CI
+# stops at placement and runs the placed checks alone.
 layout-targets: build/flow/placed.def $(FINAL_DEF)
 	python3 scripts/check_layout_targets.py --def build/flow/placed.def --routed-def $(FINAL_DEF)
+
+layout-targets-placed: build/flow/placed.def
+	python3 scripts/check_layout_targets.py --def build/flow/placed.def --placed-only
 
 # Each case edits a copy of the placed or the routed DEF, as its name says,
 # and names on its first line the item that must fail.

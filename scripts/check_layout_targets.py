@@ -567,6 +567,8 @@ def main():
                                                  "scan and spare-cell targets.")
     parser.add_argument("--def", dest="def_path", default="build/flow/placed.def")
     parser.add_argument("--routed-def", default="build/flow/final.def")
+    parser.add_argument("--placed-only", action="store_true",
+                        help="check the placed DEF alone, before routing, and read no routed DEF")
     parser.add_argument("--chains", default="build/flow/scan_chains.txt")
     parser.add_argument("--config", default="flow/config.mk")
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2/lef")
@@ -595,8 +597,11 @@ def main():
 
         # The routed DEF is what the chip team reads, so the keep-out must
         # still show there after the last stage.
-        routed = read_def(args.routed_def, with_nets=False)
-        check_keepout(report, routed, sizes, " in the routed DEF")
+        if args.placed_only:
+            print("NOTE routed DEF not read: placed layout only")
+        else:
+            routed = read_def(args.routed_def, with_nets=False)
+            check_keepout(report, routed, sizes, " in the routed DEF")
     except (OSError, ValueError, KeyError, AttributeError, IndexError, ZeroDivisionError) as error:
         report.check("check ran to the end", False, f"{type(error).__name__}: {error}")
 
