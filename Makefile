@@ -29,7 +29,7 @@ include tools/handoff.mk
 
 .PHONY: all synth equiv test early signoff floorplan place equiv-placed place-timing layout-targets picture clean \
 	scan-shift xcheck xcheck-rtl xcheck-netlist signoff-targets abstract-cases integration-doc \
-	mutant-proofs mutant-equiv mutant-formal bench-random
+	mutant-proofs mutant-equiv mutant-formal bench-random release-compare release-compare-seeded
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -94,6 +94,45 @@ mutant-formal:
 		[ -n "$$line" ] && sed -n "$${line}p" rtl/dfe_sequencer.sv | grep -q 'count_shadow_q == count_q' \
 		|| { echo "MUTANT PROOF FAIL chunk_count_observable: another assertion failed" >&2; exit 1; }
 	@echo "MUTANT PROOF PASS chunk_count: the shadow is proved equal to the count wherever it is read, and the observable variant fails"
+
+# RELEASE COMPARISON
+# Each unit that differs from release 1.0 is compared with its 1.0 version
+# by bounded model checking: the same inputs, reset in the first cycle and
+# every output equal in every cycle up to the unit's depth in cycles.
+# COMPARE_BRANCH takes the RTL of a branch head instead of rtl/. Each seeded
+# patch changes one line of a unit and must make its comparison fail.
+RELEASE_COMMIT := 42c5af4
+COMPARE_DIR := build/release_compare
+COMPARE_BRANCH ?=
+COMPARE_RTL ?= $(if $(COMPARE_BRANCH),$(COMPARE_DIR)/$(COMPARE_BRANCH)/tree/rtl,rtl)
+COMPARE_UNITS ?=
+COMPARE_DEPTHS ?= dfe_sequencer=12 dfe_sample_fifo=16 dfe_config=24 dfe_coef_store=30 \
+	dfe_decision_out=24 dfe_axil_slave=24 dfe_equalizer=8
+COMPARE_SECONDS ?= 1800
+COMPARE_JOBS ?= 4
+COMPARE_ENGINE ?= abc bmc3
+COMPARE_PATCHES := $(wildcard tests/cases/release_compare_*.patch)
+COMPARE := python3 tests/release_compare/release_compare.py --commit $(RELEASE_COMMIT) \
+	--depth $(COMPARE_DEPTHS) --seconds $(COMPARE_SECONDS) --jobs $(COMPARE_JOBS) --engine "$(COMPARE_ENGINE)"
+
+release-compare:
+ifneq ($(COMPARE_BRANCH),)
+	rm -rf $(COMPARE_DIR)/$(COMPARE_BRANCH)/tree
+	mkdir -p $(COMPARE_DIR)/$(COMPARE_BRANCH)/tree
+	git archive $(COMPARE_BRANCH) rtl | tar -x -C $(COMPARE_DIR)/$(COMPARE_BRANCH)/tree
+	@echo "$(COMPARE_BRANCH) is at $$(git rev-parse $(COMPARE_BRANCH))"
+endif
+	$(COMPARE) --rtl $(COMPARE_RTL) --units "$(COMPARE_UNITS)" \
+		--work $(COMPARE_DIR)/$(or $(COMPARE_BRANCH),tree)
+
+release-compare-seeded:
+	test -n "$(COMPARE_PATCHES)" || { echo "release-compare-seeded: no patch found" >&2; exit 1; }
+	status=0; \
+	for patch in $(COMPARE_PATCHES); do \
+		$(COMPARE) --rtl rtl --patch $$patch --expect-fail \
+			--work $(COMPARE_DIR)/seeded/$$(basename $$patch .patch) || status=1; \
+	done; \
+	exit $$status
 
 # LAYOUT CHECKS
 layout-targets: build/flow/placed.def
