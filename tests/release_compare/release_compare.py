@@ -355,11 +355,25 @@ def hex_value(bits):
     return f"{int(bits, 2):0{(width + 3) // 4}x}" if width > 1 else bits
 
 
+def failing_step(work):
+    """The cycle of the failed assertion, from the log of the engine that found it."""
+    for log in sorted(work.glob("compare/engine_*/logfile*.txt")):
+        match = re.search(r"asserted in frame (\d+)", log.read_text())
+        if match:
+            return int(match.group(1))
+    steps = re.findall(r"Checking assertions in step (\d+)", (work / "sby.log").read_text())
+    return int(steps[-1]) if steps else None
+
+
 def describe_trace(work, inputs, outputs):
     traces = sorted(work.glob("compare/engine_*/trace*.vcd"))
     if not traces:
         return ["  no trace was written"]
     frames = read_vcd(traces[0])
+    failing = failing_step(work)
+    if failing is None or failing >= len(frames):
+        return [f"  the failing cycle was not found in the solver's log or the trace"]
+    frames = frames[:failing + 1]
     free = [identifier(name) for name, _ in inputs if name not in (CLOCK, SCAN_ENABLE)]
     lines = []
     previous = {}
