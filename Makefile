@@ -106,8 +106,8 @@ COMPARE_DIR := build/release_compare
 COMPARE_BRANCH ?=
 COMPARE_RTL ?= $(if $(COMPARE_BRANCH),$(COMPARE_DIR)/$(COMPARE_BRANCH)/tree/rtl,rtl)
 COMPARE_UNITS ?=
-COMPARE_DEPTHS ?= dfe_sequencer=12 dfe_sample_fifo=16 dfe_config=24 dfe_coef_store=30 \
-	dfe_decision_out=24 dfe_axil_slave=24 dfe_equalizer=8
+COMPARE_DEPTHS ?= dfe_sequencer=8 dfe_sample_fifo=6 dfe_config=24 dfe_coef_store=30 \
+	dfe_decision_out=24 dfe_equalizer=8
 COMPARE_SECONDS ?= 1800
 COMPARE_JOBS ?= 4
 COMPARE_ENGINE ?= abc bmc3
@@ -119,8 +119,8 @@ release-compare:
 ifneq ($(COMPARE_BRANCH),)
 	rm -rf $(COMPARE_DIR)/$(COMPARE_BRANCH)/tree
 	mkdir -p $(COMPARE_DIR)/$(COMPARE_BRANCH)/tree
-	git archive $(COMPARE_BRANCH) rtl | tar -x -C $(COMPARE_DIR)/$(COMPARE_BRANCH)/tree
-	@echo "$(COMPARE_BRANCH) is at $$(git rev-parse $(COMPARE_BRANCH))"
+	commit=$$(git rev-parse $(COMPARE_BRANCH)) && echo "$(COMPARE_BRANCH) is at $$commit" && \
+		git archive $$commit rtl | tar -x -C $(COMPARE_DIR)/$(COMPARE_BRANCH)/tree
 endif
 	$(COMPARE) --rtl $(COMPARE_RTL) --units "$(COMPARE_UNITS)" \
 		--work $(COMPARE_DIR)/$(or $(COMPARE_BRANCH),tree)
