@@ -98,7 +98,10 @@ it reached 12 cycles in 72 s (125 s from a random register start). ABC's
 on that tree it gave the same verdicts (coefficient store equal to 20
 cycles in 16 s, configuration equal to 12 cycles in 72 s).
 
-The depths in the Makefile are the deepest that finished in minutes:
+The depths in the Makefile are the deepest that finished in minutes. The
+equalizer's is the exception: a symbol with loaded taps first reaches
+``dw_data`` in cycle 6, so its depth is set to 8 although no run on a
+rewrite has finished it.
 
 .. list-table::
    :header-rows: 1
@@ -169,6 +172,15 @@ the same depth in 30 s.
      - 8
      - time-out, no counterexample to cycle 5
      - 1800 s
+
+Two longer runs went past the Makefile's depths with a limit of 3000 s.
+Both timed out, so neither counts as a pass, but the solver's log shows
+every cycle before the last one finished without a counterexample:
+
+- the sequencer of area-seq (771ff8e) to 10 cycles, clear to cycle 9 after
+  1540 s,
+- the sample FIFO of area-fifo (56cacee), with the first version's reset
+  rule, to 8 cycles, clear to cycle 7 after 340 s.
 
 The report of area-fifo::
 
@@ -318,7 +330,8 @@ What was not compared
   difference in cycle 6, but on area-ffe it finished only cycle 5, in which
   no symbol with loaded taps reaches ``dw_data`` (at that depth the seeded
   difference passes too), and cycle 6 stayed undecided for 30 minutes with
-  ABC and for 20 minutes with Yices (a run to 6 cycles). The feed-forward filter, the adaptation and the
+  ABC and for 40 minutes with Yices (a run to 6 cycles, time-out at
+  2400 s). The feed-forward filter, the adaptation and the
   slicer of area-ffe are therefore not compared with 1.0, and the target
   fails on them.
 - The two review cases of the sequencer, which lie beyond 8 cycles.
