@@ -54,7 +54,7 @@ $(PNR_RESULTS)/3_2_place_iop.odb: $(PNR_RESULTS)/3_1_place_gp_skip_io.odb flow/p
 	$(ORFS) do-3_2_place_iop
 
 # global placement, repair and detailed placement
-$(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/3_2_place_iop.odb flow/spares.tcl
+$(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/3_2_place_iop.odb flow/spares.tcl flow/control_padding.tcl
 	$(ORFS) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(PNR_DIR)/placed.def: $(PNR_RESULTS)/3_place.odb flow/check_layout.tcl
