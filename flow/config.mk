@@ -73,6 +73,13 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # south channels, and about 300 of its own nets crossed the corridor beside
 # F1. At 0.72 each unit stays together.
 export PLACE_DENSITY = 0.72
+# The clock tree and the repairs after placement add about 2,000 buffers and
+# their nets, so the placer swells cells until the routes it foresees use at
+# most 90% of the capacity, not all of it.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+# The sequencer's cells get a site of room on each side for global
+# placement, because its own nets overflowed where it stands.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/control_padding.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/first_placement.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 # Spare groups for metal-only changes go in once global placement has spread
