@@ -153,11 +153,21 @@ foreach name $clocks {
 }
 
 # UNCLOCKED REGISTERS
+# The spare flops have their clock pins tied, so they are counted apart.
 set clocked 0
 foreach name $clocks {
   incr clocked [llength [all_registers -clock $name -clock_pins]]
 }
-set registers [llength [all_registers -edge_triggered -clock_pins]]
+set registers 0
+set spares 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if { [string match "$::env(SPARE_PREFIX)*" [get_full_name [get_cells -of_objects $pin]]] } {
+    incr spares
+  } else {
+    incr registers
+  }
+}
+say "$spares spare flops with a tied clock left out"
 if { $clocked != $registers } {
   utl::error FLW 955 "[expr { $registers - $clocked }] of $registers register clock pins have no clock."
 }
