@@ -9,7 +9,10 @@ it. The status column gives the latest result of that test or run, with its
 commit; the run records hold the figures. DR-24 to DR-28 came from a second
 reading of the plan and the statement of work, after the first sign-off, and
 DR-29 to DR-33 from a reading of the signed-off layout of 1315bca before
-hand-off.
+hand-off. DR-34 to DR-41 came from a review of the changed plan for release
+1.1 (the area recovery of the sequencer, the equalizer datapath, the sample
+FIFO and the configuration), by a reader who had only the statement of work,
+the specification with the proposed changes and the interface document.
 
 .. list-table::
    :header-rows: 1
@@ -323,3 +326,85 @@ hand-off.
        changed nets again and reports what it changed.
      - ``make eco``, every ``make final``
      - 49 cells changed at b03efa7, route clean
+   * - DR-34
+     - Sequencer: the current burst issues its last chunk in the cycle in
+       which the pending burst is dropped by the head burst's mark. If the
+       head installed in that cycle, a move of the pending set into current
+       would keep the dropped burst, put the head behind it and stop the
+       channel.
+     - high
+     - An install takes a set that is free in the registered state, so the
+       head cannot install in the cycle of the drop (as in 1.0), and the move
+       leaves out a dropped pending burst. Both sets are empty after that
+       cycle, and the head installs into current in the next one.
+     - RTL checks in every bench run (an install finds a free set, a moved
+       burst arrives whole, no pending burst without a current one);
+       ``make release-compare`` (sequencer against 1.0)
+     - checks pass in every bench run; the comparison reaches 8 cycles,
+       too few for this case, which no bench run reaches either
+   * - DR-35
+     - Configuration: a CTRL write with ``wstrb`` 0x1 while a channel is
+       enabled would load ``cursor`` from the write data if the byte lane
+       alone gated the register.
+     - high
+     - CTRL keeps its merged write and its cursor rule. Only the preamble
+       words and COEF_ADDR, which have no such rule, load by byte lane.
+     - ``make release-compare`` (configuration against 1.0)
+     - equal to 1.0 for 24 cycles
+   * - DR-36
+     - Configuration: one reset value folded into the shared write data
+       cannot give CTRL its reset value 0x0000_0842 and the preamble words
+       and COEF_ADDR 0.
+     - high
+     - The shared value is forced to 0 in reset, and only registers that
+       reset to 0 (the preamble words, COEF_ADDR, the coefficient write data)
+       take it. CTRL keeps its own reset.
+     - ``make release-compare`` (configuration), ``make xcheck-rtl``
+     - equal to 1.0 for 24 cycles from reset; no unknown control output
+   * - DR-37
+     - Equalizer: the F2 budget of the three-multiplication product left out
+       the 0.26 ns setup uncertainty. The required time is 7.61 ns, not
+       7.86 ns, and the listed path of 7.70 ns misses it.
+     - medium
+     - The budget is judged on the layout, not on the estimate: F2 is timed
+       from the tap registers and from the line registers at sign-off.
+     - sign-off setup at the slow corner
+     - +1.173 ns on the worst F2 path, from a tap register, at sign-off's
+       slow corner (run record "Release 1.1")
+   * - DR-38
+     - Equalizer: sums of the products over the taps held in a fixed 25 bits
+       overflow at ``FFE_TAPS`` = 8 (the sum of k1 reaches 2^24).
+     - low
+     - The sums take 22 + ceil(log2(N + 1)) bits, 25 for four taps and 26 for
+       eight. The netlist with four taps is unchanged.
+     - RTL check that the three sums equal the direct complex sum, in every
+       bench run
+     - checks pass; the netlist with four taps is identical to the one before
+   * - DR-39
+     - Coefficient store: without its read result register, the AXI read
+       data stays the SRAM contents at the access only if the capture
+       registers load on an AXI read alone.
+     - low
+     - The capture registers load only on an AXI read grant, and the access
+       window keeps switch operations out of it.
+     - RTL check that the captured half holds until ``coef_done``;
+       ``make release-compare`` (coefficient store)
+     - equal to 1.0 for 30 cycles
+   * - DR-40
+     - Sample FIFO: a check that at most one source updates a channel's fill
+       would fire when the arrival and the stream channel are the same.
+     - low
+     - The checks are written on the fill after priority: no fill passes
+       192, and no sample is stored into a full channel.
+     - RTL checks in every bench run
+     - checks pass; each failed once on a planted fault
+   * - DR-41
+     - No check compares 1.1 with 1.0. The equivalence check compares each
+       RTL with its own netlist, and the bench is unlikely to reach DR-34.
+     - low
+     - A bounded comparison of each rewritten unit with its 1.0 version,
+       with the same inputs to both, by model checking.
+     - ``make release-compare``
+     - sequencer equal to 1.0 for 8 cycles, sample FIFO 6, configuration
+       24, coefficient store 30; the equalizer's comparison timed out at 8
+       cycles with no difference up to cycle 5, so it is not compared

@@ -459,25 +459,45 @@ Size
 ----
 
 ``FFE_TAPS`` is 4. The plan of about 32,000 placed cells was set before any
-synthesis; the first full synthesis gave 54,281 cells with six taps, and four
-taps, the value nearest the plan, still give about 45,000 after synthesis and
-about 50,000 placed cells (run record "Trial synthesis and FFE_TAPS"). The
-planned size is therefore corrected to about 50,000 placed cells before the
-clock tree and repair. The overrun is in the control units, whose per-channel
-state the plan underestimated, and in the decision loop's parallel update of
-the b1 multiples. The burst-start marks and the modem order by port order
-(DR-24, DR-25) later added about 3,400 cells to the sequencer, so synthesis now
-gives 48,679 cells; the table gives that synthesis, of commit f3ff2a6. The
-lost-mark drop brought it to 48,681, and the signed-off layout of 56220da has
-56,179 placed cells (run record "Sign-off after the second review"). The
-closure work of run record "Closure with margin" shares the tie cells, adds a
-buffer at each of the 448 SRAM read outputs and leaves 56,281 placed cells,
-1.76 times the statement of work's estimate of 32,000; the sign-off size check
+synthesis. The first full synthesis gave 54,281 cells with six taps, and four
+taps, the value nearest the plan, still gave about 45,000 (run record "Trial
+synthesis and FFE_TAPS"). With the burst-start marks and the modem order by
+port order (DR-24, DR-25), release 1.0 synthesized to 48,688 cells and placed
+56,281, 1.76 times the plan. The overrun is in the control units, whose
+per-channel state the plan underestimated, and in the datapath.
 
-Tying the pins behind constant trees at their own tie cells (see below)
-gave 56,792 placed cells on the 1.0 netlist, and the 480 spare cells and
-their 180 ties came on top (run record "Release review findings in the
-flow").
+Release 1.1 recovers area on the same function, ports and cycle timing. We
+worked on the largest overruns first and judged each change at synthesis and
+then at placement. The three attempts, each in its own run record, are:
+
+- Sequencer ("Area recovery: sequencer"). Each channel keeps its current and
+  pending burst in fixed register sets, so the 2:1 selection of every field by
+  a slot pointer goes, the round-robin choice uses two priority encoders, and
+  conditionally loaded registers take their own clock gates. The 1,792
+  registers of the 32 burst contexts (56 bits each) and their 143 clock gates
+  remain, so storage alone is over 2,000 cells. Sharing the claim arithmetic
+  between slots cost more in selection than it saved.
+- Equalizer datapath ("Area recovery: equalizer datapath"). Each complex
+  product takes three real multiplications, each kind is summed over the taps
+  in F2, the feedback copies are summed on their upper bits, and the b1
+  multiples are formed in their update's own adders. Sixteen multipliers
+  became twelve, and the F3 adder tree is what remains.
+- Sample FIFO and control ("Area recovery: sample FIFO, decision output and
+  control"). Per-channel fields and queue entries take their own clock gates,
+  the prefetch buffer is a ring read at its head, the preamble and the
+  coefficient address load by byte lane, and the coefficient store's read
+  result register goes. The FIFO's 1,054 registers of per-channel state
+  remain. Carrying the live burst's energy in the coefficient word's spare
+  bits was judged and not taken, because an aborted burst's energy word would
+  need an SRAM read outside the switch.
+
+Synthesis now gives 42,313 cells, 13% fewer than 1.0 (table, synthesis of
+1190034). The planned size is corrected to about 42,000 cells after
+synthesis and about 52,000 placed cells, 1.63 times the statement of
+work's estimate. The rest of the overrun is per-channel state that the
+function needs (16 channels of two burst contexts, FIFO pointers and fills,
+16 energy sums) and the twelve multipliers, and it stands in signoff/pending.
+The sign-off size check takes the locked ceiling of 64,000 cells.
 
 .. list-table::
    :header-rows: 1
@@ -485,56 +505,66 @@ flow").
    * - Unit
      - Function
      - Cells (plan)
-     - Cells (synthesis, FFE_TAPS = 4)
-   * - ``dfe_sample_fifo``
-     - FIFO in F0 and F1, write queues, sample feeder with a 12-entry prefetch ring
-     - 1,500
-     - 4,548
+     - Cells / registers, 1.0
+     - Cells / registers, 1.1
    * - ``dfe_sequencer``
      - descriptor intake and checks, 16 channel contexts of a current and a pending burst, chunk scheduler, switch sequence
      - 4,000
-     - 15,311 (14,048 after the area recovery of run record "Area recovery: sequencer")
-   * - ``dfe_coef_store``
-     - C0 to C4, word map, write-back and load, initialisation sweep, AXI access
-     - 1,200
-     - 1,303
+     - 15,462 / 2,309
+     - 14,314 / 2,293
    * - ``dfe_ffe``
      - delay line with the sample sums, three real products per tap summed over the taps, adder tree, feedback partial sum
      - 15,000 (six taps)
-     - 11,959
+     - 13,724 / 382
+     - 12,043 / 325
+   * - ``dfe_sample_fifo``
+     - FIFO in F0 and F1, write queues, sample feeder with a 12-entry prefetch ring
+     - 1,500
+     - 6,441 / 1,050
+     - 4,510 / 1,054
    * - ``dfe_fbf_slicer``
      - decision loop and the b1 multiples
      - 2,000
-     - 3,152
+     - 3,843 / 255
+     - 3,184 / 255
    * - ``dfe_lms``
      - tap registers, error, sign-data updates
      - 3,500
-     - 3,579
-   * - ``dfe_decision_out``
-     - output words, 16 energy accumulators, output register and skid entry
-     - 300
-     - 1,563
+     - 3,839 / 333
+     - 3,604 / 299
    * - ``dfe_config``
      - registers, channel enables, preamble, counters
      - 1,500
-     - 1,461
+     - 1,968 / 433
+     - 1,449 / 433
+   * - ``dfe_decision_out``
+     - output words, 16 energy accumulators, output register and skid entry
+     - 300
+     - 1,567 / 506
+     - 1,569 / 506
+   * - ``dfe_coef_store``
+     - C0 to C4, word map, write-back and load, initialisation sweep, AXI access
+     - 1,200
+     - 1,335 / 206
+     - 1,303 / 174
    * - ``dfe_axil_slave``
      - AXI4-Lite slave on ``aclk``
      - 300
-     - 222
+     - 223 / 87
+     - 222 / 87
    * - top level
      - reset registers
      -
-     - 254
+     - 286 / 4
+     - 115 / 4
    * - total
      -
      - about 29,000 logic
-     - 48,679
+     - 48,688 / 5,565
+     - 42,313 / 5,430
 
-The rows of ``dfe_ffe``, ``dfe_fbf_slicer`` and ``dfe_lms`` give the synthesis
-after the datapath's area recovery (run record "Area recovery: equalizer
-datapath"), 2,907 cells below their sum in f3ff2a6; the other rows and the
-total are those of f3ff2a6.
+The 1.0 column is the synthesis of 42c5af4, counted by unit as the 1.1 column
+is (the 1.0 records give 48,681 from the netlist's own count).
 
 The flow adds the scan flops, tie cells for the reset pins of the flops that
 have no reset (each IHP flop has a reset pin), a buffer at each SRAM read
@@ -680,11 +710,11 @@ capacitance, so no decap capacitance is stated.
 Clocks
 ------
 
-``clk`` enters on the south edge at x = 1088 um, in the 260 um gap between
+``clk`` enters on the south edge at x = 1043 um, in the 217 um gap between
 the east end of C3 and the west end of F0, and ``aclk`` beside it at
-x = 903 um. The root buffer of ``clk`` is placed near the port. The trunk
+x = 907 um. The root buffer of ``clk`` is placed near the port. The trunk
 climbs that gap to a hub in the open centre of the die, between the F pair
-and C4 (about 1160, 720 um), where it splits into four branches, two into
+and C4, where it splits into four branches, two into
 the west half (the coefficient column, its channels, the sequencer and the
 delay line) and two into the east half (the decision loop and output stage
 under C4, and the F pair with the FIFO logic). The tree builder places these
@@ -693,13 +723,17 @@ described here as built.
 
 Every gated register hangs below its clock gate, and the gate is placed in
 the middle of the registers that it drives. Where those registers spread
-over more than 600 um (half perimeter of their bounding box), the group is
+over more than 400 um (half perimeter of their bounding box), the group is
 halved across its longer side until each part fits, and each part gets its
 own copy of the gate with the same enable, test enable (``scan_en``) and
-clock. Below 600 um a gate is left whole, because each copy adds a latch
+clock. Below 400 um a gate is left whole, because each copy adds a latch
 that switches on every edge: copying down to 150 um raised the clock power
-estimated at the tree by a third. Of the 181 gates, 44 are copied, which
-gives 267 gates in all. The free registers (port, reset and every-cycle
+estimated at the tree by a third. The area recovery of release 1.1 gave many
+registers gates of their own, so the netlist has 305 gates where 1.0 had
+181. At 600 um, the span of the first tree, three registers of one gated
+group of the sequencer came 0.1 ns after the rest (0.329 ns of skew), and
+400 um brings them in. Of the 305 gates, 83 are copied into 289 copies, which
+gives 511 gates in all. The free registers (port, reset and every-cycle
 registers) are sinks of the trunk like the gates.
 
 The SRAM clock pins are sinks of the same tree. An SRAM clocked early gives
@@ -724,8 +758,9 @@ early, within the 0.25 ns of hold uncertainty between the two clocks.
 
 The flow's clock report measures the skew over every ``clk`` register,
 SRAMs and gates left out, with each arrival taken midway between its early
-and late edge, and stops the flow above 0.25 ns. The table gives the layout
-of run record "Clock tree".
+and late edge, and stops the flow above 0.25 ns. The table gives the tree of
+release 1.1 (run record "Floorplan of release 1.1"); run record "Clock tree"
+gives the first tree, on the 1.0 netlist.
 
 .. list-table:: Clock tree
    :header-rows: 1
@@ -735,19 +770,22 @@ of run record "Clock tree".
      - Measured at the tree stage
    * - Register skew of ``clk``, slow corner
      - at most 0.25 ns
-     - 0.219 ns
+     - 0.152 ns
    * - SRAM clock pins against the register mean, slow corner
      - never more than 0.05 ns late
-     - 0.026 to 0.184 ns early
+     - 0.094 to 0.174 ns early
    * - ``aclk`` mean against ``clk`` mean
      - within half a buffer's delay at the slow corner
-     - +0.034 ns slow, -0.080 ns fast
+     - -0.004 ns slow, -0.086 ns fast
    * - Levels from port to register, ``clk`` / ``aclk``
-     - fewer than the 14 of release 1.0
-     - 8 to 12 / 11 to 12, six of them at the ``aclk`` root
+     - fewer than the 11 to 14 of release 1.0
+     - 11 to 14 / 11 to 12 (not fewer)
    * - Buffers and inverters, ``clk`` / ``aclk``
      - fewer than the 1,662 / 38 of release 1.0
-     - 1,424 / 34
+     - 1,782 / 38 (not fewer)
+   * - Hold buffers of the repair after the tree
+     - fewer than the 562 of release 1.0
+     - 466
 
 Layout closure
 --------------

@@ -120,8 +120,10 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 $(CTS_TOOL_ARGS) \
 # Clock gates are copied where their registers spread over more than this
 # half perimeter. At 150 um the copies raised the clock power estimated at
 # the tree by a third, and at 1000 um the register skew reached 0.254 ns.
+# The 1.1 netlist has 305 gates, and at 600 um three registers of one gated
+# group came 0.1 ns after the rest (skew 0.329 ns); 400 um gives 0.152 ns.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_gates.tcl
-export CTS_GATE_SPAN = 600
+export CTS_GATE_SPAN = 400
 # The clock report fails above this register skew of clk at the slow corner.
 export CLOCK_SKEW_LIMIT = 0.25
 export SKIP_CTS_REPAIR_TIMING = 1
