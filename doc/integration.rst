@@ -185,16 +185,15 @@ interleaved), stopping short of the keep-out. The supply table under Pins
 gives their count and position. The chip connects to them from above. The
 SRAMs' ``VDDARRAY!`` joins ``VDD`` inside the block.
 
-The release sign-off (run record "Release 1.0") measured a static drop of
-0.097% (1.16 mV) on ``VDD`` and 0.098% (1.18 mV) on ``VSS`` at the typical
-corner, fed at the block's pins, and 40.97 mW over the workload window of the
-testbench, of which 5.46 mW is the clock and 12.58 mW the SRAMs. The
-specification's limit of 3% per rail is shared between the block and the
-chip, since their drops add. The block takes about 0.1 of the 3 points, and
-the chip's grid up to the block's pins may drop the rest.
+The release sign-off (run record "Release 1.1") measured a static drop of
+@IRTEXT@ at the typical corner, fed at the block's pins, and 40.99 mW over the
+workload window of the testbench, of which 7.89 mW is the clock and 12.58 mW
+the SRAMs. The specification's limit of 3% per rail is shared between the
+block and the chip, since their drops add. The block takes about 0.1 of the
+3 points, and the chip's grid up to the block's pins may drop the rest.
 
-The rows hold 40,512 decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``,
-478,400 um2) in every gap that they fit, placed before detailed routing. The
+The rows hold 33,500 decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``,
+388,500 um2) in every gap that they fit, placed before detailed routing. The
 kit's Liberty gives these cells no capacitance, so the notes state no decap
 capacitance.
 
@@ -234,15 +233,17 @@ and the cell's function.
 Known limits
 ------------
 
-- The block places 56,792 cells and 660 spare cells and ties, 1.77 times the
+- The block places 52,050 cells and 583 spare cells and ties, 1.63 times the
   statement of work's estimate of 32,000 without the spares, with
   ``FFE_TAPS`` = 4 (specification, section Size).
-- The last global route leaves 9 tracks over the adjusted capacity on 9
-  gcell edges, one track each (run record "Release review findings in the
-  flow"). The flow stops above 10 tracks.
-- The flow's setup estimate at global route is up to 0.29 ns better than
-  sign-off on the FIFO's read-data registers, more than the 0.2 ns repair
-  margin; those endpoints meet sign-off by 0.5 ns or more.
+- The last global route leaves 10 tracks over the adjusted capacity on 10
+  gcell edges, one track each (run record "Floorplan of release 1.1"). The
+  flow stops above 10 tracks.
+- The clock tree takes 7.89 mW of the workload's 40.99 mW, more than in
+  release 1.0, because of its gate copies (run record "Release 1.1").
+- The flow's setup estimate at global route is up to 0.26 ns better than
+  sign-off on a C4 read capture register, more than the 0.2 ns repair
+  margin; that endpoint meets sign-off by 0.45 ns.
 - The constraints give the port budgets against the mean clock arrival of
   the block's registers through reference pins inside the block, so they
   suit flat timing of the chip; with the Liberty views the budgets are built
@@ -251,6 +252,6 @@ Known limits
   the same change stitches it in.
 - The static drop is analysed at the workload's power only; no dynamic drop
   was analysed, and no decap capacitance is stated.
-- The kit's DRC deck ran with its extra rules in the sign-off of the closure
-  layout; the release run, as the sign-off command does for a block of this
-  size, ran the main rules only.
+- The release run of the sign-off command runs the kit's DRC without its
+  extra rules for a block of this size; the extra rules ran in the sign-off
+  run of the release commit.

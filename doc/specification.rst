@@ -595,9 +595,10 @@ The outline is a rectangle of about 1.3 to 1, sized at the floorplan stage from
 the cell area after scan swap and ties (counted as shared) and with the SRAM
 read buffers, so that cells fill 54% of the area that the SRAMs, their halos,
 the lanes and the keep-out leave free. The die must not exceed 2,890,000 um2;
-the present one is 1937.76 x 1474.20 um (2,856,600 um2), and the placed cells
-fill 56.2% of the free area once placement has added its buffers, with the
-spare cells another 0.6% (run record "Release review findings in the flow"). A 300 x 300 um keep-out in the
+the die of release 1.1 is 1894.56 x 1440.18 um (2,728,500 um2), and the
+placed cells fill 56.98% of the free area once placement has added its
+buffers, with the spare cells another 0.60% (run record "Floorplan of release
+1.1"). A 300 x 300 um keep-out in the
 north-east corner is blocked for placement and for routing on every layer, from
 Metal1 to TopMetal2.
 
@@ -644,14 +645,14 @@ west edge and carried east to the FIFO's write queue. C4 lies below the
 keep-out against the east edge, pins facing down, two halos below the
 keep-out so that its east-end nets can pass between them; the decision loop
 sits between C4 and the FFE, and the output stage under C4, in the band of
-about 400 um between C4 and F1. The configuration and AXI slave lie along the
+about 380 um between C4 and F1. The configuration and AXI slave lie along the
 south edge. Between the column and the F pair, the corridor beside F1 is the
 only north-south route at that height, so it is kept free of cells; below F1
 it stays open, since blocking it made the FIFO SRAMs' clock arrive late.
 
-The corridor is about 260 um wide and carries about 750 tracks on Metal2 and
-Metal4 after the adjustments, so the layout keeps each unit on one side of
-it. The descriptor pins enter in front of the backs of C2 and C1 and cross
+The corridor is about 217 um wide in release 1.1 (260 um in 1.0, whose die
+was larger) and carries about 720 tracks on Metal2 and Metal4 after the
+adjustments, so the layout keeps each unit on one side of it. The descriptor pins enter in front of the backs of C2 and C1 and cross
 them on Metal5, which draws the sequencer's descriptor intake north of the
 corridor, and placement runs at a target density of 0.72 (the platform's
 0.65 spread the sequencer into the south channels, and about 300 of its own
@@ -662,11 +663,16 @@ With these, the last global route leaves 6 tracks over the adjusted capacity
 on 6 gcell edges, one track on each, against 993 on 601 edges for 1315bca
 (run record "Closure with margin"), and 9 tracks on 9 edges once the spare
 cells and the split ties of section Size are in (run record "Release review
-findings in the flow"). The flow stops where more than 10 tracks
-remain: the adjustments hold back 55%, 35% and 15% of each layer's tracks
-for pin access and the detailed router, every edge over them still has free
-tracks, and the detailed route is clean, but a larger excess would mean a
-placement that has lost its partition.
+findings in the flow"). The smaller die of release 1.1 left 1,299 tracks
+with these settings, mostly the sequencer's own nets in the strip west of
+C4, so the sequencer's cells get a site of room on each side for global
+placement, the placer aims at 90% of the routing capacity, and the layer
+adjustments are lower. The last global route then leaves 10 tracks on 10
+edges (run record "Floorplan of release 1.1"). The flow stops where more
+than 10 tracks remain: the adjustments hold back 30%, 15% and 10% of each
+layer's tracks for pin access and the detailed router, every edge over them
+still has free tracks, and the detailed route is clean, but a larger excess
+would mean a placement that has lost its partition.
 
 .. list-table:: Pin edges
    :header-rows: 1
@@ -682,8 +688,8 @@ placement that has lost its partition.
 
 Signals route on Metal1 to Metal5. The SRAMs get halos of 10 um where no pins
 face, and the two coefficient channels soft placement blockages at their
-mouths. Placement and routing use the same layer adjustments (Metal2 0.55,
-Metal3 0.35, Metal4 and Metal5 0.15), and the free area that sets the 54%
+mouths. Placement and routing use the same layer adjustments (Metal2 0.3,
+Metal3 0.15, Metal4 and Metal5 0.1), and the free area that sets the 54%
 also leaves out the lanes. Each SRAM read output drives a buffer
 (``sg13g2_buf_4``) in the second row in front of its pin, fixed and kept from
 the repairs, so that no later step can hang a long wire on a pin whose load
@@ -703,8 +709,8 @@ Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill every gap in the
 rows that they fit, and plain fill cells the rest. They go in before detailed
 routing, so that the router checks its vias against their Metal1; the case of
 run record "Decap cells and rule M1.b" found no rule that they break beside a
-rail or a via, placed before or after routing. The present layout holds 40,512
-decap cells, 478,400 um2 of them. The kit's Liberty gives these cells no
+rail or a via, placed before or after routing. The layout of release 1.1 holds
+33,500 decap cells, 388,500 um2 of them. The kit's Liberty gives these cells no
 capacitance, so no decap capacitance is stated.
 
 Clocks

@@ -180,3 +180,54 @@ something.
      - 0 (KLayout, main and extra rules)
      - 56,281, 1937.76 x 1474.20
      - Release 1.0
+   * - area recovery, synthesis only
+     - area-seq, area-ffe, area-fifo heads, merged at 1190034
+     - synthesis and placed timing
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - 42,313 after synthesis (48,688 in 1.0)
+     - Area recovery: sequencer; Area recovery: equalizer datapath; Area
+       recovery: sample FIFO, decision output and control
+   * - clock tree on the 1.0 netlist
+     - clock-tree head 2fb31be
+     - GDS, sign-off of timing and power only
+     - +0.407
+     - 0
+     - +0.083 fast
+     - 8
+     - 0 (router)
+     - 1.0 netlist, 1937.76 x 1474.20
+     - Clock tree
+   * - review findings in the flow
+     - flow-findings head 7826601
+     - GDS, sign-off of the touched checks
+     - +0.338
+     - 0
+     - +0.088 fast
+     - 9
+     - 0 (KLayout, main and extra rules)
+     - 1.0 netlist with 480 spares, 1937.76 x 1474.20
+     - Release review findings in the flow
+   * - floorplan trials of 1.1
+     - working copy on 47791f0 to d7ffd6f
+     - global route
+     - not read
+     - not read
+     - not read
+     - 34,649 to 8
+     - not run
+     - 1.1 netlist, 1894.56 x 1440.18 (1930.56 x 1470.42 with a lane)
+     - Floorplan of release 1.1
+   * - record run of the 1.1 layout
+     - working copy of 96e7309
+     - sign-off of timing, power, layout, bench and size
+     - +0.392
+     - 0
+     - +0.091 fast, +0.280 slow
+     - 10
+     - 0 (router)
+     - 52,050 and 583 spare cells and ties, 1894.56 x 1440.18
+     - Floorplan of release 1.1
