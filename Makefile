@@ -55,7 +55,7 @@ early: $(EARLY_INPUT)
 # faults of the project's own checks run inside the sign-off command, so the
 # placed DEF and the hand-off views that those checks read are built first.
 FAULT_INPUTS = $(PNR_DIR)/placed.def $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v \
-	$(HANDOFF_DIR)/$(DESIGN)_slow.spef
+	$(HANDOFF_DIR)/$(DESIGN)_slow.spef $(HANDOFF_DIR)/$(DESIGN)_typ.spef
 
 signoff: $(SIGNOFF_INPUTS) $(FAULT_INPUTS)
 	status=0; \
