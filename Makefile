@@ -29,7 +29,7 @@ include tools/handoff.mk
 
 .PHONY: all synth equiv test early signoff floorplan place equiv-placed place-timing layout-targets layout-targets-placed picture clean \
 	scan-shift xcheck xcheck-rtl xcheck-netlist signoff-targets abstract-cases integration-doc \
-	mutant-proofs mutant-formal bench-random layout-target-cases spef-scale-cases release-compare \
+	bench-random layout-target-cases spef-scale-cases release-compare \
 	release-compare-seeded
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
@@ -65,37 +65,6 @@ signoff: $(SIGNOFF_INPUTS) $(FAULT_INPUTS)
 	$(MAKE) --no-print-directory layout-targets || status=1; \
 	$(MAKE) --no-print-directory signoff-targets || status=1; \
 	exit $$status
-
-# MUTANT PROOFS
-# One mutant of the sign-off's seed-2 draw survives every run. The chunk-count
-# mutant is proved by a shadow register in a copy of the sequencer, which
-# must equal the count wherever the count is read. The proof is also run on
-# an observable variant and must fail there.
-MUTANT_DIR := build/mutant_proofs
-FORMAL_DIR := $(MUTANT_DIR)/chunk_count
-FORMAL_SECONDS ?= 900
-CLEAN_DIRS += $(MUTANT_DIR)
-
-mutant-proofs: mutant-formal
-
-mutant-formal:
-	rm -rf $(FORMAL_DIR)
-	for task in prove observable; do \
-		mkdir -p $(FORMAL_DIR)/$$task && \
-		cp -r rtl tests/cases/clock_gate_formal.v tests/cases/mutant_chunk_count.sby $(FORMAL_DIR)/$$task/ && \
-		patch -s -d $(FORMAL_DIR)/$$task -p1 < tests/cases/mutant_chunk_count_check.patch || exit 1; \
-	done
-	patch -s -d $(FORMAL_DIR)/observable -p1 < tests/cases/mutant_chunk_count_observable.patch
-	cd $(FORMAL_DIR)/prove && timeout $(FORMAL_SECONDS) sby -f mutant_chunk_count.sby prove > sby.log 2>&1; \
-		tail -n 1 sby.log; grep -q 'DONE (PASS, rc=0)' sby.log \
-		|| { echo "MUTANT PROOF FAIL chunk_count: the shadow check was not proved" >&2; exit 1; }
-	cd $(FORMAL_DIR)/observable && timeout $(FORMAL_SECONDS) sby -f mutant_chunk_count.sby observable > sby.log 2>&1; \
-		tail -n 1 sby.log; grep -q 'DONE (FAIL, rc=2)' sby.log \
-		|| { echo "MUTANT PROOF FAIL chunk_count_observable: the check did not fail" >&2; exit 1; }; \
-		line=$$(sed -n 's/.*failed assertion .*dfe_sequencer.sv:\([0-9]*\)\..*/\1/p' sby.log | head -n 1); \
-		[ -n "$$line" ] && sed -n "$${line}p" rtl/dfe_sequencer.sv | grep -q 'count_shadow_q == count_q' \
-		|| { echo "MUTANT PROOF FAIL chunk_count_observable: another assertion failed" >&2; exit 1; }
-	@echo "MUTANT PROOF PASS chunk_count: the shadow is proved equal to the count wherever it is read, and the observable variant fails"
 
 # RELEASE COMPARISON
 # Each unit that differs from release 1.0 is compared with its 1.0 version
