@@ -186,10 +186,10 @@ gives their count and position. The chip connects to them from above. The
 SRAMs' ``VDDARRAY!`` joins ``VDD`` inside the block.
 
 The release sign-off (run record "Release 1.1") measured a static drop of
-@IRTEXT@ at the typical corner, fed at the block's pins, and 40.99 mW over the
+0.161% (1.93 mV) on ``VDD`` and 0.106% (1.27 mV) on ``VSS`` at the typical corner, fed at the block's pins, and 40.99 mW over the
 workload window of the testbench, of which 7.89 mW is the clock and 12.58 mW
 the SRAMs. The specification's limit of 3% per rail is shared between the
-block and the chip, since their drops add. The block takes about 0.1 of the
+block and the chip, since their drops add. The block takes about 0.2 of the
 3 points, and the chip's grid up to the block's pins may drop the rest.
 
 The rows hold 33,500 decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``,

@@ -231,3 +231,43 @@ something.
      - 0 (router)
      - 52,050 and 583 spare cells and ties, 1894.56 x 1440.18
      - Floorplan of release 1.1
+   * - release run, first round
+     - 96e7309
+     - sign-off with ``--release``, PASS, nothing open
+     - +0.392
+     - 0
+     - +0.091 fast, +0.280 slow
+     - 10
+     - 0 (KLayout, main rules)
+     - 52,050 and 583 spare cells and ties, 1894.56 x 1440.18
+     - Release 1.1
+   * - sign-off, first round
+     - 96e7309
+     - sign-off, FAIL on the faults check only (a missing build input); every own script passed
+     - +0.392
+     - 0
+     - +0.091 fast, +0.280 slow
+     - 10
+     - 0 (KLayout, main and extra rules)
+     - 52,050 and 583 spare cells and ties, 1894.56 x 1440.18
+     - Release 1.1
+   * - release run, second round
+     - fb20a69
+     - sign-off with ``--release``, PASS, nothing open
+     - +0.392
+     - 0
+     - +0.091 fast, +0.280 slow
+     - 10
+     - 0 (KLayout, main rules)
+     - 52,050 and 583 spare cells and ties, 1894.56 x 1440.18
+     - Release 1.1
+   * - sign-off of the release commit
+     - fb20a69
+     - sign-off, PASS; every own script passed
+     - +0.392
+     - 0
+     - +0.091 fast, +0.280 slow
+     - 10
+     - 0 (KLayout, main and extra rules)
+     - 52,050 and 583 spare cells and ties, 1894.56 x 1440.18
+     - Release 1.1
