@@ -85,3 +85,22 @@ bench-random:
 		fi; \
 	done; \
 	exit $$status
+
+# SRAM ACCESS COUNTS
+# The workload runs on the RTL with a counter bound into every SRAM wrapper
+# and one at the ports, over the power window that the sign-off run in
+# POWER_BUILD printed. The half period of 4.3475 ns rounds to 4.348 ns at the
+# bench's 1 ps precision, in that run as here, so both count the same edges.
+sram-counts:
+	mkdir -p $(POWER_DIR)
+	from=$$(sed -n 's/^FIGURE window_start_ns //p' $(POWER_RUN_LOG)); \
+	to=$$(sed -n 's/^FIGURE window_end_ns //p' $(POWER_RUN_LOG)); \
+	test $$(echo $$from | wc -w) -eq 1 -a $$(echo $$to | wc -w) -eq 1 \
+		|| { echo "SRAM COUNTS FAIL: no single power window in $(POWER_RUN_LOG)" >&2; exit 1; }; \
+	$(SIM) $(SIM_MODELS) --timescale 1ns/1ps $(RTL_FILES) $(BENCH_FILES) tests/power/sram_access_count.sv \
+		--top fermont_dfe_tb +test=workload +period_ns=8.695 +count_from_ns=$$from +count_to_ns=$$to \
+		> $(POWER_COUNTS) 2>&1 \
+		|| { status=$$?; tail -n 20 $(POWER_COUNTS); echo "SRAM COUNTS FAIL: the simulation ended with status $$status" >&2; exit 1; }
+	grep -q '^BENCH PASS$$' $(POWER_COUNTS) \
+		|| { echo "SRAM COUNTS FAIL: the workload gave no BENCH PASS" >&2; exit 1; }
+	@echo "sram-counts: $$(grep -c '^SRAM_ACCESS' $(POWER_COUNTS)) SRAMs counted in $(POWER_COUNTS)"
