@@ -30,7 +30,7 @@ include tools/handoff.mk
 .PHONY: all synth equiv test early signoff floorplan place equiv-placed place-timing layout-targets layout-targets-placed picture clean \
 	scan-shift xcheck xcheck-rtl xcheck-netlist signoff-targets abstract-cases integration-doc \
 	bench-random layout-target-cases spef-scale-cases release-compare \
-	release-compare-seeded
+	release-compare-seeded sram-counts power-breakdown power-breakdown-cases
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -65,6 +65,60 @@ signoff: $(SIGNOFF_INPUTS) $(FAULT_INPUTS)
 	$(MAKE) --no-print-directory layout-targets || status=1; \
 	$(MAKE) --no-print-directory signoff-targets || status=1; \
 	exit $$status
+
+# POWER BREAKDOWN
+# The breakdown reads the power table, the activity and the workload's log of
+# a sign-off run and the routed netlist from POWER_BUILD, and the SRAM access
+# counts that the simulation takes over the same window. It needs a full
+# sign-off run, so CI does not run it.
+POWER_BUILD ?= build
+POWER_DIR := build/power
+POWER_COUNTS := $(POWER_DIR)/sram_counts.log
+POWER_RUN_LOG = $(POWER_BUILD)/signoff/$(DESIGN)/activity/run.log
+POWER_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+POWER_INPUTS := signoff/$(DESIGN)/power/instances.tsv signoff/$(DESIGN)/power/macro0.lib \
+	signoff/$(DESIGN)/activity/activity.tcl signoff/$(DESIGN)/activity/run.log \
+	signoff/$(DESIGN)/report.json flow/final.v
+CLEAN_DIRS += $(POWER_DIR)
+
+power-breakdown: sram-counts
+	python3 scripts/power_breakdown.py $(POWER_BUILD) --counts $(POWER_COUNTS) --lib $(POWER_LIB) \
+		--out $(POWER_DIR) > $(POWER_DIR)/breakdown.log 2>&1 || { cat $(POWER_DIR)/breakdown.log; exit 1; }
+	tail -n 1 $(POWER_DIR)/breakdown.log
+
+# Each case edits one input, named on its second line, in a copy of the build
+# folder whose other inputs are links, and names on its first line the
+# message that the breakdown must fail with.
+POWER_CASES := $(wildcard tests/cases/power_breakdown_*.sed)
+POWER_CASE_DIR := $(POWER_DIR)/cases
+
+power-breakdown-cases: sram-counts
+	test -n "$(POWER_CASES)" || { echo "power-breakdown-cases: no case found" >&2; exit 1; }
+	for case in $(POWER_CASES); do \
+		name=$$(basename $$case .sed); \
+		expected=$$(sed -n '1s/^# fails: //p' $$case); \
+		edited=$$(sed -n '2s/^# file: //p' $$case); \
+		test -n "$$expected" -a -n "$$edited" || { echo "$$case: the first two lines name no message or file" >&2; exit 1; }; \
+		copy=$(POWER_CASE_DIR)/$$name; \
+		rm -rf $$copy; \
+		for input in $(POWER_INPUTS); do \
+			mkdir -p $$copy/$$(dirname $$input); \
+			ln -s $$(realpath $(POWER_BUILD)/$$input) $$copy/$$input || exit 1; \
+		done; \
+		mkdir -p $$copy/power; \
+		ln -s $$(realpath $(POWER_COUNTS)) $$copy/power/sram_counts.log; \
+		test -L $$copy/$$edited || { echo "$$name: $$edited is not an input" >&2; exit 1; }; \
+		original=$$(readlink $$copy/$$edited); \
+		rm $$copy/$$edited; \
+		sed -f $$case $$original > $$copy/$$edited; \
+		if cmp -s $$original $$copy/$$edited; then echo "$$name: the edit changed nothing" >&2; exit 1; fi; \
+		if python3 scripts/power_breakdown.py $$copy --lib $(POWER_LIB) --out $$copy/out > $$copy/out.txt 2>&1; then \
+			echo "$$name: the breakdown passed" >&2; exit 1; fi; \
+		grep -F "FAIL" $$copy/out.txt | grep -F "$$expected" \
+			|| { echo "$$name: no failure '$$expected'" >&2; cat $$copy/out.txt; exit 1; }; \
+		if [ -e $$copy/out/breakdown.txt ]; then echo "$$name: a breakdown was written" >&2; exit 1; fi; \
+	done
+	@echo "power-breakdown-cases: $(words $(POWER_CASES)) cases failed as expected"
 
 # RELEASE COMPARISON
 # Each unit that differs from release 1.0 is compared with its 1.0 version

@@ -1,0 +1,3 @@
+# fails: unparsed line
+# file: signoff/fermont_dfe/activity/activity.tcl
+500s/ [^ ]*}$/}/
