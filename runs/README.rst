@@ -271,3 +271,11 @@ something.
      - 0 (KLayout, main and extra rules)
      - 52,050 and 583 spare cells and ties, 1894.56 x 1440.18
      - Release 1.1
+
+Runs that read the output of another run, without running the flow, are
+listed here instead of in the table:
+
+- power breakdown of release 1.1, read from the build of ``make signoff
+  SIGNOFF_ARGS=--record`` on a clean clone of fb20a69 with the script of
+  2149e39: 40.989 mW, of which clock 7.891, registers 10.068, logic 10.415
+  and SRAMs 12.578 mW (record "Power breakdown").
