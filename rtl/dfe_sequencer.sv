@@ -1214,11 +1214,9 @@ module dfe_sequencer
     logic context_clk;
     logic current_data_clk;
     logic current_claim_clk;
-    logic current_available_clk;
     logic current_wait_clk;
     logic pending_data_clk;
     logic pending_claim_clk;
-    logic pending_wait_clk;
 
     assign arrival_here = (arrival_channel == 4'(ch));
     assign hit_current = claim_current & arrival_here & ~overflow;
@@ -1262,9 +1260,12 @@ module dfe_sequencer
     logic       pending_exists_q;
     logic [1:0] count_q;
 
+    // The presence flags and the current set's available count share one
+    // gate. Each holds its value through its own logic in the cycles that
+    // only the other one needs, so the merged enable changes no register.
     dfe_clock_gate u_context_gate (
       .clk         (clk),
-      .enable      (install | current_ends | pending_drops | picked | clear | core_reset),
+      .enable      (install | current_ends | pending_drops | picked | clear | hit_current | core_reset),
       .test_enable (scan_en),
       .gated_clk   (context_clk)
     );
@@ -1362,14 +1363,7 @@ module dfe_sequencer
       end
     end
 
-    dfe_clock_gate u_current_available_gate (
-      .clk         (clk),
-      .enable      (load_current | move | hit_current | picked | core_reset),
-      .test_enable (scan_en),
-      .gated_clk   (current_available_clk)
-    );
-
-    always_ff @(posedge current_available_clk) begin
+    always_ff @(posedge context_clk) begin
       if (load_current) begin
         current_available_q <= install_available;
       end else if (move) begin
@@ -1435,9 +1429,11 @@ module dfe_sequencer
       pending_default_q <= install_default;
     end
 
+    // The wait count shares the claim gate, since its next value is its own
+    // value in a cycle without an end, as the claim counts' is without a hit.
     dfe_clock_gate u_pending_claim_gate (
       .clk         (clk),
-      .enable      (load_pending | hit_pending | core_reset),
+      .enable      (load_pending | hit_pending | pending_ended | core_reset),
       .test_enable (scan_en),
       .gated_clk   (pending_claim_clk)
     );
@@ -1454,14 +1450,7 @@ module dfe_sequencer
       end
     end
 
-    dfe_clock_gate u_pending_wait_gate (
-      .clk         (clk),
-      .enable      (load_pending | pending_ended | core_reset),
-      .test_enable (scan_en),
-      .gated_clk   (pending_wait_clk)
-    );
-
-    always_ff @(posedge pending_wait_clk) begin
+    always_ff @(posedge pending_claim_clk) begin
       if (load_pending) begin
         pending_wait_q <= install_wait;
       end else begin
