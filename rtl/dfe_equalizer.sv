@@ -94,11 +94,24 @@ module dfe_equalizer
   logic [4:1]                        decided_feedback_negative_q;
   logic [4:1]                        decided_feedback_zero;
 
+  // SHARED CLOCK GATE
+  // The valid bits of the three stages load at every advancing edge, under
+  // one gate.
+  logic advance_clk;
+
+  dfe_clock_gate u_advance_gate (
+    .clk         (clk),
+    .enable      (advance | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (advance_clk)
+  );
+
   // UNITS
   dfe_ffe #(
     .FFE_TAPS (FFE_TAPS)
   ) u_ffe (
     .clk                (clk),
+    .advance_clk        (advance_clk),
     .scan_en            (scan_en),
     .core_reset         (core_reset),
     .rst_n              (rst_n),
@@ -127,6 +140,7 @@ module dfe_equalizer
     .FFE_TAPS (FFE_TAPS)
   ) u_fbf_slicer (
     .clk                         (clk),
+    .advance_clk                 (advance_clk),
     .scan_en                     (scan_en),
     .core_reset                  (core_reset),
     .rst_n                       (rst_n),
@@ -175,6 +189,7 @@ module dfe_equalizer
     .FFE_TAPS (FFE_TAPS)
   ) u_lms (
     .clk                         (clk),
+    .advance_clk                 (advance_clk),
     .scan_en                     (scan_en),
     .core_reset                  (core_reset),
     .advance                     (advance),

@@ -5,6 +5,7 @@ module dfe_fbf_slicer
   parameter int FFE_TAPS = 6
 ) (
   input  logic                        clk,
+  input  logic                        advance_clk,           // gated by advance in the equalizer
   input  logic                        scan_en,
   input  logic                        core_reset,
   input  logic                        rst_n,                 // reset port, read by the checks only
@@ -65,18 +66,10 @@ module dfe_fbf_slicer
   logic reload;
 
   // CLOCK GATES
-  logic advance_clk;
   logic decision_clk;
   logic history_clk;
   logic decided_clk;
   logic multiple_clk;
-
-  dfe_clock_gate u_advance_gate (
-    .clk         (clk),
-    .enable      (advance | core_reset),
-    .test_enable (scan_en),
-    .gated_clk   (advance_clk)
-  );
 
   dfe_clock_gate u_decision_gate (
     .clk         (clk),

@@ -5,6 +5,7 @@ module dfe_ffe
   parameter int FFE_TAPS = 6
 ) (
   input  logic                              clk,
+  input  logic                              advance_clk,        // gated by advance in the equalizer
   input  logic                              scan_en,
   input  logic                              core_reset,
   input  logic                              rst_n,              // reset port, read by the checks only
@@ -36,19 +37,11 @@ module dfe_ffe
 );
 
   // CLOCK GATES
-  logic valid_clk;
   logic line_clk;
   logic product_clk;
   logic partial_clk;
   logic line_valid;
   logic product_valid;
-
-  dfe_clock_gate u_valid_gate (
-    .clk         (clk),
-    .enable      (advance | core_reset),
-    .test_enable (scan_en),
-    .gated_clk   (valid_clk)
-  );
 
   dfe_clock_gate u_line_gate (
     .clk         (clk),
@@ -72,7 +65,7 @@ module dfe_ffe
   );
 
   // VALID BITS
-  always_ff @(posedge valid_clk) begin
+  always_ff @(posedge advance_clk) begin
     if (core_reset) begin
       line_valid <= 1'b0;
       product_valid <= 1'b0;

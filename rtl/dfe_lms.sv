@@ -5,6 +5,7 @@ module dfe_lms
   parameter int FFE_TAPS = 6
 ) (
   input  logic                              clk,
+  input  logic                              advance_clk,          // gated by advance in the equalizer
   input  logic                              scan_en,
   input  logic                              core_reset,
   input  logic                              advance,
@@ -56,18 +57,10 @@ module dfe_lms
 );
 
   // CLOCK GATES
-  logic       advance_clk;
   logic       error_clk;
   logic       ffe_clk;
   logic [4:1] feedback_clk;
   logic [4:1] error_feedback_zero;
-
-  dfe_clock_gate u_advance_gate (
-    .clk         (clk),
-    .enable      (advance | core_reset),
-    .test_enable (scan_en),
-    .gated_clk   (advance_clk)
-  );
 
   dfe_clock_gate u_error_gate (
     .clk         (clk),
