@@ -30,7 +30,7 @@ include tools/handoff.mk
 .PHONY: all synth equiv test early signoff floorplan place equiv-placed place-timing layout-targets layout-targets-placed picture clean \
 	scan-shift xcheck xcheck-rtl xcheck-netlist signoff-targets abstract-cases integration-doc \
 	bench-random layout-target-cases spef-scale-cases release-compare \
-	release-compare-seeded
+	release-compare-seeded gating-equiv gating-equiv-seeded
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -102,6 +102,32 @@ release-compare-seeded:
 	for patch in $(COMPARE_PATCHES); do \
 		$(COMPARE) --rtl rtl --patch $$patch --expect-fail \
 			--work $(COMPARE_DIR)/seeded/$$(basename $$patch .patch) || status=1; \
+	done; \
+	exit $$status
+
+# GATING EQUIVALENCE
+# Each unit whose clock gates were merged is proved equal to its 1.1 version
+# with registers paired by name: every clock gate becomes the enable of its
+# registers, and an induction over cycles shows every register and output
+# equal from registers that start equal. Each seeded patch changes one enable
+# and must make its proof fail.
+GATING_COMMIT := fb20a69
+GATING_UNITS ?= dfe_sequencer dfe_equalizer
+GATING_DIR := build/gating_equiv
+GATING_SECONDS ?= 2700
+GATING_PATCHES := $(wildcard tests/cases/gating_equiv_*.patch)
+GATING_EQUIV := python3 tests/gating_equiv/gating_equiv.py --commit $(GATING_COMMIT) --seconds $(GATING_SECONDS)
+
+gating-equiv:
+	$(GATING_EQUIV) --rtl rtl --units "$(GATING_UNITS)" --work $(GATING_DIR)/tree
+
+gating-equiv-seeded:
+	test -n "$(GATING_PATCHES)" || { echo "gating-equiv-seeded: no patch found" >&2; exit 1; }
+	status=0; \
+	for patch in $(GATING_PATCHES); do \
+		unit=$$(sed -n 's#^+++ b/rtl/\(.*\)\.sv$$#\1#p' $$patch); \
+		$(GATING_EQUIV) --rtl rtl --units "$$unit" --patch $$patch --expect-fail \
+			--work $(GATING_DIR)/seeded/$$(basename $$patch .patch) || status=1; \
 	done; \
 	exit $$status
 

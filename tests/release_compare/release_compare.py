@@ -49,6 +49,10 @@ def submodules(text, known):
     return sorted(name for name in found if name in known)
 
 
+def known_units(rtl):
+    return {path.stem for path in rtl.glob("dfe_*.sv")} - {Path(name).stem for name in SHARED_FILES}
+
+
 def unit_files(unit, rtl, known):
     """The unit's file and the files of the units it instantiates, leaves first."""
     order = []
@@ -169,7 +173,7 @@ write_rtlil compare.il
     return ports, gated
 
 
-def ungate_clocks(module):
+def ungate_clocks(module, clock_port="in_" + CLOCK):
     """Turn each register behind a clock gate into a register with an enable on the free clock.
 
     The gate's latch is open while the clock is low, so at the rising edge it
@@ -177,7 +181,7 @@ def ungate_clocks(module):
     on the free clock takes the same values, and the check needs no second
     step for each cycle. Any register on another clock stops the run.
     """
-    clock = module["ports"]["in_" + CLOCK]["bits"][0]
+    clock = module["ports"][clock_port]["bits"][0]
     cells = module["cells"]
     drivers = {}
     for cell in cells.values():
@@ -439,7 +443,7 @@ def main():
         return 1
 
     depths = dict(item.split("=") for item in args.depth)
-    known = {path.stem for path in args.rtl.glob("dfe_*.sv")} - {Path(name).stem for name in SHARED_FILES}
+    known = known_units(args.rtl)
     if args.patch and not args.units:
         units = patched_units(args.patch)
     else:
