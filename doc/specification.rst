@@ -158,7 +158,8 @@ Pipeline
 Each stage below is one clock cycle after the sample feeder. One advance enable
 moves every stage, the switch sequence and the coefficient SRAM operations; it
 is low only while the output register and its skid entry are both full, so a
-stall changes no result (DR-6).
+stall changes no result (DR-6). The stages' valid bits and the loop's reload
+flag load at every advancing edge, under one clock gate in the equalizer.
 
 .. list-table::
    :header-rows: 1
@@ -324,9 +325,12 @@ written-back chunks and a held cleanup end.
   that cycle, or the end of an earlier burst of its modem, is not lost.
 - A dropped pending burst only frees its set.
 
-Each set steps its own counts, under clock gates of their own. The current
-set's owed and wait counts step by a constant, so a claim or a burst end,
-which come late in the cycle, only opens their gates. An arrival claims at
+Each set steps its own counts. The current set's owed and wait counts step
+by a constant under gates of their own, so a claim or a burst end, which come
+late in the cycle, only opens their gates. The available count shares the
+gate of the presence flags and chunk count, and the pending set's claim and
+wait counts share one gate, because each of those registers holds its value
+through its own logic in the cycles that only the other's enable adds. An arrival claims at
 most one burst, but one shared step needs a select of the claimed burst's
 counts, which costs more cells than the 32 steps it replaces (run record
 "Area recovery: sequencer"). The wait count cannot be shared at all,
@@ -400,6 +404,15 @@ reset it (DR-8). Only the reset registers, the port registers and a few
 control registers that take a new value in every cycle (the feeder's
 pipeline stages, one-cycle pulses) run on the free clock, 36 flops besides
 the port and reset registers.
+
+Register groups share a gate where that costs no logic. Two groups share one
+gate when their enables are equal, or when every register of each group
+takes its own value as its next value in the cycles that only the other
+group's enable adds, so that the merged enable changes no register. A gate
+whose enable is high in most cycles stays, because its registers would each
+need a hold multiplexer without it. Release 1.2 merges 34 gates in this way
+(305 to 271 gates at synthesis), and the decision for each gate is in run
+record "Clock gating by measured benefit".
 
 .. list-table:: Modes
    :header-rows: 1
