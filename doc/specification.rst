@@ -255,14 +255,65 @@ Sample FIFO
 
 F0 holds channels 0 to 7 and F1 channels 8 to 15, 64 words a channel. A word
 holds three 20-bit samples (bits 20l to 20l + 19 for lane l, I in the lower
-ten), so a channel holds 192 samples. A sample is written with a bit mask into
-its lane. The sample feeder reads whole words for the chunk in progress and
-hands one sample a cycle to F1.
+ten), so a channel holds 192 samples. The sample feeder reads whole words for
+the chunk in progress and hands one sample a cycle to F1.
 
-Reads have priority on each SRAM. A write that meets a read waits in a
-four-entry queue, and ``smp_ready`` falls only when that queue is full or the
-core is in reset. A sample stays in the FIFO until the last chunk that reads it
-has read it; the N - 1 samples before the next chunk's start are kept for it.
+Samples are written a word at a time. Each channel holds the samples of lanes
+0 and 1 of its current word in two 20-bit registers, each with a valid flag
+(16 x 40 bits). A sample of lane 0 or 1 is loaded into its register and the
+SRAM is not accessed. The lane 2 sample completes the word, which is written
+once as {sample, held lane 1, held lane 0} with a mask of lane 2 and the held
+lanes, and the flags clear when that write reaches the SRAM. By the SRAM's
+Liberty a write costs the same energy whatever its mask. Release 1.1 wrote
+every sample on its own, one write a sample, so holding the lanes saves up to
+two of every three writes.
+
+Reads have priority on each SRAM. A write that meets a read, or an earlier
+write still waiting, waits in a four-entry queue in order, and ``smp_ready``
+falls only when that queue is full or the core is in reset. An entry holds
+the address, the sample, its lane and the mask of held lanes. The held lanes
+are read from the channel's registers when the entry reaches the SRAM, so the
+queue does not carry them. While a channel has an entry in the queue its held
+registers may still be needed, so every new sample of that channel is written
+on its own into its lane, as in release 1.1, and nothing of it is held. The
+held lanes of a channel are therefore never overwritten before they are
+written, and at most one queued entry of a channel carries held lanes.
+
+A partial word is written only when a chunk needs its samples. The sequencer
+raises a flush request for each channel whose next chunk waits only on
+samples not yet in the SRAM, that is, a chunk that has all its samples (or
+whose burst has all of its samples) but not the margin given below. Each SRAM
+registers the lowest such channel that holds samples and has no queued entry,
+and writes its held lanes alone, with their mask, in a later cycle in which
+that SRAM has no read, no queued write and no write of an arriving sample,
+and in which no sample of that channel arrives. The flags then clear. A flush
+does not pass through the queue, so it never lowers ``smp_ready``. Emptying a
+channel (a disable, an overflow or a framing error) and ``rst_n`` clear its
+flags, so held samples are dropped with the rest of its data. A queued entry
+that still names those lanes then writes them into positions that no chunk
+reads, as a queued sample of an emptied channel did in 1.1.
+
+Chunk readiness follows from this. A chunk starts only when every sample it
+reads is in the SRAM. The samples of a channel that are not yet in the SRAM
+are always its latest claimed ones: at most the two held samples while the
+channel has no queued entry, and while it has one, at most the three samples
+of one word entry and one sample in each of three more entries, six in all.
+A chunk therefore starts when its channel has claimed the chunk's samples and
+8 more, or when it has the chunk's samples (or its burst has all of its
+samples) and the channel holds no sample and has no queued entry. In the
+second case a held sample that the chunk needs is flushed first, which delays
+the chunk by at least two edges. The next chunk is chosen while the feeder
+still streams the last one, so the switch latency does not change.
+
+Each SRAM's read enable is high only for a read and its write enable only for
+a write, so an idle cycle raises neither; the coefficient store uses the same
+SRAM wrapper. No SRAM is accessed while ``scan_en`` is high. The held lanes
+and their flags are registers on the scan chains, so after a shift the core
+must be reset by ``rst_n`` before samples are sent again, which drops every
+held sample.
+
+A sample stays in the FIFO until the last chunk that reads it has read it;
+the N - 1 samples before the next chunk's start are kept for it.
 
 With descriptors in order of burst start, the descriptor at the head waits at
 most one round of chunks for a busy channel (16 x 71 = 1,136 cycles, 51 samples
