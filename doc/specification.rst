@@ -273,17 +273,21 @@ write still waiting, waits in a four-entry queue in order, and ``smp_ready``
 falls only when that queue is full or the core is in reset. An entry holds
 the address, the sample, its lane and the mask of held lanes. The held lanes
 are read from the channel's registers when the entry reaches the SRAM, so the
-queue does not carry them. While a channel has an entry in the queue its held
-registers may still be needed, so every new sample of that channel is written
-on its own into its lane, as in release 1.1, and nothing of it is held. The
-held lanes of a channel are therefore never overwritten before they are
-written, and at most one queued entry of a channel carries held lanes.
+queue does not carry them. While a queued entry of a channel still has to
+read its held lanes, every new sample of that channel is written on its own
+into its lane, as in release 1.1, and nothing of it is held. The held lanes
+of a channel are therefore never overwritten before they are written, and at
+most one queued entry of a channel carries held lanes. A channel whose queued
+entries carry no held lanes holds its new samples as usual, so that one
+channel sending a sample in every cycle does not fall back to a write per
+sample once an entry waits.
 
 A partial word is written only when a chunk needs its samples. The sequencer
-raises a flush request for each channel whose next chunk waits only on
-samples not yet in the SRAM, that is, a chunk that has all its samples (or
-whose burst has all of its samples) but not the margin given below. Each SRAM
-registers the lowest such channel that holds samples and has no queued entry,
+raises a flush request for each channel whose next chunk may need a held
+sample: the chunk has all its samples (or its burst has all of its samples),
+but neither the margin of two samples given below nor the rule for a burst
+behind applies. Each SRAM registers the lowest such channel that holds
+samples and has no queued entry,
 and writes its held lanes alone, with their mask, in a later cycle in which
 that SRAM has no read, no queued write and no write of an arriving sample,
 and in which no sample of that channel arrives. The flags then clear. A flush
@@ -295,15 +299,25 @@ reads, as a queued sample of an emptied channel did in 1.1.
 
 Chunk readiness follows from this. A chunk starts only when every sample it
 reads is in the SRAM. The samples of a channel that are not yet in the SRAM
-are always its latest claimed ones: at most the two held samples while the
-channel has no queued entry, and while it has one, at most the three samples
-of one word entry and one sample in each of three more entries, six in all.
-A chunk therefore starts when its channel has claimed the chunk's samples and
-8 more, or when it has the chunk's samples (or its burst has all of its
-samples) and the channel holds no sample and has no queued entry. In the
-second case a held sample that the chunk needs is flushed first, which delays
-the chunk by at least two edges. The next chunk is chosen while the feeder
-still streams the last one, so the switch latency does not change.
+are always its latest stored ones: at most the two held samples while the
+channel has no queued entry, and at most six while it has queued entries
+(three of one word entry and one in each of three more entries, or four
+entries of one sample and two held). A chunk therefore starts when its
+channel has claimed
+
+- the chunk's samples and 8 more,
+- the chunk's samples and 2 more, with no queued entry,
+- all of its burst's samples, with no queued entry, once the burst behind on
+  the same channel has claimed two samples, so that the held ones are that
+  burst's, or
+- the chunk's samples (or all of its burst's samples), with no sample held
+  and no queued entry.
+
+In the last case a held sample that the chunk needs is flushed first. On a
+channel that is otherwise idle this delays the chunk's first decision by one
+or two cycles (run record "Sample FIFO writes"). The next chunk is chosen
+while the feeder still streams the last one, so the switch latency does not
+change.
 
 Each SRAM's read enable is high only for a read and its write enable only for
 a write, so an idle cycle raises neither; the coefficient store uses the same
