@@ -21,6 +21,8 @@ module dfe_sample_fifo (
   input  logic        arrival_store,
   output logic [15:0] channel_full,
   output logic [15:0] write_pending,
+  output logic [15:0] write_queued,
+  input  logic [15:0] flush_request,
   input  logic        empty_request,
   input  logic [3:0]  empty_channel,
 
@@ -199,9 +201,132 @@ module dfe_sample_fifo (
     assign channel_full[ch] = (fill[ch] == CHANNEL_SAMPLES);
   end
 
+  // HELD LANES
+  // Lanes 0 and 1 of each channel's current word wait in registers until
+  // the lane 2 sample completes the word, which is then written once. While
+  // a queued entry of a channel still has to read its held lanes, the
+  // channel's new samples are written on their own and none is held.
+  logic [15:0]           queued;
+  logic [15:0]           word_queued;   // a queued entry carries held lanes
+  logic [15:0][1:0]      held;
+  logic [15:0][1:0][19:0] held_sample;
+  logic [15:0]           held_written;
+  logic [15:0][1:0]      hold_hit;
+  logic [15:0][1:0]      held_next;
+
+  logic        arrival_stored;
+  logic        hold;
+  logic        arrival_write;
+  logic [1:0]  arrival_held;
+  logic [1:0]  arrival_lane;
+  logic [8:0]  arrival_address;
+
+  assign arrival_stored = arrival_valid_q & arrival_store;
+  assign arrival_lane = write_lane[arrival_channel_q];
+  assign arrival_address = {arrival_channel_q[2:0], write_word[arrival_channel_q]};
+  assign hold = arrival_stored & ~word_queued[arrival_channel_q] & (arrival_lane != 2'd2);
+  assign arrival_write = arrival_stored & ~hold;
+  assign arrival_held = word_queued[arrival_channel_q] ? 2'b00 : held[arrival_channel_q];
+
+  // Queue entry and held sample value, cleared in reset
+  logic [8:0]  entry_address;
+  logic [1:0]  entry_lane;
+  logic [1:0]  entry_held;
+  logic [19:0] entry_sample;
+
+  assign entry_address = core_reset ? 9'd0 : arrival_address;
+  assign entry_lane = core_reset ? 2'd0 : arrival_lane;
+  assign entry_held = core_reset ? 2'd0 : arrival_held;
+  assign entry_sample = core_reset ? 20'd0 : arrival_sample_q;
+
+  for (genvar ch = 0; ch < 16; ch++) begin : g_held
+    logic [1:0] held_q;
+    logic       flag_clk;
+
+    assign hold_hit[ch][0] = hold & (arrival_channel_q == 4'(ch)) & (arrival_lane == 2'd0);
+    assign hold_hit[ch][1] = hold & (arrival_channel_q == 4'(ch)) & (arrival_lane == 2'd1);
+    assign held_next[ch] = (empty_hit[ch] | core_reset | held_written[ch]) ? 2'b00 : (held_q | hold_hit[ch]);
+
+    dfe_clock_gate u_flag_gate (
+      .clk         (clk),
+      .enable      ((hold_hit[ch] != 2'b00) | held_written[ch] | empty_hit[ch] | core_reset),
+      .test_enable (scan_en),
+      .gated_clk   (flag_clk)
+    );
+
+    always_ff @(posedge flag_clk) begin
+      held_q <= held_next[ch];
+    end
+
+    // Each lane has its own gate and loads the shared sample, so no lane
+    // needs a hold multiplexer.
+    for (genvar l = 0; l < 2; l++) begin : g_lane
+      logic       lane_clk;
+      logic [19:0] sample_q;
+
+      dfe_clock_gate u_lane_gate (
+        .clk         (clk),
+        .enable      (hold_hit[ch][l] | core_reset),
+        .test_enable (scan_en),
+        .gated_clk   (lane_clk)
+      );
+
+      always_ff @(posedge lane_clk) begin
+        sample_q <= entry_sample;
+      end
+
+      assign held_sample[ch][l] = sample_q;
+    end
+
+    assign held[ch] = held_q;
+  end
+
+  // FLUSH PICK
+  // Each SRAM registers the lowest channel that a waiting chunk needs
+  // flushed, and writes that channel's held lanes in a later cycle with no
+  // other access to the SRAM and no arrival of the channel. A channel with
+  // queued writes is flushed once they have gone.
+  logic [1:0][7:0] flush_candidate;
+  logic [1:0]      flush_valid;
+  logic [1:0][2:0] flush_channel;
+  logic [1:0][2:0] flush_pick;
+  logic            flush_clk;
+
+  always_comb begin
+    for (int f = 0; f < 2; f++) begin
+      flush_pick[f] = 3'd0;
+      for (int c = 7; c >= 0; c--) begin
+        flush_candidate[f][c] = flush_request[f * 8 + c] & (held[f * 8 + c] != 2'b00) & ~queued[f * 8 + c];
+        if (flush_candidate[f][c]) begin
+          flush_pick[f] = 3'(c);
+        end
+      end
+    end
+  end
+
+  dfe_clock_gate u_flush_gate (
+    .clk         (clk),
+    .enable      ((flush_candidate != 16'd0) | (flush_valid != 2'b00) | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (flush_clk)
+  );
+
+  always_ff @(posedge flush_clk) begin
+    if (core_reset) begin
+      flush_valid <= 2'b00;
+      flush_channel <= '0;
+    end else begin
+      for (int f = 0; f < 2; f++) begin
+        flush_valid[f] <= flush_candidate[f] != 8'd0;
+        flush_channel[f] <= flush_pick[f];
+      end
+    end
+  end
+
   // WRITE QUEUES
   // Each SRAM takes a read from the feeder ahead of any write; writes wait
-  // here in arrival order.
+  // here in arrival order. A write carries one sample in its lane and the
+  // lanes held for its word, read from the held registers as it is made.
   logic [1:0]       sram_read;
   logic [8:0]       read_address;
   logic [1:0]       sram_write;
@@ -209,58 +334,81 @@ module dfe_sample_fifo (
   logic [1:0][63:0] sram_write_data;
   logic [1:0][63:0] sram_write_mask;
   logic [1:0][63:0] sram_read_data;
+  logic [1:0]       flush_fire;
+  logic [1:0][1:0]  sram_write_held;
+  logic [1:0][2:0]  sram_write_channel;
 
   logic [1:0][2:0]  queue_count;
   logic [1:0][1:0]  queue_head;
   logic [1:0][QUEUE_DEPTH-1:0][8:0]  queue_address;
   logic [1:0][QUEUE_DEPTH-1:0][1:0]  queue_lane;
+  logic [1:0][QUEUE_DEPTH-1:0][1:0]  queue_held;
   logic [1:0][QUEUE_DEPTH-1:0][19:0] queue_sample;
   logic [1:0][QUEUE_DEPTH-1:0]       queue_valid;
   logic [1:0][2:0]  queue_count_next;
-
-  logic [8:0]  arrival_address;
-  logic [1:0]  arrival_lane;
-  logic [8:0]  entry_address;
-  logic [1:0]  entry_lane;
-  logic [19:0] entry_sample;
-
-  assign arrival_address = {arrival_channel_q[2:0], write_word[arrival_channel_q]};
-  assign arrival_lane = write_lane[arrival_channel_q];
-
-  // Queue entry value, cleared in reset
-  assign entry_address = core_reset ? 9'd0 : arrival_address;
-  assign entry_lane = core_reset ? 2'd0 : arrival_lane;
-  assign entry_sample = core_reset ? 20'd0 : arrival_sample_q;
 
   for (genvar f = 0; f < 2; f++) begin : g_queue
     logic arrival_here;
     logic bypass;
     logic enqueue;
     logic dequeue;
+    logic [3:0]  flush_target;
     logic [8:0]  write_address;
-    logic [1:0]  write_lane_index;
+    logic [1:0]  write_lane_index;   // 3 for a flush, which carries no sample
+    logic [1:0]  write_held;
     logic [19:0] write_sample;
+    logic [1:0][19:0] word_held;
 
-    assign arrival_here = arrival_valid_q & arrival_store & (arrival_channel_q[3] == 1'(f));
+    assign arrival_here = arrival_write & (arrival_channel_q[3] == 1'(f));
     assign bypass = arrival_here & (queue_count[f] == 3'd0) & ~sram_read[f];
     assign enqueue = arrival_here & ~bypass;
     assign dequeue = (queue_count[f] != 3'd0) & ~sram_read[f];
 
-    assign sram_write[f] = bypass | dequeue;
-    assign write_address = dequeue ? queue_address[f][queue_head[f]] : arrival_address;
-    assign write_lane_index = dequeue ? queue_lane[f][queue_head[f]] : arrival_lane;
-    assign write_sample = dequeue ? queue_sample[f][queue_head[f]] : arrival_sample_q;
+    assign flush_target = {1'(f), flush_channel[f]};
+    assign flush_fire[f] = flush_valid[f] & (held[flush_target] != 2'b00) & ~sram_read[f]
+                         & (queue_count[f] == 3'd0) & ~arrival_here
+                         & ~(arrival_stored & (arrival_channel_q == flush_target));
 
-    assign sram_address[f] = sram_read[f] ? read_address : write_address;
-    assign sram_write_data[f] = {4'd0, write_sample, write_sample, write_sample};
+    assign sram_write[f] = bypass | dequeue | flush_fire[f];
 
     always_comb begin
-      case (write_lane_index)
-        2'd0: sram_write_mask[f] = {44'd0, 20'hfffff};
-        2'd1: sram_write_mask[f] = {24'd0, 20'hfffff, 20'd0};
-        default: sram_write_mask[f] = {4'd0, 20'hfffff, 40'd0};
-      endcase
+      if (dequeue) begin
+        write_address = queue_address[f][queue_head[f]];
+        write_lane_index = queue_lane[f][queue_head[f]];
+        write_held = queue_held[f][queue_head[f]];
+        write_sample = queue_sample[f][queue_head[f]];
+      end else if (bypass) begin
+        write_address = arrival_address;
+        write_lane_index = arrival_lane;
+        write_held = arrival_held;
+        write_sample = arrival_sample_q;
+      end else begin
+        write_address = {flush_channel[f], write_word[flush_target]};
+        write_lane_index = 2'd3;
+        write_held = held[flush_target];
+        write_sample = arrival_sample_q;
+      end
     end
+
+    // Lanes 0 and 1 take the written channel's held sample where its lane
+    // is held, else the new sample, in one AND-OR select.
+    always_comb begin
+      for (int l = 0; l < 2; l++) begin
+        word_held[l] = write_held[l] ? 20'd0 : write_sample;
+        for (int c = 0; c < 8; c++) begin
+          word_held[l] = word_held[l] | ({20{write_held[l] & (write_address[8:6] == 3'(c))}} & held_sample[f * 8 + c][l]);
+        end
+      end
+    end
+
+    assign sram_address[f] = sram_read[f] ? read_address : write_address;
+    assign sram_write_data[f] = {4'd0, write_sample, word_held[1], word_held[0]};
+    assign sram_write_mask[f] = {4'd0,
+                                 {20{write_lane_index == 2'd2}},
+                                 {20{(write_lane_index == 2'd1) | write_held[1]}},
+                                 {20{(write_lane_index == 2'd0) | write_held[0]}}};
+    assign sram_write_held[f] = sram_write[f] ? write_held : 2'b00;
+    assign sram_write_channel[f] = write_address[8:6];
 
     logic [2:0] count_q;
     logic [1:0] head_q;
@@ -268,6 +416,7 @@ module dfe_sample_fifo (
     logic [QUEUE_DEPTH-1:0] valid_q;
     logic [QUEUE_DEPTH-1:0][8:0]  address_q;
     logic [QUEUE_DEPTH-1:0][1:0]  lane_q;
+    logic [QUEUE_DEPTH-1:0][1:0]  entry_held_q;
     logic [QUEUE_DEPTH-1:0][19:0] sample_q;
     logic control_clk;
 
@@ -314,6 +463,7 @@ module dfe_sample_fifo (
       always_ff @(posedge entry_clk) begin
         address_q[e] <= entry_address;
         lane_q[e] <= entry_lane;
+        entry_held_q[e] <= entry_held;
         sample_q[e] <= entry_sample;
       end
     end
@@ -323,20 +473,31 @@ module dfe_sample_fifo (
     assign queue_valid[f] = valid_q;
     assign queue_address[f] = address_q;
     assign queue_lane[f] = lane_q;
+    assign queue_held[f] = entry_held_q;
     assign queue_sample[f] = sample_q;
   end
 
-  // Pending writes by channel, for the chunk readiness check
+  // Queued writes and held lanes by channel, for the chunk readiness check
   always_comb begin
-    write_pending = 16'd0;
+    queued = 16'd0;
+    word_queued = 16'd0;
     for (int f = 0; f < 2; f++) begin
       for (int e = 0; e < QUEUE_DEPTH; e++) begin
         if (queue_valid[f][e]) begin
-          write_pending[{1'(f), queue_address[f][e][8:6]}] = 1'b1;
+          queued[{1'(f), queue_address[f][e][8:6]}] = 1'b1;
+          if (queue_held[f][e] != 2'b00) begin
+            word_queued[{1'(f), queue_address[f][e][8:6]}] = 1'b1;
+          end
         end
       end
     end
+    for (int ch = 0; ch < 16; ch++) begin
+      held_written[ch] = (sram_write_held[ch / 8] != 2'b00) & (sram_write_channel[ch / 8] == 3'(ch % 8));
+      write_pending[ch] = queued[ch] | (held[ch] != 2'b00);
+    end
   end
+
+  assign write_queued = queued;
 
   // SAMPLE READY
   // Ready is registered, so it counts a sample still in flight toward either
@@ -693,6 +854,68 @@ module dfe_sample_fifo (
         assert (write_lane[ch] != 2'd3 && chunk_base[ch][1:0] != 2'd3);
         assert (fill[ch] <= CHANNEL_SAMPLES);
         assert (!(store_hit[ch] && channel_full[ch]));
+      end
+      assert (!(hold && word_queued[arrival_channel_q]));
+    end
+  end
+
+  // Held lanes: never overwritten or dropped before they are written, save
+  // by an empty or a reset; a flush writes held lanes only; at most six
+  // samples of a channel are out of the SRAM, within the readiness margin
+  // of eight; and no read takes a lane that is held or still queued.
+  logic [15:0][3:0] unwritten;
+  logic [2:0]       read_lanes;
+  logic [3:0]       read_channel;
+
+  always_comb begin
+    for (int ch = 0; ch < 16; ch++) begin
+      unwritten[ch] = word_queued[ch] ? 4'd0 : 4'({3'd0, held[ch][0]} + {3'd0, held[ch][1]});
+    end
+    for (int f = 0; f < 2; f++) begin
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        if (queue_valid[f][e]) begin
+          unwritten[{1'(f), queue_address[f][e][8:6]}] += 4'd1 + {3'd0, queue_held[f][e][0]} + {3'd0, queue_held[f][e][1]};
+        end
+      end
+    end
+    for (int l = 0; l < 3; l++) begin
+      read_lanes[l] = (2'(l) >= item_first_lane) & ({1'b0, 2'(l)} < {1'b0, item_first_lane} + {1'b0, item_count});
+    end
+    read_channel = {item_sram, read_address[8:6]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !core_reset) begin
+      for (int ch = 0; ch < 16; ch++) begin
+        assert (!((hold_hit[ch] & held[ch]) != 2'b00));
+        assert (!(held_written[ch] && (held[ch] & ~sram_write_held[ch / 8]) != 2'b00));
+        assert (!(held_written[ch] && hold_hit[ch] != 2'b00));
+        assert (!(empty_hit[ch] && held_next[ch] != 2'b00));
+        assert (!((held[ch] & ~held_next[ch]) != 2'b00 && !held_written[ch] && !empty_hit[ch]));
+        assert (word_queued[ch] || !(held[ch][1] && write_lane[ch] != 2'd2));
+        assert (word_queued[ch] || !(held[ch][0] && write_lane[ch] == 2'd0));
+        assert (unwritten[ch] <= 4'd6);
+      end
+      for (int f = 0; f < 2; f++) begin
+        if (flush_fire[f]) begin
+          assert (!queued[{1'(f), flush_channel[f]}]);
+          assert (sram_write_held[f] == held[{1'(f), flush_channel[f]}] && sram_write_held[f] != 2'b00);
+          assert (sram_write_mask[f][63:40] == 24'd0);
+        end
+        if (sram_read[f]) begin
+          assert (!(!word_queued[read_channel] && write_word[read_channel] == read_address[5:0]
+                    && (read_lanes[1:0] & held[read_channel]) != 2'b00));
+          for (int e = 0; e < QUEUE_DEPTH; e++) begin
+            assert (!(queue_valid[f][e] && queue_address[f][e] == read_address
+                      && (read_lanes & ({queue_lane[f][e] == 2'd2, queue_lane[f][e] == 2'd1, queue_lane[f][e] == 2'd0}
+                                        | {1'b0, queue_held[f][e]})) != 3'd0));
+          end
+        end
+      end
+    end
+    if (core_reset) begin
+      for (int ch = 0; ch < 16; ch++) begin
+        assert (held_next[ch] == 2'b00);
       end
     end
   end

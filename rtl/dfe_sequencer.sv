@@ -19,7 +19,9 @@ module dfe_sequencer
   input  logic [2:0]   arrival_burst,
   output logic         arrival_store,
   input  logic [15:0]  channel_full,
-  input  logic [15:0]  write_pending,
+  input  logic [15:0]  write_pending,  // samples held or queued
+  input  logic [15:0]  write_queued,
+  output logic [15:0]  flush_request,  // next chunk waits only on held samples
   output logic         empty_request,
   output logic [3:0]   empty_channel,
 
@@ -542,24 +544,34 @@ module dfe_sequencer
   end
 
   // CHUNK READINESS
-  // A chunk may start once every sample it reads is in the SRAM. Up to four
-  // claimed samples of a channel can still wait in the write queue, so a
-  // channel with queued writes needs eight samples of margin.
+  // A chunk may start once every sample it reads is in the SRAM. The
+  // samples that are not are a channel's latest: up to two held ones, or up
+  // to six while the channel has queued writes. A channel therefore needs
+  // two samples of margin while it holds samples and eight while it has
+  // queued writes. A burst that has all its samples needs none of its
+  // channel's held samples once the burst behind has claimed two. Short of
+  // that the channel's held lanes are flushed.
   logic [15:0] chunk_ready;
   logic [15:0] in_flight;
   logic        select;
   logic [3:0]  select_channel;
   logic [7:0]  need;
+  logic [7:0]  need_near;
   logic [7:0]  need_margin;
 
   assign need = 8'd64 + {5'd0, cursor_clamped};
+  assign need_near = 8'd66 + {5'd0, cursor_clamped};
   assign need_margin = 8'd72 + {5'd0, cursor_clamped};
 
   for (genvar ch = 0; ch < 16; ch++) begin : g_ready
+    logic base;
     logic enough;
+    logic enough_near;
     logic enough_margin;
+    logic behind_held;
 
     assign enough = (current_available[ch] >= need);
+    assign enough_near = (current_available[ch] >= need_near);
     assign enough_margin = (current_available[ch] >= need_margin);
 
     assign in_flight[ch] = (live_valid & (live_channel == 4'(ch)))
@@ -567,10 +579,12 @@ module dfe_sequencer
                          | (select & (select_channel == 4'(ch)))
                          | (write_back_pending & (write_back_channel == 4'(ch)));
 
-    assign chunk_ready[ch] = current_exists[ch] & current_good[ch] & enabled[ch] & ~current_waiting[ch]
-                           & (enough_margin
-                              | (enough & ~write_pending[ch])
-                              | (~current_owed[ch] & ~write_pending[ch]));
+    assign base = current_exists[ch] & current_good[ch] & enabled[ch] & ~current_waiting[ch];
+    assign behind_held = ~current_owed[ch] & pending_exists[ch] & (pending_available[ch] >= 8'd2);
+    assign chunk_ready[ch] = base & (enough_margin
+                                     | ((enough_near | behind_held) & ~write_queued[ch])
+                                     | ((enough | ~current_owed[ch]) & ~write_pending[ch]));
+    assign flush_request[ch] = base & ~enough_near & ~behind_held & (enough | ~current_owed[ch]);
   end
 
   // ROUND-ROBIN SELECTION

@@ -11,15 +11,16 @@ module dfe_sram_512x64 (
 );
 
   // ACCESS CONTROL
-  // The read enable is off during writes so that a write leaves A_DOUT
-  // unchanged, and every access is held off while scan shifts.
+  // Each of the read and write enables is high only for its own access, so
+  // an idle cycle costs neither, and a write leaves A_DOUT unchanged. Every
+  // access is held off while scan shifts.
   logic memory_enable;
   logic read_enable;
   logic write_enable;
 
   assign memory_enable = enable & ~scan_en;
-  assign write_enable = write;
-  assign read_enable = ~write;
+  assign write_enable = memory_enable & write;
+  assign read_enable = memory_enable & ~write;
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),

@@ -72,6 +72,8 @@ module fermont_dfe #(
   logic         arrival_store;
   logic [15:0]  channel_full;
   logic [15:0]  write_pending;
+  logic [15:0]  write_queued;
+  logic [15:0]  flush_request;
   logic         empty_request;
   logic [3:0]   empty_channel;
 
@@ -165,6 +167,8 @@ module fermont_dfe #(
     .arrival_store   (arrival_store),
     .channel_full    (channel_full),
     .write_pending   (write_pending),
+    .write_queued    (write_queued),
+    .flush_request   (flush_request),
     .empty_request   (empty_request),
     .empty_channel   (empty_channel),
     .feed_idle       (feed_idle),
@@ -200,6 +204,8 @@ module fermont_dfe #(
     .arrival_store    (arrival_store),
     .channel_full     (channel_full),
     .write_pending    (write_pending),
+    .write_queued     (write_queued),
+    .flush_request    (flush_request),
     .empty_request    (empty_request),
     .empty_channel    (empty_channel),
     .feed_idle        (feed_idle),
