@@ -1,0 +1,397 @@
+// Runs in which the sample FIFO holds samples in its lanes at a chunk start, a burst end, an overflow, a disable, a reset and a scan shift.
+`timescale 1ns/1ps
+
+package dfe_fifo_hold_tests_pkg;
+  import dfe_tb_pkg::*;
+  import dfe_bench_tests_pkg::*;
+
+  class dfe_fifo_hold_tests extends dfe_bench_tests;
+
+    // One sample every 40 cycles on a paced channel, so that waiting for
+    // two more samples instead of a flush costs 80 cycles. A chunk's first
+    // decision comes well inside that once its last sample has arrived.
+    localparam real PACE = 40.0;
+    localparam int  START_LIMIT = 36;
+
+    bit     sram_watch = 1'b0;
+    longint sram_accesses = 0;
+
+    function new(virtual dfe_tb_if bus);
+      super.new(bus);
+    endfunction
+
+    function void pace(int ch);
+      channel_interval[ch] = PACE;
+      channel_due[ch] = real'(cycle);
+    endfunction
+
+    task wait_sent(burst_record b, int count, int limit);
+      longint start;
+      start = cycle;
+      while (b.samples_sent < count) begin
+        next_cycle();
+        if (cycle - start > limit) begin
+          fail($sformatf("burst %0d: %0d samples not sent after %0d cycles", b.id, count, limit));
+          end_run();
+        end
+      end
+    endtask
+
+    // Cycles from the transfer of the last sample that chunk q reads to
+    // the chunk's first decision. The burst's first sample lies at the
+    // channel's FIFO position given, which sets the lanes.
+    task check_start(burst_record b, int position, int q, string where);
+      int     last;
+      int     latency;
+      longint start;
+
+      last = CHUNK * q + CHUNK - 1 + cursor_used();
+      if (last > b.length - 1)
+        last = b.length - 1;
+      while (b.sample_cycle.size() <= last)
+        next_cycle();
+      start = cycle;
+      while (b.decisions <= CHUNK * q) begin
+        next_cycle();
+        if (cycle - start > 1000) begin
+          fail($sformatf("%s: chunk %0d of burst %0d did not start", where, q, b.id));
+          end_run();
+        end
+      end
+      latency = int'(cycle - b.sample_cycle[last]);
+      $display("%s: chunk %0d starts %0d cycles after sample %0d (lane %0d)", where, q, latency, last,
+               (position + last) % 3);
+      if (latency > START_LIMIT)
+        fail($sformatf("%s: chunk %0d of burst %0d started %0d cycles after its last sample, limit %0d",
+                       where, q, b.id, latency, START_LIMIT));
+    endtask
+
+    // TEST: CHUNK START
+    // A paced burst from position 0: the last samples of chunks 1, 2, 4
+    // and 5 lie in lanes 0 and 1, so they are held when the chunk is due.
+    task test_chunk_start();
+      burst_record b;
+
+      start_traffic(16'h0001, CTRL_RESET);
+      pace(0);
+      b = plan_burst(0, 5, 2, 400, 16, 1'b1);
+      for (int q = 1; q < 6; q++)
+        check_start(b, 0, q, "chunk start");
+      wait_idle(4000);
+      require(b.finished, "the paced burst");
+    endtask
+
+    // TEST: BURST END
+    // Channel 0 ends a burst on lane 1 with the next burst behind it, and
+    // then channel 1 ends one on lane 1 with nothing behind. Each runs
+    // alone, so that no other chunk delays the one measured.
+    task test_burst_end();
+      burst_record first;
+      burst_record behind;
+      burst_record alone;
+
+      start_traffic(16'h0003, CTRL_RESET);
+      pace(0);
+      first = plan_burst(0, 6, 1, 200, 16, 1'b1);
+      behind = plan_burst(0, 7, 2, 100, 8, 1'b1);
+      check_start(first, 0, 3, "burst end, burst behind");
+      check_start(behind, 200, 1, "burst behind");
+      wait_idle(6000);
+
+      pace(1);
+      alone = plan_burst(1, 8, 0, 140, 0, 1'b1);
+      check_start(alone, 0, 2, "burst end, nothing behind");
+      wait_idle(6000);
+      require(first.finished && behind.finished && alone.finished, "three bursts");
+    endtask
+
+    // TEST: OVERFLOW
+    // Channel 0 overflows with its output stalled, three times with the
+    // lanes shifted by a short burst, so that lanes are held at the empty
+    // in at least two of them. A burst after each must be exact.
+    task test_hold_overflow();
+      burst_record victim;
+      burst_record after;
+      logic [31:0] value;
+      longint      start;
+
+      start_traffic(16'h0003, CTRL_RESET);
+      for (int r = 0; r < 3; r++) begin
+        void'(plan_burst(0, 20 + r, 0, 31 + r, 0, 1'b1));
+        void'(plan_random_burst(1, 30 + r, 200, 0, 30, 1'b1));
+        wait_idle(4000);
+
+        victim = plan_burst(0, 10, 2, 400, 16, 1'b1);
+        wait_decisions(decisions_total + 70, 4000);
+        dec_ready_mode = READY_HOLD;
+        sample_cap[0] = 100000;
+        overflow_allowed[0] = 1'b1;
+        start = cycle;
+        value = '0;
+        while (value[0] !== 1'b1) begin
+          axi_read(ADDR_STATUS, value);
+          if (cycle - start > 3000) begin
+            fail("STATUS.overflow of channel 0 not set after 3000 stalled cycles");
+            end_run();
+          end
+        end
+        while (victim.samples_sent < victim.length)
+          next_cycle();
+        wait_cycles(20);
+        dec_ready_mode = READY_ALWAYS;
+        sample_cap[0] = 150;
+        wait_idle(8000);
+        if (!victim.aborted)
+          fail("overflowed burst ended without an aborted energy word");
+        overflow_allowed[0] = 1'b0;
+        axi_write(ADDR_STATUS, 32'h0000_0001);
+        write_chan_en(16'h0003);
+
+        pace(0);
+        after = plan_burst(0, 40 + r, 1, 150, 12, 1'b1);
+        wait_idle(8000);
+        channel_interval[0] = 0.0;
+        require(after.finished, "the burst after the overflow");
+      end
+      check_register(ADDR_STATUS, 32'h0, "STATUS after the overflows");
+      require(bursts_aborted == 3, "three aborted bursts");
+    endtask
+
+    // TEST: DISABLE
+    // Channel 0 is cleared in CHAN_EN just after a sample that leaves one
+    // lane held, then two, and a burst after each must be exact.
+    task test_hold_disable();
+      burst_record b;
+      burst_record after;
+      int          cut_before;
+
+      cut_before = bursts_cut;
+      start_traffic(16'h0003, CTRL_RESET);
+      for (int r = 1; r < 3; r++) begin
+        pace(0);
+        b = plan_burst(0, 50 + r, 2, 300, 16, 1'b1);
+        void'(plan_random_burst(1, 60 + r, 150, 0, 30, 1'b1));
+        wait_sent(b, 90 + r, 8000);
+        channel_interval[0] = 0.0;
+        disable_channels(16'h0001);
+        wait_idle(8000);
+        write_chan_en(16'h0003);
+        after = plan_burst(0, 70 + r, 0, 140, 10, 1'b1);
+        wait_idle(6000);
+        require(after.finished, "the burst after the disable");
+      end
+      require(bursts_cut - cut_before == 2, "two bursts cut by clearing CHAN_EN");
+      check_register(ADDR_STATUS, 32'h0, "STATUS after the disables");
+    endtask
+
+    // TEST: RESET
+    // rst_n falls just after a sample that leaves two lanes held; traffic
+    // after the initialisation must be exact from position 0.
+    task test_hold_reset();
+      burst_record b;
+      burst_record after;
+
+      start_traffic(16'h0001, CTRL_RESET);
+      pace(0);
+      b = plan_burst(0, 80, 2, 300, 16, 1'b1);
+      wait_sent(b, 89, 8000);
+      next_cycle();
+      dec_ready_mode = READY_HOLD;
+      core_reset_assert();
+      wait_cycles(4);
+      core_state_after_reset();
+      core_reset_release();
+      dec_ready_mode = READY_ALWAYS;
+      wait_core_ready(2000);
+      check_reset_timing("reset with held lanes");
+
+      start_traffic(16'h0001, CTRL_RESET);
+      pace(0);
+      after = plan_burst(0, 81, 1, 200, 16, 1'b1);
+      for (int q = 1; q < 3; q++)
+        check_start(after, 0, q, "after the reset");
+      wait_idle(6000);
+      require(after.finished, "the burst after the reset");
+    endtask
+
+    // TEST: SCAN
+    // scan_en rises with lanes held while a chunk is fed, and both resets
+    // fall at the same edge, because the shifted state must be reset. No
+    // SRAM may be enabled while scan_en is high.
+    task test_hold_scan();
+      burst_record b[2];
+      burst_record after;
+
+      start_traffic(16'h0003, CTRL_RESET);
+      b[0] = plan_burst(0, 90, 2, 400, 16, 1'b1);
+      b[1] = plan_burst(1, 91, 1, 400, 16, 1'b1);
+      wait_decisions(100, 4000);
+      while (!scan_moment())
+        next_cycle();
+      vif.scan_en = 1'b1;
+      core_reset_assert();
+      vif.aresetn = 1'b0;
+      axi_master_drop();
+      sram_watch = 1'b1;
+      wait_cycles(12);
+      vif.scan_en = 1'b0;
+      sram_watch = 1'b0;
+      wait_cycles(3);
+      core_state_after_reset();
+      core_reset_release();
+      next_aclk_cycle();
+      vif.aresetn = 1'b1;
+      wait_core_ready(2000);
+      check_reset_timing("reset after the scan shift");
+      $display("scan shift: %0d SRAM accesses while scan_en was high", sram_accesses);
+      if (sram_accesses != 0)
+        fail($sformatf("%0d SRAM accesses while scan_en was high", sram_accesses));
+
+      start_traffic(16'h0003, CTRL_RESET);
+      pace(0);
+      after = plan_burst(0, 92, 2, 200, 16, 1'b1);
+      void'(plan_random_burst(1, 93, 150, 0, 30, 1'b1));
+      for (int q = 1; q < 3; q++)
+        check_start(after, 0, q, "after the scan shift");
+      wait_idle(6000);
+      require(after.finished, "the burst after the scan shift");
+    endtask
+
+    // Filled in by the testbench module, which sees the SRAM pins.
+    virtual function bit scan_moment();
+      return 1'b1;
+    endfunction
+
+    task run_hold();
+      string name;
+      if ($value$plusargs("period_ns=%f", period_ns) == 0)
+        period_ns = 8.695;
+      drive_offset = 0.3 * period_ns;
+      test_offset = 0.55 * period_ns;
+      sample_offset = 0.5 * period_ns;
+      init_state();
+      fork
+        edge_loop();
+      join_none
+      void'($value$plusargs("seed=%d", seed));
+      random = new(32'(seed) * 32'h9E37_79B9 + 32'h2545);
+      load_channel();
+      if ($value$plusargs("test=%s", name) == 0)
+        name = "chunk_start";
+      test_name = name;
+      $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
+      power_on_reset();
+      case (name)
+        "chunk_start": test_chunk_start();
+        "burst_end": test_burst_end();
+        "overflow": test_hold_overflow();
+        "disable": test_hold_disable();
+        "reset": test_hold_reset();
+        "scan": test_hold_scan();
+        default: fail($sformatf("no test %s", name));
+      endcase
+      if (!traffic_done())
+        fail("traffic left over at the end of the run");
+      end_run();
+    endtask
+
+  endclass
+
+endpackage
+
+module dfe_fifo_hold_tb;
+  import dfe_fifo_hold_tests_pkg::*;
+
+  dfe_tb_if bus ();
+
+  fermont_dfe dut (
+    .clk           (bus.clk),
+    .aclk          (bus.aclk),
+    .rst_n         (bus.rst_n),
+    .aresetn       (bus.aresetn),
+    .smp_valid     (bus.smp_valid),
+    .smp_ready     (bus.smp_ready),
+    .smp_channel   (bus.smp_channel),
+    .smp_i         (bus.smp_i),
+    .smp_q         (bus.smp_q),
+    .smp_first     (bus.smp_first),
+    .smp_burst     (bus.smp_burst),
+    .dsc_valid     (bus.dsc_valid),
+    .dsc_ready     (bus.dsc_ready),
+    .dsc_data      (bus.dsc_data),
+    .dec_valid     (bus.dec_valid),
+    .dec_ready     (bus.dec_ready),
+    .dec_data      (bus.dec_data),
+    .s_axi_awvalid (bus.s_axi_awvalid),
+    .s_axi_awready (bus.s_axi_awready),
+    .s_axi_awaddr  (bus.s_axi_awaddr),
+    .s_axi_wvalid  (bus.s_axi_wvalid),
+    .s_axi_wready  (bus.s_axi_wready),
+    .s_axi_wdata   (bus.s_axi_wdata),
+    .s_axi_wstrb   (bus.s_axi_wstrb),
+    .s_axi_bvalid  (bus.s_axi_bvalid),
+    .s_axi_bready  (bus.s_axi_bready),
+    .s_axi_bresp   (bus.s_axi_bresp),
+    .s_axi_arvalid (bus.s_axi_arvalid),
+    .s_axi_arready (bus.s_axi_arready),
+    .s_axi_araddr  (bus.s_axi_araddr),
+    .s_axi_rvalid  (bus.s_axi_rvalid),
+    .s_axi_rready  (bus.s_axi_rready),
+    .s_axi_rdata   (bus.s_axi_rdata),
+    .s_axi_rresp   (bus.s_axi_rresp),
+    .scan_en       (bus.scan_en),
+    .scan_in       (bus.scan_in),
+    .scan_out      (bus.scan_out)
+  );
+
+  // CLOCKS
+  real period_ns = 8.695;
+
+  initial begin
+    bus.clk = 1'b0;
+    bus.aclk = 1'b0;
+    if ($value$plusargs("period_ns=%f", period_ns) == 0)
+      period_ns = 8.695;
+    forever begin
+      #(period_ns / 2.0);
+      bus.clk = 1'b1;
+      bus.aclk = ~bus.aclk;
+      #(period_ns / 2.0);
+      bus.clk = 1'b0;
+    end
+  end
+
+  // SRAM PINS
+  // The shift must find lanes held while the feeder streams a chunk, and
+  // no SRAM of the block may be enabled while scan_en is high.
+  class hold_bench extends dfe_fifo_hold_tests;
+    function new(virtual dfe_tb_if bus);
+      super.new(bus);
+    endfunction
+
+    virtual function bit scan_moment();
+      return !dut.u_sample_fifo.feed_idle && dut.u_sample_fifo.write_pending != 16'd0;
+    endfunction
+  endclass
+
+  logic [6:0] sram_enable;
+
+  assign sram_enable = {dut.u_sample_fifo.u_f0.u_macro.A_MEN, dut.u_sample_fifo.u_f1.u_macro.A_MEN,
+                        dut.u_equalizer.u_coef_store.u_c0.u_macro.A_MEN, dut.u_equalizer.u_coef_store.u_c1.u_macro.A_MEN,
+                        dut.u_equalizer.u_coef_store.u_c2.u_macro.A_MEN, dut.u_equalizer.u_coef_store.u_c3.u_macro.A_MEN,
+                        dut.u_equalizer.u_coef_store.u_c4.u_macro.A_MEN};
+
+  hold_bench bench;
+
+  always @(posedge bus.clk) begin
+    if (bench != null && bench.sram_watch && sram_enable != 7'd0)
+      bench.sram_accesses++;
+  end
+
+  // RUN
+  initial begin
+    bench = new(bus);
+    bench.run_hold();
+  end
+
+endmodule
