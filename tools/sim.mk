@@ -85,3 +85,70 @@ bench-random:
 		fi; \
 	done; \
 	exit $$status
+
+# SAMPLE FIFO ACCESSES
+# The workload run with a monitor bound into the top, which counts the FIFO
+# SRAMs' reads and writes against the samples and decisions at the ports:
+# once over the whole run, then over the window that the run's figures name,
+# which the power check uses. ACCESS_RTL takes another RTL folder, such as a
+# release's, and ACCESS_NAME names the logs.
+ACCESS_DIR := build/fifo_access
+ACCESS_RTL ?= rtl
+ACCESS_NAME ?= current
+ACCESS_SIM = $(SIM) $(SIM_MODELS) --timescale 1ns/1ps $(patsubst rtl/%,$(ACCESS_RTL)/%,$(RTL_FILES)) \
+	$(BENCH_FILES) tests/monitor/fifo_access_monitor.sv --top fermont_dfe_tb +test=workload +period_ns=8.695
+CLEAN_DIRS += $(ACCESS_DIR)
+
+.PHONY: fifo-access
+fifo-access:
+	mkdir -p $(ACCESS_DIR)
+	$(ACCESS_SIM) > $(ACCESS_DIR)/$(ACCESS_NAME)_run.log 2>&1 \
+		|| { tail -n 20 $(ACCESS_DIR)/$(ACCESS_NAME)_run.log; echo "fifo-access: the run failed" >&2; exit 1; }
+	grep -q '^BENCH PASS' $(ACCESS_DIR)/$(ACCESS_NAME)_run.log || { echo "fifo-access: no BENCH PASS" >&2; exit 1; }
+	from=$$(sed -n 's/^FIGURE window_start_ns //p' $(ACCESS_DIR)/$(ACCESS_NAME)_run.log); \
+	to=$$(sed -n 's/^FIGURE window_end_ns //p' $(ACCESS_DIR)/$(ACCESS_NAME)_run.log); \
+	test -n "$$from" && test -n "$$to" || { echo "fifo-access: no window figures" >&2; exit 1; }; \
+	$(ACCESS_SIM) +count_from_ns=$$from +count_to_ns=$$to > $(ACCESS_DIR)/$(ACCESS_NAME)_window.log 2>&1 \
+		|| { tail -n 20 $(ACCESS_DIR)/$(ACCESS_NAME)_window.log; echo "fifo-access: the window run failed" >&2; exit 1; }
+	for part in run window; do \
+		log=$(ACCESS_DIR)/$(ACCESS_NAME)_$$part.log; \
+		grep -q '^ACCESS per_sample' $$log || { echo "fifo-access: no counts in $$log" >&2; exit 1; }; \
+		echo "$$part:"; grep -E '^(ACCESS|FIGURE)' $$log; \
+	done
+
+# HELD-LANE CASES
+# Each patch under tests/cases/fifo_hold_*.patch changes one line of the RTL
+# in a scratch copy and names on its first line the runs of the held-lane
+# bench that must fail with it. The bench itself runs in the sign-off as an
+# extra bench; here it runs on each faulty copy.
+HOLD_DIR := build/fifo_hold_cases
+HOLD_PATCHES := $(wildcard tests/cases/fifo_hold_*.patch)
+HOLD_BENCH := $(filter-out tb/fermont_dfe_tb.sv,$(BENCH_FILES)) tests/bench/dfe_fifo_hold_tb.sv
+CLEAN_DIRS += $(HOLD_DIR)
+
+.PHONY: fifo-hold-cases
+fifo-hold-cases:
+	test -n "$(HOLD_PATCHES)" || { echo "fifo-hold-cases: no patch found" >&2; exit 1; }
+	status=0; \
+	for patch in $(HOLD_PATCHES); do \
+		name=$$(basename $$patch .patch); \
+		runs=$$(sed -n '1s/^# fails: //p' $$patch); \
+		test -n "$$runs" || { echo "$$name: the first line names no run" >&2; status=1; continue; }; \
+		rm -rf $(HOLD_DIR)/$$name; mkdir -p $(HOLD_DIR)/$$name; cp -r rtl $(HOLD_DIR)/$$name/; \
+		patch -s -p1 -d $(HOLD_DIR)/$$name < $$patch || { echo "$$name: the patch does not apply" >&2; status=1; continue; }; \
+		if diff -rq rtl $(HOLD_DIR)/$$name/rtl > /dev/null; then echo "$$name: the patch changed nothing" >&2; status=1; continue; fi; \
+		for run in $$runs; do \
+			log=$(HOLD_DIR)/$$name/$$run.log; \
+			$(SIM) $(SIM_MODELS) --timescale 1ns/1ps $(patsubst rtl/%,$(HOLD_DIR)/$$name/rtl/%,$(RTL_FILES)) \
+				$(HOLD_BENCH) --top dfe_fifo_hold_tb +test=$$run +period_ns=8.695 > $$log 2>&1; \
+			rc=$$?; \
+			if ! grep -q "^test $$run," $$log; then \
+				echo "$$name: run $$run did not start (exit $$rc)" >&2; status=1; \
+			elif [ $$rc -eq 0 ] && grep -q '^BENCH PASS' $$log; then \
+				echo "$$name: run $$run passed" >&2; status=1; \
+			else \
+				echo "$$name: run $$run failed as expected (exit $$rc): $$(grep -m 1 -i -E 'error|bench fail|assert' $$log)"; \
+			fi; \
+		done; \
+	done; \
+	exit $$status
