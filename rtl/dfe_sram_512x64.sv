@@ -42,4 +42,9 @@ module dfe_sram_512x64 (
     .A_BIST_BM   (64'd0)
   );
 
+  // CHECKS
+  always_ff @(posedge clk) begin
+    assert (!(scan_en && memory_enable));
+  end
+
 endmodule

@@ -13,9 +13,6 @@ package dfe_fifo_hold_tests_pkg;
     localparam real PACE = 40.0;
     localparam int  START_LIMIT = 36;
 
-    bit     sram_watch = 1'b0;
-    longint sram_accesses = 0;
-
     function new(virtual dfe_tb_if bus);
       super.new(bus);
     endfunction
@@ -215,9 +212,10 @@ package dfe_fifo_hold_tests_pkg;
     endtask
 
     // TEST: SCAN
-    // scan_en rises with lanes held while a chunk is fed, and both resets
-    // fall at the same edge, because the shifted state must be reset. No
-    // SRAM may be enabled while scan_en is high.
+    // scan_en rises with lanes held while a chunk is fed, 20 decisions into
+    // it, and both resets fall at the same edge, because the shifted state
+    // must be reset. The SRAM wrapper's check fails if an SRAM is enabled
+    // while scan_en is high.
     task test_hold_scan();
       burst_record b[2];
       burst_record after;
@@ -226,16 +224,14 @@ package dfe_fifo_hold_tests_pkg;
       b[0] = plan_burst(0, 90, 2, 400, 16, 1'b1);
       b[1] = plan_burst(1, 91, 1, 400, 16, 1'b1);
       wait_decisions(100, 4000);
-      while (!scan_moment())
+      while (b[0].decisions % CHUNK != 20 && b[1].decisions % CHUNK != 20)
         next_cycle();
       vif.scan_en = 1'b1;
       core_reset_assert();
       vif.aresetn = 1'b0;
       axi_master_drop();
-      sram_watch = 1'b1;
       wait_cycles(12);
       vif.scan_en = 1'b0;
-      sram_watch = 1'b0;
       wait_cycles(3);
       core_state_after_reset();
       core_reset_release();
@@ -243,9 +239,6 @@ package dfe_fifo_hold_tests_pkg;
       vif.aresetn = 1'b1;
       wait_core_ready(2000);
       check_reset_timing("reset after the scan shift");
-      $display("scan shift: %0d SRAM accesses while scan_en was high", sram_accesses);
-      if (sram_accesses != 0)
-        fail($sformatf("%0d SRAM accesses while scan_en was high", sram_accesses));
 
       start_traffic(16'h0003, CTRL_RESET);
       pace(0);
@@ -256,11 +249,6 @@ package dfe_fifo_hold_tests_pkg;
       wait_idle(6000);
       require(after.finished, "the burst after the scan shift");
     endtask
-
-    // Filled in by the testbench module, which sees the SRAM pins.
-    virtual function bit scan_moment();
-      return 1'b1;
-    endfunction
 
     task run_hold();
       string name;
@@ -361,32 +349,7 @@ module dfe_fifo_hold_tb;
     end
   end
 
-  // SRAM PINS
-  // The shift must find lanes held while the feeder streams a chunk, and
-  // no SRAM of the block may be enabled while scan_en is high.
-  class hold_bench extends dfe_fifo_hold_tests;
-    function new(virtual dfe_tb_if bus);
-      super.new(bus);
-    endfunction
-
-    virtual function bit scan_moment();
-      return !dut.u_sample_fifo.feed_idle && dut.u_sample_fifo.write_pending != 16'd0;
-    endfunction
-  endclass
-
-  logic [6:0] sram_enable;
-
-  assign sram_enable = {dut.u_sample_fifo.u_f0.u_macro.A_MEN, dut.u_sample_fifo.u_f1.u_macro.A_MEN,
-                        dut.u_equalizer.u_coef_store.u_c0.u_macro.A_MEN, dut.u_equalizer.u_coef_store.u_c1.u_macro.A_MEN,
-                        dut.u_equalizer.u_coef_store.u_c2.u_macro.A_MEN, dut.u_equalizer.u_coef_store.u_c3.u_macro.A_MEN,
-                        dut.u_equalizer.u_coef_store.u_c4.u_macro.A_MEN};
-
-  hold_bench bench;
-
-  always @(posedge bus.clk) begin
-    if (bench != null && bench.sram_watch && sram_enable != 7'd0)
-      bench.sram_accesses++;
-  end
+  dfe_fifo_hold_tests bench;
 
   // RUN
   initial begin
