@@ -201,55 +201,57 @@ module dfe_sample_fifo (
     assign channel_full[ch] = (fill[ch] == CHANNEL_SAMPLES);
   end
 
-  // HELD LANES
-  // Lanes 0 and 1 of each channel's current word wait in registers until
-  // the lane 2 sample completes the word, which is then written once. While
-  // a queued entry of a channel still has to read its held lanes, the
-  // channel's new samples are written on their own and none is held.
-  logic [15:0]           queued;
-  logic [15:0]           word_queued;   // a queued entry carries held lanes
-  logic [15:0][1:0]      held;
-  logic [15:0][1:0][19:0] held_sample;
-  logic [15:0]           held_written;
-  logic [15:0][1:0]      hold_hit;
-  logic [15:0][1:0]      held_next;
+  // HELD LANE
+  // The lane 0 sample of each channel's current word waits in a register,
+  // and the lane 1 sample is written together with it. While a queued entry
+  // of a channel still has to read the held sample, the channel's new
+  // samples are written on their own and none is held. The decision reads
+  // the queue before the edge, so a flag is never set and cleared at once.
+  logic [15:0]        queued;
+  logic [15:0]        word_queued;   // a queued entry carries the held lane
+  logic [15:0]        held;
+  logic [15:0][19:0]  held_sample;
+  logic [15:0]        held_written;
+  logic [15:0]        hold_hit;
+  logic [15:0]        held_next;
 
   logic        arrival_stored;
   logic        hold;
   logic        arrival_write;
-  logic [1:0]  arrival_held;
+  logic        arrival_held;
   logic [1:0]  arrival_lane;
   logic [8:0]  arrival_address;
 
   assign arrival_stored = arrival_valid_q & arrival_store;
   assign arrival_lane = write_lane[arrival_channel_q];
   assign arrival_address = {arrival_channel_q[2:0], write_word[arrival_channel_q]};
-  assign hold = arrival_stored & ~word_queued[arrival_channel_q] & (arrival_lane != 2'd2);
+  assign hold = arrival_stored & ~word_queued[arrival_channel_q] & (arrival_lane == 2'd0);
   assign arrival_write = arrival_stored & ~hold;
-  assign arrival_held = word_queued[arrival_channel_q] ? 2'b00 : held[arrival_channel_q];
+  assign arrival_held = held[arrival_channel_q] & ~word_queued[arrival_channel_q];
 
   // Queue entry and held sample value, cleared in reset
   logic [8:0]  entry_address;
   logic [1:0]  entry_lane;
-  logic [1:0]  entry_held;
+  logic        entry_held;
   logic [19:0] entry_sample;
 
   assign entry_address = core_reset ? 9'd0 : arrival_address;
   assign entry_lane = core_reset ? 2'd0 : arrival_lane;
-  assign entry_held = core_reset ? 2'd0 : arrival_held;
+  assign entry_held = core_reset ? 1'b0 : arrival_held;
   assign entry_sample = core_reset ? 20'd0 : arrival_sample_q;
 
   for (genvar ch = 0; ch < 16; ch++) begin : g_held
-    logic [1:0] held_q;
-    logic       flag_clk;
+    logic        held_q;
+    logic        flag_clk;
+    logic        sample_clk;
+    logic [19:0] sample_q;
 
-    assign hold_hit[ch][0] = hold & (arrival_channel_q == 4'(ch)) & (arrival_lane == 2'd0);
-    assign hold_hit[ch][1] = hold & (arrival_channel_q == 4'(ch)) & (arrival_lane == 2'd1);
-    assign held_next[ch] = (empty_hit[ch] | core_reset | held_written[ch]) ? 2'b00 : (held_q | hold_hit[ch]);
+    assign hold_hit[ch] = hold & (arrival_channel_q == 4'(ch));
+    assign held_next[ch] = ~(empty_hit[ch] | core_reset | held_written[ch]) & (held_q | hold_hit[ch]);
 
     dfe_clock_gate u_flag_gate (
       .clk         (clk),
-      .enable      ((hold_hit[ch] != 2'b00) | held_written[ch] | empty_hit[ch] | core_reset),
+      .enable      (hold_hit[ch] | held_written[ch] | empty_hit[ch] | core_reset),
       .test_enable (scan_en),
       .gated_clk   (flag_clk)
     );
@@ -258,34 +260,31 @@ module dfe_sample_fifo (
       held_q <= held_next[ch];
     end
 
-    // Each lane has its own gate and loads the shared sample, so no lane
-    // needs a hold multiplexer.
-    for (genvar l = 0; l < 2; l++) begin : g_lane
-      logic       lane_clk;
-      logic [19:0] sample_q;
+    // The sample loads the shared entry value behind its own gate, so it
+    // needs no hold multiplexer.
+    dfe_clock_gate u_sample_gate (
+      .clk         (clk),
+      .enable      (hold_hit[ch] | core_reset),
+      .test_enable (scan_en),
+      .gated_clk   (sample_clk)
+    );
 
-      dfe_clock_gate u_lane_gate (
-        .clk         (clk),
-        .enable      (hold_hit[ch][l] | core_reset),
-        .test_enable (scan_en),
-        .gated_clk   (lane_clk)
-      );
-
-      always_ff @(posedge lane_clk) begin
-        sample_q <= entry_sample;
-      end
-
-      assign held_sample[ch][l] = sample_q;
+    always_ff @(posedge sample_clk) begin
+      sample_q <= entry_sample;
     end
 
     assign held[ch] = held_q;
+    assign held_sample[ch] = sample_q;
   end
 
   // FLUSH PICK
-  // Each SRAM registers the lowest channel that a waiting chunk needs
-  // flushed, and writes that channel's held lanes in a later cycle with no
-  // other access to the SRAM and no arrival of the channel. A channel with
-  // queued writes is flushed once they have gone.
+  // Each SRAM registers the lowest channel whose waiting chunk reads its
+  // held sample, and writes that sample alone in a later cycle with no other
+  // access to the SRAM and no arrival of the channel. The register reloads
+  // in every cycle in which it is set, and a flush writes only if its
+  // channel still holds the sample then, with the flag, sample and word
+  // address of that cycle. A channel that meanwhile wrote its held sample
+  // with lane 1 therefore costs one idle cycle and blocks nothing.
   logic [1:0][7:0] flush_candidate;
   logic [1:0]      flush_valid;
   logic [1:0][2:0] flush_channel;
@@ -296,7 +295,7 @@ module dfe_sample_fifo (
     for (int f = 0; f < 2; f++) begin
       flush_pick[f] = 3'd0;
       for (int c = 7; c >= 0; c--) begin
-        flush_candidate[f][c] = flush_request[f * 8 + c] & (held[f * 8 + c] != 2'b00) & ~queued[f * 8 + c];
+        flush_candidate[f][c] = flush_request[f * 8 + c] & held[f * 8 + c] & ~queued[f * 8 + c];
         if (flush_candidate[f][c]) begin
           flush_pick[f] = 3'(c);
         end
@@ -325,8 +324,9 @@ module dfe_sample_fifo (
 
   // WRITE QUEUES
   // Each SRAM takes a read from the feeder ahead of any write; writes wait
-  // here in arrival order. A write carries one sample in its lane and the
-  // lanes held for its word, read from the held registers as it is made.
+  // here in arrival order. A write carries one sample in its lane, and a
+  // lane 1 write also the held lane 0 of its word, read from the held
+  // register as the write is made.
   logic [1:0]       sram_read;
   logic [8:0]       read_address;
   logic [1:0]       sram_write;
@@ -335,14 +335,14 @@ module dfe_sample_fifo (
   logic [1:0][63:0] sram_write_mask;
   logic [1:0][63:0] sram_read_data;
   logic [1:0]       flush_fire;
-  logic [1:0][1:0]  sram_write_held;
+  logic [1:0]       sram_write_held;
   logic [1:0][2:0]  sram_write_channel;
 
   logic [1:0][2:0]  queue_count;
   logic [1:0][1:0]  queue_head;
   logic [1:0][QUEUE_DEPTH-1:0][8:0]  queue_address;
   logic [1:0][QUEUE_DEPTH-1:0][1:0]  queue_lane;
-  logic [1:0][QUEUE_DEPTH-1:0][1:0]  queue_held;
+  logic [1:0][QUEUE_DEPTH-1:0]       queue_held;
   logic [1:0][QUEUE_DEPTH-1:0][19:0] queue_sample;
   logic [1:0][QUEUE_DEPTH-1:0]       queue_valid;
   logic [1:0][2:0]  queue_count_next;
@@ -355,9 +355,9 @@ module dfe_sample_fifo (
     logic [3:0]  flush_target;
     logic [8:0]  write_address;
     logic [1:0]  write_lane_index;   // 3 for a flush, which carries no sample
-    logic [1:0]  write_held;
+    logic        write_held;
     logic [19:0] write_sample;
-    logic [1:0][19:0] word_held;
+    logic [19:0] word_lane0;
 
     assign arrival_here = arrival_write & (arrival_channel_q[3] == 1'(f));
     assign bypass = arrival_here & (queue_count[f] == 3'd0) & ~sram_read[f];
@@ -365,7 +365,7 @@ module dfe_sample_fifo (
     assign dequeue = (queue_count[f] != 3'd0) & ~sram_read[f];
 
     assign flush_target = {1'(f), flush_channel[f]};
-    assign flush_fire[f] = flush_valid[f] & (held[flush_target] != 2'b00) & ~sram_read[f]
+    assign flush_fire[f] = flush_valid[f] & held[flush_target] & ~sram_read[f]
                          & (queue_count[f] == 3'd0) & ~arrival_here
                          & ~(arrival_stored & (arrival_channel_q == flush_target));
 
@@ -390,24 +390,22 @@ module dfe_sample_fifo (
       end
     end
 
-    // Lanes 0 and 1 take the written channel's held sample where its lane
-    // is held, else the new sample, in one AND-OR select.
+    // Lane 0 takes the written channel's held sample when it is carried,
+    // else the new sample, in one AND-OR select.
     always_comb begin
-      for (int l = 0; l < 2; l++) begin
-        word_held[l] = write_held[l] ? 20'd0 : write_sample;
-        for (int c = 0; c < 8; c++) begin
-          word_held[l] = word_held[l] | ({20{write_held[l] & (write_address[8:6] == 3'(c))}} & held_sample[f * 8 + c][l]);
-        end
+      word_lane0 = write_held ? 20'd0 : write_sample;
+      for (int c = 0; c < 8; c++) begin
+        word_lane0 = word_lane0 | ({20{write_held & (write_address[8:6] == 3'(c))}} & held_sample[f * 8 + c]);
       end
     end
 
     assign sram_address[f] = sram_read[f] ? read_address : write_address;
-    assign sram_write_data[f] = {4'd0, write_sample, word_held[1], word_held[0]};
+    assign sram_write_data[f] = {4'd0, write_sample, write_sample, word_lane0};
     assign sram_write_mask[f] = {4'd0,
                                  {20{write_lane_index == 2'd2}},
-                                 {20{(write_lane_index == 2'd1) | write_held[1]}},
-                                 {20{(write_lane_index == 2'd0) | write_held[0]}}};
-    assign sram_write_held[f] = sram_write[f] ? write_held : 2'b00;
+                                 {20{write_lane_index == 2'd1}},
+                                 {20{(write_lane_index == 2'd0) | write_held}}};
+    assign sram_write_held[f] = sram_write[f] & write_held;
     assign sram_write_channel[f] = write_address[8:6];
 
     logic [2:0] count_q;
@@ -416,7 +414,7 @@ module dfe_sample_fifo (
     logic [QUEUE_DEPTH-1:0] valid_q;
     logic [QUEUE_DEPTH-1:0][8:0]  address_q;
     logic [QUEUE_DEPTH-1:0][1:0]  lane_q;
-    logic [QUEUE_DEPTH-1:0][1:0]  entry_held_q;
+    logic [QUEUE_DEPTH-1:0]       entry_held_q;
     logic [QUEUE_DEPTH-1:0][19:0] sample_q;
     logic control_clk;
 
@@ -485,15 +483,15 @@ module dfe_sample_fifo (
       for (int e = 0; e < QUEUE_DEPTH; e++) begin
         if (queue_valid[f][e]) begin
           queued[{1'(f), queue_address[f][e][8:6]}] = 1'b1;
-          if (queue_held[f][e] != 2'b00) begin
+          if (queue_held[f][e]) begin
             word_queued[{1'(f), queue_address[f][e][8:6]}] = 1'b1;
           end
         end
       end
     end
     for (int ch = 0; ch < 16; ch++) begin
-      held_written[ch] = (sram_write_held[ch / 8] != 2'b00) & (sram_write_channel[ch / 8] == 3'(ch % 8));
-      write_pending[ch] = queued[ch] | (held[ch] != 2'b00);
+      held_written[ch] = sram_write_held[ch / 8] & (sram_write_channel[ch / 8] == 3'(ch % 8));
+      write_pending[ch] = queued[ch] | held[ch];
     end
   end
 
@@ -859,22 +857,23 @@ module dfe_sample_fifo (
     end
   end
 
-  // Held lanes: never overwritten or dropped before they are written, save
-  // by an empty or a reset; a flush writes held lanes only; at most six
-  // samples of a channel are out of the SRAM, within the readiness margin
-  // of eight; and no read takes a lane that is held or still queued.
+  // Held lane: never overwritten or dropped before it is written, save by
+  // an empty or a reset; a flush writes the held lane alone, never an empty
+  // mask; at most five samples of a channel are out of the SRAM, within the
+  // readiness margin of eight; and no read takes a lane that is held or
+  // still queued.
   logic [15:0][3:0] unwritten;
   logic [2:0]       read_lanes;
   logic [3:0]       read_channel;
 
   always_comb begin
     for (int ch = 0; ch < 16; ch++) begin
-      unwritten[ch] = word_queued[ch] ? 4'd0 : 4'({3'd0, held[ch][0]} + {3'd0, held[ch][1]});
+      unwritten[ch] = {3'd0, held[ch] & ~word_queued[ch]};
     end
     for (int f = 0; f < 2; f++) begin
       for (int e = 0; e < QUEUE_DEPTH; e++) begin
         if (queue_valid[f][e]) begin
-          unwritten[{1'(f), queue_address[f][e][8:6]}] += 4'd1 + {3'd0, queue_held[f][e][0]} + {3'd0, queue_held[f][e][1]};
+          unwritten[{1'(f), queue_address[f][e][8:6]}] += 4'd1 + {3'd0, queue_held[f][e]};
         end
       end
     end
@@ -887,35 +886,39 @@ module dfe_sample_fifo (
   always_ff @(posedge clk) begin
     if (rst_n && !core_reset) begin
       for (int ch = 0; ch < 16; ch++) begin
-        assert (!((hold_hit[ch] & held[ch]) != 2'b00));
-        assert (!(held_written[ch] && (held[ch] & ~sram_write_held[ch / 8]) != 2'b00));
-        assert (!(held_written[ch] && hold_hit[ch] != 2'b00));
-        assert (!(empty_hit[ch] && held_next[ch] != 2'b00));
-        assert (!((held[ch] & ~held_next[ch]) != 2'b00 && !held_written[ch] && !empty_hit[ch]));
-        assert (word_queued[ch] || !(held[ch][1] && write_lane[ch] != 2'd2));
-        assert (word_queued[ch] || !(held[ch][0] && write_lane[ch] == 2'd0));
-        assert (unwritten[ch] <= 4'd6);
+        assert (!(hold_hit[ch] && held[ch]));
+        assert (!(held_written[ch] && hold_hit[ch]));
+        assert (!(empty_hit[ch] && held_next[ch]));
+        assert (!(held[ch] && !held_next[ch] && !held_written[ch] && !empty_hit[ch]));
+        assert (word_queued[ch] || !(held[ch] && write_lane[ch] != 2'd1));
+        assert (unwritten[ch] <= 4'd5);
       end
       for (int f = 0; f < 2; f++) begin
         if (flush_fire[f]) begin
           assert (!queued[{1'(f), flush_channel[f]}]);
-          assert (sram_write_held[f] == held[{1'(f), flush_channel[f]}] && sram_write_held[f] != 2'b00);
-          assert (sram_write_mask[f][63:40] == 24'd0);
+          assert (sram_write_held[f] && held[{1'(f), flush_channel[f]}]);
+          assert (sram_write_mask[f][19:0] == 20'hfffff && sram_write_mask[f][63:20] == 44'd0);
+        end
+        if (sram_write_held[f] && !flush_fire[f]) begin
+          assert (sram_write_mask[f][39:0] == {40{1'b1}} && sram_write_mask[f][63:40] == 24'd0);
+        end
+        for (int e = 0; e < QUEUE_DEPTH; e++) begin
+          assert (!(queue_valid[f][e] && queue_held[f][e] && queue_lane[f][e] != 2'd1));
         end
         if (sram_read[f]) begin
-          assert (!(!word_queued[read_channel] && write_word[read_channel] == read_address[5:0]
-                    && (read_lanes[1:0] & held[read_channel]) != 2'b00));
+          assert (!(!word_queued[read_channel] && held[read_channel] && read_lanes[0]
+                    && write_word[read_channel] == read_address[5:0]));
           for (int e = 0; e < QUEUE_DEPTH; e++) begin
             assert (!(queue_valid[f][e] && queue_address[f][e] == read_address
                       && (read_lanes & ({queue_lane[f][e] == 2'd2, queue_lane[f][e] == 2'd1, queue_lane[f][e] == 2'd0}
-                                        | {1'b0, queue_held[f][e]})) != 3'd0));
+                                        | {2'b00, queue_held[f][e]})) != 3'd0));
           end
         end
       end
     end
     if (core_reset) begin
       for (int ch = 0; ch < 16; ch++) begin
-        assert (held_next[ch] == 2'b00);
+        assert (!held_next[ch]);
       end
     end
   end

@@ -21,7 +21,7 @@ module dfe_sequencer
   input  logic [15:0]  channel_full,
   input  logic [15:0]  write_pending,  // samples held or queued
   input  logic [15:0]  write_queued,
-  output logic [15:0]  flush_request,  // next chunk waits only on held samples
+  output logic [15:0]  flush_request,  // next chunk reads the held sample
   output logic         empty_request,
   output logic [3:0]   empty_channel,
 
@@ -545,33 +545,31 @@ module dfe_sequencer
 
   // CHUNK READINESS
   // A chunk may start once every sample it reads is in the SRAM. The
-  // samples that are not are a channel's latest: up to two held ones, or up
-  // to six while the channel has queued writes. A channel therefore needs
-  // two samples of margin while it holds samples and eight while it has
-  // queued writes. A burst that has all its samples needs none of its
-  // channel's held samples once the burst behind has claimed two. Short of
-  // that the channel's held lanes are flushed.
+  // samples that are not are a channel's latest: one held sample, or up to
+  // five while the channel has queued writes, so a channel with queued
+  // writes needs eight samples of margin. With none queued, a held sample is
+  // the latest claimed one, and the chunk reads it only when the chunk has
+  // exactly its samples, or when its burst has all of its samples and the
+  // burst behind has claimed none. Only then is the held sample flushed.
   logic [15:0] chunk_ready;
   logic [15:0] in_flight;
   logic        select;
   logic [3:0]  select_channel;
   logic [7:0]  need;
-  logic [7:0]  need_near;
   logic [7:0]  need_margin;
 
   assign need = 8'd64 + {5'd0, cursor_clamped};
-  assign need_near = 8'd66 + {5'd0, cursor_clamped};
   assign need_margin = 8'd72 + {5'd0, cursor_clamped};
 
   for (genvar ch = 0; ch < 16; ch++) begin : g_ready
     logic base;
     logic enough;
-    logic enough_near;
+    logic exact;
     logic enough_margin;
     logic behind_held;
 
     assign enough = (current_available[ch] >= need);
-    assign enough_near = (current_available[ch] >= need_near);
+    assign exact = (current_available[ch] == need);
     assign enough_margin = (current_available[ch] >= need_margin);
 
     assign in_flight[ch] = (live_valid & (live_channel == 4'(ch)))
@@ -580,11 +578,11 @@ module dfe_sequencer
                          | (write_back_pending & (write_back_channel == 4'(ch)));
 
     assign base = current_exists[ch] & current_good[ch] & enabled[ch] & ~current_waiting[ch];
-    assign behind_held = ~current_owed[ch] & pending_exists[ch] & (pending_available[ch] >= 8'd2);
+    assign behind_held = ~current_owed[ch] & pending_exists[ch] & pending_started[ch];
     assign chunk_ready[ch] = base & (enough_margin
-                                     | ((enough_near | behind_held) & ~write_queued[ch])
+                                     | (((enough & ~exact) | behind_held) & ~write_queued[ch])
                                      | ((enough | ~current_owed[ch]) & ~write_pending[ch]));
-    assign flush_request[ch] = base & ~enough_near & ~behind_held & (enough | ~current_owed[ch]);
+    assign flush_request[ch] = base & ~behind_held & (exact | (~current_owed[ch] & ~enough));
   end
 
   // ROUND-ROBIN SELECTION
