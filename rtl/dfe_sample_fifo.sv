@@ -203,17 +203,17 @@ module dfe_sample_fifo (
 
   // HELD LANE
   // The lane 0 sample of each channel's current word waits in a register,
-  // and the lane 1 sample is written together with it. While a queued entry
-  // of a channel still has to read the held sample, the channel's new
-  // samples are written on their own and none is held. The decision reads
-  // the queue before the edge, so a flag is never set and cleared at once.
+  // and the lane 1 sample is written together with it. The flag clears at
+  // the next store of the channel, whose write or queue entry then carries
+  // the held sample, at a flush and at an empty. A channel with a queued
+  // entry holds nothing, so an entry that carries the held sample finds it
+  // unchanged when it is written. The decision reads the queue before the
+  // edge, so a flag is never set and cleared at the same edge.
   logic [15:0]        queued;
-  logic [15:0]        word_queued;   // a queued entry carries the held lane
   logic [15:0]        held;
   logic [15:0][19:0]  held_sample;
-  logic [15:0]        held_written;
   logic [15:0]        hold_hit;
-  logic [15:0]        held_next;
+  logic [15:0]        flush_hit;
 
   logic        arrival_stored;
   logic        hold;
@@ -225,9 +225,9 @@ module dfe_sample_fifo (
   assign arrival_stored = arrival_valid_q & arrival_store;
   assign arrival_lane = write_lane[arrival_channel_q];
   assign arrival_address = {arrival_channel_q[2:0], write_word[arrival_channel_q]};
-  assign hold = arrival_stored & ~word_queued[arrival_channel_q] & (arrival_lane == 2'd0);
+  assign hold = arrival_stored & ~queued[arrival_channel_q] & (arrival_lane == 2'd0);
   assign arrival_write = arrival_stored & ~hold;
-  assign arrival_held = held[arrival_channel_q] & ~word_queued[arrival_channel_q];
+  assign arrival_held = held[arrival_channel_q];
 
   // Queue entry and held sample value, cleared in reset
   logic [8:0]  entry_address;
@@ -247,17 +247,16 @@ module dfe_sample_fifo (
     logic [19:0] sample_q;
 
     assign hold_hit[ch] = hold & (arrival_channel_q == 4'(ch));
-    assign held_next[ch] = ~(empty_hit[ch] | core_reset | held_written[ch]) & (held_q | hold_hit[ch]);
 
     dfe_clock_gate u_flag_gate (
       .clk         (clk),
-      .enable      (hold_hit[ch] | held_written[ch] | empty_hit[ch] | core_reset),
+      .enable      (store_hit[ch] | flush_hit[ch] | empty_hit[ch] | core_reset),
       .test_enable (scan_en),
       .gated_clk   (flag_clk)
     );
 
     always_ff @(posedge flag_clk) begin
-      held_q <= held_next[ch];
+      held_q <= hold_hit[ch] & ~empty_hit[ch] & ~core_reset;
     end
 
     // The sample loads the shared entry value behind its own gate, so it
@@ -336,7 +335,6 @@ module dfe_sample_fifo (
   logic [1:0][63:0] sram_read_data;
   logic [1:0]       flush_fire;
   logic [1:0]       sram_write_held;
-  logic [1:0][2:0]  sram_write_channel;
 
   logic [1:0][2:0]  queue_count;
   logic [1:0][1:0]  queue_head;
@@ -406,7 +404,6 @@ module dfe_sample_fifo (
                                  {20{write_lane_index == 2'd1}},
                                  {20{(write_lane_index == 2'd0) | write_held}}};
     assign sram_write_held[f] = sram_write[f] & write_held;
-    assign sram_write_channel[f] = write_address[8:6];
 
     logic [2:0] count_q;
     logic [1:0] head_q;
@@ -478,19 +475,15 @@ module dfe_sample_fifo (
   // Queued writes and held lanes by channel, for the chunk readiness check
   always_comb begin
     queued = 16'd0;
-    word_queued = 16'd0;
     for (int f = 0; f < 2; f++) begin
       for (int e = 0; e < QUEUE_DEPTH; e++) begin
         if (queue_valid[f][e]) begin
           queued[{1'(f), queue_address[f][e][8:6]}] = 1'b1;
-          if (queue_held[f][e]) begin
-            word_queued[{1'(f), queue_address[f][e][8:6]}] = 1'b1;
-          end
         end
       end
     end
     for (int ch = 0; ch < 16; ch++) begin
-      held_written[ch] = sram_write_held[ch / 8] & (sram_write_channel[ch / 8] == 3'(ch % 8));
+      flush_hit[ch] = flush_fire[ch / 8] & (flush_channel[ch / 8] == 3'(ch % 8));
       write_pending[ch] = queued[ch] | held[ch];
     end
   end
@@ -853,22 +846,23 @@ module dfe_sample_fifo (
         assert (fill[ch] <= CHANNEL_SAMPLES);
         assert (!(store_hit[ch] && channel_full[ch]));
       end
-      assert (!(hold && word_queued[arrival_channel_q]));
+      assert (!(hold && queued[arrival_channel_q]));
+      assert (!(arrival_stored && held[arrival_channel_q] && queued[arrival_channel_q]));
     end
   end
 
-  // Held lane: never overwritten or dropped before it is written, save by
-  // an empty or a reset; a flush writes the held lane alone, never an empty
-  // mask; at most five samples of a channel are out of the SRAM, within the
-  // readiness margin of eight; and no read takes a lane that is held or
-  // still queued.
+  // Held lane: never overwritten before its write or queue entry takes it;
+  // a flush writes the held lane alone, never an empty mask; an entry that
+  // carries it is a lane 1 entry; at most five samples of a channel are out
+  // of the SRAM, within the readiness margin of eight; and no read takes a
+  // lane that is held or still queued.
   logic [15:0][3:0] unwritten;
   logic [2:0]       read_lanes;
   logic [3:0]       read_channel;
 
   always_comb begin
     for (int ch = 0; ch < 16; ch++) begin
-      unwritten[ch] = {3'd0, held[ch] & ~word_queued[ch]};
+      unwritten[ch] = {3'd0, held[ch]};
     end
     for (int f = 0; f < 2; f++) begin
       for (int e = 0; e < QUEUE_DEPTH; e++) begin
@@ -887,10 +881,10 @@ module dfe_sample_fifo (
     if (rst_n && !core_reset) begin
       for (int ch = 0; ch < 16; ch++) begin
         assert (!(hold_hit[ch] && held[ch]));
-        assert (!(held_written[ch] && hold_hit[ch]));
-        assert (!(empty_hit[ch] && held_next[ch]));
-        assert (!(held[ch] && !held_next[ch] && !held_written[ch] && !empty_hit[ch]));
-        assert (word_queued[ch] || !(held[ch] && write_lane[ch] != 2'd1));
+        assert (!(hold_hit[ch] && flush_hit[ch]));
+        assert (!(flush_hit[ch] && !held[ch]));
+        assert (!(held[ch] && write_lane[ch] != 2'd1));
+        assert (!(held[ch] && queued[ch]));
         assert (unwritten[ch] <= 4'd5);
       end
       for (int f = 0; f < 2; f++) begin
@@ -898,6 +892,7 @@ module dfe_sample_fifo (
           assert (!queued[{1'(f), flush_channel[f]}]);
           assert (sram_write_held[f] && held[{1'(f), flush_channel[f]}]);
           assert (sram_write_mask[f][19:0] == 20'hfffff && sram_write_mask[f][63:20] == 44'd0);
+          assert (sram_address[f] == {flush_channel[f], write_word[{1'(f), flush_channel[f]}]});
         end
         if (sram_write_held[f] && !flush_fire[f]) begin
           assert (sram_write_mask[f][39:0] == {40{1'b1}} && sram_write_mask[f][63:40] == 24'd0);
@@ -906,19 +901,13 @@ module dfe_sample_fifo (
           assert (!(queue_valid[f][e] && queue_held[f][e] && queue_lane[f][e] != 2'd1));
         end
         if (sram_read[f]) begin
-          assert (!(!word_queued[read_channel] && held[read_channel] && read_lanes[0]
-                    && write_word[read_channel] == read_address[5:0]));
+          assert (!(held[read_channel] && read_lanes[0] && write_word[read_channel] == read_address[5:0]));
           for (int e = 0; e < QUEUE_DEPTH; e++) begin
             assert (!(queue_valid[f][e] && queue_address[f][e] == read_address
                       && (read_lanes & ({queue_lane[f][e] == 2'd2, queue_lane[f][e] == 2'd1, queue_lane[f][e] == 2'd0}
                                         | {2'b00, queue_held[f][e]})) != 3'd0));
           end
         end
-      end
-    end
-    if (core_reset) begin
-      for (int ch = 0; ch < 16; ch++) begin
-        assert (!held_next[ch]);
       end
     end
   end
