@@ -885,6 +885,7 @@ module dfe_sample_fifo (
         assert (!(flush_hit[ch] && !held[ch]));
         assert (!(held[ch] && write_lane[ch] != 2'd1));
         assert (!(held[ch] && queued[ch]));
+        assert (!(held[ch] && fill[ch] == 8'd0));
         assert (unwritten[ch] <= 4'd5);
       end
       for (int f = 0; f < 2; f++) begin
