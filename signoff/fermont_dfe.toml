@@ -34,14 +34,14 @@ files = ["model/dfe_model.sv", "tb/dfe_tb_pkg.sv", "tb/dfe_tb_if.sv", "tb/dfe_be
 plusargs = ["+seed=1"]
 
 # The locked bench has no run in which a chunk, a burst end, an overflow, a
-# disable, a reset or a scan shift meets samples held in the FIFO's lanes, so
-# this bench makes each of them happen with lanes held.
+# disable, a reset, a scan shift, a lost mark or a draining write queue meets
+# a sample held in the FIFO's lane 0, so this bench makes each of them happen.
 [[extra_bench]]
 top = "dfe_fifo_hold_tb"
 files = ["model/dfe_model.sv", "tb/dfe_tb_pkg.sv", "tb/dfe_tb_if.sv", "tb/dfe_bench_env.sv",
          "tb/dfe_bench_tests.sv", "tests/bench/dfe_fifo_hold_tb.sv"]
 plusargs = ["+test=chunk_start", "+test=burst_end", "+test=overflow", "+test=disable", "+test=reset",
-            "+test=scan"]
+            "+test=scan", "+test=flush_race", "+test=lost_mark", "+test=queue_edge"]
 
 [power]
 workload = "test=workload"

@@ -1,4 +1,4 @@
-// Runs in which the sample FIFO holds samples in its lanes at a chunk start, a burst end, an overflow, a disable, a reset and a scan shift.
+// Runs in which the sample FIFO holds lane 0 samples at a chunk start, a burst end, an overflow, a disable, a reset, a scan shift, a flush race, a lost mark and a draining queue.
 `timescale 1ns/1ps
 
 package dfe_fifo_hold_tests_pkg;
@@ -79,8 +79,8 @@ package dfe_fifo_hold_tests_pkg;
     endtask
 
     // TEST: BURST END
-    // Channel 0 ends a burst on lane 1 with the next burst behind it, and
-    // then channel 1 ends one on lane 1 with nothing behind. Each runs
+    // Channel 0 ends a burst on lane 0 with the next burst behind it, and
+    // then channel 1 ends one on lane 0 with nothing behind. Each runs
     // alone, so that no other chunk delays the one measured.
     task test_burst_end();
       burst_record first;
@@ -89,14 +89,14 @@ package dfe_fifo_hold_tests_pkg;
 
       start_traffic(16'h0003, CTRL_RESET);
       pace(0);
-      first = plan_burst(0, 6, 1, 200, 16, 1'b1);
+      first = plan_burst(0, 6, 1, 199, 16, 1'b1);
       behind = plan_burst(0, 7, 2, 100, 8, 1'b1);
       check_start(first, 0, 3, "burst end, burst behind");
-      check_start(behind, 200, 1, "burst behind");
+      check_start(behind, 199, 1, "burst behind");
       wait_idle(6000);
 
       pace(1);
-      alone = plan_burst(1, 8, 0, 140, 0, 1'b1);
+      alone = plan_burst(1, 8, 0, 139, 0, 1'b1);
       check_start(alone, 0, 2, "burst end, nothing behind");
       wait_idle(6000);
       require(first.finished && behind.finished && alone.finished, "three bursts");
@@ -155,8 +155,8 @@ package dfe_fifo_hold_tests_pkg;
     endtask
 
     // TEST: DISABLE
-    // Channel 0 is cleared in CHAN_EN just after a sample that leaves one
-    // lane held, then two, and a burst after each must be exact.
+    // Channel 0 stops sending just after a lane 0 sample, which stays held,
+    // and is cleared in CHAN_EN, twice. A burst after each must be exact.
     task test_hold_disable();
       burst_record b;
       burst_record after;
@@ -168,9 +168,15 @@ package dfe_fifo_hold_tests_pkg;
         pace(0);
         b = plan_burst(0, 50 + r, 2, 300, 16, 1'b1);
         void'(plan_random_burst(1, 60 + r, 150, 0, 30, 1'b1));
-        wait_sent(b, 90 + r, 8000);
+        wait_sent(b, 88 + 3 * r, 8000);
+        channel_hold[0] = 1'b1;
         channel_interval[0] = 0.0;
-        disable_channels(16'h0001);
+        write_chan_en(cfg_chan_en & ~16'h0001);
+        release_channel_samples(0);
+        wait_cycles(400);
+        cut_channel_bursts(0);
+        channel_hold[0] = 1'b0;
+        wait_samples_sent(0, 4000);
         wait_idle(8000);
         write_chan_en(16'h0003);
         after = plan_burst(0, 70 + r, 0, 140, 10, 1'b1);
@@ -182,7 +188,7 @@ package dfe_fifo_hold_tests_pkg;
     endtask
 
     // TEST: RESET
-    // rst_n falls just after a sample that leaves two lanes held; traffic
+    // rst_n falls just after a lane 0 sample, which stays held; traffic
     // after the initialisation must be exact from position 0.
     task test_hold_reset();
       burst_record b;
@@ -191,7 +197,7 @@ package dfe_fifo_hold_tests_pkg;
       start_traffic(16'h0001, CTRL_RESET);
       pace(0);
       b = plan_burst(0, 80, 2, 300, 16, 1'b1);
-      wait_sent(b, 89, 8000);
+      wait_sent(b, 88, 8000);
       next_cycle();
       dec_ready_mode = READY_HOLD;
       core_reset_assert();
@@ -250,6 +256,87 @@ package dfe_fifo_hold_tests_pkg;
       require(after.finished, "the burst after the scan shift");
     endtask
 
+    // TEST: FLUSH RACE
+    // Channel 0 sends in every cycle, so a chunk that has exactly its
+    // samples with the last one held is followed at once by the lane 1
+    // sample of the same word, and a registered flush finds nothing left to
+    // write. Channel 1, on the same SRAM, then ends a paced burst on lane 0
+    // with nothing behind, and its last chunk must still start in time.
+    task test_flush_race();
+      burst_record fast;
+      burst_record last;
+
+      start_traffic(16'h0003, CTRL_RESET);
+      channel_interval[0] = 1.0;
+      channel_due[0] = real'(cycle);
+      fast = plan_burst(0, 100, 2, 600, 16, 1'b1);
+      wait_sent(fast, fast.length, 8000);
+      channel_interval[0] = 0.0;
+
+      pace(1);
+      last = plan_burst(1, 101, 1, 139, 8, 1'b1);
+      check_start(last, 0, 2, "burst end on lane 0 after a flush race");
+      wait_idle(8000);
+      require(fast.finished && last.finished, "the bursts around a flush race");
+    endtask
+
+    // TEST: LOST MARK
+    // Burst A on channel 0 ends on lane 0, so its last sample is held while
+    // its last chunk waits behind a stalled output. The mark of burst B is
+    // lost, and the mark of burst C drops B. The drop must not empty the
+    // channel: A completes from its held sample, B counts once as a framing
+    // error and C starts from its own first sample.
+    task test_lost_mark();
+      burst_record ahead;
+      burst_record lost;
+      burst_record behind;
+
+      start_traffic(16'h0001, CTRL_RESET);
+      sample_cap[0] = 185;
+      dec_ready_mode = READY_HOLD;
+      ahead = plan_burst(0, 110, 2, 151, 16, 1'b1);
+      lost = plan_unstarted(0, 111, 40, -1, 0);
+      behind = plan_burst(0, 112, 1, 90, 8, 1'b1);
+      lost.dropped_by = behind;
+      expected_framing++;
+      wait_transferred(behind, 1, 4000);
+      require(ahead.decisions < ahead.length, "the last chunk of the burst ahead still waiting at the drop");
+      wait_cycles(10);
+      dec_ready_mode = READY_ALWAYS;
+      wait_idle(6000);
+      sample_cap[0] = 150;
+      require(ahead.finished && behind.finished, "the bursts around a lost mark");
+      check_counters("after a lost mark behind a held sample");
+    endtask
+
+    // TEST: QUEUE EDGE
+    // Channel 0 streams chunks from F0 while channel 1 sends to F0 in every
+    // cycle, so writes meet reads and queue, and samples of channel 1 arrive
+    // in the cycle its last queued entry is written.
+    task test_queue_edge();
+      burst_record reader;
+      burst_record writer;
+
+      start_traffic(16'h0007, CTRL_RESET);
+      sample_cap[1] = 185;
+      reader = plan_burst(0, 120, 2, 400, 16, 1'b1);
+      void'(plan_burst(2, 124, 1, 400, 16, 1'b1));
+      wait_decisions(70, 4000);
+      channel_interval[1] = 1.0;
+      channel_due[1] = real'(cycle);
+      writer = plan_burst(1, 121, 1, 600, 16, 1'b1);
+      wait_sent(writer, writer.length, 8000);
+      channel_interval[1] = 0.0;
+      void'(plan_burst(0, 122, 0, 300, 8, 1'b1));
+      channel_interval[1] = 1.0;
+      channel_due[1] = real'(cycle);
+      void'(plan_burst(1, 123, 2, 300, 8, 1'b1));
+      wait_idle(10000);
+      channel_interval[1] = 0.0;
+      sample_cap[1] = 150;
+      require(reader.finished && writer.finished, "the bursts of the queue edge run");
+    endtask
+
     task run_hold();
       string name;
       if ($value$plusargs("period_ns=%f", period_ns) == 0)
@@ -276,6 +363,9 @@ package dfe_fifo_hold_tests_pkg;
         "disable": test_hold_disable();
         "reset": test_hold_reset();
         "scan": test_hold_scan();
+        "flush_race": test_flush_race();
+        "lost_mark": test_lost_mark();
+        "queue_edge": test_queue_edge();
         default: fail($sformatf("no test %s", name));
       endcase
       if (!traffic_done())
