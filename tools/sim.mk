@@ -152,3 +152,38 @@ fifo-hold-cases:
 		done; \
 	done; \
 	exit $$status
+
+# HELD-LANE EVENTS
+# Every run of the held-lane bench on the RTL as it stands, in four states,
+# so that a read of a position never written shows as X in the decisions,
+# with tests/monitor/fifo_hold_monitor.sv bound into the FIFO. A run fails
+# without BENCH PASS, and HOLD_EVENTS names for some runs an event that must
+# have happened in it at least once.
+HOLD_EVENT_DIR := build/fifo_hold_events
+HOLD_RUNS := chunk_start burst_end overflow disable reset scan flush_race lost_mark queue_edge
+HOLD_EVENTS := chunk_start:flush_writes burst_end:flush_writes queue_edge:flush_dropped \
+	queue_edge:held_entries lost_mark:queue_edge_lane0
+CLEAN_DIRS += $(HOLD_EVENT_DIR)
+
+.PHONY: fifo-hold-events
+fifo-hold-events:
+	mkdir -p $(HOLD_EVENT_DIR)
+	status=0; \
+	for run in $(HOLD_RUNS); do \
+		log=$(HOLD_EVENT_DIR)/$$run.log; \
+		$(SIM) $(SIM_MODELS) --timescale 1ns/1ps $(RTL_FILES) $(HOLD_BENCH) tests/monitor/fifo_hold_monitor.sv \
+			--top dfe_fifo_hold_tb +test=$$run +period_ns=8.695 > $$log 2>&1; \
+		rc=$$?; \
+		if [ $$rc -ne 0 ] || [ "$$(grep -v '^HOLD_EVENT' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+			echo "FAIL  $$run (exit $$rc): $$(grep -m 1 -i -E 'error|bench fail|assert' $$log)"; status=1; continue; \
+		fi; \
+		echo "pass  $$run: $$(grep '^HOLD_EVENT' $$log | cut -d' ' -f2- | paste -sd, -)"; \
+		for pair in $(HOLD_EVENTS); do \
+			[ "$${pair%%:*}" = "$$run" ] || continue; \
+			event=$${pair#*:}; \
+			count=$$(sed -n "s/^HOLD_EVENT $$event //p" $$log); \
+			if [ -z "$$count" ]; then echo "FAIL  $$run: no count of $$event"; status=1; \
+			elif [ "$$count" -eq 0 ]; then echo "FAIL  $$run: $$event never happened"; status=1; fi; \
+		done; \
+	done; \
+	exit $$status
