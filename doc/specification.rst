@@ -256,85 +256,100 @@ Sample FIFO
 F0 holds channels 0 to 7 and F1 channels 8 to 15, 64 words a channel. A word
 holds three 20-bit samples (bits 20l to 20l + 19 for lane l, I in the lower
 ten), so a channel holds 192 samples. The sample feeder reads whole words for
-the chunk in progress and hands one sample a cycle to F1.
+the chunk in progress and hands one sample a cycle to the feed-forward filter.
 
-Samples are written a word at a time. Each channel holds the samples of lanes
-0 and 1 of its current word in two 20-bit registers, each with a valid flag
-(16 x 40 bits). A sample of lane 0 or 1 is loaded into its register and the
-SRAM is not accessed. The lane 2 sample completes the word, which is written
-once as {sample, held lane 1, held lane 0} with a mask of lane 2 and the held
-lanes, and the flags clear when that write reaches the SRAM. By the SRAM's
-Liberty a write costs the same energy whatever its mask. Release 1.1 wrote
-every sample on its own, one write a sample, so holding the lanes saves up to
-two of every three writes.
+A sample passes one register after the port, the boundary register, and is
+claimed and stored from it at the next edge. Each channel holds the sample of
+lane 0 of its current word in a 20-bit register with a valid flag (16 x 21
+bits). A lane 0 sample is loaded into that register and the SRAM is not
+accessed. The lane 1 sample is written together with it, as one write of
+{sample, held sample} with a mask of lanes 0 and 1, and the lane 2 sample is
+written alone. A word therefore costs two writes instead of three. By the
+SRAM's Liberty a write costs the same energy whatever its mask.
 
-Reads have priority on each SRAM. A write that meets a read, or an earlier
-write still waiting, waits in a four-entry queue in order, and ``smp_ready``
-falls only when that queue is full or the core is in reset. An entry holds
-the address, the sample, its lane and the mask of held lanes. The held lanes
-are read from the channel's registers when the entry reaches the SRAM, so the
-queue does not carry them. While a queued entry of a channel still has to
-read its held lanes, every new sample of that channel is written on its own
-into its lane, as in release 1.1, and nothing of it is held. The held lanes
-of a channel are therefore never overwritten before they are written, and at
-most one queued entry of a channel carries held lanes. A channel whose queued
-entries carry no held lanes holds its new samples as usual, so that one
-channel sending a sample in every cycle does not fall back to a write per
-sample once an entry waits.
+Reads have priority. Each SRAM has its own four-entry write queue, and a
+write that meets a read, or an earlier write still waiting on the same
+SRAM, waits there in order. An entry holds the address, the sample, its lane
+and a flag that it carries the held sample. The held sample is read from the
+channel's register when the entry reaches the SRAM, so the queue does not
+carry it. ``smp_ready`` is a register. It falls when either queue could be
+full with the sample in flight counted, or while the core is in reset.
 
-A partial word is written only when a chunk needs its samples. The sequencer
-raises a flush request for each channel whose next chunk may need a held
-sample: the chunk has all its samples (or its burst has all of its samples),
-but neither the margin of two samples given below nor the rule for a burst
-behind applies. Each SRAM registers the lowest such channel that holds
-samples and has no queued entry,
-and writes its held lanes alone, with their mask, in a later cycle in which
-that SRAM has no read, no queued write and no write of an arriving sample,
-and in which no sample of that channel arrives. The flags then clear. A flush
-does not pass through the queue, so it never lowers ``smp_ready``. Emptying a
-channel (a disable, an overflow or a framing error) and ``rst_n`` clear its
-flags, so held samples are dropped with the rest of its data. A queued entry
-that still names those lanes then writes them into positions that no chunk
-reads, as a queued sample of an emptied channel did in 1.1.
+The hold decision is made on the state before the edge:
+
+- A lane 0 sample is held only while its channel has no queued entry.
+  Otherwise it is written alone into its lane. An entry that carries a held
+  sample therefore finds it unchanged, and a sample that arrives in the
+  cycle in which its channel's last entry is written is not held.
+- The flag clears at the next store of the channel (the lane 1 sample, whose
+  write or queue entry takes the held sample), at a flush, at an empty and
+  at ``rst_n``. It is never set and cleared at the same edge.
+
+A held sample is written alone (a flush) only when a waiting chunk reads it.
+With no queued entry a held sample is the channel's latest claimed sample,
+so the next chunk reads it only when the channel has claimed exactly the
+chunk's samples, or when the chunk's burst has all of its samples and the
+burst behind on the channel has claimed none. The sequencer raises a flush
+request in those cases. Each SRAM registers, in every cycle, the lowest
+requesting channel that holds a sample and has no queued entry. In the next
+cycle it writes that channel's held sample, with the flag, sample and word
+address of that cycle, if the channel still holds a sample, the SRAM has no
+read, no queued write and no write of an arriving sample, and no sample of
+that channel arrives. A registered flush whose channel stored its lane 1
+sample meanwhile therefore writes nothing and blocks no other channel. A
+flush does not pass through the queue. Its wait has no stated bound, because
+the sender may present a write for the same SRAM in every cycle.
+
+Emptying a channel (a disable, an overflow or a wrong-length mark) and
+``rst_n`` clear its flag, so a held sample is dropped with the rest of its
+data. An entry that still carries it then writes it into a position that no
+chunk reads. A burst dropped for a lost mark does not empty the channel. It
+never claimed a sample, so the channel's pointers, held sample and queued
+entries stay as they are, and the burst behind claims from the current write
+position.
 
 Chunk readiness follows from this. A chunk starts only when every sample it
-reads is in the SRAM. The samples of a channel that are not yet in the SRAM
-are always its latest stored ones: at most the two held samples while the
-channel has no queued entry, and at most six while it has queued entries
-(three of one word entry and one in each of three more entries, or four
-entries of one sample and two held). A chunk therefore starts when its
-channel has claimed
+reads is in the SRAM. The samples of a channel that are not yet there are
+always its latest stored ones: the held sample while the channel has no
+queued entry, and at most five while it has queued entries (an entry that
+carries the held sample and three more, or four entries and no held sample).
+The margin of eight kept from release 1.1 covers that bound. A chunk
+therefore starts when its channel has claimed
 
 - the chunk's samples and 8 more,
-- the chunk's samples and 2 more, with no queued entry,
-- all of its burst's samples, with no queued entry, once the burst behind on
-  the same channel has claimed two samples, so that the held ones are that
-  burst's, or
+- more than the chunk's samples, with no queued entry,
+- all of its burst's samples, with no queued entry, once the burst behind has
+  claimed a sample, so that the held one is that burst's, or
 - the chunk's samples (or all of its burst's samples), with no sample held
   and no queued entry.
 
-In the last case a held sample that the chunk needs is flushed first. On a
-channel that is otherwise idle this delays the chunk's first decision by one
-or two cycles (run record "Sample FIFO writes"). The next chunk is chosen
-while the feeder still streams the last one, so the switch latency does not
-change.
+A sample is counted as claimed at the same edge at which it is held, so no
+sample in flight escapes these rules. On a channel that is otherwise idle a
+flush delays the chunk's first decision by one or two cycles (run record
+"Sample FIFO writes"). The next chunk is chosen while the feeder still
+streams the last one, so the switch latency does not change.
 
 Each SRAM's read enable is high only for a read and its write enable only for
-a write, so an idle cycle raises neither; the coefficient store uses the same
-SRAM wrapper. No SRAM is accessed while ``scan_en`` is high. The held lanes
+a write, so an idle cycle raises neither. The coefficient store uses the same
+SRAM wrapper. No SRAM is accessed while ``scan_en`` is high. The held samples
 and their flags are registers on the scan chains, so after a shift the core
 must be reset by ``rst_n`` before samples are sent again, which drops every
 held sample.
 
-A sample stays in the FIFO until the last chunk that reads it has read it;
-the N - 1 samples before the next chunk's start are kept for it.
+A sample stays in the FIFO until the last chunk that reads it has read it.
+The N - 1 samples before the next chunk's start are kept for it when that
+chunk belongs to the same burst. No sample ahead of a burst's first stored
+sample is read from the SRAM, because a burst's first chunk takes its history
+as zero (section "Bursts, chunks and the coefficient word").
 
 With descriptors in order of burst start, the descriptor at the head waits at
 most one round of chunks for a busy channel (16 x 71 = 1,136 cycles, 51 samples
 of each channel at 5.12 Msym/s), and a channel's FIFO peaks near 130 of its 192
-samples (DR-7). Only a stalled output can fill it. A sample for a full FIFO
+samples (design review, the case of a third descriptor for a busy channel).
+Only a stalled output can fill it. A sample for a full FIFO
 disables its channel, sets its sticky overflow bit and aborts its bursts with a
-flagged energy word (DR-5). Channels are enabled by software and all are
+flagged energy word (design review, the case of a 40 us output stall).
+Channels are enabled by software and all are
 disabled after ``rst_n``.
 
 Samples carry no burst boundary of their own, so the first sample of every
@@ -343,7 +358,8 @@ descriptor repeats. A burst starts claiming only at its own marked sample;
 until then the channel's samples are discarded and counted. A channel enabled
 in mid-burst, a descriptor lost to a framing error and a reset therefore cost
 the samples of the bursts concerned, and the next burst with a descriptor
-starts at its own first sample (DR-24). A marked sample inside a started burst
+starts at its own first sample (design review, the case of a channel enabled
+while a burst is on the air). A marked sample inside a started burst
 means a wrong length, and closes the channel as an overflow does, counted as a
 framing error, so a channel never loses its sample alignment silently. A burst
 whose own mark is lost is dropped, also as a framing error, when the mark of
