@@ -9,141 +9,116 @@ whatever its mask (80.0 pJ at ``A_CLK``, against 68.9 pJ for a read). The
 wrapper also drove ``A_REN`` high in every cycle that was not a write, idle
 ones included.
 
-We now hold lanes 0 and 1 of each channel's current word in registers and
-write the word once, when its lane 2 sample arrives (specification, section
-Sample FIFO). A partial word is flushed only for a chunk that needs its
-samples, and the sequencer takes a two-sample margin for held samples and a
-rule for a burst with another behind it, so that flushes stay rare. Each
-SRAM enable pin is now high only for its own access. Function, ports, cycle
-timing and results are unchanged.
+We first held lanes 0 and 1 of each channel's word and wrote each word once.
+That cost too many cells, so the version taken holds lane 0 only and writes
+it together with the lane 1 sample (specification, section Sample FIFO).
+Each SRAM enable pin is now high only for its own access. Function, ports,
+cycle timing and results are unchanged.
 
-Accesses
---------
+First attempt: lanes 0 and 1 held
+---------------------------------
+
+At 67eba1b the FIFO held 16 x 40 bits and wrote 0.347 times per sample on the
+workload, with every bench run, coverage (99.2% and 97.6%) and mutants (30 of
+30, 20 of 20) passing. Synthesis gave 44,496 cells against 42,313 for 1.1
+(``dfe_sample_fifo`` 6,666 cells and 1,750 registers against 4,510 and
+1,054, the sequencer 167 more for the two-sample margin). A layout trial of
+it placed 51,027 cells against 48,486 for 1.1, and timing repair added about
+450 buffers, which would end near 54,300 routed cells against the release's
+limit of 53,090 (1.1's 52,050 plus 2%). Global routing overflowed 44 tracks
+against 13 without the change. It was not kept.
+
+Lane 0 held
+-----------
 
 The counts come from the workload run of the locked bench with
 ``tests/monitor/fifo_access_monitor.sv`` bound into the top (``make
-fifo-access``), on the RTL of fb20a69 (1.1) and of this branch at 67eba1b.
-A write is an enabled cycle with ``A_WEN`` high, a read an enabled cycle
-without it. The window is the one that the run's figures name and that the
-power check reads (26,094 to 101,001 ns for 1.1, 26,094 to 96,523 ns here).
+fifo-access``), on fb20a69 (1.1) and on c517ae2. A write is an enabled cycle
+with ``A_WEN`` high, a read an enabled cycle without it. The window is the
+one that the run's figures name and that the power check reads.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - 1.1 (fb20a69)
-     - This branch
+     - Two lanes (67eba1b)
+     - Lane 0 (c517ae2)
    * - Writes per sample, whole run (11,264 samples)
      - 1.000
      - 0.347
-   * - Reads per sample, whole run
-     - 0.358
-     - 0.358
+     - 0.671
    * - Writes per decision, window
      - 1.095
      - 0.384
+     - 0.748
    * - Reads per decision, window
      - 0.358
      - 0.358
-   * - F0 enabled / ``A_WEN`` high / ``A_REN`` high, share of window cycles
-     - 65.0% / 49.3% / 50.7%
-     - 35.0% / 18.1% / 16.9%
-   * - F1 enabled / ``A_WEN`` high / ``A_REN`` high, share of window cycles
-     - 64.2% / 48.0% / 52.0%
-     - 31.0% / 16.0% / 15.0%
+     - 0.358
    * - Symbol rate (FIGURE ``symbol_rate_msps``)
      - 102.19 Msym/s
      - 102.07 Msym/s
+     - 102.12 Msym/s
    * - Switch (FIGURE ``switch_cycles``)
      - 5
      - 5
+     - 5
 
-A debug monitor on the same run and RTL, not committed, splits the 3,904 writes into 3,689
-word writes that carry held lanes, 131 flushes and 84 writes of a lone
-sample. The first version flushed whenever a chunk had its samples without
-the margin of 8, which gave 0.52 writes a sample over the whole run, because on the workload a
-channel often waits just above its chunk's need and at a burst's end the
-next burst's samples were flushed one by one. The two-sample margin and the
-burst-behind rule took that to 0.35. A channel that sends in every cycle
-kept one queue entry waiting for good after a read met a write, and then
-wrote every sample alone; a channel now holds samples as long as no queued
-entry of it still has to read its held lanes.
-
-Reads do not change: the feeder reads the same words. The 1.1 run's window
-ends 4,478 ns later because the window closes when the first channel runs
-out of samples, and the rate is 0.12% lower, within the 2% allowed.
-
-Power
------
-
-The power figures of this change come from the sign-off power check, which
-has not been run on this branch.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Power (workload)
-     - 1.1 (fb20a69)
-     - This branch
-   * - F0, F1 (mW)
-     - 5.48, 5.38
-     - not yet measured
-   * - Total, clock (mW)
-     - 40.99, 7.89
-     - not yet measured
-   * - Saved per 1,000 cells added (mW)
-     -
-     - not yet measured
+The ideal is two writes per word, 0.667 per sample. The rest are flushes
+and lane 0 samples written alone while their channel had a queued entry.
 
 Cells
 -----
 
-Synthesis with the project's script (``make synth``, 8 threads), of fb20a69
-(``build/synth/units.txt`` of the recorded 1.1 clone) and of 67eba1b:
+Synthesis with the project's script (``make synth``, 8 threads). Synthesis
+moves untouched units by up to about 100 cells from one netlist to the next
+(the sequencer gave 14,221 to 14,365 on one RTL).
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Cells / registers, 1.1
-     - Cells / registers, this branch
-     - Change in cells
-   * - ``dfe_sample_fifo``
+     - 1.1 (fb20a69)
+     - Two lanes (67eba1b)
+     - Lane 0 (c517ae2)
+   * - ``dfe_sample_fifo``, cells / registers
      - 4,510 / 1,054
      - 6,666 / 1,750
-     - +2,156
+     - 5,645 / 1,406
    * - ``dfe_sequencer``
-     - 14,314 / 2,293
-     - 14,481 / 2,293
-     - +167
-   * - ``dfe_ffe``
-     - 12,043 / 325
-     - 11,899 / 325
-     - -144
+     - 14,314
+     - 14,481
+     - 14,351
    * - other units and top
-     - 11,446 / 1,758
-     - 11,450 / 1,758
-     - +4
-   * - total
+     - 23,489
+     - 23,349
+     - 23,374
+   * - total, cells / registers
      - 42,313 / 5,430
      - 44,496 / 6,126
-     - +2,183 (+5.2%)
+     - 43,370 / 5,782
 
-The FIFO's 696 new registers are the 640 held sample bits, 32 held flags,
-16 lane flags of the queue entries and 8 flush registers. About 400 cells
-select the held lanes of the written channel for each SRAM (an 8:1 select
-of 40 bits, which synthesis builds from AND-OR gates), and the rest is the
-per-channel flag logic, the flush pick, the write address and data
-selection and buffers for the arrival sample, which now loads 640 more
-registers. Merging the lane selection with the new sample saved 36 cells.
-The sequencer's 167 are the sixteen comparators of the two-sample margin and
-the burst-behind rule. The FFE did not change, so its 144 cells are the run
-to run movement of synthesis.
+The FIFO's 352 new registers are the 320 held sample bits, 16 flags, 8 queue
+flags and 8 flush registers. Removing the held samples and their select from
+a copy gave 5,050 cells, so those cost 614 (320 registers and about 290 cells
+of 8:1 select into lane 0 of each SRAM and buffering). The remaining 540 are
+the 32 other registers, 33 clock gates and about 475 cells of flag, gate,
+flush and write control. The sequencer's exact-count comparators replace the
+two-sample margin and add nothing beyond synthesis noise.
 
-This is more than the whole release may add: 2% of 1.1's 52,050 placed
-cells is about 1,040, and the synthesis count alone rises by 2,183. The
-target is missed by this change; it stays open with the figure above
-(placement not run).
+The target of about 5,300 cells for the FIFO is missed by 345. Three
+attempts on the lane 0 design were made:
+
+- holding only with no queued entry and one gate for flag and sample: 5,734
+  to 5,664;
+- clearing the flag at the channel's next store, which drops a per-channel
+  decode of the written channel: 5,645 (kept, with the sample's own gate);
+- no reset on the held samples: 5,632, within synthesis noise, because the
+  reset AND is shared by 16 registers a bit, so it was not kept.
+
+The total is 1,057 cells (2.5%) above 1.1 after synthesis. Placement was not
+run on this version.
 
 Timing at synthesis
 -------------------
@@ -153,62 +128,133 @@ Timing at synthesis
 
    * - Figure (ns)
      - 1.1 (fb20a69)
-     - This branch
+     - Two lanes (67eba1b)
+     - Lane 0 (c517ae2)
    * - Worst ``clk`` path, ideal (``results.txt``)
      - -0.787
      - -0.722
+     - -0.581
    * - First path of ``loop.txt``
      - -0.627
      - -0.368
+     - -0.519
    * - First path of the layout estimate (``estimate.txt``)
      - +0.184
      - +0.242
+     - +0.164
 
-The worst paths lie in the LMS, the FFE and the slicer, which this change
-does not touch, and both moves are within the band that run record "Area
-recovery: sample FIFO, decision output and control" gives for synthesis
-noise. The first path of ``loop.txt`` is negative in both, before any
-repair. The worst path that ends in the FIFO was not read out.
+The worst paths lie in the FFE and the slicer, which this change does not
+touch. Against the two-lane version the ideal worst path is better and the
+loop and estimate paths are worse by 0.15 and 0.08 ns. The worst path that
+ends in the FIFO was not read out.
+
+Review findings
+---------------
+
+The design review of the first plan (R1 to R10) was read against the lane 0
+design. Each row gives what was changed and what covers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Change
+     - Covered by
+   * - R1, a registered flush whose channel stops holding
+     - The flush register reloads in every cycle in which it is set, and a
+       flush writes only if its channel still holds a sample, with that
+       cycle's flag, sample and address (already so in the RTL; the
+       specification now says it).
+     - Assertions that a flush writes the held lane and never an empty
+       mask; run ``flush_race`` (a burst end on lane 0 on F0 after a
+       channel that sends in every cycle); ``make fifo-hold-events``
+       requires a dropped registered flush in run ``queue_edge`` (2 seen);
+       fault case ``fifo_hold_flush_race`` fails ``chunk_start`` and
+       ``burst_end``
+   * - R2, a lost-mark drop empties the channel
+     - The specification limits emptying to a disable, an overflow and a
+       wrong-length mark, and states that a drop leaves pointers, held
+       sample and queue as they are. The RTL already did so.
+     - Run ``lost_mark``: burst A ends on a held lane 0 sample while its
+       last chunk waits behind a stalled output, B's mark is lost, C's mark
+       drops it; A and C are exact and ``CNT_FRAMING`` counts one
+   * - R3, history of a burst's first chunk
+     - The specification cites section "Bursts, chunks and the coefficient
+       word": the first chunk takes its history as zero, and no sample
+       ahead of a burst's first stored sample is read.
+     - ``make fifo-hold-events`` runs every held-lane run in four states
+       with the SRAMs starting at X (first burst after ``rst_n``, after an
+       enable and after a dropped burst); all pass bit-exact
+   * - R4, the hold decision at the edge a queued entry is written
+     - Holding needs no queued entry of the channel before the edge, and the
+       flag clears at the channel's next store.
+     - Assertions that no sample is held while its channel has a queued
+       entry and that a flag is never set and cleared at one edge; fault
+       case ``fifo_hold_queue_edge`` fails ``queue_edge`` and
+       ``lost_mark``; the event (a lane 0 sample arriving as its channel's
+       last entry is written) is seen in run ``lost_mark`` only, once
+   * - R5, no bound on the flush wait
+     - Not changed.
+     - Open, below
+   * - R6, flushes of samples the chunk does not read
+     - The sequencer requests a flush only when the chunk has exactly its
+       samples, or its burst is complete and the burst behind has claimed
+       none.
+     - Runs ``chunk_start`` and ``burst_end`` (start within 36 cycles);
+       writes per sample above
+   * - R7, margin and stages
+     - The specification gives the boundary register, counts a sample as
+       claimed at the edge at which it is held, and derives the bound of
+       five against the margin of eight.
+     - Assertion that at most five samples of a channel are out of the SRAM
+   * - R8, queues and ``smp_ready``
+     - The specification names one queue per SRAM and a registered
+       ``smp_ready`` that falls when either could fill.
+     - Wording only
+   * - R9, two meanings of F1
+     - The feeder hands samples to the feed-forward filter.
+     - Wording only
+   * - R10, citations by number
+     - The section cites the design review by its cases.
+     - Wording only
 
 Tests
 -----
 
-- The locked bench, coverage and mutants with both extra benches
-  (``signoff run ... --only lock,design,bench,coverage,mutants``) at 67eba1b:
-  every run passes, lines 99.2% and branches 97.6% (1.1: 99.2% and 97.5%),
-  mutants 30 of 30 and 20 of 20 (the design's own bench alone: 96.7% and
-  100%). No mutant survived; one in the FIFO's boundary register was set
-  aside by the sign-off's rule for changes that reach only a RAM's idle pins.
-- The held-lane bench ``tests/bench/dfe_fifo_hold_tb.sv`` runs a chunk
-  start, a burst end (with and without a burst behind), an overflow, a
-  disable, a reset and a scan shift with lanes held, and passes. A paced
-  chunk's first decision comes 20 or 21 cycles after its last sample when
-  that sample is held, against 19 when it is not.
-- ``make fifo-hold-cases`` applies each one-line fault under
-  ``tests/cases/fifo_hold_*.patch`` to a copy of the RTL and sees the runs
-  it names fail: no flush for a chunk with its samples (chunk start, 98
-  cycles against a limit of 36), no flush at a burst end (59 cycles), held
-  flags kept at an empty (overflow and disable, by the FIFO's checks), held
-  flags kept through a reset (by the FIFO's checks) and SRAMs enabled during
-  a shift (by the SRAM wrapper's check).
-- ``make xcheck-rtl`` passes.
+- The sign-off subset ``--only lock,design,bench,coverage,mutants`` at
+  7bf3e4e with both extra benches: every bench run passes, lines 99.2% and
+  branches 97.5% by the design's own bench (1.1: 99.2% and 97.5%), and
+  99.6% and 98.7% with both extra benches. Mutants: 30 of 30 and 20 of 20
+  with both extra benches, 29 of 30 and 20 of 20 by the design's own bench
+  alone (96.7%), as in 1.1. The sign-off set 109 control mutants aside by
+  its rule for changes that reach only a RAM's idle pins, unused reads or
+  scan mode, and redrew them.
+- ``make fifo-hold-cases``: each of the seven fault cases fails on the runs
+  named on its first line (chunk start and burst end by a chunk that starts
+  58 and 59 cycles after its last sample, against a limit of 36, the others
+  by the FIFO's or the SRAM wrapper's assertions).
+- ``make fifo-hold-events``: all nine held-lane runs pass in four states,
+  and each required event occurs.
+- ``make xcheck-rtl``: XCHECK PASS.
 
 Open and weak
 -------------
 
-- Cells: the change adds 2,183 synthesis cells against a release budget of
-  about 1,040 placed cells, and was not placed.
-- Power: no sign-off power run yet. The coefficient store shares the SRAM
-  wrapper, so its ``A_REN`` is now low on idle cycles too; that was not
-  counted.
-- The bounded comparison of the FIFO's read side with its 1.1 version was
-  not written or run.
-- The overflow, disable and reset runs see a wrong held state only through
-  the FIFO's own checks; the ports do not show it, because stale lanes land
-  in positions that no chunk reads. The scan run sees an SRAM enabled during
-  a shift only through the wrapper's check, and only if the feeder has an
-  access in the cycles before the reset takes effect.
-- The burst-behind rule is tested by the workload, not by a run of its own,
-  and no fault in it was seeded.
-- A waiting chunk of a channel with held samples and no margin is flushed
-  once per new sample until it is chosen, so a long wait costs writes.
+- Cells: the FIFO is 345 cells above the target of about 5,300 after three
+  attempts, and the total 1,057 above 1.1 after synthesis. Placement and
+  routing were not run on this version, so the routed count against the
+  release's limit of 53,090 is not known.
+- Power: no sign-off power run on this branch.
+- R5 is open: a flush waits for a cycle without a read or a write on its
+  SRAM, and no upper bound is stated.
+- Run ``flush_race`` does not reach a dropped registered flush (0 in its
+  run); run ``queue_edge`` does. The R4 event is seen once, in run
+  ``lost_mark``, and not in run ``queue_edge``, which was written for it.
+- A channel that sends in every cycle while its writes meet reads keeps an
+  entry queued and then writes its lane 0 samples alone, so it falls back
+  towards one write per sample. The workload does not do this.
+- The overflow, disable and reset runs see a stale flag only through the
+  FIFO's assertions; a stale held sample lands in a position that no chunk
+  reads, so the ports do not show it.
+- The bounded comparison of the FIFO with its 1.1 version was not written
+  or run.
