@@ -21,6 +21,8 @@ module dfe_sample_fifo (
   input  logic        arrival_store,
   output logic [15:0] channel_full,
   output logic [15:0] write_pending,
+  output logic [15:0] write_queued,
+  input  logic [15:0] flush_request,
   input  logic        empty_request,
   input  logic [3:0]  empty_channel,
 
@@ -199,9 +201,131 @@ module dfe_sample_fifo (
     assign channel_full[ch] = (fill[ch] == CHANNEL_SAMPLES);
   end
 
+  // HELD LANE
+  // The lane 0 sample of each channel's current word waits in a register,
+  // and the lane 1 sample is written together with it. The flag clears at
+  // the next store of the channel, whose write or queue entry then carries
+  // the held sample, at a flush and at an empty. A channel with a queued
+  // entry holds nothing, so an entry that carries the held sample finds it
+  // unchanged when it is written. The decision reads the queue before the
+  // edge, so a flag is never set and cleared at the same edge.
+  logic [15:0]        queued;
+  logic [15:0]        held;
+  logic [15:0][19:0]  held_sample;
+  logic [15:0]        hold_hit;
+  logic [15:0]        flush_hit;
+
+  logic        arrival_stored;
+  logic        hold;
+  logic        arrival_write;
+  logic        arrival_held;
+  logic [1:0]  arrival_lane;
+  logic [8:0]  arrival_address;
+
+  assign arrival_stored = arrival_valid_q & arrival_store;
+  assign arrival_lane = write_lane[arrival_channel_q];
+  assign arrival_address = {arrival_channel_q[2:0], write_word[arrival_channel_q]};
+  assign hold = arrival_stored & ~queued[arrival_channel_q] & (arrival_lane == 2'd0);
+  assign arrival_write = arrival_stored & ~hold;
+  assign arrival_held = held[arrival_channel_q];
+
+  // Queue entry and held sample value, cleared in reset
+  logic [8:0]  entry_address;
+  logic [1:0]  entry_lane;
+  logic        entry_held;
+  logic [19:0] entry_sample;
+
+  assign entry_address = core_reset ? 9'd0 : arrival_address;
+  assign entry_lane = core_reset ? 2'd0 : arrival_lane;
+  assign entry_held = core_reset ? 1'b0 : arrival_held;
+  assign entry_sample = core_reset ? 20'd0 : arrival_sample_q;
+
+  for (genvar ch = 0; ch < 16; ch++) begin : g_held
+    logic        held_q;
+    logic        flag_clk;
+    logic        sample_clk;
+    logic [19:0] sample_q;
+
+    assign hold_hit[ch] = hold & (arrival_channel_q == 4'(ch));
+
+    dfe_clock_gate u_flag_gate (
+      .clk         (clk),
+      .enable      (store_hit[ch] | flush_hit[ch] | empty_hit[ch] | core_reset),
+      .test_enable (scan_en),
+      .gated_clk   (flag_clk)
+    );
+
+    always_ff @(posedge flag_clk) begin
+      held_q <= hold_hit[ch] & ~empty_hit[ch] & ~core_reset;
+    end
+
+    // The sample loads the shared entry value behind its own gate, so it
+    // needs no hold multiplexer.
+    dfe_clock_gate u_sample_gate (
+      .clk         (clk),
+      .enable      (hold_hit[ch] | core_reset),
+      .test_enable (scan_en),
+      .gated_clk   (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+      sample_q <= entry_sample;
+    end
+
+    assign held[ch] = held_q;
+    assign held_sample[ch] = sample_q;
+  end
+
+  // FLUSH PICK
+  // Each SRAM registers the lowest channel whose waiting chunk reads its
+  // held sample, and writes that sample alone in a later cycle with no other
+  // access to the SRAM and no arrival of the channel. The register reloads
+  // in every cycle in which it is set, and a flush writes only if its
+  // channel still holds the sample then, with the flag, sample and word
+  // address of that cycle. A channel that meanwhile wrote its held sample
+  // with lane 1 therefore costs one idle cycle and blocks nothing.
+  logic [1:0][7:0] flush_candidate;
+  logic [1:0]      flush_valid;
+  logic [1:0][2:0] flush_channel;
+  logic [1:0][2:0] flush_pick;
+  logic            flush_clk;
+
+  always_comb begin
+    for (int f = 0; f < 2; f++) begin
+      flush_pick[f] = 3'd0;
+      for (int c = 7; c >= 0; c--) begin
+        flush_candidate[f][c] = flush_request[f * 8 + c] & held[f * 8 + c] & ~queued[f * 8 + c];
+        if (flush_candidate[f][c]) begin
+          flush_pick[f] = 3'(c);
+        end
+      end
+    end
+  end
+
+  dfe_clock_gate u_flush_gate (
+    .clk         (clk),
+    .enable      ((flush_candidate != 16'd0) | (flush_valid != 2'b00) | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (flush_clk)
+  );
+
+  always_ff @(posedge flush_clk) begin
+    if (core_reset) begin
+      flush_valid <= 2'b00;
+      flush_channel <= '0;
+    end else begin
+      for (int f = 0; f < 2; f++) begin
+        flush_valid[f] <= flush_candidate[f] != 8'd0;
+        flush_channel[f] <= flush_pick[f];
+      end
+    end
+  end
+
   // WRITE QUEUES
   // Each SRAM takes a read from the feeder ahead of any write; writes wait
-  // here in arrival order.
+  // here in arrival order. A write carries one sample in its lane, and a
+  // lane 1 write also the held lane 0 of its word, read from the held
+  // register as the write is made.
   logic [1:0]       sram_read;
   logic [8:0]       read_address;
   logic [1:0]       sram_write;
@@ -209,58 +333,77 @@ module dfe_sample_fifo (
   logic [1:0][63:0] sram_write_data;
   logic [1:0][63:0] sram_write_mask;
   logic [1:0][63:0] sram_read_data;
+  logic [1:0]       flush_fire;
+  logic [1:0]       sram_write_held;
 
   logic [1:0][2:0]  queue_count;
   logic [1:0][1:0]  queue_head;
   logic [1:0][QUEUE_DEPTH-1:0][8:0]  queue_address;
   logic [1:0][QUEUE_DEPTH-1:0][1:0]  queue_lane;
+  logic [1:0][QUEUE_DEPTH-1:0]       queue_held;
   logic [1:0][QUEUE_DEPTH-1:0][19:0] queue_sample;
   logic [1:0][QUEUE_DEPTH-1:0]       queue_valid;
   logic [1:0][2:0]  queue_count_next;
-
-  logic [8:0]  arrival_address;
-  logic [1:0]  arrival_lane;
-  logic [8:0]  entry_address;
-  logic [1:0]  entry_lane;
-  logic [19:0] entry_sample;
-
-  assign arrival_address = {arrival_channel_q[2:0], write_word[arrival_channel_q]};
-  assign arrival_lane = write_lane[arrival_channel_q];
-
-  // Queue entry value, cleared in reset
-  assign entry_address = core_reset ? 9'd0 : arrival_address;
-  assign entry_lane = core_reset ? 2'd0 : arrival_lane;
-  assign entry_sample = core_reset ? 20'd0 : arrival_sample_q;
 
   for (genvar f = 0; f < 2; f++) begin : g_queue
     logic arrival_here;
     logic bypass;
     logic enqueue;
     logic dequeue;
+    logic [3:0]  flush_target;
     logic [8:0]  write_address;
-    logic [1:0]  write_lane_index;
+    logic [1:0]  write_lane_index;   // 3 for a flush, which carries no sample
+    logic        write_held;
     logic [19:0] write_sample;
+    logic [19:0] word_lane0;
 
-    assign arrival_here = arrival_valid_q & arrival_store & (arrival_channel_q[3] == 1'(f));
+    assign arrival_here = arrival_write & (arrival_channel_q[3] == 1'(f));
     assign bypass = arrival_here & (queue_count[f] == 3'd0) & ~sram_read[f];
     assign enqueue = arrival_here & ~bypass;
     assign dequeue = (queue_count[f] != 3'd0) & ~sram_read[f];
 
-    assign sram_write[f] = bypass | dequeue;
-    assign write_address = dequeue ? queue_address[f][queue_head[f]] : arrival_address;
-    assign write_lane_index = dequeue ? queue_lane[f][queue_head[f]] : arrival_lane;
-    assign write_sample = dequeue ? queue_sample[f][queue_head[f]] : arrival_sample_q;
+    assign flush_target = {1'(f), flush_channel[f]};
+    assign flush_fire[f] = flush_valid[f] & held[flush_target] & ~sram_read[f]
+                         & (queue_count[f] == 3'd0) & ~arrival_here
+                         & ~(arrival_stored & (arrival_channel_q == flush_target));
 
-    assign sram_address[f] = sram_read[f] ? read_address : write_address;
-    assign sram_write_data[f] = {4'd0, write_sample, write_sample, write_sample};
+    assign sram_write[f] = bypass | dequeue | flush_fire[f];
 
     always_comb begin
-      case (write_lane_index)
-        2'd0: sram_write_mask[f] = {44'd0, 20'hfffff};
-        2'd1: sram_write_mask[f] = {24'd0, 20'hfffff, 20'd0};
-        default: sram_write_mask[f] = {4'd0, 20'hfffff, 40'd0};
-      endcase
+      if (dequeue) begin
+        write_address = queue_address[f][queue_head[f]];
+        write_lane_index = queue_lane[f][queue_head[f]];
+        write_held = queue_held[f][queue_head[f]];
+        write_sample = queue_sample[f][queue_head[f]];
+      end else if (bypass) begin
+        write_address = arrival_address;
+        write_lane_index = arrival_lane;
+        write_held = arrival_held;
+        write_sample = arrival_sample_q;
+      end else begin
+        write_address = {flush_channel[f], write_word[flush_target]};
+        write_lane_index = 2'd3;
+        write_held = held[flush_target];
+        write_sample = arrival_sample_q;
+      end
     end
+
+    // Lane 0 takes the written channel's held sample when it is carried,
+    // else the new sample, in one AND-OR select.
+    always_comb begin
+      word_lane0 = write_held ? 20'd0 : write_sample;
+      for (int c = 0; c < 8; c++) begin
+        word_lane0 = word_lane0 | ({20{write_held & (write_address[8:6] == 3'(c))}} & held_sample[f * 8 + c]);
+      end
+    end
+
+    assign sram_address[f] = sram_read[f] ? read_address : write_address;
+    assign sram_write_data[f] = {4'd0, write_sample, write_sample, word_lane0};
+    assign sram_write_mask[f] = {4'd0,
+                                 {20{write_lane_index == 2'd2}},
+                                 {20{write_lane_index == 2'd1}},
+                                 {20{(write_lane_index == 2'd0) | write_held}}};
+    assign sram_write_held[f] = sram_write[f] & write_held;
 
     logic [2:0] count_q;
     logic [1:0] head_q;
@@ -268,6 +411,7 @@ module dfe_sample_fifo (
     logic [QUEUE_DEPTH-1:0] valid_q;
     logic [QUEUE_DEPTH-1:0][8:0]  address_q;
     logic [QUEUE_DEPTH-1:0][1:0]  lane_q;
+    logic [QUEUE_DEPTH-1:0]       entry_held_q;
     logic [QUEUE_DEPTH-1:0][19:0] sample_q;
     logic control_clk;
 
@@ -314,6 +458,7 @@ module dfe_sample_fifo (
       always_ff @(posedge entry_clk) begin
         address_q[e] <= entry_address;
         lane_q[e] <= entry_lane;
+        entry_held_q[e] <= entry_held;
         sample_q[e] <= entry_sample;
       end
     end
@@ -323,20 +468,27 @@ module dfe_sample_fifo (
     assign queue_valid[f] = valid_q;
     assign queue_address[f] = address_q;
     assign queue_lane[f] = lane_q;
+    assign queue_held[f] = entry_held_q;
     assign queue_sample[f] = sample_q;
   end
 
-  // Pending writes by channel, for the chunk readiness check
+  // Queued writes and held lanes by channel, for the chunk readiness check
   always_comb begin
-    write_pending = 16'd0;
+    queued = 16'd0;
     for (int f = 0; f < 2; f++) begin
       for (int e = 0; e < QUEUE_DEPTH; e++) begin
         if (queue_valid[f][e]) begin
-          write_pending[{1'(f), queue_address[f][e][8:6]}] = 1'b1;
+          queued[{1'(f), queue_address[f][e][8:6]}] = 1'b1;
         end
       end
     end
+    for (int ch = 0; ch < 16; ch++) begin
+      flush_hit[ch] = flush_fire[ch / 8] & (flush_channel[ch / 8] == 3'(ch % 8));
+      write_pending[ch] = queued[ch] | held[ch];
+    end
   end
+
+  assign write_queued = queued;
 
   // SAMPLE READY
   // Ready is registered, so it counts a sample still in flight toward either
@@ -693,6 +845,70 @@ module dfe_sample_fifo (
         assert (write_lane[ch] != 2'd3 && chunk_base[ch][1:0] != 2'd3);
         assert (fill[ch] <= CHANNEL_SAMPLES);
         assert (!(store_hit[ch] && channel_full[ch]));
+      end
+      assert (!(hold && queued[arrival_channel_q]));
+      assert (!(arrival_stored && held[arrival_channel_q] && queued[arrival_channel_q]));
+    end
+  end
+
+  // Held lane: never overwritten before its write or queue entry takes it;
+  // a flush writes the held lane alone, never an empty mask; an entry that
+  // carries it is a lane 1 entry; at most five samples of a channel are out
+  // of the SRAM, within the readiness margin of eight; and no read takes a
+  // lane that is held or still queued.
+  logic [15:0][3:0] unwritten;
+  logic [2:0]       read_lanes;
+  logic [3:0]       read_channel;
+
+  always_comb begin
+    for (int ch = 0; ch < 16; ch++) begin
+      unwritten[ch] = {3'd0, held[ch]};
+    end
+    for (int f = 0; f < 2; f++) begin
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        if (queue_valid[f][e]) begin
+          unwritten[{1'(f), queue_address[f][e][8:6]}] += 4'd1 + {3'd0, queue_held[f][e]};
+        end
+      end
+    end
+    for (int l = 0; l < 3; l++) begin
+      read_lanes[l] = (2'(l) >= item_first_lane) & ({1'b0, 2'(l)} < {1'b0, item_first_lane} + {1'b0, item_count});
+    end
+    read_channel = {item_sram, read_address[8:6]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !core_reset) begin
+      for (int ch = 0; ch < 16; ch++) begin
+        assert (!(hold_hit[ch] && held[ch]));
+        assert (!(hold_hit[ch] && flush_hit[ch]));
+        assert (!(flush_hit[ch] && !held[ch]));
+        assert (!(held[ch] && write_lane[ch] != 2'd1));
+        assert (!(held[ch] && queued[ch]));
+        assert (!(held[ch] && fill[ch] == 8'd0));
+        assert (unwritten[ch] <= 4'd5);
+      end
+      for (int f = 0; f < 2; f++) begin
+        if (flush_fire[f]) begin
+          assert (!queued[{1'(f), flush_channel[f]}]);
+          assert (sram_write_held[f] && held[{1'(f), flush_channel[f]}]);
+          assert (sram_write_mask[f][19:0] == 20'hfffff && sram_write_mask[f][63:20] == 44'd0);
+          assert (sram_address[f] == {flush_channel[f], write_word[{1'(f), flush_channel[f]}]});
+        end
+        if (sram_write_held[f] && !flush_fire[f]) begin
+          assert (sram_write_mask[f][39:0] == {40{1'b1}} && sram_write_mask[f][63:40] == 24'd0);
+        end
+        for (int e = 0; e < QUEUE_DEPTH; e++) begin
+          assert (!(queue_valid[f][e] && queue_held[f][e] && queue_lane[f][e] != 2'd1));
+        end
+        if (sram_read[f]) begin
+          assert (!(held[read_channel] && read_lanes[0] && write_word[read_channel] == read_address[5:0]));
+          for (int e = 0; e < QUEUE_DEPTH; e++) begin
+            assert (!(queue_valid[f][e] && queue_address[f][e] == read_address
+                      && (read_lanes & ({queue_lane[f][e] == 2'd2, queue_lane[f][e] == 2'd1, queue_lane[f][e] == 2'd0}
+                                        | {2'b00, queue_held[f][e]})) != 3'd0));
+          end
+        end
       end
     end
   end

@@ -19,7 +19,9 @@ module dfe_sequencer
   input  logic [2:0]   arrival_burst,
   output logic         arrival_store,
   input  logic [15:0]  channel_full,
-  input  logic [15:0]  write_pending,
+  input  logic [15:0]  write_pending,  // samples held or queued
+  input  logic [15:0]  write_queued,
+  output logic [15:0]  flush_request,  // next chunk reads the held sample
   output logic         empty_request,
   output logic [3:0]   empty_channel,
 
@@ -542,9 +544,13 @@ module dfe_sequencer
   end
 
   // CHUNK READINESS
-  // A chunk may start once every sample it reads is in the SRAM. Up to four
-  // claimed samples of a channel can still wait in the write queue, so a
-  // channel with queued writes needs eight samples of margin.
+  // A chunk may start once every sample it reads is in the SRAM. The
+  // samples that are not are a channel's latest: one held sample, or up to
+  // five while the channel has queued writes, so a channel with queued
+  // writes needs eight samples of margin. With none queued, a held sample is
+  // the latest claimed one, and the chunk reads it only when the chunk has
+  // exactly its samples, or when its burst has all of its samples and the
+  // burst behind has claimed none. Only then is the held sample flushed.
   logic [15:0] chunk_ready;
   logic [15:0] in_flight;
   logic        select;
@@ -556,10 +562,14 @@ module dfe_sequencer
   assign need_margin = 8'd72 + {5'd0, cursor_clamped};
 
   for (genvar ch = 0; ch < 16; ch++) begin : g_ready
+    logic base;
     logic enough;
+    logic exact;
     logic enough_margin;
+    logic behind_held;
 
     assign enough = (current_available[ch] >= need);
+    assign exact = (current_available[ch] == need);
     assign enough_margin = (current_available[ch] >= need_margin);
 
     assign in_flight[ch] = (live_valid & (live_channel == 4'(ch)))
@@ -567,10 +577,12 @@ module dfe_sequencer
                          | (select & (select_channel == 4'(ch)))
                          | (write_back_pending & (write_back_channel == 4'(ch)));
 
-    assign chunk_ready[ch] = current_exists[ch] & current_good[ch] & enabled[ch] & ~current_waiting[ch]
-                           & (enough_margin
-                              | (enough & ~write_pending[ch])
-                              | (~current_owed[ch] & ~write_pending[ch]));
+    assign base = current_exists[ch] & current_good[ch] & enabled[ch] & ~current_waiting[ch];
+    assign behind_held = ~current_owed[ch] & pending_exists[ch] & pending_started[ch];
+    assign chunk_ready[ch] = base & (enough_margin
+                                     | (((enough & ~exact) | behind_held) & ~write_queued[ch])
+                                     | ((enough | ~current_owed[ch]) & ~write_pending[ch]));
+    assign flush_request[ch] = base & ~behind_held & (exact | (~current_owed[ch] & ~enough));
   end
 
   // ROUND-ROBIN SELECTION
