@@ -169,7 +169,7 @@ write_rtlil compare.il
     return ports, gated
 
 
-def ungate_clocks(module):
+def ungate_clocks(module, clock_port="in_" + CLOCK):
     """Turn each register behind a clock gate into a register with an enable on the free clock.
 
     The gate's latch is open while the clock is low, so at the rising edge it
@@ -177,7 +177,7 @@ def ungate_clocks(module):
     on the free clock takes the same values, and the check needs no second
     step for each cycle. Any register on another clock stops the run.
     """
-    clock = module["ports"]["in_" + CLOCK]["bits"][0]
+    clock = module["ports"][clock_port]["bits"][0]
     cells = module["cells"]
     drivers = {}
     for cell in cells.values():
