@@ -68,6 +68,11 @@ def build_pair(fifo, work, commit):
 
     exposed = " ".join(f"w:{name}" for name in EXPOSED_OUTPUTS)
     shared = " ".join(f"w:u_release.u_f*.u_macro.{name} w:u_tree.u_f*.u_macro.{name}" for name in SHARED_INPUTS)
+    # The witness of a counterexample cannot name a port with dots, so the
+    # exposed ports take plain names.
+    ports = EXPOSED_OUTPUTS + [f"{side}.u_f{index}.u_macro.{name}" for side in ("u_release", "u_tree")
+                               for index in (0, 1) for name in SHARED_INPUTS]
+    renames = "\n".join(f"rename {port} {port.replace('.u_macro.', '_').replace('.', '_')}" for port in ports)
     script = f"""
 read_slang --ignore-assertions --top fifo_compare_pair \\
   {CLOCK_GATE_MODEL.name} {SRAM_MODEL.name} {CLOCK_GATE}.sv \\
@@ -78,6 +83,9 @@ select -assert-count {len(EXPOSED_OUTPUTS)} {exposed}
 select -assert-count {4 * len(SHARED_INPUTS)} {shared}
 expose {exposed}
 expose -input {shared}
+cd fifo_compare_pair
+{renames}
+cd
 opt_clean
 memory
 write_json gated.json
@@ -96,6 +104,8 @@ read_json pair.json
 hierarchy -top fifo_compare_pair
 opt_clean
 select -assert-none t:$dlatch
+rename -hide fifo_compare_pair/w:*.*
+setattr -unset hdlname fifo_compare_pair/w:*
 setundef -zero -init
 write_rtlil pair.il
 """
@@ -186,7 +196,7 @@ def main():
     verdict, seconds = run_sby(work, args.depth, args.seconds, args.engine)
     cleared = cleared_cycles(work)
     clear_note = f", no counterexample to cycle {cleared}" if cleared is not None else ""
-    print(f"solver: {verdict} in {seconds:.0f} s{clear_note if verdict != 'PASS' else ''}")
+    print(f"solver: {verdict} in {seconds:.0f} s{clear_note if verdict not in ('PASS', 'FAIL') else ''}")
     if verdict == "FAIL":
         for line in release_compare.describe_trace(work, environment_inputs(), OUTPUTS):
             print(line)

@@ -23,13 +23,12 @@ module fifo_compare_env (
   input  [6:0]  feed_release,
   input         buffer_pop,
   input  [63:0] read_value_0,
-  input  [63:0] read_value_1
+  input  [63:0] read_value_1,
+  input  [8:0]  watch_address_0,
+  input  [8:0]  watch_address_1,
+  input  [63:0] watch_initial_0,
+  input  [63:0] watch_initial_1
 );
-
-  (* anyconst *) reg [8:0]  watch_address_0;
-  (* anyconst *) reg [8:0]  watch_address_1;
-  (* anyconst *) reg [63:0] watch_initial_0;
-  (* anyconst *) reg [63:0] watch_initial_1;
 
   wire        gold_smp_ready;
   wire        gold_arrival_valid;
@@ -107,21 +106,21 @@ module fifo_compare_env (
     .gate_feed_ending     (gate_feed_ending),
     .gate_buffer_count    (gate_buffer_count),
     .gate_buffer_sample   (gate_buffer_sample),
-    .\u_release.write_word                 (release_write_word),
-    .\u_release.write_lane                 (release_write_lane),
-    .\u_release.chunk_base                 (release_chunk_base),
-    .\u_release.u_f0.u_macro.read_value    (read_value_0),
-    .\u_tree.u_f0.u_macro.read_value       (read_value_0),
-    .\u_release.u_f1.u_macro.read_value    (read_value_1),
-    .\u_tree.u_f1.u_macro.read_value       (read_value_1),
-    .\u_release.u_f0.u_macro.watch_address (watch_address_0),
-    .\u_tree.u_f0.u_macro.watch_address    (watch_address_0),
-    .\u_release.u_f1.u_macro.watch_address (watch_address_1),
-    .\u_tree.u_f1.u_macro.watch_address    (watch_address_1),
-    .\u_release.u_f0.u_macro.watch_initial (watch_initial_0),
-    .\u_tree.u_f0.u_macro.watch_initial    (watch_initial_0),
-    .\u_release.u_f1.u_macro.watch_initial (watch_initial_1),
-    .\u_tree.u_f1.u_macro.watch_initial    (watch_initial_1)
+    .u_release_write_word                 (release_write_word),
+    .u_release_write_lane                 (release_write_lane),
+    .u_release_chunk_base                 (release_chunk_base),
+    .u_release_u_f0_read_value    (read_value_0),
+    .u_tree_u_f0_read_value       (read_value_0),
+    .u_release_u_f1_read_value    (read_value_1),
+    .u_tree_u_f1_read_value       (read_value_1),
+    .u_release_u_f0_watch_address (watch_address_0),
+    .u_tree_u_f0_watch_address    (watch_address_0),
+    .u_release_u_f1_watch_address (watch_address_1),
+    .u_tree_u_f1_watch_address    (watch_address_1),
+    .u_release_u_f0_watch_initial (watch_initial_0),
+    .u_tree_u_f0_watch_initial    (watch_initial_0),
+    .u_release_u_f1_watch_initial (watch_initial_1),
+    .u_tree_u_f1_watch_initial    (watch_initial_1)
   );
 
   // RESET
@@ -135,6 +134,19 @@ module fifo_compare_env (
   end
 
   always @* if (!started) assume (core_reset);
+
+  // SRAM MODEL
+  // The watched addresses and their contents at power-up stay constant.
+  reg [8:0]  watch_address_0_q, watch_address_1_q;
+  reg [63:0] watch_initial_0_q, watch_initial_1_q;
+
+  always @(posedge clk) begin
+    {watch_address_0_q, watch_address_1_q} <= {watch_address_0, watch_address_1};
+    {watch_initial_0_q, watch_initial_1_q} <= {watch_initial_0, watch_initial_1};
+  end
+
+  always @* if (started) assume ({watch_address_0, watch_address_1, watch_initial_0, watch_initial_1}
+                                 == {watch_address_0_q, watch_address_1_q, watch_initial_0_q, watch_initial_1_q});
   always @* if (started) assume (core_reset == reset_stage_q);
 
   // ARRIVALS
