@@ -30,7 +30,7 @@ include tools/handoff.mk
 .PHONY: all synth equiv test early signoff floorplan place equiv-placed place-timing layout-targets layout-targets-placed picture clean \
 	scan-shift xcheck xcheck-rtl xcheck-netlist signoff-targets abstract-cases integration-doc \
 	bench-random layout-target-cases spef-scale-cases release-compare \
-	release-compare-seeded
+	release-compare-seeded fifo-compare fifo-compare-seeded
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -102,6 +102,33 @@ release-compare-seeded:
 	for patch in $(COMPARE_PATCHES); do \
 		$(COMPARE) --rtl rtl --patch $$patch --expect-fail \
 			--work $(COMPARE_DIR)/seeded/$$(basename $$patch .patch) || status=1; \
+	done; \
+	exit $$status
+
+# SAMPLE FIFO READ SIDE
+# The FIFO of FIFO_RTL is compared with its release 1.1 version on what the
+# feeder hands out, from reset to FIFO_COMPARE_DEPTH cycles, under the
+# sequencer's rules. Each seeded patch changes one line of a scratch copy of
+# FIFO_RTL and must make the comparison fail.
+FIFO_RTL ?= rtl/dfe_sample_fifo.sv
+FIFO_COMPARE_DIR := build/fifo_compare
+FIFO_COMPARE_DEPTH ?= 7
+FIFO_COMPARE_SEEDED_DEPTH ?= 8
+FIFO_COMPARE_SECONDS ?= 1200
+FIFO_COMPARE_ENGINE ?= abc bmc3
+FIFO_COMPARE_PATCHES := $(wildcard tests/cases/fifo_compare_*.patch)
+FIFO_COMPARE := python3 tests/fifo_compare/fifo_compare.py --commit fb20a69 --fifo $(FIFO_RTL) \
+	--seconds $(FIFO_COMPARE_SECONDS) --engine "$(FIFO_COMPARE_ENGINE)"
+
+fifo-compare:
+	$(FIFO_COMPARE) --depth $(FIFO_COMPARE_DEPTH) --work $(FIFO_COMPARE_DIR)/tree
+
+fifo-compare-seeded:
+	test -n "$(FIFO_COMPARE_PATCHES)" || { echo "fifo-compare-seeded: no patch found" >&2; exit 1; }
+	status=0; \
+	for patch in $(FIFO_COMPARE_PATCHES); do \
+		$(FIFO_COMPARE) --depth $(FIFO_COMPARE_SEEDED_DEPTH) --patch $$patch --expect-fail \
+			--work $(FIFO_COMPARE_DIR)/seeded/$$(basename $$patch .patch) || status=1; \
 	done; \
 	exit $$status
 
