@@ -30,7 +30,8 @@ include tools/handoff.mk
 .PHONY: all synth equiv test early signoff floorplan place equiv-placed place-timing layout-targets layout-targets-placed picture clean \
 	scan-shift xcheck xcheck-rtl xcheck-netlist signoff-targets abstract-cases integration-doc \
 	bench-random layout-target-cases spef-scale-cases release-compare \
-	release-compare-seeded sram-counts power-breakdown power-breakdown-cases gating-equiv gating-equiv-seeded
+	release-compare-seeded sram-counts power-breakdown power-breakdown-cases gating-equiv gating-equiv-seeded \
+	clock-picture
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -231,6 +232,19 @@ doc/layout_placed.png: build/flow/placed.def scripts/layout_picture.tcl
 doc/layout_routed.png: $(FINAL_DEF) scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) PNG=$@ openroad -gui -exit scripts/layout_picture.tcl
 	convert $@ -colors 32 -strip $@
+
+# The clk tree of the routed DEF over its floorplan, for the section Clocks
+# of the specification.
+CLOCK_PICTURE_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+PYTHON_EXE ?= /opt/eda/bin/python
+
+# The DEF is not a prerequisite, so that a DEF of another build folder is
+# drawn as it stands and never rebuilt.
+clock-picture: scripts/clock_picture.py
+	test -f $(FINAL_DEF) || { echo "clock-picture: $(FINAL_DEF) does not exist" >&2; exit 1; }
+	$(PYTHON_EXE) scripts/clock_picture.py $(FINAL_DEF) doc/clock_tree.png \
+		--lef $(CLOCK_PICTURE_LEF)/sg13g2_stdcell.lef --lef $(CLOCK_PICTURE_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+	convert doc/clock_tree.png -colors 32 -strip doc/clock_tree.png
 
 # HAND-OFF CHECKS
 # The abstract is compared with the routed database before the manifest is

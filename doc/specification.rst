@@ -740,6 +740,16 @@ under C4, and the F pair with the FIFO logic). The tree builder places these
 buffers itself, so the hub and branches follow the placement and are
 described here as built.
 
+.. figure:: clock_tree.png
+   :width: 640
+   :alt: The clk tree of release 1.1 over the floorplan, free tree in blue, gated tree in orange
+
+   The ``clk`` tree of the routed layout of release 1.1 (fb20a69), drawn
+   from its DEF by ``make clock-picture``, with the free tree's wires and
+   buffers in blue, the wires and buffers below clock gates in orange and
+   the SRAMs in grey. Each original clock gate is marked by a red diamond and
+   each gate copy by a green triangle.
+
 Every gated register hangs below its clock gate, and the gate is placed in
 the middle of the registers that it drives. Where those registers spread
 over more than 400 um (half perimeter of their bounding box), the group is
