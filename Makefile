@@ -31,7 +31,7 @@ include tools/handoff.mk
 	scan-shift xcheck xcheck-rtl xcheck-netlist signoff-targets abstract-cases integration-doc \
 	bench-random layout-target-cases spef-scale-cases release-compare \
 	release-compare-seeded sram-counts power-breakdown power-breakdown-cases gating-equiv gating-equiv-seeded \
-	clock-picture
+	clock-skew clock-skew-cases clock-picture
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -120,6 +120,68 @@ power-breakdown-cases: sram-counts
 		if [ -e $$copy/out/breakdown.txt ]; then echo "$$name: a breakdown was written" >&2; exit 1; fi; \
 	done
 	@echo "power-breakdown-cases: $(words $(POWER_CASES)) cases failed as expected"
+
+# CLOCK SKEW MEASURES
+# Each corner is timed in a session of its own on the routed DEF of
+# SKEW_BUILD with sign-off's extracted SPEF of that corner, with the flow
+# platform's Liberty, which sign-off reads too.
+FLOW_HOME ?= /opt/orfs/flow
+SKEW_BUILD ?= build
+SKEW_DIR := build/clock_skew
+SKEW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SKEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SKEW_PAIRS ?= 0
+SKEW_RUN = DEF=$(1)/flow/final.def SPEF=$(1)/signoff/$(DESIGN)/parasitics/$(2).spef SDC=$(FUNC_SDC) \
+	CELL_LIB=$(SKEW_LIBS)/sg13g2_stdcell_$(2).lib \
+	SRAM_LIB=$(SKEW_LIBS)/RM_IHPSG13_1P_512x64_c2_bm_bist_$(subst m40C,m55C,$(2)).lib \
+	CORNER=$(2) REPORT=$(3) PINS=$(3:.txt=.pins) PAIRS=$(SKEW_PAIRS) FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit scripts/clock_skew.tcl
+CLEAN_DIRS += $(SKEW_DIR)
+
+clock-skew: $(SKEW_CORNERS:%=$(SKEW_DIR)/%.txt)
+	grep -h "^corner\|^spread registers middle\|^pair setup internal 0\|^pairs not run" $^
+
+$(SKEW_DIR)/%.txt: scripts/clock_skew.tcl $(FUNC_SDC)
+	mkdir -p $(SKEW_DIR)
+	$(call SKEW_RUN,$(SKEW_BUILD),$*,$(SKEW_DIR)/$*.tmp.txt) > $(SKEW_DIR)/$*.log 2>&1 || { tail -n 5 $(SKEW_DIR)/$*.log; exit 1; }
+	mv $(SKEW_DIR)/$*.tmp.pins $(SKEW_DIR)/$*.pins
+	mv $(SKEW_DIR)/$*.tmp.txt $@
+
+# Each case removes or edits one input of the slow corner, named on its
+# second line, in a copy of the build folder whose other inputs are links,
+# and names on its first line the message that the measure must fail with.
+# A third line "# remove" removes the input instead.
+SKEW_CASES := $(wildcard tests/cases/clock_skew_*.sed)
+SKEW_CASE_DIR := $(SKEW_DIR)/cases
+SKEW_CASE_CORNER := slow_1p08V_125C
+SKEW_INPUTS := flow/final.def signoff/$(DESIGN)/parasitics/$(SKEW_CASE_CORNER).spef
+
+clock-skew-cases:
+	test -n "$(SKEW_CASES)" || { echo "clock-skew-cases: no case found" >&2; exit 1; }
+	for case in $(SKEW_CASES); do \
+		name=$$(basename $$case .sed); \
+		expected=$$(sed -n '1s/^# fails: //p' $$case); \
+		edited=$$(sed -n '2s/^# file: //p' $$case); \
+		test -n "$$expected" -a -n "$$edited" || { echo "$$case: the first two lines name no message or file" >&2; exit 1; }; \
+		copy=$(SKEW_CASE_DIR)/$$name; \
+		rm -rf $$copy; \
+		for input in $(SKEW_INPUTS); do \
+			mkdir -p $$copy/$$(dirname $$input); \
+			ln -s $$(realpath $(SKEW_BUILD)/$$input) $$copy/$$input || exit 1; \
+		done; \
+		test -L $$copy/$$edited || { echo "$$name: $$edited is not an input" >&2; exit 1; }; \
+		original=$$(readlink $$copy/$$edited); \
+		rm $$copy/$$edited; \
+		if ! sed -n '3p' $$case | grep -qx '# remove'; then \
+			sed -f $$case $$original > $$copy/$$edited; \
+			if cmp -s $$original $$copy/$$edited; then echo "$$name: the edit changed nothing" >&2; exit 1; fi; \
+		fi; \
+		if $(call SKEW_RUN,$$copy,$(SKEW_CASE_CORNER),$$copy/report.txt) > $$copy/run.log 2>&1; then \
+			echo "$$name: the measure passed" >&2; exit 1; fi; \
+		grep -F "clock_skew:" $$copy/run.log | grep -F "$$expected" \
+			|| { echo "$$name: no failure '$$expected'" >&2; tail -n 5 $$copy/run.log; exit 1; }; \
+		if grep -q '^pair' $$copy/report.txt 2>/dev/null; then echo "$$name: the report was completed" >&2; exit 1; fi; \
+	done
+	@echo "clock-skew-cases: $(words $(SKEW_CASES)) cases failed as expected"
 
 # RELEASE COMPARISON
 # Each unit that differs from release 1.0 is compared with its 1.0 version
