@@ -13,6 +13,11 @@ hand-off. DR-34 to DR-41 came from a review of the changed plan for release
 1.1 (the area recovery of the sequencer, the equalizer datapath, the sample
 FIFO and the configuration), by a reader who had only the statement of work,
 the specification with the proposed changes and the interface document.
+DR-42 to DR-51 came from a review of the changed section "Sample FIFO" for
+release 1.2 (samples held per channel and written a word at a time), by a
+reader who had only the statement of work and that section. It reviewed the
+first form, which held lanes 0 and 1; the rows give the fix as taken into
+the lane-0 form that was built.
 
 .. list-table::
    :header-rows: 1
@@ -408,3 +413,63 @@ the specification with the proposed changes and the interface document.
      - sequencer equal to 1.0 for 8 cycles, sample FIFO 6, configuration
        24, coefficient store 30; the equalizer's comparison timed out at 8
        cycles with no difference up to cycle 5, so it is not compared
+   * - DR-42
+     - Sample FIFO: a flush is registered for a channel whose lane-2 (now lane-1) sample arrives a cycle later and writes the word. The registered flush then has nothing to write, and if it waits for its channel it blocks every later flush of that SRAM.
+     - high
+     - The flush choice is taken again in every cycle from the current requests, and a flush writes only if its channel still holds a sample, with that cycle's data and address.
+     - RTL check that no flush writes an empty mask; runs ``flush_race`` and ``queue_edge`` of the held-lane bench; fault case ``fifo_hold_flush_race``
+     - pass; the dropped flush is reached in ``queue_edge`` only
+   * - DR-43
+     - Sample FIFO: a burst dropped for a lost mark counts as a framing error, and the section emptied a channel on a framing error, so a complete burst still waiting for its last chunk would be aborted with its held samples.
+     - high
+     - Emptying is limited to a disable, an overflow and a wrong-length mark. A lost-mark drop leaves the channel's pointers, held sample and queued entries as they are.
+     - run ``lost_mark`` of the held-lane bench
+     - pass: bursts bit-exact, one framing error counted
+   * - DR-44
+     - Sample FIFO: the N - 1 samples ahead of a burst's first chunk were never written after ``rst_n`` or belong to another burst, so the chunk would read unknown values or never start.
+     - high
+     - None needed in the RTL: the samples ahead of a burst's first stored sample are zeros from the feeder and are never read from the SRAM (section Bursts, chunks and the coefficient word). The FIFO section now says so.
+     - ``make fifo-hold-events``: every held-lane run in four states with the SRAM contents unknown at the start
+     - pass
+   * - DR-45
+     - Sample FIFO: a sample that arrives in the cycle in which its channel's last queued entry is written could be held and cleared at the same edge, and be lost.
+     - medium
+     - A sample is held only if its channel has no queued entry before the edge, so a flag is never set and cleared at one edge.
+     - RTL checks; fault case ``fifo_hold_queue_edge``; the event is counted by ``make fifo-hold-events``
+     - pass; the event is reached in ``lost_mark``, not in ``queue_edge`` written for it
+   * - DR-46
+     - Sample FIFO: a flush waits for a cycle with no read and no write on its SRAM, and no upper bound on that wait is stated, so the switch latency and throughput claims rest on an unstated bound.
+     - low
+     - Not changed. Reads take at most one cycle in three while a chunk streams, and the workload keeps its rate (102.12 Msym/s) and a switch of 5 cycles.
+     - workload run (``symbol_rate_msps``, ``switch_cycles``)
+     - open: no bound is proved; the workload's figures hold
+   * - DR-47
+     - Sample FIFO: the start rule waited on held samples that the chunk does not read and flushed them, costing a write and delay.
+     - low
+     - A flush is requested only where the chunk reads the held sample.
+     - runs ``chunk_start`` and ``burst_end``; writes per sample by ``make fifo-access``
+     - pass; 0.671 writes per sample on the workload
+   * - DR-48
+     - Sample FIFO: the margin of 8 samples was not derived from the bound on samples not yet in the SRAM, and the register stage between the port and the held register was not counted.
+     - low
+     - The section names the stages and derives the margin from the bound, which the RTL checks.
+     - RTL check of the bound on unwritten samples of a channel
+     - pass
+   * - DR-49
+     - Sample FIFO: the number of write queues and the inputs of ``smp_ready`` were not defined.
+     - low
+     - One four-entry queue per SRAM; ``smp_ready`` is registered and falls when either queue is full, as in 1.1.
+     - locked bench (ready and queue behaviour)
+     - pass
+   * - DR-50
+     - Sample FIFO: "F1" named both the SRAM of channels 8 to 15 and the feed-forward filter.
+     - low
+     - The section says feed-forward filter.
+     - none needed
+     - done
+   * - DR-51
+     - Sample FIFO: decisions were cited by number instead of by title and section.
+     - low
+     - Citations by case and section.
+     - none needed
+     - done
