@@ -46,6 +46,10 @@ export FLOORPLAN_FIFO_CHANNEL = 140
 export FLOORPLAN_WEST_LANE = 48
 export FLOORPLAN_HALO = 10
 export FLOORPLAN_KEEPOUT = 300
+# Between C4 and the keep-out, a lane of three halos takes the nets from the
+# east margin to the logic above C4. Two halos overflowed there once the
+# FIFO logic of release 1.2 grew into the band above F1.
+export FLOORPLAN_C4_GAP = 30
 # About 120 nets pass the east end of F1 between the FIFO channel and the
 # logic above it, and more climb past the east end of C4. The east margin is
 # 40 um, 20 um more than the others, which gives them about 80 tracks on
@@ -55,8 +59,10 @@ export FLOORPLAN_EAST_MARGIN = 20.16
 # crosses the corridor beside F1, so the lower channel takes 35% of the
 # column's free height and the upper one the rest.
 export FLOORPLAN_LOWER_CHANNEL_SHARE = 0.35
-# Cells fill at most 40% of a 200 um square west of C4's south-west corner.
-export FLOORPLAN_CORNER_DENSITY = 40
+# Cells fill at most 30% of a 200 um square west of C4's south-west corner.
+# At 40% the held-sample FIFO of release 1.2 left global routing overflowing
+# round that corner.
+export FLOORPLAN_CORNER_DENSITY = 30
 export FLOORPLAN_CORNER_REACH = 200
 # Each SRAM read output drives this buffer at its pin.
 export SRAM_READ_BUFFER = sg13g2_buf_4
@@ -103,27 +109,30 @@ export SLEW_MARGIN = 10
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_DIR)/routing.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_capacity.tcl
 
 # CLOCK TREE
 # The fanout limit of 8 binds the leaves, and the skew bound keeps the tree
 # builder from spending skew on timing. CTS_TOOL_ARGS carries the options of
-# the tree builder that OpenROAD does not have (see tools/).
-# Left to choose, the tree builder built a tree of buffers alone, with
-# 6.42 mW of clock power at sign-off against 5.46 mW for the mostly
-# inverting 1.0 tree. The list offers inverters first, with buffers of drive
-# 4 to 16 because the tree builder fails with inverters alone; it still
-# picks about 190 buffers of drive 8 and 16, which cost most of the power
-# above 1.0.
+# the tree builder that OpenROAD does not have (see tools/). The list offers
+# inverters first, with buffers of drive 4 to 16 because the tree builder
+# fails with inverters alone. Left to its own slew aim, the tree builder made
+# edges far sharper than sign-off's limit of 150 ps at the typical corner
+# asks, on 11 to 14 levels; an aim of 0.2 ns at the slow corner gives 8 to
+# 10 levels and about 105 ps at the typical corner, and takes most of the
+# clock power off the free tree (run record "Clock tree of release 1.2").
 CTS_TOOL_ARGS ?=
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 $(CTS_TOOL_ARGS) \
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -max_slew 0.2 $(CTS_TOOL_ARGS) \
 	-buf_list {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # Clock gates are copied where their registers spread over more than this
-# half perimeter. At 150 um the copies raised the clock power estimated at
-# the tree by a third, and at 1000 um the register skew reached 0.254 ns.
-# The 1.1 netlist has 305 gates, and at 600 um three registers of one gated
-# group came 0.1 ns after the rest (skew 0.329 ns); 400 um gives 0.152 ns.
+# half perimeter. Every copy is a sink of the free tree and switches on
+# every edge, while most gates are enabled in under a twentieth of the
+# cycles, so copies cost far more than the gated wire that they save. At
+# 400 um (release 1.1) the gates and their copies took 1.34 mW and the free
+# tree 4.64 mW; at 800 um 39 gates keep copies, and with no copies at all the
+# hold repair after the tree grew by a fifth.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_gates.tcl
-export CTS_GATE_SPAN = 400
+export CTS_GATE_SPAN = 800
 # The clock report fails above this register skew of clk at the slow corner.
 export CLOCK_SKEW_LIMIT = 0.25
 export SKIP_CTS_REPAIR_TIMING = 1

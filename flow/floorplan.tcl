@@ -13,6 +13,7 @@ set fifo_channel_target $::env(FLOORPLAN_FIFO_CHANNEL)
 set west_lane $::env(FLOORPLAN_WEST_LANE)
 set halo $::env(FLOORPLAN_HALO)
 set keepout $::env(FLOORPLAN_KEEPOUT)
+set c4_gap $::env(FLOORPLAN_C4_GAP)
 set east_margin $::env(FLOORPLAN_EAST_MARGIN)
 set lower_share $::env(FLOORPLAN_LOWER_CHANNEL_SHARE)
 
@@ -34,7 +35,7 @@ set sram_height [expr { double([$sram_master getHeight]) / $dbu }]
 set geometry [dict create margin_x $margin_x margin_y $margin_y row_height $row_height \
   site_width $site_width width $sram_width height $sram_height \
   fifo_channel_target $fifo_channel_target west_lane $west_lane east_margin $east_margin halo $halo \
-  keepout $keepout lower_share $lower_share]
+  keepout $keepout c4_gap $c4_gap lower_share $lower_share]
 
 # CELL AREA
 # Measured after the scan swap. A tie cell with one load counts for
@@ -85,8 +86,8 @@ foreach inst [$block getInsts] {
 # column and the FIFO pair is the only way from the lower coefficient channel,
 # the FIFO channel and the south pins to the rest of the die; below F1 it
 # holds the logic at the FIFO channel's mouth and the clock buffers that reach
-# the FIFO pair. Between C4 and the keep-out, two halos take the nets from the
-# east margin to the logic above C4.
+# the FIFO pair. Between C4 and the keep-out, a lane takes the nets from the
+# east margin to the logic above C4 (FLOORPLAN_C4_GAP).
 proc snap_down { value origin pitch } {
   return [expr { $origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch }]
 }
@@ -118,7 +119,7 @@ proc arrange_macros { geometry die_width die_height } {
   set f0_top $c3_top
   set fifo_channel [expr { round($fifo_channel_target / $row_height) * $row_height }]
   set f1_y [expr { $f0_top + $fifo_channel }]
-  set c4_y [snap_down [expr { $die_height - $keepout - 2 * $halo - $height }] $y0 $row_height]
+  set c4_y [snap_down [expr { $die_height - $keepout - $c4_gap - $height }] $y0 $row_height]
 
   return [dict create \
     core [list $x0 $y0 $x1 $y1] \
