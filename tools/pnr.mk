@@ -120,7 +120,7 @@ grt: $(PNR_RESULTS)/5_1_grt.odb
 
 # The stage's hook stops it where the route overflows, so the reports of an
 # earlier run go first.
-$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb flow/post_global_route.tcl
+$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb flow/post_global_route.tcl flow/global_route_capacity.tcl
 	rm -f $(PNR_DIR)/reports/ihp-sg13g2/$(DESIGN)/base/congestion*.rpt
 	$(ORFS) do-5_1_grt
 
