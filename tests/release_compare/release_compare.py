@@ -23,7 +23,13 @@ SBY_TEMPLATE = HERE / "release_compare.sby"
 
 # Files that every unit shares with the release. A change in any of them is
 # outside what this comparison handles, so it stops the run.
-SHARED_FILES = ["dfe_pkg.sv", "dfe_clock_gate.sv", "dfe_sram_512x64.sv"]
+SHARED_FILES = ["dfe_pkg.sv", "dfe_clock_gate.sv"]
+
+# Files that each version compiles in its own copy, as part of every unit
+# that instantiates them, and that are never compared alone. The SRAM
+# wrapper is one: the SRAM model's accesses are compared in both versions,
+# so a change in the wrapper shows there.
+LEAF_FILES = ["dfe_sram_512x64.sv"]
 TOP_FILE = "fermont_dfe.sv"
 
 # The feed-forward filter, the adaptation and the slicer are compared inside
@@ -69,7 +75,7 @@ def unit_files(unit, rtl, known):
 def changed_units(commit, rtl):
     units = []
     for path in sorted(rtl.glob("dfe_*.sv")):
-        if path.name in SHARED_FILES:
+        if path.name in SHARED_FILES + LEAF_FILES:
             continue
         if path.read_text() != release_text(commit, path.name):
             unit = DATAPATH_UNITS.get(path.stem, path.stem)
