@@ -30,7 +30,7 @@ include tools/handoff.mk
 .PHONY: all synth equiv test early signoff floorplan place equiv-placed place-timing layout-targets layout-targets-placed picture clean \
 	scan-shift xcheck xcheck-rtl xcheck-netlist signoff-targets abstract-cases integration-doc \
 	bench-random layout-target-cases spef-scale-cases release-compare \
-	release-compare-seeded sram-counts power-breakdown power-breakdown-cases gating-equiv gating-equiv-seeded \
+	release-compare-seeded sram-counts power-breakdown power-breakdown-cases gating-equiv gating-equiv-seeded gating-sequencer-rtl \
 	fifo-compare fifo-compare-seeded
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
@@ -164,24 +164,41 @@ release-compare-seeded:
 # Each unit whose clock gates were merged is proved equal to its 1.1 version
 # with registers paired by name: every clock gate becomes the enable of its
 # registers, and an induction over cycles shows every register and output
-# equal from registers that start equal. Each seeded patch changes one enable
-# and must make its proof fail.
+# equal from registers that start equal. The equalizer changed by gating
+# alone and is proved as it stands in rtl/. The sequencer also changed its
+# chunk readiness for the sample FIFO after gating, so its proof reads the
+# RTL of GATING_SEQUENCER_COMMIT, the merged gating alone. Each seeded patch
+# changes one enable of the RTL that its unit's proof reads and must make
+# that proof fail.
 GATING_COMMIT := fb20a69
-GATING_UNITS ?= dfe_sequencer dfe_equalizer
+GATING_SEQUENCER_COMMIT := 8087a3f
 GATING_DIR := build/gating_equiv
+GATING_SEQUENCER_RTL := $(GATING_DIR)/$(GATING_SEQUENCER_COMMIT)/rtl
+GATING_PROOFS := dfe_equalizer:rtl dfe_sequencer:$(GATING_SEQUENCER_RTL)
 GATING_SECONDS ?= 2700
 GATING_PATCHES := $(wildcard tests/cases/gating_equiv_*.patch)
 GATING_EQUIV := python3 tests/gating_equiv/gating_equiv.py --commit $(GATING_COMMIT) --seconds $(GATING_SECONDS)
 
-gating-equiv:
-	$(GATING_EQUIV) --rtl rtl --units "$(GATING_UNITS)" --work $(GATING_DIR)/tree
+gating-sequencer-rtl:
+	rm -rf $(GATING_DIR)/$(GATING_SEQUENCER_COMMIT)
+	mkdir -p $(GATING_DIR)/$(GATING_SEQUENCER_COMMIT)
+	git archive $(GATING_SEQUENCER_COMMIT) rtl | tar -x -C $(GATING_DIR)/$(GATING_SEQUENCER_COMMIT)
 
-gating-equiv-seeded:
+gating-equiv: gating-sequencer-rtl
+	status=0; \
+	for proof in $(GATING_PROOFS); do \
+		$(GATING_EQUIV) --rtl $${proof#*:} --units $${proof%%:*} --work $(GATING_DIR)/tree || status=1; \
+	done; \
+	exit $$status
+
+gating-equiv-seeded: gating-sequencer-rtl
 	test -n "$(GATING_PATCHES)" || { echo "gating-equiv-seeded: no patch found" >&2; exit 1; }
 	status=0; \
 	for patch in $(GATING_PATCHES); do \
 		unit=$$(sed -n 's#^+++ b/rtl/\(.*\)\.sv$$#\1#p' $$patch); \
-		$(GATING_EQUIV) --rtl rtl --units "$$unit" --patch $$patch --expect-fail \
+		rtl=$$(for proof in $(GATING_PROOFS); do test "$${proof%%:*}" = "$$unit" && echo $${proof#*:}; done); \
+		if [ -z "$$rtl" ]; then echo "$$patch: $$unit has no gating proof" >&2; status=1; continue; fi; \
+		$(GATING_EQUIV) --rtl $$rtl --units "$$unit" --patch $$patch --expect-fail \
 			--work $(GATING_DIR)/seeded/$$(basename $$patch .patch) || status=1; \
 	done; \
 	exit $$status
