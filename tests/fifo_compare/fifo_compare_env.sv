@@ -163,7 +163,9 @@ module fifo_compare_env (
   // CHUNK START
   // Each version allows a chunk by its own signals: 1.1 once the channel has
   // no pending write or eight samples of margin, the tree once its readiness
-  // signals allow it. The sequencer chooses from the signals of one cycle,
+  // signals allow it. With no queued write the tree holds at most its latest
+  // sample, so one sample of margin is enough, as in the sequencer's exact
+  // and behind_held terms. The sequencer chooses from the signals of one cycle,
   // and the chunk parameters reach the feeder two edges later and stay until
   // the chunk starts, so a start is allowed on the signals of its own cycle
   // or of two cycles before, at any cycle since the parameters were set.
@@ -198,7 +200,7 @@ module fifo_compare_env (
       margin = stored_ahead - stored;
 
       release_allows = (margin >= 9'd8) || !((gold_pending >> channel) & 1'b1);
-      tree_allows = (margin >= 9'd8) || ((margin >= 9'd2) && !((gate_queued >> channel) & 1'b1))
+      tree_allows = (margin >= 9'd8) || ((margin >= 9'd1) && !((gate_queued >> channel) & 1'b1))
                   || !((gate_pending >> channel) & 1'b1);
       allows = all_stored && release_allows && tree_allows;
     end
