@@ -9,7 +9,9 @@ less than it costs is paid for twice. We went through every gate outside the
 sample FIFO, decided for each whether to keep, merge or remove it, and merged
 34 of them on the same function, ports, cycle timing and register names. The
 netlist now has 271 gates (commits 17168d6 and 53c2e2f), and both changed
-units are proved equal to their 1.1 RTL with registers paired by name.
+units are proved equal to their 1.1 RTL with registers paired by name. The
+sequencer is proved at its gating-only revision, because its chunk
+readiness changed afterwards for the sample FIFO (section Proof).
 
 How each gate was judged
 ------------------------
@@ -785,8 +787,8 @@ not timed at placement for this record.
 Proof
 -----
 
-``make gating-equiv`` compares ``dfe_sequencer`` and ``dfe_equalizer`` (with
-the filter, the loop, the adaptation and the coefficient store inside) with
+``make gating-equiv`` compares ``dfe_equalizer`` (with the filter, the loop,
+the adaptation and the coefficient store inside) and ``dfe_sequencer`` with
 their RTL at fb20a69. Each version is flattened with the kit's clock gate
 modelled as its latch and AND, and every register behind a gate is turned
 into a register with that gate's enable on the free clock, which is exact
@@ -799,28 +801,63 @@ sequencer, 1,375 in the equalizer). Equal next values from equal registers
 is the step of an induction over cycles, so the versions agree in every
 cycle once their registers start equal. The proof is complete, not bounded.
 
-.. list-table:: Gating equivalence (make gating-equiv, make gating-equiv-seeded, on 7827b0d)
+The SRAM wrapper changed after the gating merge (``A_REN`` and ``A_WEN`` are
+now also gated by the memory enable), so it is no longer shared with 1.1.
+Each version compiles its own copy of the wrapper, the 1.1 copy renamed,
+and the SRAM model's access word (enable, write, read, address, mask and
+masked data, all zero while ``A_MEN`` is low) is compared like an output.
+While ``A_MEN`` is high the old and new read and write enables are equal, so
+the equalizer's coefficient SRAMs give the same accesses in both versions,
+and the proof shows this rather than assuming it.
+
+The two units are proved on different RTL:
+
+- The equalizer changed since 1.1 by gating alone, apart from the wrapper,
+  and is proved as it stands in ``rtl/``.
+- The sequencer changed by gating and, afterwards, by the sample FIFO's
+  readiness interface (``write_queued`` and ``flush_request``, run record
+  "Sample FIFO writes"). It is no longer equal to 1.1, so its proof reads
+  the sequencer of 8087a3f, the merged gating alone, which the target
+  extracts from the repository. The released sequencer differs from that
+  revision by the readiness change only (``git diff 8087a3f -- rtl/dfe_sequencer.sv``,
+  20 lines added and 8 removed, all in the ports and the chunk readiness
+  block). That change is covered by the benches and by the sample FIFO
+  comparison (run record "Sample FIFO read side against 1.1"), not by this
+  proof.
+
+.. list-table:: Gating equivalence (make gating-equiv, make gating-equiv-seeded, on 79376d9)
    :header-rows: 1
 
    * - Unit
+     - RTL proved
      - Proof
      - Time
      - Seeded one-line change
      - Result on it
-   * - ``dfe_sequencer``
-     - PASS, complete
-     - 10 s
-     - ``pending_ended`` left out of the merged pending claim enable
-     - FAIL, the pending wait counts differ
    * - ``dfe_equalizer``
+     - ``rtl/``
      - PASS, complete
-     - 4 s
+     - 13 s
      - ``core_reset`` left out of the merged advance enable
-     - FAIL, ``u_fbf_slicer.reload`` differs
+     - FAIL in 9 s, ``u_ffe.product_valid`` differs
+   * - ``dfe_sequencer``
+     - 8087a3f
+     - PASS, complete
+     - 17 s
+     - ``pending_ended`` left out of the merged pending claim enable
+     - FAIL in 9 s, the pending wait counts differ
 
-The seeded patches are ``tests/cases/gating_equiv_*.patch``, applied to a
-copy of the RTL. The equivalence checker of the flow was not used for this
-comparison; the notes on the tools give the reason (section "Steps").
+``make gating-equiv`` took 40 s and ``make gating-equiv-seeded`` 28 s of
+wall time, one thread each. The seeded patches are
+``tests/cases/gating_equiv_*.patch``. Each is applied to a copy of the RTL
+that its unit's proof reads (the sequencer's to the file of 8087a3f, where
+it applies without offset), and the target stops if a patch names a unit
+without a proof. A further probe, not kept as a case, made the wrapper's
+``A_REN`` high during writes: the equalizer's proof failed in 11 s on the
+coefficient store's read word, which shows that a wrapper change is seen
+through the compared accesses. The equivalence checker of the flow was not
+used for this comparison; the notes on the tools give the reason (section
+"Steps").
 
 Checks
 ------
