@@ -358,3 +358,35 @@ What was not compared
 - Every rule in the table hides the cases it excludes. The coefficient
   store's rules are weaker than the sequencer's own window on purpose, and
   the equalizer's rules were written after its first counterexamples.
+
+After release 1.1
+-----------------
+
+This comparison was written for release 1.1, whose rewritten units had to
+equal 1.0. Release 1.2 changes the SRAM wrapper, the sample FIFO and the
+sequencer on purpose, and the script now compiles the wrapper in each
+version's own copy and compares the SRAM accesses, as the gating proof does
+(run record "Clock gating by measured benefit", section Proof). With the
+script of ad66668 on the RTL of main, ``make release-compare`` (with
+``COMPARE_JOBS=3`` for the machine's thread budget) gave::
+
+    EQUAL dfe_coef_store: PASS at depth 30 cycles in 8 s (limit 1800 s)
+    EQUAL dfe_config: PASS at depth 24 cycles in 27 s (limit 1800 s)
+    TIMEOUT dfe_equalizer: TIMEOUT at depth 8 cycles in 1800 s (limit 1800 s)
+    ERROR dfe_sample_fifo: ERROR at depth 6 cycles in 0 s (limit 1800 s)
+    ERROR dfe_sequencer: ERROR at depth 8 cycles in 0 s (limit 1800 s)
+    RELEASE COMPARE FAIL: 2 of 5 units equal
+
+The coefficient store and the configuration are still equal to 1.0 with the
+new wrapper. The equalizer times out with no counterexample to cycle 5,
+as it did for 1.1. The
+sample FIFO and the sequencer have the new ports ``write_queued`` and
+``flush_request``, so no miter can be built against 1.0; they are meant to
+differ from 1.0 since release 1.2 and are compared instead by the sample
+FIFO comparison and the gating proof. ``make release-compare-seeded`` with
+the same script caught the configuration, coefficient store and decision
+output cases. The filter case and the sample FIFO case no longer apply
+(their lines changed in 1.2), and the sequencer case cannot build its miter
+for the same reason as above, so those three end in an error. They are
+left as they were, because they describe the units as released in 1.1.
+The target is not part of CI.
