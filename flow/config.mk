@@ -137,6 +137,10 @@ export CTS_GATE_SPAN = 800
 export CLOCK_SKEW_LIMIT = 0.25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# Each SRAM clock pin is fed from this many stages up the tree, which clocks
+# the SRAMs 0.1 to 0.5 ns ahead of the registers. Two stages left 584 hold
+# buffers after the tree, four 341 (run record "Clock tree of release 1.2").
+export SRAM_CLOCK_LEAD = 4
 export BUDGET_SDC = $(SDC_FILE)
 # The repairs estimate each corner as sign-off extracts it. On the worst 50
 # endpoints of a routed layout, the estimate at global route was up to

@@ -35,6 +35,77 @@ utl::info FLW 941 [format "%d buffers at the aclk root leave its mean arrival %.
 source $::env(BUDGET_SDC)
 estimate_parasitics -placement
 
+# SRAM CLOCK TAPS
+# Every SRAM input takes its hold from the SRAM's clock pin, and the tree
+# delivers A_CLK about when it reaches the registers, so the logic that
+# launches into the SRAMs needed delay cells on many inputs. Each A_CLK gets
+# a buffer of its own, fed from the net SRAM_CLOCK_LEAD stages further up the
+# tree, so that the SRAMs are clocked ahead of the registers. An odd count of
+# inverters passed is made even by one stage more, to keep the edge's sense.
+proc clock_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc driver_input { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+set lead $::env(SRAM_CLOCK_LEAD)
+set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
+set tapped 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] ne "BLOCK" } {
+    continue
+  }
+  set pin [$inst findITerm A_CLK]
+  set net [$pin getNet]
+  set stages 0
+  set inverted 0
+  while { $stages < $lead || $inverted } {
+    set driver [clock_driver $net]
+    if { $driver == "" } {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match "sg13g2_inv_*" $master] } {
+      set inverted [expr { !$inverted }]
+    } elseif { ![string match "sg13g2_buf_*" $master] } {
+      break
+    }
+    set net [driver_input $driver]
+    incr stages
+  }
+  if { $stages < $lead || $inverted } {
+    utl::error FLW 944 "[$inst getName]: no tap $lead stages up its clock tree."
+  }
+
+  set source_box [[clock_driver $net] getBBox]
+  set buffer [odb::dbInst_create $block $tap_master "sram_clock_tap_$tapped"]
+  $buffer setLocation [$source_box xMin] [$source_box yMin]
+  $buffer setPlacementStatus PLACED
+  set tap_net [odb::dbNet_create $block "sram_clock_tap_net_$tapped"]
+  $tap_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $tap_net
+  $pin disconnect
+  $pin connect $tap_net
+  incr tapped
+}
+global_connect
+detailed_placement
+utl::info FLW 943 "$tapped SRAM clock pins tapped $lead stages up the clock tree."
+estimate_parasitics -placement
+
 # REPAIR
 repair_timing_helper
 detailed_placement
