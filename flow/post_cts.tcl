@@ -41,7 +41,9 @@ estimate_parasitics -placement
 # launches into the SRAMs needed delay cells on many inputs. Each A_CLK gets
 # a buffer of its own, fed from the net SRAM_CLOCK_LEAD stages further up the
 # tree, so that the SRAMs are clocked ahead of the registers. An odd count of
-# inverters passed is made even by one stage more, to keep the edge's sense.
+# inverters passed is made even by one stage more, to keep the edge's sense,
+# and a net that already drives 8 inputs, Liberty's fanout limit, is passed
+# by for the one above it.
 proc clock_driver { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -49,6 +51,16 @@ proc clock_driver { net } {
     }
   }
   return ""
+}
+
+proc input_count { net } {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr count
+    }
+  }
+  return $count
 }
 
 proc driver_input { inst } {
@@ -63,15 +75,19 @@ proc driver_input { inst } {
 set lead $::env(SRAM_CLOCK_LEAD)
 set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
 set tapped 0
+set removed 0
+set srams {}
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getType] ne "BLOCK" } {
-    continue
+  if { [[$inst getMaster] getType] eq "BLOCK" } {
+    lappend srams $inst
   }
+}
+foreach inst $srams {
   set pin [$inst findITerm A_CLK]
   set net [$pin getNet]
   set stages 0
   set inverted 0
-  while { $stages < $lead || $inverted } {
+  while { $stages < $lead || $inverted || [input_count $net] >= 8 } {
     set driver [clock_driver $net]
     if { $driver == "" } {
       break
@@ -85,8 +101,8 @@ foreach inst [$block getInsts] {
     set net [driver_input $driver]
     incr stages
   }
-  if { $stages < $lead || $inverted } {
-    utl::error FLW 944 "[$inst getName]: no tap $lead stages up its clock tree."
+  if { $stages < $lead || $inverted || [input_count $net] >= 8 } {
+    utl::error FLW 944 "[$inst getName]: no tap $lead stages up its clock tree with room under the fanout limit."
   }
 
   set source_box [[clock_driver $net] getBBox]
@@ -97,13 +113,27 @@ foreach inst [$block getInsts] {
   $tap_net setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $tap_net
+  set old_net [$pin getNet]
   $pin disconnect
   $pin connect $tap_net
   incr tapped
+
+  # Stages left with nothing to drive go, up to the first net with a load.
+  while { [input_count $old_net] == 0 } {
+    set driver [clock_driver $old_net]
+    if { $driver == "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]] } {
+      break
+    }
+    set above [driver_input $driver]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    incr removed
+    set old_net $above
+  }
 }
 global_connect
 detailed_placement
-utl::info FLW 943 "$tapped SRAM clock pins tapped $lead stages up the clock tree."
+utl::info FLW 943 "$tapped SRAM clock pins tapped $lead stages up the clock tree, $removed stages left without a load removed."
 estimate_parasitics -placement
 
 # REPAIR
