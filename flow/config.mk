@@ -59,9 +59,10 @@ export FLOORPLAN_EAST_MARGIN = 20.16
 # crosses the corridor beside F1, so the lower channel takes 35% of the
 # column's free height and the upper one the rest.
 export FLOORPLAN_LOWER_CHANNEL_SHARE = 0.35
-# Cells fill at most 30% of a 200 um square west of C4's south-west corner.
-# At 40% the held-sample FIFO of release 1.2 left global routing overflowing
-# round that corner.
+# Cells fill at most 30% of the area 200 um west of C4, from 100 um below its
+# south-west corner to 200 um above it. At 40% of a 200 um square round the
+# corner, the held-sample FIFO of release 1.2 left global routing
+# overflowing round that corner and up C4's west side.
 export FLOORPLAN_CORNER_DENSITY = 30
 export FLOORPLAN_CORNER_REACH = 200
 # Each SRAM read output drives this buffer at its pin.
@@ -70,6 +71,12 @@ export SRAM_READ_BUFFER = sg13g2_buf_4
 # 40 um, so that no tie net reaches further than about ten rows.
 export TIE_FANOUT = 8
 export TIE_SPAN = 40
+# The outline counts a tie cell for this many tied pins. Fanout and span
+# together let the sharing reach 3.2 pins a tie in release 1.1 and 3.4 in
+# 1.2 (7,159 pins on 2,097 ties), not the fanout limit of 8 that the outline
+# assumed before, which put the placed cells of 1.2 0.16 points over the
+# layout check's band.
+export FLOORPLAN_TIE_SHARE = 3.0
 
 # POWER GRID
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl

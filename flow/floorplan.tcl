@@ -39,8 +39,8 @@ set geometry [dict create margin_x $margin_x margin_y $margin_y row_height $row_
 
 # CELL AREA
 # Measured after the scan swap. A tie cell with one load counts for
-# 1 / TIE_FANOUT, since the first placement shares them, and each SRAM read
-# output gets a buffer below.
+# 1 / FLOORPLAN_TIE_SHARE, the tied pins that the first placement gives each
+# tie cell, and each SRAM read output gets a buffer below.
 proc master_area { master } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [expr { double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
@@ -67,7 +67,7 @@ foreach inst [$block getInsts] {
       }
     }
     if { $net != "NULL" && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0 } {
-      set share [expr { 1.0 / $::env(TIE_FANOUT) }]
+      set share [expr { 1.0 / $::env(FLOORPLAN_TIE_SHARE) }]
     }
   }
   set cell_area [expr { $cell_area + $share * [master_area $master] }]
@@ -359,12 +359,13 @@ foreach mouth [dict get $arrangement mouths] {
 
 # C4 CORNER
 # Nets between the upper channel, the logic under C4 and the logic above it
-# turn round the south-west corner of C4. A partial blockage there keeps the
-# cell density down, so that the turning nets find free tracks.
+# turn round the south-west corner of C4 and run up its west side. A partial
+# blockage there keeps the cell density down, so that those nets find free
+# tracks.
 set reach $::env(FLOORPLAN_CORNER_REACH)
 set c4_box [[find_sram $decision_sram] getBBox]
 set corner_x [expr { double([$c4_box xMin]) / $dbu - $halo }]
 set corner_y [expr { double([$c4_box yMin]) / $dbu }]
 set blockage [odb::dbBlockage_create $block {*}[microns_to_dbu [list [expr { $corner_x - $reach }] \
-  [expr { $corner_y - $reach / 2 }] $corner_x [expr { $corner_y + $reach / 2 }]]]]
+  [expr { $corner_y - $reach / 2 }] $corner_x [expr { $corner_y + $reach }]]]]
 $blockage setMaxDensity $::env(FLOORPLAN_CORNER_DENSITY)
