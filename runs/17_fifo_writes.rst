@@ -117,8 +117,54 @@ attempts on the lane 0 design were made:
 - no reset on the held samples: 5,632, within synthesis noise, because the
   reset AND is shared by 16 registers a bit, so it was not kept.
 
-The total is 1,057 cells (2.5%) above 1.1 after synthesis. Placement was not
-run on this version.
+The total is 1,057 cells (2.5%) above 1.1 after synthesis. In the layout of
+0b3fcb9 the unit has 5,676 cells at synthesis (43,281 in all), and the routed
+layout holds 1,715 cells more than the same flow gives the gating change
+alone (52,340 against 50,625), within the release's limit of 53,090. The two
+lanes' version placed 51,027 cells in a trial of the 1.1 flow, against 48,486
+for 1.1, so it would have ended near 54,300 routed, over the limit, and it
+was not kept.
+
+Power
+-----
+
+From ``make power-breakdown`` on sign-off builds (run record "Power
+breakdown of release 1.2"): the gating change with the 1.2 flow and the 1.1
+FIFO, against the layout of 0b3fcb9 with the lane-0 FIFO (the 1.2
+candidate, 5473139, holds 52,529 cells and takes 32.453 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 FIFO
+     - Lane 0
+   * - F0, F1 at sign-off (mW)
+     - 5.48, 5.38
+     - 2.91, 2.50
+   * - F0, F1 with each pin state counted at the clock edges (mW)
+     - 6.76, 6.64
+     - 5.28, 4.82
+   * - FIFO registers (mW)
+     - 2.12
+     - 2.85
+   * - FIFO unit, with its SRAMs (mW)
+     - 13.86
+     - 9.34
+   * - Block total at sign-off / with the SRAM states counted (mW)
+     - 38.355 / 41.00
+     - 32.441 / 38.46
+   * - Placed cells
+     - 50,625
+     - 52,340
+
+The change saves 5.91 mW at sign-off for 1,715 placed cells, 3.45 mW per
+1,000 cells added, and 2.54 mW with the SRAM pin states counted, 1.48 mW per
+1,000 cells. The difference is sign-off's treatment of the enables: it takes
+``A_MEN``, ``A_WEN`` and ``A_REN`` as independent, and the new wrapper
+raises ``A_REN`` only for a read. The FIFO's own registers take 0.73 mW more,
+because the 320 held-sample registers see the arrival sample on their data
+pins in every cycle.
 
 Timing at synthesis
 -------------------
@@ -241,10 +287,10 @@ Open and weak
 -------------
 
 - Cells: the FIFO is 345 cells above the target of about 5,300 after three
-  attempts, and the total 1,057 above 1.1 after synthesis. Placement and
-  routing were not run on this version, so the routed count against the
-  release's limit of 53,090 is not known.
-- Power: no sign-off power run on this branch.
+  attempts, and the total 1,057 above 1.1 after synthesis; the routed layout
+  is within the release's limit (above).
+- The 16 held-flag gates each gate one register and cost more than they
+  save, about 80 uW in all by the release's gate table.
 - R5 is open: a flush waits for a cycle without a read or a write on its
   SRAM, and no upper bound is stated.
 - Run ``flush_race`` does not reach a dropped registered flush (0 in its
@@ -256,5 +302,6 @@ Open and weak
 - The overflow, disable and reset runs see a stale flag only through the
   FIFO's assertions; a stale held sample lands in a position that no chunk
   reads, so the ports do not show it.
-- The bounded comparison of the FIFO with its 1.1 version was not written
-  or run.
+- The bounded comparison of the FIFO with its 1.1 version reaches 7 cycles,
+  one short of the first stored sample at the feeder's output (run record
+  "Sample FIFO read side against 1.1").

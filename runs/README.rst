@@ -271,10 +271,60 @@ something.
      - 0 (KLayout, main and extra rules)
      - 52,050 and 583 spare cells and ties, 1894.56 x 1440.18
      - Release 1.1
+   * - tree trials on the 1.1 netlist
+     - working copies of 3acb018 with the tree settings changed
+     - sign-off of timing, clocks and power
+     - +0.172 to +0.244
+     - 0
+     - +0.088 to +0.091 fast
+     - 2 to 10
+     - 0 (router)
+     - 51,497 to 51,715 and 583, 1894.56 x 1440.18
+     - Clock tree of release 1.2
+   * - floorplan and tree trials of 1.2
+     - working copies of 913cb18 and 207b047 with settings changed, overflow stop raised for the trial
+     - global route, or sign-off of timing, clocks and power
+     - +0.133 to +0.445
+     - 0
+     - +0.079 to +0.090 fast
+     - 1 to 112
+     - 0 (router) where routed
+     - 52,305 to 53,377 and 594, 1917.60 x 1459.08
+     - Clock tree of release 1.2
+   * - gating change with the 1.2 flow
+     - working copy of 99af022 with the flow of 0b3fcb9
+     - sign-off of timing, clocks and power
+     - +0.654
+     - 0
+     - +0.094 fast
+     - 2
+     - 0 (router)
+     - 50,625 and 583, 1896.00 x 1443.96
+     - Power breakdown of release 1.2
+   * - record run of the 1.2 candidate
+     - 5473139
+     - sign-off with ``--record``, FAIL on the port buffer of ``smp_channel[2]`` and one planted fault's patch; every own script passed
+     - +0.546
+     - 0
+     - +0.086 fast, +0.206 slow
+     - 5
+     - 0 (KLayout, main and extra rules)
+     - 52,529 and 594 spare cells and ties, 1923.84 x 1462.86
+     - Release 1.2 candidate
 
 Runs that read the output of another run, without running the flow, are
 listed here instead of in the table:
 
+- power breakdowns of release 1.2, read with the script of 2149e39 from the
+  builds of the gating change with the 1.2 flow (38.355 mW, clock 5.025) and
+  of the layout of 0b3fcb9 (32.441 mW, clock 5.270, SRAMs 5.716) and of the
+  1.2 candidate 5473139 (32.453 mW, clock 5.304), with the SRAM
+  pin states counted 41.00 and 38.46 mW (record "Power breakdown of release
+  1.2").
+- timing correlation of the layout of 0b3fcb9, read from its sign-off run:
+  setup mean +0.365 ns, most optimistic +1.956 ns; hold mean +0.048 ns, most
+  optimistic +0.114 ns (runs/18_timing_correlation.rst, record "Release 1.2
+  candidate").
 - power breakdown of release 1.1, read from the build of ``make signoff
   SIGNOFF_ARGS=--record`` on a clean clone of fb20a69 with the script of
   2149e39: 40.989 mW, of which clock 7.891, registers 10.068, logic 10.415
