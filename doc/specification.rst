@@ -593,6 +593,17 @@ function needs (16 channels of two burst contexts, FIFO pointers and fills,
 16 energy sums) and the twelve multipliers, and it stands in signoff/pending.
 The sign-off size check takes the locked ceiling of 64,000 cells.
 
+Release 1.2 recovers power, and its placed cells may rise at most 2% over
+1.1's 52,050, to 53,090. The sample FIFO holds each channel's lane-0 sample
+(section Sample FIFO), which adds 352 registers and 1,166 cells to the unit,
+and merged clock gates took 34 gates out of the sequencer and the equalizer.
+Synthesis gives 43,281 cells, and the routed layout holds 52,529 cells
+besides the spare cells and their ties, 479 more than 1.1, because the clock
+tree and the hold repair after it shrank (run record "Clock tree of release
+1.2"). Holding lanes 0 and 1 would have written a third as often, but took
+2,183 cells at synthesis and 2,541 at placement, over the limit (run record
+"Sample FIFO writes").
+
 .. list-table::
    :header-rows: 1
 
@@ -601,64 +612,78 @@ The sign-off size check takes the locked ceiling of 64,000 cells.
      - Cells (plan)
      - Cells / registers, 1.0
      - Cells / registers, 1.1
+     - Cells / registers, 1.2
    * - ``dfe_sequencer``
      - descriptor intake and checks, 16 channel contexts of a current and a pending burst, chunk scheduler, switch sequence
      - 4,000
      - 15,462 / 2,309
      - 14,314 / 2,293
+     - 14,184 / 2,293
    * - ``dfe_ffe``
      - delay line with the sample sums, three real products per tap summed over the taps, adder tree, feedback partial sum
      - 15,000 (six taps)
      - 13,724 / 382
      - 12,043 / 325
+     - 11,829 / 325
    * - ``dfe_sample_fifo``
      - FIFO in F0 and F1, write queues, sample feeder with a 12-entry prefetch ring
      - 1,500
      - 6,441 / 1,050
      - 4,510 / 1,054
+     - 5,676 / 1,406
    * - ``dfe_fbf_slicer``
      - decision loop and the b1 multiples
      - 2,000
      - 3,843 / 255
      - 3,184 / 255
+     - 3,177 / 255
    * - ``dfe_lms``
      - tap registers, error, sign-data updates
      - 3,500
      - 3,839 / 333
      - 3,604 / 299
+     - 3,719 / 299
    * - ``dfe_config``
      - registers, channel enables, preamble, counters
      - 1,500
      - 1,968 / 433
      - 1,449 / 433
+     - 1,440 / 433
    * - ``dfe_decision_out``
      - output words, 16 energy accumulators, output register and skid entry
      - 300
      - 1,567 / 506
      - 1,569 / 506
+     - 1,570 / 506
    * - ``dfe_coef_store``
      - C0 to C4, word map, write-back and load, initialisation sweep, AXI access
      - 1,200
      - 1,335 / 206
      - 1,303 / 174
+     - 1,308 / 174
    * - ``dfe_axil_slave``
      - AXI4-Lite slave on ``aclk``
      - 300
      - 223 / 87
      - 222 / 87
+     - 225 / 87
    * - top level
      - reset registers
      -
      - 286 / 4
      - 115 / 4
+     - 153 / 4
    * - total
      -
      - about 29,000 logic
      - 48,688 / 5,565
      - 42,313 / 5,430
+     - 43,281 / 5,782
 
 The 1.0 column is the synthesis of 42c5af4, counted by unit as the 1.1 column
-is (the 1.0 records give 48,681 from the netlist's own count).
+is (the 1.0 records give 48,681 from the netlist's own count). The 1.2 column
+is the synthesis of the 1.2 candidate, 5473139 (run record "Release 1.2
+candidate").
 
 The flow adds the scan flops, tie cells for the reset pins of the flops that
 have no reset (each IHP flop has a reset pin), a buffer at each SRAM read
@@ -672,7 +697,12 @@ holds every net to, and 40 um keeps a tie net within about ten rows of its
 cell, with a load far below the tie cell's limit of 300 fF and no antenna
 risk (the tie cell's output is a diffusion). A tie of a port or of an SRAM pin stays alone. The 5,602 tie
 cells that the flow gives the tied pins at the floorplan became 1,074, and the
-outline counts them as shared.
+outline counts them as shared. Fanout and span together let the sharing
+reach about 3.4 pins a tie cell in release 1.2 (7,159 pins on 2,097 ties),
+so the outline counts a tie cell for 3 pins; counting it for 8, the
+fanout limit, as releases 1.0 and 1.1 did, undercounted the ties by about
+1,200 cells, and the placed cells of 1.2 came 0.16 points over the layout
+check's band.
 
 Synthesis leaves about a thousand tied pins, nearly all SRAM BIST pins,
 behind trees of buffers and inverters from one tie cell. The repairs never
@@ -686,13 +716,14 @@ Floorplan
 ---------
 
 The outline is a rectangle of about 1.3 to 1, sized at the floorplan stage from
-the cell area after scan swap and ties (counted as shared) and with the SRAM
+the cell area after scan swap and ties (counted at 3 tied pins a cell, as
+placement shares them) and with the SRAM
 read buffers, so that cells fill 54% of the area that the SRAMs, their halos,
 the lanes and the keep-out leave free. The die must not exceed 2,890,000 um2;
-the die of release 1.1 is 1894.56 x 1440.18 um (2,728,500 um2), and the
-placed cells fill 56.98% of the free area once placement has added its
-buffers, with the spare cells another 0.60% (run record "Floorplan of release
-1.1"). A 300 x 300 um keep-out in the
+the die of release 1.2 is 1923.84 x 1462.86 um (2,814,300 um2), and the
+placed cells fill 56.72% of the free area once placement has added its
+buffers, with the spare cells another 0.58% (run record "Release 1.2 candidate";
+1894.56 x 1440.18 um and 56.98% in release 1.1). A 300 x 300 um keep-out in the
 north-east corner is blocked for placement and for routing on every layer, from
 Metal1 to TopMetal2.
 
@@ -736,8 +767,8 @@ edge, with a channel of 139.86 um between them that opens west toward the
 sequencer and delay line. It is sized from the 327 nets that crossed the FIFO
 channel's mouth in the first layout. The sample stream is registered at the
 west edge and carried east to the FIFO's write queue. C4 lies below the
-keep-out against the east edge, pins facing down, two halos below the
-keep-out so that its east-end nets can pass between them; the decision loop
+keep-out against the east edge, pins facing down, 30 um (three halos) below
+the keep-out so that its east-end nets can pass between them; the decision loop
 sits between C4 and the FFE, and the output stage under C4, in the band of
 about 380 um between C4 and F1. The configuration and AXI slave lie along the
 south edge. Between the column and the F pair, the corridor beside F1 is the
@@ -752,7 +783,8 @@ corridor, and placement runs at a target density of 0.72 (the platform's
 0.65 spread the sequencer into the south channels, and about 300 of its own
 nets crossed the corridor). Nets between the upper channel, the logic under
 C4 and the logic above it turn round the south-west corner of C4, so a
-partial blockage keeps cells to 40% of a 200 um square west of that corner.
+partial blockage keeps cells to 30% of the area 200 um west of C4, from
+100 um below that corner to 200 um above it.
 With these, the last global route leaves 6 tracks over the adjusted capacity
 on 6 gcell edges, one track on each, against 993 on 601 edges for 1315bca
 (run record "Closure with margin"), and 9 tracks on 9 edges once the spare
@@ -762,7 +794,17 @@ with these settings, mostly the sequencer's own nets in the strip west of
 C4, so the sequencer's cells get a site of room on each side for global
 placement, the placer aims at 90% of the routing capacity, and the layer
 adjustments are lower. The last global route then leaves 10 tracks on 10
-edges (run record "Floorplan of release 1.1"). The flow stops where more
+edges (run record "Floorplan of release 1.1"). The held-sample FIFO of
+release 1.2 grew into the band above F1, and with the 1.1 settings global
+routing overflowed between C4 and the keep-out and round C4's south-west
+corner. The lane above C4 went from two halos to three, the corner's
+density from 40% to 30% over an area that runs 200 um up C4's west side, and
+global routing takes back part of the room held on each layer (adjustments
+of 25%, 10% and 5% on Metal2, Metal3 and Metal4 to Metal5, against the
+placer's 30%, 15% and 10%), since the detailed route had finished clean
+where the global route reported 13 tracks over. The last global route leaves
+5 tracks on 5 edges, at the mouth of the upper coefficient channel where
+clock and sequencer nets pass the column's east edge (run record "Release 1.2 candidate"). The flow stops where more
 than 10 tracks remain: the adjustments hold back 30%, 15% and 10% of each
 layer's tracks for pin access and the detailed router, every edge over them
 still has free tracks, and the detailed route is clean, but a larger excess
@@ -823,40 +865,50 @@ described here as built.
 
 .. figure:: clock_tree.png
    :width: 640
-   :alt: The clk tree of release 1.1 over the floorplan, free tree in blue, gated tree in orange
+   :alt: The clk tree of release 1.2 over the floorplan, free tree in blue, gated tree in orange
 
-   The ``clk`` tree of the routed layout of release 1.1 (fb20a69), drawn
-   from its DEF by ``make clock-picture``, with the free tree's wires and
-   buffers in blue, the wires and buffers below clock gates in orange and
-   the SRAMs in grey. Each original clock gate is marked by a red diamond and
-   each gate copy by a green triangle.
+   The ``clk`` tree of the routed layout of release 1.2, drawn from its DEF by
+   ``make clock-picture``, with the free tree's wires and buffers in blue,
+   the wires and buffers below clock gates in orange and the SRAMs in grey.
+   Each original clock gate is marked by a red diamond and each gate copy by
+   a green triangle.
 
 Every gated register hangs below its clock gate, and the gate is placed in
 the middle of the registers that it drives. Where those registers spread
-over more than 400 um (half perimeter of their bounding box), the group is
+over more than 800 um (half perimeter of their bounding box), the group is
 halved across its longer side until each part fits, and each part gets its
 own copy of the gate with the same enable, test enable (``scan_en``) and
-clock. Below 400 um a gate is left whole, because each copy adds a latch
-that switches on every edge: copying down to 150 um raised the clock power
-estimated at the tree by a third. The area recovery of release 1.1 gave many
-registers gates of their own, so the netlist has 305 gates where 1.0 had
-181. At 600 um, the span of the first tree, three registers of one gated
-group of the sequencer came 0.1 ns after the rest (0.329 ns of skew), and
-400 um brings them in. Of the 305 gates, 83 are copied into 289 copies, which
-gives 511 gates in all. The free registers (port, reset and every-cycle
-registers) are sinks of the trunk like the gates.
+clock. Each gate and each copy is a sink of the free tree and switches on
+every edge, while most gates are enabled in under a twentieth of the
+cycles, so a copy costs full-rate power to save wire that switches at the
+gate's duty. Release 1.1 copied from 400 um, and its 594 gate cells took
+1.34 mW and the free tree 4.64 mW (run record "Power breakdown"). With no
+copies at all the hold repair after the tree grew by a fifth. At 800 um, 33
+of the 304 gates of release 1.2 are copied into 75 copies, which gives 379
+gates in all. The free registers (port, reset and every-cycle registers) are
+sinks of the trunk like the gates.
 
-The SRAM clock pins are sinks of the same tree. An SRAM clocked early gives
-its inputs more hold margin and its read path more time, and its address
-and write paths have several nanoseconds to spare, so early is allowed. An
-SRAM clocked late would take hold time from all 282 inputs, so the clock
-report stops the flow where an SRAM clock pin arrives more than 50 ps after
-the mean of the registers.
+The SRAM clock pins are fed ahead of the registers. Every SRAM input takes
+its hold from the clock pin, and when the tree delivered ``A_CLK`` with the
+registers, the hold repair after the tree needed 714 buffers, most of them on
+the way into F0, F1 and C0 to C4 (252 with the taps below, in the release layout). Each ``A_CLK`` therefore gets a buffer of
+its own, fed from the net four stages further up the tree (two inverter
+pairs, so the edge keeps its sense, and higher where a net already drives
+8 inputs), and the SRAMs are clocked 0.50 to 0.57 ns before the register
+mean at the slow corner. The leaf buffers that a moved SRAM pin leaves
+without a load are removed. An SRAM clocked early gives
+its inputs more hold margin and its read path more time, and its address and
+write paths have several nanoseconds to spare. An SRAM clocked late would
+take hold time from all 282 inputs, so the clock report stops the flow where
+an SRAM clock pin arrives more than 50 ps after the mean of the registers.
 
 Leaves drive at most 8 sinks, Liberty's fanout limit. The tree builder is
 bounded to 0.15 ns of skew, because without a bound it spends skew on
 timing, and it builds the tree mainly of inverters, which take about half
-the internal power of a two-stage buffer of the same drive.
+the internal power of a two-stage buffer of the same drive. It aims at 0.2 ns
+of slew at the slow corner, about 105 ps at the typical corner against
+sign-off's limit of 150 ps there; left to its own aim it made far sharper
+edges on 11 to 14 levels.
 
 The two clocks are timed as synchronous, so the mean arrival of ``aclk``
 at its registers is brought to that of ``clk``. The tree builder builds the
@@ -868,34 +920,52 @@ early, within the 0.25 ns of hold uncertainty between the two clocks.
 
 The flow's clock report measures the skew over every ``clk`` register,
 SRAMs and gates left out, with each arrival taken midway between its early
-and late edge, and stops the flow above 0.25 ns. The table gives the tree of
-release 1.1 (run record "Floorplan of release 1.1"); run record "Clock tree"
-gives the first tree, on the 1.0 netlist.
+and late edge, and stops the flow above 0.25 ns. The table gives the tree of release 1.2
+at the tree stage of the layout of the 1.2 candidate (5473139), against that
+of release 1.1 (run record "Clock tree of release 1.2"); run record "Clock tree" gives
+the first tree, on the 1.0 netlist. Sign-off's clock skew figure is the
+same measure on the routed, extracted layout, which came out 0.053 ns
+larger on the layout of 1.1 (run record "Clock skew measures").
 
 .. list-table:: Clock tree
    :header-rows: 1
 
    * - Figure
      - Target
-     - Measured at the tree stage
+     - 1.1
+     - 1.2
    * - Register skew of ``clk``, slow corner
      - at most 0.25 ns
      - 0.152 ns
+     - 0.200 ns
    * - SRAM clock pins against the register mean, slow corner
      - never more than 0.05 ns late
      - 0.094 to 0.174 ns early
+     - 0.50 to 0.57 ns early
    * - ``aclk`` mean against ``clk`` mean
      - within half a buffer's delay at the slow corner
      - -0.004 ns slow, -0.086 ns fast
-   * - Levels from port to register, ``clk`` / ``aclk``
-     - fewer than the 11 to 14 of release 1.0
-     - 11 to 14 / 11 to 12 (not fewer)
+     - -0.004 ns slow, -0.018 ns fast
+   * - Levels from port to sink, ``clk`` / ``aclk``
+     - deepest below the 14 of release 1.0
+     - 11 to 14 / 11 to 12
+     - 6 to 11 / 10 to 12
    * - Buffers and inverters, ``clk`` / ``aclk``
      - fewer than the 1,662 / 38 of release 1.0
-     - 1,782 / 38 (not fewer)
+     - 1,782 / 38
+     - 1,566 / 35
+   * - Clock gates with copies
+     - copies only where skew needs them
+     - 305 gates, 594 cells
+     - 304 gates, 379 cells
    * - Hold buffers of the repair after the tree
-     - fewer than the 562 of release 1.0
+     - at most the 466 of release 1.1
      - 466
+     - 252
+   * - Clock power at sign-off, workload
+     - at most the 5.46 mW of release 1.0
+     - 7.89 mW
+     - 5.30 mW
 
 Layout closure
 --------------
