@@ -66,10 +66,76 @@ read_corner_parasitics
 puts $report [timing_summary before]
 set cells_before [cell_list]
 
-# REPAIR
 # Fillers leave the rows for the repairs and come back in the same order as
 # in the flow: decap before routing, plain fill after it.
 remove_fillers
+
+# PORT BUFFERS
+# Each data input reaches the logic through a buffer of its own, so that
+# the block shows one small, known load on every input (interface document,
+# electrical section). The flow buffers the ports before global placement,
+# but the placer's timing-driven repairs rebuffer nets and can take a port's
+# buffer away: in the 1.2 candidate's layout smp_channel[2] drove one sample
+# FIFO cell directly. Every load of a data input that is neither a buffer
+# nor an antenna diode gets a buffer here, placed at the load and kept from
+# the repairs below. Clock inputs feed their trees and are left alone.
+proc port_loads_to_buffer { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [$master getType] == "CORE_ANTENNACELL" } {
+      continue
+    }
+    set lib_cell [get_lib_cells -quiet */[$master getName]]
+    if { $lib_cell == "" } {
+      utl::error FLW 961 "[$inst getName] on input [$net getName] has no Liberty view."
+    }
+    if { ![get_property $lib_cell is_buffer] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set port_buffers 0
+foreach port [all_inputs -no_clocks] {
+  set name [get_full_name $port]
+  set bterm [$block findBTerm $name]
+  if { $bterm == "NULL" || [$bterm getNet] == "NULL" } {
+    utl::error FLW 962 "Input $name has no net in the layout."
+  }
+  set net [$bterm getNet]
+  set loads [port_loads_to_buffer $net]
+  if { [llength $loads] == 0 } {
+    continue
+  }
+  set pins {}
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    lassign [$iterm getAvgXY] found load_x load_y
+    set x [expr { $x + $load_x }]
+    set y [expr { $y + $load_y }]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set count [llength $loads]
+  set location [list [expr { double($x) / $count / $dbu }] [expr { double($y) / $count / $dbu }]]
+  set buffer [insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_1 -location $location \
+    -buffer_name port_buffer -net_name port_buffered]
+  set_dont_touch $buffer
+  puts $report "port buffer: $name drove [llength $loads] logic input(s) ([join [lmap iterm $loads {
+    format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }] {, }]); [get_full_name $buffer] added"
+  incr port_buffers
+}
+puts $report "inputs given a port buffer: $port_buffers"
+utl::info FLW 963 "$port_buffers inputs given a port buffer."
+
+# REPAIR
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN)
