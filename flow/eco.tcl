@@ -90,7 +90,8 @@ proc port_loads_to_buffer { net } {
     if { [$master getType] == "CORE_ANTENNACELL" } {
       continue
     }
-    set lib_cell [get_lib_cells -quiet */[$master getName]]
+    # Each corner has its own view of the cell; the first serves.
+    set lib_cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
     if { $lib_cell == "" } {
       utl::error FLW 961 "[$inst getName] on input [$net getName] has no Liberty view."
     }
