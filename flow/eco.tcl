@@ -72,8 +72,8 @@ remove_fillers
 
 # PORT BUFFERS
 # Each data input reaches the logic through a buffer of its own, so that
-# the block shows one small, known load on every input (interface document,
-# electrical section). The flow buffers the ports before global placement,
+# the block shows one small, known load on every input, which sign-off's
+# electrical check asks. The flow buffers the ports before global placement,
 # but the placer's timing-driven repairs rebuffer nets and can take a port's
 # buffer away: in the 1.2 candidate's layout smp_channel[2] drove one sample
 # FIFO cell directly. Every load of a data input that is neither a buffer
