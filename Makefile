@@ -31,7 +31,7 @@ include tools/handoff.mk
 	scan-shift xcheck xcheck-rtl xcheck-netlist signoff-targets abstract-cases integration-doc \
 	bench-random layout-target-cases spef-scale-cases release-compare \
 	release-compare-seeded sram-counts power-breakdown power-breakdown-cases gating-equiv gating-equiv-seeded gating-sequencer-rtl \
-	fifo-compare fifo-compare-seeded clock-skew clock-skew-cases clock-picture
+	fifo-compare fifo-compare-seeded clock-skew clock-skew-cases clock-picture release-signoff
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -66,6 +66,13 @@ signoff: $(SIGNOFF_INPUTS) $(FAULT_INPUTS)
 	$(MAKE) --no-print-directory layout-targets || status=1; \
 	$(MAKE) --no-print-directory signoff-targets || status=1; \
 	exit $$status
+
+# The release run of the sign-off command, on the same inputs. It runs the
+# planted faults too, so it needs the placed DEF, which ``make handoff`` does
+# not build, and the hand-off views (the first release run of release 1.2,
+# after ``make handoff`` alone, failed the faults check for want of it).
+release-signoff: $(SIGNOFF_INPUTS) $(FAULT_INPUTS)
+	signoff run $(SIGNOFF_CONFIG) -j 8 --release
 
 # POWER BREAKDOWN
 # The breakdown reads the power table, the activity and the workload's log of
