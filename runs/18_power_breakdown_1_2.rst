@@ -215,3 +215,38 @@ The groups below zero in 1.2 are the equalizer's datapath gates with duty
 147 hold multiplexers each to go, and single-register gates of the FIFO's
 held flags, the sequencer and the decision output. None was removed in this
 release.
+
+On the release layout
+---------------------
+
+``make power-breakdown`` on the build of the record run of release 1.2
+(529da05, clean clone; run record "Release 1.2") gives the figures that the
+release's tables quote. Its layout is that of the candidate 5473139 with two
+port buffers and the ECO's hold changes, and its breakdown differs from the
+candidate's by 0.001 mW in the logic and in the decision output.
+
+.. list-table:: Release 1.2, workload (mW)
+   :header-rows: 1
+
+   * - Group or unit
+     - Power
+   * - Total (sign-off)
+     - 32.453
+   * - Clock: free tree, gates with copies, gated trees
+     - 2.568, 0.836, 1.899
+   * - Registers, logic, SRAMs, leakage
+     - 10.799, 10.595, 5.716, 0.040
+   * - SRAMs with each pin state counted; total with those
+     - 11.732; 38.47
+   * - ``u_sample_fifo`` (of which SRAMs F0, F1)
+     - 9.321 (2.905, 2.498)
+   * - ``u_equalizer.u_ffe``, ``u_lms``, ``u_fbf_slicer``
+     - 7.658, 2.889, 2.315
+   * - ``u_sequencer``, ``u_decision_out``, ``u_equalizer.u_coef_store``
+     - 1.679, 1.349, 0.391
+   * - Clock tree buffers, repair buffers
+     - 4.357, 2.187
+   * - Gate groups and cells; saved, cost, net (uW)
+     - 304 and 379; 10,892, 2,224, 8,668
+   * - FIFO writes per sample, reads per decision; coefficient word accesses per decision
+     - 0.669, 0.358; 0.0180 each

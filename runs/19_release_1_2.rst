@@ -1,6 +1,10 @@
 Release 1.2 candidate
 =====================
 
+This record is kept as it stood for the candidate; run record "Release 1.2"
+gives the fix of both failed items, the signed-off layout and the release
+run.
+
 The candidate for release 1.2 is commit 5473139. ``make place handoff`` and
 then ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of it gave
 SIGNOFF FAIL, 28 passed, with two items failed (69 minutes in all, with the

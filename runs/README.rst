@@ -311,9 +311,39 @@ something.
      - 0 (KLayout, main and extra rules)
      - 52,529 and 594 spare cells and ties, 1923.84 x 1462.86
      - Release 1.2 candidate
+   * - record run of release 1.2
+     - 529da05
+     - sign-off with ``--record``, PASS with the kit's extra DRC rules; every own script passed
+     - +0.546
+     - 0
+     - +0.087 fast, +0.206 slow
+     - 5
+     - 0 (KLayout, main and extra rules)
+     - 52,531 and 594 spare cells and ties, 1923.84 x 1462.86
+     - Release 1.2
+   * - release run of release 1.2
+     - 2db89d9
+     - sign-off with ``--release`` after ``make place handoff``, PASS, nothing open (a first run after ``make handoff`` alone failed the faults check for want of the placed DEF)
+     - +0.546
+     - 0
+     - +0.087 fast, +0.206 slow
+     - 5
+     - 0 (KLayout, main rules)
+     - 52,531 and 594 spare cells and ties, 1923.84 x 1462.86
+     - Release 1.2
 
 Runs that read the output of another run, without running the flow, are
 listed here instead of in the table:
+
+- power breakdown of release 1.2, read from the build of the record run of
+  529da05 with the script of 2149e39: 32.453 mW, of which clock 5.303,
+  registers 10.799, logic 10.595 and SRAMs 5.716 mW, 38.47 mW with the SRAM
+  pin states counted (records "Power breakdown of release 1.2" and "Release
+  1.2").
+- timing correlation of the layout of release 1.2, read from the record run
+  of 529da05: setup mean +0.056 ns, most optimistic +1.608 ns; hold mean
+  +0.028 ns, most optimistic +0.170 ns (runs/20_timing_correlation.rst,
+  record "Release 1.2").
 
 - power breakdowns of release 1.2, read with the script of 2149e39 from the
   builds of the gating change with the 1.2 flow (38.355 mW, clock 5.025) and
