@@ -185,7 +185,7 @@ interleaved), stopping short of the keep-out. The supply table under Pins
 gives their count and position. The chip connects to them from above. The
 SRAMs' ``VDDARRAY!`` joins ``VDD`` inside the block.
 
-The sign-off run of the 1.2 candidate (run record "Release 1.2 candidate")
+The sign-off run of release 1.2 (run record "Release 1.2")
 measured a static drop of 0.157% (1.89 mV) on ``VDD`` and 0.092% (1.11 mV) on
 ``VSS`` at the typical corner, fed at the block's pins, and 32.45 mW over the
 workload window of the testbench, of which 5.30 mW is the clock and 5.72 mW
@@ -235,30 +235,24 @@ and the cell's function.
 Known limits
 ------------
 
-- The 1.2 candidate (5473139) is not signed off: in its sign-off run the
-  port ``smp_channel[2]`` reaches a cell of the sample FIFO without its port
-  buffer (electrical check), and the planted settings fault did not apply
-  to the changed settings file, since fixed (run record "Release 1.2
-  candidate"). Release 1.1 (fb20a69) is the signed-off release.
-
-- The block places 52,529 cells and 594 spare cells and ties, 1.64 times the
+- The block places 52,531 cells and 594 spare cells and ties, 1.64 times the
   statement of work's estimate of 32,000 without the spares, with
   ``FFE_TAPS`` = 4 (specification, section Size).
 - The last global route leaves 5 tracks over the adjusted capacity on 5
   gcell edges, at the mouth of the upper coefficient channel where clock and
-  sequencer nets pass the column's east edge (run record "Release 1.2 candidate"). The
+  sequencer nets pass the column's east edge (run record "Release 1.2"). The
   flow stops above 10 tracks.
 - The placed cells fill 56.72% of the free area, near the top of the layout
   check's band of 53.5% to 57%.
 - The SRAMs are clocked 0.50 to 0.57 ns ahead of the registers at the slow
   corner, from clock taps four stages up the tree (specification, section
   Clocks). The hand-off timing views include this.
-- The worst register clock slew is 143 ps at the typical corner against
+- The worst register clock slew is 123 ps at the typical corner against
   sign-off's limit of 150 ps.
-- The flow's setup estimate at global route is up to 1.96 ns better
-  than sign-off on paths into and out of the coefficient SRAMs, far more
-  than the 0.2 ns repair margin; those endpoints meet sign-off by over
-  0.5 ns (run record "Release 1.2 candidate").
+- The flow's setup estimate at global route is up to 1.61 ns better
+  than sign-off on two data inputs of the coefficient SRAMs, far more
+  than the 0.2 ns repair margin; both meet sign-off by 0.7 ns or more (run
+  record "Release 1.2").
 - The constraints give the port budgets against the mean clock arrival of
   the block's registers through reference pins inside the block, so they
   suit flat timing of the chip; with the Liberty views the budgets are built

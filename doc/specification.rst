@@ -597,8 +597,8 @@ Release 1.2 recovers power, and its placed cells may rise at most 2% over
 1.1's 52,050, to 53,090. The sample FIFO holds each channel's lane-0 sample
 (section Sample FIFO), which adds 352 registers and 1,166 cells to the unit,
 and merged clock gates took 34 gates out of the sequencer and the equalizer.
-Synthesis gives 43,281 cells, and the routed layout holds 52,529 cells
-besides the spare cells and their ties, 479 more than 1.1, because the clock
+Synthesis gives 43,281 cells, and the routed layout holds 52,531 cells
+besides the spare cells and their ties, 481 more than 1.1, because the clock
 tree and the hold repair after it shrank (run record "Clock tree of release
 1.2"). Holding lanes 0 and 1 would have written a third as often, but took
 2,183 cells at synthesis and 2,541 at placement, over the limit (run record
@@ -682,8 +682,7 @@ tree and the hold repair after it shrank (run record "Clock tree of release
 
 The 1.0 column is the synthesis of 42c5af4, counted by unit as the 1.1 column
 is (the 1.0 records give 48,681 from the netlist's own count). The 1.2 column
-is the synthesis of the 1.2 candidate, 5473139 (run record "Release 1.2
-candidate").
+is the synthesis of release 1.2 (run record "Release 1.2").
 
 The flow adds the scan flops, tie cells for the reset pins of the flops that
 have no reset (each IHP flop has a reset pin), a buffer at each SRAM read
@@ -722,7 +721,7 @@ read buffers, so that cells fill 54% of the area that the SRAMs, their halos,
 the lanes and the keep-out leave free. The die must not exceed 2,890,000 um2;
 the die of release 1.2 is 1923.84 x 1462.86 um (2,814,300 um2), and the
 placed cells fill 56.72% of the free area once placement has added its
-buffers, with the spare cells another 0.58% (run record "Release 1.2 candidate";
+buffers, with the spare cells another 0.58% (run record "Release 1.2";
 1894.56 x 1440.18 um and 56.98% in release 1.1). A 300 x 300 um keep-out in the
 north-east corner is blocked for placement and for routing on every layer, from
 Metal1 to TopMetal2.
@@ -804,7 +803,7 @@ of 25%, 10% and 5% on Metal2, Metal3 and Metal4 to Metal5, against the
 placer's 30%, 15% and 10%), since the detailed route had finished clean
 where the global route reported 13 tracks over. The last global route leaves
 5 tracks on 5 edges, at the mouth of the upper coefficient channel where
-clock and sequencer nets pass the column's east edge (run record "Release 1.2 candidate"). The flow stops where more
+clock and sequencer nets pass the column's east edge (run record "Release 1.2"). The flow stops where more
 than 10 tracks remain: the adjustments hold back 30%, 15% and 10% of each
 layer's tracks for pin access and the detailed router, every edge over them
 still has free tracks, and the detailed route is clean, but a larger excess
@@ -921,7 +920,7 @@ early, within the 0.25 ns of hold uncertainty between the two clocks.
 The flow's clock report measures the skew over every ``clk`` register,
 SRAMs and gates left out, with each arrival taken midway between its early
 and late edge, and stops the flow above 0.25 ns. The table gives the tree of release 1.2
-at the tree stage of the layout of the 1.2 candidate (5473139), against that
+at the tree stage of the layout of release 1.2 (529da05), against that
 of release 1.1 (run record "Clock tree of release 1.2"); run record "Clock tree" gives
 the first tree, on the 1.0 netlist. Sign-off's clock skew figure is the
 same measure on the routed, extracted layout, which came out 0.053 ns
