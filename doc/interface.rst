@@ -409,10 +409,15 @@ to 5 and 64-QAM all eight. In a training symbol the code is the preamble's.
      - channel of the burst
    * - 25:0
      - ``sum``
-     - sum over the burst of error_i squared plus error_q squared, saturating at 2^26 - 1
+     - sum of error_i squared plus error_q squared over the burst's symbols after the preamble, saturating at 2^26 - 1
 
-An aborted burst's energy word holds the sum over the symbols that were
-decided, and no decision word follows it for that burst.
+The sum leaves out the training symbols (``training`` set in their decision
+words), whose error fields are still given. A preamble that ends inside a chunk
+or at a chunk boundary is counted from symbol P exactly. An aborted burst's
+energy word holds the sum over the symbols after the preamble that were
+decided, 0 if none was, and no decision word follows it for that burst.
+Releases 1.0 to 1.2 included the training symbols in the sum; they read 0 in
+``ID[3:0]``.
 
 AXI4-Lite registers
 -------------------
@@ -433,8 +438,8 @@ address returns 0, and a write to it has no effect. Reserved bits read 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4644_01N0
-     - [31:8] 0x464401, [7:4] ``FFE_TAPS``, [3:0] 0
+     - 0x4644_01N1
+     - [31:8] 0x464401, [7:4] ``FFE_TAPS``, [3:0] revision: 1 (0 in releases 1.0 to 1.2)
    * - 0x004
      - ``CTRL``
      - RW

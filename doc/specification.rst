@@ -75,9 +75,16 @@ The decision code of each component is
   exactly on a boundary goes to the level above it.
 
 The decision value is D(k) = 32 (2c - 7) S, and the error is e(k) = z(k) - D(k).
-The decision word carries the codes and e saturated to -128 to 127 (e_sat). The
-burst's energy is the sum of e_sat,I^2 + e_sat,Q^2 over its decided symbols, training
-symbols included, saturating at 2^26 - 1.
+The decision word carries the codes and e saturated to -128 to 127 (e_sat), in
+training symbols too. The burst's energy is the sum of e_sat,I^2 + e_sat,Q^2
+over its decided symbols after the preamble (k >= P), saturating at 2^26 - 1.
+Training symbols do not count, because the energy word is the burst's MER
+measure and the preamble's errors, taken while the taps move away from the
+stored word, would pull a short burst's figure down. With P = 0 every decided
+symbol counts. A burst whose decided symbols all lie in the preamble, an
+aborted one among them, has a sum of 0. Releases 1.0 to 1.2 counted the
+training symbols too, and ``ID[3:0]`` tells the two apart (interface document,
+section AXI4-Lite registers).
 
 Adaptation
 ----------
