@@ -53,6 +53,7 @@ module dfe_config #(
   localparam logic [6:0] PREAMBLE_BLOCK = 7'h02;   // word indices 0x10 to 0x17
 
   localparam logic [23:0] ID_CODE = 24'h464401;
+  localparam logic [3:0] REVISION = 4'd1;       // 0 in releases 1.0 to 1.2
   localparam logic [2:0] CURSOR_RESET = 3'd2;
   localparam logic [3:0] MU_TRAIN_RESET = 4'd4;
   localparam logic [3:0] MU_TRACK_RESET = 4'd8;
@@ -355,7 +356,7 @@ module dfe_config #(
   always_comb begin
     register_data = 32'd0;
     case (axi_address)
-      INDEX_ID: register_data = {ID_CODE, 4'(FFE_TAPS), 4'd0};
+      INDEX_ID: register_data = {ID_CODE, 4'(FFE_TAPS), REVISION};
       INDEX_CTRL: register_data = ctrl_word;
       INDEX_CHAN_EN: register_data = {16'd0, chan_enable};
       INDEX_STATUS: register_data = {15'd0, init_busy, overflow};
