@@ -70,7 +70,11 @@ $(PNR_DIR)/placed.v: $(PNR_DIR)/placed.def
 
 # EQUIVALENCE OF THE PLACED NETLIST
 # As for the synthesized netlist, in a folder of its own. The stitched chains
-# drive scan_out here, so the port goes from a copy of the netlist.
+# drive scan_out here, so the port goes from a copy of the netlist. The
+# placed netlist is compared with the RTL and synthesis that it was laid out
+# from.
+PLACED_RTL_FILES ?= $(RTL_FILES)
+PLACED_SYNTH_DIR ?= $(dir $(PNR_NETLIST))
 EQCHECK_PLACED_DIR := $(shell readlink -f build)/equiv_placed
 CLEAN_DIRS += build/equiv_placed
 
@@ -79,12 +83,12 @@ equiv-placed: $(PNR_DIR)/placed.v
 	mkdir -p $(EQCHECK_PLACED_DIR)/in
 	cp $(SLOW_LIB) $(EQCHECK_PLACED_DIR)/in/cells.lib
 	cp $(SRAM_SLOW_LIB) $(EQCHECK_PLACED_DIR)/in/sram.lib
-	cp -r $(SYNTH_DIR)stages $(EQCHECK_PLACED_DIR)/in/stages
+	cp -r $(PLACED_SYNTH_DIR)stages $(EQCHECK_PLACED_DIR)/in/stages
 	cp tools/eqcheck.yaml $(EQCHECK_PLACED_DIR)/job.yaml
 
 	gatesyn ref --top $(DESIGN) --lib $(EQCHECK_PLACED_DIR)/in/cells.lib --lib $(EQCHECK_PLACED_DIR)/in/sram.lib \
 		--remove-port scan_out --findings $(EQCHECK_PLACED_DIR)/in/ref.findings \
-		-o $(EQCHECK_PLACED_DIR)/in/ref.v $(RTL_FILES) > $(EQCHECK_PLACED_DIR)/ref.log 2>&1 \
+		-o $(EQCHECK_PLACED_DIR)/in/ref.v $(PLACED_RTL_FILES) > $(EQCHECK_PLACED_DIR)/ref.log 2>&1 \
 		|| { cat $(EQCHECK_PLACED_DIR)/ref.log; exit 1; }
 
 	sed -e '0,/);/ { /^ *scan_out,$$/d }' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
@@ -166,16 +170,60 @@ $(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/5_4_eco.odb
 # 6_final.def, from which the GDS is streamed. The routed DEF is written
 # again from 6_final.odb, which still holds them, so that it shows the
 # keep-out on every layer.
-$(FINAL_DEF): $(PNR_RESULTS)/6_final.odb flow/routed_def.tcl
+$(PNR_DIR)/final.def: $(PNR_RESULTS)/6_final.odb flow/routed_def.tcl
 	cp $(PNR_RESULTS)/6_final.v $(PNR_DIR)/final.v
 	cp $(PNR_RESULTS)/6_final.sdc $(PNR_DIR)/final.sdc
 	cp $(PNR_RESULTS)/6_final.spef $(PNR_DIR)/final.spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/routed_def.tcl RUN_LOG_NAME_STEM=6_routed_def ROUTED_DEF=$(abspath $@)
 
-$(FINAL_GDS): $(PNR_RESULTS)/6_final.odb
+$(PNR_DIR)/final.gds: $(PNR_RESULTS)/6_final.odb
 	$(ORFS) do-gds
 	cp $(PNR_RESULTS)/6_final.gds $@
 .PHONY: cts grt route eco final
+
+# METAL-ONLY ECO
+# The routed database of PNR_DIR is rewired by the ECO list in a flow folder
+# of its own, ECO_DIR, after ECO_BASE_CHECK has compared the base with its
+# recorded digests. The final report, routed DEF and GDS of ECO_DIR then
+# follow as in the main flow. The flow's variables and hooks are the same.
+ECO_DIR ?= build/eco
+ECO_LIST ?= eco/eco_list.tsv
+ECO_BASE_CHECK ?=
+ECO_RESULTS := $(abspath $(ECO_DIR))/results/ihp-sg13g2/$(DESIGN)/base
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
+	WORK_HOME=$(abspath $(ECO_DIR)) OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=8 \
+	SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) SDC_FILE=$(abspath $(PNR_SDC)) \
+	CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
+CLEAN_DIRS += $(ECO_DIR)
+
+metal-eco: $(ECO_DIR)/metal_eco_report.txt
+
+$(ECO_RESULTS)/6_1_fill.odb $(ECO_DIR)/scan_chains.txt $(ECO_DIR)/metal_eco_report.txt &: \
+		$(PNR_RESULTS)/6_final.odb $(PNR_DIR)/scan_chains.txt $(ECO_LIST) flow/metal_eco.tcl $(ECO_BASE_CHECK)
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(PNR_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb
+	cp $(PNR_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal_eco \
+		ECO_LIST=$(abspath $(ECO_LIST)) ECO_BASE_CHAINS=$(abspath $(PNR_DIR))/scan_chains.txt \
+		ECO_CHAINS=$(abspath $(ECO_DIR))/scan_chains.txt ECO_REPORT=$(abspath $(ECO_DIR))/metal_eco_report.txt
+	cat $(ECO_DIR)/metal_eco_report.txt
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS_ECO) do-6_report
+
+$(ECO_DIR)/final.def: $(ECO_RESULTS)/6_final.odb flow/routed_def.tcl
+	cp $(ECO_RESULTS)/6_final.v $(ECO_DIR)/final.v
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_DIR)/final.sdc
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_DIR)/final.spef
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/routed_def.tcl RUN_LOG_NAME_STEM=6_routed_def ROUTED_DEF=$(abspath $@)
+
+$(ECO_DIR)/final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ORFS_ECO) do-gds
+	cp $(ECO_RESULTS)/6_final.gds $@
+.PHONY: metal-eco
 
 # TIMING CORRELATION
 # The flow's slack at global route against a sign-off run's on the worst
