@@ -8,6 +8,18 @@ synth = "build/synth/fermont_dfe.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# Release 1.3 is a metal-only change of the routed layout of release 1.2,
+# rebuilt from the release patch in build/base and checked against the
+# digests of a clean build of the 1.2 release commit. Cells, their places,
+# the clock tree's cells and places, pins and outline stay, and so do the
+# power grid's wires and vias on TopMetal1 and TopMetal2.
+[frozen]
+start = "build/base/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+except = ["spare_46_sdff"]
+reason = "spare_46_sdff is the register term_training that release 1.3 adds, a new sink of the term's gated clock (leaf clknet_leaf_3_u_decision_out__0001_); the flop itself was placed with the spare cells of release 1.2"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
