@@ -26,6 +26,7 @@ include tools/equiv.mk
 include tools/sim.mk
 -include tools/pnr.mk
 include tools/handoff.mk
+include tests/confine/confine.mk
 
 .PHONY: all synth equiv test early signoff floorplan place equiv-placed place-timing layout-targets layout-targets-placed picture clean \
 	scan-shift xcheck xcheck-rtl xcheck-netlist signoff-targets abstract-cases integration-doc \
