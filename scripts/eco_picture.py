@@ -576,8 +576,16 @@ def main():
         f"DEF: {arguments.def_path}",
         f"list: {arguments.eco_list}",
     ]
+    pins = {}
+    for cell, pin, _, _ in eco_rows:
+        pins.setdefault(cell, []).append(pin)
+    notes.append("")
+    notes.append("pins moved:")
+    for cell, names in pins.items():
+        notes.append(f"{cell if cell in used else short_name(cell)}: {' '.join(names)}")
     for index, note in enumerate(notes):
-        text(note, legend_x, legend_y - (len(entries) + 1) * 26 - index * 22, 13)
+        if note:
+            text(note, legend_x, legend_y - (len(entries) + 1) * 26 - index * 19, 13)
 
     # VIEW
     view = lay.LayoutView()
