@@ -344,6 +344,8 @@ def main():
     wanted = drawn_nets | {row[2] for row in eco_rows if row[2] != "-"}
     dbu, die, rows, cells, nets, pin_net = read_def(arguments.def_path, wanted, listed_cells)
     moved = check_list(eco_rows, cells, nets, pin_net, arguments.allow_missing_nets)
+    if rows[0][0] not in sizes:
+        fail(f"no LEF size for the site {rows[0][0]}")
 
     drawn_nets = sorted(net for net in drawn_nets if net in nets)
     unrouted = [net for net in drawn_nets if not nets[net][1]]
@@ -400,7 +402,7 @@ def main():
     def text(label, x, y, size, anchor="left", paper=False):
         region = generator.text(label, layout.dbu, size / generator.dheight())
         box = region.bbox()
-        shift_x = {"left": 0, "centre": -box.width() / 2, "right": -box.width()}[anchor]
+        shift_x = -box.width() / 2 if anchor == "centre" else 0
         region.move(int(x / layout.dbu + shift_x - box.left), int(y / layout.dbu - box.bottom))
         top.shapes(layers["text"]).insert(region)
         placed_box = db.DBox(x + shift_x * layout.dbu, y, x + (shift_x + box.width()) * layout.dbu,
@@ -517,36 +519,24 @@ def main():
         text(f"{bar} um", (bar_x + panel.frame.right - 16) / 2, panel.frame.bottom + 19, 12, "centre", paper=True)
 
         # labels
+        # A label keeps clear of the group and the marked cells, and gets a
+        # leader line when it ends up away from its cell.
         taken = []
-        for name in members[group]:
+        labels = []
+        for name in set(members[group]) | set(groups[group]):
             x0, y0, x1, y1 = cell_box(cells, sizes, dbu, name)
-            low, high = panel.point(x0, y0), panel.point(x1, y1)
-            taken.append(db.DBox(low, high).enlarged(3, 3))
+            taken.append(db.DBox(panel.point(x0, y0), panel.point(x1, y1)).enlarged(3, 3))
+        wire_boxes = [db.DBox(panel.point(*wire[1]), panel.point(*wire[2])).enlarged(2, 2)
+                      for net in drawn_nets for wire in nets[net][1]]
         for name in members[group]:
             label = name[len(group) + 1:] if name in used else short_name(name)
-            cx, cy = centre(name)
-            anchor_point = panel.point(cx, cy)
             x0, y0, x1, y1 = cell_box(cells, sizes, dbu, name)
-            half = (panel.point(x1, y1).y - panel.point(x0, y0).y) / 2
-            size = 13
-            for step in range(40):
-                side = 1 if step % 2 == 0 else -1
-                offset = half + 4 + (step // 2) * (size + 5)
-                y = anchor_point.y + offset if side > 0 else anchor_point.y - offset - size
-                box = text_box(generator, label, size, layout.dbu, anchor_point.x, y)
-                if box.left < panel.frame.left + 4:
-                    box = box.moved(panel.frame.left + 4 - box.left, 0)
-                if box.right > panel.frame.right - 4:
-                    box = box.moved(panel.frame.right - 4 - box.right, 0)
-                if box.inside(panel.frame) and not any(box.overlaps(other) for other in taken):
-                    break
-            taken.append(box.enlarged(3, 2))
-            text(label, box.left, box.bottom, size, paper=True)
-            if step > 1:
-                edge_y = box.bottom - 1 if side > 0 else box.top + 1
-                leader = db.DPath([db.DPoint(anchor_point.x, anchor_point.y), db.DPoint(min(max(anchor_point.x, box.left), box.right), edge_y)],
-                                  1.0)
-                top.shapes(layers["text"]).insert(leader)
+            cell = db.DBox(panel.point(x0, y0), panel.point(x1, y1))
+            box = place_label(generator, layout.dbu, label, 13, cell, panel.frame, taken, labels, wire_boxes)
+            labels.append(box.enlarged(3, 2))
+            text(label, box.left, box.bottom, 13, paper=True)
+            if not box.enlarged(8, 8).overlaps(cell):
+                top.shapes(layers["text"]).insert(db.DPath([cell.center(), leader_end(box, cell)], 1.0))
 
     # LEGEND
     legend_x = die_panel.frame.right + 3 * margin
@@ -614,10 +604,37 @@ def main():
         fail(f"no picture written to {arguments.png}")
 
 
-def text_box(generator, label, size, dbu, centre_x, bottom):
-    box = generator.text(label, dbu, size / generator.dheight()).bbox()
-    return db.DBox(centre_x - box.width() * dbu / 2, bottom, centre_x + box.width() * dbu / 2, bottom + box.height() * dbu)
+def leader_end(box, cell):
+    return db.DPoint(min(max(cell.center().x, box.left), box.right),
+                     box.bottom - 1 if box.bottom > cell.top else box.top + 1)
 
+
+def place_label(generator, dbu, label, size, cell, frame, blocked, labels, wires):
+    extent = generator.text(label, dbu, size / generator.dheight()).bbox()
+    width, height = extent.width() * dbu, extent.height() * dbu
+    best = None
+    for ring in range(12):
+        step = ring * (height + 5)
+        for x, y in ((cell.center().x - width / 2, cell.top + 4 + step),
+                     (cell.center().x - width / 2, cell.bottom - 4 - height - step),
+                     (cell.right + 5 + step, cell.center().y - height / 2),
+                     (cell.left - 5 - width - step, cell.center().y - height / 2)):
+            x = min(max(x, frame.left + 4), frame.right - 4 - width)
+            box = db.DBox(x, y, x + width, y + height)
+            if not box.inside(frame) or any(box.overlaps(other) for other in blocked + labels):
+                continue
+            if not box.enlarged(8, 8).overlaps(cell):
+                leader = db.DBox(cell.center(), leader_end(box, cell))
+                if any(leader.overlaps(other) for other in labels):
+                    continue
+            # A wire crossing a label costs a little less than moving the
+            # label one ring further out.
+            cost = 6 * ring + 4 * sum(1 for wire in wires if box.overlaps(wire))
+            if best is None or cost < best[0]:
+                best = (cost, box)
+    if best is None:
+        fail(f"no room for the label {label}")
+    return best[1]
 
 if __name__ == "__main__":
     main()
