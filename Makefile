@@ -63,7 +63,7 @@ include tests/confine/confine.mk
 	scan-shift xcheck xcheck-rtl xcheck-netlist signoff-targets abstract-cases integration-doc \
 	bench-random layout-target-cases spef-scale-cases release-compare \
 	release-compare-seeded sram-counts power-breakdown power-breakdown-cases gating-equiv gating-equiv-seeded gating-sequencer-rtl \
-	fifo-compare fifo-compare-seeded clock-skew clock-skew-cases clock-picture release-signoff
+	fifo-compare fifo-compare-seeded clock-skew clock-skew-cases clock-picture eco-picture release-signoff
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -463,6 +463,14 @@ clock-picture: scripts/clock_picture.py
 	$(PYTHON_EXE) scripts/clock_picture.py $(FINAL_DEF) doc/clock_tree.png \
 		--lef $(CLOCK_PICTURE_LEF)/sg13g2_stdcell.lef --lef $(CLOCK_PICTURE_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 	convert doc/clock_tree.png -colors 32 -strip doc/clock_tree.png
+
+# The spare cells, moved pins and rerouted nets of the metal-only ECO over
+# the routed layout, for the integration notes.
+eco-picture: scripts/eco_picture.py $(ECO_LIST)
+	test -f $(FINAL_DEF) || { echo "eco-picture: $(FINAL_DEF) does not exist" >&2; exit 1; }
+	$(PYTHON_EXE) scripts/eco_picture.py $(FINAL_DEF) $(ECO_LIST) doc/eco_picture.png \
+		--lef $(CLOCK_PICTURE_LEF)/sg13g2_stdcell.lef --lef $(CLOCK_PICTURE_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+	convert doc/eco_picture.png -colors 32 -strip doc/eco_picture.png
 
 # HAND-OFF CHECKS
 # The abstract is compared with the routed database before the manifest is

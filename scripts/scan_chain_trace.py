@@ -8,7 +8,8 @@ BUFFER_CELL = re.compile(r"^sg13g2_(buf|clkbuf|dlygate\w*)_\d+$")
 INVERTER_CELL = re.compile(r"^sg13g2_(inv|clkinv)_\d+$")
 SCAN_FLOP_CELL = re.compile(r"^sg13g2_sdf\w+$")
 FLOP_CELL = re.compile(r"^sg13g2_s?df\w+$")
-# Spare flops for metal-only changes are on no chain, by design.
+# Spare flops for metal-only changes are on no chain until a change connects
+# their output; a spare flop in use is scanned like any other.
 SPARE_PREFIX = "spare_"
 
 TOKEN = re.compile(r"""
@@ -275,13 +276,17 @@ def main():
             continue
         print(f"chain {n} on {clock}: {len(chain)} flops, as recorded{', inverting' if inverted else ''}")
 
+    def in_use(name):
+        return any(net is not None for net in netlist.pins[name].get("Q", []))
+
     flops = [name for name, cell in netlist.cells.items()
-             if FLOP_CELL.match(cell) and not name.startswith(SPARE_PREFIX)]
+             if FLOP_CELL.match(cell) and (not name.startswith(SPARE_PREFIX) or in_use(name))]
     spares = [name for name, cell in netlist.cells.items()
-              if FLOP_CELL.match(cell) and name.startswith(SPARE_PREFIX)]
+              if FLOP_CELL.match(cell) and name.startswith(SPARE_PREFIX) and not in_use(name)]
+    used = len(flops) - len([name for name in flops if not name.startswith(SPARE_PREFIX)])
     chained_spares = set(traced) & set(spares)
     if chained_spares:
-        print(f"SCAN TRACE FAIL: {len(chained_spares)} spare flops are on a chain", file=sys.stderr)
+        print(f"SCAN TRACE FAIL: {len(chained_spares)} unused spare flops are on a chain", file=sys.stderr)
         failures += 1
     unchained = len(flops) - len(set(traced) & set(flops))
     if failures == 0 and unchained:
@@ -294,7 +299,8 @@ def main():
         for n, (clock, length, recorded) in enumerate(chains):
             handle.write(f"+chain_length_{n}={length}\n")
             handle.write(f"+chain_inverted_{n}={inversions[n]}\n")
-    print(f"SCAN TRACE PASS: {len(traced)} flops on {CHAINS} chains, {len(spares)} spare flops apart")
+    print(f"SCAN TRACE PASS: {len(traced)} flops on {CHAINS} chains, {used} of them spare flops in use, "
+          f"{len(spares)} spare flops apart")
     return 0
 
 
