@@ -308,10 +308,15 @@ def main():
         print(f"{report.passed} passed, {report.failed} failed")
         return 1
 
+    # A spare flop whose output a change connects is judged as any other.
+    def in_use(name):
+        return any(net is not None for net in netlist.pins[name].get("Q", []))
+
     flops = sorted(name for name, cell in netlist.cells.items()
-                   if FLOP_CELL.match(cell) and not name.startswith(SPARE_PREFIX))
-    spares = [name for name, cell in netlist.cells.items() if name.startswith(SPARE_PREFIX)]
-    print(f"  spare cells apart: {len(spares)}, of which "
+                   if FLOP_CELL.match(cell) and (not name.startswith(SPARE_PREFIX) or in_use(name)))
+    spares = [name for name, cell in netlist.cells.items() if name.startswith(SPARE_PREFIX) and name not in flops]
+    print(f"  spare flops in use: {len([name for name in flops if name.startswith(SPARE_PREFIX)])}; "
+          f"spare cells apart: {len(spares)}, of which "
           f"{sum(1 for name in spares if FLOP_CELL.match(netlist.cells[name]))} flops")
     if not flops:
         report.check("flops", False, f"no flop in {args.netlist}")
