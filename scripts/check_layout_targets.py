@@ -120,8 +120,9 @@ def def_statements(path, section):
     raise ValueError(f"section {section} not found or not closed")
 
 
-def read_def(path, with_nets=True):
-    layout = {"rows": [], "components": {}, "fixed": set(), "pins": {}, "blockages": [], "nets": {}, "special": []}
+def read_def(path):
+    layout = {"rows": [], "components": {}, "fixed": set(), "pins": {}, "blockages": [], "nets": {}, "special": [],
+              "inputs": set()}
     with open(path) as def_file:
         for line in def_file:
             if line.startswith("UNITS DISTANCE MICRONS"):
@@ -149,6 +150,8 @@ def read_def(path, with_nets=True):
         placed = re.findall(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
         special = "+ SPECIAL" in statement
         layout["pins"][name] = (net, layers, [(int(x), int(y)) for x, y in placed], special)
+        if "+ DIRECTION INPUT" in statement:
+            layout["inputs"].add(name)
     for statement in def_statements(path, "BLOCKAGES"):
         box = tuple(int(n) for n in re.findall(r"\( (-?\d+) (-?\d+) \)", statement)[0] +
                     re.findall(r"\( (-?\d+) (-?\d+) \)", statement)[1])
@@ -156,9 +159,7 @@ def read_def(path, with_nets=True):
         kind = layer.group(1) if layer else ("SOFT" if "+ SOFT" in statement
                                              else "PARTIAL" if "+ PARTIAL" in statement else "PLACEMENT")
         layout["blockages"].append((kind, box))
-    for statement in def_statements(path, "NETS") if with_nets else ():
-        name = statement.split()[1]
-        layout["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", statement)
+    layout["nets"] = read_connections(path)
     for statement in def_statements(path, "SPECIALNETS"):
         for layer, width, points in re.findall(
                 r"(?:ROUTED|NEW) (\S+) (\d+) \+ SHAPE \S+ ((?:\( \S+ \S+ \) ?){2})", statement):
@@ -169,6 +170,82 @@ def read_def(path, with_nets=True):
                                               max(coordinates[0], coordinates[2]) + half,
                                               max(coordinates[1], coordinates[3]) + half)))
     return layout
+
+
+def read_connections(path):
+    """{net: [(owner, pin)]} from the NETS section. Only the part of each
+    statement before its first '+' is parsed, so routing is skipped."""
+    nets = {}
+    declared = None
+    name = None
+    collecting = False
+    with open(path) as def_file:
+        for line in def_file:
+            if declared is None:
+                match = re.match(r"NETS\s+(\d+)\s*;", line)
+                if match:
+                    declared = int(match.group(1))
+                continue
+            stripped = line.strip()
+            if name is None:
+                if stripped.startswith("END NETS"):
+                    if len(nets) != declared:
+                        raise ValueError(f"{path}: {len(nets)} nets read, {declared} declared")
+                    return nets
+                words = stripped.split(None, 2)
+                if len(words) < 2 or words[0] != "-":
+                    raise ValueError(f"{path}: cannot read net statement '{stripped[:80]}'")
+                name = words[1]
+                if name in nets:
+                    raise ValueError(f"{path}: net {name} declared twice")
+                nets[name] = []
+                collecting = True
+                stripped = words[2] if len(words) > 2 else ""
+            if collecting:
+                head = re.split(r"[+;]", stripped, maxsplit=1)[0]
+                pairs = re.findall(r"\( (\S+) (\S+) \)", head)
+                if re.sub(r"\( \S+ \S+ \)", "", head).strip():
+                    raise ValueError(f"{path}: cannot read connections of {name}: '{head.strip()[:80]}'")
+                nets[name].extend(pairs)
+                collecting = len(head) == len(stripped)
+            if stripped.endswith(";"):
+                name = None
+    raise ValueError(f"{path}: section NETS not found or not closed")
+
+
+def def_name(name):
+    """A name as the DEF writes it, with its brackets escaped."""
+    return re.sub(r"\\?([\[\]])", r"\\\1", name)
+
+
+def read_eco_list(path):
+    """The ECO list as {(cell, pin): (old_net, new_net)}, names as in the DEF
+    and None for an open output."""
+    rows = {}
+    header = None
+    with open(path) as eco_list:
+        for number, line in enumerate(eco_list, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if header is None:
+                header = fields
+                if header != ["cell", "pin", "old_net", "new_net"]:
+                    raise ValueError(f"{path}:{number}: header '{line.strip()}' is not cell, pin, old_net, new_net")
+                continue
+            if len(fields) != 4 or not all(field and field == field.strip() and " " not in field
+                                           for field in fields):
+                raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")
+            cell, pin, old_net, new_net = fields
+            key = (def_name(cell), pin)
+            if key in rows:
+                raise ValueError(f"{path}:{number}: {cell}/{pin} listed twice")
+            if old_net == new_net:
+                raise ValueError(f"{path}:{number}: {cell}/{pin} keeps its net")
+            rows[key] = tuple(None if net == "-" else def_name(net) for net in (old_net, new_net))
+    if header is None:
+        raise ValueError(f"{path}: no header")
+    return rows
 
 
 # GEOMETRY
@@ -221,26 +298,16 @@ class Netlist:
     def driver(self, net):
         for owner, pin in self.layout["nets"].get(net, []):
             if owner == "PIN":
-                if self.layout["pins"].get(pin, (None, [], [], False))[0] == net and \
-                        pin in self.input_ports():
+                if self.layout["pins"].get(pin, (None, [], [], False))[0] == net and pin in self.layout["inputs"]:
                     return ("PIN", pin)
             elif pin in self.outputs.get(self.master(owner), ()):
                 return (owner, pin)
         return None
 
-    def input_ports(self):
-        if not hasattr(self, "_inputs"):
-            self._inputs = set()
-            with open(self.layout["path"]) as def_file:
-                for line in def_file:
-                    match = re.match(r"\s*- (\S+) \+ NET \S+ .*\+ DIRECTION INPUT", line)
-                    if match:
-                        self._inputs.add(match.group(1))
-        return self._inputs
-
     def trace(self, net, through_gates=False):
-        """Follow a net back through buffers, inverters (and clock gates) to a
-        port or a cell pin, and count the inversions on the way."""
+        """Follow a net back through buffers, hold delay cells, inverters (and
+        clock gates) to a port or a cell pin, and count the inversions on the
+        way."""
         inversions = 0
         for _ in range(64):
             driver = self.driver(net)
@@ -248,7 +315,7 @@ class Netlist:
                 return driver, inversions
             owner, pin = driver
             master = self.master(owner)
-            if re.match(r"sg13g2_(buf|clkbuf)_", master):
+            if re.match(r"sg13g2_(buf|clkbuf|dlygate4sd\d)_", master):
                 net = self.net_of.get((owner, "A"))
             elif re.match(r"sg13g2_inv_", master):
                 net = self.net_of.get((owner, "A"))
@@ -395,7 +462,7 @@ def check_macros(report, layout, sizes):
     layout["sram_boxes"] = boxes
 
 
-def check_spares(report, layout, sizes, netlist, inputs, spare_prefix, tie_fanout):
+def check_spare_placement(report, layout, sizes, spare_prefix):
     spares = {name: master for name, (master, *_) in layout["components"].items() if name.startswith(spare_prefix)}
     ties = {name for name, master in spares.items() if re.match(r"sg13g2_tie(lo|hi)$", master)}
     cells = sorted(set(spares) - ties)
@@ -413,6 +480,19 @@ def check_spares(report, layout, sizes, netlist, inputs, spare_prefix, tie_fanou
     report.check("spare cells clear of the SRAMs, halos, lanes, mouths and keep-out", not inside,
                  f"{len(inside)} inside, such as {inside[:3]}")
 
+
+def spare_function(name, spare_prefix):
+    return re.match(rf"{re.escape(spare_prefix)}\d+_(\S+)$", name).group(1)
+
+
+def check_spare_connections(report, layout, netlist, inputs, spare_prefix, tie_fanout, eco=None, where=""):
+    spares = {name: master for name, (master, *_) in layout["components"].items() if name.startswith(spare_prefix)}
+    ties = {name for name, master in spares.items() if re.match(r"sg13g2_tie(lo|hi)$", master)}
+    cells = sorted(set(spares) - ties)
+    eco = eco or {}
+
+    # Pins that the ECO list moves are checked against the list instead.
+    used = set()
     open_inputs = []
     loads = {}
     for name in cells:
@@ -420,23 +500,79 @@ def check_spares(report, layout, sizes, netlist, inputs, spare_prefix, tie_fanou
             net = netlist.net_of.get((name, pin))
             driver = netlist.driver(net) if net else None
             if driver is None or driver[0] not in ties:
-                open_inputs.append(f"{name}/{pin}")
+                used.add(name)
+                if (name, pin) not in eco:
+                    open_inputs.append(f"{name}/{pin}")
             else:
                 loads[net] = loads.get(net, 0) + 1
-    report.check("every spare input tied through a spare tie cell", not open_inputs,
+    report.check(f"every spare input tied through a spare tie cell{where}", not open_inputs,
                  f"{len(open_inputs)} not, such as {open_inputs[:3]}")
     crowded = sorted(net for net, count in loads.items() if count > tie_fanout)
-    report.check("spare tie nets within the fanout limit", loads and not crowded,
+    report.check(f"spare tie nets within the fanout limit{where}", loads and not crowded,
                  f"{len(loads)} tie nets, at most {max(loads.values(), default=0)} loads (limit {tie_fanout})")
-    driven = sorted(f"{name}/{pin}" for name in cells for pin in netlist.outputs.get(spares[name], ())
-                    if (name, pin) in netlist.net_of)
-    report.check("spare outputs open", not driven, f"{len(driven)} connected, such as {driven[:3]}")
+    driven = []
+    for name in cells:
+        for pin in sorted(netlist.outputs.get(spares[name], ())):
+            if (name, pin) in netlist.net_of:
+                used.add(name)
+                if (name, pin) not in eco:
+                    driven.append(f"{name}/{pin}")
+    report.check(f"spare outputs open{where}", not driven, f"{len(driven)} connected, such as {driven[:3]}")
+    return used
 
 
-def check_names(report, layout):
+def check_spare_use(report, layout, netlist, spare_prefix, eco, used):
+    spares = {name: master for name, (master, *_) in layout["components"].items() if name.startswith(spare_prefix)}
+    ties = {name for name, master in spares.items() if re.match(r"sg13g2_tie(lo|hi)$", master)}
+    cells = set(spares) - ties
+    named = {cell for cell, _ in eco}
+    unlisted = sorted(used - named)
+
+    # A logic pin moved onto a spare tie net uses the tie cell, which the
+    # list names only through that pin's row.
+    for tie in sorted(ties):
+        for pin in sorted(netlist.outputs.get(spares[tie], ())):
+            net = netlist.net_of.get((tie, pin))
+            for owner, load in layout["nets"].get(net, []):
+                if owner not in spares and eco.get((owner, load), (None, None))[1] != net:
+                    unlisted.append(f"{owner}/{load} on {net}")
+
+    first = min(cells, key=lambda name: (int(re.match(rf"{re.escape(spare_prefix)}(\d+)_", name).group(1)),
+                                         layout["components"][name][1]))
+    group = re.match(rf"({re.escape(spare_prefix)}\d+_)", first).group(1)
+    order = [spare_function(name, spare_prefix) for name in
+             sorted((name for name in cells if name.startswith(group)), key=lambda name: layout["components"][name][1])]
+    counts = {}
+    for name in used:
+        function = spare_function(name, spare_prefix)
+        counts[function] = counts.get(function, 0) + 1
+    summary = ", ".join(f"{function} {counts[function]}" for function in
+                        sorted(counts, key=lambda function: (order.index(function) if function in order else len(order),
+                                                             function)))
+    report.check("every spare cell in use named in the ECO list", not unlisted,
+                 f"{len(used)} used{': ' + summary if summary else ''}; {len(cells) - len(used)} left; "
+                 f"{len(unlisted)} not in the list, such as {unlisted[:3]}")
+
+
+def check_eco_rows(report, layout, netlist, inputs, eco):
+    wrong = []
+    for (cell, pin), (old_net, new_net) in eco.items():
+        master = layout["components"].get(cell, (None,))[0]
+        if master is None:
+            wrong.append(f"{cell} not in the DEF")
+        elif pin not in inputs.get(master, ()) and pin not in netlist.outputs.get(master, ()):
+            wrong.append(f"{cell}/{pin} not a pin of {master}")
+        elif netlist.net_of.get((cell, pin)) != new_net:
+            wrong.append(f"{cell}/{pin} on {netlist.net_of.get((cell, pin), 'no net')}, "
+                         f"listed {new_net or 'open'}")
+    report.check("every ECO row holds in the routed DEF", not wrong,
+                 f"{len(eco)} rows, {len(wrong)} not, such as {wrong[:3]}")
+
+
+def check_names(report, layout, where=""):
     # A written netlist cannot hold a cell and a wire of one name.
     clashes = sorted(set(layout["components"]) & set(layout["nets"]))
-    report.check("no cell shares its name with a net", not clashes,
+    report.check(f"no cell shares its name with a net{where}", not clashes,
                  f"{len(clashes)} names, such as {clashes[:3]}")
 
 
@@ -507,25 +643,26 @@ def read_chains(path):
     return chains
 
 
-def check_chains(report, layout, netlist, chains, spare_prefix):
-    flops = {name for name, (master, *_) in layout["components"].items()
-             if master.startswith("sg13g2_sdf") and not name.startswith(spare_prefix)}
-    spares = sorted(name for name, (master, *_) in layout["components"].items()
-                    if master.startswith("sg13g2_sdf") and name.startswith(spare_prefix))
+def check_chains(report, layout, netlist, chains, spare_prefix, eco_cells=None):
+    scan = {name for name, (master, *_) in layout["components"].items() if master.startswith("sg13g2_sdf")}
+    eco_flops = {name for name in scan if name.startswith(spare_prefix) and name in (eco_cells or ())}
+    flops = {name for name in scan if not name.startswith(spare_prefix)} | eco_flops
+    spares = sorted(scan - flops)
     plain = [name for name, (master, *_) in layout["components"].items() if re.match(r"sg13g2_df", master)]
     report.check("every flop is a scan flop", not plain, f"{len(plain)} plain flops, such as {plain[:3]}")
     report.check("eight chains", len(chains) == CHAINS and [c["index"] for c in chains] == list(range(CHAINS)),
                  f"{len(chains)} chains in the record")
     listed = [flop for chain in chains for flop in chain["flops"]]
     report.check("every scan flop in one chain", sorted(listed) == sorted(flops),
-                 f"{len(listed)} listed, {len(flops)} scan flops, {len(listed) - len(set(listed))} repeated, "
-                 f"{len(spares)} spare flops apart")
+                 f"{len(listed)} listed, {len(flops)} scan flops"
+                 f"{'' if eco_cells is None else f' ({len(eco_flops)} from the ECO list)'}, "
+                 f"{len(listed) - len(set(listed))} repeated, {len(spares)} spare flops apart")
     chained = sorted(set(listed) & set(spares))
     report.check("no spare flop in a chain", not chained, f"{len(chained)} chained, such as {chained[:3]}")
 
     def clock_of(flop):
         source, inversions = netlist.trace(netlist.net_of.get((flop, "CLK")), through_gates=True)
-        return source[1] if source and source[0] == "PIN" and inversions == 0 else None
+        return source[1] if source and source[0] == "PIN" and inversions % 2 == 0 else None
 
     def sources_to(flop, pin):
         """The driver behind a pin, or None where an odd number of inverters stands between."""
@@ -568,8 +705,10 @@ def main():
     parser.add_argument("--def", dest="def_path", default="build/flow/placed.def")
     parser.add_argument("--routed-def", default="build/flow/final.def")
     parser.add_argument("--placed-only", action="store_true",
-                        help="check the placed DEF alone, before routing, and read no routed DEF")
+                        help="check the placed DEF alone, before routing, and read no routed DEF or ECO list")
     parser.add_argument("--chains", default="build/flow/scan_chains.txt")
+    parser.add_argument("--eco-list", default="eco/eco_list.tsv",
+                        help="pins that a functional ECO moved in the routed DEF (routed mode only)")
     parser.add_argument("--config", default="flow/config.mk")
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2/lef")
     parser.add_argument("--lef", nargs="+", default=[os.path.join(platform, "sg13g2_stdcell.lef"),
@@ -581,27 +720,42 @@ def main():
         settings = read_settings(args.config)
         sizes, outputs, inputs = read_lef(args.lef)
         layout = read_def(args.def_path)
-        layout["path"] = args.def_path
         chains = read_chains(args.chains)
         netlist = Netlist(layout, outputs)
 
         check_settings(report, settings)
         spare_prefix = settings["SPARE_PREFIX"]
+        tie_fanout = int(settings["TIE_FANOUT"])
         check_outline(report, layout, sizes, spare_prefix)
         check_keepout(report, layout, sizes)
         check_macros(report, layout, sizes)
         check_pins(report, layout)
-        check_chains(report, layout, netlist, chains, spare_prefix)
-        check_spares(report, layout, sizes, netlist, inputs, spare_prefix, int(settings["TIE_FANOUT"]))
+        if args.placed_only:
+            check_chains(report, layout, netlist, chains, spare_prefix)
+        check_spare_placement(report, layout, sizes, spare_prefix)
+
+        # The placed DEF is written before any functional ECO, so its spare
+        # cells must still be tied and open in routed mode too.
+        check_spare_connections(report, layout, netlist, inputs, spare_prefix, tie_fanout)
         check_names(report, layout)
 
-        # The routed DEF is what the chip team reads, so the keep-out must
-        # still show there after the last stage.
         if args.placed_only:
-            print("NOTE routed DEF not read: placed layout only")
+            print("NOTE routed DEF and ECO list not read: placed layout only")
         else:
-            routed = read_def(args.routed_def, with_nets=False)
-            check_keepout(report, routed, sizes, " in the routed DEF")
+            eco = read_eco_list(args.eco_list)
+            routed = read_def(args.routed_def)
+            routed_netlist = Netlist(routed, outputs)
+            where = " in the routed DEF"
+            check_chains(report, routed, routed_netlist, chains, spare_prefix, {cell for cell, _ in eco})
+            used = check_spare_connections(report, routed, routed_netlist, inputs, spare_prefix, tie_fanout,
+                                           eco, where)
+            check_spare_use(report, routed, routed_netlist, spare_prefix, eco, used)
+            check_eco_rows(report, routed, routed_netlist, inputs, eco)
+            check_names(report, routed, where)
+
+            # The routed DEF is what the chip team reads, so the keep-out must
+            # still show there after the last stage.
+            check_keepout(report, routed, sizes, where)
     except (OSError, ValueError, KeyError, AttributeError, IndexError, ZeroDivisionError) as error:
         report.check("check ran to the end", False, f"{type(error).__name__}: {error}")
 
