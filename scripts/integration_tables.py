@@ -61,6 +61,64 @@ def read_pin(layout, statement):
     }
 
 
+def read_spare_nets(path):
+    """{spare cell: {net}} from the connections of the NETS section, each
+    statement read up to its first '+', and the nets of the spare tie cells."""
+    cells = {}
+    ties = set()
+    inside = False
+    name = None
+    collecting = False
+    with open(path) as def_file:
+        for line in def_file:
+            stripped = line.strip()
+            if not inside:
+                inside = bool(re.match(r"NETS\s+\d+\s*;", stripped))
+                continue
+            if name is None:
+                if stripped.startswith("END NETS"):
+                    return cells, ties
+                words = stripped.split(None, 2)
+                if len(words) < 2 or words[0] != "-":
+                    raise ValueError(f"{path}: cannot read '{stripped[:80]}'")
+                name = words[1]
+                collecting = True
+                stripped = words[2] if len(words) > 2 else ""
+            if collecting:
+                head = re.split(r"[+;]", stripped, maxsplit=1)[0]
+                for owner, pin in re.findall(r"\( (\S+) (\S+) \)", head):
+                    if re.match(r"spare_\d+_tie_\d+$", owner):
+                        ties.add(name)
+                    elif owner.startswith("spare_"):
+                        cells.setdefault(owner, set()).add(name)
+                collecting = len(head) == len(stripped)
+            if stripped.endswith(";"):
+                name = None
+    raise ValueError(f"{path}: section NETS not found or not closed")
+
+
+def read_eco_cells(path):
+    """The cells named in the cell column of the ECO list."""
+    cells = set()
+    header = None
+    with open(path) as eco_list:
+        for number, line in enumerate(eco_list, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if header is None:
+                header = fields
+                if header != ["cell", "pin", "old_net", "new_net"]:
+                    raise ValueError(f"{path}:{number}: header '{line.strip()}' is not cell, pin, old_net, new_net")
+            elif len(fields) != 4 or not all(fields):
+                raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")
+            else:
+                cells.add(fields[0])
+    if header is None:
+        raise ValueError(f"{path}: no header")
+    return cells
+
+
 def read_budgets(path):
     """{port: {(kind, bound): (value, clock)}} from a written SDC."""
     budgets = {}
@@ -308,7 +366,25 @@ def write_scan(path, source, chains, shift):
         out.write("\n".join(lines) + "\n")
 
 
-def write_spares(path, source, layout):
+def spare_use(layout, spare_nets, tie_nets, eco_cells):
+    """The spare cells that reach a net other than a spare tie net, by group,
+    after checking them against the ECO list."""
+    cells = {f"spare_{group:02d}_{function}" for group, function, *_ in layout["spares"]
+             if not function.startswith("tie")}
+    used = {cell for cell in cells if spare_nets.get(cell, set()) - tie_nets}
+    listed = {cell for cell in eco_cells if cell.startswith("spare_") and not re.match(r"spare_\d+_tie_", cell)}
+    if used - listed:
+        raise ValueError(f"spare cells in use but not in the ECO list: {', '.join(sorted(used - listed))}")
+    if listed - used:
+        raise ValueError(f"spare cells in the ECO list but not in use: {', '.join(sorted(listed - used))}")
+    groups = {}
+    for cell in used:
+        group, function = re.match(r"spare_(\d+)_(\S+)$", cell).groups()
+        groups.setdefault(int(group), set()).add(function)
+    return groups
+
+
+def write_spares(path, source, layout, used):
     dbu = layout["dbu"]
     groups = {}
     for group, function, master, x, y, orient in layout["spares"]:
@@ -339,6 +415,22 @@ def write_spares(path, source, layout):
         "",
     ]
     lines += list_table([14, 14, 14, 12], ["Group", "x", "y", "Orientation"], rows)
+
+    functions = [function for _, function, _, _, _ in first if not function.startswith("tie")]
+    total = sum(len(found) for found in used.values())
+    counts = [f"{function} {sum(function in found for found in used.values())}" for function in functions
+              if any(function in found for found in used.values())]
+    if not used:
+        lines += ["", f"No spare cell is connected beyond its tie nets, so all {count} are left for a "
+                      f"functional ECO."]
+    else:
+        lines += ["", f"A functional ECO of this layout uses {total} spare cells ({', '.join(counts)}) in "
+                      f"{len(used)} groups and leaves {count - total}. These are the cells that the routed "
+                      f"database connects beyond their tie nets, and each of them is named in the ECO list:", ""]
+        lines += list_table([14, 30, 30], ["Group", "Used by the ECO", "Left"],
+                            [[f"``spare_{group:02d}``", ", ".join(f for f in functions if f in used[group]),
+                              ", ".join(f for f in functions if f not in used[group]) or "none"]
+                             for group in sorted(used)])
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
 
@@ -355,6 +447,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--scan", required=True)
     parser.add_argument("--spares", required=True)
+    parser.add_argument("--eco-list", default="eco/eco_list.tsv")
     args = parser.parse_args()
 
     try:
@@ -367,7 +460,9 @@ def main():
         write_pins(args.pins, source, layout, func, shift)
         write_clocks(args.clocks, source, latency)
         write_scan(args.scan, source, read_chains(args.chains), shift)
-        write_spares(args.spares, source, layout)
+        spare_nets, tie_nets = read_spare_nets(args.def_path)
+        used = spare_use(layout, spare_nets, tie_nets, read_eco_cells(args.eco_list))
+        write_spares(args.spares, source, layout, used)
     except (OSError, ValueError, KeyError, AttributeError) as error:
         print(f"integration tables: {type(error).__name__}: {error}", file=sys.stderr)
         return 1
