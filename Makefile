@@ -556,11 +556,11 @@ INTEGRATION_TABLES := doc/integration_pins.rst doc/integration_clocks.rst doc/in
 integration-doc: $(INTEGRATION_TABLES)
 
 $(INTEGRATION_TABLES) &: $(HANDOFF_DEF) $(HANDOFF_SDCS) $(HANDOFF_LATENCY) $(HANDOFF_MANIFEST) \
-		$(SCAN_CHAINS) scripts/integration_tables.py
+		$(ECO_DIR)/scan_chains.txt $(ECO_LIST) scripts/integration_tables.py
 	python3 scripts/integration_tables.py --def $(HANDOFF_DEF) \
 		--func-sdc $(HANDOFF_DIR)/$(DESIGN)_func.sdc --shift-sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc \
 		--latency $(filter %/latency_func_slow.txt %/latency_func_typ.txt %/latency_func_fast.txt,$(HANDOFF_LATENCY)) \
-		--manifest $(HANDOFF_MANIFEST) --chains $(SCAN_CHAINS) \
+		--manifest $(HANDOFF_MANIFEST) --chains $(ECO_DIR)/scan_chains.txt --eco-list $(ECO_LIST) \
 		--pins doc/integration_pins.rst --clocks doc/integration_clocks.rst --scan doc/integration_scan.rst \
 		--spares doc/integration_spares.rst
 

@@ -10,6 +10,11 @@ around the block and what it can take from the views. The functions and
 cycle timing of the ports are in the Fermont-DFE interface document, and the
 floorplan and its derivation in the specification, section Floorplan.
 
+Release 1.3 changes two functions of release 1.2 (the energy word and the
+``ID`` register) by a metal-only ECO of the 1.2 layout: every cell, pin and
+supply wire stays where 1.2 has it, and six spare cells are wired in. The
+section Release 1.3 ECO below gives what the chip team must update.
+
 Figures that depend on the layout stand in the generated tables below. Each
 table names the hand-off it was generated from, and ``make integration-doc``
 writes them again from the views in ``build/handoff``.
@@ -165,7 +170,9 @@ Test
 Every flop is a scan flop, and scan shift runs at 25 MHz with ``scan_en`` at
 1, which also opens every clock gate through its test enable. Each chain
 lies within one clock, and none ends on the first stage of a reset
-synchronizer. The spare flops (see Spare cells) are on no chain.
+synchronizer. The spare flops (see Spare cells) are on no chain, except the
+one that release 1.3 puts to use, which chain 4 takes between
+``u_decision_out.term_valid`` and ``u_decision_out.term[15]``.
 
 .. include:: integration_scan.rst
 
@@ -232,6 +239,42 @@ and the cell's function.
 
 .. include:: integration_spares.rst
 
+Release 1.3 ECO
+---------------
+
+Release 1.3 sums a burst's energy over the symbols after its preamble only
+and reads 1 in ``ID[3:0]`` (interface document, sections Output stream and
+AXI4-Lite registers). Software tells the two sums apart by that field, which
+releases 1.0 to 1.2 read as 0. Nothing else in the ports' behaviour or cycle
+timing changes.
+
+The layout is the routed layout of release 1.2 with 25 pins moved to other
+nets, listed in ``eco/eco_list.tsv`` (cell, pin, old net, new net). Six spare
+cells are used: in group 46 the scan flop, the mux, the NOR2 and the
+inverter, and in group 4 the inverter and the NAND2. Six nets are new and
+14 nets of 1.2 gained or lost pins; only those 20 nets were routed again,
+on Metal2 to Metal5. The picture shows them.
+
+.. image:: eco_picture.png
+   :width: 100%
+
+What the chip team updates:
+
+- Netlist: the hand-off netlist of 1.3 replaces that of 1.2. It holds the
+  same instances; the six spare cells now drive nets, and one register is
+  new, ``u_decision_out.term_training`` (instance ``spare_46_sdff``).
+- Timing: the views and parasitics of 1.3 replace those of 1.2. The new
+  register is a sink of the energy term's gated clock, on the leaf
+  ``clknet_leaf_3_u_decision_out__0001_``, and its paths meet setup by
+  2.78 ns or more at the slow corner. The port budgets and clock insertion
+  are those of 1.2 (see the tables under Pins and Clocks).
+- Scan: chain 4 is one flop longer (814); the scan table above gives the
+  chains as 1.3 has them.
+- Physical: the abstract, the pins, the outline, the supply pins and the
+  keep-out are those of 1.2, and the GDS differs from it on the routing
+  layers Metal1 to Metal5 and their vias only. The sign-off command's frozen
+  check compares the 1.3 layout with the 1.2 routed DEF.
+
 Known limits
 ------------
 
@@ -258,7 +301,27 @@ Known limits
   suit flat timing of the chip; with the Liberty views the budgets are built
   in.
 - A spare flop that a change puts to use stays off the scan chains unless
-  the same change stitches it in.
+  the same change stitches it in, as release 1.3 did.
+- The worst setup paths are SRAM read paths: C1's read data passes an
+  ``sg13g2_a22oi_1`` and then an ``sg13g2_inv_2`` (or a repair inverter)
+  that drives 270 to 290 fF, mostly wire, with 0.9 ns of slew into the
+  ``g_capture[1]`` registers, which lie far from C1's pins (+0.546 ns at the
+  slow corner). A full layout would place the capture registers at the
+  SRAM's data pins and give the read mux a stronger driver or a buffer on
+  the long net; a metal-only release keeps the margin as it is.
+- The repair step that gives every data input its own port buffer acts only
+  at the ECO stage after routing, where the 1.2 layout needed it for
+  ``smp_channel[2]`` and ``scan_en``. A full layout should keep the port
+  buffers from the placer's repairs instead.
+- The 16 clock gates of the sample FIFO's lane flags cost more power than
+  they save, about 80 uW (run record "Power breakdown of release 1.2"). A
+  full layout would take them out.
+- The sign-off command's register skew of ``clk`` at the slow corner
+  (0.302 ns) is wider than the flow's clock report (0.200 ns). Both spread
+  the same register arrivals, but the clock report reads the tree right
+  after it is built, on wires estimated from the placement, and sign-off
+  reads the routed layout with extracted parasitics (run record "Clock skew
+  measures"). A full layout would balance the tree again after routing.
 - The static drop is analysed at the workload's power only; no dynamic drop
   was analysed, and no decap capacitance is stated.
 - The release run of the sign-off command runs the kit's DRC without its
