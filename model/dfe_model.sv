@@ -307,9 +307,11 @@ package dfe_model_pkg;
         e_q = z_q - d_q(k);
         e_sat_i = clamp(e_i, -128, 127);
         e_sat_q = clamp(e_q, -128, 127);
-        energy += e_sat_i * e_sat_i + e_sat_q * e_sat_q;
-        if (energy > ENERGY_MAX)
-          energy = ENERGY_MAX;
+        if (!training) begin
+          energy += e_sat_i * e_sat_i + e_sat_q * e_sat_q;
+          if (energy > ENERGY_MAX)
+            energy = ENERGY_MAX;
+        end
 
         // Decision word
         word = '0;
@@ -370,13 +372,14 @@ package dfe_model_pkg;
 
     // ABORTED BURSTS
     // A chunk starts only with all its samples present, so the first n
-    // decisions of an aborted burst are those of the whole burst.
+    // decisions of an aborted burst are those of the whole burst. As in the
+    // energy word, the training symbols among them do not count.
     function int energy_of_first(int n);
       longint energy;
       int e_i;
       int e_q;
       energy = 0;
-      for (int k = 0; k < n; k++) begin
+      for (int k = preamble_length; k < n; k++) begin
         e_i = int'($signed(words[k][7:0]));
         e_q = int'($signed(words[k][15:8]));
         energy += e_i * e_i + e_q * e_q;

@@ -123,6 +123,8 @@ module dfe_model_check;
   int sent_q[$];
   int wrong;
   int main_tap;
+  int preamble_length;
+  int preamble_lengths[8] = '{0, 1, 37, 63, 64, 65, 99, 100};
   // Errors of the tap lag burst, I and Q alike
   int lag_error[70] = '{8, 8, 8, 8, 8, 5, 2, -1, -5, -9, -10, -10, -8, -4, 1, 6, 10, 13, 13, 11,
                         7, 1, -6, -12, -17, -19, -18, -13, -5, 4, 13, 21, 25, 25, 20, 11, -1,
@@ -203,7 +205,8 @@ module dfe_model_check;
 
     // TRAINING THEN TRACKING
     // Symbol 0 is trained to 4+4j against z = -10+10j with mu_train 1; symbol 1
-    // tracks with mu_track 3 and still sees the loaded taps.
+    // tracks with mu_track 3 and still sees the loaded taps. Only symbol 1
+    // counts in the energy (78^2 + 68^2).
     model = new_burst(4, 0, 0, 1, 3);
     model.channel = 5;
     model.preamble_length = 1;
@@ -214,7 +217,7 @@ module dfe_model_check;
     check_value("train word count", model.words.size(), 3);
     check_output("train symbol 0", model.words[0], decision_word(1, 0, 5, 1, 4, 4, 0, -128, -118));
     check_output("train symbol 1", model.words[1], decision_word(0, 1, 5, 0, 4, 3, 0, -78, 68));
-    check_output("train energy", model.words[2], energy_word(0, 5, 41016));
+    check_output("train energy", model.words[2], energy_word(0, 5, 10708));
     expected_word = with_tap('0, 0, 1032, -127);
     expected_word = with_tap(expected_word, 24, 110, -11);
     expected_word = with_tap(expected_word, 48, 129, -28);
@@ -227,8 +230,8 @@ module dfe_model_check;
     check_value("train tap_q 0", model.tap_q(model.end_word, 0), -127);
     check_value("train b_i 1", model.b_i(model.end_word, 1), -1);
     check_value("train b_q 1", model.b_q(model.end_word, 1), 18);
-    check_output("aborted after 1", model.aborted_energy_word(1), energy_word(1, 5, 16384 + 13924));
-    check_output("aborted after 2", model.aborted_energy_word(2), energy_word(1, 5, 41016));
+    check_output("aborted after 1", model.aborted_energy_word(1), energy_word(1, 5, 0));
+    check_output("aborted after 2", model.aborted_energy_word(2), energy_word(1, 5, 10708));
 
     // SATURATING TAPS
     // One symbol, z = 228-148j, e = 100-20j, mu 0: tap 1 passes both limits,
@@ -356,6 +359,46 @@ module dfe_model_check;
     check_value("energy below the limit", model.energy_of_first(2047), 2047 * 32768);
     check_value("energy at the limit", model.energy_of_first(2048), (1 << 26) - 1);
     check_output("energy word saturated", model.words[2100], energy_word(0, 15, (1 << 26) - 1));
+
+    // ENERGY AFTER THE PREAMBLE
+    // Samples of -512 on the default taps give e = -384 on code 3 and -640 on
+    // the preamble's code 4, so every error saturates to -128-128j and every
+    // symbol's term is 32768, trained or not. With mu 15 no tap moves.
+    foreach (preamble_lengths[n]) begin
+      preamble_length = preamble_lengths[n];
+      model = new_burst(6, 2, 0, 15, 15);
+      model.channel = 9;
+      model.default_taps = 1;
+      model.preamble_length = preamble_length;
+      for (int k = 0; k < 100; k++)
+        add_sample(model, -512, -512);
+      model.run();
+      wrong = 0;
+      for (int k = 0; k < 100; k++)
+        if (model.words[k][24] != (k < preamble_length) || model.words[k][15:0] != 16'h8080)
+          wrong++;
+      check_value($sformatf("preamble %0d training flags and errors", preamble_length), wrong, 0);
+      check_output($sformatf("preamble %0d energy", preamble_length), model.words[100],
+                   energy_word(0, 9, (100 - preamble_length) * 32768));
+      check_output($sformatf("preamble %0d aborted after 64", preamble_length),
+                   model.aborted_energy_word(64),
+                   energy_word(1, 9, (preamble_length < 64) ? (64 - preamble_length) * 32768 : 0));
+      check_output($sformatf("preamble %0d aborted after 37", preamble_length),
+                   model.aborted_energy_word(37),
+                   energy_word(1, 9, (preamble_length < 37) ? (37 - preamble_length) * 32768 : 0));
+    end
+
+    // A preamble of 64 keeps 2036 terms, 66,715,648 and just below the limit,
+    // where the 2100 symbols together would saturate.
+    model = new_burst(6, 2, 0, 15, 15);
+    model.channel = 15;
+    model.default_taps = 1;
+    model.preamble_length = 64;
+    for (int k = 0; k < 2100; k++)
+      add_sample(model, -512, -512);
+    model.run();
+    check_output("preamble 64 long burst energy", model.words[2100], energy_word(0, 15, 2036 * 32768));
+    check_value("preamble 64 energy at 2048", model.energy_of_first(2048), 1984 * 32768);
 
     // RESULT
     if (failures == 0)
