@@ -597,9 +597,11 @@ package dfe_bench_env_pkg;
       if (b.decisions % CHUNK != 0 && b.decisions != b.length)
         fail($sformatf("burst %0d aborted after %0d decisions, not at a chunk boundary",
                        b.id, b.decisions));
+      // training symbols do not count
       sum = 0;
       foreach (b.received[n])
-        sum += word_energy(b.received[n]);
+        if (n >= b.preamble_length)
+          sum += word_energy(b.received[n]);
       expected = energy_word(1'b1, b.channel, sum);
       if (word !== expected)
         fail($sformatf("aborted energy word %h, expected %h after %0d decisions",
@@ -977,7 +979,7 @@ package dfe_bench_env_pkg;
       logic [31:0] value;
       axi_read(ADDR_ID, value);
       register_checks++;
-      if (value[31:8] !== 24'h464401 || value[3:0] !== 4'h0 || value[7:4] < 4 || value[7:4] > 8)
+      if (value[31:8] !== 24'h464401 || value[3:0] !== ID_REVISION || value[7:4] < 4 || value[7:4] > 8)
         fail($sformatf("ID reads %h", value));
       else
         ffe_taps = value[7:4];

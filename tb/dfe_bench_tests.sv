@@ -927,7 +927,8 @@ package dfe_bench_tests_pkg;
         end
         e_i = saturate(z_i - code_level(modulation, code_i), -128, 127);
         e_q = saturate(z_q - code_level(modulation, code_q), -128, 127);
-        sum += e_i * e_i + e_q * e_q;
+        if (k >= preamble_length)
+          sum += e_i * e_i + e_q * e_q;
         expected = '0;
         expected[30] = (k == 0);
         expected[29] = (k == 2);

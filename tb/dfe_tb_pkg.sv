@@ -14,6 +14,7 @@ package dfe_tb_pkg;
   localparam logic [11:0] ADDR_PREAMBLE0   = 12'h040;
 
   localparam logic [31:0] CTRL_RESET = 32'h0000_0842;
+  localparam logic [3:0]  ID_REVISION = 4'h1;   // 0 in releases 1.0 to 1.2
 
   // SIZES
   localparam int CHANNELS     = 16;
