@@ -57,7 +57,7 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=converge",
+      "+test=converge,preamble_energy",
       "+test=backpressure",
       "+test=independence",
       "+test=history,modem_move,drop_edge",

@@ -2031,6 +2031,170 @@ package dfe_bench_tests_pkg;
                outcome[0], outcome[1]);
     endtask
 
+    // TEST: PREAMBLE ENERGY
+    // The bench sums the error fields from symbol P on itself, besides the
+    // model's word. A case counts only if the terms just before and at
+    // symbol P are nonzero, so that a sum that starts at 0 or one symbol off
+    // gives another word.
+    task check_preamble_energy(burst_record b);
+      longint      sum;
+      logic [31:0] expected;
+      int          trained;
+
+      sum = 0;
+      for (int k = b.preamble_length; k < b.decisions; k++)
+        sum += word_energy(b.received[k]);
+      expected = energy_word(b.aborted, b.channel, sum);
+      $display("burst %0d on channel %0d, preamble %0d, %0d decisions, %0s: energy %0d",
+               b.id, b.channel, b.preamble_length, b.decisions, b.aborted ? "aborted" : "whole",
+               expected[25:0]);
+      independent_checks++;
+      if (b.received.size() != b.decisions + 1 || b.received[b.decisions] !== expected)
+        fail($sformatf("burst %0d, preamble %0d: energy word %h after %0d decisions, expected %h",
+                       b.id, b.preamble_length,
+                       (b.received.size() > b.decisions) ? b.received[b.decisions] : 32'hx,
+                       b.decisions, expected));
+
+      trained = (b.preamble_length < b.decisions) ? b.preamble_length : b.decisions;
+      if (trained > 0)
+        require(word_energy(b.received[trained - 1]) > 0,
+                $sformatf("a nonzero term in training symbol %0d of burst %0d", trained - 1, b.id));
+      if (b.preamble_length < b.decisions)
+        require(word_energy(b.received[b.preamble_length]) > 0,
+                $sformatf("a nonzero term in symbol %0d of burst %0d", b.preamble_length, b.id));
+    endtask
+
+    // A marked sample after 150 samples of a 200-symbol burst leaves 128
+    // decisions and an aborted energy word, and the burst behind it an
+    // aborted word with none.
+    task cut_by_mark(int ch, int modem, int preamble_length, output burst_record cut);
+      burst_record closing;
+
+      cut = plan_burst(ch, modem, 1, 200, preamble_length, 1'b1);
+      cut.sample_total = 150;
+      cut.hold_index = 149;
+      closing = plan_burst(ch, modem + 1, 0, 100, 8, 1'b1);
+      overflow_allowed[ch] = 1'b1;
+      while (cut.decisions < 2 * CHUNK)
+        next_cycle();
+      wait_cycles(20);
+      cut.hold_index = -1;
+      expected_framing++;
+      wait_idle(4000);
+      cfg_chan_en[ch] = 1'b0;
+      overflow_allowed[ch] = 1'b0;
+      if (!cut.aborted || cut.decisions != 2 * CHUNK)
+        fail($sformatf("burst cut by a mark: %0d decisions, aborted %b, expected 128 and an aborted energy word",
+                       cut.decisions, cut.aborted));
+      if (!closing.aborted || closing.decisions != 0)
+        fail($sformatf("burst behind the mark: %0d decisions, aborted %b, expected none and an aborted energy word",
+                       closing.decisions, closing.aborted));
+      check_counters($sformatf("after a cut by a mark, preamble %0d", preamble_length));
+      write_chan_en(cfg_chan_en | (16'h1 << ch));
+    endtask
+
+    // The channel alone overflows with the output stalled after its first chunk.
+    task cut_by_overflow(int ch, int modem, int preamble_length, output burst_record cut);
+      logic [31:0] value;
+      longint      start;
+
+      cut = plan_burst(ch, modem, 2, 700, preamble_length, 1'b1);
+      while (cut.decisions < CHUNK)
+        next_cycle();
+      dec_ready_mode = READY_HOLD;
+      sample_cap[ch] = 100000;
+      overflow_allowed[ch] = 1'b1;
+      start = cycle;
+      value = '0;
+      while (value[ch] !== 1'b1) begin
+        axi_read(ADDR_STATUS, value);
+        if (cycle - start > 3000) begin
+          fail($sformatf("STATUS.overflow of channel %0d not set after 3000 stalled cycles", ch));
+          end_run();
+        end
+      end
+      while (cut.samples_sent < cut.length)
+        next_cycle();
+      wait_cycles(20);
+      dec_ready_mode = READY_ALWAYS;
+      sample_cap[ch] = 150;
+      wait_idle(6000);
+      overflow_allowed[ch] = 1'b0;
+      if (!cut.aborted)
+        fail($sformatf("burst %0d ended without an aborted energy word after its overflow", cut.id));
+
+      cfg_chan_en[ch] = 1'b0;
+      check_register(ADDR_CHAN_EN, {16'h0, cfg_chan_en}, "CHAN_EN after the overflow");
+      axi_write(ADDR_STATUS, 32'h1 << ch);
+      check_register(ADDR_STATUS, 32'h0, "STATUS after clearing the overflow");
+      axi_read(ADDR_CNT_DISCARD, value);
+      if (value > 1)
+        fail($sformatf("CNT_DISCARD %0d after the overflow: samples of a disabled channel counted", value));
+      axi_write(ADDR_CNT_DISCARD, 32'h0);
+      expected_discard = 0;
+      write_chan_en(cfg_chan_en | (16'h1 << ch));
+    endtask
+
+    task test_preamble_energy();
+      int          preambles[7] = '{0, 37, 64, 1, 63, 65, 127};
+      int          lengths[7] = '{150, 150, 150, 90, 200, 130, 260};
+      burst_record full[$];
+      burst_record cut[$];
+      burst_record b;
+
+      start_traffic(16'h00FF, CTRL_RESET);
+
+      // whole bursts, trained from the default word and then from the end word
+      foreach (preambles[n])
+        full.push_back(plan_burst(n, 500 + n, n % 3, lengths[n], preambles[n], 1'b1));
+      full.push_back(plan_burst(7, 507, 0, 40, 40, 1'b1));
+      wait_idle(8000);
+      full.push_back(plan_burst(7, 507, 1, 128, 128, 1'b0));
+      foreach (preambles[n])
+        full.push_back(plan_burst(n, 500 + n, (n + 1) % 3, lengths[6 - n], preambles[6 - n], 1'b0));
+      wait_idle(8000);
+
+      // constant errors of -128-128j: the 1972 terms after a 128-symbol
+      // preamble stay below the limit, which the 2100 together pass
+      write_ctrl(32'h0000_0FF2);
+      b = new_burst(BURST_VALID, 2, 510, 0, 2100, 128, 1'b1);
+      for (int k = 0; k < b.length; k++) begin
+        b.sample_i.push_back(-512);
+        b.sample_q.push_back(-512);
+      end
+      expect_burst(b);
+      if (b.words[b.length][25:0] !== 26'(1972 * 32768))
+        fail($sformatf("bench: the long burst's energy is %0d in the model, not 1972 terms of 32768",
+                       b.words[b.length][25:0]));
+      queue_burst(b);
+      full.push_back(b);
+      wait_idle(5000);
+      write_ctrl(CTRL_RESET);
+
+      foreach (full[n]) begin
+        require(full[n].finished, "every whole burst");
+        check_preamble_energy(full[n]);
+      end
+
+      // aborted bursts, cut before and after symbol P
+      cut_by_mark(3, 520, 128, b);
+      cut.push_back(b);
+      cut_by_mark(3, 522, 37, b);
+      cut.push_back(b);
+      cut_by_overflow(5, 524, 128, b);
+      cut.push_back(b);
+      require(b.decisions > 0 && b.decisions <= 128, "an overflow after one or two chunks of a 128-symbol preamble");
+      cut_by_overflow(5, 525, 20, b);
+      cut.push_back(b);
+      foreach (cut[n])
+        check_preamble_energy(cut[n]);
+
+      check_counters("at the end");
+      check_register(ADDR_STATUS, 32'h0, "STATUS at the end");
+      require(bursts_aborted == 6, "six aborted bursts");
+      require(independent_checks == 21, "21 energy words checked by the bench");
+    endtask
+
     // A plusargs entry may name several runs, separated by commas, so that
     // related runs share one simulation.
     string test_list = "workload";
@@ -2118,6 +2282,7 @@ package dfe_bench_tests_pkg;
         "mark_two_behind":  test_mark_two_behind();
         "drop_edge":        test_drop_edge();
         "cursor_in_flight": test_cursor_in_flight();
+        "preamble_energy":  test_preamble_energy();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
