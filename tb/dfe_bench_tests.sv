@@ -2064,18 +2064,18 @@ package dfe_bench_tests_pkg;
                 $sformatf("a nonzero term in symbol %0d of burst %0d", b.preamble_length, b.id));
     endtask
 
-    // A marked sample after 150 samples of a 200-symbol burst leaves 128
-    // decisions and an aborted energy word, and the burst behind it an
-    // aborted word with none.
-    task cut_by_mark(int ch, int modem, int preamble_length, output burst_record cut);
+    // A marked sample after 100 or 150 samples of a 200-symbol burst leaves
+    // one or two chunks of decisions and an aborted energy word, and the
+    // burst behind it an aborted word with none.
+    task cut_by_mark(int ch, int modem, int preamble_length, int chunks, output burst_record cut);
       burst_record closing;
 
       cut = plan_burst(ch, modem, 1, 200, preamble_length, 1'b1);
-      cut.sample_total = 150;
-      cut.hold_index = 149;
+      cut.sample_total = 50 + 50 * chunks;
+      cut.hold_index = cut.sample_total - 1;
       closing = plan_burst(ch, modem + 1, 0, 100, 8, 1'b1);
       overflow_allowed[ch] = 1'b1;
-      while (cut.decisions < 2 * CHUNK)
+      while (cut.decisions < chunks * CHUNK)
         next_cycle();
       wait_cycles(20);
       cut.hold_index = -1;
@@ -2083,9 +2083,9 @@ package dfe_bench_tests_pkg;
       wait_idle(4000);
       cfg_chan_en[ch] = 1'b0;
       overflow_allowed[ch] = 1'b0;
-      if (!cut.aborted || cut.decisions != 2 * CHUNK)
-        fail($sformatf("burst cut by a mark: %0d decisions, aborted %b, expected 128 and an aborted energy word",
-                       cut.decisions, cut.aborted));
+      if (!cut.aborted || cut.decisions != chunks * CHUNK)
+        fail($sformatf("burst cut by a mark: %0d decisions, aborted %b, expected %0d and an aborted energy word",
+                       cut.decisions, cut.aborted, chunks * CHUNK));
       if (!closing.aborted || closing.decisions != 0)
         fail($sformatf("burst behind the mark: %0d decisions, aborted %b, expected none and an aborted energy word",
                        closing.decisions, closing.aborted));
@@ -2177,9 +2177,11 @@ package dfe_bench_tests_pkg;
       end
 
       // aborted bursts, cut before and after symbol P
-      cut_by_mark(3, 520, 128, b);
+      cut_by_mark(3, 520, 128, 2, b);
       cut.push_back(b);
-      cut_by_mark(3, 522, 37, b);
+      cut_by_mark(3, 526, 100, 1, b);
+      cut.push_back(b);
+      cut_by_mark(3, 522, 37, 2, b);
       cut.push_back(b);
       cut_by_overflow(5, 524, 128, b);
       cut.push_back(b);
@@ -2191,8 +2193,8 @@ package dfe_bench_tests_pkg;
 
       check_counters("at the end");
       check_register(ADDR_STATUS, 32'h0, "STATUS at the end");
-      require(bursts_aborted == 6, "six aborted bursts");
-      require(independent_checks == 21, "21 energy words checked by the bench");
+      require(bursts_aborted == 8, "eight aborted bursts");
+      require(independent_checks == 22, "22 energy words checked by the bench");
     endtask
 
     // A plusargs entry may name several runs, separated by commas, so that
