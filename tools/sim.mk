@@ -206,3 +206,15 @@ fifo-hold-events:
 		done; \
 	done; \
 	exit $$status
+
+# MODEL SELF-TEST
+MODEL_CHECK_DIR := $(DFT_DIR)/model_check
+
+model-check:
+	mkdir -p $(MODEL_CHECK_DIR)
+	$(SIM) model/dfe_model.sv tests/model/dfe_model_check.sv --top dfe_model_check \
+		> $(MODEL_CHECK_DIR)/sim.log 2>&1 \
+		|| { status=$$?; tail -n 20 $(MODEL_CHECK_DIR)/sim.log; echo "MODEL CHECK FAIL: the simulation ended with status $$status" >&2; exit 1; }
+	grep '^PASS dfe_model_check' $(MODEL_CHECK_DIR)/sim.log \
+		|| { tail -n 20 $(MODEL_CHECK_DIR)/sim.log; echo "MODEL CHECK FAIL: no verdict" >&2; exit 1; }
+.PHONY: model-check

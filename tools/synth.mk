@@ -2,10 +2,12 @@ SYNTH_DIR := $(dir $(SYNTH_NETLIST))
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl $(FUNC_SDC) design.json $(RTL_FILES)
+SYNTH_LIKE ?=
+
+$(SYNTH_NETLIST): tools/synth.tcl $(FUNC_SDC) design.json $(RTL_FILES) $(SYNTH_LIKE)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" SDC=$(FUNC_SDC) SIGNOFF_DIR=$(SIGNOFF_DIR) \
+	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" SDC=$(FUNC_SDC) SIGNOFF_DIR=$(SIGNOFF_DIR) SYNTH_LIKE=$(SYNTH_LIKE) \
 	SLOW_LIB=$(SLOW_LIB) SRAM_SLOW_LIB=$(SRAM_SLOW_LIB) TECH_LEF=$(TECH_LEF) \
 	gatesyn --run-record $(SYNTH_DIR)run.json tools/synth.tcl > $(SYNTH_DIR)synth.log 2>&1 \
 		|| { grep -E '^(ERROR|Warning: \[SDC)' $(SYNTH_DIR)synth.log; tail -n 3 $(SYNTH_DIR)synth.log; exit 1; }

@@ -36,7 +36,15 @@ set_dont_touch [get_cells -hierarchical *.u_cell]
 # Register paths get 5% of margin beyond the constraints' derate, for what
 # placement and repair lose.
 set_layout_estimate -figures {derate 0.05}
-synthesize -stages $out/stages
+# After a small change of the RTL, SYNTH_LIKE names the choices of the
+# earlier build, so that the operators are built as there and the new
+# netlist can be proved against the earlier one's layout.
+if { [info exists env(SYNTH_LIKE)] && $env(SYNTH_LIKE) != "" } {
+  synthesize -stages $out/stages -like $env(SYNTH_LIKE)
+} else {
+  synthesize -stages $out/stages
+}
+report_choices > $out/choices.txt
 
 # REPORTS
 report_results > $out/results.txt
