@@ -39,6 +39,7 @@ BASE_SYNTH := $(BASE_DIR)/synth/$(DESIGN).v
 RELEASE_PATCH := eco/release_1_3.patch
 BASE_RTL_DIGESTS := eco/rtl_1_2.sha256
 BASE_MANIFEST := eco/layout_1_2.manifest
+SYNTH_LIKE := $(BASE_DIR)/synth/choices.txt
 CLEAN_DIRS += $(BASE_DIR)
 
 PNR_DIR := $(BASE_DIR)/flow
@@ -77,9 +78,12 @@ $(BASE_RTL_FILES) &: $(DESIGN_RTL_FILES) $(RELEASE_PATCH) $(BASE_RTL_DIGESTS)
 	cd $(BASE_DIR) && sha256sum --check --strict --quiet $(abspath $(BASE_RTL_DIGESTS)) \
 		|| { echo "$(BASE_RTL_DIR): not the RTL of release 1.2" >&2; exit 1; }
 
+# The synthesis of rtl/ builds its operators as the base's synthesis did,
+# from the choices that the base's run wrote, so that sign-off can prove the
+# ECO layout, whose netlist is the base's, equal to it.
 ifneq ($(SYNTH_NETLIST),$(BASE_SYNTH))
-$(BASE_SYNTH): $(BASE_RTL_FILES) tools/synth.tcl $(FUNC_SDC) design.json
-	$(MAKE) --no-print-directory SYNTH_NETLIST=$(BASE_SYNTH) RTL_FILES="$(BASE_RTL_FILES)" $(BASE_SYNTH)
+$(BASE_SYNTH) $(SYNTH_LIKE) &: $(BASE_RTL_FILES) tools/synth.tcl $(FUNC_SDC) design.json
+	$(MAKE) --no-print-directory SYNTH_NETLIST=$(BASE_SYNTH) RTL_FILES="$(BASE_RTL_FILES)" SYNTH_LIKE= $(BASE_SYNTH)
 endif
 
 base-synth: $(BASE_SYNTH)
