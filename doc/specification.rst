@@ -611,6 +611,14 @@ tree and the hold repair after it shrank (run record "Clock tree of release
 2,183 cells at synthesis and 2,541 at placement, over the limit (run record
 "Sample FIFO writes").
 
+Release 1.3 is a metal-only change of the 1.2 layout, so its placed cells are
+those of 1.2, and six of the spare cells (section Spare cells) now carry
+logic: the register ``term_training`` and five gates. Synthesis of the 1.3
+RTL gives 43,385 cells and 5,783 registers when its operators are built as
+in the 1.2 synthesis; that netlist is what sign-off proves the ECO layout
+equal to, and the table below keeps the 1.2 synthesis, from which the layout
+was built.
+
 .. list-table::
    :header-rows: 1
 
@@ -1048,3 +1056,11 @@ logic: the utilization, scan and chain figures of the layout target check,
 the scan trace, and the gating and scan figures of the specification target
 check. The spare flops are on no chain, and their clock and data pins are
 tied. Sign-off counts every placed cell, spares included.
+
+A metal-only change connects spares by an ECO list (cell, pin, old net, new
+net), which the ECO stage applies to the routed database after checking
+every old net. A spare flop that the change uses takes the clock net, reset
+and scan enable of the register that the RTL gives it and joins a scan chain
+by rewiring, and from then on the checks count it with the logic. Release
+1.3 uses two groups (group 46 for the energy sum, group 4 for the ``ID``
+revision) and leaves 426 spare cells.
