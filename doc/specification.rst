@@ -879,10 +879,11 @@ described here as built.
 
 .. figure:: clock_tree.png
    :width: 640
-   :alt: The clk tree of release 1.2 over the floorplan, free tree in blue, gated tree in orange
+   :alt: The clk tree of release 1.3 over the floorplan, free tree in blue, gated tree in orange
 
-   The ``clk`` tree of the routed layout of release 1.2, drawn from its DEF by
-   ``make clock-picture``, with the free tree's wires and buffers in blue,
+   The ``clk`` tree of the routed layout of release 1.3 (that of 1.2, with
+   one sink added by the ECO), drawn from its DEF by ``make
+   clock-picture``, with the free tree's wires and buffers in blue,
    the wires and buffers below clock gates in orange and the SRAMs in grey.
    Each original clock gate is marked by a red diamond and each gate copy by
    a green triangle.

@@ -284,9 +284,10 @@ def main():
     view.show_layout(layout, False)
     view.clear_layers()
 
-    # The first entry is drawn on top.
+    # The first entry is drawn on top. The view paints later layers over
+    # earlier ones, so the layers go in from the last entry.
     order = ["copy", "gate", "free_buffer", "free_wire", "gated_buffer", "gated_wire", "text", "die", "core", "macro"]
-    for name in order:
+    for name in reversed(order):
         layer = layers[name]
         properties = lay.LayerPropertiesNode()
         info = layout.get_info(layer)
