@@ -10,8 +10,8 @@ fermont_dfe,excepted_endpoints,0
 fermont_dfe,exceptions,2
 fermont_dfe,hold_slack_ns,0.086551
 fermont_dfe,period_ns,8.695
-fermont_dfe,power_mw,32.4532
-fermont_dfe,setup_slack_ns,0.546152
-fermont_dfe,synth_cells,43274
-fermont_dfe,timed_endpoints,25006
-fermont_dfe,wire_length_um,4.06185e+06
+fermont_dfe,power_mw,32.3843
+fermont_dfe,setup_slack_ns,0.54612
+fermont_dfe,synth_cells,43378
+fermont_dfe,timed_endpoints,25010
+fermont_dfe,wire_length_um,4.06277e+06
