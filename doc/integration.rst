@@ -192,12 +192,12 @@ interleaved), stopping short of the keep-out. The supply table under Pins
 gives their count and position. The chip connects to them from above. The
 SRAMs' ``VDDARRAY!`` joins ``VDD`` inside the block.
 
-The sign-off run of release 1.2 (run record "Release 1.2")
+The sign-off run of release 1.3 (run record "Release 1.3")
 measured a static drop of 0.157% (1.89 mV) on ``VDD`` and 0.092% (1.11 mV) on
-``VSS`` at the typical corner, fed at the block's pins, and 32.45 mW over the
-workload window of the testbench, of which 5.30 mW is the clock and 5.72 mW
-the SRAMs as sign-off counts them (run record "Power breakdown of release
-1.2" gives 11.73 mW for the SRAMs with each pin state counted). The specification's limit of 3% per rail is shared between the
+``VSS`` at the typical corner, fed at the block's pins, as in 1.2, and
+32.38 mW over the workload window of the testbench, of which 5.31 mW is the
+clock and 5.72 mW the SRAMs as sign-off counts them (11.73 mW for the SRAMs
+with each pin state counted). The specification's limit of 3% per rail is shared between the
 block and the chip, since their drops add. The block takes about 0.2 of the
 3 points, and the chip's grid up to the block's pins may drop the rest.
 
