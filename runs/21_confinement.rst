@@ -150,16 +150,12 @@ What is not proved
 ------------------
 
 - Behaviour while training symbols flow or ID reads occur, which is the
-  change itself. That is for the testbench against the model. In a run of
-  sign-off's lock, design and bench checks on 96d8b2d the testbench failed
-  all 12 runs at its ID check
-  (``ID reads 46440141``), since it still expects revision 0. The decision
-  word errors that follow come from the model then running with the
-  testbench's default of six taps instead of the four read from ``ID``. The
-  model still sums the training symbols. So nothing on this branch checks
-  the new energy sum yet. In a run of the design and bench checks on a
-  copy of 96d8b2d with the reverse patch applied, the same testbench passed
-  12 of 12 runs on the 1.2 RTL.
+  change itself. That is for the testbench against the model: the bench of
+  release 1.3 expects revision 1 in every run and checks each energy word
+  from symbol P in its ``preamble_energy`` run, which fails 20 of its 22
+  energy words on the 1.2 ``dfe_decision_out`` (tb/README.rst). Before the
+  bench was changed, it failed all 12 runs at its ``ID`` check on the 1.3
+  RTL and passed 12 of 12 on the 1.2 RTL rebuilt by the reverse patch.
 - Outputs in and before the first cycle of ``core_reset``.
 - Undefined constant bits (137 in each version of ``dfe_decision_out``,
   568 in ``dfe_config``), all at mux inputs, are read as their mux's other
@@ -173,5 +169,6 @@ What is not proved
   ``g_energy[*].value``.
 - The other units are covered by the identity check alone. Their
   connections are too, because ``fermont_dfe`` is unchanged.
-- The layout's match to this RTL is for the flow's equivalence check,
-  which was not run here.
+- The layout's match to this RTL is for sign-off's ``equiv`` and ``rtl``
+  checks, which passed in the record run of release 1.3 (run record
+  "Release 1.3").
