@@ -271,8 +271,9 @@ What the chip team updates:
 - Scan: chain 4 is one flop longer (814); the scan table above gives the
   chains as 1.3 has them.
 - Physical: the abstract, the pins, the outline, the supply pins and the
-  keep-out are those of 1.2, and the GDS differs from it on the routing
-  layers Metal1 to Metal5 and their vias only. The sign-off command's frozen
+  keep-out are those of 1.2 (the LEF and both SDC files are byte-identical
+  to the 1.2 hand-off's), and the GDS differs from it on the routing layers
+  Metal1 to Metal5 and their vias only. The sign-off command's frozen
   check compares the 1.3 layout with the 1.2 routed DEF.
 
 Known limits

@@ -331,9 +331,34 @@ something.
      - 0 (KLayout, main rules)
      - 52,531 and 594 spare cells and ties, 1923.84 x 1462.86
      - Release 1.2
+   * - record run of release 1.3
+     - 574e07f
+     - 1.2 base rebuilt and checked by digest, metal-only ECO, sign-off with the extra DRC rules, PASS, own scripts pass
+     - +0.546
+     - 0
+     - +0.087 fast, +0.206 slow
+     - 5 (the base's)
+     - 0 (KLayout, extra rules)
+     - 52,531 and 594 spare cells and ties (6 in use), 1923.84 x 1462.86
+     - Release 1.3
+   * - release run of release 1.3
+     - 444db4c
+     - ``make release-signoff``, PASS, nothing open
+     - +0.546
+     - 0
+     - +0.087 fast, +0.206 slow
+     - 5 (the base's)
+     - 0 (KLayout, main rules)
+     - 52,531 and 594 spare cells and ties (6 in use), 1923.84 x 1462.86
+     - Release 1.3
 
 Runs that read the output of another run, without running the flow, are
 listed here instead of in the table:
+
+- power breakdown of release 1.3, read from the build of the record run of
+  574e07f: 32.384 mW, of which clock 5.304, registers 10.746, logic 10.578
+  and SRAMs 5.716 mW, 38.40 mW with the SRAM pin states counted; the output
+  unit 1.282 mW against 1.35 in 1.2 (record "Release 1.3").
 
 - power breakdown of release 1.2, read from the build of the record run of
   529da05 with the script of 2149e39: 32.453 mW, of which clock 5.303,
