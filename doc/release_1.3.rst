@@ -8,8 +8,9 @@ functions changed. The release commit is 444db4c; its code is that of 574e07f,
 and the commit between them adds the record of sign-off figures. ``make
 signoff SIGNOFF_ARGS=--record`` on a clean clone of 574e07f gave SIGNOFF PASS
 with the kit's extra DRC rules and every script of the project's own
-passing, and ``make release-signoff`` on a clean clone of 444db4c gave SIGNOFF
-PASS with nothing open (run record "Release 1.3"). Release 1.2 is commit
+passing, as did the same command on a clean clone of 444db4c, and ``make
+release-signoff`` on a clean clone of 444db4c gave SIGNOFF PASS with nothing
+open (run record "Release 1.3"). Release 1.2 is commit
 2db89d9 and stays buildable from it.
 
 What changed

@@ -31,7 +31,11 @@ sign-off.
   coverage and mutants count the design's own bench alone (99.2% / 97.5%,
   29 of 30 and 20 of 20). Its frozen figures are those of the record run.
 - ``make handoff``, then ``make signoff SIGNOFF_ARGS=--record`` on a clean
-  clone of 444db4c: @RECORD2@
+  clone of 444db4c: SIGNOFF PASS, 31 passed, with the extra DRC rules, and
+  every script of the project's own passed, in 67 minutes beside the
+  release run. The record that it wrote equals the committed
+  ``runs/signoff.csv`` byte for byte, so the clone stayed clean, and the
+  hand-off views of the two clones differ only in the GDS's write time.
 
 The base check of the record run::
 

@@ -341,6 +341,16 @@ something.
      - 0 (KLayout, extra rules)
      - 52,531 and 594 spare cells and ties (6 in use), 1923.84 x 1462.86
      - Release 1.3
+   * - record run of the release commit 1.3
+     - 444db4c
+     - the same as for 574e07f, PASS, own scripts pass; the record written equals the committed one
+     - +0.546
+     - 0
+     - +0.087 fast, +0.206 slow
+     - 5 (the base's)
+     - 0 (KLayout, extra rules)
+     - 52,531 and 594 spare cells and ties (6 in use), 1923.84 x 1462.86
+     - Release 1.3
    * - release run of release 1.3
      - 444db4c
      - ``make release-signoff``, PASS, nothing open
