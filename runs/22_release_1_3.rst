@@ -3,8 +3,8 @@ Release 1.3
 
 Release 1.3 is commit 444db4c. Its code is that of 574e07f; 444db4c adds
 only the record of sign-off figures (``runs/signoff.csv``) that the record
-run of 574e07f wrote, on top of documentation commits that no build step
-reads. The layout is the routed layout of release 1.2 (2db89d9) with a
+run of 574e07f wrote, on top of commits that change documents and the
+clock picture's script, which no input of the layout or of sign-off reads. The layout is the routed layout of release 1.2 (2db89d9) with a
 metal-only ECO: the function changes in the energy word and in ``ID[3:0]``
 (specification, section Equalizer; interface document, sections Output
 stream and AXI4-Lite registers), and every cell of 1.2 keeps its place.
