@@ -66,6 +66,28 @@ The project's own scripts in the record run::
     PASS loop setup (func, slow corner): loop slack 1.109 ns, captured 8.695 ns after launch (period 8.695)
     6 passed, 0 failed                                          (specification targets)
 
+Repeat on a replacement machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The machine that made the runs above was replaced before their commits
+landed. On the new machine of the same kind (15 cores, 48 GiB), two clean
+clones of 444db4c ran side by side on 2026-12-21, with an empty HOME and the
+CI sequence beside them for the first nine minutes:
+
+- ``make handoff``, then ``make signoff SIGNOFF_ARGS=--record``: SIGNOFF
+  PASS, 31 passed, with the extra DRC rules, and every script of the
+  project's own passed with the lines above, in 47 minutes. The record that
+  it wrote equals the committed ``runs/signoff.csv`` byte for byte.
+- ``make release-signoff``: SIGNOFF PASS, 32 passed, nothing open, in 30
+  minutes.
+
+Sign-off's figures line is the same in both (power 32.384 mW, setup
++0.54612 ns, hold +0.086551 ns, 43,378 cells after synthesis, 25,010 timed
+endpoints). One note differs from the record run of 574e07f: the ``rtl``
+check left 265 of 19,413 compare points to its random runs, against 466
+there; the points named first are again the energy terms
+(``u_decision_out.term``), and the check passed in both.
+
 The ECO
 -------
 

@@ -362,6 +362,17 @@ something.
      - 52,531 and 594 spare cells and ties (6 in use), 1923.84 x 1462.86
      - Release 1.3
 
+   * - record and release runs of 1.3, repeated on a replacement machine
+     - 444db4c
+     - ``make signoff SIGNOFF_ARGS=--record``, PASS, own scripts pass, record equal; ``make release-signoff``, PASS, nothing open
+     - +0.546
+     - 0
+     - +0.087 fast, +0.206 slow
+     - 5 (the base's)
+     - 0 (KLayout, extra rules; main rules in the release run)
+     - 52,531 and 594 spare cells and ties (6 in use), 1923.84 x 1462.86
+     - Release 1.3
+
 Runs that read the output of another run, without running the flow, are
 listed here instead of in the table:
 
