@@ -545,15 +545,21 @@ module dfe_sequencer
 
   // CHUNK READINESS
   // A chunk may start once every sample it reads is in the SRAM. The
-  // samples that are not are a channel's latest: one held sample, or up to
-  // five while the channel has queued writes, so a channel with queued
-  // writes needs eight samples of margin. With none queued, a held sample is
-  // the latest claimed one, and the chunk reads it only when the chunk has
-  // exactly its samples, or when its burst has all of its samples and the
-  // burst behind has claimed none. Only then is the held sample flushed.
+  // samples that are not are a channel's latest stored ones: one held
+  // sample, or up to five while the channel has queued writes, so a chunk
+  // with eight stored samples behind its last one is ready. Once the current
+  // burst has all of its samples, the samples stored behind it belong to a
+  // valid pending burst, or to a valid burst in the head register behind a
+  // pending burst that owes none. With no queued write a held sample is the
+  // latest stored one, and the chunk reads it only when the chunk has
+  // exactly its samples, or when its burst has all of its samples and
+  // nothing is stored behind it. Only then is the held sample flushed. An
+  // invalid burst's claims store nothing, so they never take it.
   logic [15:0] chunk_ready;
   logic [15:0] in_flight;
   logic        select;
+  logic        load_next;
+  logic        start_now;
   logic [3:0]  select_channel;
   logic [7:0]  need;
   logic [7:0]  need_margin;
@@ -562,11 +568,17 @@ module dfe_sequencer
   assign need_margin = 8'd72 + {5'd0, cursor_clamped};
 
   for (genvar ch = 0; ch < 16; ch++) begin : g_ready
-    logic base;
-    logic enough;
-    logic exact;
-    logic enough_margin;
-    logic behind_held;
+    logic       base;
+    logic       enough;
+    logic       exact;
+    logic       enough_margin;
+    logic       head_behind;
+    logic [7:0] pending_stored;
+    logic [7:0] head_stored;
+    logic [2:0] spare;
+    logic [8:0] stored_after;
+    logic       behind_margin;
+    logic       behind_held;
 
     assign enough = (current_available[ch] >= need);
     assign exact = (current_available[ch] == need);
@@ -577,9 +589,17 @@ module dfe_sequencer
                          | (select & (select_channel == 4'(ch)))
                          | (write_back_pending & (write_back_channel == 4'(ch)));
 
+    // Samples stored behind a burst that has all of its samples
+    assign head_behind = pending_exists[ch] & ~pending_owed[ch] & head_valid & head_good & (head_channel == 4'(ch));
+    assign pending_stored = (pending_exists[ch] & pending_good[ch]) ? pending_available[ch] : 8'd0;
+    assign head_stored = head_behind ? head_available : 8'd0;
+    assign spare = (enough & ~enough_margin) ? 3'(current_available[ch] - need) : 3'd0;
+    assign stored_after = {1'b0, pending_stored} + {1'b0, head_stored} + {6'd0, spare};
+    assign behind_margin = ~current_owed[ch] & (stored_after >= 9'd8);
+    assign behind_held = ~current_owed[ch] & ((pending_stored != 8'd0) | (head_stored != 8'd0));
+
     assign base = current_exists[ch] & current_good[ch] & enabled[ch] & ~current_waiting[ch];
-    assign behind_held = ~current_owed[ch] & pending_exists[ch] & pending_started[ch];
-    assign chunk_ready[ch] = base & (enough_margin
+    assign chunk_ready[ch] = base & (enough_margin | behind_margin
                                      | (((enough & ~exact) | behind_held) & ~write_queued[ch])
                                      | ((enough | ~current_owed[ch]) & ~write_pending[ch]));
     assign flush_request[ch] = base & ~behind_held & (exact | (~current_owed[ch] & ~enough));
@@ -587,7 +607,12 @@ module dfe_sequencer
 
   // ROUND-ROBIN SELECTION
   // The choice is registered, and the chunk parameters follow from the
-  // registered channel and cursor one cycle later.
+  // registered channel and cursor when the chunk moves into the next-chunk
+  // registers. A chunk may be chosen while the next chunk still waits for
+  // its start, once the feeder has that chunk's stream in hand, and it then
+  // moves in at the edge at which the next chunk starts. After a chunk of
+  // one or two symbols the feeder thus starts the following stream early
+  // enough for the 8-edge switch.
   logic        choose;
   logic [3:0]  choose_channel;
   logic [3:0]  last_channel;
@@ -625,14 +650,18 @@ module dfe_sequencer
     end else begin
       choose_channel = last_channel;
     end
-    choose = (chunk_ready != 16'd0) & ~select & ~next_valid & (feed_idle | feed_ending) & ~init_busy;
+    choose = (chunk_ready != 16'd0) & ~select & (~next_valid | next_fed) & (feed_idle | feed_ending) & ~init_busy;
   end
+
+  assign load_next = select & (~next_valid | (start_now & advance));
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       select <= 1'b0;
-    end else begin
-      select <= choose;
+    end else if (choose) begin
+      select <= 1'b1;
+    end else if (load_next) begin
+      select <= 1'b0;
     end
   end
 
@@ -713,15 +742,12 @@ module dfe_sequencer
   logic [6:0]  next_train;
   logic        next_upper;       // the chunk lies in preamble symbols 64 to 127
   logic [2:0]  next_cursor;
-  logic [3:0]  next_mu_train;
-  logic [3:0]  next_mu_track;
   logic [2:0]  next_back;
   logic [2:0]  next_lead;
   logic [6:0]  next_stored;
   logic [2:0]  next_trail;
   logic [6:0]  next_advance;
   logic [6:0]  next_release;
-  logic        start_now;
 
   assign feed_start = next_valid & ~next_fed;
   assign feed_channel = next_channel;
@@ -734,7 +760,7 @@ module dfe_sequencer
 
   dfe_clock_gate u_next_flag_gate (
     .clk         (clk),
-    .enable      (select | (feed_start & feed_idle) | (start_now & advance) | core_reset),
+    .enable      (load_next | (feed_start & feed_idle) | (start_now & advance) | core_reset),
     .test_enable (scan_en),
     .gated_clk   (next_flag_clk)
   );
@@ -743,7 +769,7 @@ module dfe_sequencer
     if (core_reset) begin
       next_valid <= 1'b0;
       next_fed <= 1'b0;
-    end else if (select) begin
+    end else if (load_next) begin
       next_valid <= 1'b1;
       next_fed <= 1'b0;
     end else begin
@@ -758,7 +784,7 @@ module dfe_sequencer
 
   dfe_clock_gate u_next_gate (
     .clk         (clk),
-    .enable      (select | core_reset),
+    .enable      (load_next | core_reset),
     .test_enable (scan_en),
     .gated_clk   (next_clk)
   );
@@ -775,8 +801,6 @@ module dfe_sequencer
       next_train <= 7'd0;
       next_upper <= 1'b0;
       next_cursor <= 3'd0;
-      next_mu_train <= 4'd0;
-      next_mu_track <= 4'd0;
       next_back <= 3'd0;
       next_lead <= 3'd0;
       next_stored <= 7'd0;
@@ -794,8 +818,6 @@ module dfe_sequencer
       next_train <= train_count;
       next_upper <= chunk_second;
       next_cursor <= select_cursor;
-      next_mu_train <= mu_train;
-      next_mu_track <= mu_track;
       next_back <= chunk_first ? 3'd0 : prime_back;
       next_lead <= lead_zeros;
       next_stored <= stored_samples;
@@ -817,6 +839,7 @@ module dfe_sequencer
   logic [6:0]  live_length;
   logic [6:0]  live_train;
   logic [2:0]  live_cursor;
+  logic        live_upper;
   logic [3:0]  live_mu_train;
   logic [3:0]  live_mu_track;
   logic [127:0] live_preamble;
@@ -962,8 +985,7 @@ module dfe_sequencer
       live_length <= 7'd0;
       live_train <= 7'd0;
       live_cursor <= 3'd0;
-      live_mu_train <= 4'd0;
-      live_mu_track <= 4'd0;
+      live_upper <= 1'b0;
     end else begin
       live_channel <= next_channel;
       live_modem <= next_modem;
@@ -974,16 +996,37 @@ module dfe_sequencer
       live_length <= next_length;
       live_train <= next_train;
       live_cursor <= next_cursor;
-      live_mu_train <= next_mu_train;
-      live_mu_track <= next_mu_track;
+      live_upper <= next_upper;
     end
   end
 
-  // The preamble bits of the chunk's 64 symbols are taken when priming starts
-  // and shift out two a symbol.
+  // Step sizes and preamble bits at the switch read
+  // CTRL and PREAMBLE are taken at the edge that reads the coefficient word,
+  // not when the chunk is chosen or starts priming, so that a write answered
+  // before that edge applies to the chunk. The preamble bits of the chunk's
+  // 64 symbols then shift out two a symbol.
+  logic switch_clk;
+
+  dfe_clock_gate u_switch_gate (
+    .clk         (clk),
+    .enable      ((advance & sw_read) | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (switch_clk)
+  );
+
+  always_ff @(posedge switch_clk) begin
+    if (core_reset) begin
+      live_mu_train <= 4'd0;
+      live_mu_track <= 4'd0;
+    end else begin
+      live_mu_train <= mu_train;
+      live_mu_track <= mu_track;
+    end
+  end
+
   dfe_clock_gate u_preamble_gate (
     .clk         (clk),
-    .enable      ((advance & (start_now | main_step)) | core_reset),
+    .enable      ((advance & (sw_read | main_step)) | core_reset),
     .test_enable (scan_en),
     .gated_clk   (preamble_clk)
   );
@@ -991,8 +1034,8 @@ module dfe_sequencer
   always_ff @(posedge preamble_clk) begin
     if (core_reset) begin
       live_preamble <= 128'd0;
-    end else if (start_now) begin
-      live_preamble <= next_upper ? preamble[255:128] : preamble[127:0];
+    end else if (sw_read) begin
+      live_preamble <= live_upper ? preamble[255:128] : preamble[127:0];
     end else begin
       live_preamble <= {2'd0, live_preamble[127:2]};
     end
@@ -1064,20 +1107,22 @@ module dfe_sequencer
   // An overflow, a length error or a cleared enable closes the channel. Its
   // chunk in flight completes, then its bursts end, with aborted energy words
   // after an overflow or a length error.
-  // The cleanup also waits until none of the channel's good bursts still
-  // waits for an earlier burst of its modem. A burst that leaves then has no
-  // earlier burst of its modem on another channel, so every such burst left
-  // counted it and its end may be taken off all of them.
+  // The bursts end in order, one cleanup step each, and a step whose good
+  // burst still waits for an earlier burst of its modem holds until that
+  // burst has ended. A burst that leaves then has no earlier burst of its
+  // modem on another channel, so every such burst left counted it and its
+  // end may be taken off all of them. The earlier burst may need another
+  // channel's cleanup, so a cleanup that reaches a waiting step gives way,
+  // and each channel keeps its step until it is picked again.
   logic [15:0] close_needed;
   logic [15:0] cleanup_wanted;
-  logic [15:0] close_waiting;
-  logic [1:0]  cleanup_step;     // current, pending, head, clear
+  logic [15:0][1:0] close_step;  // current, pending, head, clear
+  logic [15:0] step_waiting;
+  logic [1:0]  cleanup_step;
   logic        cleanup_item;
+  logic        cleanup_hold;
   logic        cleanup_moves;
   logic [8:0]  cleanup_modem;
-  logic        cleanup_past_current;
-  logic        cleanup_past_pending;
-  logic        cleanup_past_head;
   logic        cleanup_end_clk;
   logic        cleanup_clear;
   logic [3:0]  cleanup_pick;
@@ -1086,10 +1131,16 @@ module dfe_sequencer
   for (genvar ch = 0; ch < 16; ch++) begin : g_close
     assign close_needed[ch] = ~chan_enable[ch]
                             & (current_exists[ch] | (head_valid & (head_channel == 4'(ch))));
-    assign close_waiting[ch] = (current_exists[ch] & current_good[ch] & current_waiting[ch])
-                             | (pending_exists[ch] & pending_good[ch] & pending_waiting[ch])
-                             | (head_valid & head_good & (head_channel == 4'(ch)) & (head_wait != 6'd0));
-    assign cleanup_wanted[ch] = close_flag[ch] & ~in_flight[ch] & ~close_waiting[ch];
+    always_comb begin
+      case (close_step[ch])
+        2'd0: step_waiting[ch] = current_exists[ch] & current_good[ch] & current_waiting[ch];
+        2'd1: step_waiting[ch] = pending_exists[ch] & pending_good[ch] & pending_waiting[ch];
+        2'd2: step_waiting[ch] = head_valid & head_good & (head_channel == 4'(ch)) & (head_wait != 6'd0);
+        default: step_waiting[ch] = 1'b0;
+      endcase
+    end
+
+    assign cleanup_wanted[ch] = close_flag[ch] & ~in_flight[ch] & ~step_waiting[ch];
   end
 
   always_comb begin
@@ -1100,6 +1151,9 @@ module dfe_sequencer
       end
     end
   end
+
+  assign cleanup_step = close_step[cleanup_channel];
+  assign cleanup_hold = cleanup_active & step_waiting[cleanup_channel];
 
   always_comb begin
     case (cleanup_step)
@@ -1118,7 +1172,8 @@ module dfe_sequencer
     endcase
   end
 
-  assign abort_request = cleanup_active & close_words[cleanup_channel] & cleanup_item & (cleanup_step != 2'd3);
+  assign abort_request = cleanup_active & ~cleanup_hold & close_words[cleanup_channel] & cleanup_item
+                       & (cleanup_step != 2'd3);
   assign abort_channel = cleanup_channel;
   assign abort_started = (cleanup_step == 2'd0) & (chunk_count[cleanup_channel] != 2'd0);
   assign cleanup_clear = cleanup_active & (cleanup_step == 2'd3);
@@ -1130,12 +1185,12 @@ module dfe_sequencer
   // counts as gone once its step has moved on, and its end reaches the counts
   // of the later bursts of its modem in the next cycle, or the one after if
   // it is held. A held end never meets abort_done, because the step before
-  // it moved in the cycle before.
-  assign cleanup_moves = cleanup_active & (cleanup_step != 2'd3) & (~abort_request | abort_done) & ~cleanup_end_held;
-  assign cleanup_past_current = cleanup_active & (cleanup_step != 2'd0);
-  assign cleanup_past_pending = cleanup_active & cleanup_step[1];
-  assign cleanup_past_head = cleanup_active & (cleanup_step == 2'd3);
-  assign head_gone = cleanup_past_head & (head_channel == cleanup_channel);
+  // it moved in the cycle before. Wait counts only fall, so a step that did
+  // not wait when it was reached never starts to, and no abort word is
+  // withdrawn.
+  assign cleanup_moves = cleanup_active & ~cleanup_hold & (cleanup_step != 2'd3) & (~abort_request | abort_done)
+                       & ~cleanup_end_held;
+  assign head_gone = (close_step[head_channel] == 2'd3);
 
   dfe_clock_gate u_cleanup_end_gate (
     .clk         (clk),
@@ -1157,10 +1212,7 @@ module dfe_sequencer
   end
 
   for (genvar ch = 0; ch < 16; ch++) begin : g_gone
-    logic here;
-
-    assign here = (cleanup_channel == 4'(ch));
-    assign slot_gone[ch] = {here & cleanup_past_pending, here & cleanup_past_current};
+    assign slot_gone[ch] = {close_step[ch][1], close_step[ch] != 2'd0};
   end
 
   dfe_clock_gate u_close_gate (
@@ -1174,7 +1226,7 @@ module dfe_sequencer
     if (core_reset) begin
       cleanup_active <= 1'b0;
       cleanup_channel <= 4'd0;
-      cleanup_step <= 2'd0;
+      close_step <= '0;
       close_flag <= 16'd0;
       close_words <= 16'd0;
     end else begin
@@ -1191,14 +1243,16 @@ module dfe_sequencer
         if (cleanup_wanted != 16'd0) begin
           cleanup_active <= 1'b1;
           cleanup_channel <= cleanup_pick;
-          cleanup_step <= 2'd0;
         end
       end else if (cleanup_clear) begin
         cleanup_active <= 1'b0;
+        close_step[cleanup_channel] <= 2'd0;
         close_flag[cleanup_channel] <= 1'b0;
         close_words[cleanup_channel] <= 1'b0;
+      end else if (cleanup_hold) begin
+        cleanup_active <= 1'b0;
       end else if (cleanup_moves) begin
-        cleanup_step <= cleanup_step + 2'd1;
+        close_step[cleanup_channel] <= cleanup_step + 2'd1;
       end
     end
   end
@@ -1234,7 +1288,7 @@ module dfe_sequencer
     assign hit_current = claim_current & arrival_here & ~overflow;
     assign hit_pending = claim_pending & arrival_here & ~overflow;
     assign pending_drops = drop_pending & arrival_here;
-    assign picked = select & (select_channel == 4'(ch));
+    assign picked = load_next & (select_channel == 4'(ch));
     assign install = install_valid & (install_channel == 4'(ch));
     assign clear = cleanup_clear & (cleanup_channel == 4'(ch));
     assign owed_one = (current_owed_count[ch] == 16'd1);
@@ -1502,7 +1556,11 @@ module dfe_sequencer
                             current_started[ch], current_owed_count[ch], current_available[ch], current_wait[ch]};
 
     always_ff @(posedge clk) begin
-      moved <= move & ~clear;
+      if (core_reset) begin
+        moved <= 1'b0;
+      end else begin
+        moved <= move & ~clear;
+      end
       moved_burst <= {pending_good[ch], pending_number[ch], pending_modem[ch], pending_preamble[ch],
                       pending_started_next, pending_owed_next, pending_available_next, pending_wait_next};
       if (rst_n && !core_reset) begin
@@ -1551,7 +1609,7 @@ module dfe_sequencer
       assert (!(advance && f1_shift && buffer_count == 4'd0));
       assert (!(pending_exists != 16'd0 && (pending_exists & ~current_exists) != 16'd0));
       assert (!(form && head_valid && !head_leaves));
-      assert (!(select && current_waiting[select_channel]));
+      assert (!(load_next && current_waiting[select_channel]));
       assert (!(head_ended && !head_load && head_wait == 6'd0));
       assert (!(cleanup_end_held && abort_done));
       assert (!shared_modem);
