@@ -608,11 +608,12 @@ module dfe_sequencer
   // ROUND-ROBIN SELECTION
   // The choice is registered, and the chunk parameters follow from the
   // registered channel and cursor when the chunk moves into the next-chunk
-  // registers. A chunk may be chosen while the next chunk still waits for
-  // its start, once the feeder has that chunk's stream in hand, and it then
-  // moves in at the edge at which the next chunk starts. After a chunk of
-  // one or two symbols the feeder thus starts the following stream early
-  // enough for the 8-edge switch.
+  // registers. Between chunks a chunk may be chosen while the next chunk
+  // still waits for its start, once the feeder has that chunk's stream in
+  // hand, and it then moves in at the edge at which the next chunk starts.
+  // After a chunk of one or two symbols the feeder thus starts the following
+  // stream early enough for the 8-edge switch, and no more than two chunks
+  // are ever in flight.
   logic        choose;
   logic [3:0]  choose_channel;
   logic [3:0]  last_channel;
@@ -650,7 +651,8 @@ module dfe_sequencer
     end else begin
       choose_channel = last_channel;
     end
-    choose = (chunk_ready != 16'd0) & ~select & (~next_valid | next_fed) & (feed_idle | feed_ending) & ~init_busy;
+    choose = (chunk_ready != 16'd0) & ~select & (~next_valid | (next_fed & ~live_valid)) & (feed_idle | feed_ending)
+           & ~init_busy;
   end
 
   assign load_next = select & (~next_valid | (start_now & advance));
