@@ -548,8 +548,8 @@ module dfe_sequencer
   // samples that are not are a channel's latest stored ones: one held
   // sample, or up to five while the channel has queued writes, so a chunk
   // with eight stored samples behind its last one is ready. Once the current
-  // burst has all of its samples, the samples stored behind it belong to a
-  // valid pending burst, or to a valid burst in the head register behind a
+  // burst has all of its samples, eight stored by the valid burst behind it
+  // serve as well, in the pending set or in the head register behind a
   // pending burst that owes none. With no queued write a held sample is the
   // latest stored one, and the chunk reads it only when the chunk has
   // exactly its samples, or when its burst has all of its samples and
@@ -567,18 +567,21 @@ module dfe_sequencer
   assign need = 8'd64 + {5'd0, cursor_clamped};
   assign need_margin = 8'd72 + {5'd0, cursor_clamped};
 
+  // Eight samples or more stored in the head register's burst, which may
+  // claim behind a pending burst that owes none
+  logic head_many;
+
+  assign head_many = (head_available[7:3] != 5'd0);
+
   for (genvar ch = 0; ch < 16; ch++) begin : g_ready
-    logic       base;
-    logic       enough;
-    logic       exact;
-    logic       enough_margin;
-    logic       head_behind;
-    logic [7:0] pending_stored;
-    logic [7:0] head_stored;
-    logic [2:0] spare;
-    logic [8:0] stored_after;
-    logic       behind_margin;
-    logic       behind_held;
+    logic base;
+    logic enough;
+    logic exact;
+    logic enough_margin;
+    logic pending_behind;
+    logic head_behind;
+    logic behind_margin;
+    logic behind_held;
 
     assign enough = (current_available[ch] >= need);
     assign exact = (current_available[ch] == need);
@@ -589,14 +592,12 @@ module dfe_sequencer
                          | (select & (select_channel == 4'(ch)))
                          | (write_back_pending & (write_back_channel == 4'(ch)));
 
-    // Samples stored behind a burst that has all of its samples
+    // Samples stored by the valid burst behind one that has all of its samples
+    assign pending_behind = pending_exists[ch] & pending_good[ch];
     assign head_behind = pending_exists[ch] & ~pending_owed[ch] & head_valid & head_good & (head_channel == 4'(ch));
-    assign pending_stored = (pending_exists[ch] & pending_good[ch]) ? pending_available[ch] : 8'd0;
-    assign head_stored = head_behind ? head_available : 8'd0;
-    assign spare = (enough & ~enough_margin) ? 3'(current_available[ch] - need) : 3'd0;
-    assign stored_after = {1'b0, pending_stored} + {1'b0, head_stored} + {6'd0, spare};
-    assign behind_margin = ~current_owed[ch] & (stored_after >= 9'd8);
-    assign behind_held = ~current_owed[ch] & ((pending_stored != 8'd0) | (head_stored != 8'd0));
+    assign behind_margin = ~current_owed[ch]
+                         & ((pending_behind & (pending_available[ch][7:3] != 5'd0)) | (head_behind & head_many));
+    assign behind_held = ~current_owed[ch] & ((pending_behind & pending_started[ch]) | (head_behind & head_started));
 
     assign base = current_exists[ch] & current_good[ch] & enabled[ch] & ~current_waiting[ch];
     assign chunk_ready[ch] = base & (enough_margin | behind_margin
