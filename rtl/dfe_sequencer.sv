@@ -1307,11 +1307,13 @@ module dfe_sequencer
     assign load_current = install & (current_ends ? ~pending_exists[ch] : ~current_exists[ch]);
     assign load_pending = install & (current_ends ? pending_exists[ch] : current_exists[ch]);
 
-    // An earlier burst of the set's modem ends in this cycle
-    assign current_ended = current_exists[ch] & current_good[ch] & end_valid & (end_channel != 4'(ch))
-                         & (end_modem == current_modem[ch]);
-    assign pending_ended = pending_exists[ch] & pending_good[ch] & end_valid & (end_channel != 4'(ch))
-                         & (end_modem == pending_modem[ch]);
+    // An earlier burst of the set's modem ends in this cycle. A burst that a
+    // held cleanup has already ended stays in its set, but counts no later
+    // end.
+    assign current_ended = current_exists[ch] & current_good[ch] & ~slot_gone[ch][0] & end_valid
+                         & (end_channel != 4'(ch)) & (end_modem == current_modem[ch]);
+    assign pending_ended = pending_exists[ch] & pending_good[ch] & ~slot_gone[ch][1] & end_valid
+                         & (end_channel != 4'(ch)) & (end_modem == pending_modem[ch]);
 
     // Pending counts after this cycle, which a move also takes
     logic        pending_started_next;
