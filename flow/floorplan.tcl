@@ -364,9 +364,10 @@ foreach row [$block getRows] {
 # coefficient channel and the 30 um in front of it, where the channel's nets
 # leave east and those between the two channels turn round the column. The
 # column's corners at each mouth are kept free as well, 30 um up and down
-# the column's east side beyond its halo, since the nets that run up that
-# side turn into the channel there and overflowed global routing by a track
-# where cells stood (run record "Global route overflow of release 1.4").
+# the column's east side and 60 um east of it, since the nets that run up
+# that side turn into the channel there and overflowed global routing by a
+# few tracks where cells stood (run records "Global route overflow of
+# release 1.4" and "Sequencer repairs").
 foreach mouth [dict get $arrangement mouths] {
   lassign $mouth mouth_x bottom top
   set blockage [odb::dbBlockage_create $block \
@@ -374,7 +375,7 @@ foreach mouth [dict get $arrangement mouths] {
   $blockage setSoft
   foreach {low high} [list [expr { $bottom - 30 }] $bottom $top [expr { $top + 30 }]] {
     set corner [odb::dbBlockage_create $block \
-      {*}[microns_to_dbu [list [expr { $mouth_x + $halo }] $low [expr { $mouth_x + 30 }] $high]]]
+      {*}[microns_to_dbu [list [expr { $mouth_x + $halo }] $low [expr { $mouth_x + 60 }] $high]]]
     $corner setSoft
   }
 }

@@ -105,7 +105,13 @@ foreach inst $srams {
     utl::error FLW 944 "[$inst getName]: no tap $lead stages up its clock tree with room under the fanout limit."
   }
 
-  set source_box [[clock_driver $net] getBBox]
+  # A tap taken from the root net sits at the clock port.
+  set source [clock_driver $net]
+  if { $source == "" } {
+    set source_box [[lindex [$net getBTerms] 0] getBBox]
+  } else {
+    set source_box [$source getBBox]
+  }
   set buffer [odb::dbInst_create $block $tap_master "sram_clock_tap_$tapped"]
   $buffer setLocation [$source_box xMin] [$source_box yMin]
   $buffer setPlacementStatus PLACED
