@@ -15,7 +15,8 @@ CLEAN_DIRS += $(DFT_DIR)/scan $(DFT_DIR)/xcheck
 # SCAN SHIFT
 # The chains are traced through the netlist and compared with the record of
 # the stitching step first; the simulation then takes each chain's length
-# and parity from that trace.
+# and parity from that trace, and the SRAM instances whose A_MEN it watches
+# from the include that the trace writes.
 SCAN_NETLIST ?= build/flow/placed.v
 SCAN_CHAINS ?= build/flow/scan_chains.txt
 SCAN_DIR := $(DFT_DIR)/scan
@@ -23,11 +24,11 @@ SCAN_DIR := $(DFT_DIR)/scan
 scan-shift:
 	rm -rf $(SCAN_DIR)
 	mkdir -p $(SCAN_DIR)
-	python3 scripts/scan_chain_trace.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)/chains.f
-	$(SIM) $(SIM_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv -f $(SCAN_DIR)/chains.f \
+	python3 scripts/scan_chain_trace.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)/chains.f $(SCAN_DIR)/scan_srams.svh
+	$(SIM) $(SIM_MODELS) +incdir+$(SCAN_DIR) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv -f $(SCAN_DIR)/chains.f \
 		--top scan_shift_tb > $(SCAN_DIR)/sim.log 2>&1 \
 		|| { status=$$?; tail -n 20 $(SCAN_DIR)/sim.log; echo "SCAN SHIFT FAIL: the simulation ended with status $$status" >&2; exit 1; }
-	grep -E '^chain [0-9]+:' $(SCAN_DIR)/sim.log
+	grep -E '^(chain [0-9]+|sram \S+):' $(SCAN_DIR)/sim.log
 	grep '^SCAN SHIFT PASS' $(SCAN_DIR)/sim.log \
 		|| { echo "SCAN SHIFT FAIL: the simulation gave no verdict" >&2; exit 1; }
 
@@ -181,7 +182,7 @@ fifo-hold-cases:
 HOLD_EVENT_DIR := build/fifo_hold_events
 HOLD_RUNS := chunk_start burst_end overflow disable reset scan flush_race lost_mark queue_edge
 HOLD_EVENTS := chunk_start:flush_writes burst_end:flush_writes queue_edge:flush_dropped \
-	queue_edge:held_entries lost_mark:queue_edge_lane0
+	queue_edge:held_entries lost_mark:queue_edge_lane0 scan:scan_held
 CLEAN_DIRS += $(HOLD_EVENT_DIR)
 
 .PHONY: fifo-hold-events
@@ -204,6 +205,41 @@ fifo-hold-events:
 			if [ -z "$$count" ]; then echo "FAIL  $$run: no count of $$event"; status=1; \
 			elif [ "$$count" -eq 0 ]; then echo "FAIL  $$run: $$event never happened"; status=1; fi; \
 		done; \
+	done; \
+	exit $$status
+
+# HELD-LANE EVENT CASES
+# Each patch under tests/cases/hold_event_*.patch changes a scratch copy of
+# the held-lane bench and names on its first line, as RUN:EVENT, the run and
+# the HOLD_EVENTS entry that must then fail. fifo-hold-events itself runs the
+# copy, and the case passes only if that run reaches BENCH PASS and its
+# event never happened.
+HOLD_EVENT_CASE_DIR := build/fifo_hold_event_cases
+HOLD_EVENT_PATCHES := $(wildcard tests/cases/hold_event_*.patch)
+CLEAN_DIRS += $(HOLD_EVENT_CASE_DIR)
+
+.PHONY: fifo-hold-event-cases
+fifo-hold-event-cases:
+	test -n "$(HOLD_EVENT_PATCHES)" || { echo "fifo-hold-event-cases: no patch found" >&2; exit 1; }
+	status=0; \
+	for patch in $(HOLD_EVENT_PATCHES); do \
+		name=$$(basename $$patch .patch); \
+		pair=$$(sed -n '1s/^# fails: //p' $$patch); \
+		run=$${pair%%:*}; event=$${pair#*:}; \
+		if [ -z "$$pair" ] || [ "$$run" = "$$pair" ]; then echo "$$name: the first line names no run and event" >&2; status=1; continue; fi; \
+		copy=$(HOLD_EVENT_CASE_DIR)/$$name; \
+		rm -rf $$copy; mkdir -p $$copy/tests/bench; cp tests/bench/dfe_fifo_hold_tb.sv $$copy/tests/bench/; \
+		patch -s -p1 -d $$copy < $$patch || { echo "$$name: the patch does not apply" >&2; status=1; continue; }; \
+		if cmp -s tests/bench/dfe_fifo_hold_tb.sv $$copy/tests/bench/dfe_fifo_hold_tb.sv; then echo "$$name: the patch changed nothing" >&2; status=1; continue; fi; \
+		$(MAKE) --no-print-directory fifo-hold-events HOLD_RUNS=$$run HOLD_EVENT_DIR=$$copy/events \
+			"HOLD_BENCH=$(filter-out tests/bench/dfe_fifo_hold_tb.sv,$(HOLD_BENCH)) $$copy/tests/bench/dfe_fifo_hold_tb.sv" \
+			> $$copy/events.txt 2>&1; \
+		rc=$$?; \
+		if [ $$rc -ne 0 ] && grep -q "^FAIL  $$run: $$event never happened" $$copy/events.txt; then \
+			echo "$$name: $$run failed as expected: $$(grep -m 1 "^FAIL  $$run: " $$copy/events.txt)"; \
+		else \
+			echo "$$name: $$run did not fail on $$event (exit $$rc)" >&2; grep -E '^(pass|FAIL) ' $$copy/events.txt >&2; status=1; \
+		fi; \
 	done; \
 	exit $$status
 
