@@ -375,9 +375,10 @@ pin-list:
 	python3 scripts/pin_list.py --def $(PIN_LIST_DEF) --out flow/pins_release_1_3.tsv --release 1.3 --commit 444db4c
 .PHONY: pin-list
 
-# Each case edits a copy of the placed or the routed DEF, as its name says,
-# and names on its first line the item that must fail.
-LAYOUT_CASES := $(wildcard tests/cases/layout_targets_placed_*.sed tests/cases/layout_targets_routed_*.sed)
+# Each case edits a copy of the placed or the routed DEF or of the pending
+# list, as its name says, and names on its first line the item that must fail.
+LAYOUT_CASES := $(wildcard tests/cases/layout_targets_placed_*.sed tests/cases/layout_targets_routed_*.sed \
+	tests/cases/layout_targets_pending_*.sed)
 LAYOUT_CASE_DIR := build/layout_cases
 
 layout-target-cases: build/flow/placed.def $(FINAL_DEF)
@@ -387,14 +388,15 @@ layout-target-cases: build/flow/placed.def $(FINAL_DEF)
 		name=$$(basename $$case .sed); \
 		expected=$$(sed -n '1s/^# fails: //p' $$case); \
 		test -n "$$expected" || { echo "$$case: the first line names no item" >&2; exit 1; }; \
-		placed=build/flow/placed.def; routed=$(FINAL_DEF); \
+		placed=build/flow/placed.def; routed=$(FINAL_DEF); pending=signoff/pending; \
 		case $$name in \
-			*_placed_*) original=$$placed; placed=$(LAYOUT_CASE_DIR)/$$name.def ;; \
-			*) original=$$routed; routed=$(LAYOUT_CASE_DIR)/$$name.def ;; \
+			*_placed_*) original=$$placed; edited=$(LAYOUT_CASE_DIR)/$$name.def; placed=$$edited ;; \
+			*_pending_*) original=$$pending; edited=$(LAYOUT_CASE_DIR)/$$name.pending; pending=$$edited ;; \
+			*) original=$$routed; edited=$(LAYOUT_CASE_DIR)/$$name.def; routed=$$edited ;; \
 		esac; \
-		sed -f $$case $$original > $(LAYOUT_CASE_DIR)/$$name.def; \
-		if cmp -s $$original $(LAYOUT_CASE_DIR)/$$name.def; then echo "$$name: the edit changed nothing" >&2; exit 1; fi; \
-		if python3 scripts/check_layout_targets.py --def $$placed --routed-def $$routed \
+		sed -f $$case $$original > $$edited; \
+		if cmp -s $$original $$edited; then echo "$$name: the edit changed nothing" >&2; exit 1; fi; \
+		if python3 scripts/check_layout_targets.py --def $$placed --routed-def $$routed --pending $$pending \
 			> $(LAYOUT_CASE_DIR)/$$name.txt; then echo "$$name: the check passed" >&2; exit 1; fi; \
 		grep "^FAIL $$expected:" $(LAYOUT_CASE_DIR)/$$name.txt \
 			|| { echo "$$name: no failure of '$$expected'" >&2; cat $(LAYOUT_CASE_DIR)/$$name.txt; exit 1; }; \

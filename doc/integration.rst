@@ -175,7 +175,10 @@ synchronizer. The spare flops (see Spare cells) are on no chain.
 .. include:: integration_scan.rst
 
 Inside the block ``scan_en`` also holds the SRAMs' enables off, so no SRAM is
-read or written while the chains shift. The SRAMs' built-in self-test port
+read or written while the chains shift. The shift simulation of the final
+netlist (``make scan-shift``, part of ``make signoff``) checks this: it
+watches ``A_MEN`` of all seven SRAMs at every ``clk`` edge of the shift
+and fails on any access. The SRAMs' built-in self-test port
 is not brought out. The SRAM wrapper ties ``A_BIST_EN``, ``A_BIST_CLK``,
 ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``,
 ``A_BIST_DIN`` and ``A_BIST_BM`` to 0, and ``A_DLY`` to 1, so the chip
@@ -268,8 +271,13 @@ Known limits
 - The block places 52,215 cells and 594 spare cells and ties, 1.63 times the
   statement of work's estimate of 32,000 without the spares, with
   ``FFE_TAPS`` = 4 (specification, section Size).
-- The placed cells fill 56.20% of the free area, within the layout check's
-  band of 53.5% to 57%.
+- The cells fill 49.68% at the floorplan and 51.76% once placed of the
+  area that the SRAMs, their halos and the keep-out leave free (1,508,910
+  um2), against the statement of work's 54% (placement of a7e3cdc, whose
+  layout inputs are those of release 1.4). The outline and keep-out are
+  those of release 1.3, which the chip's top level is built round, and the
+  three lanes that hold no cells take 119,184 um2 of that area
+  (specification, section Floorplan).
 - The SRAMs are clocked 0.49 to 0.79 ns ahead of the registers at the slow
   corner, from clock taps four stages up the tree (specification, section
   Clocks). The hand-off timing views include this.

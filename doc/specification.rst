@@ -763,8 +763,12 @@ Floorplan
 The outline is a rectangle of about 1.3 to 1, sized at the floorplan stage from
 the cell area after scan swap and ties (counted at 3 tied pins a cell, as
 placement shares them) and with the SRAM
-read buffers, so that cells fill 54% of the area that the SRAMs, their halos,
-the lanes and the keep-out leave free. The die must not exceed 2,890,000 um2;
+read buffers, so that cells fill 54% of the free area, which this sizing
+takes as the core less the SRAMs, their halos, the three cell-free lanes and
+the keep-out. The statement of work counts the lanes as free, so its free
+area is larger. The layout target check measures utilization over that
+larger area, by which the kept outline of release 1.4 misses 54%
+(integration notes, section Known limits). The die must not exceed 2,890,000 um2;
 the die of release 1.2 is 1923.84 x 1462.86 um (2,814,300 um2), and the
 placed cells fill 56.72% of the free area once placement has added its
 buffers, with the spare cells another 0.58% (run record "Release 1.2";
@@ -902,8 +906,7 @@ release 1.4").
 Signals route on Metal1 to Metal5. The SRAMs get halos of 10 um where no pins
 face, and the two coefficient channels soft placement blockages at their
 mouths. Placement and routing use the same layer adjustments (Metal2 0.3,
-Metal3 0.15, Metal4 and Metal5 0.1), and the free area that sets the 54%
-also leaves out the lanes. Each SRAM read output drives a buffer
+Metal3 0.15, Metal4 and Metal5 0.1). Each SRAM read output drives a buffer
 (``sg13g2_buf_4``) in the second row in front of its pin, fixed and kept from
 the repairs, so that no later step can hang a long wire on a pin whose load
 limit is 64 fF; the first row, which touches the SRAM, is cut with its rail.

@@ -20,12 +20,15 @@ SIGNAL_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 ALL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 # TARGETS
-# The outline is sized for 54% at the floorplan, and snapping it to rows and
-# sites moves that by under 0.1 points. Placement then merges tie cells and
-# adds port buffers, the scan-enable tree and repair buffers. The band allows
-# half a point below and three above, beyond which the outline no longer
-# follows from the sizing rule.
+# Utilization is the cells' area over the core area that the SRAMs, their
+# halos and the keep-out leave free, as the statement of work defines it, so
+# the cell-free lanes and every other placement blockage count as free.
+# Placement merges tie cells and adds port buffers, the scan-enable tree and
+# repair buffers, so the band allows half a point below the target of 54%
+# and three above. A figure outside it is a miss, which the check accepts
+# only while signoff/pending lists it under UTILIZATION_PENDING.
 UTILIZATION = (53.5, 57.0)
+UTILIZATION_PENDING = "utilization"
 ASPECT_RATIO = (1.28, 1.32)
 KEEPOUT_UM = 300.0
 # The coefficient channels share what the column leaves of the core height,
@@ -65,6 +68,7 @@ class Report:
     def __init__(self):
         self.passed = 0
         self.failed = 0
+        self.misses = []
 
     def check(self, name, ok, detail):
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
@@ -73,8 +77,22 @@ class Report:
         else:
             self.failed += 1
 
+    def miss(self, name, detail, key):
+        print(f"MISS {name}: {detail}; listed in signoff/pending as {key}")
+        self.misses.append(f"{name} ({key})")
+
 
 # READERS
+def read_pending(path):
+    """The keys of the pending list, one row a line with its reason."""
+    keys = set()
+    with open(path) as pending:
+        for line in pending:
+            if line.strip() and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
 def read_settings(path):
     settings = {}
     with open(path) as config:
@@ -423,7 +441,24 @@ def check_settings(report, settings):
                      f"{' '.join(layers)} (pins on Metal2 to Metal5)")
 
 
-def check_outline(report, layout, sizes, spare_prefix):
+def halo_boxes(layout, sizes):
+    """The halo of each SRAM on the three sides where no pins face. The
+    pins lie on the lower edge of the unturned SRAM."""
+    dbu = layout["dbu"]
+    halo = round(HALO_UM * dbu)
+    boxes = []
+    for name, (master, x, y, orient) in layout["components"].items():
+        if master != SRAM_MASTER:
+            continue
+        if orient not in ("N", "FN", "S", "FS"):
+            raise ValueError(f"{name} is turned {orient}, so its halo is not known")
+        x0, y0, x1, y1 = component_box(layout, sizes, name)
+        back = (x0 - halo, y1, x1 + halo, y1 + halo) if orient in ("N", "FN") else (x0 - halo, y0 - halo, x1 + halo, y0)
+        boxes += [back, (x0 - halo, y0, x0, y1), (x1, y0, x1 + halo, y1)]
+    return boxes
+
+
+def check_outline(report, layout, sizes, spare_prefix, pending):
     dbu = layout["dbu"]
     x0, y0, x1, y1 = layout["die"]
     width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
@@ -438,23 +473,41 @@ def check_outline(report, layout, sizes, spare_prefix):
             max(r[0] + r[2] * site_width for r in rows), max(r[1] + row_height for r in rows))
     layout["core"] = core
 
+    # SRAMs, halos and keep-out, within the core
+    keepout_size = round(KEEPOUT_UM * dbu)
     blocked = [component_box(layout, sizes, name) for name, (master, *_) in layout["components"].items()
                if master == SRAM_MASTER]
-    blocked += [box for kind, box in layout["blockages"] if kind == "PLACEMENT"]
-    blocked = [(max(b[0], core[0]), max(b[1], core[1]), min(b[2], core[2]), min(b[3], core[3]))
-               for b in blocked]
-    blocked = [b for b in blocked if b[0] < b[2] and b[1] < b[3]]
-    free = (core[2] - core[0]) * (core[3] - core[1]) - union_area(blocked)
+    blocked += halo_boxes(layout, sizes)
+    blocked.append((x1 - keepout_size, y1 - keepout_size, x1, y1))
+    placement_blocked = blocked + [box for kind, box in layout["blockages"] if kind == "PLACEMENT"]
+
+    def inside_core(boxes):
+        boxes = [(max(b[0], core[0]), max(b[1], core[1]), min(b[2], core[2]), min(b[3], core[3])) for b in boxes]
+        return [b for b in boxes if b[0] < b[2] and b[1] < b[3]]
+
+    blocked_area = union_area(inside_core(blocked))
+    free = (core[2] - core[0]) * (core[3] - core[1]) - blocked_area
+    lane_area = union_area(inside_core(placement_blocked)) - blocked_area
     areas = {"logic": 0.0, "spare": 0.0}
     for name, (master, *_) in layout["components"].items():
         if master != SRAM_MASTER and not re.match(r"sg13g2_(fill|decap)", master):
             kind = "spare" if name.startswith(spare_prefix) else "logic"
             areas[kind] += sizes[master][0] * sizes[master][1] * dbu * dbu
     utilization = 100.0 * areas["logic"] / free
-    report.check("utilization of the free area", UTILIZATION[0] <= utilization <= UTILIZATION[1],
-                 f"{utilization:.2f}% of {free / dbu / dbu:.0f} um2 "
-                 f"(target 54%, accepted {UTILIZATION[0]} to {UTILIZATION[1]}), "
-                 f"spare cells and their ties another {100.0 * areas['spare'] / free:.2f}%")
+    met = UTILIZATION[0] <= utilization <= UTILIZATION[1]
+    name = "utilization of the free area"
+    detail = (f"{utilization:.2f}% of {free / dbu / dbu:,.0f} um2 that the SRAMs, their halos and the keep-out "
+              f"leave free, of which the lanes and other placement blockages take {lane_area / dbu / dbu:,.0f} um2 "
+              f"(target 54%, accepted {UTILIZATION[0]} to {UTILIZATION[1]}); "
+              f"spare cells and their ties another {100.0 * areas['spare'] / free:.2f}%")
+    if met and UTILIZATION_PENDING in pending:
+        report.check(name, False, f"{detail}; met, but signoff/pending still lists it as {UTILIZATION_PENDING}")
+    elif met:
+        report.check(name, True, detail)
+    elif UTILIZATION_PENDING in pending:
+        report.miss(name, detail, UTILIZATION_PENDING)
+    else:
+        report.check(name, False, f"{detail}; missed and not listed in signoff/pending")
 
 
 def check_keepout(report, layout, sizes, where=""):
@@ -948,6 +1001,7 @@ def main():
                         help="pins that a functional ECO moved in the routed DEF (routed mode only)")
     parser.add_argument("--pin-list", default=PIN_LIST, help="the signal pins of release 1.3")
     parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--pending", default="signoff/pending", help="the list of open items")
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2/lef")
     parser.add_argument("--lef", nargs="+", default=[os.path.join(platform, "sg13g2_stdcell.lef"),
                                                      os.path.join(platform, SRAM_MASTER + ".lef")])
@@ -956,6 +1010,7 @@ def main():
     report = Report()
     try:
         settings = read_settings(args.config)
+        pending = read_pending(args.pending)
         sizes, outputs, inputs = read_lef(args.lef)
         sram_pins = read_macro_pins(args.lef, SRAM_MASTER)
         layout = read_def(args.def_path)
@@ -965,7 +1020,7 @@ def main():
         check_settings(report, settings)
         spare_prefix = settings["SPARE_PREFIX"]
         tie_fanout = int(settings["TIE_FANOUT"])
-        check_outline(report, layout, sizes, spare_prefix)
+        check_outline(report, layout, sizes, spare_prefix, pending)
         check_keepout(report, layout, sizes)
         check_macros(report, layout, sizes)
         check_pins(report, layout)
@@ -1010,7 +1065,10 @@ def main():
     except (OSError, ValueError, KeyError, AttributeError, IndexError, ZeroDivisionError) as error:
         report.check("check ran to the end", False, f"{type(error).__name__}: {error}")
 
-    print(f"{report.passed} passed, {report.failed} failed")
+    for miss in report.misses:
+        print(f"LISTED MISS {miss}: the target is not met, and signoff/pending says why")
+    print(f"{report.passed} passed, {report.failed} failed" +
+          (f", {len(report.misses)} listed as missed" if report.misses else ""))
     return 1 if report.failed else 0
 
 

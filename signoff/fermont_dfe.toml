@@ -79,6 +79,13 @@ says = "bits wrong"
 needs = ["build/flow/final.v", "build/flow/scan_chains.txt"]
 
 [[fault]]
+name = "sram_enable_scan_cut"
+build = "python3 tests/faults/sram_enable_scan_cut.py"
+command = "make scan-shift SCAN_NETLIST=build/flow/final.v SCAN_CHAINS=build/flow/scan_chains.txt"
+says = "SRAM accesses while scan_en was high"
+needs = ["build/flow/final.v", "build/flow/scan_chains.txt"]
+
+[[fault]]
 patch = "tests/faults/xcheck_bvalid_no_reset.patch"
 command = "make xcheck-rtl"
 says = "s_axi_bvalid is x"

@@ -218,20 +218,33 @@ package dfe_fifo_hold_tests_pkg;
     endtask
 
     // TEST: SCAN
-    // scan_en rises with lanes held while a chunk is fed, 20 decisions into
-    // it, and both resets fall at the same edge, because the shifted state
-    // must be reset. The SRAM wrapper's check fails if an SRAM is enabled
-    // while scan_en is high.
+    // A paced burst from position 0 on channel 0. Past the first chunk, the
+    // first chunk whose last sample lies in lane 2 starts before the next
+    // sample comes, so that sample, in lane 0, is held while the chunk is
+    // fed. scan_en rises two edges after the held sample is stored, and both
+    // resets fall at the same edge, because the shifted state must be reset.
+    // The SRAM wrapper's check fails if an SRAM is enabled while scan_en is
+    // high.
     task test_hold_scan();
-      burst_record b[2];
+      burst_record b;
       burst_record after;
+      int          chunk;
+      int          held_index;
 
-      start_traffic(16'h0003, CTRL_RESET);
-      b[0] = plan_burst(0, 90, 2, 400, 16, 1'b1);
-      b[1] = plan_burst(1, 91, 1, 400, 16, 1'b1);
-      wait_decisions(100, 4000);
-      while (b[0].decisions % CHUNK != 20 && b[1].decisions % CHUNK != 20)
+      start_traffic(16'h0001, CTRL_RESET);
+      pace(0);
+      b = plan_burst(0, 90, 2, 400, 16, 1'b1);
+      chunk = 1;
+      while ((CHUNK * chunk + CHUNK + cursor_used()) % 3 != 0)
+        chunk++;
+      held_index = CHUNK * chunk + CHUNK + cursor_used();
+      check_start(b, 0, chunk, "scan shift");
+      while (b.sample_cycle.size() <= held_index)
         next_cycle();
+      wait_cycles(2);
+      if (b.samples_sent != held_index + 1 || b.decisions <= CHUNK * chunk || b.decisions >= CHUNK * (chunk + 1))
+        fail($sformatf("scan shift: %0d samples sent and %0d decisions when sample %0d should be held in chunk %0d",
+                       b.samples_sent, b.decisions, held_index, chunk));
       vif.scan_en = 1'b1;
       core_reset_assert();
       vif.aresetn = 1'b0;

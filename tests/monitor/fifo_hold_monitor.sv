@@ -2,6 +2,7 @@
 module fifo_hold_monitor (
   input logic             clk,
   input logic             core_reset,
+  input logic             scan_en,
   input logic             arrival_stored,
   input logic [3:0]       arrival_channel,
   input logic [1:0]       arrival_lane,
@@ -24,7 +25,10 @@ module fifo_hold_monitor (
   longint held_entries;
   longint queue_edge;
   longint queue_edge_lane0;
+  longint scan_rises;
+  longint scan_held;
   logic [1:0] fired;
+  logic scan_before;
 
   initial begin
     holds = 0;
@@ -33,7 +37,20 @@ module fifo_hold_monitor (
     held_entries = 0;
     queue_edge = 0;
     queue_edge_lane0 = 0;
+    scan_rises = 0;
+    scan_held = 0;
     fired = 2'b00;
+    scan_before = 1'b0;
+  end
+
+  // a scan shift that starts with a lane 0 sample held
+  always @(posedge clk) begin
+    if (scan_en === 1'b1 && scan_before !== 1'b1) begin
+      scan_rises++;
+      if (held != 16'd0 && !$isunknown(held))
+        scan_held++;
+    end
+    scan_before = scan_en;
   end
 
   always @(posedge clk) begin
@@ -68,6 +85,8 @@ module fifo_hold_monitor (
     $display("HOLD_EVENT held_entries %0d", held_entries);
     $display("HOLD_EVENT queue_edge %0d", queue_edge);
     $display("HOLD_EVENT queue_edge_lane0 %0d", queue_edge_lane0);
+    $display("HOLD_EVENT scan_rises %0d", scan_rises);
+    $display("HOLD_EVENT scan_held %0d", scan_held);
   end
 
 endmodule
@@ -75,6 +94,7 @@ endmodule
 bind dfe_sample_fifo fifo_hold_monitor u_fifo_hold_monitor (
   .clk             (clk),
   .core_reset      (core_reset),
+  .scan_en         (scan_en),
   .arrival_stored  (arrival_stored),
   .arrival_channel (arrival_channel_q),
   .arrival_lane    (arrival_lane),

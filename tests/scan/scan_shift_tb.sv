@@ -9,9 +9,11 @@ module scan_shift_tb;
   localparam int WALK_BITS = 24;
   localparam int PATTERN_BITS = PREFIX_BITS + 2 * WALK_BITS;
   localparam int REPORT_LIMIT = 10;
+  localparam int SRAMS = 7;
 
   logic clk = 1'b0;
   logic aclk = 1'b0;
+  logic scan_en = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
 
@@ -53,7 +55,7 @@ module scan_shift_tb;
     .s_axi_rready  (1'b0),
     .s_axi_rdata   (),
     .s_axi_rresp   (),
-    .scan_en       (1'b1),
+    .scan_en       (scan_en),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
@@ -67,6 +69,28 @@ module scan_shift_tb;
       #(PERIOD_NS / 2);
       clk = 1'b0;
       aclk = 1'b0;
+    end
+  end
+
+  // SRAM ENABLES
+  // The netlist's SRAMs come from the chain trace. scan_en must hold every
+  // A_MEN low, so a high or unknown A_MEN at a clk edge counts as an access.
+  `include "scan_srams.svh"
+
+  int sram_edges [SRAMS_FOUND > 0 ? SRAMS_FOUND : 1];
+  int sram_accesses [SRAMS_FOUND > 0 ? SRAMS_FOUND : 1];
+
+  always @(posedge clk) begin
+    if (scan_en === 1'b1) begin
+      for (int sram = 0; sram < SRAMS_FOUND; sram++) begin
+        sram_edges[sram]++;
+        if (sram_enable[sram] !== 1'b0) begin
+          sram_accesses[sram]++;
+          if (sram_accesses[sram] <= REPORT_LIMIT) begin
+            $display("sram %s: A_MEN is %b at %0t with scan_en high", sram_name[sram], sram_enable[sram], $time);
+          end
+        end
+      end
     end
   end
 
@@ -101,6 +125,8 @@ module scan_shift_tb;
     int cycles;
     int total_checked;
     int total_failed;
+    int total_accesses;
+    int unwatched;
 
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -153,12 +179,33 @@ module scan_shift_tb;
       end
     end
 
-    if (total_failed == 0) begin
-      $display("SCAN SHIFT PASS: %0d chains, %0d cycles, %0d bits checked",
-               CHAINS, cycles, total_checked);
+    total_accesses = 0;
+    unwatched = 0;
+    for (int sram = 0; sram < SRAMS_FOUND; sram++) begin
+      $display("sram %s: %0d clk edges with scan_en high, %0d accesses",
+               sram_name[sram], sram_edges[sram], sram_accesses[sram]);
+      total_accesses += sram_accesses[sram];
+      if (sram_edges[sram] < cycles) begin
+        unwatched++;
+      end
+    end
+    if (total_failed == 0 && total_accesses == 0 && unwatched == 0 && SRAMS_FOUND == SRAMS) begin
+      $display("SCAN SHIFT PASS: %0d chains, %0d cycles, %0d bits checked, %0d SRAMs never enabled",
+               CHAINS, cycles, total_checked, SRAMS_FOUND);
       $finish;
     end
-    $error("SCAN SHIFT FAIL: %0d of %0d bits wrong", total_failed, total_checked);
+    if (SRAMS_FOUND != SRAMS) begin
+      $error("SCAN SHIFT FAIL: %0d SRAMs found in the netlist, not %0d", SRAMS_FOUND, SRAMS);
+    end
+    if (total_accesses != 0) begin
+      $error("SCAN SHIFT FAIL: %0d SRAM accesses while scan_en was high", total_accesses);
+    end
+    if (unwatched != 0) begin
+      $error("SCAN SHIFT FAIL: %0d SRAMs watched at fewer edges than the shift took", unwatched);
+    end
+    if (total_failed != 0) begin
+      $error("SCAN SHIFT FAIL: %0d of %0d bits wrong", total_failed, total_checked);
+    end
     $finish;
   end
 

@@ -1,0 +1,2 @@
+# fails: utilization of the free area
+/^utilization /d
