@@ -53,6 +53,34 @@ files = ["model/dfe_model.sv", "tb/dfe_tb_pkg.sv", "tb/dfe_tb_if.sv", "tb/dfe_be
          "tb/dfe_bench_tests.sv", "tests/bench/dfe_flush_tb.sv"]
 plusargs = ["+test=preamble_overflow"]
 
+# The locked bench closes no channel while a moved modem waits on it, starts
+# no invalid burst behind a held last sample, and never times a last chunk
+# whose margin lies in the next burst. This bench sets up each of these cases.
+[[extra_bench]]
+top = "dfe_sequencer_tb"
+files = ["model/dfe_model.sv", "tb/dfe_tb_pkg.sv", "tb/dfe_tb_if.sv", "tb/dfe_bench_env.sv",
+         "tb/dfe_bench_tests.sv", "tests/bench/dfe_sequencer_tb.sv"]
+plusargs = ["+test=moved_close_disable", "+test=moved_close_overflow", "+test=moved_close_mark",
+            "+test=moved_close_both", "+test=invalid_behind_held", "+test=next_burst_margin"]
+
+# The locked bench writes CTRL and PREAMBLE only between bursts, holds rst_n
+# low for several edges and checks the switch gap only behind a backlog. This
+# bench writes both at channel switches, times every switch after chunks of 1
+# to 6 symbols and pulses rst_n for one edge while a burst moves between slots.
+[[extra_bench]]
+top = "dfe_switch_tb"
+files = ["model/dfe_model.sv", "tb/dfe_tb_pkg.sv", "tb/dfe_tb_if.sv", "tb/dfe_bench_env.sv",
+         "tb/dfe_bench_tests.sv", "tests/bench/dfe_switch_tb.sv"]
+plusargs = ["+test=ctrl_at_switch", "+test=preamble_at_switch", "+test=short_chunks", "+test=short_reset"]
+
+# The same runs with FFE_TAPS at 8, which the locked bench cannot set because
+# it instantiates the design at its default.
+[[extra_bench]]
+top = "dfe_switch8_tb"
+files = ["model/dfe_model.sv", "tb/dfe_tb_pkg.sv", "tb/dfe_tb_if.sv", "tb/dfe_bench_env.sv",
+         "tb/dfe_bench_tests.sv", "tests/bench/dfe_switch_tb.sv"]
+plusargs = ["+test=ctrl_at_switch", "+test=preamble_at_switch", "+test=short_chunks", "+test=short_reset"]
+
 [power]
 workload = "test=workload"
 from_ns = "window_start_ns"
