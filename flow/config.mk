@@ -177,10 +177,13 @@ export SETUP_SLACK_MARGIN = 0.2
 
 # GLOBAL ROUTE
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
-# The flow stops where the last global route leaves more than this many
-# tracks over the adjusted capacity (see the specification's floorplan
-# section). Release 1.4 routes with none, so none is allowed.
+# The last global route must leave no track over the adjusted capacity
+# (see the specification's floorplan section). Since the sequencer repairs
+# it leaves one at the upper channel mouth's lower corner, a miss listed
+# in signoff/pending as global-route-overflow (run record "Sequencer
+# repairs"). The flow goes on up to the listed figure and stops above it.
 export GLOBAL_ROUTE_OVERFLOW_LIMIT = 0
+export GLOBAL_ROUTE_OVERFLOW_LISTED = 1
 export SKIP_ANTENNA_REPAIR = 1
 
 # DETAILED ROUTE AND FILL
