@@ -292,6 +292,49 @@ flush-bench-cases:
 	done; \
 	exit $$status
 
+# SEQUENCER BENCH CASES
+# The sequencer and switch benches run in the sign-off as extra benches; here
+# they run on the RTL with one repair of the sequencer undone. Each patch
+# under tests/cases/sequencer_bench_*.patch changes a scratch copy of the RTL
+# and names on its first line, as TOP:RUN, the runs that must then fail.
+SEQUENCER_CASE_DIR := build/sequencer_bench_cases
+SEQUENCER_CASE_PATCHES := $(wildcard tests/cases/sequencer_bench_*.patch)
+SEQUENCER_CASE_BENCH := $(filter-out tb/fermont_dfe_tb.sv,$(BENCH_FILES))
+CLEAN_DIRS += $(SEQUENCER_CASE_DIR)
+
+.PHONY: sequencer-bench-cases
+sequencer-bench-cases:
+	test -n "$(SEQUENCER_CASE_PATCHES)" || { echo "sequencer-bench-cases: no patch found" >&2; exit 1; }
+	status=0; \
+	for patch in $(SEQUENCER_CASE_PATCHES); do \
+		name=$$(basename $$patch .patch); \
+		runs=$$(sed -n '1s/^# fails: //p' $$patch); \
+		test -n "$$runs" || { echo "$$name: the first line names no run" >&2; status=1; continue; }; \
+		rm -rf $(SEQUENCER_CASE_DIR)/$$name; mkdir -p $(SEQUENCER_CASE_DIR)/$$name; cp -r rtl $(SEQUENCER_CASE_DIR)/$$name/; \
+		patch -s -p1 -d $(SEQUENCER_CASE_DIR)/$$name < $$patch || { echo "$$name: the patch does not apply" >&2; status=1; continue; }; \
+		if diff -rq rtl $(SEQUENCER_CASE_DIR)/$$name/rtl > /dev/null; then echo "$$name: the patch changed nothing" >&2; status=1; continue; fi; \
+		for pair in $$runs; do \
+			top=$${pair%%:*}; run=$${pair#*:}; \
+			case $$top in \
+				dfe_sequencer_tb) bench=tests/bench/dfe_sequencer_tb.sv ;; \
+				dfe_switch_tb|dfe_switch8_tb) bench=tests/bench/dfe_switch_tb.sv ;; \
+				*) echo "$$name: no bench for $$top" >&2; status=1; continue ;; \
+			esac; \
+			log=$(SEQUENCER_CASE_DIR)/$$name/$$top.$$run.log; \
+			$(SIM) $(SIM_MODELS) --timescale 1ns/1ps $(patsubst rtl/%,$(SEQUENCER_CASE_DIR)/$$name/rtl/%,$(RTL_FILES)) \
+				$(SEQUENCER_CASE_BENCH) $$bench --top $$top +test=$$run +period_ns=8.695 > $$log 2>&1; \
+			rc=$$?; \
+			if ! grep -q "^test $$run," $$log; then \
+				echo "$$name: $$top run $$run did not start (exit $$rc)" >&2; status=1; \
+			elif [ $$rc -eq 0 ] && grep -q '^BENCH PASS' $$log; then \
+				echo "$$name: $$top run $$run passed" >&2; status=1; \
+			else \
+				echo "$$name: $$top run $$run failed as expected (exit $$rc): $$(grep -m 1 -i -E 'error|bench fail|assert' $$log)"; \
+			fi; \
+		done; \
+	done; \
+	exit $$status
+
 # MODEL SELF-TEST
 MODEL_CHECK_DIR := $(DFT_DIR)/model_check
 
