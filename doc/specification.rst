@@ -294,10 +294,10 @@ The hold decision is made on the state before the edge:
   at ``rst_n``. It is never set and cleared at the same edge.
 
 A held sample is written alone (a flush) only when a waiting chunk reads it.
-With no queued entry a held sample is the channel's latest claimed sample,
-so the next chunk reads it only when the channel has claimed exactly the
-chunk's samples, or when the chunk's burst has all of its samples and the
-burst behind on the channel has claimed none. The sequencer raises a flush
+With no queued entry a held sample is the channel's latest stored sample,
+so the next chunk reads it only when the channel has stored exactly the
+chunk's samples, or when the chunk's burst has all of its samples and no
+sample is stored behind it. The sequencer raises a flush
 request in those cases. Each SRAM registers, in every cycle, the lowest
 requesting channel that holds a sample and has no queued entry. In the next
 cycle it writes that channel's held sample, with the flag, sample and word
@@ -339,20 +339,29 @@ always its latest stored ones: the held sample while the channel has no
 queued entry, and at most five while it has queued entries (an entry that
 carries the held sample and three more, or four entries and no held sample).
 The margin of eight kept from release 1.1 covers that bound. A chunk
-therefore starts when its channel has claimed
+therefore starts when its channel has stored
 
 - the chunk's samples and 8 more,
 - more than the chunk's samples, with no queued entry,
-- all of its burst's samples, with no queued entry, once the burst behind has
-  claimed a sample, so that the held one is that burst's, or
+- all of its burst's samples, with no queued entry, once a sample is stored
+  behind them, so that the held one is not the burst's, or
 - the chunk's samples (or all of its burst's samples), with no sample held
   and no queued entry.
 
-A sample is counted as claimed at the same edge at which it is held, so no
+Once a chunk's burst has all of its samples, the samples stored behind it
+are those of the valid burst in the pending slot, or of a valid burst in
+the head register behind a pending burst that owes none, and 8 of them
+serve as the chunk's 8 more. An invalid burst's claims store nothing, so a
+chunk whose burst is followed by an invalid one waits for the flush of its
+held sample. A sample is counted at the same edge at which it is held, so no
 sample in flight escapes these rules. On a channel that is otherwise idle a
 flush delays the chunk's first decision by one or two cycles (run record
-"Sample FIFO writes"). The next chunk is chosen while the feeder still
-streams the last one, so the switch latency does not change.
+"Sample FIFO writes"). A chunk is chosen while the feeder still streams the
+one before. Between chunks it may also be chosen while the next chunk waits
+for its start, once the feeder has that chunk's stream in hand, and it then
+moves into the next-chunk registers at the edge at which the next chunk
+starts. After a chunk of any length the feeder so starts the following
+stream in time, and the switch latency does not change.
 
 Each SRAM's read enable is high only for a read and its write enable only for
 a write, so an idle cycle raises neither. The coefficient store uses the same
@@ -375,7 +384,7 @@ Only a stalled output can fill it. A sample for a full FIFO
 disables its channel, sets its sticky overflow bit and aborts its bursts with a
 flagged energy word (design review, the case of a 40 us output stall).
 The bursts end once the channel's chunks in flight have completed (the chunk
-in progress, and the next one if it was already chosen), so an aborted
+in progress and those already chosen, two at most), so an aborted
 burst's decisions stop at a chunk boundary. An overflow that comes while a
 burst's first chunk is in progress and its second is not yet chosen, with a
 preamble longer than 64 symbols, therefore leaves 64 decision words, all of
@@ -464,8 +473,8 @@ channel is disabled, and one that changes the value runs the sweep again once
 no chunk is in flight, so that a modem's first burst without the
 ``default_taps`` flag starts with its main tap where the look-ahead and the
 preamble alignment expect it (DR-26). A channel cleared just before the
-cursor write can still have chunks in flight: the chunk in progress and the
-next chunk of the same channel if it was already chosen. Both complete at the
+cursor write can still have chunks in flight: the chunk in progress and
+those already chosen. They complete at the
 old cursor and write back, and the sweep starts after the last write-back, so
 every word ends as the default at the new cursor. AXI4-Lite reaches one
 32-bit half of one SRAM word by a masked access, granted only between
