@@ -144,9 +144,9 @@ alone, in any traffic.
    * - ``rst_n`` high again
      - The core leaves reset on the second edge that sees ``rst_n`` high and
        writes the default taps to all 512 modems in 512 cycles.
-     - ``smp_ready`` rises 2 or 3 edges after the first edge that sees
-       ``rst_n`` high. ``dsc_ready`` rises when the initialisation ends,
-       512 to 520 cycles after the core leaves reset. AXI requests wait
+     - ``smp_ready`` is high from the second edge that sees ``rst_n`` high,
+       so the first sample is taken at the third. ``dsc_ready`` rises when
+       the initialisation ends, 512 to 520 cycles after the core leaves reset. AXI requests wait
        unaccepted until then.
    * - ``aresetn`` low
      - The AXI interface returns to idle and drops a transaction in
@@ -156,10 +156,10 @@ alone, in any traffic.
        ``aresetn`` low, at the latest, until the reset ends.
    * - ``aresetn`` high again
      - The interface accepts requests again.
-     - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` can rise
-       from the second or third ``aclk`` edge after the first edge that sees
-       ``aresetn`` high, once the core has finished an access that was in
-       progress.
+     - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are first
+       high after the fourth ``aclk`` edge that sees ``aresetn`` high, so the
+       first request is taken at the fifth, or later while the core finishes
+       an access that was in progress.
 
 The outcome of a write that a reset meets is given in the interface
 document, section Contention.

@@ -291,10 +291,19 @@ A burst descriptor is two beats. Bit 31 marks the first beat.
 
 A second beat without a first beat ahead of it is dropped. A first beat
 followed by another first beat is dropped, and the new one starts a new
-descriptor. Each of these adds one to ``CNT_FRAMING``.
+descriptor. Each of these adds one to ``CNT_FRAMING``, whatever channel
+the beats name.
 
 A descriptor must be transferred before the first sample of its burst, and
-descriptors of all channels must be sent in order of burst start. A burst
+descriptors of all channels must be sent in order of burst start. A
+descriptor must not be sent before the last sample of its channel's burst
+two ahead of it. It can then wait at the port up to 1,172 cycles behind the
+head (a round of 16 chunks of at most 73 cycles each, a flush included, and
+4 cycles to take it), so the source sends it at least that long before its
+burst, or holds the burst's first sample until the descriptor is taken.
+Where the burst ahead is shorter than 1,172 cycles on the air (52 symbols at
+5.12 Msym/s), no lead meets both rules, and the source holds the first
+sample. A burst
 starts at the first sample of its channel that arrives after its descriptor
 was transferred with ``smp_first`` set and ``smp_burst`` equal to its
 number, and claims that sample and the next ``length`` - 1 samples of its
@@ -320,8 +329,10 @@ next descriptor) drops the waiting burst, which gives no output word, adds one
 to ``CNT_FRAMING``, and starts the burst behind it. This is not done while the
 waiting burst is valid and still waits for an earlier burst of its modem on
 another channel; the marked sample is then discarded. A channel whose waiting
-burst has no mark and no burst behind it, or is held in that way, discards its
-samples until its ``CHAN_EN`` bit is cleared, which ends its bursts.
+burst has no mark and no burst behind it, is held in that way, or has a
+length-0 descriptor behind it, discards its samples until its ``CHAN_EN`` bit
+is cleared, which ends its bursts. Once a third descriptor of that channel is
+in the head register, the descriptor stream of every channel waits too.
 
 A descriptor is invalid if its modulation is 3, its length is 0, its
 preamble is longer than 128 symbols or longer than the burst, or its modem
@@ -331,7 +342,10 @@ bursts overlap). A sample transferred at the same edge as that beat is not
 yet claimed. An invalid descriptor adds one to ``CNT_INVALID``. It takes one
 of its channel's two burst slots like a valid one, and still starts and
 claims ``length`` samples of its channel, which are dropped and added to
-``CNT_DISCARD``. It produces no output word.
+``CNT_DISCARD``. It produces no output word. A descriptor of length 0 needs
+no mark and claims nothing. It leaves its slot when the bursts ahead of it
+have left theirs, and while it is the channel's next descriptor no mark drops
+the waiting burst.
 
 A modem may move to another channel once its burst there has all of its
 samples. The new burst is valid, and its first chunk waits until every
@@ -489,13 +503,16 @@ address returns 0, and a write to it has no effect. Reserved bits read 0.
 ``cursor`` is the position of the main feed-forward tap. A value above
 ``FFE_TAPS`` - 1 is taken as ``FFE_TAPS`` - 1. It can be changed only while
 every bit of ``CHAN_EN`` is 0, and a write with any channel enabled keeps the
-old value in that field. A write that changes it starts the coefficient
-initialisation again at the new value, once no chunk is in flight: every
+old value in that field. The field reads back as written. A write that
+changes the field starts the coefficient initialisation again, even where
+the cursor in effect stays the same, once no chunk is in flight: every
 modem's word becomes the default word with its main tap at the new cursor,
 ``dsc_ready`` is low, and later AXI accesses wait until it ends, as after
 ``rst_n``. ``mu_train`` and ``mu_track`` are the right shifts of the tap
-updates in and after the preamble. ``CTRL`` is read at the start of every
-chunk, so a change of ``mu_train`` or ``mu_track`` takes effect at the next
+updates in and after the preamble. ``CTRL`` and ``PREAMBLE`` are read at the
+start of every chunk, which is the ``clk`` edge at which the channel switch
+reads the chunk's coefficient word (edge 4 in the specification's channel
+switch), so a write whose response comes before that edge applies to the
 chunk. The counters clear on any write, whatever the data and strobes.
 
 Preamble symbol k is held in ``PREAMBLE[k/16]`` at bits 2(k mod 16) (in-phase)
@@ -549,11 +566,14 @@ with their outcome.
        reordered.
    * - Descriptor for a channel whose two burst slots are taken
      - The descriptor waits at the head of the stream with ``dsc_ready`` low
-       until the channel's current burst ends. Descriptors behind it wait too.
+       until the channel's current burst leaves its slot, a valid burst when
+       its last chunk is chosen and an invalid one when it has claimed all of
+       its samples. Descriptors behind it wait too.
    * - Sample for a full channel FIFO (192 samples)
      - The sample is dropped without being counted, the channel's enable bit is cleared, its
-       ``overflow`` bit is set, and each of its bursts ends with an energy
-       word with ``aborted`` set. A chunk already started completes first.
+       ``overflow`` bit is set, and each of its valid bursts, one whose
+       descriptor waits in the head register included, ends with an energy
+       word with ``aborted`` set. Chunks already chosen complete first.
        The channel's FIFO is emptied.
    * - AXI coefficient access during a channel switch
      - It waits until the switch has written and read the SRAMs, and is then
@@ -565,18 +585,26 @@ with their outcome.
        last written by AXI or by a write-back, not the registers of the chunk
        in progress.
    * - AXI write to ``CHAN_EN`` clearing a channel with a burst in progress
-     - The chunk in progress completes. The channel's bursts then end with
-       no further words, its FIFO is emptied, and later samples and
-       descriptors for it are dropped. If one of its valid bursts still
-       waits for an earlier burst of its modem on another channel, its
-       bursts end only once that earlier burst has ended, and until then the
-       channel drops its samples and descriptors without counting them, even
-       if its ``CHAN_EN`` bit is set again. The same holds after an overflow
-       or a marked sample inside a burst.
+     - The chunk in progress and those already chosen complete, and a
+       burst whose last chunk is among them ends normally, with its energy
+       word. The channel's other bursts then end with no further words, its
+       FIFO is emptied, and later samples and descriptors for it are
+       dropped. Its bursts end in order, and a valid burst that still waits
+       for an earlier burst of its modem on another channel ends only once
+       that earlier burst has ended. The same holds
+       after an overflow or a marked sample inside a burst. Until its bursts
+       have ended the channel drops its samples and descriptors without
+       counting them, even if its ``CHAN_EN`` bit is set again. With
+       ``dec_ready`` high, and no valid burst of the channel waiting for an
+       earlier burst of its modem, this takes at most 280 cycles after the
+       write's response or the closing sample, and 230 more for each
+       channel, this one included, whose bursts end with aborted energy
+       words at the same time. A stalled output delays it without bound,
+       and no port shows its end.
    * - AXI write to ``CTRL`` or ``PREAMBLE`` during traffic
-     - Chunks that start after the write use the new value; chunks already
-       started use the old one. The ``cursor`` field keeps its value while
-       any channel is enabled.
+     - Chunks that start after the write's response use the new value;
+       chunks already started use the old one. The ``cursor`` field keeps
+       its value while any channel is enabled.
    * - AXI write to ``CTRL`` that changes ``cursor``, every channel disabled
      - Chunks still in flight complete and write back. Then all 512 words
        are set to the default word at the new cursor in 512 cycles, with
@@ -586,9 +614,11 @@ with their outcome.
        ``CNT_FRAMING``, and the sample starts the burst behind it, unless the
        waiting burst is valid and waits for an earlier burst of its modem.
    * - Marked sample while the channel's burst still owes samples
-     - Counted in ``CNT_FRAMING`` and dropped. The channel's enable bit is
-       cleared and each of its bursts ends with an energy word with
-       ``aborted`` set, as after an overflow, but ``overflow`` stays 0.
+     - Counted in ``CNT_FRAMING`` and dropped, also when the channel's FIFO
+       is full. The channel's enable bit is cleared and each of its valid
+       bursts, one whose descriptor waits in the head register included, ends
+       with an energy word with ``aborted`` set, as after an overflow, but
+       ``overflow`` stays 0.
    * - Descriptor naming a modem that has a burst on another channel
      - Invalid if that burst has not yet claimed all of its samples when
        the second beat is transferred. Otherwise valid, and its first chunk
@@ -604,26 +634,31 @@ with their outcome.
        ``rst_n`` low, and stay low until the reset ends. A descriptor cut between its beats is dropped
        and its second beat counts as a framing error.
    * - End of ``rst_n``
-     - The core leaves reset on the second edge at which ``rst_n`` is seen
+     - The core leaves reset at the second ``clk`` edge that sees ``rst_n``
        high. It then writes the default word to all 512 modems, taking 512
-       cycles, and ``init_busy`` is set. ``smp_ready`` rises when the core
-       leaves reset, two or three edges after the first edge that sees ``rst_n``
-       high; ``dsc_ready`` when the initialisation ends, 512 to 520 cycles
-       after the core leaves reset. Because AXI accesses wait for the end
-       of the initialisation, ``STATUS.init_busy`` always reads 0.
+       cycles, and ``init_busy`` is set. ``smp_ready`` is high from that
+       edge, so the first sample is taken at the third edge that sees
+       ``rst_n`` high. ``dsc_ready`` rises when the initialisation ends, 512
+       to 520 cycles after the core leaves reset. Because AXI accesses wait
+       for the end of the initialisation, ``STATUS.init_busy`` always reads
+       0.
    * - AXI access while the core is in reset or initialising
      - It is not accepted (``awready``, ``wready`` and ``arready`` low) until
-       the initialisation ends. An access accepted before ``rst_n`` was
-       asserted completes after the initialisation. A write may then take
+       the initialisation ends, except that a request can still be accepted
+       up to the fifth ``clk`` edge that sees ``rst_n`` low. Such an access,
+       like one accepted before ``rst_n`` was asserted, completes after the
+       initialisation. A write may then take
        effect before the reset (and be cleared by it), after it, or both;
        every register write is idempotent, so these are the only outcomes.
    * - ``aresetn`` asserted
      - The AXI interface returns to idle, and every AXI output is low at the
        latest after the third rising edge of ``aclk`` that sees ``aresetn``
        low, and stays low until the reset ends. A transaction in progress is dropped without a
-       response. A write in progress may or may not take effect. The core
+       response. A write that the master offered before ``aresetn``,
+       accepted or not, may or may not take effect. The core
        and its streams carry on unchanged.
    * - End of ``aresetn``
-     - The interface accepts requests from the second or third ``aclk`` edge
-       after the first edge that sees ``aresetn`` high, once the core has
-       finished any access that was in progress.
+     - ``awready``, ``wready`` and ``arready`` are first high after the
+       fourth ``aclk`` edge that sees ``aresetn`` high, so the first request
+       is taken at the fifth such edge, or later while the core finishes an
+       access that was in progress.

@@ -371,9 +371,9 @@ must be reset by ``rst_n`` before samples are sent again, which drops every
 held sample.
 
 A sample stays in the FIFO until the last chunk that reads it has read it.
-The N - 1 samples before the next chunk's start are kept for it when that
-chunk belongs to the same burst. No sample ahead of a burst's first stored
-sample is read from the SRAM, because a burst's first chunk takes its history
+The N - 1 samples x(64q - N + 1) to x(64q - 1) are kept for chunk q of the
+same burst, whatever the cursor, and count toward the 192. No sample ahead
+of a burst's first stored sample is read from the SRAM, because a burst's first chunk takes its history
 as zero (section "Bursts, chunks and the coefficient word").
 
 With descriptors in order of burst start, the descriptor at the head waits at
@@ -405,8 +405,13 @@ while a burst is on the air). A marked sample inside a started burst
 means a wrong length, and closes the channel as an overflow does, counted as a
 framing error, so a channel never loses its sample alignment silently. A burst
 whose own mark is lost is dropped, also as a framing error, when the mark of
-the burst behind it arrives, so that one lost mark does not hold the channel
-and, through the head descriptor, the descriptor stream of every channel.
+the burst behind it arrives, so that one lost mark does not hold the channel.
+Two cases still hold it: a burst whose mark is lost while it waits for an
+earlier burst of its modem (the mark of the burst behind comes during the
+wait and is discarded), and one whose next descriptor has length 0. Once a
+third descriptor of that channel is in the head register, they hold the
+descriptor stream of every channel too, until software clears the channel's
+``CHAN_EN`` bit.
 
 A few cases of the lost-mark rule follow from it and are fixed here:
 
