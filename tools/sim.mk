@@ -292,6 +292,31 @@ flush-bench-cases:
 	done; \
 	exit $$status
 
+# SWITCH BENCH AT EIGHT TAPS
+# The sign-off runs its extra benches against mutants of the design's top at
+# its default parameters, so the switch bench's eight-tap top, which sets
+# FFE_TAPS, runs here instead. Every run must end on BENCH PASS.
+SWITCH8_DIR := build/switch_bench_8
+SWITCH8_RUNS := ctrl_at_switch preamble_at_switch short_chunks short_reset
+CLEAN_DIRS += $(SWITCH8_DIR)
+
+.PHONY: switch-bench-8
+switch-bench-8:
+	mkdir -p $(SWITCH8_DIR)
+	status=0; \
+	for run in $(SWITCH8_RUNS); do \
+		log=$(SWITCH8_DIR)/$$run.log; \
+		$(SIM) $(SIM_MODELS) --timescale 1ns/1ps $(RTL_FILES) $(filter-out tb/fermont_dfe_tb.sv,$(BENCH_FILES)) \
+			tests/bench/dfe_switch_tb.sv --top dfe_switch8_tb +test=$$run +period_ns=8.695 > $$log 2>&1; \
+		rc=$$?; \
+		if [ $$rc -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+			echo "pass  $$run"; \
+		else \
+			echo "FAIL  $$run (exit $$rc): $$(grep -m 1 -i -E 'error|bench fail|assert' $$log)"; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
 # SEQUENCER BENCH CASES
 # The sequencer and switch benches run in the sign-off as extra benches; here
 # they run on the RTL with one repair of the sequencer undone. Each patch
