@@ -53,9 +53,11 @@ endif
 
 # CHECKS
 # Until the bench has a simulator target of its own, test runs the bench
-# through the sign-off command.
+# through the sign-off command, and then the switch bench's eight-tap runs,
+# which the sign-off's mutants cannot build.
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/test -j 8
+	$(MAKE) --no-print-directory switch-bench-8
 
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) -j 8

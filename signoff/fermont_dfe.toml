@@ -73,14 +73,6 @@ files = ["model/dfe_model.sv", "tb/dfe_tb_pkg.sv", "tb/dfe_tb_if.sv", "tb/dfe_be
          "tb/dfe_bench_tests.sv", "tests/bench/dfe_switch_tb.sv"]
 plusargs = ["+test=ctrl_at_switch", "+test=preamble_at_switch", "+test=short_chunks", "+test=short_reset"]
 
-# The same runs with FFE_TAPS at 8, which the locked bench cannot set because
-# it instantiates the design at its default.
-[[extra_bench]]
-top = "dfe_switch8_tb"
-files = ["model/dfe_model.sv", "tb/dfe_tb_pkg.sv", "tb/dfe_tb_if.sv", "tb/dfe_bench_env.sv",
-         "tb/dfe_bench_tests.sv", "tests/bench/dfe_switch_tb.sv"]
-plusargs = ["+test=ctrl_at_switch", "+test=preamble_at_switch", "+test=short_chunks", "+test=short_reset"]
-
 [power]
 workload = "test=workload"
 from_ns = "window_start_ns"
