@@ -43,7 +43,7 @@ PROOFS = {
                     "u_sequencer.next_fed", "u_sequencer.live_valid", "u_sequencer.gap", "u_sequencer.live_main",
                     "u_sequencer.prime_left", "u_sequencer.symbol", "u_sequencer.live_length", "u_sequencer.next_lead",
                     "u_sequencer.next_stored", "u_sequencer.next_trail", "u_sequencer.next_length",
-                    "u_sample_fifo.lead_left", "u_sample_fifo.trail_left", "u_sample_fifo.item_valid",
+                    "u_sequencer.select_cursor", "u_sample_fifo.lead_left", "u_sample_fifo.trail_left", "u_sample_fifo.item_valid",
                     "u_sample_fifo.item_count", "u_sample_fifo.read_valid", "u_sample_fifo.read_count",
                     "u_sample_fifo.word_valid", "u_sample_fifo.word_count"],
         "trace": ["advance", "chunk_ready", "feed_active", "stored_left", "feed_lane", "issue", "issue_count",

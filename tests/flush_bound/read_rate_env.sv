@@ -50,6 +50,7 @@ module read_rate_env #(
   wire [6:0]  next_stored;
   wire [2:0]  next_trail;
   wire [6:0]  next_length;
+  wire [2:0]  select_cursor;
   wire [2:0]  lead_left;
   wire [2:0]  trail_left;
   wire        item_valid;
@@ -105,6 +106,7 @@ module read_rate_env #(
     .u_sequencer_next_stored     (next_stored),
     .u_sequencer_next_trail      (next_trail),
     .u_sequencer_next_length     (next_length),
+    .u_sequencer_select_cursor   (select_cursor),
     .u_sample_fifo_lead_left     (lead_left),
     .u_sample_fifo_trail_left    (trail_left),
     .u_sample_fifo_item_valid    (item_valid),
@@ -198,6 +200,8 @@ module read_rate_env #(
           && stream_left != 10'd0 && in_buffer <= 10'd9)
         assert (word_valid && read_valid && item_valid);
       assert (!(buffer_pop && buffer_count == 4'd0));
+      assert (!(select && next_valid && (live_valid || !next_fed)));
+      assert (select_cursor <= 3'd3);
     end
 
   // POTENTIAL
@@ -236,10 +240,13 @@ module read_rate_env #(
   // A chosen chunk that has not started its stream brings up to four more.
   // The four advancing cycles without a pop before every chunk start pay it
   // back, and those already passed since the last chunk end are banked.
+  // Between chunks a chunk may be chosen while the next one waits for its
+  // start with its stream in hand, and each of the two starts pays for its
+  // own chunk.
   wire              chosen = select || (next_valid && !next_fed);
   wire signed [9:0] banked = live_valid ? 10'sd0 : ((gap > 3'd4) ? 10'sd4 : $signed({7'd0, gap}));
   wire signed [9:0] overdraft = TOP - potential;
-  wire signed [9:0] allowed = SLACK + ((select || next_valid) ? 10'sd4 : 10'sd0) - banked;
+  wire signed [9:0] allowed = SLACK + (select ? 10'sd4 : 10'sd0) + (next_valid ? 10'sd4 : 10'sd0) - banked;
 
   always @(*)
     if (!core_reset) begin
