@@ -134,7 +134,9 @@ puts $report "read buffers strengthened: $strengthened"
 # spread 0.34 ns at the slow corner, against 0.25 ns allowed. Here the late
 # arrivals at the slow corner, with sign-off's parasitics, are brought
 # within CLOCK_BALANCE_SPREAD of the latest: a leaf net whose registers all
-# arrive earlier than that gets a delay buffer at its root, the weakest of
+# arrive earlier than that gets a delay buffer at its root, or at the root
+# of the largest branch above it that holds only such early registers
+# behind buffers and inverters, the weakest of
 # CLOCK_BALANCE_BUFFERS that leaves its registers no later than the latest
 # and their clock edges within CLOCK_BALANCE_SLEW, and none if even the
 # strongest would not. A first version took the weakest buffer alone and
@@ -145,7 +147,10 @@ puts $report "read buffers strengthened: $strengthened"
 # that drive registers alone are touched, so no clock gate, SRAM clock tap
 # or SRAM moves. A second round runs only if the first narrowed the
 # spread. Sizing up the drivers of late leaves was tried and made the
-# spread wider, because the larger inputs slow the stage above.
+# spread wider, because the larger inputs slow the stage above. On the tree
+# of the sequencer repairs whole branches of sequencer and configuration
+# leaves came early, and one buffer a leaf took 366 of them, so a buffer
+# now goes where such a branch starts.
 proc register_pins { } {
   set pins {}
   foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
@@ -189,6 +194,52 @@ proc net_driver { net } {
   return ""
 }
 
+proc is_repeater { inst } {
+  return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+}
+
+# Register clock pins below a clock net through buffers and inverters, or
+# -1 where anything else hangs below it: a port, a gate or an SRAM tap.
+proc branch_pins { net } {
+  if { [llength [$net getBTerms]] > 0 } {
+    return -1
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [info exists ::leaf_register([$inst getName])] } {
+      lappend pins $::leaf_register([$inst getName])
+      continue
+    }
+    if { ![is_repeater $inst] } {
+      return -1
+    }
+    set below -1
+    foreach output [$inst getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+        set below [branch_pins [$output getNet]]
+      }
+    }
+    if { $below == -1 } {
+      return -1
+    }
+    lappend pins {*}$below
+  }
+  return $pins
+}
+
+proc driver_input { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
 set width $::env(CLOCK_BALANCE_SPREAD)
 set edge $::env(CLOCK_BALANCE_SLEW)
 set buffer_cells $::env(CLOCK_BALANCE_BUFFERS)
@@ -196,7 +247,7 @@ set dbu [$block getDbUnitsPerMicron]
 set registers [register_pins]
 array unset ::leaf_register
 foreach entry $registers {
-  set ::leaf_register([[lindex $entry 1] getName]) 1
+  set ::leaf_register([[lindex $entry 1] getName]) [lindex $entry 0]
 }
 set delayed 0
 set skipped 0
@@ -215,13 +266,35 @@ for { set round 0 } { $round < 2 } { incr round } {
     lassign $entry pin inst
     dict lappend leaves [[$inst findITerm CLK] getNet] $pin
   }
+  set branches [dict create]
   dict for {net pins} $leaves {
-    set times [lmap pin $pins { get_property $pin arrival_max_rise }]
-    set first [tcl::mathfunc::min {*}$times]
-    set last [tcl::mathfunc::max {*}$times]
+    set last [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
     if { $last >= $low || ![register_leaf $net] } {
       continue
     }
+    while { 1 } {
+      set driver [net_driver $net]
+      if { $driver == "" || ![is_repeater $driver] || [$driver isDoNotTouch] } {
+        break
+      }
+      set parent [driver_input $driver]
+      if { $parent == "NULL" } {
+        break
+      }
+      set above [branch_pins $parent]
+      if { $above == -1 || [latest_of $above] >= $low } {
+        break
+      }
+      set net $parent
+      set pins $above
+    }
+    dict set branches [$net getName] $pins
+  }
+  dict for {name pins} $branches {
+    set net [$block findNet $name]
+    set times [lmap pin $pins { get_property $pin arrival_max_rise }]
+    set first [tcl::mathfunc::min {*}$times]
+    set last [tcl::mathfunc::max {*}$times]
     set driver [net_driver $net]
     if { $driver == "" } {
       continue
@@ -257,9 +330,9 @@ foreach buffer $balance_buffers {
   set_dont_touch $buffer
 }
 lassign [register_spread $registers] spread latest
-puts $report [format "clock balance: clk register spread %.3f ns (late, slow corner), %d leaves delayed, %d left" \
+puts $report [format "clock balance: clk register spread %.3f ns (late, slow corner), %d branches delayed, %d left" \
   $spread $delayed $skipped]
-utl::info FLW 968 [format "Clock balance: %d leaves delayed, %d left, clk register spread %.3f ns." \
+utl::info FLW 968 [format "Clock balance: %d branches delayed, %d left, clk register spread %.3f ns." \
   $delayed $skipped $spread]
 
 # REPAIR
