@@ -16,17 +16,23 @@ set port [$block findBTerm aclk]
 set port_box [$port getBBox]
 set x [expr { double([$port_box xMin]) / [$block getDbUnitsPerMicron] }]
 set y 20.0
+# The first buffer drives the port's whole net and the later ones only the
+# buffer after them, so the steps shrink, and each buffer is kept only if it
+# brings the means closer.
 set gap [expr { [mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow] }]
-set step 0.0
 set count 0
-while { $gap > $step / 2 && $count < 20 } {
+while { $gap > 0 && $count < 20 } {
   set buffer [insert_buffer -net [[$port getNet] getName] -buffer_cell sg13g2_buf_1 \
     -location [list $x $y] -buffer_name aclk_delay]
-  set_dont_touch $buffer
-  incr count
   estimate_parasitics -placement
   set new_gap [expr { [mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow] }]
-  set step [expr { $gap - $new_gap }]
+  if { abs($new_gap) >= $gap } {
+    remove_buffers [list [get_full_name $buffer]]
+    estimate_parasitics -placement
+    break
+  }
+  set_dont_touch $buffer
+  incr count
   set gap $new_gap
 }
 utl::info FLW 941 [format "%d buffers at the aclk root leave its mean arrival %.3f ns before that of clk." \
