@@ -193,12 +193,12 @@ interleaved), stopping short of the keep-out. The supply table under Pins
 gives their count and position. The chip connects to them from above. The
 SRAMs' ``VDDARRAY!`` joins ``VDD`` inside the block.
 
-The sign-off run of release 1.4 (run record "Release 1.4")
-measured a static drop of 0.094% (1.13 mV) on ``VDD`` and 0.086% (1.03 mV) on
-``VSS`` at the typical corner, fed at the block's pins, and 32.36 mW over
-the workload window of the testbench, of which 5.29 mW is the clock and
-5.72 mW the SRAMs as sign-off counts them (11.73 mW for the SRAMs with each
-pin state counted). The specification's limit of 3% per rail is shared between the
+The sign-off run of the layout of the sequencer repairs (record run of
+7f4835a, run record "Sequencer repairs") measured a static drop of 0.113%
+(1.36 mV) on ``VDD`` and 0.102% (1.23 mV) on ``VSS`` at the typical corner,
+fed at the block's pins, and 32.28 mW over the workload window of the
+testbench, of which 5.15 mW is the clock and 5.73 mW the SRAMs as sign-off
+counts them (11.73 mW for the SRAMs with each pin state counted). The specification's limit of 3% per rail is shared between the
 block and the chip, since their drops add. The block takes about 0.2 of the
 3 points, and the chip's grid up to the block's pins may drop the rest.
 
@@ -268,33 +268,31 @@ list of pin moves into the spare cells, as release 1.3 did on 1.2.
 Known limits
 ------------
 
-- The block places 52,215 cells and 594 spare cells and ties, 1.63 times the
+- The block places 52,248 cells and 594 spare cells and ties, 1.63 times the
   statement of work's estimate of 32,000 without the spares, with
   ``FFE_TAPS`` = 4 (specification, section Size).
-- The cells fill 49.68% at the floorplan and 51.76% once placed of the
+- The cells fill 50.06% at the floorplan and 52.03% once placed of the
   area that the SRAMs, their halos and the keep-out leave free (1,508,910
-  um2), against the statement of work's 54% (placement of a7e3cdc, whose
-  layout inputs are those of release 1.4). The outline and keep-out are
-  those of release 1.3, which the chip's top level is built round, and the
-  three lanes that hold no cells take 119,184 um2 of that area
-  (specification, section Floorplan).
-- The SRAMs are clocked 0.49 to 0.79 ns ahead of the registers at the slow
+  um2), against the statement of work's 54% (record run of 7f4835a). The
+  outline and keep-out are those of release 1.3, which the chip's top
+  level is built round, and the three lanes that hold no cells take
+  119,184 um2 of that area (specification, section Floorplan).
+- The last global route leaves 1 track over the adjusted capacity where the
+  upper coefficient channel's mouth meets the SRAM column; detailed routing
+  is clean (run record "Sequencer repairs").
+- The SRAMs are clocked 0.34 to 0.79 ns ahead of the registers at the slow
   corner, from clock taps four stages up the tree (specification, section
   Clocks). The hand-off timing views include this.
-- The ``clk`` tree is 6 to 13 levels deep from the port, and its latency at
-  the slow corner is 2.16 ns (1.74 ns in release 1.3); the hold repair took
-  758 buffers in all (run record "Clock tree of release 1.4").
-- The worst register clock slew is 123 ps at the typical corner against
+- The ``clk`` tree is 5 to 12 levels deep from the port, and its latency at
+  the slow corner is 1.83 ns; the hold repair took 500 buffers in all (run
+  record "Sequencer repairs").
+- The worst register clock slew is 108 ps at the typical corner against
   sign-off's limit of 150 ps.
-- The flow's setup estimate at global route is up to 0.80 ns better than
-  sign-off on long Metal5 paths (the descriptor inputs, SRAM data and read
-  paths) and up to 0.48 ns worse on sequencer paths of many short nets; all
-  meet sign-off by 0.61 ns or more (run record "Timing correlation of
-  release 1.4").
-- The worst setup paths at the slow corner are the descriptor inputs
-  ``dsc_data`` through their port buffers in the west lane to the
-  sequencer's intake (+0.610 ns), within the port budgets of the tables
-  under Pins.
+- On the layout of release 1.4 the flow's setup estimate at global route
+  was up to 0.80 ns better than sign-off on long Metal5 paths and up to
+  0.48 ns worse on sequencer paths of many short nets (run record "Timing
+  correlation of release 1.4"); it was not measured again on the present
+  layout, whose worst setup slack at sign-off is +0.950 ns.
 - The constraints give the port budgets against the mean clock arrival of
   the block's registers through reference pins inside the block, so they
   suit flat timing of the chip; with the Liberty views the budgets are built

@@ -660,9 +660,12 @@ was built.
 
 Release 1.4 lays the 1.3 RTL out again with the sample FIFO's 16 flag gates
 taken out. Synthesis gives 43,421 cells and 5,783 registers, and the routed
-layout holds 52,215 cells besides the 594 spare cells and their ties,
-1.63 times the statement of work's estimate and within release 1.2's limit
-of 53,090 (run record "Release 1.4").
+layout holds 52,215 cells besides the 594 spare cells and their ties
+(run record "Release 1.4"). The sequencer repairs after it add 381 cells to
+the sequencer: synthesis gives 43,729 cells and 5,806 registers, and the
+routed layout holds 52,248 cells besides the spares, 1.63 times the
+statement of work's estimate and within release 1.2's limit of 53,090
+(run record "Sequencer repairs").
 
 .. list-table::
    :header-rows: 1
@@ -879,17 +882,21 @@ instead of sizing it (``FLOORPLAN_DIE``), the keep-out, and every signal
 pin's edge, layer, shape and place, which the pin step places from a list
 taken from the 1.3 layout (``flow/pins_release_1_3.tsv``) instead of
 leaving them to the pin placer. The layout target check compares the
-placed and the routed pins with that list. The cells fill 54.09% of the
-free area at the floorplan and 56.20% once placed, with the spare cells
-another 0.58%. Placement runs at a target
+placed and the routed pins with that list. In the layout of the sequencer
+repairs the cells fill 50.06% at the floorplan and 52.03% once placed of
+the area that the SRAMs, their halos and the keep-out leave free, with the
+spare cells another 0.53%, against the statement of work's 54% (a listed
+miss). Placement runs at a target
 density of 0.80, because at 0.72 about 2,500 sequencer cells stood inside
 the coefficient channels and their nets overflowed global routing where
 they climb the column's east side, and soft blockages also keep the
 column's corners at each channel mouth free for global placement, 30 um up
-and down its east side beyond the halo. The last global route then leaves
-no track over the adjusted capacity, with the adjustments of release 1.2,
-and the flow stops on any overflow (run record "Global route overflow of
-release 1.4").
+and down its east side and 60 um east of it. The last global route of
+release 1.4 left no track over the adjusted capacity, with the adjustments
+of release 1.2 (run record "Global route overflow of release 1.4"). That of
+the sequencer repairs leaves one, where the upper channel's mouth meets the
+column, a miss listed up to which the flow warns and above which it stops
+(run record "Sequencer repairs").
 
 Every data input reaches the logic through a buffer of its own, fixed on
 the free site nearest its pin after global placement and kept from the
@@ -1008,8 +1015,10 @@ edges on 11 to 14 levels.
 The two clocks are timed as synchronous, so the mean arrival of ``aclk``
 at its registers is brought to that of ``clk``. The tree builder builds the
 ``aclk`` tree as short as it can, and the flow then inserts buffers at the
-``aclk`` root, one at a time, until the gap in mean arrival at the slow
-corner is less than half a buffer's delay. The gap is set at the slow
+``aclk`` root, one at a time, keeping each only while it narrows the gap in
+mean arrival at the slow corner, so the gap ends below half a buffer's
+delay. The first buffer drives the port's whole net and makes the largest
+step. The gap is set at the slow
 corner only; at the fast corner ``aclk`` then arrives up to about 0.1 ns
 early, within the 0.25 ns of hold uncertainty between the two clocks.
 
@@ -1019,12 +1028,14 @@ its early and late edge, at the slow corner; it must not exceed 0.25 ns.
 The tree builder balances on estimated wires, and on the first full layout
 of release 1.4 the routed registers spread 0.343 ns. From release 1.4 the
 skew is therefore judged on the routed layout: the ECO stage times the
-routed tree with sign-off's parasitics and gives each leaf of registers
-alone that arrives more than 0.24 ns before the latest register a delay
-buffer at its root, the weakest that keeps its registers no later than the
-latest and their edges within 0.17 ns, and ``make clock-skew`` times the
+routed tree with sign-off's parasitics and gives each branch of registers
+alone, behind buffers and inverters only, that arrives more than 0.24 ns
+before the latest register a delay buffer at its root, the largest such
+branch above each early leaf, and the weakest buffer that keeps its
+registers no later than the latest and their edges within 0.17 ns, and ``make clock-skew`` times the
 final layout with sign-off's extracted SPEF and fails above 0.25 ns, with
-sign-off's own figure beside it (run record "Clock tree of release 1.4").
+sign-off's own figure beside it (run records "Clock tree of release 1.4"
+and "Sequencer repairs").
 Clock gates, SRAM clock taps and SRAMs are not touched. The flow's clock
 report on the tree before routing tells its skew but no longer stops the
 flow. The table gives the tree of release 1.2
@@ -1042,46 +1053,55 @@ larger on the layout of 1.1 (run record "Clock skew measures").
      - 1.1
      - 1.2
      - 1.4
+     - Sequencer repairs
    * - Register skew of ``clk``, slow corner
      - at most 0.25 ns
      - 0.152 ns
      - 0.200 ns (0.302 ns routed)
      - 0.241 ns routed, after the balance
+     - 0.237 ns routed, after the balance
    * - SRAM clock pins against the register mean, slow corner
      - never more than 0.05 ns late
      - 0.094 to 0.174 ns early
      - 0.50 to 0.57 ns early
      - 0.49 to 0.79 ns early
+     - 0.34 to 0.79 ns early
    * - ``aclk`` mean against ``clk`` mean
      - within half a buffer's delay at the slow corner
      - -0.004 ns slow, -0.086 ns fast
      - -0.004 ns slow, -0.018 ns fast
      - -0.001 ns slow, -0.050 ns fast
+     - -0.011 ns slow, -0.060 ns fast
    * - Levels from port to sink, ``clk`` / ``aclk``
      - deepest below the 14 of release 1.0; at most 11 in release 1.4
      - 11 to 14 / 11 to 12
      - 6 to 11 / 10 to 12
      - 6 to 13 / 13 to 14
+     - 5 to 12 / 8 to 10
    * - Buffers and inverters, ``clk`` / ``aclk``
      - fewer than the 1,662 / 38 of release 1.0
      - 1,782 / 38
      - 1,566 / 35
      - 1,457 / 43
+     - 1,553 / 31
    * - Clock gates with copies
      - copies only where skew needs them
      - 305 gates, 594 cells
      - 304 gates, 379 cells
      - 288 gates, 332 cells
+     - 289 gates, 324 cells
    * - Hold buffers of the repair after the tree
      - at most the 466 of release 1.1; at most 277 in release 1.4
      - 466
      - 252
      - 267 (758 in the final layout)
+     - 245 (500 in the final layout)
    * - Clock power at sign-off, workload
      - at most the 5.46 mW of release 1.0
      - 7.89 mW
      - 5.30 mW
      - 5.29 mW
+     - 5.15 mW
 
 Layout closure
 --------------

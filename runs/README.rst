@@ -443,9 +443,55 @@ something.
      - 0 (KLayout, main rules)
      - 52,215 and 594 spare cells and ties, 1923.84 x 1462.86
      - Release 1.4
+   * - trial layouts of the sequencer repairs: readiness variants, corner blockages, placement, straps, scan enable groups, seeds
+     - working copies of 12a1577 to d077ffb
+     - global route, some to the ECO stage
+     - not read
+     - not read
+     - not read
+     - 0 to 13 (322 with one seed)
+     - not run
+     - 1923.84 x 1462.86
+     - Sequencer repairs
+   * - sign-off run of the sequencer repairs
+     - 7ad39e0
+     - sign-off with the extra DRC rules, FAIL (mutants could not build the eight-tap bench; record of 1.4)
+     - +0.921
+     - 0
+     - +0.087 fast, +0.225 slow
+     - 1
+     - 0 (KLayout, extra rules)
+     - 52,699 and 594 spare cells and ties, 1923.84 x 1462.86
+     - Sequencer repairs
+   * - clock balance and tree trials of the sequencer repairs: branch balance, tree skew bounds 0.10 and 0.20, aclk root delay
+     - working copies of 542a2df to 7f4835a
+     - routing and ECO stage
+     - +0.277 to +0.910 by the flow
+     - 0
+     - +0.065 to +0.088 fast by the flow
+     - 1
+     - not run
+     - 1923.84 x 1462.86
+     - Sequencer repairs
+   * - record run of the sequencer repairs
+     - 7f4835a
+     - sign-off with the extra DRC rules, PASS, own scripts pass (utilization listed as missed)
+     - +0.950
+     - 0
+     - +0.089 fast, +0.248 slow
+     - 1
+     - 0 (KLayout, extra rules)
+     - 52,248 and 594 spare cells and ties, 1923.84 x 1462.86
+     - Sequencer repairs
 
 Runs that read the output of another run, without running the flow, are
 listed here instead of in the table:
+
+- power breakdown of the layout of the sequencer repairs, read from the
+  build of the record run of 7f4835a: 32.277 mW, of which clock 5.151,
+  registers 10.854, logic 10.508 and SRAMs 5.725 mW, 38.28 mW with the SRAM
+  pin states counted; clock skew 0.237 ns at the slow corner by ``make
+  clock-skew`` and by sign-off (record "Sequencer repairs").
 
 - power breakdown of release 1.4, read from the build of the record run of
   d84e95b: 32.360 mW, of which clock 5.293, registers 10.868, logic 10.443
