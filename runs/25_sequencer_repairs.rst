@@ -213,6 +213,11 @@ build the eight-tap switch bench, and its record check read the record of
 Its layout and the one after the branch balance (de7f353) passed every
 other check; the ``aclk`` repair (7f4835a) then gave the layout recorded.
 
+The same command on a clean clone of 1ffe3a0, which adds the record, gave
+SIGNOFF PASS (29 passed), every script of the project's own passing, and a
+record equal to the committed one byte for byte, in 33 minutes; its placed
+and routed DEFs equal those of the run of 7f4835a by digest.
+
 Before and after
 ----------------
 

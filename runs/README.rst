@@ -483,6 +483,16 @@ something.
      - 0 (KLayout, extra rules)
      - 52,248 and 594 spare cells and ties, 1923.84 x 1462.86
      - Sequencer repairs
+   * - record run of the commit with the record of the sequencer repairs
+     - 1ffe3a0
+     - the same as for 7f4835a, PASS, own scripts pass; the record written equals the committed one
+     - +0.950
+     - 0
+     - +0.089 fast, +0.248 slow
+     - 1
+     - 0 (KLayout, extra rules)
+     - 52,248 and 594 spare cells and ties, 1923.84 x 1462.86
+     - Sequencer repairs
 
 Runs that read the output of another run, without running the flow, are
 listed here instead of in the table:
