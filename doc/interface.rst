@@ -336,23 +336,27 @@ in the head register, the descriptor stream of every channel waits too.
 
 A descriptor is invalid if its modulation is 3, its length is 0, its
 preamble is longer than 128 symbols or longer than the burst, or its modem
-index belongs to a valid burst of another channel that has not yet claimed
-all of its samples when the descriptor's second beat is transferred (the two
-bursts overlap). A sample transferred at the same edge as that beat is not
-yet claimed. An invalid descriptor adds one to ``CNT_INVALID``. It takes one
-of its channel's two burst slots like a valid one, and still starts and
-claims ``length`` samples of its channel, which are dropped and added to
-``CNT_DISCARD``. It produces no output word. A descriptor of length 0 needs
-no mark and claims nothing. It leaves its slot when the bursts ahead of it
-have left theirs, and while it is the channel's next descriptor no mark drops
-the waiting burst.
+index belongs to a valid burst of another enabled channel that has not yet
+claimed all of its samples when the descriptor's second beat is transferred
+(the two bursts overlap). A channel that is being closed counts as disabled
+until its bursts have ended: its bursts claim nothing more, and the new
+burst is valid and waits for them to end. A sample transferred at the same
+edge as that beat is not yet claimed. An invalid descriptor adds one to
+``CNT_INVALID``. It takes one of its channel's two burst slots like a valid
+one, and still starts and claims ``length`` samples of its channel, which
+are dropped and added to ``CNT_DISCARD``. It produces no output word. A
+descriptor of length 0 needs no mark and claims nothing. It leaves its slot
+when the bursts ahead of it have left theirs, and while it is the channel's
+next descriptor no mark drops the waiting burst.
 
 A modem may move to another channel once its burst there has all of its
-samples. The new burst is valid, and its first chunk waits until every
-earlier valid burst of that modem on other channels has ended and written its
-taps back, so it starts from the taps that those bursts left. The outcome
+samples or that channel is being closed. The new burst is valid, and its
+first chunk waits until every earlier valid burst of that modem on other
+channels has ended, so it starts from the taps that those bursts wrote back
+last. The outcome
 depends only on the order of transfers at the ports, never on ``dec_ready``
-or on how the chunks are scheduled.
+or on how the chunks are scheduled, unless a FIFO overflow, which a stalled
+output can cause, closes a channel.
 
 Samples and descriptors of a disabled channel are accepted and dropped
 without being counted. A sample of an enabled channel that no burst claims is
@@ -577,7 +581,13 @@ with their outcome.
        The channel's FIFO is emptied.
    * - AXI coefficient access during a channel switch
      - It waits until the switch has written and read the SRAMs, and is then
-       carried out. Its result is the SRAM contents at that time. While no
+       carried out. Its result is the SRAM contents at that time. The wait
+       starts when the next chunk is chosen, up to 24 decisions before the
+       last one of the chunk in progress leaves ``dec_data`` (at most 18
+       samples not yet in the filter, 3 symbols in its stages and 3 words in
+       the output registers), and lasts through an output stall. Later AXI
+       accesses wait behind it, and a write then carried out to the next
+       chunk's modem is overwritten by that chunk's write-back. While no
        chunk is ready the SRAMs are idle and the access is served at once.
    * - AXI write to the word of a modem whose chunk is in progress
      - The write is carried out and later overwritten by that chunk's
@@ -620,9 +630,10 @@ with their outcome.
        with an energy word with ``aborted`` set, as after an overflow, but
        ``overflow`` stays 0.
    * - Descriptor naming a modem that has a burst on another channel
-     - Invalid if that burst has not yet claimed all of its samples when
-       the second beat is transferred. Otherwise valid, and its first chunk
-       waits for the last write-back of that burst.
+     - Invalid if that burst is a valid burst of another enabled channel and
+       has not yet claimed all of its samples when the second beat is
+       transferred. Otherwise valid, and its first chunk waits until that
+       burst has ended.
    * - AXI read and write waiting together
      - They are served one at a time; the write goes first. Only one access
        is in progress at once.

@@ -144,16 +144,18 @@ chunk reads those positions: a burst's later chunks start at symbol 64 or
 beyond, and its first chunk takes the history as zero.
 
 Two channels never share a word. A descriptor whose modem has a valid burst
-on another channel that is still owed samples is invalid, because the two
-bursts overlap at the ports. Once that burst has all of its samples the modem
-may move: the new burst is valid, and its first chunk is held until the
-earlier burst's last write-back, so it starts from the taps that burst left
-(DR-25). Every valid burst keeps, from its descriptor, a count of the earlier
-valid bursts of its modem on other channels, and the count falls at the end of
-each of them. Which bursts are valid therefore follows from the order of
-transfers at the ports alone, and no stall changes it. A modem may follow
-itself on its own channel: its next burst starts from the taps that the last
-one wrote back.
+on another enabled channel that is still owed samples is invalid, because the
+two bursts overlap at the ports. A channel being closed counts as disabled:
+its bursts claim nothing more. Once that burst has all of its samples, or
+its channel is being closed, the modem may move: the new burst is valid, and
+its first chunk is held until the earlier burst has ended, so it starts
+from the taps that burst wrote back last (DR-25). Every valid
+burst keeps, from its descriptor, a count of the earlier valid bursts of its
+modem on other channels, and the count falls at the end of each of them.
+Which bursts are valid therefore follows from the order of transfers at the
+ports alone, and no stall changes it unless it makes a FIFO overflow. A modem
+may follow itself on its own channel: its next burst starts from the taps
+that the last one wrote back.
 
 The word map is in the interface document. Feed-forward taps take the low bits
 (C0 to C2 for N = 6), and b1 with the decision history, which the decision loop
@@ -250,13 +252,17 @@ from edge 0, which registers a chunk's last decision:
      - F2, F3 and L of the next chunk's first symbol
 
 The switch latency is 5 edges against the limit of 6. When no chunk is ready,
-edge 4 waits for one. The next chunk's first decision comes 8 edges after the
-last one, leaving 7 cycles without a decision, so a full chunk takes 71 cycles
-and the block sustains 64/71 x 115 MHz = 103.7 Msym/s when chunks are always
-ready. The first main shift of the next chunk (F1) falls on edge 5, together
-with the load. The 16 channels
-need 16 x 5.12 = 81.92 Msym/s. A burst's energy word goes out in the gap after
-its last decision.
+edge 4 waits for one. The 8 edges of the switch hold for a chunk that is ready
+when the feeder starts the chunk before; one that becomes ready later may
+start later. The next chunk's first decision comes 8 edges after the last one,
+leaving 7 cycles without a decision, so a full chunk takes 71 cycles and the
+block sustains 64/71 x 115 MHz = 103.7 Msym/s when chunks are always ready.
+The first main shift of the next chunk (F1) falls on edge 5, together with
+the load. The 16 channels need 16 x 5.12 = 81.92 Msym/s. A burst's energy
+word goes out in the gap after its last decision. The aborted energy words of
+a closed channel also go out in the gaps, at most three between two chunks.
+Each is sent at an edge with no decision or energy word to send, so they
+lengthen no gap.
 
 Sample FIFO
 -----------
@@ -360,8 +366,9 @@ flush delays the chunk's first decision by one or two cycles (run record
 one before. Between chunks it may also be chosen while the next chunk waits
 for its start, once the feeder has that chunk's stream in hand, and it then
 moves into the next-chunk registers at the edge at which the next chunk
-starts. After a chunk of any length the feeder so starts the following
-stream in time, and the switch latency does not change.
+starts. After a chunk of any length the feeder so starts the stream of a
+chunk that was ready when it started the chunk before in time for the
+8-edge switch (see Channel switch).
 
 Each SRAM's read enable is high only for a read and its write enable only for
 a write, so an idle cycle raises neither. The coefficient store uses the same
