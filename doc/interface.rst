@@ -582,10 +582,11 @@ with their outcome.
    * - AXI coefficient access during a channel switch
      - It waits until the switch has written and read the SRAMs, and is then
        carried out. Its result is the SRAM contents at that time. The wait
-       starts when the next chunk is chosen, up to 24 decisions before the
-       last one of the chunk in progress leaves ``dec_data`` (at most 18
-       samples not yet in the filter, 3 symbols in its stages and 3 words in
-       the output registers), and lasts through an output stall. Later AXI
+       starts when the next chunk is chosen, while up to 25 decisions of the
+       chunk in progress are still to leave ``dec_data`` (at most 18 samples
+       not yet in the filter, 5 symbols in the pipeline stages F1 to E of the
+       specification and 2 words in the output register and its skid entry),
+       and lasts through an output stall. Later AXI
        accesses wait behind it, and a write then carried out to the next
        chunk's modem is overwritten by that chunk's write-back. While no
        chunk is ready the SRAMs are idle and the access is served at once.

@@ -252,15 +252,17 @@ from edge 0, which registers a chunk's last decision:
      - F2, F3 and L of the next chunk's first symbol
 
 The switch latency is 5 edges against the limit of 6. When no chunk is ready,
-edge 4 waits for one. The 8 edges of the switch hold for a chunk that is ready
-when the feeder starts the chunk before; one that becomes ready later may
-start later. The next chunk's first decision comes 8 edges after the last one,
+edge 4 waits for one. The 8 edges hold for a chunk that is not held for its
+modem and has claimed its samples and 8 more N + 6 edges (10 to 14 for N = 4
+to 8) before the first decision of the chunk before leaves ``dec_data``, with
+``dec_ready`` high from then on; one that is ready later may start later.
+The next chunk's first decision comes 8 edges after the last one,
 leaving 7 cycles without a decision, so a full chunk takes 71 cycles and the
 block sustains 64/71 x 115 MHz = 103.7 Msym/s when chunks are always ready.
 The first main shift of the next chunk (F1) falls on edge 5, together with
 the load. The 16 channels need 16 x 5.12 = 81.92 Msym/s. A burst's energy
 word goes out in the gap after its last decision. The aborted energy words of
-a closed channel also go out in the gaps, at most three between two chunks.
+a closed channel also go out in the gaps, at most three in a gap of 8 edges.
 Each is sent at an edge with no decision or energy word to send, so they
 lengthen no gap.
 
@@ -367,8 +369,10 @@ one before. Between chunks it may also be chosen while the next chunk waits
 for its start, once the feeder has that chunk's stream in hand, and it then
 moves into the next-chunk registers at the edge at which the next chunk
 starts. After a chunk of any length the feeder so starts the stream of a
-chunk that was ready when it started the chunk before in time for the
-8-edge switch (see Channel switch).
+chunk that is not held for its modem and has claimed its samples and 8 more
+N + 6 edges before the first decision of the chunk before leaves
+``dec_data``, with ``dec_ready`` high from then on, in time for the 8-edge
+switch (see Channel switch).
 
 Each SRAM's read enable is high only for a read and its write enable only for
 a write, so an idle cycle raises neither. The coefficient store uses the same
